@@ -153,17 +153,20 @@ crossing described below.
      - ``DELAY_SET``
      - RW
      - 0x000
-     - [11:0] delay target D in 1/16 sample; reads the target now in force
+     - [11:0] delay target D in 1/16 sample; reads the target now in force;
+       a write above 0xFEF sets 0xFEF
    * - 0x05
      - ``DELAY_MIN``
      - RW
      - 0x000
-     - [11:0] lower limit of the loop's target
+     - [11:0] lower limit of the loop's target; a write above 0xFEF sets
+       0xFEF
    * - 0x06
      - ``DELAY_MAX``
      - RW
      - 0xFEF
-     - [11:0] upper limit of the loop's target, at most 0xFEF
+     - [11:0] upper limit of the loop's target, at most 0xFEF; a write above
+       0xFEF sets 0xFEF
    * - 0x07
      - ``TARGET_LAG``
      - RW
@@ -184,7 +187,8 @@ crossing described below.
      - ``MAG_THRESHOLD``
      - RW
      - 0x0000
-     - smallest summed magnitude for an update
+     - smallest summed magnitude for an update, in the units of the harmonic
+       store's magnitude
    * - 0x0B
      - ``SETTLE``
      - RW
@@ -209,7 +213,7 @@ crossing described below.
      - ``FRAME_COUNT``
      - R
      - 0
-     - frames completed, wrapping
+     - frame ends since reset or ``CLEAR_COUNTS``, wrapping
    * - 0x14
      - ``UPDATE_COUNT``
      - R
@@ -280,3 +284,134 @@ crossing described below.
      - R
      - 
      - the piece at MEM_ADDR; each read then increments MEM_ADDR
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``clk_cfg``. You drive ``cfg_addr``,
+``cfg_we`` and, for a write, ``cfg_wdata``, and raise ``cfg_req`` with them or
+later. The block raises ``cfg_ack`` when the write has taken effect or when
+``cfg_rdata`` holds the read data. You then drop ``cfg_req``, and the block
+drops ``cfg_ack`` in the next ``clk_cfg`` cycle. Keep the address, direction
+and write data stable while ``cfg_req`` is high, and raise ``cfg_req`` again
+only after ``cfg_ack`` has fallen. ``cfg_rdata`` keeps the data of the last read
+until the next read, and a write leaves it unchanged.
+
+``ID`` and ``STATUS`` are answered on ``clk_cfg``, with ``cfg_ack`` rising on
+the first clock edge that samples ``cfg_req`` high. Every other
+address crosses to the register file on ``clk_q``. The port side places the
+transfer in holding registers and raises a request level, which reaches
+``clk_q`` through a two-flop synchronizer. The ``clk_q`` side carries out the
+access, keeps any read data in a holding register and raises an acknowledge
+level, which returns through a second synchronizer. The port side raises
+``cfg_ack`` and drops the request, and the ``clk_q`` side drops the
+acknowledge when it sees the request fall. A register access takes about seven
+``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, depending on the phase of
+the two clocks. A memory-window read takes
+longer when it waits, as described below. A new transfer starts only after the
+acknowledge level has fallen on the port side, so each side waits for the
+other's level to return before the next transfer.
+
+A ``COMMAND`` write produces a single ``clk_q`` cycle pulse for each bit set.
+``CLEAR_BANKS`` takes effect at the next capture, and ``CLEAR_COUNTS`` at once.
+
+Memory window
+-------------
+
+You select a memory with ``MEM_SELECT``, set the first address with
+``MEM_ADDR``, and read ``MEM_DATA`` once for each 16-bit piece. Each read of
+``MEM_DATA`` returns the piece at ``MEM_ADDR`` and then increments
+``MEM_ADDR``, which wraps from 1023 to 0. Selects 0 to 5 are read from the
+correlator by a request and acknowledge on ``clk_q`` (``mem_req``,
+``mem_ack``), and select 6 from the harmonic store, whose word layout the
+analyzer document gives. Select 7 reads 0 and increments ``MEM_ADDR`` as well.
+The acknowledge of a ``MEM_DATA`` read waits until the piece is available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Memory
+     - Read waits while
+   * - 0, 1
+     - pickup and kicker snapshot
+     - a capture or a MAC pass is in progress
+   * - 2 to 5
+     - accumulator bank 0 to 3
+     - a MAC pass or the DFT is in progress
+   * - 6
+     - harmonic store
+     - the analyzer writes the store in the same cycle (at most two cycles)
+   * - 7
+     - none
+     - never
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``DELAY_SET`` write and the loop's update in the same ``clk_q`` cycle
+     - the written value takes effect, and the loop's update of that frame is
+       discarded and not counted
+   * - ``DELAY_SET`` write in an earlier cycle than the update
+     - the update at frame cycle U starts from the written target
+   * - ``CLEAR_COUNTS`` and a counter increment in the same cycle
+     - the counter reads 0
+   * - snapshot read and a capture or MAC pass
+     - the read waits until both have ended, then returns the new snapshot
+   * - snapshot read that waits while the analyzer requests the next capture
+     - the order is free; the read returns the samples of whichever capture
+       precedes it
+   * - bank read and the MAC pass or the DFT
+     - the read waits until both have ended, then returns the sums of that pass
+   * - harmonic store read and the analyzer's writes
+     - the analyzer writes first and the read waits; a read between the two
+       writes of one harmonic returns the new cross-spectrum word with the
+       previous frame's phase word
+   * - settings write during the steps of a frame
+     - ``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN`` and
+       ``MAG_THRESHOLD`` apply from the next capture; ``DELAY_MIN``,
+       ``DELAY_MAX`` and ``STEER_EN`` are read at frame cycle U
+   * - waiting ``MEM_DATA`` read and ``rst_cfg_n``
+     - the read is withdrawn and no acknowledge follows; ``MEM_ADDR`` is
+       unchanged unless the correlator answered in the same ``clk_q`` cycle
+       as the withdrawal, in which case it has advanced by one; read
+       ``MEM_ADDR`` after the reset if you need to know
+   * - register write and ``rst_cfg_n``
+     - the write takes effect if the ``clk_q`` side saw the request before it
+       fell, otherwise it is lost; read the register back after the reset
+   * - any transfer and ``rst_smp_n``
+     - the order is free. If the ``clk_q`` side had carried out the access
+       before the processing domains entered reset, ``cfg_ack`` follows, a
+       read returns the value from before the reset, and a written value is
+       then cleared by the reset. Otherwise the access is carried out after
+       the reset ends, on the reset registers, and acknowledged then
+
+Resets
+------
+
+The two reset pins are independent, and the clocking document gives their
+minimum lengths: 20 ``clk_smp`` cycles for ``rst_smp_n`` and 12 ``clk_cfg``
+cycles for ``rst_cfg_n``.
+
+While ``rst_cfg_n`` is low, ``cfg_ack`` is low and the port accepts nothing.
+The port side is released two ``clk_cfg`` cycles after ``rst_cfg_n`` rises and
+then accepts a transfer in its first cycle. ``ID`` and ``STATUS`` are answered
+at once, and any other transfer starts as soon as the port side has seen the
+acknowledge level low through its synchronizer, two ``clk_cfg`` cycles later.
+Processing continues through a ``rst_cfg_n`` reset with its settings, and
+every register on ``clk_q`` keeps its value.
+
+While ``rst_smp_n`` is low and until the processing domains have left reset,
+``STATUS`` bit 0 reads 1. A transfer to any address other than ``ID`` and
+``STATUS`` waits without acknowledge during that time and completes after it.
+After the reset every register holds its reset value, the frame counter
+restarts at frame cycle 0, and the first capture is armed at the start of the
+second frame if you set ``FRAME_EN`` during the first.

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan of the aligner was reviewed against the requirements before design work
+started, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each row below is a fault that a worked case
+showed, with the fix that the specification now carries and the test or run that
+covers it. Bench runs are named by their ``+test`` argument. A second reading of
+the plan added rows R19 to R22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - D slews from 0x151 to 0x14F. The coarse delay goes from 21 to 20 and the
+       read address advances by two, so one sample is never read and the next
+       seven outputs lack a sample at every phase.
+     - serious
+     - A rising step holds the tap line for one cycle, which is exact. A falling
+       step is taken at a centre-tap phase, one output uses an estimate of the
+       skipped sample, and the slew pauses until the gap leaves the window. The
+       remaining error bound comes from the model and is listed as a limit of the
+       256x16 memory.
+     - ``realtime`` (bit-exact against the model over rising and falling steps)
+   * - R2
+     - Target 150, D = 100, gain one half. The measured lag wraps past 128 and D
+       runs to its clamp.
+     - serious
+     - The DFT table is indexed by h x ((l - T) mod 256), so the slope measures
+       e - T, and only one contiguous harmonic range is allowed.
+     - ``far``
+   * - R3
+     - The banks summed correlations taken at different delays, which cancel at
+       high harmonics.
+     - serious
+     - While steering is enabled every pass overwrites the banks (see R19).
+     - ``workload``
+   * - R4
+     - An update of 25 samples slews for 400 cycles and the next capture starts
+       within 256, measuring 4.9 samples instead of 35.
+     - serious
+     - The update is applied at a fixed frame cycle U, and the capture waits for
+       slew done plus a programmable settling time.
+     - ``step``
+   * - R5
+     - Sinks of clk_smp from 2.1 to 2.7 ns and of the divided clocks from 2.6 to
+       3.2 ns give 1.1 ns of crossing skew against 0.5 ns.
+     - serious
+     - All three synchronous clocks land their sinks between 2.5 and 2.7 ns at the
+       slow corner. The divider and its reset synchronizer form a clock-generation
+       group on an early branch.
+     - skew and insertion-delay scripts on the routed database
+   * - R6
+     - Markers return at frame cycle 28,800 and the MAC pass would end after the
+       frame.
+     - serious
+     - The capture starts at the wrap of a free-running sample-in-turn counter,
+       the frame end never interrupts a step, and a late frame skips its update
+       and counts it.
+     - ``markers``
+   * - R7
+     - Four 32x16 multipliers and their accumulators need about 110,000 um2
+       against 78,000 um2 of capacity in the planned analyzer region.
+     - serious
+     - The DFT runs on clk_half beside the banks with two multipliers, and regions
+       are sized from the first synthesis.
+     - trial placement utilization and congestion
+   * - R8
+     - The MAC pass needs a first window and a write-back beyond 65,536 /
+       LAG_MACS cycles.
+     - minor
+     - The first window loads during the capture, and ``snapshot_cycles`` counts
+       from the first to the last MAC step.
+     - ``workload`` figure
+   * - R9
+     - 127 harmonics in pairs take 16,384 cycles, not 16,256.
+     - minor
+     - The DFT moved to clk_half and takes 32,512 half-rate cycles.
+     - ``workload`` frame
+   * - R10
+     - One enabled harmonic makes the fit's denominator zero.
+     - minor
+     - The update is skipped and counted.
+     - ``harmonics``
+   * - R11
+     - Harmonics with gaps break unwrapping at an error under 128 samples.
+     - minor
+     - Only a contiguous range is allowed.
+     - ``harmonics``
+   * - R12
+     - The trial outline gave 47.8% utilization, not 52%.
+     - minor
+     - The outline is computed from the estimate, then from the first synthesis.
+     - floorplan check script
+   * - R13
+     - One Metal5 pitch cannot land on every SRAM supply band.
+     - minor
+     - Each SRAM gets straps placed from its own supply pins.
+     - sign-off grid check and LVS
+   * - R14
+     - LAG_MACS of 16 adds cells that the frame does not need.
+     - minor
+     - Kept, because the requirements accept 4 to 16. The count nearest 31,000
+       cells is chosen without added logic.
+     - first synthesis run record
+   * - R15
+     - SRAM inputs need about 0.9 ns of hold at the slow corner.
+     - minor
+     - Hold cells on every macro input, included in the estimate.
+     - fast- and slow-corner hold in sign-off
+   * - R16
+     - A register-port read of a snapshot during the capture returns undefined
+       data.
+     - minor
+     - The read waits for the capture's end.
+     - ``memwin``
+   * - R17
+     - The 32-bit window of an integrating 64-bit sum wraps after long
+       integration.
+     - minor
+     - The window saturates and sets a flag.
+     - ``integrate``
+   * - R18
+     - A register-port handshake across a short rst_cfg_n can leave a stale
+       request.
+     - minor
+     - The minimum length of rst_cfg_n covers clk_q seeing the request fall.
+     - ``resets``
+   * - R19
+     - At lock D does not move, so nothing clears the banks and each frame adds
+       to old sums. After an hour at lock the loop takes minutes to follow a
+       one-sample drift, and a full-scale sum saturates the window after 512
+       frames.
+     - serious
+     - While steering is enabled every pass overwrites the banks, whether or not
+       D moved. Integration across frames is kept for frozen steering only.
+     - ``workload``, ``integrate``
+   * - R20
+     - Limits 0 and 254 samples, D = 0, correct delay 200 samples. The fit reports
+       +56 instead of -200, and the clamp holds D at 0 for ever.
+     - serious
+     - Before the gain is applied, if D less the full error falls outside the
+       limits, 256 samples are added to or subtracted from the error where that
+       brings it inside.
+     - ``far``
+   * - R21
+     - rst_cfg_n clears the held address and data while the request level is in
+       the clk_q synchronizer, so the register file writes zero or mixed data.
+       In the other direction rst_smp_n clears read data whose acknowledge is
+       already crossing.
+     - serious
+     - The crossing's address, write-data, write-enable and read-data holding
+       registers have no reset and change only when a new transfer starts.
+     - ``resets``
+   * - R22
+     - A snapshot read waits on clk_q during a capture. rst_cfg_n at its minimum
+       length passes, the bridge sends a new write, and the old read's late
+       acknowledge completes the write, which is then lost.
+     - serious
+     - The clk_q side cancels a waiting access when its request falls and
+       returns to idle first. The minimum length of rst_cfg_n includes that
+       time.
+     - ``resets``
