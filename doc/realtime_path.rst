@@ -525,13 +525,14 @@ a pulse of any length.
 Reference model and test cases
 ------------------------------
 
-``python3 model/realtime.py --write tests/cases`` writes the expected data
-for the unit into ``tests/cases/realtime_*.txt``. Each file states in its
-first line that it is generated and by which command, in its second what it
-covers, and then its columns. The data has one line per clk_smp edge, from
+``python3 model/realtime.py --write tests/cases`` writes the expected data for
+the unit into the files of the table below, and the top-level cases of the
+next section into ``tests/cases/realtime_top_*.txt``. Each unit file states in
+its first line that it is generated and by which command, in its second what
+it covers, and then its columns. The data has one line per clk_smp edge, from
 the first edge after ``rst_n`` rises. A line holds the inputs applied before
-that edge and the outputs expected after it, as whitespace-separated hex
-words that ``$readmemh`` reads into a 16-bit array, ten words per edge.
+that edge and the outputs expected after it, as whitespace-separated hex words
+that ``$readmemh`` reads into a 16-bit array, ten words per edge.
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +560,98 @@ words that ``$readmemh`` reads into a 16-bit array, ten words per edge.
 The model checks its own windows as it runs: every output must be formed from
 the samples that its delay names, with the skipped sample of a falling step as
 the only gap.
+
+Checking at the top level
+-------------------------
+
+At the top level a new target reaches ``delay_target`` from the register
+``DELAY_SET``, written through the register port and carried from clk_cfg to
+clk_q. A testbench that sees only the block's ports therefore cannot know the
+edge at which the delay line takes the target. The top-level cases solve this
+with a pickup input that repeats every 23 edges. The output then depends on
+that edge only through the residue, modulo 23, of the departure, the first
+edge at which ``dac_data`` differs from the steady output before the write.
+Each case holds one block of expected output for every residue, so the check
+stays exact whatever the latency of the write. The input is five sines at
+harmonics 1 to 5 of fs/23, all below a quarter of the sample rate. Because
+the period is odd, an address error of a power of two in the delay memory
+cannot hide behind the repetition.
+
+``python3 model/realtime.py --write-top tests/cases`` writes only these
+cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Writes to ``DELAY_SET``
+     - Words
+     - Covers
+   * - ``realtime_top_rise.txt``
+     - 0x05A
+     - 2121
+     - a rising slew from 0 across five coarse steps to phase 10
+   * - ``realtime_top_fall.txt``
+     - 0x060, then 0x015
+     - 4723
+     - a rising slew to 0x060, then a falling slew through five falling
+       coarse steps, each with its estimated output
+
+The files hold 16-bit hex words for ``$readmemh``, laid out as follows, with
+P the period, W the number of writes and L the block length of a write. The
+header lines of each file give the word addresses for that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 and 1
+     - P (23) and W
+   * - 3w - 1 to 3w + 1
+     - write w: its ``DELAY_SET`` value, L and the departure offset
+   * - from 2 + 3W, P words
+     - ``adc_pu_data`` for b mod P = 0 to P - 1, in bits 13:0
+   * - then W + 1 times P words
+     - steady ``dac_data`` for b mod P = 0 to P - 1, at D = 0 and then at
+       each written target
+   * - then, for each write, P times L words
+     - block r for a departure edge d with d mod P = r, block 0 first
+
+Run a case as follows, counting every rising edge of clk_smp as b from the
+first edge of the simulation.
+
+1. Before every edge b, reset included, drive ``adc_pu_data`` with input word
+   b mod P, and drive ``adc_km_data`` and ``adc_turn`` with 0. Leave
+   ``CONTROL`` at its reset value, so that only your writes move the target.
+2. Release ``rst_smp_n`` and let R be the first edge at which it is high.
+   ``dac_data`` is 0 after edges R to R + 15, since the path holds it at 0
+   for 16 edges after its own reset ends, and that reset follows R through
+   the reset synchronizer. ``dac_data`` leaves 0 by edge R + 31, and from
+   that edge on, ``dac_data`` after edge b equals word b mod P of the steady
+   stream at D = 0. That stream holds no zero, so the first nonzero edge
+   marks the start exactly.
+3. Write the first target to ``DELAY_SET``. From the edge at which
+   ``cfg_req`` rises, watch for the departure d. It must come within 256
+   edges. ``dac_data`` after edges d to d + L - 1 must equal the block of
+   residue d mod P, word by word.
+4. From edge d + L on, ``dac_data`` equals the steady stream at the new
+   target. A second write is made only from edge d + L on, and is checked
+   by step 3 against that stream.
+5. At the end, ``DELAY_SET`` and ``DELAY_NOW`` both read the last target.
+
+Any other difference from the expected stream is a fault, and so is a
+departure before the write or none within 256 edges. The model makes the
+first word of every block differ from the steady stream, so the departure
+is found at exactly the edge where the model puts it. It comes 11 edges
+after the edge that loads the new target into the delay line when the slew
+starts by a phase step, and 14 edges when it starts with a falling coarse
+step, whose estimated sample is then the first output to change. A fixed
+latency between ``DELAY_SET`` and ``delay_target`` cannot be seen at the top,
+and the unit's own cases check the timing at ``delay_target``.
+
+After writing each case, the model runs the path again with random reset
+and write latencies, follows the steps above on the output, and stops if
+they fail. It also checks that they fail on four wrong streams: a wrong
+word in a block, a wrong word in a steady stream, a wrong target, and a
+write that never arrives.

@@ -615,6 +615,363 @@ def write_cases(folder):
         write_case(folder, name, builder(random.Random(seed)), note)
 
 
+# Top-level cases
+
+# The bench at the top writes DELAY_SET through the register port, so it
+# cannot know the edge at which the delay line sees the new target. The input
+# repeats every TOP_PERIOD edges, which makes the output depend on that edge
+# only through the residue of the departure edge, and each case holds one
+# block of expected output per residue.
+TOP_PERIOD = 23
+TOP_TONES = 5
+TOP_AMPLITUDE = 7500
+TOP_FIRST_WRITE = 64
+TOP_TAIL = 3 * TOP_PERIOD
+TOP_LOCK_EDGES = 32
+TOP_TIMEOUT = 256
+TOP_SEEDS = 100
+
+TOP_CASES = (
+    ("rise", 21, (0x05A,),
+     "a rising slew from D = 0 to 0x05A across five coarse steps"),
+    ("fall", 22, (0x060, 0x015),
+     "a rising slew to 0x060, then a falling slew to 0x015 across five falling coarse steps"),
+)
+
+
+class TopCaseError(Exception):
+    pass
+
+
+def periodic_signal(rng):
+    tones = []
+    for harmonic in range(1, TOP_TONES + 1):
+        tones.append((harmonic, rng.uniform(0.3, 1.0), rng.uniform(0, 2 * math.pi)))
+    scale = TOP_AMPLITUDE / sum(t[1] for t in tones)
+    samples = []
+    for n in range(TOP_PERIOD):
+        value = sum(a * math.sin(2 * math.pi * h * n / TOP_PERIOD + p) for h, a, p in tones) * scale
+        samples.append(int(math.floor(value + 0.5)))
+    return samples
+
+
+def steady_tag(target):
+    return (target & 15, target)
+
+
+def slew_edges(start, end):
+    return abs(end - start) + FALL_STEP_READS * (max(start, end) >> 4) + 2 * LATENCY
+
+
+def top_run(signal, writes, edges, shift=0):
+    # Run the path on the repeating input, each target landing at its edge,
+    # and return the output with the coefficient set and delay that formed it
+    path = RealtimePath()
+    pending = list(writes)
+    target = 0
+    outputs = []
+    for edge in range(edges):
+        while pending and pending[0][0] <= edge:
+            target = pending.pop(0)[1]
+        result = path.clock(signal[(edge + shift) % TOP_PERIOD], 0, 0, target, 0)
+        record = result["record"]
+        if record is None:
+            outputs.append((result["dac_data"], None))
+        else:
+            check_window(record, path.edge)
+            outputs.append((result["dac_data"], (record[1], record[2])))
+    return outputs
+
+
+def steady_stream(signal, target):
+    edges = slew_edges(0, target) + TOP_FIRST_WRITE + 2 * TOP_PERIOD
+    outputs = top_run(signal, [(0, target)], edges)
+    last = outputs[edges - 2 * TOP_PERIOD:]
+    if any(tag != steady_tag(target) for _, tag in last):
+        raise AssertionError("target 0x%03X not reached" % target)
+    stream = [None] * TOP_PERIOD
+    for edge in range(edges - TOP_PERIOD, edges):
+        stream[edge % TOP_PERIOD] = outputs[edge][0]
+        assert outputs[edge - TOP_PERIOD][0] == outputs[edge][0]
+    return stream
+
+
+def top_tables(signal, targets):
+    # Find each write's departure, block length and block per residue
+    levels = (0,) + tuple(targets)
+    steady = [steady_stream(signal, level) for level in levels]
+    if 0 in steady[0]:
+        raise TopCaseError("the stream at D = 0 holds a zero, so the bench could not find the start")
+    writes = []
+    blocks = []
+    lengths = []
+    offsets = []
+    start = TOP_FIRST_WRITE
+    for index, target in enumerate(targets):
+        runs = []
+        for shift in range(TOP_PERIOD):
+            landing = start + shift
+            edges = landing + slew_edges(levels[index], target) + TOP_TAIL
+            outputs = top_run(signal, writes + [(landing, target)], edges)
+            departure = landing
+            while outputs[departure][1] == steady_tag(levels[index]):
+                departure += 1
+            end = edges
+            while outputs[end - 1][1] == steady_tag(target):
+                end -= 1
+            if outputs[departure][0] == steady[index][departure % TOP_PERIOD]:
+                raise TopCaseError("write %d departs unseen at residue %d" % (index + 1, departure % TOP_PERIOD))
+            runs.append((landing, departure, end, outputs))
+        offset = {departure - landing for landing, departure, _, _ in runs}
+        if len(offset) != 1:
+            raise AssertionError("write %d departs at offsets %s" % (index + 1, sorted(offset)))
+        length = max(end - departure for _, departure, end, _ in runs)
+        block = [None] * TOP_PERIOD
+        for landing, departure, end, outputs in runs:
+            assert len(outputs) >= departure + length + TOP_PERIOD
+            block[departure % TOP_PERIOD] = [value for value, _ in outputs[departure:departure + length]]
+            for edge in range(departure + length, len(outputs)):
+                assert outputs[edge][0] == steady[index + 1][edge % TOP_PERIOD], (index, edge)
+        offsets.append(offset.pop())
+        lengths.append(length)
+        blocks.append(block)
+
+        # Let the next write land at the earliest edge that the bench allows
+        writes.append((start, target))
+        start = start + offsets[-1] + length
+    return {"signal": signal, "targets": tuple(targets), "steady": steady, "blocks": blocks,
+            "lengths": lengths, "offsets": offsets}
+
+
+def top_layout(targets, lengths):
+    writes = len(targets)
+    base = 2 + 3 * writes
+    layout = {"input": base, "steady": [base + TOP_PERIOD * (s + 1) for s in range(writes + 1)]}
+    position = base + TOP_PERIOD * (writes + 2)
+    layout["blocks"] = []
+    for length in lengths:
+        layout["blocks"].append(position)
+        position += TOP_PERIOD * length
+    layout["words"] = position
+    return layout
+
+
+def top_words(tables):
+    words = [TOP_PERIOD, len(tables["targets"])]
+    for target, length, offset in zip(tables["targets"], tables["lengths"], tables["offsets"]):
+        words += [target, length, offset]
+    words += tables["signal"]
+    for stream in tables["steady"]:
+        words += stream
+    for block in tables["blocks"]:
+        for residue in range(TOP_PERIOD):
+            words += block[residue]
+    return words
+
+
+def read_top_words(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0]
+            words += [int(word, 16) for word in line.split()]
+    return words
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def top_bench(words, stream, release, issues):
+    # Follow the steps of the file header on one stream of dac_data, indexed
+    # by the bench's own edge count, with rst_smp_n high from edge release
+    # and write w issued at edge issues[w - 1], and return None or the first
+    # fault
+    period = words[0]
+    writes = words[1]
+    lengths = [words[3 + 3 * w] for w in range(writes)]
+    layout = top_layout([words[2 + 3 * w] for w in range(writes)], lengths)
+    steady = [[signed(w, DAC_BITS) for w in words[s:s + period]] for s in layout["steady"]]
+    level = 0
+    block = None
+    position = 0
+    locked = False
+    for edge, value in enumerate(stream):
+        if not locked:
+            if value == 0:
+                if edge >= release + TOP_LOCK_EDGES:
+                    return "edge %d: dac_data still 0" % edge
+                continue
+            if edge < release + STARTUP_CYCLES:
+                return "edge %d: dac_data leaves 0 before the 16th edge" % edge
+            if level < writes and issues[level] < edge:
+                return "write 1 issued before dac_data left 0"
+            locked = True
+        if block is None:
+            if value == steady[level][edge % period]:
+                if level < writes and edge > issues[level] + TOP_TIMEOUT:
+                    return "edge %d: no departure after write %d" % (edge, level + 1)
+                continue
+            if level == writes or edge < issues[level]:
+                return "edge %d: dac_data %d, steady stream %d expects %d" % (
+                    edge, value, level, steady[level][edge % period])
+            start = layout["blocks"][level] + (edge % period) * lengths[level]
+            block = [signed(w, DAC_BITS) for w in words[start:start + lengths[level]]]
+            position = 0
+            level += 1
+        if value != block[position]:
+            return "edge %d: dac_data %d, block of write %d expects %d at word %d" % (
+                edge, value, level, block[position], position)
+        position += 1
+        if position == len(block):
+            block = None
+            if level < writes and issues[level] <= edge:
+                return "write %d issued before the block of write %d ended" % (level + 1, level)
+    if block is not None or level < writes:
+        return "the stream ends before the last block has ended"
+    return None
+
+
+def top_scenario(tables, rng, targets=None):
+    # Run the path with random reset and write latencies, each write issued
+    # at the earliest edge that the bench allows, and return the stream
+    # that the bench sees
+    targets = targets or tables["targets"]
+    release = rng.randrange(TOP_PERIOD)
+    latency = rng.randint(0, 3)
+    origin = release + latency
+    issues = []
+    writes = []
+    ready = origin + STARTUP_CYCLES + rng.randint(0, 40)
+    for index, target in enumerate(targets):
+        landing = ready + rng.choice((0, 1, rng.randint(2, 60)))
+        issues.append(ready)
+        if target is not None:
+            writes.append((landing - origin, target))
+        ready = landing + tables["offsets"][index] + tables["lengths"][index] + rng.randint(0, 30)
+    edges = ready + TOP_TAIL
+    outputs = top_run(tables["signal"], writes, edges - origin, origin)
+    stream = [0] * origin + [value for value, _ in outputs]
+    return stream, release, issues, landing
+
+
+def check_top_case(path, tables, rng):
+    # Check the file against fresh runs of the path with random latencies,
+    # and see the check fail on wrong output
+    words = read_top_words(path)
+    if words != [w & 0xFFFF for w in top_words(tables)]:
+        raise AssertionError("%s does not read back" % path)
+    runs = 24
+    for _ in range(runs):
+        stream, release, issues, _ = top_scenario(tables, rng)
+        fault = top_bench(words, stream, release, issues)
+        if fault:
+            raise AssertionError("%s: the bench steps fail on the model: %s" % (path, fault))
+    targets = tables["targets"]
+    faults = []
+    stream, release, issues, landing = top_scenario(tables, rng)
+    middle = landing + tables["offsets"][-1] + tables["lengths"][-1] // 2
+    for label, edge in (("block", middle), ("steady", len(stream) - 5)):
+        wrong = list(stream)
+        wrong[edge] += 1
+        faults.append((label, top_bench(words, wrong, release, issues)))
+    stream, release, issues, _ = top_scenario(tables, rng, targets[:-1] + (targets[-1] + 1,))
+    faults.append(("target", top_bench(words, stream, release, issues)))
+    stream, release, issues, _ = top_scenario(tables, rng, targets[:-1] + (None,))
+    faults.append(("no write", top_bench(words, stream, release, issues)))
+    for label, fault in faults:
+        if fault is None:
+            raise AssertionError("%s: the bench steps miss a wrong stream (%s)" % (path, label))
+    print("checked %s: %d runs with random latencies pass, %d wrong streams fail" % (
+        path, runs, len(faults)))
+
+
+def top_header(path, note, tables):
+    targets = tables["targets"]
+    lengths = tables["lengths"]
+    layout = top_layout(targets, lengths)
+    last = TOP_PERIOD - 1
+    if len(targets) == 1:
+        writes = "DELAY_SET (0x04) = 0x%03X" % targets[0]
+    else:
+        writes = "DELAY_SET (0x04) = 0x%03X, then " % targets[0]
+        writes += ", then ".join("DELAY_SET = 0x%03X once block %d has ended" % (t, w + 1)
+                                 for w, t in enumerate(targets[1:]))
+    lines = [
+        "Generated by python3 model/realtime.py --write-top tests/cases, do not edit",
+        "Top level, %s" % note,
+        "Register writes: %s, with CONTROL (0x02) left at 0" % writes,
+        "Words are 16 bits. Word 0 is the input period P = %d and word 1 the number of writes W = %d." % (
+            TOP_PERIOD, len(targets)),
+        "Write w has three words from word 3w - 1: its DELAY_SET value, its block length L and its departure offset.",
+        "Words %d to %d hold adc_pu_data for b mod P = 0 to %d in bits 13:0." % (
+            layout["input"], layout["input"] + last, last),
+        "Steady dac_data for b mod P = 0 to %d: %s." % (last, ", ".join(
+            "at D = 0x%03X from word %d" % (level, start)
+            for level, start in zip((0,) + targets, layout["steady"]))),
+    ]
+    for index, (start, length) in enumerate(zip(layout["blocks"], lengths)):
+        lines.append("Write %d: L = %d, block r from word %d + %dr holds dac_data after edges d to d + %d when d mod P = r." % (
+            index + 1, length, start, length, length - 1))
+    lines += [
+        "Bench steps, with b counting every clk_smp edge from the first:",
+        "1. Before every edge b, reset included, drive adc_pu_data with input word b mod P and adc_km_data and adc_turn with 0.",
+        "2. With rst_smp_n high first at edge R, dac_data is 0 after edges R to R + %d and leaves 0 by edge R + %d." % (
+            STARTUP_CYCLES - 1, TOP_LOCK_EDGES - 1),
+        "   From that edge on, dac_data after edge b equals steady word b mod P at D = 0x000.",
+        "3. Then write DELAY_SET. The departure d is the first edge from the rise of that write's cfg_req at which",
+        "   dac_data differs from the steady stream. It comes within %d edges of cfg_req rising." % TOP_TIMEOUT,
+        "   dac_data after edges d to d + L - 1 equals block d mod P of the write, word by word.",
+        "4. From edge d + L on, dac_data equals the steady stream at the new target. The next write waits for edge d + L.",
+    ]
+    for index, offset in enumerate(tables["offsets"]):
+        lines.append("Write %d departs %d edges after the edge that loads its target into the delay line." % (
+            index + 1, offset))
+    return ["// " + line if line else "//" for line in lines]
+
+
+def write_top_case(folder, name, seed, targets, note):
+    rng = random.Random(seed)
+    for _ in range(TOP_SEEDS):
+        signal = periodic_signal(rng)
+        try:
+            tables = top_tables(signal, targets)
+            break
+        except TopCaseError:
+            continue
+    else:
+        raise RuntimeError("no input for case %s in %d tries" % (name, TOP_SEEDS))
+    path = os.path.join(folder, "realtime_top_%s.txt" % name)
+    lines = top_header(path, note, tables)
+    lines.append("// period, writes, then value, block length and departure offset of each write")
+    lines += chunked(top_words(tables)[:2 + 3 * len(targets)])
+    lines.append("// input")
+    lines += chunked(tables["signal"])
+    for level, stream in zip((0,) + tuple(targets), tables["steady"]):
+        lines.append("// steady, D = 0x%03X" % level)
+        lines += chunked(stream)
+    for index, block in enumerate(tables["blocks"]):
+        for residue in range(TOP_PERIOD):
+            lines.append("// write %d, d mod P = %d" % (index + 1, residue))
+            lines += chunked(block[residue])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    words = top_layout(targets, tables["lengths"])["words"]
+    print("wrote %s, %d words" % (path, words))
+    check_top_case(path, tables, rng)
+
+
+def chunked(values):
+    return [" ".join(hex_field(v, 4) for v in values[i:i + 16]) for i in range(0, len(values), 16)]
+
+
+def write_top_cases(folder):
+    os.makedirs(folder, exist_ok=True)
+    for name, seed, targets, note in TOP_CASES:
+        write_top_case(folder, name, seed, targets, note)
+
+
 # Coefficient table module
 
 def write_rom(path):
@@ -670,13 +1027,15 @@ def print_trace(start, end):
 def main():
     parser = argparse.ArgumentParser(description="Real-time path reference model")
     parser.add_argument("--write", metavar="FOLDER", help="write the test cases into FOLDER")
+    parser.add_argument("--write-top", metavar="FOLDER", help="write only the top-level cases into FOLDER")
     parser.add_argument("--rom", metavar="FILE", help="write the coefficient table module")
     parser.add_argument("--bound", action="store_true", help="compute the falling-step error bound")
     parser.add_argument("--table", action="store_true", help="print the coefficient table")
     parser.add_argument("--trace", nargs=2, type=int, metavar=("FIRST", "LAST"),
                         help="print the windows of the edges FIRST to LAST of a short slew")
     arguments = parser.parse_args()
-    if not (arguments.write or arguments.rom or arguments.bound or arguments.table or arguments.trace):
+    if not (arguments.write or arguments.write_top or arguments.rom or arguments.bound or arguments.table
+            or arguments.trace):
         parser.error("nothing to do")
     if arguments.table:
         print_table()
@@ -684,6 +1043,9 @@ def main():
         write_rom(arguments.rom)
     if arguments.write:
         write_cases(arguments.write)
+        write_top_cases(arguments.write)
+    if arguments.write_top:
+        write_top_cases(arguments.write_top)
     if arguments.trace:
         print_trace(*arguments.trace)
     if arguments.bound and not error_bound(print):
