@@ -1,0 +1,483 @@
+# Clock insertion delay and skew
+
+# Limits in ns
+# Pin-fed clocks aim at 2.7 ns. The tolerance of 0.1 ns allows for the
+# difference between the tree builder's estimate and the extracted wires.
+set pin_fed_target 2.7
+set pin_fed_tolerance 0.1
+set divided_ceiling 3.2
+set domain_skew_limit 0.6
+set crossing_skew_limit 0.5
+set derate_percent 5
+set paths_per_group 200000
+
+set domains {clk_smp clk_half clk_q clk_cfg}
+set pin_fed {clk_smp clk_cfg}
+set synchronous {clk_smp clk_half clk_q}
+
+# Clock-generation group inside the clock block
+# The divider registers and their own reset synchronizer generate clocks and
+# share no data path, so they are listed apart from the clk_smp sinks.
+set generation_patterns {
+  divider_reset {^u_clocks[./]u_divider_reset_sync[./]}
+  half_divider {^u_clocks[./][^./]*half_divided}
+  quarter_divider {^u_clocks[./][^./]*quarter_divided}
+}
+
+set misses 0
+proc miss {text} {
+  global misses
+  incr misses
+  puts "clock_report: MISS $text"
+}
+
+# Check the inputs
+foreach name {DEF SPEF LIB LEF SDC CORNER OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "clock_report: environment variable $name is not set"
+  }
+}
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} {
+  error "clock_report: CORNER must be slow or fast, not $corner"
+}
+foreach file [concat $::env(DEF) $::env(SPEF) $::env(LIB) $::env(LEF) $::env(SDC)] {
+  if {![file readable $file]} {
+    error "clock_report: cannot read $file"
+  }
+}
+puts "clock_report: corner $corner, layout $::env(DEF)"
+
+# Read the layout and its parasitics
+foreach lef $::env(LEF) {
+  read_lef $lef
+}
+foreach lib $::env(LIB) {
+  read_liberty $lib
+}
+read_def $::env(DEF)
+set ::clock_tree_built 1
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+foreach clock $domains {
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    error "clock_report: clock $clock is not defined by $::env(SDC)"
+  }
+}
+
+# Check that every clock net has parasitics
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "clock_report: cannot read the parasitic annotation report"
+}
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set bare_clock_nets 0
+foreach line [split $annotation "\n"] {
+  set driver [string trim $line]
+  if {$driver eq "" || [string match "Found *" $driver]} {
+    continue
+  }
+  set pin [get_pins -quiet $driver]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $driver] ne ""} {
+    set net [get_nets -quiet $driver]
+  } else {
+    error "clock_report: cannot read annotation line '$line'"
+  }
+  if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+    puts "clock_report: clock net [get_full_name $net] has no parasitics"
+    incr bare_clock_nets
+  }
+}
+puts "clock_report: [dict size $clock_nets] clock nets, $unannotated unannotated drivers, $bare_clock_nets on clock nets"
+if {$bare_clock_nets > 0} {
+  miss "$bare_clock_nets clock nets without parasitics"
+}
+
+# Set the derate that the specification names
+proc apply_derate {percent} {
+  set early [expr {1.0 - $percent / 100.0}]
+  set late [expr {1.0 + $percent / 100.0}]
+  set_timing_derate -early -cell_delay $early
+  set_timing_derate -late -cell_delay $late
+  set_timing_derate -early -net_delay $early
+  set_timing_derate -late -net_delay $late
+}
+
+# Latency of the clock's rising edge at a pin
+# The smaller of the two arrivals belongs to the rising source edge, whether
+# or not the tree inverts it, since every latency is below half a period.
+proc latency {pin min_max} {
+  set rise [get_property $pin arrival_${min_max}_rise]
+  set fall [get_property $pin arrival_${min_max}_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    error "clock_report: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {min($rise, $fall)}]
+}
+
+# Collect the register and macro clock sinks
+proc collect_sinks {} {
+  global generation_patterns
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    set kind register
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      set kind macro
+    }
+    set group ""
+    foreach {role pattern} $generation_patterns {
+      if {[regexp $pattern $inst_name]} {
+        set group $role
+      }
+    }
+    dict set sinks $name [dict create pin $pin clocks $clocks kind $kind group $group \
+      early [latency $pin min] late [latency $pin max]]
+  }
+  return $sinks
+}
+
+# Find the launch register's clock pin on a path's list of pins
+proc first_register_clock {pins} {
+  set index 0
+  foreach pin $pins {
+    if {[get_property $pin is_register_clock]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Find the pin that drives a clock pin
+# Behind a cell output this is the one input whose arc the constants leave
+# enabled, so a divided clock leads through its divider register and clock
+# mux to the clk_smp tree.
+proc clock_parent {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[get_property $pin direction] eq "input"} {
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction==input"]
+    }
+    if {[llength $driver] != 1} {
+      error "clock_report: net [get_full_name $net] has [llength $driver] drivers"
+    }
+    return $driver
+  }
+  set candidates {}
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+    if {[sta::pin_sim_logic_value $input] ne "X"} {
+      continue
+    }
+    foreach edge [get_timing_edges -from $input -to $pin] {
+      if {![$edge is_disabled_constant] && ![$edge is_disabled_constraint]
+          && ![$edge is_disabled_preset_clear] && ![$edge is_disabled_cond_default]} {
+        lappend candidates $input
+        break
+      }
+    }
+  }
+  if {[llength $candidates] > 1} {
+    set clocked {}
+    foreach input $candidates {
+      if {[llength [get_property $input clocks]] > 0} {
+        lappend clocked $input
+      }
+    }
+    set candidates $clocked
+  }
+  if {[llength $candidates] != 1} {
+    error "clock_report: cannot trace the clock back from [get_full_name $pin]"
+  }
+  return [lindex $candidates 0]
+}
+
+# List the pins from a clock pin back to the clock's port
+set chains [dict create]
+proc clock_chain {pin} {
+  global chains
+  set name [get_full_name $pin]
+  if {[dict exists $chains $name]} {
+    return [dict get $chains $name]
+  }
+  if {[string first "/" $name] < 0} {
+    set chain [list $pin]
+  } else {
+    set parent [clock_parent $pin]
+    if {$parent eq ""} {
+      set chain [list $pin]
+    } else {
+      set chain [linsert [clock_chain $parent] 0 $pin]
+    }
+  }
+  dict set chains $name $chain
+  return $chain
+}
+
+# Read the launch and capture clock pins of paths
+# Further timing queries may update the timer and free the path objects, so
+# the pins are read at once.
+proc path_records {ends} {
+  global paths_per_group
+  if {[llength $ends] >= $paths_per_group} {
+    error "clock_report: a search reached $paths_per_group paths, coverage incomplete"
+  }
+  set records {}
+  foreach end $ends {
+    set data_pins [[$end path] pins]
+    set launch_index [first_register_clock $data_pins]
+    set target [$end target_clk_path]
+    if {$launch_index < 0 || $target eq "NULL"} {
+      set launch_pin ""
+      set capture_pin ""
+    } else {
+      set launch_pin [lindex $data_pins $launch_index]
+      set capture_pin [$target pin]
+    }
+    lappend records [list [$end min_max] $launch_pin $capture_pin [$end pin]]
+  }
+  return $records
+}
+
+# Measure launch and capture skew on every crossing path
+# The worst path to each crossing endpoint names the endpoints, their fan-in
+# names the launch registers, and a search from each launch register gives
+# its path to every endpoint that it reaches, so each pair of launch and
+# capture registers is judged once for setup and once for hold. Where the two
+# clock paths part, the difference of late and early arrivals is the common
+# path pessimism, credited as the timer does.
+proc crossing_skews {sinks label report} {
+  global synchronous paths_per_group
+  set rows {}
+  set port_paths 0
+  foreach launch $synchronous {
+    foreach capture $synchronous {
+      if {$launch eq $capture} {
+        continue
+      }
+
+      # Find the crossing endpoints and their launch registers
+      set endpoints [path_records [find_timing_paths -from [get_clocks $launch] \
+        -to [get_clocks $capture] -path_delay min_max -endpoint_path_count 1 \
+        -group_path_count $paths_per_group]]
+      set starts [dict create]
+      foreach record $endpoints {
+        lassign $record min_max launch_pin capture_pin end_pin
+        if {$launch_pin eq ""} {
+          incr port_paths
+          continue
+        }
+        foreach pin [get_fanin -to $end_pin -startpoints_only -flat] {
+          set name [get_full_name $pin]
+          if {[dict exists $sinks $name] && $launch in [dict get $sinks $name clocks]} {
+            dict set starts $name $pin
+          }
+        }
+      }
+
+      # Search from each launch register
+      set records {}
+      dict for {name pin} $starts {
+        lappend records {*}[path_records [find_timing_paths -from $pin -to [get_clocks $capture] \
+          -path_delay min_max -endpoint_path_count 1 -group_path_count $paths_per_group]]
+      }
+
+      set worst 0.0
+      set count 0
+      foreach record $records {
+        lassign $record min_max launch_pin capture_pin end_pin
+        if {$launch_pin eq ""} {
+          error "clock_report: a path from a launch register has no launch or capture clock"
+        }
+        set launch_name [get_full_name $launch_pin]
+        set capture_name [get_full_name $capture_pin]
+        set end_name [get_full_name $end_pin]
+        if {![dict exists $sinks $launch_name] || ![dict exists $sinks $capture_name]} {
+          error "clock_report: path $launch_name to $capture_name ends on a pin that is no clock sink"
+        }
+
+        # Find the last pin that both clock paths share
+        set capture_chain [dict create]
+        foreach pin [clock_chain $capture_pin] {
+          dict set capture_chain [get_full_name $pin] 1
+        }
+        set crpr 0.0
+        foreach pin [clock_chain $launch_pin] {
+          set name [get_full_name $pin]
+          if {[dict exists $capture_chain $name]} {
+            if {[string first "/" $name] >= 0} {
+              set crpr [expr {[latency $pin max] - [latency $pin min]}]
+            }
+            break
+          }
+        }
+
+        if {$min_max eq "max"} {
+          set launch_latency [dict get $sinks $launch_name late]
+          set capture_latency [dict get $sinks $capture_name early]
+          set skew [expr {$capture_latency - $launch_latency + $crpr}]
+        } else {
+          set launch_latency [dict get $sinks $launch_name early]
+          set capture_latency [dict get $sinks $capture_name late]
+          set skew [expr {$capture_latency - $launch_latency - $crpr}]
+        }
+        puts $report [format "path %s %s %s -> %s %s launch %.3f capture %.3f crpr %.3f skew %.3f" \
+          $label $min_max $launch_name $capture_name $end_name $launch_latency $capture_latency $crpr $skew]
+        if {abs($skew) > abs($worst)} {
+          set worst $skew
+        }
+        incr count
+      }
+      set crossing_endpoints [llength [lsort -unique [lmap record $endpoints {get_full_name [lindex $record 3]}]]]
+      lappend rows [list $launch $capture $crossing_endpoints [dict size $starts] $count $worst]
+    }
+  }
+  return [list $rows $port_paths]
+}
+
+set report [open $::env(OUT) w]
+puts $report "clock report, corner $corner, layout $::env(DEF)"
+
+# Measure with the derate
+apply_derate $derate_percent
+set sinks [collect_sinks]
+lassign [crossing_skews $sinks "derated" $report] derated_rows derated_skipped
+
+# Measure without it
+unset_timing_derate
+set sinks [collect_sinks]
+lassign [crossing_skews $sinks "nominal" $report] nominal_rows nominal_skipped
+
+# Sort the sinks into domains and the generation group
+set members [dict create]
+set generation {}
+set unclocked 0
+dict for {name sink} $sinks {
+  set clocks [dict get $sink clocks]
+  set latency [dict get $sink late]
+  puts $report [format "sink %s %s %s %s %.3f" $name [join $clocks ","] [dict get $sink kind] \
+    [expr {[dict get $sink group] eq "" ? "-" : [dict get $sink group]}] $latency]
+  if {[dict get $sink group] ne ""} {
+    lappend generation [list [dict get $sink group] $name $clocks $latency]
+    continue
+  }
+  if {[llength $clocks] == 0} {
+    incr unclocked
+    continue
+  }
+  if {[llength $clocks] > 1} {
+    puts "clock_report: $name is reached by [join $clocks {, }], counted in each"
+  }
+  foreach clock $clocks {
+    dict lappend members $clock [list $name [dict get $sink kind] $latency]
+  }
+}
+if {$unclocked > 0} {
+  puts "clock_report: $unclocked register clock pins reached by no clock, left out"
+}
+
+# List the clock-generation group
+puts "clock_report: clock-generation group"
+foreach entry [lsort -index 1 $generation] {
+  lassign $entry role name clocks latency
+  puts [format "  %-16s %-60s %-8s %6.3f ns" $role $name [join $clocks ","] $latency]
+}
+foreach {role pattern} $generation_patterns {
+  if {[lsearch -index 0 $generation $role] < 0} {
+    error "clock_report: no register of the clock-generation group matches $role ($pattern)"
+  }
+}
+
+# Judge insertion delay and skew in each domain
+puts "clock_report: insertion delay at the $corner corner, without derate"
+puts [format "  %-9s %9s %7s %7s %7s %7s %7s" clock registers macros min mean max skew]
+foreach clock $domains {
+  if {![dict exists $members $clock]} {
+    error "clock_report: clock $clock reaches no register or macro"
+  }
+  set latencies {}
+  set macros 0
+  set worst_sink ""
+  foreach member [dict get $members $clock] {
+    lassign $member name kind latency
+    lappend latencies $latency
+    if {$kind eq "macro"} {
+      incr macros
+    }
+    if {$worst_sink eq "" || $latency > [lindex $worst_sink 1]} {
+      set worst_sink [list $name $latency]
+    }
+  }
+  set count [llength $latencies]
+  set minimum [tcl::mathfunc::min {*}$latencies]
+  set maximum [tcl::mathfunc::max {*}$latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
+  set skew [expr {$maximum - $minimum}]
+  puts [format "  %-9s %9d %7d %7.3f %7.3f %7.3f %7.3f" $clock [expr {$count - $macros}] $macros \
+    $minimum $mean $maximum $skew]
+  puts $report [format "domain %s sinks %d macros %d min %.3f mean %.3f max %.3f skew %.3f" \
+    $clock $count $macros $minimum $mean $maximum $skew]
+
+  if {$skew > $domain_skew_limit} {
+    miss [format "%s skew %.3f ns over %.1f ns" $clock $skew $domain_skew_limit]
+  }
+  if {$corner eq "slow"} {
+    if {$clock in $pin_fed} {
+      set ceiling [expr {$pin_fed_target + $pin_fed_tolerance}]
+    } else {
+      set ceiling $divided_ceiling
+    }
+    if {$maximum > $ceiling} {
+      miss [format "%s insertion delay %.3f ns at %s over %.1f ns" $clock $maximum \
+        [lindex $worst_sink 0] $ceiling]
+    }
+  }
+}
+
+# Judge the crossing paths
+foreach label {derated nominal} {
+  set rows [set ${label}_rows]
+  set skipped [set ${label}_skipped]
+  puts "clock_report: launch and capture skew on crossing paths, $label"
+  puts [format "  %-9s %-9s %9s %9s %7s %7s" launch capture endpoints launchers paths worst]
+  foreach row $rows {
+    lassign $row launch capture endpoints launchers count worst
+    puts [format "  %-9s %-9s %9d %9d %7d %7.3f" $launch $capture $endpoints $launchers $count $worst]
+    puts $report [format "crossing %s %s %s endpoints %d launchers %d paths %d worst %.3f" \
+      $label $launch $capture $endpoints $launchers $count $worst]
+    if {abs($worst) > $crossing_skew_limit} {
+      miss [format "%s to %s skew %.3f ns over %.1f ns (%s)" $launch $capture $worst \
+        $crossing_skew_limit $label]
+    }
+  }
+  if {$skipped > 0} {
+    puts "clock_report: $skipped $label crossing paths start or end at a port, left out"
+  }
+}
+close $report
+
+if {$misses > 0} {
+  puts "clock_report: FAIL, $misses misses at the $corner corner"
+  exit 1
+}
+puts "clock_report: PASS at the $corner corner"
