@@ -1,0 +1,479 @@
+Floorplan
+=========
+
+The aligner is laid out flat as one block, ``pkda``, with its eight SRAMs
+placed by hand and its standard cells placed around them. The floorplan
+follows the data flow. The real-time path runs along the south edge from the
+ADC pins on the west to the DAC pins on the east, and the analysis chain
+(snapshot buffers, lag MACs, accumulator banks, DFT and analyzer) fills the
+area above it. This document shows how the outline, the keep-out, the macro
+and pin positions, the power grid and the clock trees are derived, and which
+script builds each of them.
+
+Layout steps
+------------
+
+Each step is a script in ``flow/`` that reads the database of the step before
+it and saves its own under ``build/pkda/``, with a DEF beside it for pictures
+and checks. You restart from the step whose script or input changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Saves
+     - Work
+   * - floorplan
+     - ``floorplan.tcl``
+     - ``1_floorplan``
+     - outline, rows, tracks, keep-out, macros, pins
+   * - scan swap
+     - ``scan_swap.tcl``
+     - ``2_scan_swap``
+     - plain flops become scan flops
+   * - power grid
+     - ``pdn.tcl``
+     - ``3_pdn``
+     - rails, stripes, SRAM straps, supply pins
+   * - placement
+     - ``place.tcl``
+     - ``4_place``
+     - global placement, repair of slew and load, legal placement
+   * - scan stitching
+     - ``scan_stitch.tcl``
+     - ``5_scan_stitch``
+     - eight chains by location, lockup latches, scan enable tree
+   * - clock trees
+     - ``cts.tcl``
+     - ``6_cts``
+     - trunks, trees, insertion delay, setup and hold repair
+   * - routing
+     - ``route.tcl``
+     - ``7_route``
+     - global route, antenna repair, fill, detailed route
+   * - final views
+     - ``finish.tcl``
+     - ``8_finish``
+     - DEF, netlist, parasitics of both corners
+
+``design.tcl`` holds what every step shares: the kit's paths, the SRAM
+masters, the timing views of each corner and the queries that name each
+register's clock and find the synchronizers. ``merge_gds.py`` streams the
+final DEF to GDS with the cells' and SRAMs' own layouts, and
+``check_floorplan.tcl`` holds the placed design to the targets below.
+
+The scripts take their paths from the environment that the Makefile sets:
+``BUILD_DIR``, ``FUNC_SDC``, ``PLATFORM_DIR`` and ``THREADS``. The kit comes
+from ``PDK_ROOT``.
+
+Outline
+-------
+
+The outline is a rectangle 1.6 times as wide as it is high. Its size follows
+from the utilization target of 52%, which is defined as the standard-cell area
+at placement (after the scan swap and before the clock tree) over the core
+area less the macros and the keep-out.
+
+The cell area at placement is not known when the floorplan is made, so the
+floorplan step predicts it from the synthesized netlist. Each plain flop that
+becomes a scan flop grows by 3.84 um (14.5 um2), and placement adds 7% more on
+top of that: a tie cell for each tied pin, buffers from the repair of slew and
+load, port buffers, the scan enable tree and the lockup latches. The 7% was
+measured on the first synthesis and held on the next one.
+
+With a die of 1.6 H by H, core margins of mx = 7.68 um and my = 7.56 um, and
+the keep-out of a fifth of the width by a quarter of the height, the free area
+is
+
+    A_free = 1.52 H^2 - (2.88 my + 1.75 mx) H + 3 mx my
+
+``floorplan.tcl`` sets A_free equal to the predicted cell area divided by
+0.52, solves for H, and rounds the core to whole rows (3.78 um) and sites
+(0.48 um). The margins are whole rows and sites, so the rows and the routing
+tracks stay on the cells' grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - First synthesis
+     - Current synthesis
+   * - Cells and flops of the netlist
+     - 35,438 and 4,519
+     - 34,071 and 4,165
+   * - Standard-cell area of the netlist
+     - 515,070 um2
+     - 488,435 um2
+   * - Scan swap
+     - 65,594 um2
+     - 60,456 um2
+   * - Predicted area at placement
+     - 621,311 um2
+     - 587,313 um2
+   * - Macro area
+     - 485,929 um2
+     - 485,929 um2
+   * - Die
+     - 1705.44 x 1065.96 um
+     - 1669.44 x 1043.28 um (272 rows of 3,446 sites)
+   * - Keep-out
+     - 341.28 x 266.70 um
+     - 334.08 x 260.82 um
+   * - Area at placement, measured
+     - 621,969 um2
+     - 587,996 um2
+   * - Utilization at placement, measured
+     - 51.7%
+     - 51.9%
+
+The figures below are those of the current synthesis. The first estimate
+(540,000 um2 of cells at placement, a die of about 1,610 x 1,006 um) was low
+by 9%. The outline is set from the netlist at RTL freeze and does not change
+after, so later RTL changes move the utilization, not the die.
+
+Keep-out
+--------
+
+The chip's process monitor takes the south-west corner of the outline, a
+fifth of the width by a quarter of the height, rounded up to the site and
+track grid. It holds no cells and no wires on Metal1 to Metal5. The floorplan
+step draws a placement blockage over it and routing blockages on Metal1 to
+Metal5, all from the die's corner, and cuts the rows there. The power grid
+stops its Metal1 rails and Metal5 stripes at the keep-out, so only the
+TopMetal1 stripes cross it.
+
+Regions
+-------
+
+The regions are not fenced. The macro positions and the pins set them, and
+the placer fills them from the netlist's connections. Their sizes come from
+the synthesis, where the real-time path has 54,089 um2 of cells, the
+correlator (snapshot control, lag MACs, banks and DFT) most of the rest, and
+the analyzer and register file about a tenth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - input region
+     - west edge, y 261 to 340, above the keep-out
+     - ADC and clock pins, input registers, divider, reset synchronizers
+   * - south band
+     - east of the keep-out, up to y = 225
+     - delay memory, tap line and multipliers above its pins, adder tree
+       and output stages running east to the DAC pins
+   * - snapshot region
+     - west side, y 340 to 859
+     - the two snapshot buffers and the channel between them
+   * - centre
+     - x 410 to 817
+     - lag MAC array, between the snapshot channel and the banks
+   * - bank region
+     - north-east, x 817 to 1601, y 601 to 1032
+     - four accumulator banks in two facing pairs, read-modify-write logic
+       in their channels, DFT beside them
+   * - analyzer region
+     - east, y 225 to 601
+     - harmonic store, analyzer on clk_q
+   * - register port
+     - north edge, west of the banks
+     - register port pins, port bridge, register file
+
+The south band is sized so that the real-time cells fit it at 52% beside the
+delay memory:
+
+    band height = (A_realtime / 0.52 + A_delay_memory) / band width
+
+With 54,089 um2 of cells and a band width of 1,328 um this gives 122 um,
+less than the delay memory's own height plus an 80 um channel for its pins,
+so the band ends 80 um above the memory at y = 225 um.
+
+Macros
+------
+
+Every SRAM has its signal pins on the lower edge on Metal2 and its supplies
+on Metal4. Macros are placed only in R0 (pins facing south) or MX (pins
+facing north), so the pins stay horizontal on the edge that faces the logic.
+The floorplan step finds each macro by its master and instance name and
+places it on the site and row grid, which is also on the 5 nm manufacturing
+grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+     - Reason
+   * - delay memory (256x16, 420 x 137 um)
+     - MX
+     - against the keep-out, on the south core edge
+     - its read data feeds the tap line and the eight multipliers directly
+       above its pins; against the keep-out no strip of rows is left too
+       narrow for the grid
+   * - pickup snapshot buffer (512x16, 403 x 220 um)
+     - MX
+     - west core edge, above the input region
+     - written from the input registers below, read by the lag MACs across
+       the channel
+   * - kicker snapshot buffer (512x16)
+     - R0
+     - west core edge, 80 um above the pickup buffer
+     - faces the pickup buffer across a shared channel that runs east
+   * - banks 0 and 1 (64x64, 784 x 64 um each)
+     - MX, R0
+     - 60 um from the east core edge, facing across an 80 um channel
+     - each pair shares the channel of its read-modify-write logic
+   * - banks 2 and 3
+     - MX, R0
+     - above banks 0 and 1, bank 3 on the north core edge
+     - the pairs meet back to back, 15 um apart
+   * - harmonic store (256x32, 417 x 119 um)
+     - MX
+     - east core edge, on top of the south band
+     - pins face the analyzer between it and the banks
+
+The channels between facing macros are 80 um wide, the two 40 um halos that
+the kit's SRAMs need for their pins. The snapshot channel and the bank
+channels hold the logic that reads and writes both macros. With the banks on
+the east core edge, each bank channel could be entered only from the west,
+and global routing failed there (552 nets against 292 tracks at the mouth of
+the lower channel). The 60 um gap to the east edge opens the other end, and
+the design then routed without a violation.
+
+Pins
+----
+
+The pins are constrained to their edges and placed for least wire length
+within them, horizontal pins on Metal3 and vertical pins on Metal2, at least
+two tracks apart. All 110 pins lie outside the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ``adc_pu_data``, ``adc_km_data``, ``adc_turn``, ``clk_smp``, ``rst_smp_n``
+     - west
+     - from 5 um above the keep-out to 5 um below the pickup buffer
+   * - ``dac_data``
+     - east
+     - low, from 10 um above the core edge to 10 um below the top of the
+       south band
+   * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+     - north
+     - west of the banks
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - east of the delay memory
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, horizontal Metal5 stripes and
+vertical TopMetal1 stripes. Its supply pins are the TopMetal1 stripes, and
+nothing is drawn on TopMetal2, which belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Joined to
+   * - Metal1 rails
+     - 0.44
+     - 7.56
+     - TopMetal1, by via stacks at every crossing
+   * - Metal5 stripes
+     - 1.8
+     - 98.28 (26 rows)
+     - TopMetal1
+   * - TopMetal1 stripes (pins)
+     - 4.0
+     - 96
+     - Metal1 rails, Metal5 stripes and straps
+   * - Metal5 SRAM straps
+     - 2.2
+     - about 20, per band
+     - the SRAM's Metal4 pins, TopMetal1
+
+The Metal5 stripes lie halfway between two rails, so the via stacks from the
+rails to TopMetal1 never meet a stripe of the other net. Metal1 joins Metal5
+nowhere: the two run in parallel, and a via array along a rail would wall off
+Metal2 to Metal4 over its whole length.
+
+Each SRAM gets Metal5 straps of its own, placed from the positions of its
+Metal4 pins, since one uniform pitch cannot land on every band of every
+macro. The periphery supply ``VDD!`` runs over the lower third of each macro,
+the array supply ``VDDARRAY!`` over the rest, and ``VSS!`` over the whole
+height. ``pdn.tcl`` reads these bands from the macro's LEF through its
+orientation, spreads VDD straps about 20 um apart inside each VDD band, and
+puts VSS straps in the gaps. Both ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
+
+Grid pitch
+~~~~~~~~~~
+
+The pitch is sized for a static drop of 3% on each rail. The first synthesis
+reads about 100 mW at the slow corner with an activity of 0.2 on every input,
+an upper bound for this design, or 85 mA of cell current over 1.2 mm2 of free
+core, a current density J = 7.1e-8 A/um2.
+
+A Metal1 rail serves one row height h = 3.78 um and has a resistance r1 =
+0.135 / 0.44 = 0.31 ohm/um. Fed from both ends by TopMetal1 stripes of its own
+net a pitch P apart, it drops at most
+
+    dV1 = J h r1 P^2 / 8
+
+For 3% of 1.08 V (32 mV) P may reach 1.77 mm. At P = 96 um the rails drop
+0.1 mV.
+
+A TopMetal1 stripe collects J P per unit length and has r2 = 0.021 / 4.0 =
+0.0053 ohm/um. Fed by the chip at crossings a distance F apart, it drops at
+most
+
+    dV2 = J P r2 F^2 / 8
+
+Fed only at the block's north and south edges (F = 1066 um) this is 5 mV, or
+0.5%. At the chip's TopMetal2 crossings assumed in the integration notes it
+is under 1 mV.
+
+The drop therefore does not bind the pitch. The pitch of 96 um is set by the
+SRAMs and the rows instead: every SRAM, the narrowest being 403 um, is crossed
+by four stripes of each net, so each of its straps is fed at four places, and
+every strip of rows between macros holds stripes of both nets. A wider pitch
+would save little routing, since each stripe blocks about 4 um of Metal2 and
+Metal4 under it. Sign-off's static drop analysis confirms the figure on the
+routed layout.
+
+Scan chains
+-----------
+
+``scan_swap.tcl`` replaces every plain flop (``sg13g2_dfrbp``,
+``sg13g2_dfrbpq``) by its scan twin right after the floorplan, before the
+grid is built. Synchronizer stages and the clock dividers stay plain. A first
+stage is found as a register whose data comes from a tie cell (a reset
+synchronizer) or from a register on the other side of the asynchronous
+clk_cfg boundary, and whose output drives only data inputs of registers on its
+own clock. Those are the second stages. The dividers are the registers behind
+the source pins of the generated clocks. No chain can therefore end on a
+synchronizer's first stage.
+
+``scan_stitch.tcl`` stitches eight chains after placement. The scan flops of
+each clock are ordered by location, in bands 60 um high read alternately west
+to east and east to west, and the clocks follow each other in the order
+clk_smp, clk_half, clk_q, clk_cfg. The ordered list is cut into eight chains
+of equal length (519 flops), so three chains change
+clock tree. Each change gets a lockup latch (``sg13g2_dllrq_1``, RESET_B tied
+high) that is open while the launching clock is low. ``scan_en`` drives a
+buffer tree that groups the scan enable pins by eight, by location, level by
+level (519, 65, 9 and 2 buffers).
+
+Clock trees
+-----------
+
+All sinks of clk_smp, clk_half and clk_q are brought to between 2.5 and 2.7 ns
+at the slow corner, nominal delays without the derate for on-chip variation,
+and clk_cfg to 2.7 ns. The chip balances its ADC capture and DAC blocks
+against 2.7 ns, and landing the three synchronous clocks together keeps every
+crossing among them well under the 0.5 ns skew limit.
+
+The divided clocks start at the divider, so the divider's own delay comes
+before every divided sink. ``place.tcl`` therefore moves the clock generation
+cells (the divider's clock buffer, the divider flops, their reset synchronizer
+and logic, and the clock muxes) beside the ``clk_smp`` pin before the cells
+are legalized, and the ``clk_cfg`` mux beside the ``clk_cfg`` pin. The divider
+sits on its own early branch from the pin, at about 0.5 ns.
+
+``cts.tcl`` then
+
+1. puts every clk_smp sink behind a trunk buffer beside the pin, so that the
+   clk_smp tree can be delayed without delaying the divider;
+2. builds the four trees at a fanout of at most 8, the cells' own limit;
+3. measures the mean sink arrival of each clock, leaving out the SRAMs (which
+   the tree starts early by their internal clock delay) and the dividers;
+4. adds delay cells at each tree's root until its sinks reach 2.65 ns
+   (clk_cfg 2.7 ns);
+5. sets ``::clock_tree_built``, reads the SDC again, and repairs setup and
+   then hold, with 0.1 ns more hold margin at the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - As built (ns)
+     - Delay cells
+     - After the aim (ns)
+     - Routed and extracted (ns)
+   * - clk_smp
+     - 1.49
+     - 5
+     - 2.64
+     - 2.50 to 2.59
+   * - clk_half
+     - 2.79
+     - 0
+     - 2.79
+     - 2.67 to 2.91
+   * - clk_q
+     - 2.10
+     - 4
+     - 2.63
+     - 2.53 to 2.66
+   * - clk_cfg
+     - 0.77
+     - 8
+     - 2.72
+     - 2.75 to 2.76
+
+The first three columns are mean sink arrivals on placement estimates, the
+last the range over the register sinks on extracted wires, all nominal at the
+slow corner. The clk_half tree, with 1,805 register sinks spread over the
+correlator and the banks, is the longest as built: the divider and mux take
+1.1 ns and the tree 1.6 ns. It lands past the aim of 2.65 ns without any
+delay cell, and its latest sinks, in the bank channels, reach 2.91 ns on the
+extracted wires. That misses the window of 2.5 to 2.7 ns by 0.21 ns, though
+it stays well inside the 3.2 ns allowed behind the divider, and the widest
+spread between two synchronous clocks is 0.42 ns (clk_half at 2.91 ns against
+clk_smp at 2.50 ns). A shorter clk_half tree, from a root nearer its sinks'
+middle, is the next step here.
+
+Checks
+------
+
+``check_floorplan.tcl`` reads the placed DEF (``build/pkda/place.def``, or the
+file in ``CHECK_DEF``) and fails if any of these does not hold. A check that
+cannot run counts as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds when
+   * - aspect ratio
+     - the die is 1.6 to 1 within 0.5%
+   * - keep-out
+     - no cell enters it, a placement blockage covers it within the core,
+       routing blockages on Metal1 to Metal5 cover it, and no supply wire on
+       those layers enters it
+   * - utilization
+     - 52% within 1.5 points, as defined above
+   * - macros
+     - R0 or MX, on the 5 nm grid, inside the core
+   * - pins
+     - each port on its edge and span as in the table above
+   * - scan chains
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, none empty, every
+       scan flop on exactly one, no synchronizer stage or divider among them
+   * - routing layers
+     - the flow's scripts route signals on Metal1 to Metal5 only and draw no
+       grid on TopMetal2, and the layout has no supply wire there
+
+``make check_floorplan_bad`` runs the check on
+``tests/cases/floorplan_bad_keepout.def``, a small layout with the wrong
+aspect ratio, a cell in the keep-out, no blockages, a macro turned R90, pins
+on the wrong edges and no scan chains, and passes only when the check fails.

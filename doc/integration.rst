@@ -1,0 +1,154 @@
+Integration
+===========
+
+The chip carries two copies of the aligner, one for each cooling plane. Each
+copy is the hardened block ``pkda``, a rectangle 1.6 times as wide as it is
+high, with its signal pins on its four edges, its supply pins on TopMetal1 and
+nothing drawn on TopMetal2. This document tells you what the chip top must
+provide and what it can rely on when it places the block.
+
+Hand-off views
+--------------
+
+``make views`` builds the views below in ``build/pkda/views/`` from the final
+database. Every file is made from the same routed layout, and each timing
+view in a session with its own corner alone loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - layout
+     - ``final.gds``
+     - streamed with the cells' and SRAMs' own layouts
+   * - abstract
+     - ``pkda.lef``
+     - outline, pins, and obstructions on Metal1 to TopMetal1
+   * - timing models
+     - ``pkda_slow.lib``, ``pkda_fast.lib``
+     - slow (1.08 V, 125 C) and fast corners
+   * - netlist
+     - ``final.v``
+     - with the scan chains stitched
+   * - parasitics
+     - ``pkda.spef``
+     - for flat timing of the top
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the block's own modes, for reference
+
+Figures that rest on an SRAM's timing model are estimates of the kit's
+characterization, not of silicon.
+
+Outline and keep-out
+--------------------
+
+The current synthesis gives a die of 1669.44 x 1043.28 um. The outline is fixed at
+RTL freeze, and ``doc/floorplan.rst`` gives the rule that sets it.
+
+The south-west corner of the block, a fifth of its width by a quarter of its
+height (334.08 x 260.82 um), is kept free for the
+chip's process monitor. The block puts no cell there and no wire on Metal1 to
+Metal5. Only the block's own TopMetal1 supply stripes cross it, so the
+monitor must accept TopMetal1 above it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``clk_smp``, ``rst_smp_n``, ``adc_pu_data``, ``adc_km_data``, ``adc_turn``
+     - west
+     - Metal3
+     - above the keep-out, below the pickup snapshot buffer
+   * - ``dac_data``
+     - east
+     - Metal3
+     - lower quarter of the edge
+   * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
+     - north
+     - Metal2
+     - west of the accumulator banks
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - east of the delay memory
+
+Place the ADC capture block beside the west edge and the DAC block beside the
+lower east edge, where the pins are. Pin positions within each span are
+placed for the block's own wiring, so take them from the abstract.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
+``VSS``. Its pins are its TopMetal1 stripes, 4.0 um wide, running the full
+height of the core. They alternate ``VDD`` and ``VSS`` every 48 um, starting
+with ``VDD`` at x = 31.68 um from the block's west edge, so each net repeats
+every 96 um (18 ``VDD`` and 17 ``VSS`` stripes). In the 60 um strip between
+the banks and the east edge the grid adds short ``VDD`` pieces at x = 1631.66
+um, which are pins as well.
+
+The chip feeds the block from TopMetal2 straps that cross these stripes. The
+block's drop figures assume
+
+- horizontal TopMetal2 straps of each net, 10 um wide, 150 um apart per net,
+  over the whole block, with at least 5 um between neighbouring straps, as
+  the kit's rule for TopMetal2 lines over 5 um wide and running side by side
+  for over 50 um requires;
+- a TopVia2 array at every crossing of a strap with a block stripe of the same
+  net.
+
+With those feeds the block's own static drop is estimated at under 1 mV on
+each net, for an upper bound of 100 mW, and under 6 mV (0.5% of 1.08 V) even if
+the block were fed only at its north and south edges. The drops of block and chip add, so the chip's own grid keeps the
+rest of the specification's 3% on each rail. ``doc/floorplan.rst`` derives the
+block's figures.
+
+Clocks
+------
+
+Two clocks enter on pins, ``clk_smp`` and ``clk_cfg``. ``clk_half`` and
+``clk_q`` are divided inside the block and are not seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Aim at the slow corner (ns)
+     - Routed, nominal (ns)
+   * - ``clk_smp``
+     - 2.7 from the pin
+     - 2.50 to 2.59
+   * - ``clk_half``
+     - at most 3.2 from the ``clk_smp`` pin
+     - 2.67 to 2.91
+   * - ``clk_q``
+     - at most 3.2 from the ``clk_smp`` pin
+     - 2.53 to 2.66
+   * - ``clk_cfg``
+     - 2.7 from the pin
+     - 2.75 to 2.76
+
+The chip balances the ADC capture and DAC blocks against 2.7 ns of insertion
+delay behind the ``clk_smp`` pin. The port budgets of the block count from the
+mean clock arrival at its port registers, so a later or earlier tree inside
+the block shows up in the block's own slack, not in the chip's budget. The
+SRAMs are clocked up to 0.9 ns before the registers of their clock, by the
+internal clock delay that their models give. Check hold at the chip with the
+fast view.
+
+Scan
+----
+
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each about 519
+flops long, all shifted by ``clk_smp`` with ``test_mode`` and ``scan_en``
+high. Three chains cross from one clock tree to another through a lockup
+latch. The chip drives ``scan_en`` and ``test_mode`` low in functional mode.

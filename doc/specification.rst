@@ -1,0 +1,211 @@
+Pickup-to-kicker delay aligner
+==============================
+
+The aligner delays the pickup signal of one cooling plane so that the kicker
+fires in step with the beam, and it measures and corrects that delay itself.
+The chip carries two copies of the block, ``pkda``, one for each plane. It is
+built in IHP SG13G2 and closes timing at 115.2 MHz at the slow corner (1.08 V,
+125 C).
+
+Two 14-bit streams arrive on ``clk_smp`` from the ADC capture block: the pickup
+and the kicker monitor, one sample each per cycle, with a turn marker that is
+high for one sample in every 256. The pickup stream passes through a coarse
+delay memory and an 8-tap, 16-phase polyphase interpolator to the 16-bit
+kicker DAC output. Once per analysis frame the block takes a snapshot of both
+streams, correlates them over 256 lags, takes the cross-spectrum phase at up to
+127 revolution harmonics, fits the phase slope against harmonic and moves the
+programmed delay toward the target that you set through the register port.
+
+This document is the top of the specification. The chapters below give each
+part in full, and you verify the block from them and from the Interface
+chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chapter
+     - Contents
+   * - Interface
+     - ports, register map, register port protocol, requests that meet, resets
+   * - Real-time path
+     - input unit, delay line, interpolator, coarse steps, latency
+   * - Correlator
+     - snapshot buffers, lag multiply-accumulators, accumulator banks, DFT
+   * - Harmonic analyzer
+     - frame, phase, fit, division, steering, skipped updates
+   * - Clocks and resets
+     - divider, test bypass, generated clocks, insertion delay, reset lengths
+   * - Floorplan
+     - outline, keep-out, macros, pins, power grid, scan chains
+   * - Integration
+     - hand-off views and what the chip top must provide
+   * - Design review
+     - faults found in the plan, their fixes and the tests that cover them
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - clocks and resets
+     - ``pkda_clocks``
+     - clk_smp
+     - divider, test bypass muxes, reset synchronizers
+   * - real-time path
+     - ``pkda_realtime``
+     - clk_smp
+     - ADC input registers and turn counter (``pkda_input``), delay memory
+       and slew (``pkda_delay_line``), interpolator (``pkda_interp``)
+   * - correlator
+     - ``pkda_correlator``
+     - clk_smp and clk_half
+     - snapshot buffers (``pkda_snapshot``), ``LAG_MACS`` multiply-accumulators
+       (``pkda_lag_mac``), four 64x64 banks (``pkda_banks``), DFT engine
+       (``pkda_dft``)
+   * - analyzer
+     - ``pkda_analyzer``
+     - clk_q
+     - frame sequencer, CORDIC, fit sums, serial divider, steering, harmonic
+       store
+   * - register file
+     - ``pkda_regs``
+     - clk_q
+     - settings, results and the memory window
+   * - port bridge
+     - ``pkda_bridge``
+     - clk_cfg
+     - request/acknowledge port and its crossing to clk_q
+
+Every SRAM, clock mux and synchronizer is instantiated through a wrapper module
+of its own (``pkda_ram_*``, ``pkda_clock_mux``, ``pkda_clock_buf``,
+``pkda_sync``, ``pkda_reset_sync``). The block has no clock gates.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Port A
+     - Port B
+   * - delay memory
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - write, clk_smp
+     - read, clk_smp
+   * - pickup snapshot
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - write, clk_smp
+     - read, clk_half
+   * - kicker snapshot
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - write, clk_smp
+     - read, clk_half
+   * - accumulator banks 0 to 3
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - read and write, clk_half
+     -
+   * - harmonic store
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - read and write, clk_q
+     -
+
+The macros have no conflict handling, so the design never reads and writes one
+address of a macro in the same cycle. Their test inputs are tied inactive, and
+A_DLY and B_DLY are tied high, as the datasheets require.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - clk_smp
+     - pin ``clk_smp``
+     - 8.68
+     - 0.261
+   * - clk_half
+     - divider, clk_smp / 2
+     - 17.36
+     - 0.521
+   * - clk_q
+     - divider, clk_smp / 4
+     - 34.72
+     - 1.042
+   * - clk_cfg
+     - pin ``clk_cfg``, asynchronous
+     - 40.0
+     - 1.2
+
+The hold uncertainty is 50 ps on every clock. clk_smp, clk_half and clk_q are
+synchronous and are timed against each other, with no clock group or false
+path among them. Only clk_cfg is asynchronous, and it meets clk_q only in the
+port bridge. After every reset clk_half and clk_q rise on the same clk_smp edge.
+
+In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the
+scan shift mode ``shift``, both are 1, the clk_half, clk_q and clk_cfg trees are
+switched to the clk_smp pin, reset synchronizers are bypassed, and the eight
+scan chains shift at 20 MHz on ``clk_smp``.
+
+Sizing
+------
+
+The lag-MAC count ``LAG_MACS`` is the block's sizing parameter. The
+requirements accept 4 to 16, and the value whose cell count comes nearest the
+estimate of 31,000 cells is taken. The first synthesis at the slow corner with
+``LAG_MACS`` = 8 gave 34,071 cells, of which 2,171 are buffers, so 31,900 cells
+without buffers. The MAC array at 8 holds about 5,600 cells and scales with
+``LAG_MACS``, so 4 gives about 29,100 cells and 16 about 37,500. ``LAG_MACS``
+therefore stays at 8, and one snapshot's MAC pass takes 65,536 / 8 = 8,192
+half-rate cycles.
+
+Latency
+-------
+
+At zero programmed delay the DAC pins change 13 clk_smp cycles after the
+capture edge of the ADC input register, against the limit of 16 cycles that
+the beam transit less cabling leaves (139 ns). The Real-time path chapter
+gives the stage of each cycle.
+
+Limits of the design
+--------------------
+
+A falling coarse step of the delay needs 17 input samples for 16 outputs, and
+the 256x16 delay memory reads one sample a cycle, so one sample is never read.
+The output formed around that sample uses an estimate of it. For a full-scale
+sine up to harmonic 64 of the revolution frequency the estimated output lies
+within 293 LSB of the 16-bit output (0.89% of full scale). Above harmonic 64 the
+error grows quickly (42.7% of full scale at harmonic 80). Rising steps are
+exact. The Real-time path chapter derives the bound from the model.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - level and top module
+     - ``pkda``
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk_smp``, ``clk_half``, ``clk_q``, ``clk_cfg`` (in shift only
+       ``clk_smp``)
+   * - port prefixes
+     - ``adc_``, ``dac_``, ``cfg_``, ``scan_``
+   * - bench figures
+     - ``adc_to_dac_cycles`` at D = 0, ``snapshot_cycles`` (half-rate cycles
+       of one MAC pass), ``lag_macs``, ``update_cycles`` (quarter-rate cycles
+       between two delay updates)

@@ -1,0 +1,358 @@
+# Floorplan and scan check
+
+source [file dirname [info script]]/design.tcl
+set flow_dir [file dirname [info script]]
+set check_script [file tail [info script]]
+set layout_def $build_dir/place.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set layout_def $::env(CHECK_DEF)
+}
+puts "check_floorplan: reading $layout_def"
+
+# Read the kit and the placed design
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+read_def $layout_def
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set failures 0
+
+# Record one check's outcome
+# A check that cannot run counts as failed.
+proc check {name body} {
+  global failures
+  if {[catch {uplevel 1 $body} problem]} {
+    puts "check_floorplan: FAIL $name: $problem"
+    incr failures
+  } else {
+    puts "check_floorplan: pass $name"
+  }
+}
+
+# Check the outline
+check "aspect ratio 1.6" {
+  set ratio [expr {$die_width / $die_height}]
+  if {abs($ratio - 1.6) > 0.005} {
+    error [format "die %.2f x %.2f um is %.3f to 1" $die_width $die_height $ratio]
+  }
+}
+
+# Find the keep-out from the outline
+set keepout [list [$die xMin] [$die yMin] \
+  [expr {[$die xMin] + [$die dx] / 5}] [expr {[$die yMin] + [$die dy] / 4}]]
+
+# Tell whether a box enters the keep-out
+proc in_keepout {box} {
+  global keepout
+  lassign $keepout x1 y1 x2 y2
+  return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
+}
+
+# Tell whether a box covers an area given as a list
+proc covers {box area} {
+  lassign $area x1 y1 x2 y2
+  return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+}
+
+# Check that no cell lies in the keep-out
+check "no cell in the keep-out" {
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[in_keepout [$inst getBBox]]} {
+      lappend inside [$inst getName]
+    }
+  }
+  if {[llength $inside] > 0} {
+    error "[llength $inside] cells, such as [lindex $inside 0]"
+  }
+}
+
+# Check that blockages cover the keep-out
+check "placement blockage over the keep-out" {
+  set core [$block getCoreArea]
+  lassign $keepout x1 y1 x2 y2
+  set needed [list [expr {max($x1, [$core xMin])}] [expr {max($y1, [$core yMin])}] $x2 $y2]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    if {[covers [$blockage getBBox] $needed]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    error "no placement blockage covers the keep-out"
+  }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  check "$layer blockage over the keep-out" {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [covers $box $keepout]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      error "no routing blockage on $layer covers the keep-out"
+    }
+  }
+}
+
+# Check that no supply wire below TopMetal1 enters the keep-out
+check "grid clear of the keep-out below TopMetal1" {
+  set inside 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5} && [in_keepout $wire]} {
+          incr inside
+        }
+      }
+    }
+  }
+  if {$inside > 0} {
+    error "$inside supply shapes on Metal1 to Metal5"
+  }
+}
+
+# Check utilization as the floorplan defines it
+# Cells at placement over the core less macros and the keep-out, in a band of
+# 1.5 points around 52%.
+check "utilization 52%" {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && ![string match sg13g2_decap* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  lassign $keepout x1 y1 x2 y2
+  set overlap_x [expr {max(0, min($x2, [$core xMax]) - max($x1, [$core xMin]))}]
+  set overlap_y [expr {max(0, min($y2, [$core yMax]) - max($y1, [$core yMin]))}]
+  set free_area [expr {$core_area - $macro_area - double($overlap_x) * $overlap_y / $dbu / $dbu}]
+  set utilization [expr {100.0 * $cell_area / $free_area}]
+  puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, free core %.0f um2)" $utilization $cell_area $free_area]
+  if {abs($utilization - 52.0) > 1.5} {
+    error [format "%.1f%%" $utilization]
+  }
+}
+
+# Check the macros
+check "macro orientations R0 or MX, on the grid, in the core" {
+  set wrong {}
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend wrong "[$inst getName] is [$inst getOrient]"
+    }
+    if {[$box xMin] % 5 != 0 || [$box yMin] % 5 != 0} {
+      lappend wrong "[$inst getName] is off the 5 nm grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend wrong "[$inst getName] leaves the core"
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error [join $wrong "; "]
+  }
+}
+
+# Check that each port lies on its edge
+# West pins lie above the keep-out, DAC pins on the lower half of the east
+# edge, register port pins west of the banks and test pins east of the
+# keep-out.
+set bank_left [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set bank_left [expr {min($bank_left, [[$inst getBBox] xMin])}]
+  }
+}
+set pin_rules {
+  {adc_* west} {clk_smp west} {rst_smp_n west}
+  {dac_data* east}
+  {cfg_* north} {clk_cfg north} {rst_cfg_n north}
+  {test_mode south} {scan_* south}
+}
+check "pin sides" {
+  set wrong {}
+  foreach rule $pin_rules {
+    lassign $rule pattern side
+    set found 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      incr found
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      switch $side {
+        west {set ok [expr {$x <= [$die xMin] + 1000 && $y > [lindex $keepout 3]}]}
+        east {set ok [expr {$x >= [$die xMax] - 1000 && $y < [$die yMin] + [$die dy] / 2}]}
+        north {set ok [expr {$y >= [$die yMax] - 1000 && $x < $bank_left}]}
+        south {set ok [expr {$y <= [$die yMin] + 1000 && $x > [lindex $keepout 2]}]}
+      }
+      if {!$ok} {
+        lappend wrong "[$bterm getName] is not on the $side edge"
+      }
+    }
+    if {$found == 0} {
+      lappend wrong "no port matches $pattern"
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error "[llength $wrong] pins, such as [lindex $wrong 0]"
+  }
+}
+
+# Follow a scan path from a net to the next scan flop, latch or scan output
+# Buffers and delay cells are passed through; the result is the pin reached,
+# or the name of a scan output.
+proc next_on_chain {net} {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* [[[$iterm getInst] getMaster] getName]])} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set next [next_on_chain [[[$iterm getInst] findITerm X] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+# Check the eight scan chains
+check "eight scan chains" {
+  set chained [dict create]
+  set problems {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend problems "scan_in\[$chain\] is missing or open"
+      continue
+    }
+    set next [next_on_chain [$bterm getNet]]
+    set length 0
+    while {$next ne "" && [string match _*_p_odb__dbITerm $next]} {
+      set inst [$next getInst]
+      if {[dict exists $chained $inst]} {
+        lappend problems "[$inst getName] is on two chains"
+        break
+      }
+      dict set chained $inst $chain
+      if {[$next getMTerm] ne "NULL" && [[$next getMTerm] getName] eq "SCD"} {
+        incr length
+      }
+      set output [$inst findITerm Q]
+      if {[$output getNet] eq "NULL"} {
+        lappend problems "[$inst getName] has an open Q"
+        break
+      }
+      set next [next_on_chain [$output getNet]]
+    }
+    if {$next ne "scan_out\[$chain\]"} {
+      lappend problems "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]"
+    } elseif {$length == 0} {
+      lappend problems "chain $chain is empty"
+    } else {
+      puts "check_floorplan: chain $chain has $length flops"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+      lappend problems "[$inst getName] is on no chain"
+    }
+  }
+  if {[llength $problems] > 0} {
+    error "[llength $problems] problems, such as [lindex $problems 0]"
+  }
+}
+
+# Check that synchronizers and dividers stay out of the chains
+check "no chain through a synchronizer or divider" {
+  read_timing_views slow
+  read_sdc $func_sdc
+  set scanned {}
+  foreach inst [unscanned_registers [register_clocks]] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      lappend scanned [$inst getName]
+    }
+  }
+  if {[llength $scanned] > 0} {
+    error "[llength $scanned] scan flops, such as [lindex $scanned 0]"
+  }
+}
+
+# Check the routing layers that the flow sets
+# Signals stay on Metal2 to Metal5, and the grid draws nothing on TopMetal2.
+check "routing layers Metal1 to Metal5" {
+  set wrong {}
+  foreach script [glob $flow_dir/*.tcl] {
+    if {[file tail $script] eq $check_script} {
+      continue
+    }
+    set text [read [set file [open $script]]]
+    close $file
+    foreach {match low high} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)-(\S+)} $text] {
+      if {$low ni {Metal1 Metal2 Metal3 Metal4 Metal5} || $high ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        lappend wrong "[file tail $script] routes signals on $low to $high"
+      }
+    }
+    foreach {match layer} [regexp -all -inline {top_routing_layer\s+(\S+)} $text] {
+      if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        lappend wrong "[file tail $script] routes up to $layer"
+      }
+    }
+    if {[regexp {add_pdn_stripe[^\n]*TopMetal2} $text]} {
+      lappend wrong "[file tail $script] draws grid straps on TopMetal2"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+          lappend wrong "[$net getName] has a wire on TopMetal2"
+        }
+      }
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error [join [lsort -unique $wrong] "; "]
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,145 @@
+# Design files and corners
+
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set build_dir $::env(BUILD_DIR)
+set func_sdc $::env(FUNC_SDC)
+set_thread_count $::env(THREADS)
+
+# SRAM masters that the memory wrappers instantiate
+set sram_masters {
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Liberty file names of each corner
+set corner_stdcell(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner_stdcell(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_sram(slow) slow_1p08V_125C
+set corner_sram(fast) fast_1p32V_m55C
+
+# Read the cells and SRAMs of the given corners
+proc read_timing_views {corners} {
+  global corner_stdcell corner_sram sram_dir sram_masters
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_option {}
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option $corner_stdcell($corner)
+    foreach master $sram_masters {
+      read_liberty {*}$corner_option $sram_dir/lib/${master}_$corner_sram($corner).lib
+    }
+  }
+}
+
+# Read a saved stage with its timing views and wire values
+proc open_stage {name corners} {
+  global build_dir platform_dir func_sdc
+  read_db $build_dir/$name.odb
+  read_timing_views $corners
+  read_sdc $func_sdc
+  source $platform_dir/setRC.tcl
+}
+
+# Save a stage, with a DEF for pictures and checks
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+# Name the clock of each register by query
+proc register_clocks {} {
+  set clock_of [dict create]
+  foreach clock {clk_cfg clk_q clk_half clk_smp} {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![dict exists $clock_of $inst]} {
+        dict set clock_of $inst $clock
+      }
+    }
+  }
+  return $clock_of
+}
+
+# Find the cell that drives an instance's pin
+proc driver_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Find the registers that a register's output drives, if it drives only data inputs
+proc data_loads_of {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] ne "D"} {
+        return {}
+      }
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# Find the synchronizer stages and the clock dividers
+# A first stage takes its data from a tie cell (reset synchronizers) or from a
+# register on the asynchronous clock, and drives nothing but the data inputs of
+# second stages on its own clock. Registers behind a generated clock's source
+# are the dividers.
+proc unscanned_registers {clock_of} {
+  set block [ord::get_db_block]
+  set first_stages {}
+  set second_stages {}
+  dict for {inst clock} $clock_of {
+    set driver [driver_of $inst D]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from_tie [string match sg13g2_tiehi* [[$driver getMaster] getName]]
+    set from_other_side 0
+    if {[dict exists $clock_of $driver]} {
+      set from_other_side [expr {($clock eq "clk_cfg") != ([dict get $clock_of $driver] eq "clk_cfg")}]
+    }
+    if {!$from_tie && !$from_other_side} {
+      continue
+    }
+    set next_stages [data_loads_of $inst]
+    set same_clock [expr {[llength $next_stages] > 0}]
+    foreach next $next_stages {
+      if {![dict exists $clock_of $next] || [dict get $clock_of $next] ne $clock} {
+        set same_clock 0
+      }
+    }
+    if {$same_clock} {
+      lappend first_stages $inst
+      lappend second_stages {*}$next_stages
+    }
+  }
+  set unscanned [concat $first_stages $second_stages]
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells -startpoints_only] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $clock_of $inst]} {
+          lappend unscanned $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $unscanned]
+}

@@ -1,0 +1,82 @@
+# Placement
+
+source [file dirname [info script]]/design.tcl
+open_stage 3_pdn slow
+
+# Route signals on Metal2 to Metal5
+set_routing_layers -signal Metal2-Metal5
+
+# Buffer the ports
+buffer_ports
+
+# Spread the cells
+# Timing is left out of global placement. The scan flops' SCD and SCE pins
+# are still open here, and setup closed with over 1 ns to spare after the
+# clock tree on the first synthesis.
+global_placement -density 0.62 -routability_driven
+
+# Keep the clock generation cells beside their clock pins
+# The divider with its clock buffer, its reset synchronizer and its logic, and
+# the clock muxes come before every divided sink, so their wires count in full
+# in the divided trees' insertion delay. The clk_cfg mux goes beside the
+# clk_cfg pin for the same reason.
+proc move_beside_port {cells port} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin] + 10 * $dbu), [$core xMax] - 30 * $dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+  }
+  puts "place: [llength $cells] clock generation cells beside $port"
+}
+set divider_cells {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    set source [sta::sta_to_db_pin [get_property $clock sources]]
+    lappend divider_cells [$source getInst]
+    foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells -startpoints_only] {
+      set divider [sta::sta_to_db_inst $cell]
+      if {[$divider findITerm CLK] ne "NULL"} {
+        set divider_clock [driver_of $divider CLK]
+      }
+    }
+  }
+}
+lappend divider_cells $divider_clock
+foreach iterm [[[$divider_clock findITerm X] getNet] getITerms] {
+  set register [$iterm getInst]
+  if {$register eq $divider_clock} {
+    continue
+  }
+  lappend divider_cells $register
+  foreach pin {D RESET_B} {
+    foreach cell [get_fanin -to [sta::db_to_sta_pin [$register findITerm $pin]] -flat -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
+        lappend divider_cells $inst
+      }
+    }
+  }
+}
+move_beside_port [lsort -unique $divider_cells] clk_smp
+set cfg_mux [[lindex [[[[ord::get_db_block] findBTerm clk_cfg] getNet] getITerms] 0] getInst]
+move_beside_port [list $cfg_mux] clk_cfg
+
+# Give each tied input its own tie cell
+# Registers without a reset have RESET_B tied high, so one tie cell per load
+# keeps these nets short instead of buffering one tie across the die.
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement
+report_design_area
+
+save_stage 4_place

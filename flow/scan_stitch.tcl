@@ -1,0 +1,233 @@
+# Scan chain stitching
+
+source [file dirname [info script]]/design.tcl
+open_stage 4_place slow
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_count 8
+
+# Order the scan flops of each clock by location
+# Rows of the core are read in bands 60 um high, alternately west to east and
+# east to west, so neighbours in a chain are neighbours on the die.
+set band_height [expr {60 * $dbu}]
+set clock_of [register_clocks]
+set clock_order {clk_smp clk_half clk_q clk_cfg}
+set ordered {}
+foreach clock $clock_order {
+  set keyed {}
+  dict for {inst inst_clock} $clock_of {
+    if {$inst_clock ne $clock || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  puts "scan_stitch: $clock has [llength $keyed] scan flops"
+}
+
+# Find a net that an output pin drives, making one if it is open
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+# Make a cell next to another cell
+proc cell_beside {master_name name neighbour} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  lassign [$neighbour getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Find the net behind a port, past the port buffer if there is one
+proc port_side_net {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [output_net [[lindex $loads 0] getInst] X]
+  }
+  return $net
+}
+
+# Stitch eight chains of equal length
+# A lockup latch, open while the launching clock is low, goes between two
+# flops on different clock trees, so the capture edge of the later tree cannot
+# take the new data in the same shift cycle.
+set chain_length [expr {int(ceil([llength $ordered] / double($chain_count)))}]
+set lockup_count 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set previous_net [port_side_net "scan_in\[$chain\]"]
+  set previous_flop {}
+  set clocks {}
+  foreach flop $flops {
+    set clock [dict get $clock_of $flop]
+    if {$previous_flop ne {} && [dict get $clock_of $previous_flop] ne $clock} {
+      set latch [cell_beside sg13g2_dllrq_1 scan_lockup_$lockup_count $previous_flop]
+      set tie [cell_beside sg13g2_tiehi scan_lockup_tie_$lockup_count $previous_flop]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect [output_net $tie L_HI]
+      set previous_net [output_net $latch Q]
+      incr lockup_count
+    }
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+    [$flop findITerm SCD] connect $previous_net
+    set previous_net [output_net $flop Q]
+    set previous_flop $flop
+  }
+
+  # Drive the scan output from the last flop
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set driver_input [$driver findITerm A]
+  $driver_input disconnect
+  $driver_input connect $previous_net
+  puts "scan_stitch: chain $chain has [llength $flops] flops on [join $clocks {, }]"
+}
+puts "scan_stitch: $lockup_count lockup latches"
+
+# Remove ties and buffers that drive nothing now
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(tielo|buf_)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
+  }
+}
+
+# Split pins into groups of eight by location
+# Each split cuts the longer side of the group's bounding box where the count
+# on one side is a multiple of eight, so every group but one is full.
+proc location_groups {iterms size} {
+  set count [llength $iterms]
+  if {$count <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {(($groups + 1) / 2) * $size}]
+  return [concat [location_groups [lrange $sorted 0 $first-1] $size] \
+    [location_groups [lrange $sorted $first end] $size]]
+}
+
+# Build the scan enable tree
+# Every level groups its loads by eight, the cells' fanout limit, and puts a
+# buffer at the middle of each group, until the port can drive what is left.
+# The shift clock is slow, so small buffers serve the leaves.
+set loads {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lappend loads [$inst findITerm SCE]
+  }
+}
+set level 0
+while {[llength $loads] > 8} {
+  set next_loads {}
+  set index 0
+  foreach group [location_groups $loads 8] {
+    set buffer_master [expr {$level == 0 ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_${level}_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    lappend next_loads [$buffer findITerm A]
+    incr index
+  }
+  puts "scan_stitch: scan_en level $level has $index buffers"
+  set loads $next_loads
+  incr level
+}
+set scan_en_net [port_side_net scan_en]
+foreach iterm $loads {
+  $iterm connect $scan_en_net
+}
+
+# Legalize the new cells and join their supplies
+global_connect
+detailed_placement
+check_placement
+
+# Report utilization as the floorplan defines it
+# Cells at placement over the core less macros and the keep-out.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set keepout_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set overlap_x [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+  set overlap_y [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+  set keepout_area [expr {$keepout_area + double($overlap_x) * $overlap_y / $dbu / $dbu}]
+}
+puts [format "scan_stitch: cells %.0f um2, utilization %.1f%%" $cell_area \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area - $keepout_area)}]]
+
+save_stage 5_scan_stitch
