@@ -19,6 +19,10 @@ synthesize = TOP=$(TOP) SYNTH_DIR=$(1) SDC_FILE=$(FUNC_SDC) \
 layout = $(NICE) $(LAYPNR) -no_init -no_splash -exit -threads $$THREADS -log $(2) $(1) > /dev/null \
   || { tail -n 20 $(2); false; }
 
+# Check script in the layout tool, with its output on stdout
+# $(1) script
+layout_check = $(NICE) $(LAYPNR) -no_init -no_splash -exit -threads $$THREADS $(1)
+
 # Export a layout database as DEF and Verilog
 # The layout tool's database is not read by the open tools, so every hand-off
 # and every check goes through these two files.
