@@ -1,0 +1,44 @@
+Runs
+====
+
+This folder keeps a record of each build of the aligner that reached a new
+stage or changed its figures. The table below gives the figures of every run,
+and the record that it names tells you what the run showed. Add a row and a
+record whenever a run moves the design forward.
+
+Slack is the worst setup slack (WNS), its total over all endpoints (TNS) and
+the worst hold slack, in ns. The notes say where each figure comes from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+     - Notes
+   * - `First synthesis <first_synthesis.rst>`_
+     - 1ad9f7c
+     - synthesis
+     - -1.09
+     - -15.98
+     - not timed
+     - not routed
+     - not routed
+     - 974,190 um2 of cells and SRAMs
+     - Ideal clocks, LAG_MACS = 8.
+   * - `First layout <first_layout.rst>`_
+     - 1ad9f7c
+     - routed, GDS
+     - +1.63
+     - 0.00
+     - +0.03
+     - none
+     - 0
+     - 587,996 um2 of cells at placement
+     - Timing of the finishing step with both corners in one session. DRC count of the router.
