@@ -72,17 +72,18 @@ synth:
 	@$(call synthesis_summary,$(SYNTH_DIR))
 
 # Layout steps
+# $(1) step, $(2) step before, $(3) input files, $(4) output files besides the database
 define layout_step
 step_$(1): $(2)
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; false; }
-	$$(call step,$(1),$(3) flow/$(1).tcl $$(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log),$(call database_of,$(1)))
+	$$(call step,$(1),$(3) flow/$(1).tcl $$(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log),$(call database_of,$(1)) $(4))
 endef
 
 $(eval $(call layout_step,floorplan,synth,$(SYNTH_NETLIST)))
 $(eval $(call layout_step,scan_swap,step_floorplan,$(call database_of,floorplan)))
 $(eval $(call layout_step,pdn,step_scan_swap,$(call database_of,scan_swap)))
 $(eval $(call layout_step,place,step_pdn,$(call database_of,pdn)))
-$(eval $(call layout_step,scan_stitch,step_place,$(call database_of,place)))
+$(eval $(call layout_step,scan_stitch,step_place,$(call database_of,place),$(BUILD)/scan_chains.txt))
 $(eval $(call layout_step,cts,step_scan_stitch,$(call database_of,scan_stitch)))
 $(eval $(call layout_step,route,step_cts,$(call database_of,cts)))
 $(eval $(call layout_step,finish,step_route,$(call database_of,route)))
@@ -113,38 +114,184 @@ gds: final_export
 # Hand-off views
 # flow/views.tcl writes the abstract and one corner's timing model from the
 # final database, in a session of its own for each corner. The parasitics are
-# those that the finishing step extracted.
+# those that the finishing step extracted: one file for each corner, or one
+# for both where the extraction rules hold a single set of wire values.
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
   $(TOP)_func.sdc $(TOP)_shift.sdc
+finish_spef = $(firstword $(wildcard $(BUILD)/8_finish_$(1).spef) $(BUILD)/8_finish.spef)
 views_of = mkdir -p $(VIEWS_DIR) \
   && VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) \
   && VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) \
   && cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds && cp $(BUILD)/final.v $(VIEWS_DIR)/$(TOP).v \
-  && cp $(BUILD)/8_finish_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef && cp $(BUILD)/8_finish_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
+  && cp $(call finish_spef,slow) $(VIEWS_DIR)/$(TOP)_slow.spef && cp $(call finish_spef,fast) $(VIEWS_DIR)/$(TOP)_fast.spef \
   && cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc && cp $(SHIFT_SDC) $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+views_inputs = $(call database_of,finish) $(call finish_spef,slow) $(call finish_spef,fast) $(BUILD)/final.gds \
+  $(BUILD)/final.v flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 
 views: gds
 	@test -f flow/views.tcl || { echo "views: flow/views.tcl is missing"; false; }
-	$(call step,views,$(call database_of,finish) $(BUILD)/final.gds $(BUILD)/final.v flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(views_of),$(VIEWS:%=$(VIEWS_DIR)/%))
+	$(call step,views,$(views_inputs),$(views_of),$(VIEWS:%=$(VIEWS_DIR)/%))
+
+# Project checks
+# Each check runs within a time limit, prints its own lines and keeps its
+# verdict in $(CHECKS)/NAME.verdict: PASS, FAIL from the check itself, or
+# ERROR where it timed out or ended without a verdict.
+CHECKS := $(BUILD)/checks
+CHECK_TIMEOUT_S ?= 900
+CHECK_LEFS := $(GDS_LEFS)
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
+comma := ,
+
+# Liberty files of a corner, cells first
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+  $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_$(SRAM_CORNER_$(1)).lib)
+
+# Run one check
+# $(1) check, $(2) prefix of the script's lines, $(3) settings, $(4) command,
+# $(5) command that must pass first (optional)
+define run_check
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/$(1).verdict
+	@echo "$(1): running, log $(CHECKS)/$(1).log"
+	@status=0; \
+	{ $(or $(5),true) && $(3) timeout $(CHECK_TIMEOUT_S) $(4); } > $(CHECKS)/$(1).log 2>&1 || status=$$?; \
+	grep -E "^$(2):" $(CHECKS)/$(1).log | tail -n 20 || true; \
+	line=$$(grep -E "^$(2): (PASS|FAIL|all checks passed|[0-9]+ checks failed)" $(CHECKS)/$(1).log | tail -n 1); \
+	if [ $$status -eq 124 ]; then \
+	  verdict="ERROR$(comma) timed out after $(CHECK_TIMEOUT_S) s"; \
+	elif [ $$status -eq 0 ] && echo "$$line" | grep -qE "PASS|passed"; then \
+	  verdict=PASS; \
+	elif [ $$status -ne 0 ] && echo "$$line" | grep -qE "FAIL|failed"; then \
+	  verdict=FAIL; \
+	else \
+	  verdict="ERROR$(comma) exit $$status without a verdict"; \
+	  tail -n 10 $(CHECKS)/$(1).log; \
+	fi; \
+	echo "$(1): $$verdict$${line:+ ($$line)}" | tee $(CHECKS)/$(1).verdict; \
+	test "$$verdict" = PASS
+endef
+
+# Check commands
+# $(1) layout, $(2) parasitics, $(3) constraints, $(4) corner, $(5) report
+clock_report_settings = DEF=$(1) SPEF=$(2) SDC=$(3) CORNER=$(4) LIB="$(call corner_libs,$(4))" \
+  LEF="$(CHECK_LEFS)" OUT=$(5)
+# $(1) layout
+utilization_settings = DEF=$(1) LEF="$(CHECK_LEFS)"
+# $(1) GDS, $(2) DEF
+layout_rules_settings = GDS=$(1) DEF=$(2) LEF="$(CHECK_LEFS)" LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map
+# $(1) netlist, $(2) chain list, $(3) work folder
+scan_shift_settings = NETLIST=$(1) CHAIN_FILE=$(2) WORK_DIR=$(3)
+scan_shift_command = $(NICE) $(PYTHON_EXE) scripts/scan_shift.py
+# The script takes the chain lengths from the netlist when the list is
+# missing, so the check fails here first.
+# $(1) chain list
+chains_listed = { test -f $(1) || { echo "scan_shift: FAIL$(comma) no chain list $(1)"; false; }; }
+# $(1) work folder
+simulation_settings = WORK_DIR=$(1) TIMEOUT_S=$(CHECK_TIMEOUT_S)
+
+# Clock insertion delay and skew at each corner
+clock_report_slow clock_report_fast: clock_report_%: final_export
+	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call finish_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
+
+# Utilization at placement, before the clock tree
+utilization: place_export
+	$(call run_check,$@,utilization,$(call utilization_settings,$(BUILD)/place.def),$(call layout_check,scripts/utilization.tcl))
+
+# Keep-out, pin sides and top metal on the final GDS
+layout_rules: gds
+	$(call run_check,$@,layout_rules,$(call layout_rules_settings,$(BUILD)/final.gds,$(BUILD)/final.def),$(NICE) $(PYTHON_EXE) scripts/layout_rules.py)
+
+# Shift through every scan chain of the final netlist
+scan_shift: final_export
+	$(call run_check,$@,scan_shift,$(call scan_shift_settings,$(BUILD)/final.v,$(SCAN_CHAINS),$(CHECKS)/$@),$(scan_shift_command),$(call chains_listed,$(SCAN_CHAINS)))
+
+# Unknown outputs after reset and phase of the divided clocks
+xcheck_rtl clock_phase_rtl: %_rtl:
+	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh $* rtl)
+
+xcheck_netlist clock_phase_netlist: %_netlist: final_export
+	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh $* netlist $(BUILD)/final.v)
+
+# Floorplan and scan targets on the placed design
+flow_check: place
+	$(call run_check,$@,check_floorplan,CHECK_DEF=$(BUILD)/place.def,$(call layout_check,$(FLOW_CHECK)))
+
+# Bad inputs
+# Each check must fail on its case under tests/cases with its own verdict,
+# not by an error.
+CASES := tests/cases
+bad_clock_report:
+	$(call run_check,$@,clock_report,$(call clock_report_settings,$(CASES)/bad_clock_tree.def,$(CASES)/bad_clock_tree.spef,$(CASES)/bad_clock_tree.sdc,slow,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
+
+bad_utilization:
+	$(call run_check,$@,utilization,$(call utilization_settings,$(CASES)/bad_utilization.def),$(call layout_check,scripts/utilization.tcl))
+
+bad_layout_rules:
+	$(call run_check,$@,layout_rules,$(call layout_rules_settings,$(CASES)/bad_layout.gds.txt,$(CASES)/bad_layout.def),$(NICE) $(PYTHON_EXE) scripts/layout_rules.py)
+
+bad_scan_shift:
+	$(call run_check,$@,scan_shift,$(call scan_shift_settings,$(CASES)/bad_scan_netlist.v,$(CASES)/bad_scan_chains.txt,$(CHECKS)/$@),$(scan_shift_command),$(call chains_listed,$(CASES)/bad_scan_chains.txt))
+
+bad_scan_chains_missing:
+	$(call run_check,$@,scan_shift,$(call scan_shift_settings,$(CASES)/bad_scan_netlist.v,$(CHECKS)/no_scan_chains.txt,$(CHECKS)/$@),$(scan_shift_command),$(call chains_listed,$(CHECKS)/no_scan_chains.txt))
+
+bad_xcheck:
+	$(call run_check,$@,xcheck,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh xcheck netlist $(CASES)/bad_xcheck_netlist.v)
+
+bad_clock_phase:
+	$(call run_check,$@,clock_phase,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh clock_phase netlist $(CASES)/bad_clock_phase_netlist.v)
+
+bad_flow_check:
+	$(call run_check,$@,check_floorplan,CHECK_DEF=$(CASES)/floorplan_bad_keepout.def,$(call layout_check,$(FLOW_CHECK)))
+
+PROJECT_CHECKS := clock_report_slow clock_report_fast utilization layout_rules scan_shift xcheck_rtl xcheck_netlist \
+  clock_phase_rtl clock_phase_netlist flow_check
+BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
+  bad_clock_phase bad_flow_check
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail
+
+# Show every check failing on its bad input
+check_fail:
+	@missed=""; \
+	for case in $(BAD_CASES); do \
+	  echo "check_fail: running $$case"; \
+	  $(MAKE) --no-print-directory $$case > /dev/null 2>&1; \
+	  if grep -q "^$$case: FAIL" $(CHECKS)/$$case.verdict 2> /dev/null; then \
+	    echo "check_fail: $$case failed as it must ($$(cat $(CHECKS)/$$case.verdict))"; \
+	  else \
+	    echo "check_fail: MISS $$case did not fail by its own verdict ($$(cat $(CHECKS)/$$case.verdict 2> /dev/null || echo no verdict))"; \
+	    missed="$$missed $$case"; \
+	  fi; \
+	done; \
+	echo "check_fail: $$(( $(words $(BAD_CASES)) - $$(echo $$missed | wc -w) )) passed, $$(echo $$missed | wc -w) failed"; \
+	test -z "$$missed"
 
 # Sign-off
-# The project's own checks run after the sign-off command, and every one of
-# them runs even when an earlier one fails.
-PROJECT_CHECKS := flow_check
-
-flow_check: place
-	@test -f $(FLOW_CHECK) || { echo "flow_check: $(FLOW_CHECK) is missing"; false; }
-	@status=0; \
-	$(call layout,$(FLOW_CHECK),$(LOGS)/flow_check.log) || status=$$?; \
-	grep -h "^$(basename $(notdir $(FLOW_CHECK))):" $(LOGS)/flow_check.log || true; \
-	exit $$status
-
-signoff: synth gds
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+# Synthesis, layout, GDS and views are rebuilt where their inputs changed.
+# The project's own checks run after the sign-off command, every one of them
+# even when an earlier one fails, and a summary closes the run.
+signoff: synth gds views place_export
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff.verdict $(PROJECT_CHECKS:%=$(CHECKS)/%.verdict)
+	@set -o pipefail; failed=0; status=0; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECKS)/signoff.log || status=$$?; \
+	line=$$(grep -E "^SIGNOFF " $(CHECKS)/signoff.log | tail -n 1); \
+	echo "signoff: $${line:-ERROR$(comma) no verdict}$$( [ $$status -eq 0 ] || echo "$(comma) exit $$status")" \
+	  > $(CHECKS)/signoff.verdict; \
+	test $$status -eq 0 || failed=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	echo "signoff: summary"; \
+	cat $(CHECKS)/signoff.verdict; \
+	for check in $(PROJECT_CHECKS); do \
+	  cat $(CHECKS)/$$check.verdict 2> /dev/null || echo "$$check: ERROR$(comma) did not run"; \
 	done; \
 	exit $$failed
 

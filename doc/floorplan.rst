@@ -39,32 +39,37 @@ and checks. You restart from the step whose script or input changed.
    * - placement
      - ``place.tcl``
      - ``4_place``
-     - global placement, repair of slew and load, legal placement
+     - port buffers, global placement, repair of slew and load, legal
+       placement
    * - scan stitching
      - ``scan_stitch.tcl``
      - ``5_scan_stitch``
-     - eight chains by location, lockup latches, scan enable tree
+     - eight chains by location, lockup latches, scan port buffers, scan
+       enable tree, chain list
    * - clock trees
      - ``cts.tcl``
      - ``6_cts``
-     - trunks, trees, insertion delay, setup and hold repair
+     - trunk, clock mux inputs, trees, insertion delay, SRAM clock pins,
+       setup repair and slow-corner hold repair
    * - routing
      - ``route.tcl``
      - ``7_route``
-     - global route, antenna repair, fill, detailed route
+     - hold repair at both corners, global route, repair of slew, load and
+       hold on the global routes, antenna repair, fill, detailed route
    * - final views
      - ``finish.tcl``
      - ``8_finish``
      - DEF, netlist, parasitics of both corners
 
 ``design.tcl`` holds what every step shares: the kit's paths, the SRAM
-masters, the timing views of each corner and the queries that name each
-register's clock and find the synchronizers. ``merge_gds.py`` streams the
+masters, the timing views of each corner, the timing of both modes for
+repairs and the queries that name each register's clock and find the
+synchronizers. ``merge_gds.py`` streams the
 final DEF to GDS with the cells' and SRAMs' own layouts, and
 ``check_floorplan.tcl`` holds the placed design to the targets below.
 
 The scripts take their paths from the environment that the Makefile sets:
-``BUILD_DIR``, ``FUNC_SDC``, ``PLATFORM_DIR`` and ``THREADS``. The kit comes
+``BUILD_DIR``, ``FUNC_SDC``, ``SHIFT_SDC``, ``PLATFORM_DIR`` and ``THREADS``. The kit comes
 from ``PDK_ROOT``.
 
 Outline
@@ -139,9 +144,16 @@ The chip's process monitor takes the south-west corner of the outline, a
 fifth of the width by a quarter of the height, rounded up to the site and
 track grid. It holds no cells and no wires on Metal1 to Metal5. The floorplan
 step draws a placement blockage over it and routing blockages on Metal1 to
-Metal5, all from the die's corner, and cuts the rows there. The power grid
-stops its Metal1 rails and Metal5 stripes at the keep-out, so only the
-TopMetal1 stripes cross it.
+Metal5, all from the die's corner. The power grid stops its Metal1 rails and
+Metal5 stripes at the keep-out, so only the TopMetal1 stripes cross it.
+
+The floorplan step also starts every row that reaches the keep-out at its
+east edge (334.08 um), 68 rows in all, because the placement blockage alone
+leaves the rows whole beneath it. The keep-out's top edge (260.82 um) lies on
+a row boundary, and the rails on a row boundary stand 0.22 um to either side
+of it, so the row just above the keep-out is cut as well. Otherwise its cells
+would put the lower half of their Metal1 rail pins inside the keep-out, and
+the grid, which stops its own rail at the keep-out, would not reach them.
 
 Regions
 -------
@@ -355,51 +367,82 @@ Scan chains
 
 ``scan_swap.tcl`` replaces every plain flop (``sg13g2_dfrbp``,
 ``sg13g2_dfrbpq``) by its scan twin right after the floorplan, before the
-grid is built. Synchronizer stages and the clock dividers stay plain. A first
-stage is found as a register whose data comes from a tie cell (a reset
-synchronizer) or from a register on the other side of the asynchronous
-clk_cfg boundary, and whose output drives only data inputs of registers on its
-own clock. Those are the second stages. The dividers are the registers behind
-the source pins of the generated clocks. No chain can therefore end on a
-synchronizer's first stage.
+grid is built. Synchronizer stages and the clock dividers stay plain. Every
+register of a ``pkda_sync`` or ``pkda_reset_sync`` instance is found by its
+name (``first_stage`` or ``second_stage``), which synthesis keeps. A first
+stage is also found by its place, as a register whose data comes, past any
+inverter, from a tie cell (a reset synchronizer) or from a register on the
+other side of the asynchronous clk_cfg boundary, and whose output drives only
+data inputs of registers on its own clock. The dividers are the registers
+behind the source pins of the generated clocks. All 18 of these registers stay
+plain, so no synchronizer stage is on a chain or ends one.
 
 ``scan_stitch.tcl`` stitches eight chains after placement. The scan flops of
 each clock are ordered by location, in bands 60 um high read alternately west
 to east and east to west, and the clocks follow each other in the order
 clk_smp, clk_half, clk_q, clk_cfg. The ordered list is cut into eight chains
-of equal length (519 flops), so three chains change
-clock tree. Each change gets a lockup latch (``sg13g2_dllrq_1``, RESET_B tied
-high) that is open while the launching clock is low. ``scan_en`` drives a
-buffer tree that groups the scan enable pins by eight, by location, level by
-level (519, 65, 9 and 2 buffers).
+of 519 flops, the last one 514, so three chains change clock tree. Each
+change gets a lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) that is
+open while the launching clock is low. ``scan_en`` drives a buffer tree that
+groups the scan enable pins by eight, by location, level by level (519, 65,
+9 and 2 buffers).
+
+In functional mode each ``scan_out`` pin shows the last flop of its chain, so
+that flop must be known after reset. Flops without a functional reset have
+their reset pin tied high, and the stitching therefore moves the last flop
+with a reset on the chain's last clock to the chain's end. The flop it
+passes over lies next to it in the location order, so the chain grows by
+one short hop.
+
+The scan inputs and ``scan_en`` have no loads until the chains are stitched,
+so placement cannot buffer them. The stitching puts a buffer beside each of
+these pins, and ``place.tcl`` buffers ``test_mode``, which ``buffer_ports``
+leaves out because the constraints hold it constant. The nets between the
+ports and their buffers are marked so that timing repair keeps them. The new
+cells and nets take names without brackets, such as ``scan_in_7_buffer``,
+since a parasitics reader takes a bracket for a bus index and then leaves the
+net without parasitics.
+
+The stitching writes the chains to ``build/pkda/scan_chains.txt``, one line
+for each chain: its index, then the scan flops from ``scan_in`` to
+``scan_out``. Lockup latches and buffers are not listed. The scan shift
+simulation (``scripts/scan_shift.py``) compares this list with the chains
+that it traces in the final netlist and shifts a pattern through each.
 
 Clock trees
 -----------
 
-All sinks of clk_smp, clk_half and clk_q are brought to between 2.5 and 2.7 ns
-at the slow corner, nominal delays without the derate for on-chip variation,
-and clk_cfg to 2.7 ns. The chip balances its ADC capture and DAC blocks
-against 2.7 ns, and landing the three synchronous clocks together keeps every
-crossing among them well under the 0.5 ns skew limit.
+Every sink of clk_smp, clk_half and clk_q, the SRAM clock pins included,
+lands between 2.5 and 2.7 ns at the slow corner, nominal delays without the
+derate for on-chip variation, and clk_cfg at most at 2.7 ns. The chip
+balances its ADC capture and DAC blocks against 2.7 ns, and landing the three
+synchronous clocks together keeps every crossing among them well under the
+0.5 ns skew limit.
 
 The divided clocks start at the divider, so the divider's own delay comes
 before every divided sink. ``place.tcl`` therefore moves the clock generation
 cells (the divider's clock buffer, the divider flops, their reset synchronizer
 and logic, and the clock muxes) beside the ``clk_smp`` pin before the cells
 are legalized, and the ``clk_cfg`` mux beside the ``clk_cfg`` pin. The divider
-sits on its own early branch from the pin, at about 0.5 ns.
+sits on its own early branch from the pin, at about 0.2 ns.
 
-``cts.tcl`` then
+``cts.tcl`` times the slow corner alone and
 
 1. puts every clk_smp sink behind a trunk buffer beside the pin, so that the
    clk_smp tree can be delayed without delaying the divider;
-2. builds the four trees at a fanout of at most 8, the cells' own limit;
-3. measures the mean sink arrival of each clock, leaving out the SRAMs (which
-   the tree starts early by their internal clock delay) and the dividers;
-4. adds delay cells at each tree's root until its sinks reach 2.65 ns
-   (clk_cfg 2.7 ns);
-5. sets ``::clock_tree_built``, reads the SDC again, and repairs setup and
-   then hold, with 0.1 ns more hold margin at the SRAM clock pins.
+2. drives the test input of the clk_cfg mux, 1,460 um away by the pins'
+   positions, from a buffer beside the ``clk_smp`` pin. Left on the pin's own
+   net, that wire delayed the divider's clock by 0.3 ns;
+3. builds the four trees, and the buffers along the clk_cfg test wire, at a
+   fanout of at most 8, the cells' own limit;
+4. balances the two inputs of each clock mux, as described below;
+5. measures the mean sink arrival of each clock, leaving out the SRAMs and
+   the dividers, and adds delay cells at each tree's root until the mean
+   reaches 2.6 ns, the middle of the window;
+6. delays each SRAM clock pin to its clock's mean. The tree taps these pins a
+   few levels up, up to 0.6 ns before the registers, which would break the
+   skew limit of 0.6 ns within a domain;
+7. times both modes with the derates, and repairs setup and then hold.
 
 .. list-table::
    :header-rows: 1
@@ -410,37 +453,73 @@ sits on its own early branch from the pin, at about 0.5 ns.
      - After the aim (ns)
      - Routed and extracted (ns)
    * - clk_smp
-     - 1.49
-     - 5
-     - 2.64
-     - 2.50 to 2.59
+     - 1.12
+     - 7
+     - 2.62
+     - 2.55 to 2.67
    * - clk_half
-     - 2.79
-     - 0
-     - 2.79
-     - 2.67 to 2.91
-   * - clk_q
-     - 2.10
-     - 4
+     - 2.41
+     - 2
      - 2.63
-     - 2.53 to 2.66
+     - 2.55 to 2.69
+   * - clk_q
+     - 1.91
+     - 6
+     - 2.66
+     - 2.58 to 2.69
    * - clk_cfg
-     - 0.77
-     - 8
-     - 2.72
-     - 2.75 to 2.76
+     - 1.22
+     - 7
+     - 2.62
+     - 2.67 to 2.68
 
-The first three columns are mean sink arrivals on placement estimates, the
-last the range over the register sinks on extracted wires, all nominal at the
-slow corner. The clk_half tree, with 1,805 register sinks spread over the
-correlator and the banks, is the longest as built: the divider and mux take
-1.1 ns and the tree 1.6 ns. It lands past the aim of 2.65 ns without any
-delay cell, and its latest sinks, in the bank channels, reach 2.91 ns on the
-extracted wires. That misses the window of 2.5 to 2.7 ns by 0.21 ns, though
-it stays well inside the 3.2 ns allowed behind the divider, and the widest
-spread between two synchronous clocks is 0.42 ns (clk_half at 2.91 ns against
-clk_smp at 2.50 ns). A shorter clk_half tree, from a root nearer its sinks'
-middle, is the next step here.
+The first three columns are mean register arrivals on placement estimates,
+the last the range over all sinks, SRAM clock pins included, on the
+extracted wires of the routed layout, all nominal at the slow corner. The
+divider, its branch and the mux take about 0.75 ns before the clk_half and
+clk_q trees. The
+clk_half tree, with 1,807 register sinks spread over the correlator and the
+banks, is still the longest as built, and its latest sinks lie in the bank
+channels, where routing adds most to the estimates. At the fast corner the
+sinks lie between 1.08 and 1.18 ns. Launch and capture clocks on the crossing
+paths among the three synchronous clocks differ by at most 0.33 ns with the
+derate and 0.07 ns without it at the slow corner, and by at most 0.16 ns with
+it at the fast corner.
+
+These figures come from the flow's own extraction, one set of wire values for
+both corners. Sign-off extracts the slow corner with about 11% more
+resistance and capacitance, and there the sinks land 0.05 to 0.15 ns later,
+the latest clk_half sinks at 2.84 ns, clk_q at 2.76 ns and clk_cfg at
+2.72 ns, while the crossing skew stays at most 0.43 ns.
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode ``test_mode`` switches the clk_half, clk_q and clk_cfg trees to
+the ``clk_smp`` pin through the test inputs of their muxes. Each tree keeps
+the same insertion delay in both modes if both inputs of its mux arrive
+together, so ``cts.tcl`` adds delay cells to the earlier input of each mux
+until they do. The test inputs of the clk_half and clk_q muxes wait for the
+divider, about 0.5 ns, and the ``clk_cfg`` pin waits for the wire from the
+``clk_smp`` pin, about 0.45 ns. Without this the clk_cfg tree landed over 1 ns
+after the clk_q tree in shift mode, and the bridge's crossing paths missed
+hold there by up to 0.5 ns. With it the sinks of all four trees lie between
+2.50 and 2.67 ns in shift mode at the slow corner.
+
+Hold repair
+~~~~~~~~~~~
+
+Sign-off times each corner in a session of its own, so the repairs keep a
+margin of 0.08 ns for what the estimates miss. Each repair times both modes,
+each with its own constraints, so the shift paths are repaired together with
+the functional ones. ``cts.tcl`` repairs hold at the slow corner, where the
+SRAM inputs need about 0.9 ns. ``route.tcl`` repairs hold at both corners
+before global routing, repairs slew and load on the global routes (nets that
+timing repair rebuilt can run round the SRAMs), and repairs hold once more on
+the global routes, where the wires to the SRAM inputs came out shorter than
+on the placement estimates. The SRAM clock pins get 0.07 ns more hold
+uncertainty than the constraints' 0.05 ns, so with the margin the SRAM inputs
+keep 0.1 ns in hand on the estimates.
 
 Checks
 ------
@@ -458,8 +537,8 @@ cannot run counts as failed.
      - the die is 1.6 to 1 within 0.5%
    * - keep-out
      - no cell enters it, a placement blockage covers it within the core,
-       routing blockages on Metal1 to Metal5 cover it, and no supply wire on
-       those layers enters it
+       routing blockages on Metal1 to Metal5 cover it, no row reaches or
+       touches it, and no supply wire on those layers enters it
    * - utilization
      - 52% within 1.5 points, as defined above
    * - macros
@@ -468,12 +547,13 @@ cannot run counts as failed.
      - each port on its edge and span as in the table above
    * - scan chains
      - eight chains from ``scan_in[i]`` to ``scan_out[i]``, none empty, every
-       scan flop on exactly one, no synchronizer stage or divider among them
+       scan flop on exactly one, each ending on a flop with a reset, no
+       synchronizer stage or divider among them
    * - routing layers
      - the flow's scripts route signals on Metal1 to Metal5 only and draw no
        grid on TopMetal2, and the layout has no supply wire there
 
-``make check_floorplan_bad`` runs the check on
+``make bad_flow_check`` runs the check on
 ``tests/cases/floorplan_bad_keepout.def``, a small layout with the wrong
 aspect ratio, a cell in the keep-out, no blockages, a macro turned R90, pins
 on the wrong edges and no scan chains, and passes only when the check fails.

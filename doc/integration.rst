@@ -123,32 +123,50 @@ Two clocks enter on pins, ``clk_smp`` and ``clk_cfg``. ``clk_half`` and
 
    * - Clock
      - Aim at the slow corner (ns)
-     - Routed, nominal (ns)
+     - Routed, nominal, slow corner (ns)
+     - Routed, nominal, fast corner (ns)
    * - ``clk_smp``
-     - 2.7 from the pin
-     - 2.50 to 2.59
+     - 2.5 to 2.7 from the pin
+     - 2.55 to 2.67
+     - 1.08 to 1.13
    * - ``clk_half``
-     - at most 3.2 from the ``clk_smp`` pin
-     - 2.67 to 2.91
+     - 2.5 to 2.7 from the ``clk_smp`` pin
+     - 2.55 to 2.69
+     - 1.09 to 1.18
    * - ``clk_q``
-     - at most 3.2 from the ``clk_smp`` pin
-     - 2.53 to 2.66
+     - 2.5 to 2.7 from the ``clk_smp`` pin
+     - 2.58 to 2.69
+     - 1.10 to 1.13
    * - ``clk_cfg``
-     - 2.7 from the pin
-     - 2.75 to 2.76
+     - at most 2.7 from the pin
+     - 2.67 to 2.68
+     - 1.13
 
-The chip balances the ADC capture and DAC blocks against 2.7 ns of insertion
-delay behind the ``clk_smp`` pin. The port budgets of the block count from the
-mean clock arrival at its port registers, so a later or earlier tree inside
-the block shows up in the block's own slack, not in the chip's budget. The
-SRAMs are clocked up to 0.9 ns before the registers of their clock, by the
-internal clock delay that their models give. Check hold at the chip with the
+The figures cover every register and SRAM clock pin of each clock, all but
+the divider's own registers. The chip balances the ADC capture and DAC blocks
+against 2.7 ns of insertion delay behind the ``clk_smp`` pin. The port
+budgets of the block count from the mean clock arrival at its port
+registers, so a later or earlier tree inside the block shows up in the
+block's own slack, not in the chip's budget. The SRAM clock pins are
+balanced with the registers of their clock. Check hold at the chip with the
 fast view.
+
+In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
+``clk_smp`` pin through their clock muxes and keep the same insertion delay
+as in functional mode, within about 0.1 ns, so all four trees land together.
 
 Scan
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each about 519
-flops long, all shifted by ``clk_smp`` with ``test_mode`` and ``scan_en``
-high. Three chains cross from one clock tree to another through a lockup
-latch. The chip drives ``scan_en`` and ``test_mode`` low in functional mode.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each 519
+flops long but the last with 514, all shifted by ``clk_smp`` with
+``test_mode`` and ``scan_en`` high. Three chains cross from one clock tree to
+another through a lockup latch. No synchronizer stage is on a chain. The chip
+drives ``scan_en`` and ``test_mode`` low in functional mode.
+
+Each chain ends on a flop with a reset, so every ``scan_out`` pin is known
+after reset in functional mode: it shows that flop, which is 0 then. Every
+input and output pin has a buffer of its own, the scan pins, ``scan_en`` and
+``test_mode`` included. The layout flow writes the order of the flops on each
+chain to ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
+``scan_out``, for the tester's patterns.

@@ -103,6 +103,23 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# Check that no row reaches the keep-out
+# Rails run along the rows and stand half their width past a row's edge, so
+# a row that only touches the keep-out puts its rail inside.
+check "rows clear of the keep-out" {
+  lassign $keepout x1 y1 x2 y2
+  set touching {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] <= $y2} {
+      lappend touching [$row getName]
+    }
+  }
+  if {[llength $touching] > 0} {
+    error "[llength $touching] rows, such as [lindex $touching 0]"
+  }
+}
+
 # Check that no supply wire below TopMetal1 enters the keep-out
 check "grid clear of the keep-out below TopMetal1" {
   set inside 0
@@ -286,6 +303,7 @@ check "eight scan chains" {
       lappend problems "chain $chain is empty"
     } else {
       puts "check_floorplan: chain $chain has $length flops"
+      set last_flop($chain) $inst
     }
   }
   foreach inst [$block getInsts] {
@@ -295,6 +313,34 @@ check "eight scan chains" {
   }
   if {[llength $problems] > 0} {
     error "[llength $problems] problems, such as [lindex $problems 0]"
+  }
+}
+
+# Check that each chain ends on a flop with a reset
+# In functional mode scan_out shows the last flop, which must be known after
+# reset. A flop without one has its reset pin tied high.
+check "chains end on flops with a reset" {
+  set wrong {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    if {![info exists last_flop($chain)]} {
+      lappend wrong "chain $chain has no last flop"
+      continue
+    }
+    set reset_net [[$last_flop($chain) findITerm RESET_B] getNet]
+    set driver_master ""
+    if {$reset_net ne "NULL"} {
+      foreach iterm [$reset_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_master [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$driver_master eq "" || [string match sg13g2_tie* $driver_master]} {
+      lappend wrong "chain $chain ends on [$last_flop($chain) getName]"
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error [join $wrong "; "]
   }
 }
 

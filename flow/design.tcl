@@ -4,6 +4,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build_dir $::env(BUILD_DIR)
 set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
 set_thread_count $::env(THREADS)
 
 # SRAM masters that the memory wrappers instantiate
@@ -36,6 +37,45 @@ proc read_timing_views {corners} {
       read_liberty {*}$corner_option $sram_dir/lib/${master}_$corner_sram($corner).lib
     }
   }
+}
+
+# List the Liberty files of one corner
+proc corner_libraries {corner} {
+  global corner_stdcell corner_sram sram_dir sram_masters
+  set libraries [list $corner_stdcell($corner)]
+  foreach master $sram_masters {
+    lappend libraries $sram_dir/lib/${master}_$corner_sram($corner).lib
+  }
+  return $libraries
+}
+
+# Time both modes at the given corners, with a margin for hold repair
+# Each mode reads its own constraints and has a scene for each corner, so
+# repairs see the shift paths as well as the functional ones. The SRAM inputs
+# need about 0.9 ns of hold at the slow corner, so their clock pins get more
+# hold uncertainty than the constraints' 0.05 ns: with the repair's margin
+# they keep 0.1 ns in hand.
+set hold_margin 0.08
+set sram_hold_margin 0.1
+proc time_modes {corners} {
+  global func_sdc shift_sdc hold_margin sram_hold_margin
+  foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
+    set_mode $mode
+    read_sdc $sdc
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+            set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [sta::db_to_sta_pin $iterm]
+          }
+        }
+      }
+    }
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  set_mode func
 }
 
 # Read a saved stage with its timing views and wire values
@@ -96,17 +136,33 @@ proc data_loads_of {inst} {
   return $loads
 }
 
+# Find the cell that drives an instance's pin, past buffers and inverters
+proc logic_driver_of {inst pin} {
+  set driver [driver_of $inst $pin]
+  while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    set driver [driver_of $driver A]
+  }
+  return $driver
+}
+
 # Find the synchronizer stages and the clock dividers
-# A first stage takes its data from a tie cell (reset synchronizers) or from a
-# register on the asynchronous clock, and drives nothing but the data inputs of
-# second stages on its own clock. Registers behind a generated clock's source
-# are the dividers.
+# Synthesis keeps the registers' names, so every stage of a synchronizer
+# wrapper is found by its name. A first stage is also found by its place: it
+# takes its data from a tie cell (reset synchronizers) or from a register on
+# the asynchronous clock, past any inverter, and drives nothing but the data
+# inputs of second stages on its own clock. Registers behind a generated
+# clock's source are the dividers.
 proc unscanned_registers {clock_of} {
   set block [ord::get_db_block]
+  set named_stages {}
   set first_stages {}
   set second_stages {}
   dict for {inst clock} $clock_of {
-    set driver [driver_of $inst D]
+    if {[regexp {_sync\.(first|second)_stage} [$inst getName]]} {
+      lappend named_stages $inst
+      continue
+    }
+    set driver [logic_driver_of $inst D]
     if {$driver eq "NULL"} {
       continue
     }
@@ -130,7 +186,7 @@ proc unscanned_registers {clock_of} {
       lappend second_stages {*}$next_stages
     }
   }
-  set unscanned [concat $first_stages $second_stages]
+  set unscanned [concat $named_stages $first_stages $second_stages]
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
       foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells -startpoints_only] {

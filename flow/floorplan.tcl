@@ -186,8 +186,35 @@ foreach inst [list $delay_memory $pickup_buffer $kicker_buffer {*}$banks $harmon
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Cut the rows under the macros and the keep-out
+# Cut the rows under the macros
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# Start the rows that touch the keep-out at its east edge
+# cut_rows leaves rows under a placement blockage whole. The keep-out's top
+# edge lies on a row boundary, and the rail there is half inside it, so the
+# row above the keep-out is cut as well.
+set keepout_right [expr {round($keepout_width * $dbu)}]
+set keepout_top [expr {round($keepout_height * $dbu)}]
+set cut_count 0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$x >= $keepout_right || $y > $keepout_top} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set skipped [expr {int(ceil(double($keepout_right - $x) / $spacing))}]
+  set remaining [expr {[$row getSiteCount] - $skipped}]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$remaining > 0} {
+    odb::dbRow_create $block $name $site [expr {$x + $skipped * $spacing}] $y \
+      $orientation HORIZONTAL $remaining $spacing
+  }
+  incr cut_count
+}
+puts "floorplan: $cut_count rows cut at the keep-out"
 
 # Constrain the pins to their edges
 set west_pins [get_ports {adc_pu_data* adc_km_data* adc_turn clk_smp rst_smp_n}]

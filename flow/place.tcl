@@ -9,6 +9,34 @@ set_routing_layers -signal Metal2-Metal5
 # Buffer the ports
 buffer_ports
 
+# Buffer the inputs that buffer_ports leaves out
+# It skips inputs that the constraints hold constant, such as test_mode. The
+# scan inputs and scan_en have no loads yet, and the scan step buffers
+# them.
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets $name] -buffer_name ${name}_buffer -net_name ${name}_buffered
+  puts "place: buffered $name"
+}
+
+# Keep the nets between ports and their buffers
+# Timing repair would otherwise take a port buffer out and hang logic on the
+# port. The scan step keeps those of the scan inputs once it buffers them.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Spread the cells
 # Timing is left out of global placement. The scan flops' SCD and SCE pins
 # are still open here, and setup closed with over 1 ns to spare after the

@@ -48,7 +48,11 @@ proc cell_beside {master_name name neighbour} {
   return $cell
 }
 
-# Find the net behind a port, past the port buffer if there is one
+# Find the net behind an input port's buffer, adding the buffer if there is none
+# Placement buffered only the ports that had loads, so the scan inputs and
+# the scan enable get their buffers here, beside their pins. The new names
+# hold no brackets, which parasitics readers take for a bus index. The port's
+# own net is kept from timing repair, as in placement.
 proc port_side_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -59,9 +63,31 @@ proc port_side_net {port_name} {
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
     return [output_net [[lindex $loads 0] getInst] X]
   }
-  return $net
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_buffer]
+  set core [$block getCoreArea]
+  lassign [[$bterm getBBox] ll] x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  $net setDoNotTouch 1
+  return $buffered_net
+}
+
+# Tell whether a flop has a functional reset
+# Flops without one have their reset pin tied high by a tie cell.
+proc has_reset {flop} {
+  set driver [driver_of $flop RESET_B]
+  return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
 }
 
 # Stitch eight chains of equal length
@@ -70,8 +96,26 @@ proc port_side_net {port_name} {
 # take the new data in the same shift cycle.
 set chain_length [expr {int(ceil([llength $ordered] / double($chain_count)))}]
 set lockup_count 0
+set chain_lines {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+
+  # Move the last flop with a reset on the chain's last clock to its end
+  # In functional mode scan_out shows that flop, so it is known after reset.
+  set last_clock [dict get $clock_of [lindex $flops end]]
+  set last_index -1
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $flops $i]
+    if {[dict get $clock_of $flop] eq $last_clock && [has_reset $flop]} {
+      set last_index $i
+      break
+    }
+  }
+  if {$last_index < 0} {
+    error "scan_stitch: chain $chain has no flop with a reset on $last_clock"
+  }
+  set flops [linsert [lreplace $flops $last_index $last_index] end [lindex $flops $last_index]]
+
   set previous_net [port_side_net "scan_in\[$chain\]"]
   set previous_flop {}
   set clocks {}
@@ -104,9 +148,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set driver_input [$driver findITerm A]
   $driver_input disconnect
   $driver_input connect $previous_net
-  puts "scan_stitch: chain $chain has [llength $flops] flops on [join $clocks {, }]"
+  puts "scan_stitch: chain $chain has [llength $flops] flops on [join $clocks {, }], last [[lindex $flops end] getName]"
+  lappend chain_lines [concat $chain [lmap flop $flops {string map {\\ {}} [$flop getName]}]]
 }
 puts "scan_stitch: $lockup_count lockup latches"
+
+# Write the chains for the shift simulation
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# Scan chains of $::env(TOP), one a line: chain index, then the scan flops from scan_in to scan_out"
+puts $chain_file "# Lockup latches and buffers between the flops are not listed."
+foreach line $chain_lines {
+  puts $chain_file [join $line " "]
+}
+close $chain_file
+puts "scan_stitch: wrote $build_dir/scan_chains.txt"
 
 # Remove ties and buffers that drive nothing now
 set removed 1
