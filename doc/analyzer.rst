@@ -127,8 +127,9 @@ in vectoring mode, one iteration per cycle.
    0x00518, 0x0028C, 0x00146, 0x000A3, 0x00051, 0x00029, 0x00014, 0x0000A,
    0x00005, 0x00003, 0x00001). The phase is the angle plus 8, shifted right
    by 4 and taken modulo 2^16, in units of 2^-16 turn.
-4. The magnitude is the final x shifted right by 8. It includes the CORDIC gain
-   of about 1.6468.
+4. The magnitude is the final x shifted right by 8, a 25-bit value. It includes
+   the CORDIC gain, the product of sqrt(1 + 2^-2i) over the 18 iterations,
+   which is about 1.6468. The gain is not divided out.
 
 The phases are unwrapped in harmonic order. The first harmonic's unwrapped
 phase is its phase, sign-extended to 24 bits. Each later harmonic adds the
@@ -141,7 +142,8 @@ Harmonic store
 
 The store holds two 32-bit words for each harmonic h, at word addresses 2h and
 2h + 1. Only harmonics inside the frame's range are written, and the others
-keep their earlier contents.
+keep their earlier contents. When the first harmonic is above the last, the
+analyzer does not start the DFT and writes no word.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +182,9 @@ fitted error is
     E = (q if A is negative, else -q) - T[3:0]
 
 in 1/16 sample, which is the error e - T. Because each unwrapped step is at most
-half a turn, E lies between -2,063 and 2,048. The magnitude sum is the sum of
-the harmonics' magnitudes.
+half a turn, E lies between -2,063 and 2,048, and only the low 14 bits of q
+are used. The magnitude sum is the sum of the harmonics' 25-bit magnitudes,
+taken before the store limits them to 16 bits, in 32 bits.
 
 Steering
 --------
@@ -251,3 +254,14 @@ whether or not the last update moved D, and the banks never sum correlations
 taken at different delays. With steering frozen and ``INTEGRATE`` set, each
 pass adds to the banks until you write ``CLEAR_BANKS``, which takes effect at
 the next capture.
+
+Reference model
+---------------
+
+``model/analysis.py`` computes one frame of the analysis chain bit for bit,
+from the two snapshots and the settings to the new target or the reason for a
+skip. ``python3 model/analysis.py --write tests/cases`` writes its cases
+``tests/cases/analysis_*.txt``, and ``tests/analysis/run.sh`` runs the
+correlator and the analyzer on each case and compares every intermediate
+(bank words, windows, DFT results, phases, store words, fit sums, division,
+error and target) with the model.

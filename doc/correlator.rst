@@ -246,8 +246,8 @@ At the last step of each block the block's 24-bit sums move to holding
 registers, and the read-modify-write engine updates the block's lags in
 order. When ``bank_overwrite`` was 1 at the start of the pass, each lag is
 written with its sum sign-extended to 64 bits. When it was 0, the sum is
-sign-extended and added to the word held. The first pass after power-up
-must overwrite, because the banks then hold no defined value.
+sign-extended and added to the word held, modulo 2^64. The first pass after
+power-up must overwrite, because the banks then hold no defined value.
 
 The engine reads a lag, adds its sum in two 32-bit halves on the following
 cycles, and writes the result four cycles after the read. It reads the lags
