@@ -57,7 +57,7 @@ define step
 	fi
 endef
 
-.PHONY: all synth place route gds views signoff ci clean versions $(LAYOUT_STEPS:%=step_%) place_export \
+.PHONY: all synth place route gds views picture signoff ci clean versions $(LAYOUT_STEPS:%=step_%) place_export \
   final_export flow_check ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 all: gds
@@ -110,6 +110,17 @@ stream = $(NICE) $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --top 
 
 gds: final_export
 	$(call step,gds,$(BUILD)/final.def flow/merge_gds.py,$(stream),$(BUILD)/final.gds)
+
+# Picture of the final layout for the README
+# The open layout viewer draws it from the DEF, since the layout tool draws no
+# pictures. doc/layout.png is a copy of this file.
+PICTURE := $(BUILD)/layout.png
+draw_picture = LAYOUT_DEF=$(BUILD)/final.def PICTURE=$(PICTURE) PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+  $(NICE) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+  || { tail -n 20 $(LOGS)/picture.log; false; }
+
+picture: final_export
+	$(call step,picture,$(BUILD)/final.def flow/picture.tcl,$(draw_picture),$(PICTURE))
 
 # Hand-off views
 # flow/views.tcl writes the abstract and one corner's timing model from the
