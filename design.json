@@ -62,10 +62,24 @@
       "tb/pkda_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=realtime",
+      "+test=far",
+      "+test=step",
+      "+test=markers",
+      "+test=harmonics",
+      "+test=memwin",
+      "+test=integrate",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regs",
+      "+test=resets +seed=2",
+      "+test=realtime +seed=2 +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/realtime.py",
