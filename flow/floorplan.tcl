@@ -187,10 +187,10 @@ foreach inst [list $delay_memory $pickup_buffer $kicker_buffer {*}$banks $harmon
 }
 
 # Cut the rows under the macros
-# The 512x16 buffers draw their N-well close to the east edge, and a row that
-# started 1.8 um from it broke the kit's minimum P-well width (NW.b1), so rows
-# keep 4 um from every macro's side.
-cut_rows -halo_width_x 4.0 -halo_width_y 2.0
+# The SRAMs draw their N-well close to their edges, and rows that started
+# 1.8 um from a 512x16 buffer's side or 2 um above the harmonic store broke the
+# kit's minimum P-well width (NW.b1), so rows keep 4 um from every macro edge.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
 # Start the rows that touch the keep-out at its east edge
 # cut_rows leaves rows under a placement blockage whole. The keep-out's top
