@@ -54,7 +54,12 @@ def main():
     print("[power]")
     for net in ("VDD", "VSS"):
         points = []
+        full = max(high - low for low, high in found[net].values())
         for x, (low, high) in sorted(found[net].items()):
+            # Skip the short pieces beside the banks, which are cut into
+            # segments that a strap may not meet.
+            if high - low < 0.9 * full:
+                continue
             y = FIRST_STRAP[net]
             while y * 1000 <= high:
                 if y * 1000 >= low:
