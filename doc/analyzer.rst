@@ -261,7 +261,7 @@ Reference model
 ``model/analysis.py`` computes one frame of the analysis chain bit for bit,
 from the two snapshots and the settings to the new target or the reason for a
 skip. ``python3 model/analysis.py --write tests/cases`` writes its cases
-``tests/cases/analysis_*.txt``, and ``tests/analysis/run.sh`` runs the
+``tests/cases/analysis_*.txt``, and ``make analysis`` runs the
 correlator and the analyzer on each case and compares every intermediate
 (bank words, windows, DFT results, phases, store words, fit sums, division,
 error and target) with the model.

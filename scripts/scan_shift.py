@@ -1,36 +1,19 @@
-# Scan shift simulation
+# Scan shift bench
 
+import json
 import os
 import re
-import shutil
-import subprocess
 import sys
 
 CHAINS = 8
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCH_DIR = os.path.join(ROOT, "tests", "scan")
-TOOL_TIMEOUT_S = 1800
+BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
+USAGE = "usage: scan_shift.py bench | scan_shift.py verdict LOG"
 
 
 def fail(text):
     print(f"scan_shift: ERROR {text}")
     sys.exit(2)
-
-
-def run(command, log_path, cwd):
-    print(f"scan_shift: running {os.path.basename(command[0])}, log {log_path}")
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd,
-                                    timeout=TOOL_TIMEOUT_S)
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} ran past {TOOL_TIMEOUT_S} s")
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    if result.returncode != 0:
-        with open(log_path) as log:
-            print("".join(log.readlines()[-20:]), end="")
-        fail(f"{command[0]} ended with {result.returncode}")
 
 
 # Split a netlist into tokens, keeping escaped names whole
@@ -117,20 +100,38 @@ def read_netlist(path, top):
     return instances, aliases
 
 
-def read_directions(models_path):
+def read_directions(model_paths):
     outputs = {}
-    module = None
-    with open(models_path) as stream:
-        for line in stream:
-            fields = line.replace(";", " ").replace(",", " ").split()
-            if not fields:
-                continue
-            if fields[0] == "module":
-                module = fields[1].split("(")[0]
-                outputs[module] = set()
-            elif fields[0] == "output" and module:
-                outputs[module].add(fields[-1])
+    for path in model_paths:
+        module = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.replace(";", " ").replace(",", " ").replace("(", " ").split()
+                if not fields:
+                    continue
+                if fields[0] == "module":
+                    module = fields[1]
+                    outputs[module] = set()
+                elif fields[0] == "output" and module:
+                    outputs[module].update(name for name in fields[1:]
+                                           if not name.startswith("[") and name not in ("reg", "wire", "logic"))
     return outputs
+
+
+# List the kit's models of the cells and memories
+def model_files():
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
+    with open(os.path.join(ROOT, "design.json")) as stream:
+        macros = json.load(stream)["macros"]
+    paths = [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
+             os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+             os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+             os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
+    paths += [os.path.join(kit, "sg13g2_sram", "verilog", f"{macro}.v") for macro in macros]
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"{path} not found")
+    return paths
 
 
 # Trace each chain back from its scan output
@@ -198,7 +199,7 @@ def read_chain_file(path):
     return chains
 
 
-def main():
+def write_bench():
     netlist = os.environ.get("NETLIST", "")
     if not netlist or not os.path.isfile(netlist):
         fail(f"NETLIST names no readable file ({netlist!r})")
@@ -206,35 +207,13 @@ def main():
     top = os.environ.get("TOP", "pkda")
     chain_file = os.environ.get("CHAIN_FILE", os.path.join(ROOT, "build", top, "scan_chains.txt"))
     work = os.path.abspath(os.environ.get("WORK_DIR", os.path.join(ROOT, "build", top, "scan_shift")))
-    threads = os.environ.get("THREADS", "2")
-    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
-    sram_lib = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
-    cell_lib = os.path.join(platform, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
-    for path in (cell_lib, sram_lib):
-        if not os.path.exists(path):
-            fail(f"{path} not found")
-    for tool in ("yosys", "verilator"):
-        if shutil.which(tool) is None:
-            fail(f"{tool} is not installed")
+    models = model_files()
     os.makedirs(work, exist_ok=True)
     print(f"scan_shift: netlist {netlist}")
 
-    # Write cell models from the Liberty files
-    # The memories are left empty, since no chain passes through them.
-    cell_models = os.path.join(work, "cell_models.v")
-    sram_models = os.path.join(work, "sram_models.v")
-    sram_libs = sorted(os.path.join(sram_lib, name) for name in os.listdir(sram_lib) if name.endswith("_typ_1p20V_25C.lib"))
-    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {cell_lib}; write_verilog -noattr {cell_models}"],
-        os.path.join(work, "cell_models.log"), work)
-    run(["yosys", "-q", "-p", "; ".join(f"read_liberty -lib {lib}" for lib in sram_libs)
-         + f"; write_verilog -noattr -blackboxes {sram_models}"],
-        os.path.join(work, "sram_models.log"), work)
-
     # Trace the chains in the netlist
     instances, aliases = read_netlist(netlist, top)
-    outputs = read_directions(cell_models)
-    outputs.update(read_directions(os.path.join(BENCH_DIR, "clock_gate_models.v")))
-    outputs.update(read_directions(sram_models))
+    outputs = read_directions(models)
     print(f"scan_shift: {len(instances)} instances read")
     chains = trace_chains(instances, aliases, outputs)
     for chain, (flops, inverted) in enumerate(chains):
@@ -256,22 +235,21 @@ def main():
     else:
         print(f"scan_shift: no chain file at {chain_file}, lengths taken from the netlist alone")
 
-    # Build and run the bench
+    # Write the chain lengths and the file list of the bench
     with open(os.path.join(work, "scan_chains.svh"), "w") as stream:
         stream.write("localparam int LENGTH [8] = '{" + ", ".join(str(len(f)) for f, _ in chains) + "};\n")
         stream.write("localparam bit INVERTED [8] = '{" + ", ".join(str(int(i)) for _, i in chains) + "};\n")
-    run(["verilator", "--binary", "--timing", "-j", threads, "--x-initial", "unique", "--x-assign", "unique",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb", "-I" + work,
-         "--Mdir", os.path.join(work, "obj"), "-o", "scan_shift",
-         os.path.join(BENCH_DIR, "scan_shift_tb.sv"), netlist, cell_models, sram_models,
-         os.path.join(BENCH_DIR, "clock_gate_models.v")],
-        os.path.join(work, "build.log"), work)
-    simulation_log = os.path.join(work, "simulation.log")
-    run([os.path.join(work, "obj", "scan_shift"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-        simulation_log, work)
+    with open(os.path.join(work, "files.f"), "w") as stream:
+        stream.write("\n".join(models + [netlist, BENCH]) + "\n")
+    print(f"scan_shift: bench written to {work}")
+    sys.exit(1 if mismatches else 0)
 
-    # Read the verdict
-    with open(simulation_log) as stream:
+
+# Read the bench's lines from a simulation log
+def read_verdict(log_path):
+    if not os.path.isfile(log_path):
+        fail(f"no simulation log {log_path}")
+    with open(log_path) as stream:
         lines = [line.rstrip() for line in stream if line.startswith("scan_shift:")]
     for line in lines:
         print(line)
@@ -280,10 +258,16 @@ def main():
         fail(f"the simulation reported {len(chain_lines)} chains, not {CHAINS}")
     if not lines or not re.match(r"scan_shift: (PASS|FAIL)", lines[-1]):
         fail("the simulation gave no verdict")
-    if lines[-1].startswith("scan_shift: FAIL") or mismatches:
-        print("scan_shift: FAIL")
-        sys.exit(1)
-    print("scan_shift: PASS")
+    sys.exit(1 if lines[-1].startswith("scan_shift: FAIL") else 0)
+
+
+def main():
+    if sys.argv[1:] == ["bench"]:
+        write_bench()
+    elif len(sys.argv) == 3 and sys.argv[1] == "verdict":
+        read_verdict(sys.argv[2])
+    else:
+        fail(USAGE)
 
 
 if __name__ == "__main__":

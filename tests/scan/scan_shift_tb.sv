@@ -57,13 +57,13 @@ module scan_shift_tb;
   int cycles;
   logic [15:0] lfsr [CHAINS];
   bit sent [CHAINS][$];
-  bit seen [CHAINS][$];
+  logic seen [CHAINS][$];
 
-  // Count the bits that disagree at a given delay
+  // Count the bits that disagree at a given delay, unknown ones included
   function automatic int disagreements(int chain, int delay, bit inverted);
     int count = 0;
     for (int cycle = delay; cycle < cycles; cycle++) begin
-      if (seen[chain][cycle] != (sent[chain][cycle - delay] ^ inverted)) begin
+      if (seen[chain][cycle] !== (sent[chain][cycle - delay] ^ inverted)) begin
         count++;
       end
     end
@@ -71,8 +71,9 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int failures = 0;
+    int failures;
 
+    failures = 0;
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       longest = (LENGTH[chain] > longest) ? LENGTH[chain] : longest;
