@@ -33,7 +33,7 @@ $(shell mkdir -p $(STAMPS) $(LOGS))
 # Layout steps in order, each with the database that it saves
 # Each script reads the database of the step before it.
 LAYOUT := floorplan:1_floorplan scan_swap:2_scan_swap pdn:3_pdn place:4_place \
-  scan_stitch:5_scan_stitch cts:6_cts route:7_route finish:8_finish
+  scan_stitch:5_scan_stitch cts:6_cts route:7_route eco:7_eco finish:8_finish
 LAYOUT_STEPS := $(foreach pair,$(LAYOUT),$(firstword $(subst :, ,$(pair))))
 database_of = $(BUILD)/$(lastword $(subst :, ,$(filter $(1):%,$(LAYOUT)))).odb
 FLOW_CHECK := flow/check_floorplan.tcl
@@ -72,11 +72,14 @@ synth:
 	@$(call synthesis_summary,$(SYNTH_DIR))
 
 # Layout steps
-# $(1) step, $(2) step before, $(3) input files, $(4) output files besides the database
+# The clock tree, routing and ECO steps time the shift mode too.
+# $(1) step, $(2) step before, $(3) input files, $(4) output files besides the database,
+# $(5) command that prints the step's summary (optional)
 define layout_step
 step_$(1): $(2)
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; false; }
 	$$(call step,$(1),$(3) flow/$(1).tcl $$(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log),$(call database_of,$(1)) $(4))
+	$(5)
 endef
 
 $(eval $(call layout_step,floorplan,synth,$(SYNTH_NETLIST)))
@@ -84,9 +87,10 @@ $(eval $(call layout_step,scan_swap,step_floorplan,$(call database_of,floorplan)
 $(eval $(call layout_step,pdn,step_scan_swap,$(call database_of,scan_swap)))
 $(eval $(call layout_step,place,step_pdn,$(call database_of,pdn)))
 $(eval $(call layout_step,scan_stitch,step_place,$(call database_of,place),$(BUILD)/scan_chains.txt))
-$(eval $(call layout_step,cts,step_scan_stitch,$(call database_of,scan_stitch)))
-$(eval $(call layout_step,route,step_cts,$(call database_of,cts)))
-$(eval $(call layout_step,finish,step_route,$(call database_of,route)))
+$(eval $(call layout_step,cts,step_scan_stitch,$(call database_of,scan_stitch) $(SHIFT_SDC)))
+$(eval $(call layout_step,route,step_cts,$(call database_of,cts) $(SHIFT_SDC)))
+$(eval $(call layout_step,eco,step_route,$(call database_of,route) $(SHIFT_SDC),,@grep "^eco:" $(LOGS)/eco.log))
+$(eval $(call layout_step,finish,step_eco,$(call database_of,eco)))
 
 # Placed design as DEF and netlist
 place_export: step_scan_stitch
@@ -125,12 +129,11 @@ picture: final_export
 # Hand-off views
 # flow/views.tcl writes the abstract and one corner's timing model from the
 # final database, in a session of its own for each corner. The parasitics are
-# those that the finishing step extracted: one file for each corner, or one
-# for both where the extraction rules hold a single set of wire values.
+# those that the finishing step extracted, one file for each corner.
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
   $(TOP)_func.sdc $(TOP)_shift.sdc
-finish_spef = $(firstword $(wildcard $(BUILD)/8_finish_$(1).spef) $(BUILD)/8_finish.spef)
+finish_spef = $(BUILD)/8_finish_$(1).spef
 views_of = mkdir -p $(VIEWS_DIR) \
   && VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) \
   && VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) \
@@ -198,7 +201,7 @@ utilization_settings = DEF=$(1) LEF="$(CHECK_LEFS)"
 layout_rules_settings = GDS=$(1) DEF=$(2) LEF="$(CHECK_LEFS)" LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map
 # $(1) netlist, $(2) chain list, $(3) work folder
 scan_shift_settings = NETLIST=$(1) CHAIN_FILE=$(2) WORK_DIR=$(3)
-scan_shift_command = $(NICE) $(PYTHON_EXE) scripts/scan_shift.py
+scan_shift_command = bash tools/scan_shift.sh
 # The script takes the chain lengths from the netlist when the list is
 # missing, so the check fails here first.
 # $(1) chain list
@@ -207,8 +210,18 @@ chains_listed = { test -f $(1) || { echo "scan_shift: FAIL$(comma) no chain list
 simulation_settings = WORK_DIR=$(1) TIMEOUT_S=$(CHECK_TIMEOUT_S)
 
 # Clock insertion delay and skew at each corner
+# The report reads sign-off's own parasitics where its last run judged this
+# final layout, since sign-off extracts the wires a little heavier than the
+# flow, and the finishing step's otherwise.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff_spef = $(SIGNOFF_OUT)/parasitics/$(CELL_CORNER_$(1)).spef
+judged_by_signoff = $(and $(wildcard $(call signoff_spef,$(1))),$(shell grep -qs "$$(sha256sum < $(BUILD)/final.def \
+  | cut -c1-64)" $(SIGNOFF_OUT)/report.json && echo yes))
+report_spef = $(if $(call judged_by_signoff,$(1)),$(call signoff_spef,$(1)),$(call finish_spef,$(1)))
+
 clock_report_slow clock_report_fast: clock_report_%: final_export
-	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call finish_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
+	@echo "$@: parasitics $(call report_spef,$*)"
+	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
 
 # Utilization at placement, before the clock tree
 utilization: place_export
@@ -228,6 +241,10 @@ xcheck_rtl clock_phase_rtl: %_rtl:
 
 xcheck_netlist clock_phase_netlist: %_netlist: final_export
 	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh $* netlist $(BUILD)/final.v)
+
+# Analysis chain against the model, every case under tests/cases
+analysis:
+	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh)
 
 # Floorplan and scan targets on the placed design
 flow_check: place
@@ -261,10 +278,13 @@ bad_clock_phase:
 bad_flow_check:
 	$(call run_check,$@,check_floorplan,CHECK_DEF=$(CASES)/floorplan_bad_keepout.def,$(call layout_check,$(FLOW_CHECK)))
 
+bad_analysis:
+	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh $(CASES)/bad_analysis_lock.txt)
+
 PROJECT_CHECKS := clock_report_slow clock_report_fast utilization layout_rules scan_shift xcheck_rtl xcheck_netlist \
-  clock_phase_rtl clock_phase_netlist flow_check
+  clock_phase_rtl clock_phase_netlist flow_check analysis
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
-  bad_clock_phase bad_flow_check
+  bad_clock_phase bad_flow_check bad_analysis
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail
 
 # Show every check failing on its bad input

@@ -65,11 +65,12 @@ and of ``clk_smp``.
      - ``clk_half`` and ``clk_q`` rise together
 
 The divider is clocked from a branch of its own, the buffer
-``u_clocks/u_divider_clock_buf/u_cell``, which the clock tree places close to
-the ``clk_smp`` pin at about 1 ns. Its three registers (the two divider
-registers and its reset synchronizer) only generate clocks and share no data
-path with the other registers, so the specification counts them as part of the
-clock network and the skew report lists them apart.
+``u_clocks/u_divider_clock_buf/u_cell``, which the placement puts beside the
+``clk_smp`` pin. Its registers are clocked about 0.2 ns after the pin. They
+(the two divider registers and the divider's reset synchronizer) only
+generate clocks and share no data path with the other registers, so the
+specification counts them as part of the clock network and the skew report
+lists them apart.
 
 Three concurrent assertions in ``pkda_clocks`` check the divider in every RTL
 simulation: both divided clocks rise on the first edge after each reset
@@ -106,6 +107,19 @@ In ``shift`` every register is clocked from the ``clk_smp`` pin, including the
 ``clk_cfg`` domain, and each reset synchronizer passes its reset pin straight
 through, so the scan chains see no divided or asynchronous clock.
 
+The ``clk_cfg`` multiplexer stands beside the ``clk_cfg`` pin on the north
+edge, across the die from the ``clk_smp`` pin. Its test input is driven by a
+buffer of its own beside the ``clk_smp`` pin (``clk_cfg_test``), and the
+clock tree buffers the long wire behind it, so this wire does not load the
+pin or delay the divider's branch.
+
+Both inputs of every clock multiplexer arrive at the same time. The layout
+adds delay cells to the earlier input until the functional clock and the
+``clk_smp`` pin's clock meet within 0.05 ns at the multiplexer, about 0.55 ns
+after the pin for ``clk_half`` and ``clk_q`` and about 0.47 ns for
+``clk_cfg``. Each tree therefore has the same insertion delay in both modes,
+and paths between trees need no extra hold cells in ``shift``.
+
 Generated clocks
 ----------------
 
@@ -136,14 +150,51 @@ builder balances the divided trees against the ``clk_smp`` trunk.
 Insertion delay
 ---------------
 
-Every sink of the three synchronous clocks lands between 2.5 and 2.7 ns at the
-slow corner. The ``clk_smp`` and ``clk_cfg`` sinks aim at 2.7 ns from their pins,
-which matches the ADC capture and DAC blocks. The divided clocks reach 1 ns at
-the divider's clock pin, add the divider register and the multiplexer, and
-then a tree that lands their sinks in the same window, well under the 3.2 ns
-ceiling. Launch and capture clocks on every crossing among the three therefore
-differ by at most 0.2 ns by design, inside the 0.5 ns limit, and sinks within
-one domain stay inside 0.6 ns.
+The three synchronous clocks are built to land every sink between 2.5 and
+2.7 ns at the slow corner, and ``clk_cfg`` at most at 2.7 ns. Each of the
+four trees aims at 2.6 ns, the middle of that window, as the mean arrival at
+its registers. The
+divided clocks reach about 0.2 ns at the divider's clock pin and about 0.55 ns
+at their multiplexer, and their trees land their sinks in the same window,
+well under the 3.2 ns ceiling. The ``clk_smp`` and ``clk_cfg`` trees are
+delayed at their roots to meet the same aim. Launch and capture clocks on
+every crossing among the three synchronous clocks therefore differ by at most
+0.2 ns without the derate, inside the 0.5 ns limit, and sinks within one
+domain stay inside 0.6 ns.
+
+The layout builds and aims the trees on the wires that sign-off extracts. Its
+slow-corner wire model carries the 12% more capacitance that sign-off adds to
+the kit's nominal extraction, and the tree builder keeps each tree's skew
+within 0.1 ns instead of spending skew on data paths. The table gives the
+range over all register and SRAM clock pins of each clock on sign-off's own
+extraction of the routed layout, the divider's registers left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk_smp``
+     - 2.49 to 2.57
+     - 1.04 to 1.08
+   * - ``clk_half``
+     - 2.51 to 2.70
+     - 1.03 to 1.15
+   * - ``clk_q``
+     - 2.48 to 2.54
+     - 1.04 to 1.07
+   * - ``clk_cfg``
+     - 2.66 to 2.68
+     - 1.13 to 1.15
+
+The window is not met exactly yet. The latest ``clk_half`` sinks lie in the
+bank channels, where routing adds most to the estimates, and reach 2.704 ns.
+78 ``clk_q`` sinks and the write clock pins of both snapshot buffers land up to
+0.02 ns below 2.5 ns, because those routed trees came out up to 0.08 ns
+faster than their estimates. Launch and capture clocks on the crossing paths
+differ by at most 0.19 ns without the derate and 0.43 ns with it at the slow
+corner.
 
 Crossing between clk_cfg and clk_q
 ----------------------------------

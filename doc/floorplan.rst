@@ -56,15 +56,21 @@ and checks. You restart from the step whose script or input changed.
      - ``7_route``
      - hold repair at both corners, global route, repair of slew, load and
        hold on the global routes, antenna repair, fill, detailed route
+   * - ECO
+     - ``eco.tcl``
+     - ``7_eco``
+     - extraction at both corners, timing of both modes, repair of what
+       misses, legal placement of the changed cells, routing of the nets
+       they touch
    * - final views
      - ``finish.tcl``
      - ``8_finish``
-     - DEF, netlist, parasitics of both corners
+     - DEF, netlist, parasitics of each corner
 
 ``design.tcl`` holds what every step shares: the kit's paths, the SRAM
-masters, the timing views of each corner, the timing of both modes for
-repairs and the queries that name each register's clock and find the
-synchronizers. ``merge_gds.py`` streams the
+masters, the timing views and wire values of each corner, the extraction of
+each corner, the timing of both modes for repairs and the queries that name
+each register's clock and find the synchronizers. ``merge_gds.py`` streams the
 final DEF to GDS with the cells' and SRAMs' own layouts, and
 ``check_floorplan.tcl`` holds the placed design to the targets below.
 
@@ -413,8 +419,8 @@ Clock trees
 -----------
 
 Every sink of clk_smp, clk_half and clk_q, the SRAM clock pins included,
-lands between 2.5 and 2.7 ns at the slow corner, nominal delays without the
-derate for on-chip variation, and clk_cfg at most at 2.7 ns. The chip
+is to land between 2.5 and 2.7 ns at the slow corner, nominal delays without
+the derate for on-chip variation, and clk_cfg at most at 2.7 ns. The chip
 balances its ADC capture and DAC blocks against 2.7 ns, and landing the three
 synchronous clocks together keeps every crossing among them well under the
 0.5 ns skew limit.
@@ -434,15 +440,28 @@ sits on its own early branch from the pin, at about 0.2 ns.
    positions, from a buffer beside the ``clk_smp`` pin. Left on the pin's own
    net, that wire delayed the divider's clock by 0.3 ns;
 3. builds the four trees, and the buffers along the clk_cfg test wire, at a
-   fanout of at most 8, the cells' own limit;
+   fanout of at most 8, the cells' own limit, and with a skew limit of 0.1 ns
+   for each tree;
 4. balances the two inputs of each clock mux, as described below;
 5. measures the mean sink arrival of each clock, leaving out the SRAMs and
    the dividers, and adds delay cells at each tree's root until the mean
-   reaches 2.6 ns, the middle of the window;
-6. delays each SRAM clock pin to its clock's mean. The tree taps these pins a
-   few levels up, up to 0.6 ns before the registers, which would break the
-   skew limit of 0.6 ns within a domain;
+   reaches 2.6 ns, the middle of the window. Each cell is tried as each of the
+   kit's delay cells and buffers in turn, and the one that lands nearest the
+   aim, at most 0.03 ns past it, stays;
+6. delays each SRAM clock pin to its clock's mean where the tree taps it
+   early, since 0.6 ns between an SRAM and the registers of its clock would
+   break the skew limit within a domain;
 7. times both modes with the derates, and repairs setup and then hold.
+
+Every step times the wires as sign-off extracts them. Sign-off takes the
+kit's nominal extraction rules and adds 12% of capacitance at the slow corner
+and takes 12% off at the fast one, so ``design.tcl`` scales the platform's
+wire values of each corner the same way for the estimates, and the
+extraction of each corner likewise.
+
+Without the skew limit the tree builder spends skew on data paths. The
+clk_half tree then had 0.7 ns of skew as built, and its sinks spread from
+2.55 to 2.84 ns on sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -451,46 +470,41 @@ sits on its own early branch from the pin, at about 0.2 ns.
      - As built (ns)
      - Delay cells
      - After the aim (ns)
-     - Routed and extracted (ns)
+     - Routed, sign-off's extraction (ns)
    * - clk_smp
-     - 1.12
-     - 7
-     - 2.62
-     - 2.55 to 2.67
+     - 1.17
+     - 8
+     - 2.61
+     - 2.49 to 2.57
    * - clk_half
-     - 2.41
-     - 2
-     - 2.63
-     - 2.55 to 2.69
+     - 2.58
+     - 0
+     - 2.58
+     - 2.51 to 2.70
    * - clk_q
-     - 1.91
-     - 6
-     - 2.66
-     - 2.58 to 2.69
+     - 1.92
+     - 1
+     - 2.60
+     - 2.48 to 2.54
    * - clk_cfg
-     - 1.22
-     - 7
-     - 2.62
-     - 2.67 to 2.68
+     - 1.18
+     - 3
+     - 2.63
+     - 2.66 to 2.68
 
 The first three columns are mean register arrivals on placement estimates,
-the last the range over all sinks, SRAM clock pins included, on the
-extracted wires of the routed layout, all nominal at the slow corner. The
-divider, its branch and the mux take about 0.75 ns before the clk_half and
-clk_q trees. The
-clk_half tree, with 1,807 register sinks spread over the correlator and the
-banks, is still the longest as built, and its latest sinks lie in the bank
-channels, where routing adds most to the estimates. At the fast corner the
-sinks lie between 1.08 and 1.18 ns. Launch and capture clocks on the crossing
-paths among the three synchronous clocks differ by at most 0.33 ns with the
-derate and 0.07 ns without it at the slow corner, and by at most 0.16 ns with
-it at the fast corner.
-
-These figures come from the flow's own extraction, one set of wire values for
-both corners. Sign-off extracts the slow corner with about 11% more
-resistance and capacitance, and there the sinks land 0.05 to 0.15 ns later,
-the latest clk_half sinks at 2.84 ns, clk_q at 2.76 ns and clk_cfg at
-2.72 ns, while the crossing skew stays at most 0.43 ns.
+the last the range over all sinks, SRAM clock pins included, on sign-off's
+extraction of the routed layout, all nominal at the slow corner. The divider,
+its branch and the mux take about 0.55 ns before the clk_half and clk_q trees.
+The clk_half tree, with 1,807 register sinks spread over the correlator and
+the banks, is the longest as built and needs no delay cell, and its latest
+sinks lie in the bank channels, where routing adds most to the estimates. The
+clk_smp and clk_q trees came out up to 0.08 ns faster than their estimates,
+so the window is missed by up to 0.02 ns at either end. At the fast corner
+the sinks lie between 1.03 and 1.15 ns. Launch and capture clocks on the
+crossing paths among the three synchronous clocks differ by at most 0.43 ns
+with the derate and 0.19 ns without it at the slow corner, and by at most
+0.19 ns with it at the fast corner.
 
 Shift mode
 ~~~~~~~~~~
@@ -503,8 +517,9 @@ until they do. The test inputs of the clk_half and clk_q muxes wait for the
 divider, about 0.5 ns, and the ``clk_cfg`` pin waits for the wire from the
 ``clk_smp`` pin, about 0.45 ns. Without this the clk_cfg tree landed over 1 ns
 after the clk_q tree in shift mode, and the bridge's crossing paths missed
-hold there by up to 0.5 ns. With it the sinks of all four trees lie between
-2.50 and 2.67 ns in shift mode at the slow corner.
+hold there by up to 0.5 ns. With it the mean sink arrival in shift mode is
+2.52 ns at the slow corner, against 2.52 to 2.67 ns for the four trees in
+functional mode.
 
 Hold repair
 ~~~~~~~~~~~
@@ -520,6 +535,73 @@ the global routes, where the wires to the SRAM inputs came out shorter than
 on the placement estimates. The SRAM clock pins get 0.07 ns more hold
 uncertainty than the constraints' 0.05 ns, so with the margin the SRAM inputs
 keep 0.1 ns in hand on the estimates.
+
+ECO
+---
+
+``eco.tcl`` takes the routed layout and repairs what still misses on its
+extracted wires. It extracts the wires once, writes the parasitics of each
+corner with the capacitance that sign-off gives that corner, and times both
+modes at the slow and fast corners, each mode with its own constraints and
+each scene with its own corner's parasitics. The constraints are read after
+the parasitics, since the port budgets count from the register clock pin
+nearest the mean arrival as they are read. The step prints setup and hold
+slack, their totals, and the slew, capacitance and fanout failures of each
+mode and corner, first before and then after each round of repair.
+
+A scene misses where setup slack is below 0, hold slack below 0.02 ns, or
+any slew, capacitance or fanout limit fails. On this layout sign-off's hold
+slacks came within 0.01 ns of the step's own and its setup slacks up to
+0.1 ns higher, so the margins are small. Where nothing misses, ``7_eco`` is a
+copy of ``7_route`` and the step says so. Otherwise each round
+
+1. repairs slew, capacitance and fanout where they fail, setup by sizing
+   cells alone, and hold by delay cells, with a delay cell before each pin
+   that the hold repair left short, unless it breaks setup;
+2. locks every cell that kept its place and size, legalizes the new and
+   resized cells, and places the others again;
+3. removes the wires of every net that a new or resized cell touches, routes
+   those nets globally and in detail, and fills the rows again;
+4. extracts and times the layout again.
+
+Nets that a repair adds have no extracted wires until they are routed, so a
+few ends can come out short of the margin after the first round, and a
+second round mends them. The step stops after three rounds and names what
+still misses.
+
+Run on a copy of the routed layout with the hold margin raised to 0.1 ns,
+the step repaired 45 hold ends at the fast corner with 21 delay cells and 17
+resized cells, routed the 76 nets that they touched without a violation or an
+antenna fault, and a second round mended the last two ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Hold before (ns)
+     - After round 1 (ns)
+     - After round 2 (ns)
+     - Setup after (ns)
+   * - func, slow
+     - 0.190
+     - 0.257
+     - 0.257
+     - 1.239
+   * - func, fast
+     - 0.055
+     - 0.075
+     - 0.100
+     - 3.067
+   * - shift, slow
+     - 0.190
+     - 0.257
+     - 0.257
+     - 21.393
+   * - shift, fast
+     - 0.055
+     - 0.075
+     - 0.102
+     - 22.725
 
 Checks
 ------

@@ -21,7 +21,7 @@ view in a session with its own corner alone loaded.
      - File
      - Use
    * - layout
-     - ``final.gds``
+     - ``pkda.gds``
      - streamed with the cells' and SRAMs' own layouts
    * - abstract
      - ``pkda.lef``
@@ -30,14 +30,17 @@ view in a session with its own corner alone loaded.
      - ``pkda_slow.lib``, ``pkda_fast.lib``
      - slow (1.08 V, 125 C) and fast corners
    * - netlist
-     - ``final.v``
+     - ``pkda.v``
      - with the scan chains stitched
    * - parasitics
-     - ``pkda.spef``
-     - for flat timing of the top
+     - ``pkda_slow.spef``, ``pkda_fast.spef``
+     - for flat timing of the top, one file for each corner
    * - constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``pkda_func.sdc``, ``pkda_shift.sdc``
      - the block's own modes, for reference
+
+The parasitics scale the kit's nominal extraction as sign-off does, with 12%
+more capacitance at the slow corner and 12% less at the fast one.
 
 Figures that rest on an SRAM's timing model are estimates of the kit's
 characterization, not of silicon.
@@ -126,25 +129,26 @@ Two clocks enter on pins, ``clk_smp`` and ``clk_cfg``. ``clk_half`` and
      - Routed, nominal, slow corner (ns)
      - Routed, nominal, fast corner (ns)
    * - ``clk_smp``
-     - 2.5 to 2.7 from the pin
-     - 2.55 to 2.67
-     - 1.08 to 1.13
+     - 2.6 from the pin, within 2.5 to 2.7
+     - 2.49 to 2.57
+     - 1.04 to 1.08
    * - ``clk_half``
-     - 2.5 to 2.7 from the ``clk_smp`` pin
-     - 2.55 to 2.69
-     - 1.09 to 1.18
+     - 2.6 from the ``clk_smp`` pin, within 2.5 to 2.7
+     - 2.51 to 2.70
+     - 1.03 to 1.15
    * - ``clk_q``
-     - 2.5 to 2.7 from the ``clk_smp`` pin
-     - 2.58 to 2.69
-     - 1.10 to 1.13
+     - 2.6 from the ``clk_smp`` pin, within 2.5 to 2.7
+     - 2.48 to 2.54
+     - 1.04 to 1.07
    * - ``clk_cfg``
-     - at most 2.7 from the pin
-     - 2.67 to 2.68
-     - 1.13
+     - 2.6 from the pin, at most 2.7
+     - 2.66 to 2.68
+     - 1.13 to 1.15
 
 The figures cover every register and SRAM clock pin of each clock, all but
-the divider's own registers. The chip balances the ADC capture and DAC blocks
-against 2.7 ns of insertion delay behind the ``clk_smp`` pin. The port
+the divider's own registers, on sign-off's extraction of the routed layout.
+The chip balances the ADC capture and DAC blocks against 2.7 ns of insertion
+delay behind the ``clk_smp`` pin. The port
 budgets of the block count from the mean clock arrival at its port
 registers, so a later or earlier tree inside the block shows up in the
 block's own slack, not in the chip's budget. The SRAM clock pins are
@@ -154,6 +158,7 @@ fast view.
 In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through their clock muxes and keep the same insertion delay
 as in functional mode, within about 0.1 ns, so all four trees land together.
+Their mean arrival in shift mode is 2.52 ns at the slow corner.
 
 Scan
 ----

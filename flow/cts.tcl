@@ -64,11 +64,14 @@ foreach iterm [$pin_net getITerms] {
 set cfg_test_net [[[sta::sta_to_db_inst $test_buffer] findITerm X] getNet]
 
 # Build the trees
-# The cells' fanout limit of 8 holds at the leaves too.
+# The cells' fanout limit of 8 holds at the leaves too. Without a skew limit
+# the tree builder spends skew on data paths, and the clk_half sinks spread
+# over 0.28 ns after routing. The limit of 0.1 ns includes the builder's own
+# reserve for routing.
 clock_tree_synthesis -clk_nets [list [$smp_net getName] [$half_net getName] [$quarter_net getName] [$cfg_net getName] \
   [$cfg_test_net getName]] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 50
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_skew 0.1
 
 # Time the trees as built, without the derate for on-chip variation
 # The insertion delay targets are nominal figures at the slow corner.
@@ -116,10 +119,12 @@ proc delay_cell {gap} {
 }
 
 # Delay a tree at its root until its sinks reach the aim
-# Each delay cell goes between the root's driver and the tree.
+# Each delay cell goes between the root's driver and the tree. Of the delay
+# cells and buffers, the one that brings the tree nearest the aim, and no
+# more than 0.03 ns past it, stays. Where none does, the tree stays short.
 proc delay_tree {clock root_net aim} {
   set added 0
-  while {[set gap [expr {$aim - [clock_latency $clock]}]] > 0.05} {
+  while {$aim - [clock_latency $clock] > 0.03} {
     set driver {}
     foreach iterm [$root_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -128,9 +133,23 @@ proc delay_tree {clock root_net aim} {
     }
     lassign [$driver getLocation] x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell [delay_cell $gap] -net [get_nets [$root_net getName]] \
+    set cell [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$root_net getName]] \
       -buffer_name ${clock}_delay -net_name ${clock}_delayed \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set fitting {}
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_16 sg13g2_buf_8 \
+      sg13g2_buf_4 sg13g2_buf_2} {
+      replace_cell $cell $master
+      set latency [clock_latency $clock]
+      if {$latency <= $aim + 0.03 && ($fitting eq "" || $latency > [lindex $fitting 1])} {
+        set fitting [list $master $latency]
+      }
+    }
+    if {$fitting eq ""} {
+      remove_buffers [list $cell]
+      break
+    }
+    replace_cell $cell [lindex $fitting 0]
     incr added
   }
   puts [format "cts: %s latency %.3f ns after %d delay cells" $clock [clock_latency $clock] $added]

@@ -54,13 +54,22 @@ proc corner_libraries {corner} {
 # repairs see the shift paths as well as the functional ones. The SRAM inputs
 # need about 0.9 ns of hold at the slow corner, so their clock pins get more
 # hold uncertainty than the constraints' 0.05 ns: with the repair's margin
-# they keep 0.1 ns in hand.
+# they keep 0.1 ns in hand. Where extracted parasitics are given (the path of
+# their files up to the corner's name), each scene reads them before its
+# mode's constraints, since the port budgets count from the register clock
+# pin that is nearest the mean arrival as the constraints are read.
 set hold_margin 0.08
 set sram_hold_margin 0.1
-proc time_modes {corners} {
+proc time_modes {corners {parasitics {}}} {
   global func_sdc shift_sdc hold_margin sram_hold_margin
   foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
     set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      if {$parasitics ne ""} {
+        read_spef -corner ${mode}_$corner ${parasitics}_$corner.spef
+      }
+    }
     read_sdc $sdc
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isBlock]} {
@@ -71,20 +80,93 @@ proc time_modes {corners} {
         }
       }
     }
-    foreach corner $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
-    }
   }
   set_mode func
+  set_wire_values $corners
+}
+
+# Capacitance of each corner against the extraction rules
+# The kit's extraction rules are nominal. Sign-off takes the spread of the
+# kit's other rule sets, 12% more capacitance at the slow corner and 12% less
+# at the fast one, and the flow's estimates and extracted wires do the same.
+array set corner_capacitance {slow 1.12 fast 0.88}
+
+# Name the corner of a scene
+# Scenes of a mode end in their corner's name. A session with one corner has
+# a single scene, named default until the modes are defined.
+proc scene_corner {scene corners} {
+  set corner [lindex [split $scene _] end]
+  if {$corner ni $corners} {
+    set corner [lindex $corners 0]
+  }
+  return $corner
+}
+
+# Set the wire values of each scene for its corner
+# These are the platform's values with the corner's capacitance. A new scene
+# takes the values of the first one, so this runs again once the modes have
+# their scenes.
+proc set_wire_values {corners} {
+  global platform_dir corner_capacitance
+  set source [open $platform_dir/setRC.tcl]
+  set commands [split [read $source] "\n"]
+  close $source
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set corner [scene_corner $name $corners]
+    foreach command $commands {
+      if {![regexp {^\s*set_(layer|wire)_rc\s} $command]} {
+        continue
+      }
+      set words [string trim $command]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset words $index [expr {[lindex $words $index] * $corner_capacitance($corner)}]
+      }
+      {*}$words -corner $name
+    }
+  }
+}
+
+# Extract the routed wires and write the parasitics of each corner
+# The extraction gives the rules' nominal capacitance. Each corner's file
+# scales it by its capacitance unit, as sign-off does, and each scene reads
+# the file of its corner.
+proc extract_corners {name corners} {
+  global build_dir platform_dir corner_capacitance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set nominal $build_dir/${name}_nominal.spef
+  write_spef $nominal
+  set source [open $nominal]
+  set parasitics [read $source]
+  close $source
+  file delete $nominal
+  set unit "*C_UNIT 1 PF"
+  set start [string first $unit $parasitics]
+  if {$start < 0} {
+    error "extract_corners: $nominal has no line '$unit'"
+  }
+  set end [expr {$start + [string length $unit] - 1}]
+  foreach corner $corners {
+    set target [open $build_dir/${name}_$corner.spef w]
+    puts -nonewline $target [string replace $parasitics $start $end "*C_UNIT $corner_capacitance($corner) PF"]
+    close $target
+  }
+  foreach scene [get_scenes] {
+    set scene_name [get_name $scene]
+    read_spef -corner $scene_name $build_dir/${name}_[scene_corner $scene_name $corners].spef
+  }
 }
 
 # Read a saved stage with its timing views and wire values
 proc open_stage {name corners} {
-  global build_dir platform_dir func_sdc
+  global build_dir func_sdc
   read_db $build_dir/$name.odb
   read_timing_views $corners
   read_sdc $func_sdc
-  source $platform_dir/setRC.tcl
+  set_wire_values $corners
 }
 
 # Save a stage, with a DEF for pictures and checks

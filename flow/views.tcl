@@ -35,12 +35,7 @@ if {[llength [get_clocks -quiet *]] == 0} {
 }
 
 # Read the corner's parasitics from the finishing step
-# The finishing step writes one file for each corner, or one for both where
-# the extraction rules hold a single set of wire values.
 set spef $build_dir/8_finish_$corner.spef
-if {![file exists $spef]} {
-  set spef $build_dir/8_finish.spef
-}
 puts "views: $corner corner, parasitics $spef"
 read_spef $spef
 
