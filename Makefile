@@ -329,8 +329,9 @@ signoff: synth gds views place_export
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
+# Coverage runs from the RTL freeze on
 ci_function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci_flow: place
 

@@ -169,6 +169,38 @@ without buffers. The MAC array at 8 holds about 5,600 cells and scales with
 therefore stays at 8, and one snapshot's MAC pass takes 65,536 / 8 = 8,192
 half-rate cycles.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from this point on, with ``LAG_MACS`` = 8, and the outline
+is fixed with it. The netlist of the frozen RTL holds 487,800 um2 of standard
+cells and 485,929 um2 of SRAMs. Scan adds 60,456 um2 (4,151 flops at 3.84 um
+more width each), and the first layout showed placement adding 7% for ties,
+repair, port buffers, the scan-enable tree and the lockup latches, so 586,633
+um2 of cells are expected at placement. At 52% of the core less macros and
+keep-out, with margins of 7.68 um at the sides and 7.56 um at top and bottom,
+that solves to a die 1.6 times as wide as high and 1042.07 um high, which
+snaps to 272 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - die width
+     - 1669.44 um
+   * - die height
+     - 1043.28 um
+   * - die area
+     - 1,741,693 um2
+   * - keep-out
+     - 334.08 x 260.82 um at the south-west corner
+   * - utilization at placement, measured
+     - 51.8%
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the run record that makes it says which.
+
 Latency
 -------
 

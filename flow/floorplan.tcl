@@ -59,6 +59,12 @@ set qa 1.52
 set qb [expr {-(2.88 * $margin_y + 1.75 * $margin_x)}]
 set qc [expr {3 * $margin_x * $margin_y - $needed}]
 set height [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
+puts [format "floorplan: outline solved for 52%% from this netlist is %.2f um high" $height]
+
+# Take the outline frozen with the RTL
+# The frozen outline is 1669.44 x 1043.28 um, solved from the netlist of the
+# frozen RTL. A height just under it snaps to the same 272 rows below.
+set height 1043.0
 
 # Snap the core to whole rows and sites
 set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
