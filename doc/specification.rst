@@ -174,7 +174,7 @@ RTL freeze and outline
 
 The RTL is frozen from this point on, with ``LAG_MACS`` = 8, and the outline
 is fixed with it. The netlist of the frozen RTL holds 487,800 um2 of standard
-cells and 485,929 um2 of SRAMs. Scan adds 60,456 um2 (4,151 flops at 3.84 um
+cells and 485,929 um2 of SRAMs. Scan adds up to 60,456 um2 (4,165 flops at 3.84 um
 more width each), and the first layout showed placement adding 7% for ties,
 repair, port buffers, the scan-enable tree and the lockup latches, so 586,633
 um2 of cells are expected at placement. At 52% of the core less macros and
