@@ -56,7 +56,8 @@ the plan added rows R19 to R22.
      - All three synchronous clocks land their sinks between 2.5 and 2.7 ns at the
        slow corner. The divider and its reset synchronizer form a clock-generation
        group on an early branch.
-     - skew and insertion-delay scripts on the routed database
+     - ``make clock_report_slow`` and ``clock_report_fast`` on the routed
+       database
    * - R6
      - Markers return at frame cycle 28,800 and the MAC pass would end after the
        frame.
@@ -98,7 +99,7 @@ the plan added rows R19 to R22.
      - The trial outline gave 47.8% utilization, not 52%.
      - minor
      - The outline is computed from the estimate, then from the first synthesis.
-     - floorplan check script
+     - ``make utilization`` and ``make flow_check``
    * - R13
      - One Metal5 pitch cannot land on every SRAM supply band.
      - minor
@@ -126,7 +127,9 @@ the plan added rows R19 to R22.
        integration.
      - minor
      - The window saturates and sets a flag.
-     - ``integrate``
+     - ``integrate`` checks exact integration over three passes; the
+       saturating case of ``make analysis`` checks the window and flag, since
+       a full-scale sum needs 512 passes, far beyond the bench's time
    * - R18
      - A register-port handshake across a short rst_cfg_n can leave a stale
        request.
