@@ -49,7 +49,7 @@ Outline and keep-out
 --------------------
 
 The current synthesis gives a die of 1669.44 x 1043.28 um. The outline is fixed at
-RTL freeze, and ``doc/floorplan.rst`` gives the rule that sets it.
+RTL freeze, and the Floorplan chapter gives the rule that sets it.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
 height (334.08 x 260.82 um), is kept free for the
@@ -112,7 +112,7 @@ block's drop figures assume
 With those feeds the block's own static drop is estimated at under 1 mV on
 each net, for an upper bound of 100 mW, and under 6 mV (0.5% of 1.08 V) even if
 the block were fed only at its north and south edges. The drops of block and chip add, so the chip's own grid keeps the
-rest of the specification's 3% on each rail. ``doc/floorplan.rst`` derives the
+rest of the specification's 3% on each rail. The Floorplan chapter derives the
 block's figures.
 
 Clocks

@@ -106,7 +106,7 @@ def coefficient_table():
 TABLE = coefficient_table()
 
 
-# Fixed-point helpers
+# Fixed-point functions
 
 def fits(value, bits):
     return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
@@ -783,10 +783,10 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def top_bench(words, stream, release, issues):
+def top_bench(words, stream, release, issue_edges):
     # Follow the steps of the file header on one stream of dac_data, indexed
     # by the bench's own edge count, with rst_smp_n high from edge release
-    # and write w issued at edge issues[w - 1], and return None or the first
+    # and write w issued at edge issue_edges[w - 1], and return None or the first
     # fault
     period = words[0]
     writes = words[1]
@@ -805,15 +805,15 @@ def top_bench(words, stream, release, issues):
                 continue
             if edge < release + STARTUP_CYCLES:
                 return "edge %d: dac_data leaves 0 before the 16th edge" % edge
-            if level < writes and issues[level] < edge:
+            if level < writes and issue_edges[level] < edge:
                 return "write 1 issued before dac_data left 0"
             locked = True
         if block is None:
             if value == steady[level][edge % period]:
-                if level < writes and edge > issues[level] + TOP_TIMEOUT:
+                if level < writes and edge > issue_edges[level] + TOP_TIMEOUT:
                     return "edge %d: no departure after write %d" % (edge, level + 1)
                 continue
-            if level == writes or edge < issues[level]:
+            if level == writes or edge < issue_edges[level]:
                 return "edge %d: dac_data %d, steady stream %d expects %d" % (
                     edge, value, level, steady[level][edge % period])
             start = layout["blocks"][level] + (edge % period) * lengths[level]
@@ -826,7 +826,7 @@ def top_bench(words, stream, release, issues):
         position += 1
         if position == len(block):
             block = None
-            if level < writes and issues[level] <= edge:
+            if level < writes and issue_edges[level] <= edge:
                 return "write %d issued before the block of write %d ended" % (level + 1, level)
     if block is not None or level < writes:
         return "the stream ends before the last block has ended"
@@ -841,19 +841,19 @@ def top_scenario(tables, rng, targets=None):
     release = rng.randrange(TOP_PERIOD)
     latency = rng.randint(0, 3)
     origin = release + latency
-    issues = []
+    issue_edges = []
     writes = []
     ready = origin + STARTUP_CYCLES + rng.randint(0, 40)
     for index, target in enumerate(targets):
         landing = ready + rng.choice((0, 1, rng.randint(2, 60)))
-        issues.append(ready)
+        issue_edges.append(ready)
         if target is not None:
             writes.append((landing - origin, target))
         ready = landing + tables["offsets"][index] + tables["lengths"][index] + rng.randint(0, 30)
     edges = ready + TOP_TAIL
     outputs = top_run(tables["signal"], writes, edges - origin, origin)
     stream = [0] * origin + [value for value, _ in outputs]
-    return stream, release, issues, landing
+    return stream, release, issue_edges, landing
 
 
 def check_top_case(path, tables, rng):
@@ -864,22 +864,22 @@ def check_top_case(path, tables, rng):
         raise AssertionError("%s does not read back" % path)
     runs = 24
     for _ in range(runs):
-        stream, release, issues, _ = top_scenario(tables, rng)
-        fault = top_bench(words, stream, release, issues)
+        stream, release, issue_edges, _ = top_scenario(tables, rng)
+        fault = top_bench(words, stream, release, issue_edges)
         if fault:
             raise AssertionError("%s: the bench steps fail on the model: %s" % (path, fault))
     targets = tables["targets"]
     faults = []
-    stream, release, issues, landing = top_scenario(tables, rng)
+    stream, release, issue_edges, landing = top_scenario(tables, rng)
     middle = landing + tables["offsets"][-1] + tables["lengths"][-1] // 2
     for label, edge in (("block", middle), ("steady", len(stream) - 5)):
         wrong = list(stream)
         wrong[edge] += 1
-        faults.append((label, top_bench(words, wrong, release, issues)))
-    stream, release, issues, _ = top_scenario(tables, rng, targets[:-1] + (targets[-1] + 1,))
-    faults.append(("target", top_bench(words, stream, release, issues)))
-    stream, release, issues, _ = top_scenario(tables, rng, targets[:-1] + (None,))
-    faults.append(("no write", top_bench(words, stream, release, issues)))
+        faults.append((label, top_bench(words, wrong, release, issue_edges)))
+    stream, release, issue_edges, _ = top_scenario(tables, rng, targets[:-1] + (targets[-1] + 1,))
+    faults.append(("target", top_bench(words, stream, release, issue_edges)))
+    stream, release, issue_edges, _ = top_scenario(tables, rng, targets[:-1] + (None,))
+    faults.append(("no write", top_bench(words, stream, release, issue_edges)))
     for label, fault in faults:
         if fault is None:
             raise AssertionError("%s: the bench steps miss a wrong stream (%s)" % (path, label))
