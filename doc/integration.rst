@@ -109,9 +109,11 @@ block's drop figures assume
 - a TopVia2 array at every crossing of a strap with a block stripe of the same
   net.
 
-With those feeds the block's own static drop is estimated at under 1 mV on
-each net, for an upper bound of 100 mW, and under 6 mV (0.5% of 1.08 V) even if
-the block were fed only at its north and south edges. The drops of block and chip add, so the chip's own grid keeps the
+With those feeds the sign-off drop analysis, fed at every such crossing,
+measured a static drop of 2.5 mV (0.21% of 1.2 V at the typical corner) at the
+workload's 28.3 mW. The hand estimate in the Floorplan chapter, for an upper
+bound of 100 mW, stays under 6 mV (0.5% of 1.08 V) even if the block were fed
+only at its north and south edges. The drops of block and chip add, so the chip's own grid keeps the
 rest of the specification's 3% on each rail. The Floorplan chapter derives the
 block's figures.
 
