@@ -307,11 +307,14 @@ check_fail:
 # Synthesis, layout, GDS and views are rebuilt where their inputs changed.
 # The project's own checks run after the sign-off command, every one of them
 # even when an earlier one fails, and a summary closes the run.
+# SIGNOFF_FLAGS passes options such as --record or -j to the sign-off command
+SIGNOFF_FLAGS ?=
+
 signoff: synth gds views place_export
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.verdict $(PROJECT_CHECKS:%=$(CHECKS)/%.verdict)
 	@set -o pipefail; failed=0; status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECKS)/signoff.log || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log || status=$$?; \
 	line=$$(grep -E "^SIGNOFF " $(CHECKS)/signoff.log | tail -n 1); \
 	echo "signoff: $${line:-ERROR$(comma) no verdict}$$( [ $$status -eq 0 ] || echo "$(comma) exit $$status")" \
 	  > $(CHECKS)/signoff.verdict; \
