@@ -42,3 +42,33 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 587,996 um2 of cells at placement
      - Timing of the finishing step with both corners in one session. DRC count of the router.
+   * - `First sign-off runs <first_signoff.rst>`_
+     - 1ad9f7c, ba604c4
+     - whole sign-off
+     - +1.565, +1.901
+     - 0.00
+     - -0.508, +0.069
+     - none
+     - 61, 1
+     - 598,035 and 610,234 um2 of cells
+     - Sign-off's figures; NW.b1 markers beside the SRAMs, shift-mode hold.
+   * - `Sign-off pass <signoff_pass.rst>`_
+     - 9e4a980
+     - SIGNOFF PASS
+     - +1.323
+     - 0.00
+     - +0.053
+     - none
+     - 0
+     - 607,343 um2 of cells
+     - Fresh clone, make signoff; every own check passes.
+   * - `ECO stage <eco_stage.rst>`_
+     - a3d58f8
+     - ECO on the routed database
+     - +1.322
+     - 0.00
+     - +0.097
+     - none
+     - router 0, DRC not run
+     - 21 buffers added
+     - Run with a raised hold target to see the repair act; copy not kept.
