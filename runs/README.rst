@@ -72,3 +72,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - router 0, DRC not run
      - 21 buffers added
      - Run with a raised hold target to see the repair act; copy not kept.
+   * - `Clock aim trial <clock_aim_trial.rst>`_
+     - d101cd8 and a changed aim
+     - routed, partial sign-off
+     - +1.364
+     - 0.00
+     - +0.035
+     - none
+     - DRC not run
+     - not measured
+     - Crossing skew 0.52 ns over 0.5 ns; dropped.
