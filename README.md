@@ -59,10 +59,6 @@ Open, listed in [signoff/pending](signoff/pending):
   2.6 ns so that clk_half's latest sinks stay at 2.70 ns. Some clk_q sinks and
   the snapshot buffers' write clocks also fall up to 0.02 ns under the plan's
   2.5 ns lower edge.
-- The locked limits give a planned size of 62,000 cells, twice the
-  specification's estimate of 31,000, so the size check is twice as loose as the
-  specification implies. The design meets the tighter figure as well.
-
 Limits of the design and of its checks:
 
 - A falling coarse delay step must skip one sample, because the 256x16 delay
