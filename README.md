@@ -59,6 +59,7 @@ Open, listed in [signoff/pending](signoff/pending):
   2.6 ns so that clk_half's latest sinks stay at 2.70 ns. Some clk_q sinks and
   the snapshot buffers' write clocks also fall up to 0.02 ns under the plan's
   2.5 ns lower edge.
+
 Limits of the design and of its checks:
 
 - A falling coarse delay step must skip one sample, because the 256x16 delay
