@@ -33,7 +33,7 @@ $(shell mkdir -p $(STAMPS) $(LOGS))
 # Layout steps in order, each with the database that it saves
 # Each script reads the database of the step before it.
 LAYOUT := floorplan:1_floorplan scan_swap:2_scan_swap pdn:3_pdn place:4_place \
-  scan_stitch:5_scan_stitch cts:6_cts route:7_route eco:7_eco finish:8_finish
+  scan_stitch:5_scan_stitch cts:6_cts route:7_route trim:7_trim eco:7_eco finish:8_finish
 LAYOUT_STEPS := $(foreach pair,$(LAYOUT),$(firstword $(subst :, ,$(pair))))
 database_of = $(BUILD)/$(lastword $(subst :, ,$(filter $(1):%,$(LAYOUT)))).odb
 FLOW_CHECK := flow/check_floorplan.tcl
@@ -72,7 +72,8 @@ synth:
 	@$(call synthesis_summary,$(SYNTH_DIR))
 
 # Layout steps
-# The clock tree, routing and ECO steps time the shift mode too.
+# The clock tree, routing and ECO steps time the shift mode too. The trim
+# step sets the trees' insertion delay on the extracted routed wires.
 # $(1) step, $(2) step before, $(3) input files, $(4) output files besides the database,
 # $(5) command that prints the step's summary (optional)
 define layout_step
@@ -89,7 +90,8 @@ $(eval $(call layout_step,place,step_pdn,$(call database_of,pdn)))
 $(eval $(call layout_step,scan_stitch,step_place,$(call database_of,place),$(BUILD)/scan_chains.txt))
 $(eval $(call layout_step,cts,step_scan_stitch,$(call database_of,scan_stitch) $(SHIFT_SDC)))
 $(eval $(call layout_step,route,step_cts,$(call database_of,cts) $(SHIFT_SDC)))
-$(eval $(call layout_step,eco,step_route,$(call database_of,route) $(SHIFT_SDC),,@grep "^eco:" $(LOGS)/eco.log))
+$(eval $(call layout_step,trim,step_route,$(call database_of,route),,@grep -E "^trim: (before|after|round [0-9],)" $(LOGS)/trim.log))
+$(eval $(call layout_step,eco,step_trim,$(call database_of,trim) $(SHIFT_SDC),,@grep "^eco:" $(LOGS)/eco.log))
 $(eval $(call layout_step,finish,step_eco,$(call database_of,eco)))
 
 # Placed design as DEF and netlist

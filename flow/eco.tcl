@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/design.tcl
-open_stage 7_route {slow fast}
+open_stage 7_trim {slow fast}
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -60,9 +60,9 @@ set misses [report_scenes before]
 
 # Keep the routed layout where nothing misses
 if {[llength $misses] == 0} {
-  puts "eco: nothing misses, so 7_eco is the routed layout unchanged"
+  puts "eco: nothing misses, so 7_eco is the trimmed layout unchanged"
   foreach suffix {odb def} {
-    file copy -force $build_dir/7_route.$suffix $build_dir/7_eco.$suffix
+    file copy -force $build_dir/7_trim.$suffix $build_dir/7_eco.$suffix
   }
   exit
 }

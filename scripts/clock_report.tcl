@@ -1,9 +1,11 @@
 # Clock insertion delay and skew
 
 # Limits in ns
-# Pin-fed clocks aim at 2.7 ns. The tolerance of 0.1 ns allows for the
-# difference between the tree builder's estimate and the extracted wires.
+# Pin-fed clocks must reach their sinks at 2.7 ns on average at the slow
+# corner, within 0.05 ns, and each sink within 0.1 ns of it. The chip balances
+# the ADC capture and DAC blocks to that figure.
 set pin_fed_target 2.7
+set pin_fed_mean_tolerance 0.05
 set pin_fed_tolerance 0.1
 set divided_ceiling 3.2
 set domain_skew_limit 0.6
@@ -444,6 +446,14 @@ foreach clock $domains {
   if {$corner eq "slow"} {
     if {$clock in $pin_fed} {
       set ceiling [expr {$pin_fed_target + $pin_fed_tolerance}]
+      set floor [expr {$pin_fed_target - $pin_fed_tolerance}]
+      if {abs($mean - $pin_fed_target) > $pin_fed_mean_tolerance} {
+        miss [format "%s mean insertion delay %.3f ns more than %.2f ns from %.1f ns" $clock $mean \
+          $pin_fed_mean_tolerance $pin_fed_target]
+      }
+      if {$minimum < $floor} {
+        miss [format "%s insertion delay %.3f ns under %.1f ns" $clock $minimum $floor]
+      }
     } else {
       set ceiling $divided_ceiling
     }
