@@ -193,10 +193,10 @@ foreach net [list $half_net $quarter_net $cfg_net] {
   }
 }
 
-# Bring each tree to its insertion delay
-# Every synchronous sink lands between 2.5 and 2.7 ns, and clk_cfg, which the
-# chip balances its blocks against, at most 2.7 ns. Each tree aims at the
-# middle of that window on placement estimates.
+# Bring each tree near its insertion delay
+# The trees aim 0.1 ns under the 2.7 ns target on placement estimates. Routing
+# moves them by up to 0.08 ns either way, and the trim step on the routed
+# wires can add delay in fine steps but take out little of it.
 set aim 2.6
 foreach clock {clk_smp clk_half clk_q clk_cfg} {
   puts [format "cts: %s latency %.3f ns as built" $clock [clock_latency $clock]]

@@ -338,17 +338,26 @@ while {$round < 4} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+
+  # Add the nets that lost their wires in a trial
+  # A swap that was tried and undone leaves its nets without detailed wires.
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+    }
+  }
   puts "trim: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $build_dir/7_trim_congestion.rpt
-  if {[llength $changed] > 0} {
+  if {[dict size $touched] > 0} {
     detailed_route -output_drc $build_dir/7_trim_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
     check_antennas
   }
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   check_placement
-  if {[llength $changed] == 0} {
+  if {[dict size $touched] == 0} {
     break
   }
   incr rounds_changed
