@@ -225,6 +225,15 @@ clock_report_slow clock_report_fast: clock_report_%: final_export
 	@echo "$@: parasitics $(call report_spef,$*)"
 	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
 
+# Worst setup and hold path of each clock pair, for the run record
+worst_paths_slow worst_paths_fast: worst_paths_%: final_export
+	@mkdir -p $(CHECKS)
+	@echo "$@: parasitics $(call report_spef,$*)"
+	@$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt) \
+	  timeout $(CHECK_TIMEOUT_S) $(call layout_check,scripts/worst_paths.tcl) > $(CHECKS)/$@.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/$@.log; false; }
+	@cat $(CHECKS)/$@.rpt
+
 # Utilization at placement, before the clock tree
 utilization: place_export
 	$(call run_check,$@,utilization,$(call utilization_settings,$(BUILD)/place.def),$(call layout_check,scripts/utilization.tcl))
