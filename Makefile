@@ -261,6 +261,14 @@ analysis:
 flow_check: place
 	$(call run_check,$@,check_floorplan,CHECK_DEF=$(BUILD)/place.def,$(call layout_check,$(FLOW_CHECK)))
 
+# Documents as HTML, every warning counted as an error
+DOC_FILES := $(wildcard doc/*.rst)
+DOCS_DIR := $(BUILD)/docs
+build_docs = bash scripts/build_docs.sh
+
+docs:
+	$(call run_check,$@,docs,OUT_DIR=$(DOCS_DIR),$(build_docs) $(DOC_FILES))
+
 # Bad inputs
 # Each check must fail on its case under tests/cases with its own verdict,
 # not by an error.
@@ -292,11 +300,20 @@ bad_flow_check:
 bad_analysis:
 	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh $(CASES)/bad_analysis_lock.txt)
 
+# Copy the documents and add a reference to a missing section to one of them
+# The case is made from doc/ at each run, so that it follows the documents.
+BAD_DOCS := $(CHECKS)/bad_docs/doc
+copy_bad_docs = rm -rf $(BAD_DOCS) && mkdir -p $(BAD_DOCS) && cp $(DOC_FILES) $(BAD_DOCS)/ \
+  && printf '\nThe `Missing section`_ gives the rule.\n' >> $(BAD_DOCS)/clocking.rst
+
+bad_docs:
+	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
+
 PROJECT_CHECKS := clock_report_slow clock_report_fast utilization layout_rules scan_shift xcheck_rtl xcheck_netlist \
   clock_phase_rtl clock_phase_netlist flow_check analysis
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
-  bad_clock_phase bad_flow_check bad_analysis
-.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail
+  bad_clock_phase bad_flow_check bad_analysis bad_docs
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs
 
 # Show every check failing on its bad input
 check_fail:

@@ -160,7 +160,7 @@ analyzer does not start the DFT and writes no word.
 
 Word 2h is written in the cycle after ``dft_valid`` is seen, and word 2h + 1
 about 21 cycles later. The register port reads the store between these
-writes, as the interface document describes.
+writes, as the Interface chapter describes.
 
 Fit
 ---
@@ -173,10 +173,10 @@ The least-squares slope of phase against harmonic is 2A / B in 2^-16 turn per
 harmonic. Because the DFT is de-rotated by the whole part of T, the slope
 measures the lag error e - T[11:4] directly, and in 1/16 sample it is -A / (8B).
 
-One division gives it. The divider takes the dividend |A| + 4B and the divisor
-8B, and returns the 38-bit quotient q, one bit per cycle from the most
-significant, by restoring subtraction (NEORV32 CPU co-processor, integer
-multiplier/divider unit, divider core). q is |A| / (8B) rounded half up. The
+One division gives it. The divider takes the dividend ``|A| + 4B`` and the
+divisor ``8B``, and returns the 38-bit quotient q, one bit per cycle from the
+most significant, by restoring subtraction (NEORV32 CPU co-processor, integer
+multiplier/divider unit, divider core). q is ``|A| / (8B)`` rounded half up. The
 fitted error is
 
     E = (q if A is negative, else -q) - T[3:0]

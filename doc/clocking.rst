@@ -66,11 +66,11 @@ and of ``clk_smp``.
 
 The divider is clocked from a branch of its own, the buffer
 ``u_clocks/u_divider_clock_buf/u_cell``, which the placement puts beside the
-``clk_smp`` pin. Its registers are clocked about 0.2 ns after the pin. They
-(the two divider registers and the divider's reset synchronizer) only
-generate clocks and share no data path with the other registers, so the
-specification counts them as part of the clock network and the skew report
-lists them apart.
+``clk_smp`` pin. In the Sign-off pass run its registers were clocked
+0.21 ns after the pin at the slow corner. They (the two divider registers and
+the divider's reset synchronizer) only generate clocks and share no data path
+with the other registers, so the specification counts them as part of the
+clock network and the skew report lists them apart.
 
 Three concurrent assertions in ``pkda_clocks`` check the divider in every RTL
 simulation: both divided clocks rise on the first edge after each reset
@@ -115,17 +115,19 @@ pin or delay the divider's branch.
 
 Both inputs of every clock multiplexer arrive at the same time. The layout
 adds delay cells to the earlier input until the functional clock and the
-``clk_smp`` pin's clock meet within 0.05 ns at the multiplexer, about 0.55 ns
-after the pin for ``clk_half`` and ``clk_q`` and about 0.47 ns for
-``clk_cfg``. Each tree therefore has the same insertion delay in both modes,
+``clk_smp`` pin's clock meet within 0.05 ns at the multiplexer. In the
+Sign-off pass run they met about 0.55 ns after the pin for ``clk_half`` and
+``clk_q`` and about 0.47 ns for ``clk_cfg``, on placement estimates at the
+slow corner. Each tree therefore has the same insertion delay in both modes,
 and paths between trees need no extra hold cells in ``shift``.
 
 Generated clocks
 ----------------
 
 You define the generated clocks on the multiplexer outputs, after the divider
-register, not on the register's output pin. The constraints therefore
-read as follows.
+register, not on the register's output pin, because a clock defined on the
+register's output stops the tree builder. The constraints therefore read as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -150,51 +152,80 @@ builder balances the divided trees against the ``clk_smp`` trunk.
 Insertion delay
 ---------------
 
-The three synchronous clocks are built to land every sink between 2.5 and
-2.7 ns at the slow corner, and ``clk_cfg`` at most at 2.7 ns. Each of the
-four trees aims at 2.6 ns, the middle of that window, as the mean arrival at
-its registers. The
-divided clocks reach about 0.2 ns at the divider's clock pin and about 0.55 ns
-at their multiplexer, and their trees land their sinks in the same window,
-well under the 3.2 ns ceiling. The ``clk_smp`` and ``clk_cfg`` trees are
-delayed at their roots to meet the same aim. Launch and capture clocks on
-every crossing among the three synchronous clocks therefore differ by at most
-0.2 ns without the derate, inside the 0.5 ns limit, and sinks within one
-domain stay inside 0.6 ns.
-
-The layout builds and aims the trees on the wires that sign-off extracts. Its
-slow-corner wire model carries the 12% more capacitance that sign-off adds to
-the kit's nominal extraction, and the tree builder keeps each tree's skew
-within 0.1 ns instead of spending skew on data paths. The table gives the
-range over all register and SRAM clock pins of each clock on sign-off's own
-extraction of the routed layout, the divider's registers left out.
+The chip balances the ADC capture and DAC blocks to 2.7 ns of insertion
+delay. The block's pin-fed trees are built to that figure, and the divided
+trees are built to follow ``clk_smp``. Insertion delay is measured from the
+clock pin to every register and SRAM clock pin of the clock, with nominal
+delays, and the divider's own registers are left out. The block must meet
+the rules below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Slow corner (ns)
-     - Fast corner (ns)
-   * - ``clk_smp``
-     - 2.49 to 2.57
-     - 1.04 to 1.08
-   * - ``clk_half``
-     - 2.51 to 2.70
-     - 1.03 to 1.15
-   * - ``clk_q``
-     - 2.48 to 2.54
-     - 1.04 to 1.07
-   * - ``clk_cfg``
-     - 2.66 to 2.68
-     - 1.13 to 1.15
+   * - Clocks
+     - Rule
+   * - ``clk_smp``, ``clk_cfg``
+     - At the slow corner the mean arrival is within 0.05 ns of 2.7 ns, and
+       every sink lands between 2.6 and 2.8 ns.
+   * - ``clk_half``, ``clk_q``
+     - At the slow corner every sink lands at most 3.2 ns after the
+       ``clk_smp`` pin. Each tree is built to match the measured latency of
+       ``clk_smp``, not a fixed number.
+   * - each of the four clocks
+     - The skew within the domain is at most 0.6 ns.
+   * - ``clk_smp``, ``clk_half``, ``clk_q``
+     - On every crossing path among the three clocks, the launch and capture
+       clocks differ by at most 0.5 ns with the 5% derate, at the slow and at
+       the fast corner.
 
-The window is not met exactly yet. The latest ``clk_half`` sinks lie in the
-bank channels, where routing adds most to the estimates, and reach 2.704 ns.
-78 ``clk_q`` sinks and the write clock pins of both snapshot buffers land up to
-0.02 ns below 2.5 ns, because those routed trees came out up to 0.08 ns
-faster than their estimates. Launch and capture clocks on the crossing paths
-differ by at most 0.19 ns without the derate and 0.43 ns with it at the slow
-corner.
+The port budgets count from the block's own mean arrival, so an error in the
+mean of ``clk_smp`` or ``clk_cfg`` moves margin between this block and its
+neighbours without showing in the block's sign-off. A tolerance of 0.05 ns
+keeps that error small against the 0.5 ns crossing skew. The 0.1 ns allowed
+on each sink is what the extraction leaves after the routed trim.
+
+The clock tree step builds each tree and adds delay cells at its root until
+its mean arrival on placement estimates is near its aim, 2.7 ns for
+``clk_smp`` and ``clk_cfg`` and the mean of ``clk_smp`` for the divided
+trees. The routed trees differ from these estimates (by up to 0.08 ns on the
+mean in the Sign-off pass run), so after routing, ahead of the ECO repair, the
+trim step trims each tree at its root, and each SRAM clock pin, on the
+extracted wires of the routed layout. It reroutes only the nets that the trim
+changed. The Floorplan chapter describes both steps.
+
+The Integration chapter gives the insertion delay that each tree reached at
+both corners. The Sign-off pass run was built before this rule, with every
+tree aimed at 2.6 ns on placement estimates and no routed trim. In that run
+``make clock_report_slow`` put the ``clk_smp`` mean at 2.547 ns and its
+earliest sink at 2.493 ns, which misses the rule, and the other trees met
+their limits. The table gives the skew that ``make clock_report_slow`` and
+``clock_report_fast`` measured in that run on sign-off's extraction of the
+routed layout. The figures will be replaced by those of the closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew, Sign-off pass run (ns)
+     - Slow corner
+     - Fast corner
+   * - within ``clk_smp``
+     - 0.080
+     - 0.039
+   * - within ``clk_half``
+     - 0.191
+     - 0.115
+   * - within ``clk_q``
+     - 0.060
+     - 0.027
+   * - within ``clk_cfg``
+     - 0.012
+     - 0.015
+   * - worst crossing path, with the 5% derate
+     - 0.433 (``clk_q`` to ``clk_half``)
+     - 0.194 (``clk_q`` to ``clk_half``)
+   * - worst crossing path, nominal
+     - 0.193 (``clk_q`` to ``clk_half``)
+     - 0.092 (``clk_q`` to ``clk_half``)
 
 Crossing between clk_cfg and clk_q
 ----------------------------------
@@ -205,9 +236,10 @@ the acknowledge of the register port, each through a ``pkda_sync`` instance in
 ``STATUS``. The transfer itself (address, direction, write data and read data)
 stays in holding registers that change only at the start or end of a transfer
 and are read on the other side only while the level that guards them is
-stable. These paths carry no synchronizer, and you constrain them with a
-maximum delay of one ``clk_q`` period instead of timing them between the two
-clocks.
+stable. These paths carry no synchronizer. You constrain them with a maximum
+delay of half a ``clk_q`` period (17.36 ns) in each direction instead of
+timing them between the two clocks, which keeps the skew among these bits far
+below the two synchronizer stages, and you leave their hold untimed.
 
 Resets
 ------

@@ -53,9 +53,10 @@ the plan added rows R19 to R22.
      - Sinks of clk_smp from 2.1 to 2.7 ns and of the divided clocks from 2.6 to
        3.2 ns give 1.1 ns of crossing skew against 0.5 ns.
      - serious
-     - All three synchronous clocks land their sinks between 2.5 and 2.7 ns at the
-       slow corner. The divider and its reset synchronizer form a clock-generation
-       group on an early branch.
+     - The divided trees are built to match the measured latency of clk_smp,
+       and the crossing skew is limited to 0.5 ns at both corners, as the
+       Clocks and resets chapter states. The divider and its reset
+       synchronizer form a clock-generation group on an early branch.
      - ``make clock_report_slow`` and ``clock_report_fast`` on the routed
        database
    * - R6
@@ -127,9 +128,9 @@ the plan added rows R19 to R22.
        integration.
      - minor
      - The window saturates and sets a flag.
-     - ``integrate`` checks exact integration over three passes; the
+     - ``integrate`` checks exact integration over three passes. The
        saturating case of ``make analysis`` checks the window and flag, since
-       a full-scale sum needs 512 passes, far beyond the bench's time
+       a full-scale sum needs 512 passes, far beyond the bench's time.
    * - R18
      - A register-port handshake across a short rst_cfg_n can leave a stale
        request.

@@ -6,9 +6,7 @@ placed by hand and its standard cells placed around them. The floorplan
 follows the data flow. The real-time path runs along the south edge from the
 ADC pins on the west to the DAC pins on the east, and the analysis chain
 (snapshot buffers, lag MACs, accumulator banks, DFT and analyzer) fills the
-area above it. This document shows how the outline, the keep-out, the macro
-and pin positions, the power grid and the clock trees are derived, and which
-script builds each of them.
+area above it.
 
 Layout steps
 ------------
@@ -56,6 +54,11 @@ and checks. You restart from the step whose script or input changed.
      - ``7_route``
      - hold repair at both corners, global route, repair of slew, load and
        hold on the global routes, antenna repair, fill, detailed route
+   * - clock trim
+     - ``trim.tcl``
+     - ``7_trim``
+     - extraction at the slow corner, insertion delay of each tree and SRAM
+       clock pin set on the extracted wires, routing of the changed nets
    * - ECO
      - ``eco.tcl``
      - ``7_eco``
@@ -138,7 +141,8 @@ tracks stay on the cells' grid.
      - 51.7%
      - 51.9%
 
-The figures below are those of the current synthesis. The first estimate
+The measured rows of the current synthesis come from the First layout run,
+and the figures below are those of the current synthesis. The first estimate
 (540,000 um2 of cells at placement, a die of about 1,610 x 1,006 um) was low
 by 9%. The outline is set from the netlist at RTL freeze and does not change
 after, so later RTL changes move the utilization, not the die.
@@ -230,7 +234,7 @@ grid.
      - MX
      - against the keep-out, on the south core edge
      - its read data feeds the tap line and the eight multipliers directly
-       above its pins; against the keep-out no strip of rows is left too
+       above its pins, and against the keep-out no strip of rows is left too
        narrow for the grid
    * - pickup snapshot buffer (512x16, 403 x 220 um)
      - MX
@@ -322,8 +326,8 @@ nothing is drawn on TopMetal2, which belongs to the chip.
 
 The Metal5 stripes lie halfway between two rails, so the via stacks from the
 rails to TopMetal1 never meet a stripe of the other net. Metal1 joins Metal5
-nowhere: the two run in parallel, and a via array along a rail would wall off
-Metal2 to Metal4 over its whole length.
+nowhere, because the two run in parallel and a via array along a rail would
+wall off Metal2 to Metal4 over its whole length.
 
 Each SRAM gets Metal5 straps of its own, placed from the positions of its
 Metal4 pins, since one uniform pitch cannot land on every band of every
@@ -357,16 +361,20 @@ most
     dV2 = J P r2 F^2 / 8
 
 Fed only at the block's north and south edges (F = 1066 um) this is 5 mV, or
-0.5%. At the chip's TopMetal2 crossings assumed in the integration notes it
-is under 1 mV.
+0.5%. At the chip's TopMetal2 crossings assumed in the Integration chapter
+it is under 1 mV.
 
 The drop therefore does not bind the pitch. The pitch of 96 um is set by the
-SRAMs and the rows instead: every SRAM, the narrowest being 403 um, is crossed
+SRAMs and the rows instead. Every SRAM, the narrowest being 403 um, is crossed
 by four stripes of each net, so each of its straps is fed at four places, and
 every strip of rows between macros holds stripes of both nets. A wider pitch
 would save little routing, since each stripe blocks about 4 um of Metal2 and
-Metal4 under it. Sign-off's static drop analysis confirms the figure on the
-routed layout.
+Metal4 under it.
+
+In the Sign-off pass run sign-off's static drop analysis of the routed layout
+measured 4.2 mV on ``VDD`` (0.35% of 1.2 V at the typical corner) at the
+workload's 28.2 mW. That is more than this estimate, which leaves out the
+vias, but far under the 3%.
 
 Scan chains
 -----------
@@ -418,19 +426,19 @@ that it traces in the final netlist and shifts a pattern through each.
 Clock trees
 -----------
 
-Every sink of clk_smp, clk_half and clk_q, the SRAM clock pins included,
-is to land between 2.5 and 2.7 ns at the slow corner, nominal delays without
-the derate for on-chip variation, and clk_cfg at most at 2.7 ns. The chip
-balances its ADC capture and DAC blocks against 2.7 ns, and landing the three
-synchronous clocks together keeps every crossing among them well under the
-0.5 ns skew limit.
+The Clocks and resets chapter gives the insertion-delay and skew rules that
+the trees must meet and the reason for them. The trees are built in two
+steps. ``cts.tcl`` builds them and aims them on placement estimates, and
+``trim.tcl`` trims them on the extracted wires of the routed layout, ahead of
+the ECO repair.
 
 The divided clocks start at the divider, so the divider's own delay comes
 before every divided sink. ``place.tcl`` therefore moves the clock generation
 cells (the divider's clock buffer, the divider flops, their reset synchronizer
 and logic, and the clock muxes) beside the ``clk_smp`` pin before the cells
 are legalized, and the ``clk_cfg`` mux beside the ``clk_cfg`` pin. The divider
-sits on its own early branch from the pin, at about 0.2 ns.
+sits on its own early branch from the pin (0.21 ns at the slow corner in the
+Sign-off pass run).
 
 ``cts.tcl`` times the slow corner alone and
 
@@ -445,9 +453,10 @@ sits on its own early branch from the pin, at about 0.2 ns.
 4. balances the two inputs of each clock mux, as described below;
 5. measures the mean sink arrival of each clock, leaving out the SRAMs and
    the dividers, and adds delay cells at each tree's root until the mean
-   reaches 2.6 ns, the middle of the window. Each cell is tried as each of the
-   kit's delay cells and buffers in turn, and the one that lands nearest the
-   aim, at most 0.03 ns past it, stays;
+   reaches its aim, 2.7 ns for clk_smp and clk_cfg and the clk_smp mean for
+   clk_half and clk_q. Each cell is tried as each of the kit's delay cells
+   and buffers in turn, and the one that lands nearest the aim, at most
+   0.03 ns past it, stays;
 6. delays each SRAM clock pin to its clock's mean where the tree taps it
    early, since 0.6 ns between an SRAM and the registers of its clock would
    break the skew limit within a domain;
@@ -463,6 +472,10 @@ Without the skew limit the tree builder spends skew on data paths. The
 clk_half tree then had 0.7 ns of skew as built, and its sinks spread from
 2.55 to 2.84 ns on sign-off's extraction.
 
+The table gives the mean register arrival of each tree on placement
+estimates, nominal at the slow corner, in the Sign-off pass run. That run
+aimed every tree at 2.6 ns, before the present rule, and had no routed trim.
+
 .. list-table::
    :header-rows: 1
 
@@ -470,41 +483,32 @@ clk_half tree then had 0.7 ns of skew as built, and its sinks spread from
      - As built (ns)
      - Delay cells
      - After the aim (ns)
-     - Routed, sign-off's extraction (ns)
    * - clk_smp
      - 1.17
      - 8
      - 2.61
-     - 2.49 to 2.57
    * - clk_half
      - 2.58
      - 0
      - 2.58
-     - 2.51 to 2.70
    * - clk_q
      - 1.92
      - 1
      - 2.60
-     - 2.48 to 2.54
    * - clk_cfg
      - 1.18
      - 3
      - 2.63
-     - 2.66 to 2.68
 
-The first three columns are mean register arrivals on placement estimates,
-the last the range over all sinks, SRAM clock pins included, on sign-off's
-extraction of the routed layout, all nominal at the slow corner. The divider,
-its branch and the mux take about 0.55 ns before the clk_half and clk_q trees.
-The clk_half tree, with 1,807 register sinks spread over the correlator and
-the banks, is the longest as built and needs no delay cell, and its latest
-sinks lie in the bank channels, where routing adds most to the estimates. The
-clk_smp and clk_q trees came out up to 0.08 ns faster than their estimates,
-so the window is missed by up to 0.02 ns at either end. At the fast corner
-the sinks lie between 1.03 and 1.15 ns. Launch and capture clocks on the
-crossing paths among the three synchronous clocks differ by at most 0.43 ns
-with the derate and 0.19 ns without it at the slow corner, and by at most
-0.19 ns with it at the fast corner.
+The divider, its branch and the mux take about 0.55 ns before the clk_half
+and clk_q trees. The clk_half tree, with 1,807 register sinks spread over the
+correlator and the banks, is the longest as built and needs no delay cell.
+Its latest sinks lie in the bank channels, where routing adds most to the
+estimates. After routing, on sign-off's extraction, the mean arrivals of the
+clk_smp and clk_q trees came out up to 0.08 ns below these estimates and the
+clk_cfg tree 0.04 ns above, which is why the trim step sets them again.
+The Integration chapter gives the routed insertion delays and the Clocks and
+resets chapter the skew.
 
 Shift mode
 ~~~~~~~~~~
@@ -517,9 +521,9 @@ until they do. The test inputs of the clk_half and clk_q muxes wait for the
 divider, about 0.5 ns, and the ``clk_cfg`` pin waits for the wire from the
 ``clk_smp`` pin, about 0.45 ns. Without this the clk_cfg tree landed over 1 ns
 after the clk_q tree in shift mode, and the bridge's crossing paths missed
-hold there by up to 0.5 ns. With it the mean sink arrival in shift mode is
-2.52 ns at the slow corner, against 2.52 to 2.67 ns for the four trees in
-functional mode.
+hold there by up to 0.5 ns. With it, sign-off's clocks check put the mean
+clock arrival in shift mode at 2.51 ns at the slow corner in the Sign-off
+pass run, against 2.54 ns for clk_smp in functional mode.
 
 Hold repair
 ~~~~~~~~~~~
@@ -536,10 +540,32 @@ on the placement estimates. The SRAM clock pins get 0.07 ns more hold
 uncertainty than the constraints' 0.05 ns, so with the margin the SRAM inputs
 keep 0.1 ns in hand on the estimates.
 
+Clock trim
+----------
+
+The routed trees differ from the placement estimates that ``cts.tcl`` aimed
+them on, so ``trim.tcl`` sets their insertion delay again on the routed
+layout. It extracts the wires at the slow corner with sign-off's capacitance
+and measures every register and SRAM clock pin without the derate, the
+dividers left out. It brings the mean of clk_smp and clk_cfg to 2.7 ns and the
+means of clk_half and clk_q to the trimmed clk_smp mean, each within 0.01 ns
+where the cells allow. Each tree is trimmed in its root chain, the delay cells
+behind the trunk buffer of clk_smp and behind the clock mux of the other
+trees, by swapping a chain cell for another buffer or delay cell or adding one
+behind the head cell, keeping the change that lands nearest the aim. An SRAM
+clock pin that comes more than 0.08 ns before its clock's mean gets up to
+three buffers of its own.
+
+Each round then legalizes the changed cells alone, removes the wires of the
+nets that they touch, routes those nets again globally and in detail, and
+extracts again, since the new nets have no extracted wires until they are
+routed. The step stops after a round that changes nothing, and after four
+rounds at most.
+
 ECO
 ---
 
-``eco.tcl`` takes the routed layout and repairs what still misses on its
+``eco.tcl`` takes the trimmed layout and repairs what still misses on its
 extracted wires. It extracts the wires once, writes the parasitics of each
 corner with the capacitance that sign-off gives that corner, and times both
 modes at the slow and fast corners, each mode with its own constraints and
@@ -549,11 +575,11 @@ nearest the mean arrival as they are read. The step prints setup and hold
 slack, their totals, and the slew, capacitance and fanout failures of each
 mode and corner, first before and then after each round of repair.
 
-A scene misses where setup slack is below 0, hold slack below 0.02 ns, or
-any slew, capacitance or fanout limit fails. On this layout sign-off's hold
-slacks came within 0.01 ns of the step's own and its setup slacks up to
+A scene misses where setup slack is below 0, hold slack below 0.02 ns, or any
+slew, capacitance or fanout limit fails. In the Sign-off pass run sign-off's
+hold slacks came within 0.01 ns of the step's own and its setup slacks up to
 0.1 ns higher, so the margins are small. Where nothing misses, ``7_eco`` is a
-copy of ``7_route`` and the step says so. Otherwise each round
+copy of ``7_trim`` and the step says so. Otherwise each round
 
 1. repairs slew, capacitance and fanout where they fail, setup by sizing
    cells alone, and hold by delay cells, with a delay cell before each pin
@@ -569,10 +595,10 @@ few ends can come out short of the margin after the first round, and a
 second round mends them. The step stops after three rounds and names what
 still misses.
 
-Run on a copy of the routed layout with the hold margin raised to 0.1 ns,
-the step repaired 45 hold ends at the fast corner with 21 delay cells and 17
-resized cells, routed the 76 nets that they touched without a violation or an
-antenna fault, and a second round mended the last two ends.
+In the ECO stage run, on a copy of the routed layout with the hold margin
+raised to 0.1 ns, the step repaired 45 hold ends at the fast corner with 21
+delay cells and 17 resized cells, routed the 76 nets that they touched without
+a violation or an antenna fault, and a second round mended the last two ends.
 
 .. list-table::
    :header-rows: 1

@@ -2,178 +2,332 @@ Integration
 ===========
 
 The chip carries two copies of the aligner, one for each cooling plane. Each
-copy is the hardened block ``pkda``, a rectangle 1.6 times as wide as it is
-high, with its signal pins on its four edges, its supply pins on TopMetal1 and
-nothing drawn on TopMetal2. This document tells you what the chip top must
-provide and what it can rely on when it places the block.
+copy is the hardened block ``pkda``, with its signal pins on its four edges,
+its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
+tells you what the chip top can rely on when it places and connects the
+block, and what it must provide.
 
-Hand-off views
---------------
+Outline, keep-out and obstructions
+----------------------------------
 
-``make views`` builds the views below in ``build/pkda/views/`` from the final
-database. Every file is made from the same routed layout, and each timing
-view in a session with its own corner alone loaded.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Use
-   * - layout
-     - ``pkda.gds``
-     - streamed with the cells' and SRAMs' own layouts
-   * - abstract
-     - ``pkda.lef``
-     - outline, pins, and obstructions on Metal1 to TopMetal1
-   * - timing models
-     - ``pkda_slow.lib``, ``pkda_fast.lib``
-     - slow (1.08 V, 125 C) and fast corners
-   * - netlist
-     - ``pkda.v``
-     - with the scan chains stitched
-   * - parasitics
-     - ``pkda_slow.spef``, ``pkda_fast.spef``
-     - for flat timing of the top, one file for each corner
-   * - constraints
-     - ``pkda_func.sdc``, ``pkda_shift.sdc``
-     - the block's own modes, for reference
-
-The parasitics scale the kit's nominal extraction as sign-off does, with 12%
-more capacitance at the slow corner and 12% less at the fast one.
-
-Figures that rest on an SRAM's timing model are estimates of the kit's
-characterization, not of silicon.
-
-Outline and keep-out
---------------------
-
-The current synthesis gives a die of 1669.44 x 1043.28 um. The outline is fixed at
-RTL freeze, and the Floorplan chapter gives the rule that sets it.
+The block is 1669.44 x 1043.28 um, a rectangle 1.6 times as wide as it is
+high. The outline is fixed at RTL freeze, and the Floorplan chapter derives
+it. Every coordinate below is measured from the block's south-west corner.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
-height (334.08 x 260.82 um), is kept free for the
-chip's process monitor. The block puts no cell there and no wire on Metal1 to
-Metal5. Only the block's own TopMetal1 supply stripes cross it, so the
-monitor must accept TopMetal1 above it.
+height (334.08 x 260.82 um), is kept free for the chip's process monitor. The
+block puts no cell there and no wire on Metal1 to Metal5. Only the block's own
+TopMetal1 supply stripes cross it, so the monitor must accept TopMetal1 above
+it. ``make layout_rules`` checks the keep-out and the empty TopMetal2 on the
+final GDS, and it passed in the Sign-off pass run.
+
+The abstract obstructs Metal1 to TopMetal1 where the block has shapes and
+leaves TopMetal2, which belongs to the chip, free. Note that in the abstract
+of the Sign-off pass run the keep-out is obstructed on Metal1 to Metal5 as
+well, because the routing blockages that keep the block's own wires out of it
+are written as obstructions.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Edge
-     - Layer
-     - Place
-   * - ``clk_smp``, ``rst_smp_n``, ``adc_pu_data``, ``adc_km_data``, ``adc_turn``
-     - west
-     - Metal3
-     - above the keep-out, below the pickup snapshot buffer
-   * - ``dac_data``
-     - east
-     - Metal3
-     - lower quarter of the edge
-   * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
-     - north
-     - Metal2
-     - west of the accumulator banks
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - Metal2
-     - east of the delay memory
-
+All 110 signal pins lie outside the keep-out. Pins on the west and east edges
+are horizontal Metal3 shapes of 0.72 x 0.2 um, and pins on the north and south
+edges are vertical Metal2 shapes of 0.2 x 0.72 um. The ADC data, the turn
+marker, ``clk_smp`` and ``rst_smp_n`` enter on the west edge above the
+keep-out, and ``dac_data`` leaves low on the east edge. The register port,
+``clk_cfg`` and ``rst_cfg_n`` sit on the north edge west of the accumulator
+banks, and the scan and test pins on the south edge east of the delay memory.
 Place the ADC capture block beside the west edge and the DAC block beside the
-lower east edge, where the pins are. Pin positions within each span are
-placed for the block's own wiring, so take them from the abstract.
+lower east edge. The positions within each edge are placed for the block's own
+wiring, so the bits of a bus are not in order.
+
+The table gives the centre of every pin in the final DEF of the Sign-off pass
+run. ``scripts/pin_table.py`` writes it from ``build/pkda/final.def``. After a
+new layout, run ``python3 scripts/pin_table.py build/pkda/final.def --write
+doc/integration.rst`` instead of editing the table by hand.
+
+.. pin table start
+.. Written by python3 scripts/pin_table.py build/pkda/final.def --write FILE. Do not edit.
+
+.. csv-table::
+   :header: "Pin", "Direction", "Side", "Layer", "x (um)", "y (um)"
+
+   ``adc_km_data[0]``, in, west, Metal3, 0.36, 324.24
+   ``adc_km_data[1]``, in, west, Metal3, 0.36, 323.40
+   ``adc_km_data[2]``, in, west, Metal3, 0.36, 331.80
+   ``adc_km_data[3]``, in, west, Metal3, 0.36, 330.96
+   ``adc_km_data[4]``, in, west, Metal3, 0.36, 330.12
+   ``adc_km_data[5]``, in, west, Metal3, 0.36, 329.28
+   ``adc_km_data[6]``, in, west, Metal3, 0.36, 328.44
+   ``adc_km_data[7]``, in, west, Metal3, 0.36, 322.56
+   ``adc_km_data[8]``, in, west, Metal3, 0.36, 325.08
+   ``adc_km_data[9]``, in, west, Metal3, 0.36, 325.92
+   ``adc_km_data[10]``, in, west, Metal3, 0.36, 335.16
+   ``adc_km_data[11]``, in, west, Metal3, 0.36, 334.32
+   ``adc_km_data[12]``, in, west, Metal3, 0.36, 333.48
+   ``adc_km_data[13]``, in, west, Metal3, 0.36, 332.64
+   ``adc_pu_data[0]``, in, west, Metal3, 0.36, 287.28
+   ``adc_pu_data[1]``, in, west, Metal3, 0.36, 278.04
+   ``adc_pu_data[2]``, in, west, Metal3, 0.36, 278.88
+   ``adc_pu_data[3]``, in, west, Metal3, 0.36, 272.16
+   ``adc_pu_data[4]``, in, west, Metal3, 0.36, 282.24
+   ``adc_pu_data[5]``, in, west, Metal3, 0.36, 283.92
+   ``adc_pu_data[6]``, in, west, Metal3, 0.36, 290.64
+   ``adc_pu_data[7]``, in, west, Metal3, 0.36, 286.44
+   ``adc_pu_data[8]``, in, west, Metal3, 0.36, 273.00
+   ``adc_pu_data[9]``, in, west, Metal3, 0.36, 271.32
+   ``adc_pu_data[10]``, in, west, Metal3, 0.36, 275.52
+   ``adc_pu_data[11]``, in, west, Metal3, 0.36, 284.76
+   ``adc_pu_data[12]``, in, west, Metal3, 0.36, 281.40
+   ``adc_pu_data[13]``, in, west, Metal3, 0.36, 280.56
+   ``adc_turn``, in, west, Metal3, 0.36, 326.76
+   ``clk_smp``, in, west, Metal3, 0.36, 321.72
+   ``rst_smp_n``, in, west, Metal3, 0.36, 327.60
+   ``cfg_ack``, out, north, Metal2, 806.40, 1042.92
+   ``cfg_addr[0]``, in, north, Metal2, 805.44, 1042.92
+   ``cfg_addr[1]``, in, north, Metal2, 804.48, 1042.92
+   ``cfg_addr[2]``, in, north, Metal2, 803.52, 1042.92
+   ``cfg_addr[3]``, in, north, Metal2, 802.56, 1042.92
+   ``cfg_addr[4]``, in, north, Metal2, 801.60, 1042.92
+   ``cfg_addr[5]``, in, north, Metal2, 800.64, 1042.92
+   ``cfg_addr[6]``, in, north, Metal2, 799.68, 1042.92
+   ``cfg_addr[7]``, in, north, Metal2, 798.72, 1042.92
+   ``cfg_rdata[0]``, out, north, Metal2, 797.76, 1042.92
+   ``cfg_rdata[1]``, out, north, Metal2, 791.04, 1042.92
+   ``cfg_rdata[2]``, out, north, Metal2, 790.08, 1042.92
+   ``cfg_rdata[3]``, out, north, Metal2, 789.12, 1042.92
+   ``cfg_rdata[4]``, out, north, Metal2, 788.16, 1042.92
+   ``cfg_rdata[5]``, out, north, Metal2, 787.20, 1042.92
+   ``cfg_rdata[6]``, out, north, Metal2, 786.24, 1042.92
+   ``cfg_rdata[7]``, out, north, Metal2, 785.28, 1042.92
+   ``cfg_rdata[8]``, out, north, Metal2, 784.32, 1042.92
+   ``cfg_rdata[9]``, out, north, Metal2, 783.36, 1042.92
+   ``cfg_rdata[10]``, out, north, Metal2, 796.80, 1042.92
+   ``cfg_rdata[11]``, out, north, Metal2, 795.84, 1042.92
+   ``cfg_rdata[12]``, out, north, Metal2, 794.88, 1042.92
+   ``cfg_rdata[13]``, out, north, Metal2, 793.92, 1042.92
+   ``cfg_rdata[14]``, out, north, Metal2, 792.96, 1042.92
+   ``cfg_rdata[15]``, out, north, Metal2, 792.00, 1042.92
+   ``cfg_req``, in, north, Metal2, 782.40, 1042.92
+   ``cfg_wdata[0]``, in, north, Metal2, 781.44, 1042.92
+   ``cfg_wdata[1]``, in, north, Metal2, 774.72, 1042.92
+   ``cfg_wdata[2]``, in, north, Metal2, 773.76, 1042.92
+   ``cfg_wdata[3]``, in, north, Metal2, 772.80, 1042.92
+   ``cfg_wdata[4]``, in, north, Metal2, 771.84, 1042.92
+   ``cfg_wdata[5]``, in, north, Metal2, 770.88, 1042.92
+   ``cfg_wdata[6]``, in, north, Metal2, 769.92, 1042.92
+   ``cfg_wdata[7]``, in, north, Metal2, 768.96, 1042.92
+   ``cfg_wdata[8]``, in, north, Metal2, 768.00, 1042.92
+   ``cfg_wdata[9]``, in, north, Metal2, 767.04, 1042.92
+   ``cfg_wdata[10]``, in, north, Metal2, 780.48, 1042.92
+   ``cfg_wdata[11]``, in, north, Metal2, 779.52, 1042.92
+   ``cfg_wdata[12]``, in, north, Metal2, 778.56, 1042.92
+   ``cfg_wdata[13]``, in, north, Metal2, 777.60, 1042.92
+   ``cfg_wdata[14]``, in, north, Metal2, 776.64, 1042.92
+   ``cfg_wdata[15]``, in, north, Metal2, 775.68, 1042.92
+   ``cfg_we``, in, north, Metal2, 766.08, 1042.92
+   ``clk_cfg``, in, north, Metal2, 765.12, 1042.92
+   ``rst_cfg_n``, in, north, Metal2, 764.16, 1042.92
+   ``dac_data[0]``, out, east, Metal3, 1669.08, 178.92
+   ``dac_data[1]``, out, east, Metal3, 1669.08, 175.56
+   ``dac_data[2]``, out, east, Metal3, 1669.08, 180.60
+   ``dac_data[3]``, out, east, Metal3, 1669.08, 177.24
+   ``dac_data[4]``, out, east, Metal3, 1669.08, 176.40
+   ``dac_data[5]``, out, east, Metal3, 1669.08, 174.72
+   ``dac_data[6]``, out, east, Metal3, 1669.08, 168.00
+   ``dac_data[7]``, out, east, Metal3, 1669.08, 167.16
+   ``dac_data[8]``, out, east, Metal3, 1669.08, 165.48
+   ``dac_data[9]``, out, east, Metal3, 1669.08, 159.60
+   ``dac_data[10]``, out, east, Metal3, 1669.08, 162.96
+   ``dac_data[11]``, out, east, Metal3, 1669.08, 157.08
+   ``dac_data[12]``, out, east, Metal3, 1669.08, 158.76
+   ``dac_data[13]``, out, east, Metal3, 1669.08, 156.24
+   ``dac_data[14]``, out, east, Metal3, 1669.08, 157.92
+   ``dac_data[15]``, out, east, Metal3, 1669.08, 166.32
+   ``scan_en``, in, south, Metal2, 794.88, 0.36
+   ``scan_in[0]``, in, south, Metal2, 797.76, 0.36
+   ``scan_in[1]``, in, south, Metal2, 796.80, 0.36
+   ``scan_in[2]``, in, south, Metal2, 1642.56, 0.36
+   ``scan_in[3]``, in, south, Metal2, 1643.52, 0.36
+   ``scan_in[4]``, in, south, Metal2, 1644.48, 0.36
+   ``scan_in[5]``, in, south, Metal2, 1645.44, 0.36
+   ``scan_in[6]``, in, south, Metal2, 1650.24, 0.36
+   ``scan_in[7]``, in, south, Metal2, 1651.20, 0.36
+   ``scan_out[0]``, out, south, Metal2, 872.64, 0.36
+   ``scan_out[1]``, out, south, Metal2, 869.76, 0.36
+   ``scan_out[2]``, out, south, Metal2, 870.72, 0.36
+   ``scan_out[3]``, out, south, Metal2, 864.96, 0.36
+   ``scan_out[4]``, out, south, Metal2, 865.92, 0.36
+   ``scan_out[5]``, out, south, Metal2, 873.60, 0.36
+   ``scan_out[6]``, out, south, Metal2, 866.88, 0.36
+   ``scan_out[7]``, out, south, Metal2, 867.84, 0.36
+   ``test_mode``, in, south, Metal2, 795.84, 0.36
+
+.. pin table end
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
-``VSS``. Its pins are its TopMetal1 stripes, 4.0 um wide, running the full
-height of the core. They alternate ``VDD`` and ``VSS`` every 48 um, starting
-with ``VDD`` at x = 31.68 um from the block's west edge, so each net repeats
-every 96 um (18 ``VDD`` and 17 ``VSS`` stripes). In the 60 um strip between
-the banks and the east edge the grid adds short ``VDD`` pieces at x = 1631.66
-um, which are pins as well.
+``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
+the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
+starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
+(17 ``VDD`` and 17 ``VSS`` stripes in the final DEF of the Sign-off pass run).
+In the 60 um strip between the banks and the east edge the grid adds short
+``VDD`` pieces centred at x = 1633.94 um, which are pins as well.
 
 The chip feeds the block from TopMetal2 straps that cross these stripes. The
 block's drop figures assume
 
-- horizontal TopMetal2 straps of each net, 10 um wide, 150 um apart per net,
-  over the whole block, with at least 5 um between neighbouring straps, as
-  the kit's rule for TopMetal2 lines over 5 um wide and running side by side
-  for over 50 um requires;
-- a TopVia2 array at every crossing of a strap with a block stripe of the same
-  net.
+- horizontal TopMetal2 straps of each net, 10 um wide and 150 um apart per
+  net, the first ``VDD`` strap at y = 75 um and the first ``VSS`` strap at
+  y = 150 um, over the whole block;
+- at least 5 um between neighbouring straps, as the kit's rule for TopMetal2
+  lines over 5 um wide that run side by side for over 50 um requires;
+- a TopVia2 array at every crossing of a strap with a full-height block stripe
+  of the same net.
 
-With those feeds the sign-off drop analysis, fed at every such crossing,
-measured a static drop of 2.5 mV (0.21% of 1.2 V at the typical corner) at the
-workload's 28.3 mW. The hand estimate in the Floorplan chapter, for an upper
-bound of 100 mW, stays under 6 mV (0.5% of 1.08 V) even if the block were fed
-only at its north and south edges. The drops of block and chip add, so the chip's own grid keeps the
-rest of the specification's 3% on each rail. The Floorplan chapter derives the
-block's figures.
+The drops of block and chip add, so the specification's 3% on each rail is
+shared between them. The block's share is the drop that its sign-off
+measured, fed at every such crossing, and the chip's grid and straps keep the
+rest. The figures rest on the kit's SRAM power models and are estimates to
+that extent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block drop, Sign-off pass run
+     - Left to the chip
+   * - ``VDD``
+     - 4.2 mV, 0.35%
+     - 2.65%
+   * - ``VSS``
+     - 1.2 mV, 0.10%
+     - 2.90%
+
+The sign-off drop analysis measured these at the typical corner (1.2 V), at
+the 28.2 mW of the testbench's workload run. The Floorplan chapter derives the
+grid.
 
 Clocks
 ------
 
-Two clocks enter on pins, ``clk_smp`` and ``clk_cfg``. ``clk_half`` and
-``clk_q`` are divided inside the block and are not seen at the ports.
+Two clocks enter on pins, ``clk_smp`` at 115.2 MHz from the ADC clock and
+``clk_cfg`` at 25 MHz from the chip controller, asynchronous to ``clk_smp``.
+``clk_half`` and ``clk_q`` are divided from ``clk_smp`` inside the block, and
+no port is timed on them. They rise together on the third ``clk_smp`` edge
+after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
+edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
+``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
+reset, and both passed in the Sign-off pass run.
+
+The Clocks and resets chapter gives the insertion-delay rule. The table gives
+the insertion delay from each clock pin to the register and SRAM clock pins,
+the divider's own registers left out, nominal, on sign-off's extraction of the
+final layout of the Sign-off pass run (``make clock_report_slow`` and
+``clock_report_fast``). These trees were aimed at 2.6 ns on placement
+estimates, before the present rule, and the ``clk_smp`` tree misses it. The
+figures will be replaced by those of the closing run.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Aim at the slow corner (ns)
-     - Routed, nominal, slow corner (ns)
-     - Routed, nominal, fast corner (ns)
+     - Slow corner, min / mean / max (ns)
+     - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.6 from the pin, within 2.5 to 2.7
-     - 2.49 to 2.57
-     - 1.04 to 1.08
+     - 2.493 / 2.547 / 2.573
+     - 1.044 / 1.068 / 1.083
    * - ``clk_half``
-     - 2.6 from the ``clk_smp`` pin, within 2.5 to 2.7
-     - 2.51 to 2.70
-     - 1.03 to 1.15
+     - 2.512 / 2.585 / 2.704
+     - 1.033 / 1.073 / 1.149
    * - ``clk_q``
-     - 2.6 from the ``clk_smp`` pin, within 2.5 to 2.7
-     - 2.48 to 2.54
-     - 1.04 to 1.07
+     - 2.483 / 2.516 / 2.543
+     - 1.042 / 1.057 / 1.069
    * - ``clk_cfg``
-     - 2.6 from the pin, at most 2.7
-     - 2.66 to 2.68
-     - 1.13 to 1.15
+     - 2.664 / 2.668 / 2.675
+     - 1.133 / 1.139 / 1.147
 
-The figures cover every register and SRAM clock pin of each clock, all but
-the divider's own registers, on sign-off's extraction of the routed layout.
-The chip balances the ADC capture and DAC blocks against 2.7 ns of insertion
-delay behind the ``clk_smp`` pin. The port
-budgets of the block count from the mean clock arrival at its port
-registers, so a later or earlier tree inside the block shows up in the
-block's own slack, not in the chip's budget. The SRAM clock pins are
-balanced with the registers of their clock. Check hold at the chip with the
-fast view.
+The port budgets of the block count from its own mean clock arrival at the
+port registers. A tree that lands early or late is therefore invisible to the
+block's sign-off, and it shows in the chip's budget instead. A ``clk_smp``
+tree 0.2 ns early takes 0.2 ns from the setup margin between the ADC capture
+block and this one. On the DAC side the data then leaves 0.2 ns early, which
+adds 0.2 ns to the setup margin at the DAC block and takes 0.2 ns from its
+hold margin. The SRAM clock pins are balanced with the registers of their
+clock. Check hold at the chip with the fast view.
 
 In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
-``clk_smp`` pin through their clock muxes and keep the same insertion delay
-as in functional mode, within about 0.1 ns, so all four trees land together.
-Their mean arrival in shift mode is 2.52 ns at the slow corner.
+``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
+inputs the layout balances within 0.05 ns, so every tree keeps its functional
+insertion delay. Sign-off's clocks check put the mean clock arrival in shift
+mode at 2.51 ns at the slow corner in the Sign-off pass run.
+
+Resets
+------
+
+Both reset pins are active low, asserted asynchronously and released
+synchronously inside the block. They are independent and may be asserted
+together, in any order and at any time. Each must stay low for at least its
+minimum length, which the Clocks and resets chapter derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_smp_n``
+     - the ``clk_smp``, ``clk_half`` and ``clk_q`` domains and the divider
+     - 20 ``clk_smp`` cycles (174 ns)
+   * - ``rst_cfg_n``
+     - the ``clk_cfg`` side of the register port
+     - 12 ``clk_cfg`` cycles (480 ns)
 
 Scan
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each 519
-flops long but the last with 514, all shifted by ``clk_smp`` with
-``test_mode`` and ``scan_en`` high. Three chains cross from one clock tree to
-another through a lockup latch. No synchronizer stage is on a chain. The chip
-drives ``scan_en`` and ``test_mode`` low in functional mode.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
+``clk_smp`` at 20 MHz with ``test_mode`` and ``scan_en`` high and both resets
+held inactive. In the Sign-off pass run seven chains held 519 flops and the
+last 514, and ``make scan_shift`` shifted through every chain of the final
+netlist. Three chains cross from one clock tree to another through a lockup
+latch. No synchronizer stage is on a chain. In shift mode ``scan_in`` and
+``scan_out`` are timed with 20 ns of input and output delay against the 50 ns
+shift clock, and so are the functional outputs, which toggle as their
+registers shift.
 
-Each chain ends on a flop with a reset, so every ``scan_out`` pin is known
-after reset in functional mode: it shows that flop, which is 0 then. Every
-input and output pin has a buffer of its own, the scan pins, ``scan_en`` and
-``test_mode`` included. The layout flow writes the order of the flops on each
-chain to ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
+The layout flow writes the order of the flops on each chain to
+``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
 ``scan_out``, for the tester's patterns.
+
+In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
+chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop
+and is 0 after reset. Every input and output pin has a buffer of its own, the
+scan pins, ``scan_en`` and ``test_mode`` included.
+
+What the chip top must provide
+------------------------------
+
+- ``clk_smp`` at 115.2 MHz from the ADC clock, with the ADC capture and DAC
+  blocks balanced to 2.7 ns of insertion delay, and ``clk_cfg`` at 25 MHz
+  from the chip controller.
+- ADC data and the turn marker that change between 0 and 3.5 ns after the
+  ``clk_smp`` edge, and a DAC block that needs ``dac_data`` at most 4.3 ns
+  before the next edge and no hold time after it. The register port has
+  20 ns each way on ``clk_cfg`` in the same sense. The block's constraints
+  count all of these from its mean clock arrival.
+- Inputs driven no weaker than a ``sg13g2_buf_4`` and outputs loaded with at
+  most 20 fF, as the block's constraints assume.
+- Both resets held low for at least their minimum lengths, and
+  ``test_mode`` and ``scan_en`` low in functional use.
+- The TopMetal2 straps and TopVia2 arrays above, with a grid that keeps the
+  chip's own drop within the rest of the 3% on each rail.
+- The keep-out at the south-west corner for the process monitor, with the
+  block's TopMetal1 stripes above it.
+
+Hand-off views
+--------------
+
+(Hand-off views of the closing run, to be filled in.)

@@ -324,7 +324,7 @@ You select a memory with ``MEM_SELECT``, set the first address with
 ``MEM_ADDR``, which wraps from 1023 to 0. Selects 0 to 5 are read from the
 correlator by a request and acknowledge on ``clk_q`` (``mem_req``,
 ``mem_ack``), and select 6 from the harmonic store, whose word layout the
-analyzer document gives. Select 7 reads 0 and increments ``MEM_ADDR`` as well.
+Harmonic analyzer chapter gives. Select 7 reads 0 and increments ``MEM_ADDR`` as well.
 The acknowledge of a ``MEM_DATA`` read waits until the piece is available.
 
 .. list-table::
@@ -358,47 +358,48 @@ follows.
    * - Requests
      - Outcome
    * - ``DELAY_SET`` write and the loop's update in the same ``clk_q`` cycle
-     - the written value takes effect, and the loop's update of that frame is
-       discarded and not counted
+     - The written value takes effect, and the loop's update of that frame is
+       discarded and not counted.
    * - ``DELAY_SET`` write in an earlier cycle than the update
-     - the update at frame cycle U starts from the written target
+     - The update at frame cycle U starts from the written target.
    * - ``CLEAR_COUNTS`` and a counter increment in the same cycle
-     - the counter reads 0
+     - The counter reads 0.
    * - snapshot read and a capture or MAC pass
-     - the read waits until both have ended, then returns the new snapshot
+     - The read waits until both have ended, then returns the new snapshot.
    * - snapshot read that waits while the analyzer requests the next capture
-     - the order is free; the read returns the samples of whichever capture
-       precedes it
+     - The order is free. The read returns the samples of whichever capture
+       precedes it.
    * - bank read and the MAC pass or the DFT
-     - the read waits until both have ended, then returns the sums of that pass
+     - The read waits until both have ended, then returns the sums of that
+       pass.
    * - harmonic store read and the analyzer's writes
-     - the analyzer writes first and the read waits; a read between the two
+     - The analyzer writes first and the read waits. A read between the two
        writes of one harmonic returns the new cross-spectrum word with the
-       previous frame's phase word
+       previous frame's phase word.
    * - settings write during the steps of a frame
      - ``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN`` and
-       ``MAG_THRESHOLD`` apply from the next capture; ``DELAY_MIN``,
-       ``DELAY_MAX`` and ``STEER_EN`` are read at frame cycle U
+       ``MAG_THRESHOLD`` apply from the next capture. ``DELAY_MIN``,
+       ``DELAY_MAX`` and ``STEER_EN`` are read at frame cycle U.
    * - waiting ``MEM_DATA`` read and ``rst_cfg_n``
-     - the read is withdrawn and no acknowledge follows; ``MEM_ADDR`` is
-       unchanged unless the correlator answered in the same ``clk_q`` cycle
-       as the withdrawal, in which case it has advanced by one; read
-       ``MEM_ADDR`` after the reset if you need to know
+     - The read is withdrawn and no acknowledge follows. ``MEM_ADDR`` is
+       unchanged, unless the correlator answered in the same ``clk_q`` cycle
+       as the withdrawal, in which case it has advanced by one. Read
+       ``MEM_ADDR`` after the reset if you need to know.
    * - register write and ``rst_cfg_n``
-     - the write takes effect if the ``clk_q`` side saw the request before it
-       fell, otherwise it is lost; read the register back after the reset
+     - The write takes effect if the ``clk_q`` side saw the request before it
+       fell, and otherwise it is lost. Read the register back after the reset.
    * - any transfer and ``rst_smp_n``
-     - the order is free. If the ``clk_q`` side had carried out the access
+     - The order is free. If the ``clk_q`` side had carried out the access
        before the processing domains entered reset, ``cfg_ack`` follows, a
        read returns the value from before the reset, and a written value is
        then cleared by the reset. Otherwise the access is carried out after
-       the reset ends, on the reset registers, and acknowledged then
+       the reset ends, on the reset registers, and acknowledged then.
 
 Resets
 ------
 
-The two reset pins are independent, and the clocking document gives their
-minimum lengths: 20 ``clk_smp`` cycles for ``rst_smp_n`` and 12 ``clk_cfg``
+The two reset pins are independent, and the Clocks and resets chapter derives
+their minimum lengths: 20 ``clk_smp`` cycles for ``rst_smp_n`` and 12 ``clk_cfg``
 cycles for ``rst_cfg_n``.
 
 While ``rst_cfg_n`` is low, ``cfg_ack`` is low and the port accepts nothing.

@@ -211,7 +211,7 @@ read of the step skips. The outputs around the step are formed as follows.
 
 Six of the seven outputs during the step are exact. The output at a + 14 is
 the only one that differs from an ideal delay, by the error bound given
-below. The delay seen at the DAC never jumps: it stays at 16c for eight
+below. The delay seen at the DAC never jumps. It stays at 16c for eight
 outputs and then moves on by one sixteenth per output.
 
 Coefficient table
@@ -418,8 +418,8 @@ Each coefficient is split into its unsigned low byte and its signed high
 byte, and the first multiplier stage forms the two 14x8 partial products. The
 second stage joins them into a 28-bit product. The adder tree forms four
 29-bit pair sums (taps 0 and 1, 2 and 3, 4 and 5, 6 and 7) and then their
-30-bit total. No stage can overflow with this table: the largest sum of
-coefficient magnitudes (set 17, 56,600) times 8192 stays below 2^29.
+30-bit total. No stage can overflow with this table, because the largest sum
+of coefficient magnitudes (set 17, 56,600) times 8192 stays below 2^29.
 
 The round stage adds 2048 and shifts right by 12 bits, which rounds to the
 nearest value with ties toward plus infinity. The gain is 4 at every phase,
@@ -557,7 +557,7 @@ that ``$readmemh`` reads into a 16-bit array, ten words per edge.
      - 400
      - full-scale square waves that saturate at fractional phases
 
-The model checks its own windows as it runs: every output must be formed from
+The model checks its own windows as it runs. Every output must be formed from
 the samples that its delay names, with the skipped sample of a falling step as
 the only gap.
 
