@@ -82,3 +82,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - DRC not run
      - not measured
      - Crossing skew 0.52 ns over 0.5 ns; dropped.
+   * - `Clock trim <clock_trim.rst>`_
+     - 6aa8bf7
+     - routed and trimmed, partial sign-off
+     - +1.323
+     - 0.00
+     - +0.031
+     - none
+     - router 0, DRC not run
+     - 13 cells added or resized in four rounds
+     - Pin-fed means 2.684 and 2.693 ns on sign-off's extraction; kept.
