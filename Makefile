@@ -130,21 +130,23 @@ picture: final_export
 
 # Hand-off views
 # flow/views.tcl writes the abstract and one corner's timing model from the
-# final database, in a session of its own for each corner. The parasitics are
-# those that the finishing step extracted, one file for each corner.
+# final database, in a session of its own for each corner, and the slow
+# session writes each mode's constraints as the timer holds them. The
+# parasitics are those that the finishing step extracted, one file for each
+# corner.
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
-  $(TOP)_func.sdc $(TOP)_shift.sdc
+  $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_scan_chains.txt
 finish_spef = $(BUILD)/8_finish_$(1).spef
 views_of = mkdir -p $(VIEWS_DIR) \
   && VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) \
   && VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) \
   && cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds && cp $(BUILD)/final.v $(VIEWS_DIR)/$(TOP).v \
   && cp $(call finish_spef,slow) $(VIEWS_DIR)/$(TOP)_slow.spef && cp $(call finish_spef,fast) $(VIEWS_DIR)/$(TOP)_fast.spef \
-  && cp $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc && cp $(SHIFT_SDC) $(VIEWS_DIR)/$(TOP)_shift.sdc
+  && cp $(BUILD)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 
 views_inputs = $(call database_of,finish) $(call finish_spef,slow) $(call finish_spef,fast) $(BUILD)/final.gds \
-  $(BUILD)/final.v flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+  $(BUILD)/final.v $(BUILD)/scan_chains.txt flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 
 views: gds
 	@test -f flow/views.tcl || { echo "views: flow/views.tcl is missing"; false; }
@@ -261,6 +263,18 @@ analysis:
 flow_check: place
 	$(call run_check,$@,check_floorplan,CHECK_DEF=$(BUILD)/place.def,$(call layout_check,$(FLOW_CHECK)))
 
+# Hand-off views read back as the chip top reads them
+# The insertion delay is compared with the clock reports of the same layout,
+# so run clock_report_slow and clock_report_fast first.
+# $(1) views folder, $(2) work folder
+views_check_settings = VIEWS_DIR=$(1) WORK_DIR=$(2) TOP=$(TOP) CHECKS_DIR=$(CHECKS) \
+  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map CELL_LEF="$(CHECK_LEFS)" LIB_slow="$(call corner_libs,slow)" \
+  LIB_fast="$(call corner_libs,fast)"
+views_check_command = $(NICE) $(PYTHON_EXE) scripts/views_check.py
+
+views_check: views
+	$(call run_check,$@,views_check,$(call views_check_settings,$(VIEWS_DIR),$(CHECKS)/$@),$(views_check_command))
+
 # Documents as HTML, every warning counted as an error
 DOC_FILES := $(wildcard doc/*.rst)
 DOCS_DIR := $(BUILD)/docs
@@ -300,6 +314,25 @@ bad_flow_check:
 bad_analysis:
 	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh $(CASES)/bad_analysis_lock.txt)
 
+# Link the built views into a case folder, to damage one of them
+# The cases are made from the views at each run, so that they follow the layout.
+# $(1) case
+bad_views = $(CHECKS)/$(1)/views
+link_views = ls $(VIEWS:%=$(VIEWS_DIR)/%) > /dev/null && rm -rf $(call bad_views,$(1)) \
+  && mkdir -p $(call bad_views,$(1)) && ln -s $(abspath $(VIEWS:%=$(VIEWS_DIR)/%)) $(call bad_views,$(1))/
+
+# Move one pin of the abstract 10 um along its edge
+move_pin = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP).lef \
+  && awk '/^ *PIN adc_turn$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 10; $$5 += 10; pin = 0 } { print }' \
+  $(VIEWS_DIR)/$(TOP).lef > $(call bad_views,$(1))/$(TOP).lef
+
+bad_views_pin:
+	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call move_pin,$@))
+
+# Hand off the fast model as the slow one
+bad_views_corner:
+	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call link_views,$@) && ln -sf $(abspath $(VIEWS_DIR))/$(TOP)_fast.lib $(call bad_views,$@)/$(TOP)_slow.lib)
+
 # Copy the documents and add a reference to a missing section to one of them
 # The case is made from doc/ at each run, so that it follows the documents.
 BAD_DOCS := $(CHECKS)/bad_docs/doc
@@ -309,11 +342,11 @@ copy_bad_docs = rm -rf $(BAD_DOCS) && mkdir -p $(BAD_DOCS) && cp $(DOC_FILES) $(
 bad_docs:
 	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
 
-PROJECT_CHECKS := clock_report_slow clock_report_fast utilization layout_rules scan_shift xcheck_rtl xcheck_netlist \
-  clock_phase_rtl clock_phase_netlist flow_check analysis
+PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
+  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
-  bad_clock_phase bad_flow_check bad_analysis bad_docs
-.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs
+  bad_clock_phase bad_flow_check bad_analysis bad_docs bad_views_pin bad_views_corner
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check
 
 # Show every check failing on its bad input
 check_fail:
@@ -349,6 +382,9 @@ signoff: synth gds views place_export
 	test $$status -eq 0 || failed=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	for report in worst_paths_slow worst_paths_fast; do \
+	  $(MAKE) --no-print-directory $$report > /dev/null || { echo "$$report: ERROR$(comma) no report"; failed=1; }; \
 	done; \
 	echo "signoff: summary"; \
 	cat $(CHECKS)/signoff.verdict; \
