@@ -69,8 +69,29 @@ Limits of the design and of its checks:
 - The bench's integrate run checks exact integration over three passes. The
   window's saturation after 512 passes is checked only by the analysis
   comparison (`make analysis`), on banks preloaded in simulation.
-- Two mutants survive that no test at the ports can show: the delay memory's
-  write clock inverted, and the clk_half reset bypass stuck in test mode.
+- Two mutants survive, and no test at the ports can show them (signoff
+  --only mutants on the working tree at commit ef256dd: 28 of 30 caught over
+  all modules, 16 of 20 in control logic). With the delay memory's write
+  clock inverted, each word is written half a cycle early, from the same
+  address and data registers. No read meets the address written in its own
+  cycle, because the coarse delay stops at 254. The one extra word that a
+  reset in the second half of a cycle leaves is rewritten before it is read,
+  or it is read only into the first windows after the reset, whose outputs
+  fall in the 16 edges for which the path holds `dac_data` at 0. With the
+  select of the clk_half reset synchronizer's test bypass stuck at 0,
+  `rst_half_n` leaves reset two clk_smp edges late, in test mode only. The
+  clk_half domain idles in its reset state through those edges, because its
+  inputs from the other domains keep their reset values until a register
+  access or a frame can start, several edges later. Sign-off's bench rules
+  keep the bench at the ports, so it cannot check the write edge or the
+  synchronizer outputs themselves.
+- The resets run releases `rst_smp_n` at a random point of the clk_smp cycle.
+  It checks that `dac_data` starts on edge R + 18 and that a `DELAY_SET`
+  write departs on an edge R + 2 modulo 4, where R is the first edge with
+  `rst_smp_n` high. This holds the path's synchronized reset and the divider
+  to the release edges of the Clocks and resets chapter. The release edges of
+  `rst_half_n` and `rst_q_n` are not checked, since no port shows the first
+  and only the frame timing shows the second.
 - Sign-off timing and drop use the kit's SRAM views as given.
 
 ## Using the repository
