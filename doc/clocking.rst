@@ -185,13 +185,16 @@ keeps that error small against the 0.5 ns crossing skew. The 0.1 ns allowed
 on each sink is what the extraction leaves after the routed trim.
 
 The clock tree step builds each tree and adds delay cells at its root until
-its mean arrival on placement estimates is near its aim, 2.7 ns for
-``clk_smp`` and ``clk_cfg`` and the mean of ``clk_smp`` for the divided
-trees. The routed trees differ from these estimates (by up to 0.08 ns on the
-mean in the Sign-off pass run), so after routing, ahead of the ECO repair, the
-trim step trims each tree at its root, and each SRAM clock pin, on the
-extracted wires of the routed layout. It reroutes only the nets that the trim
-changed. The Floorplan chapter describes both steps.
+its mean arrival on placement estimates reaches 2.6 ns, 0.1 ns under the
+target. The routed trees differ from these estimates by up to 0.08 ns either
+way, and a chain of delay cells can be lengthened in fine steps but shortened
+only a little, so every tree is left early. After routing, ahead of the ECO
+repair, the trim step swaps or adds delay cells in each tree's root chain on
+the extracted wires of the routed layout, until ``clk_smp`` and ``clk_cfg``
+reach 2.7 ns and the divided trees the trimmed mean of ``clk_smp``, and
+delays any SRAM clock pin that comes more than 0.08 ns before its clock's
+mean. It reroutes only the nets that it changed. The Floorplan chapter
+describes both steps.
 
 The Integration chapter gives the insertion delay that each tree reached at
 both corners. The Sign-off pass run was built before this rule, with every

@@ -453,10 +453,10 @@ Sign-off pass run).
 4. balances the two inputs of each clock mux, as described below;
 5. measures the mean sink arrival of each clock, leaving out the SRAMs and
    the dividers, and adds delay cells at each tree's root until the mean
-   reaches its aim, 2.7 ns for clk_smp and clk_cfg and the clk_smp mean for
-   clk_half and clk_q. Each cell is tried as each of the kit's delay cells
-   and buffers in turn, and the one that lands nearest the aim, at most
-   0.03 ns past it, stays;
+   reaches 2.6 ns, 0.1 ns under the target, so that every routed tree comes
+   out early and the trim step has only to add delay. Each cell is tried as
+   each of the kit's delay cells and buffers in turn, and the one that lands
+   nearest the aim, at most 0.03 ns past it, stays;
 6. delays each SRAM clock pin to its clock's mean where the tree taps it
    early, since 0.6 ns between an SRAM and the registers of its clock would
    break the skew limit within a domain;
@@ -559,8 +559,15 @@ three buffers of its own.
 Each round then legalizes the changed cells alone, removes the wires of the
 nets that they touch, routes those nets again globally and in detail, and
 extracts again, since the new nets have no extracted wires until they are
-routed. The step stops after a round that changes nothing, and after four
-rounds at most.
+routed. A swap that was tried and undone also leaves its nets without wires,
+and those are routed in the same round. The step stops after a round that
+changes nothing, and after four rounds at most.
+
+The layout tool's extraction gives the nets about 8% more capacitance than
+sign-off's, from the same rules file, so on sign-off's extraction each
+trimmed mean lands 0.01 to 0.02 ns under the figure that the trim step
+measured. The Clock trim run record gives the figures, and a trial that aimed
+the tree step at 2.7 ns instead, which left clk_half about 0.07 ns late.
 
 ECO
 ---

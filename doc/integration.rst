@@ -330,4 +330,69 @@ What the chip top must provide
 Hand-off views
 --------------
 
-(Hand-off views of the closing run, to be filled in.)
+``make views`` writes the views of the final layout into
+``build/pkda/views/``. Each timing view comes from a session with its corner
+alone, so the fast model carries the fast clock-to-output times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Use
+   * - ``pkda.gds``
+     - all
+     - Full layout with the cells' and SRAMs' layouts, to stream into the
+       chip. Nothing is drawn on TopMetal2.
+   * - ``pkda.lef``
+     - all
+     - Abstract for placement and routing: outline, signal pins on Metal2
+       and Metal3, ``VDD`` and ``VSS`` stripes on TopMetal1, obstructions on
+       Metal1 to TopMetal1.
+   * - ``pkda_slow.lib``
+     - slow, 1.08 V, 125 C
+     - Timing model for setup at the chip top.
+   * - ``pkda_fast.lib``
+     - fast, 1.32 V, cells at -40 C and SRAMs at -55 C
+     - Timing model for hold at the chip top.
+   * - ``pkda.v``
+     - all
+     - Netlist with the scan chains stitched, for flat timing and
+       simulation.
+   * - ``pkda_slow.spef``, ``pkda_fast.spef``
+     - slow (1.12 x nominal capacitance), fast (0.88 x)
+     - Parasitics for flat timing with ``pkda.v``.
+   * - ``pkda_func.sdc``, ``pkda_shift.sdc``
+     - both, written at the slow corner
+     - Each mode's constraints as the timer holds them after the tree is
+       built, with plain figures, naming only ports, leaf pins and clocks.
+       The port budgets refer to a register clock pin of the block, so they
+       serve flat timing with ``pkda.v``.
+   * - ``pkda_scan_chains.txt``
+     - all
+     - Chain order for the tester, one line a chain from ``scan_in`` to
+       ``scan_out``.
+
+Note the following when you time the block at the chip top.
+
+- The models' setup and hold arcs already carry the block's 5% derate, but
+  their clock-to-output and clock-tree arcs are nominal. Apply the chip's
+  derate to the model as the hand-off constraints do, and none to its check
+  arcs.
+- The block bounds ``rst_smp_n`` to 8.68 ns and ``rst_cfg_n`` to 40 ns from
+  the pin to the synchronizers, ignoring the clock latency. No Liberty arc
+  can hold such a bound, so the models' recovery arcs on these pins credit
+  the clock latency. Take the bound from ``pkda_func.sdc``.
+- The earliest ``clk_smp`` sinks in the models (about 0.2 ns at the slow
+  corner) are the divider's registers beside the pin. The register port's
+  and the ADC and DAC registers' arrivals are those of the table above.
+
+``make views_check`` reads every view back in fresh sessions of the open
+tools, as the chip top does: the abstract against the GDS (outline, every
+pin's name, layer and shape, obstructions over every drawn shape and over the
+keep-out, nothing on TopMetal2), each model in a wrapper against the netlist
+with its corner's parasitics and the hand-off constraints (insertion delay,
+every input check and output arrival, within 0.05 ns), the hand-off
+constraints as plain SDC, and the chain file traced through the netlist.
+``make check_fail`` shows it failing on a moved pin and on a model of the
+wrong corner.
