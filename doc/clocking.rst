@@ -72,10 +72,13 @@ the divider's reset synchronizer) only generate clocks and share no data path
 with the other registers, so the specification counts them as part of the
 clock network and the skew report lists them apart.
 
-Three concurrent assertions in ``pkda_clocks`` check the divider in every RTL
-simulation: both divided clocks rise on the first edge after each reset
-(``a_start_together``), ``clk_q`` never rises without ``clk_half``
-(``a_rise_together``), and both stay low in reset (``a_low_in_reset``).
+Two concurrent assertions in ``pkda_clocks`` check the divider in every RTL
+simulation outside test mode. ``a_start_together`` requires both divided
+clocks to rise on the edge after the divider's reset is released, and
+``a_rise_together`` requires that ``clk_q`` never rises without ``clk_half``.
+No assertion holds the clocks low in reset. The clock phase simulation
+(``make clock_phase_rtl`` and ``clock_phase_netlist``) checks that, together
+with the first rise after each release, on the RTL and on the final netlist.
 
 Clock multiplexers and modes
 ----------------------------

@@ -41,6 +41,9 @@ chapter.
      - hand-off views and what the chip top must provide
    * - Design review
      - faults found in the plan, their fixes and the tests that cover them
+   * - Verification
+     - testbench runs and figures, the project's own checks, surviving
+       mutants, what is not verified
 
 Units
 -----

@@ -1,0 +1,489 @@
+Verification
+============
+
+The aligner is verified at its ports. One self-checking top-level testbench,
+``pkda_tb``, drives the block as the chip top does and compares what comes out
+with the specification and with a reference model of the real-time path. The
+sign-off command runs this testbench on the RTL, on the synthesized and final
+netlists, for coverage and for mutants. Short checks of the project's own cover
+what the command does not measure, on the netlist and on the layout.
+
+Testbench
+---------
+
+The testbench is written from the Interface, Real-time path, Correlator,
+Harmonic analyzer and Clocks and resets chapters and from the reference
+models. It instantiates ``pkda`` once, as ``dut``, and touches nothing but its
+ports. The sign-off command's bench rules hold it there, because a bench may
+not reach inside the design, use DPI or write files. The testbench therefore
+cannot check an internal edge or node directly, such as the clock edge on which
+the delay memory writes or the output of a reset synchronizer. It sees only
+their effect at the ports.
+
+It is built from these parts.
+
+- Clocks. ``clk_smp`` runs at the period given by ``+period_ns``, which the
+  sign-off command sets to 8.68 ns, and ``clk_cfg`` runs at 40 ns with a phase
+  unrelated to it.
+- Streams. The pickup and kicker inputs come from a beam of chosen revolution
+  harmonics with noise, a counter, random or constant data, an impulse, a
+  vector file, or a feedback path that returns ``dac_data`` as the kicker
+  stream after a set number of edges, so that the loop can lock. The inputs
+  change 1 ns after each ``clk_smp`` edge, and every input and every
+  ``dac_data`` value is recorded.
+- Register port. One process runs the four-phase transfers. Monitors check
+  the handshake at every ``clk_cfg`` edge in every run: ``cfg_ack`` rises only
+  for a request and never falls while ``cfg_req`` is high, ``cfg_rdata`` holds
+  while ``cfg_ack`` is high and outside reads, ``cfg_ack`` is low while
+  ``rst_cfg_n`` is low, and no address other than ``ID`` and ``STATUS`` is
+  acknowledged once ``rst_smp_n`` has been low for six ``clk_cfg`` cycles.
+- Real-time model. ``tb/pkda_tb_model_pkg.sv`` holds a cycle model of the
+  input unit, the delay line and the interpolator, with the coefficient sets
+  of the Real-time path chapter. The edge on which a ``DELAY_SET`` write
+  reaches the delay line cannot be seen at the ports, so the testbench keeps a
+  copy of the model for every edge on which the write can land, clocks all of
+  them, and drops each copy whose output differs from ``dac_data``. A run
+  fails when no copy is left.
+- Analysis model. The testbench reads the snapshots and the bank words through
+  the memory window and computes from them the correlation, the DFT, the
+  CORDIC phase and magnitude, the unwrapped phases and the fit, as the
+  Correlator and Harmonic analyzer chapters specify. It compares the banks,
+  the harmonic store and ``ERROR`` with its own results, and it applies the
+  steering law to every update.
+- Constants. ``tb/pkda_tb_pkg.sv`` holds the register map with its reset
+  values and write masks, the minimum reset lengths and the steering law.
+
+The reference models stand in ``model/``. ``model/realtime.py`` writes the
+real-time cases ``tests/cases/realtime_*.txt``, which the ``realtime`` run
+plays at the pins, and the testbench checks its own model against every column
+of each file before it uses the file. ``model/analysis.py`` writes the cases
+``tests/cases/analysis_*.txt`` of the analysis comparison described under
+Own checks.
+
+Each run selects its test with ``+test`` and ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the number of failed checks. A watchdog ends a run that
+hangs. You run all twelve runs as the sign-off command does with::
+
+   signoff run signoff/pkda.toml --only design,bench --out build/bench
+
+``make ci`` runs them with the coverage and mutant checks.
+
+Bench runs
+----------
+
+The runs are the ``bench`` entries of ``design.json``, in their order. ``+seed`` changes the
+testbench's random choices, and ``+verilator+rand+reset+2`` starts every
+register from a random value instead of zero. Review rows are those of the
+Design review chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 34 24
+
+   * - Run
+     - Drives
+     - Checks
+     - Rules held
+   * - ``+test=workload``
+     - A beam at harmonics 1 to 60 with noise, fed back through a path of 37
+       edges. The loop locks from three samples off with ``LOOP_GAIN`` 1 and
+       ``STEER_EN``, ``FRAME_EN`` and ``INTEGRATE`` set, over five frames.
+     - Latency of an impulse at D = 0, the error and steering of every
+       update, the spacing of the updates and their frame cycle,
+       ``SNAPSHOT_CYCLES``, convergence, no saturation, the last pass's banks
+       against the snapshot's correlation, a capture that starts with a turn.
+       It prints the four bench figures.
+     - Specification: Latency, Sizing. Harmonic analyzer: Frame, Fit,
+       Steering, Bank clearing. Correlator: Snapshot, Correlation pass. Review
+       rows R3, R8, R9, R19.
+   * - ``+test=realtime``
+     - An impulse at D = 0, the two top-level cases through a reset of
+       ``rst_smp_n``, the five unit cases of the model with their target
+       changes written to ``DELAY_SET``, and new targets aimed at falling
+       steps.
+     - Latency and gain of the impulse, the top-level cases word by word,
+       every ``dac_data`` value against the model while the delay slews,
+       rising and falling coarse steps, a target that lands inside a falling
+       step, ``DELAY_NOW`` at the end.
+     - Real-time path: Pipeline, Slew, Rising coarse step, Falling coarse
+       step, Start after reset, Checking at the top level. Specification:
+       Latency. Review row R1.
+   * - ``+test=far``
+     - The loop with ``LOOP_GAIN`` 0 from D = 0 to a needed delay of 200
+       samples and from 230 to 20 samples, then with ``LOOP_GAIN`` 1 from 100
+       to 250 samples.
+     - The error and steering of every update, D near its target after two
+       updates, D never held at a limit.
+     - Harmonic analyzer: Steering. Review rows R2, R20.
+   * - ``+test=step``
+     - The loop locked at D = 0xCA0 with ``SETTLE`` 0, delay steps of 200
+       samples down and 150 up written late in a frame, then a step of 100
+       samples that the loop takes itself.
+     - The error and steering of the following frames, which hold only if
+       the capture waits for the slew to end.
+     - Harmonic analyzer: Frame, Settings of a frame. Review row R4.
+   * - ``+test=markers``
+     - The loop with regular markers, markers missing for two frames, the turn
+       moved by 77 samples, one extra marker, ``SETTLE`` 0xFFFF,
+       ``CLEAR_COUNTS``, and 300 turns of 255 samples.
+     - ``MARKER_ERRORS`` after each change, updates that go on without
+       markers, captures that follow the moved turn, a frame without capture
+       counted in ``SKIP_LATE``, every count cleared, a count past 255.
+     - Real-time path: Sample-in-turn counter and marker errors. Harmonic
+       analyzer: Skipped updates. Review row R6.
+   * - ``+test=harmonics``
+     - A beam at harmonics 120 to 127 and then 1 to 8, with the ranges 20 to
+       20, 126 to 127 and 1 to 2, and no signal with ``MAG_THRESHOLD`` 1.
+     - ``SKIP_DENOM`` for one harmonic, convergence at the top and the bottom
+       of the range, ``SKIP_MAG`` without signal, D unchanged on a skip.
+     - Harmonic analyzer: Fit, Skipped updates. Review rows R10, R11.
+   * - ``+test=memwin``
+     - A counting pickup stream and a random kicker stream, with frames and
+       no steering.
+     - A snapshot read issued during the capture waits for the capture and
+       the pass and returns the new snapshot, both snapshots against the
+       streams, all 256 lags against the snapshot's correlation, the harmonic
+       store and ``ERROR`` against the testbench's DFT and fit for harmonics 3
+       to 100, select 7.
+     - Interface: Memory window, Requests that meet. Correlator: Snapshot,
+       Correlation pass, Accumulator banks, DFT, Memory window. Harmonic
+       analyzer: Harmonic store, Fit. Review row R16.
+   * - ``+test=integrate``
+     - Constant full-scale negative inputs with ``INTEGRATE`` set and
+       steering off for three passes, then ``CLEAR_BANKS``, then
+       ``STEER_EN``.
+     - Every lag at exactly 2^22 times the pass count, no saturation flag,
+       an overwrite after ``CLEAR_BANKS`` and with steering enabled.
+     - Correlator: Accumulator banks. Harmonic analyzer: Bank clearing.
+       Review rows R17 (in part), R19.
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - Power-up from a random state, then beam, feedback, frames and a slew
+       with each reset alone, both together and overlapping, at their minimum
+       lengths. ``rst_cfg_n`` in each of 16 cycles of a write and of a read,
+       ``rst_smp_n`` in each of 16 ``clk_q`` cycles of a read and of a write,
+       ``rst_cfg_n`` during waiting snapshot reads, 12 random resets in
+       traffic, ``rst_smp_n`` in the capture request, five releases at random
+       points of the cycle, and test mode.
+     - Reset values, settings kept over ``rst_cfg_n``, ``STATUS`` during
+       ``rst_smp_n``, a transfer in the first cycle after each reset, no mixed
+       or repeated write and no late acknowledge, no capture after a reset in
+       its request, ``dac_data`` from edge R + 18 and a ``DELAY_SET``
+       departure on an edge R + 2 modulo 4 (R is the first edge with
+       ``rst_smp_n`` high), ``dac_data`` two edges earlier in test mode, and
+       a snapshot and banks in test mode.
+     - Interface: Register port, Requests that meet, Resets. Clocks and
+       resets: Divider, Resets, Minimum reset lengths. Review rows R18, R21,
+       R22.
+   * - ``+test=regs``
+     - Every address, patterns on every read-write register, writes to
+       read-only and unused addresses, ``COMMAND``, ``MEM_DATA`` across the
+       wrap, slews up and down, an extra marker, and ``DELAY_SET`` writes
+       against the loop's update in four frames.
+     - Reset values, read-back with the 0xFEF limit, no effect of the other
+       writes, unused addresses reading 0, ``cfg_rdata`` kept over writes,
+       the ``MEM_ADDR`` wrap, ``DELAY_NOW`` and slew done during a slew, the
+       outcome of a write in the update's cycle and before it.
+     - Interface: Register map, Register port, Requests that meet.
+   * - ``+test=resets +seed=2``
+     - As the first resets run, from a zero start with other random traffic
+       and release points.
+     - As the first resets run.
+     - As the first resets run.
+   * - ``+test=realtime +seed=2 +verilator+rand+reset+2``
+     - As ``+test=realtime``, from a random start with other random data.
+     - As ``+test=realtime``.
+     - As ``+test=realtime``.
+
+Bench figures
+-------------
+
+The workload run prints four figures, which the sign-off command records and
+holds to the specification's limits through its goals. The values below come
+from the bench check of ``signoff --only mutants`` on the working tree at
+commit ef256dd, and the Sign-off pass run (commit 9e4a980) recorded the same
+values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Value, workload run
+     - Rule
+   * - ``adc_to_dac_cycles``
+     - edges from an impulse at ``adc_pu_data`` to its output on ``dac_data``
+       at D = 0
+     - 13
+     - Specification, Latency
+   * - ``lag_macs``
+     - ``CONFIG`` [4:0]
+     - 8
+     - Specification, Sizing
+   * - ``snapshot_cycles``
+     - ``SNAPSHOT_CYCLES`` after the first frame
+     - 8,192
+     - Specification, Sizing
+   * - ``update_cycles``
+     - difference of ``UPDATE_STAMP`` between two consecutive updates
+     - 33,000
+     - Harmonic analyzer, Frame
+
+The workload run is also the sustained workload from which the sign-off
+command takes the switching activity for its power and drop analysis.
+
+The sign-off command runs every bench run on the synthesized and on the final
+netlist from three random starts and from all ones. In the Sign-off pass run
+(commit 9e4a980) this passed 24 of 24 items, with the testbench of that
+commit. ``signoff --only coverage`` on the working tree at commit ef256dd
+measured 98.3% of the RTL's lines (1,279 of 1,301) and 97.8% of its branches
+(582 of 595) over all runs.
+
+Own checks
+----------
+
+The project's own checks cover what the sign-off command does not measure.
+Each one runs within a time limit (``CHECK_TIMEOUT_S``, 900 s unless you set
+it), prints its progress, and leaves its verdict in ``checks/NAME.verdict``
+under the build folder: PASS, FAIL from the check itself, or ERROR when it
+timed out or ended without a verdict. ``make signoff`` runs all of them after
+the sign-off command. ``make check_fail`` runs each bad case and passes only
+when every check fails on its input by its own verdict, not by an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - Check
+     - What it checks
+     - Target
+     - Bad case in ``make check_fail``
+   * - Clock report
+     - Insertion delay of every clock and skew within each domain and between
+       launch and capture clocks on crossing paths, against the rules of the
+       Clocks and resets chapter (Insertion delay), on sign-off's parasitics
+       where its last run judged the same layout.
+     - ``clock_report_slow``, ``clock_report_fast``
+     - ``bad_clock_report``: a small tree with six delay cells on the
+       ``clk_q`` branch and two on one ``clk_smp`` leaf
+   * - Views check
+     - The hand-off views read back as the chip top reads them (Integration,
+       Hand-off views).
+     - ``views_check``
+     - ``bad_views_pin``: ``adc_turn`` moved 10 um in the abstract.
+       ``bad_views_corner``: the fast model handed off as the slow one
+   * - Utilization
+     - Standard-cell utilization at placement against the target of the
+       Floorplan chapter.
+     - ``utilization``
+     - ``bad_utilization``: 24 scan flops on an outline of 160 x 100 um
+   * - Layout rules
+     - On the final GDS, an empty keep-out below TopMetal1, every pin on its
+       edge, nothing on TopMetal2, and the kit's TM2.bR spacing.
+     - ``layout_rules``
+     - ``bad_layout_rules``: ``dac_data[0]`` on the west edge, Metal3 and
+       Metal5 in the keep-out, TopMetal2 in the block, two wide TopMetal2
+       lines 3 um apart
+   * - Scan shift
+     - The eight chains traced through the final netlist and compared with
+       the chain list, then a pattern shifted through every chain at 20 MHz
+       from an unknown start in the simulator.
+     - ``scan_shift``
+     - ``bad_scan_shift``: the second flop of chain 4 with its scan enable
+       tied low. ``bad_scan_chains_missing``: no chain list
+   * - Four-state checks
+     - A four-state simulation from an unknown start in which ``dac_data``,
+       ``scan_out``, ``cfg_ack`` and acknowledged ``cfg_rdata`` are never
+       unknown after both resets, through reads of the registers and two
+       writes.
+     - ``xcheck_rtl``, ``xcheck_netlist``
+     - ``bad_xcheck``: a netlist whose acknowledge register has no reset
+   * - Clock phase
+     - Twelve resets of 1 to 32 cycles, started at different points of the
+       cycle. Both divided clocks are low in reset and rise together first,
+       and every later rise falls on a ``clk_smp`` edge, two and four edges
+       apart. The netlist also runs from two random starts.
+     - ``clock_phase_rtl``, ``clock_phase_netlist``
+     - ``bad_clock_phase``: a divider whose ``clk_q`` rises where
+       ``clk_half`` falls
+   * - Analysis comparison
+     - The correlator and the analyzer against every intermediate of
+       ``model/analysis.py``, in seven cases: lock, far target in both
+       directions, crossed limits, one harmonic, an empty range and a
+       saturating window.
+     - ``analysis``
+     - ``bad_analysis``: the lock case with two wrong values
+   * - Floorplan check
+     - The placed design against the floorplan and scan targets (Floorplan,
+       Checks).
+     - ``flow_check``
+     - ``bad_flow_check``: a small layout with a cell in the keep-out, a
+       turned memory, pins on the wrong edges and no scan chains, among
+       others
+   * - Docs
+     - Every document in ``doc/`` built to HTML, with every warning counted
+       as an error.
+     - ``docs``
+     - ``bad_docs``: the documents with a reference to a missing section
+
+In the Sign-off pass run (commit 9e4a980) every own check that ``make
+signoff`` ran passed. Its record lists the clock reports, utilization, layout
+rules, scan shift, the netlist four-state and clock phase checks and the
+analysis comparison (all seven cases). The views check and the docs check
+joined ``make signoff`` after that run, and the run records hold no result of
+``make check_fail``.
+
+Mutants
+-------
+
+A mutant is one bit of an operator, condition, constant or register, inverted
+or stuck, or a lost reset, in the RTL as the sign-off command reads it. The sign-off
+command draws 30 mutants over all modules and 20 more in control logic, and a
+mutant is caught when a run fails or hangs. ``signoff --only mutants`` on the
+working tree at commit ef256dd, whose RTL and testbench are those of commit
+20e8dc2, gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Replaced
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 85%
+     - 2 proved equivalent
+   * - control logic
+     - 16 of 20 (80%)
+     - 70%
+     - 3 proved equivalent, 1 set aside
+
+Six mutants survive. Because the testbench is held to the ports, the question
+for each is whether it changes anything that the specification fixes at the
+ports. Five do not, for the reasons given below. The sixth does in a narrow
+case, and is listed as a weakness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Place
+     - Change
+     - Result
+   * - 12
+     - all
+     - ``rtl/pkda_ram_2p_256x16.sv``, line 17
+     - write clock of the delay memory (pin ``A_CLK``) inverted
+     - no change at the ports
+   * - 14
+     - all
+     - ``rtl/pkda_reset_sync.sv``, line 27
+     - select of the test bypass of ``u_clocks.u_half_reset_sync`` stuck at 0
+     - no change at the ports
+   * - 90
+     - control
+     - ``rtl/pkda_regs.sv``, line 109
+     - ``u_regs.clear_counts`` without reset
+     - weakness
+   * - 94
+     - control
+     - ``rtl/pkda_lag_mac.sv``, line 105
+     - the load of ``step_count`` taken in IDLE instead of PENDING
+     - no change
+   * - 96
+     - control
+     - ``rtl/pkda_dft.sv``, line 94
+     - ``~start_delayed`` stuck at 1 in the start detector
+     - no change
+   * - 109
+     - control
+     - ``rtl/pkda_banks.sv``, line 151
+     - the DFT's bank compare stuck at 1 in the address of bank 0
+     - no change
+
+Mutant 12 makes the delay memory write on the falling edge of ``clk_smp``,
+half a cycle after its write address and data registers change, instead of on
+the next rising edge. Each word is written from the same registers, only
+earlier. A read could see the difference only at the address written in its
+own cycle. The read address trails that address by one more than the coarse
+delay of the read, which lies between 0 and 254, so they never meet. A reset
+that falls in the second half of a cycle leaves one word that the mutant has
+written and the design has not. The memory is not cleared by a reset, so this
+is one more stale word among those that any reset leaves. It is rewritten
+before it is read, or it is read only into the windows of the first edges
+after the reset, whose outputs fall in the 16 edges for which the path holds
+``dac_data`` at 0 (Real-time path, Start after reset).
+
+Mutant 14 makes the clk_half reset synchronizer always take its second stage.
+In the functional mode that is what it takes anyway. In test mode, where
+``clk_half`` is the ``clk_smp`` pin, ``rst_half_n`` then leaves reset two
+``clk_smp`` edges after ``rst_smp_n`` instead of with it. The clk_half domain
+idles through those edges in either case, with its state machines, counters
+and valid bits at their reset values, because its inputs from the other
+domains keep their reset values until a register access or a frame can start,
+several edges later.
+
+Mutant 90 removes the reset of ``clear_counts``, which holds the
+``CLEAR_COUNTS`` pulse of a ``COMMAND`` write for one ``clk_q`` cycle. The
+register then keeps the value that it had when ``rst_smp_n`` fell, or its
+power-up value, until the first ``clk_q`` edge after ``rst_q_n`` is released,
+which is edge 11 in the numbering of the Divider table of the Clocks and
+resets chapter. The ``clk_smp`` domain runs from edge 3, so a pulse that stood
+when the reset fell clears ``marker_errors`` again on its first edges, and a
+disagreeing marker counted there is lost. The analyzer's counters are in reset
+or idle over that time. The Interface chapter fixes that every register holds
+its reset value after a reset and that a ``COMMAND`` write gives a single
+pulse, so this is a change at the ports. It needs ``rst_smp_n`` to fall in the
+``clk_q`` cycle after a ``CLEAR_COUNTS`` write takes effect, and two markers
+on edges 3 to 10, since the first marker only aligns the counter. No run does
+both. A test that sweeps ``rst_smp_n`` over the ``clk_q`` cycles of a
+``CLEAR_COUNTS`` write, as the resets run does for a write of ``DELAY_MAX``,
+and drives two markers a few edges after each release would catch it.
+
+Mutant 94 inverts bit 0 of the state code that selects the load of
+``step_count`` with 0, so the lag-MAC sequencer loads it in IDLE instead of
+PENDING and keeps it in PENDING. The counter is already 0 whenever the
+sequencer is in IDLE or PENDING. The reset clears it, and each pass ends with the
+counter wrapping from its last step to 0, because a pass has 65,536 /
+``LAG_MACS`` steps, a power of two, and the counter is exactly wide enough.
+The load therefore writes the value that the counter holds, and no register
+changes.
+
+Mutant 96 turns the DFT's start detector into a level. The analyzer raises
+``dft_start`` for one ``clk_q`` cycle, which ``clk_half`` samples high on two
+consecutive edges in the functional mode, and the detector lets only the first
+count. The first moves the DFT from IDLE to PENDING in both designs, and on
+the second edge the DFT is in PENDING, where the start is not read. The DFT is always in IDLE
+when a start arrives, because the analyzer raises ``dft_start`` only after
+the MAC pass of a new capture, and it starts no capture before the previous
+frame's DFT has delivered its last harmonic. No register changes.
+
+Mutant 109 lets bank 0's address register follow ``dft_lag[7:2]`` on every
+lag that the DFT reads, while the bank's enable is still set only on bank 0's
+own lags. The macro ignores its address while its enable is low. In every
+cycle in which bank 0 is enabled its address is the design's: the
+read-modify-write accesses take priority in both, a DFT read of bank 0 gives
+the same address, and a memory-window read of a bank never meets a DFT read,
+because the window waits until the DFT is no longer busy. Every access of the
+bank is therefore unchanged.
+
+What is not verified
+--------------------
+
+- The clock edge on which the delay memory writes and the outputs of the
+  reset synchronizers are not checked directly, since the testbench is held
+  to the ports. Mutants 12 and 14 rest on the arguments above.
+- ``MARKER_ERRORS`` after a reset that meets a ``CLEAR_COUNTS`` pulse is not
+  tested (mutant 90).
+- The resets run checks the release of the path's reset and of the divider,
+  but not the release edges of ``rst_half_n`` and ``rst_q_n``. No port shows
+  the first, and only the frame timing shows the second.
+- The window's saturation after 512 passes of integration is checked only by
+  the analysis comparison, on banks preloaded in simulation. The integrate run
+  checks exact integration over three passes, since a full-scale sum needs 512
+  passes, far beyond the testbench's time.
+- The estimated output of a falling coarse step is checked bit-exact against
+  the model, and its error bound (Specification, Limits of the design) comes
+  from the model alone.
+- Sign-off timing and drop use the kit's SRAM views as given.
