@@ -161,19 +161,22 @@ Design review chapter.
        with each reset alone, both together and overlapping, at their minimum
        lengths. ``rst_cfg_n`` in each of 16 cycles of a write and of a read,
        ``rst_smp_n`` in each of 16 ``clk_q`` cycles of a read and of a write,
-       ``rst_cfg_n`` during waiting snapshot reads, 12 random resets in
-       traffic, ``rst_smp_n`` in the capture request, five releases at random
-       points of the cycle, and test mode.
+       ``rst_smp_n`` in each of 12 ``clk_q`` cycles of a ``CLEAR_COUNTS``
+       write, alone and with ``rst_cfg_n``, with turn markers on the first
+       edges after each release, ``rst_cfg_n`` during waiting snapshot reads,
+       12 random resets in traffic, ``rst_smp_n`` in the capture request, five
+       releases at random points of the cycle, and test mode.
      - Reset values, settings kept over ``rst_cfg_n``, ``STATUS`` during
        ``rst_smp_n``, a transfer in the first cycle after each reset, no mixed
-       or repeated write and no late acknowledge, no capture after a reset in
-       its request, ``dac_data`` from edge R + 18 and a ``DELAY_SET``
-       departure on an edge R + 2 modulo 4 (R is the first edge with
-       ``rst_smp_n`` high), ``dac_data`` two edges earlier in test mode, and
-       a snapshot and banks in test mode.
+       or repeated write and no late acknowledge, ``MARKER_ERRORS`` after an
+       aligning marker on edge R + 2 and a disagreeing one on R + 3 to R + 9,
+       no capture after a reset in its request, ``dac_data`` from edge R + 18
+       and a ``DELAY_SET`` departure on an edge R + 2 modulo 4 (R is the first
+       edge with ``rst_smp_n`` high), ``dac_data`` two edges earlier in test
+       mode, and a snapshot and banks in test mode.
      - Interface: Register port, Requests that meet, Resets. Clocks and
-       resets: Divider, Resets, Minimum reset lengths. Review rows R18, R21,
-       R22.
+       resets: Divider, Resets, Minimum reset lengths. Real-time path:
+       Sample-in-turn counter and marker errors. Review rows R18, R21, R22.
    * - ``+test=regs``
      - Every address, patterns on every read-write register, writes to
        read-only and unused addresses, ``COMMAND``, ``MEM_DATA`` across the
@@ -199,9 +202,9 @@ Bench figures
 
 The workload run prints four figures, which the sign-off command records and
 holds to the specification's limits through its goals. The values below come
-from the bench check of ``signoff --only mutants`` on the working tree at
-commit ef256dd, and the Sign-off pass run (commit 9e4a980) recorded the same
-values.
+from the bench check of ``signoff --only design,bench,coverage,mutants`` on
+the working tree at commit 6f61f8f, and the Sign-off pass run (commit 9e4a980)
+recorded the same values.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +237,9 @@ command takes the switching activity for its power and drop analysis.
 The sign-off command runs every bench run on the synthesized and on the final
 netlist from three random starts and from all ones. In the Sign-off pass run
 (commit 9e4a980) this passed 24 of 24 items, with the testbench of that
-commit. ``signoff --only coverage`` on the working tree at commit ef256dd
-measured 98.3% of the RTL's lines (1,279 of 1,301) and 97.8% of its branches
-(582 of 595) over all runs.
+commit. ``signoff --only design,bench,coverage,mutants`` on the working tree
+at commit 6f61f8f measured 98.3% of the RTL's lines (1,279 of 1,301) and 97.8%
+of its branches (582 of 595) over all runs, and passed all 12 bench runs.
 
 Own checks
 ----------
@@ -338,9 +341,11 @@ Mutants
 A mutant is one bit of an operator, condition, constant or register, inverted
 or stuck, or a lost reset, in the RTL as the sign-off command reads it. The sign-off
 command draws 30 mutants over all modules and 20 more in control logic, and a
-mutant is caught when a run fails or hangs. ``signoff --only mutants`` on the
-working tree at commit ef256dd, whose RTL and testbench are those of commit
-20e8dc2, gave the figures below.
+mutant is caught when a run fails or hangs. ``signoff --only
+design,bench,coverage,mutants`` on the working tree at commit 6f61f8f, with the
+RTL of that commit and the testbench of the working tree, gave the figures
+below. The draw, the figures and the survivors are the same as before the
+``CLEAR_COUNTS`` sweep was added to the resets run.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +365,7 @@ working tree at commit ef256dd, whose RTL and testbench are those of commit
 
 Six mutants survive. Because the testbench is held to the ports, the question
 for each is whether it changes anything that the specification fixes at the
-ports. Five do not, for the reasons given below. The sixth does in a narrow
-case, and is listed as a weakness.
+ports. None of them does, for the reasons given below.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +389,7 @@ case, and is listed as a weakness.
      - control
      - ``rtl/pkda_regs.sv``, line 109
      - ``u_regs.clear_counts`` without reset
-     - weakness
+     - no change at the ports
    * - 94
      - control
      - ``rtl/pkda_lag_mac.sv``, line 105
@@ -426,20 +430,42 @@ several edges later.
 
 Mutant 90 removes the reset of ``clear_counts``, which holds the
 ``CLEAR_COUNTS`` pulse of a ``COMMAND`` write for one ``clk_q`` cycle. The
-register then keeps the value that it had when ``rst_smp_n`` fell, or its
-power-up value, until the first ``clk_q`` edge after ``rst_q_n`` is released,
-which is edge 11 in the numbering of the Divider table of the Clocks and
-resets chapter. The ``clk_smp`` domain runs from edge 3, so a pulse that stood
-when the reset fell clears ``marker_errors`` again on its first edges, and a
-disagreeing marker counted there is lost. The analyzer's counters are in reset
-or idle over that time. The Interface chapter fixes that every register holds
-its reset value after a reset and that a ``COMMAND`` write gives a single
-pulse, so this is a change at the ports. It needs ``rst_smp_n`` to fall in the
-``clk_q`` cycle after a ``CLEAR_COUNTS`` write takes effect, and two markers
-on edges 3 to 10, since the first marker only aligns the counter. No run does
-both. A test that sweeps ``rst_smp_n`` over the ``clk_q`` cycles of a
-``CLEAR_COUNTS`` write, as the resets run does for a write of ``DELAY_MAX``,
-and drives two markers a few edges after each release would catch it.
+register keeps its clock and its input, so it still loads its input on every
+rise of ``clk_q``, in reset or not. A pulse that stands when ``rst_smp_n``
+falls is held while ``clk_q`` is stopped, and it ends on the first rise of
+``clk_q``, which is edge 3 in the numbering of the Divider table of the Clocks
+and resets chapter. The register's input then comes only from ``clk_q``
+registers that are still in reset, so it loads 0. Edge 3 is also the first edge
+on which the ``clk_smp`` domain runs. The pulse therefore clears
+``marker_errors`` only on that edge, where the count is 0 in both designs, and
+the analyzer's counters are still in reset. In test mode the register is
+clocked from the ``clk_smp`` pin during the reset and clears itself there. From
+edge 3 on, both designs hold the same state, so the mutant changes nothing at
+the ports.
+
+A register that kept its value through the whole reset of the ``clk_q``
+domain would hold the pulse until edge 11 and lose a disagreeing marker on
+edges 4 to 10. The resets run checks for that. It sweeps ``rst_smp_n`` over 12
+``clk_q`` cycles of a ``CLEAR_COUNTS`` write, counted from the ``clk_cfg``
+edge that takes the request, drives an aligning marker on edge 3 and a
+disagreeing one on edges 4 to 10, and reads ``MARKER_ERRORS``. A write that the
+reset meets before the ``clk_q`` side has acknowledged it is carried out after
+the reset (Interface, Requests that meet). Its clear then meets these markers
+in an order that the specification leaves free, so the count may read 0 or 1,
+and it must read 1 where the write was acknowledged before the reset. In a
+second sweep ``rst_cfg_n`` falls with ``rst_smp_n`` and withdraws the write, so
+no clear follows the reset and the count must read 1. In both sweeps, a moved
+marker after the write must then add exactly one. In the sign-off run named
+above the two sweeps took about 56 us of simulated time in each resets run.
+
+The check was run on copies of the RTL of commit 6f61f8f, with the testbench of
+the working tree, in Verilator with the sign-off command's options and in the
+simulator from an unknown start. On a copy in which ``clear_counts`` keeps its
+value through the reset, both resets runs fail in the second sweep, in
+``clk_q`` cycle 3, with ``MARKER_ERRORS`` reading 0 instead of 1. On a copy
+with the mutant's own form (a register with clock and input but no reset), and
+on the sign-off command's mutated design with mutant 90 selected, both resets
+runs pass.
 
 Mutant 94 inverts bit 0 of the state code that selects the load of
 ``step_count`` with 0, so the lag-MAC sequencer loads it in IDLE instead of
@@ -471,11 +497,13 @@ bank is therefore unchanged.
 What is not verified
 --------------------
 
-- The clock edge on which the delay memory writes and the outputs of the
-  reset synchronizers are not checked directly, since the testbench is held
-  to the ports. Mutants 12 and 14 rest on the arguments above.
-- ``MARKER_ERRORS`` after a reset that meets a ``CLEAR_COUNTS`` pulse is not
-  tested (mutant 90).
+- The clock edge on which the delay memory writes, the outputs of the reset
+  synchronizers and ``clear_counts`` during a reset are not checked directly,
+  since the testbench is held to the ports. Mutants 12, 14 and 90 rest on the
+  arguments above.
+- With ``rst_smp_n`` alone, a ``CLEAR_COUNTS`` write that is carried out after
+  the reset may clear the markers of the first edges or not, and the resets
+  run accepts either count.
 - The resets run checks the release of the path's reset and of the divider,
   but not the release edges of ``rst_half_n`` and ``rst_q_n``. No port shows
   the first, and only the frame timing shows the second.
