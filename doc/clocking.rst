@@ -66,7 +66,7 @@ and of ``clk_smp``.
 
 The divider is clocked from a branch of its own, the buffer
 ``u_clocks/u_divider_clock_buf/u_cell``, which the placement puts beside the
-``clk_smp`` pin. In the Sign-off pass run its registers were clocked
+``clk_smp`` pin. In the release 1.0 run its registers were clocked
 0.21 ns after the pin at the slow corner. They (the two divider registers and
 the divider's reset synchronizer) only generate clocks and share no data path
 with the other registers, so the specification counts them as part of the
@@ -119,7 +119,7 @@ pin or delay the divider's branch.
 Both inputs of every clock multiplexer arrive at the same time. The layout
 adds delay cells to the earlier input until the functional clock and the
 ``clk_smp`` pin's clock meet within 0.05 ns at the multiplexer. In the
-Sign-off pass run they met about 0.55 ns after the pin for ``clk_half`` and
+release 1.0 run they met about 0.55 ns after the pin for ``clk_half`` and
 ``clk_q`` and about 0.47 ns for ``clk_cfg``, on placement estimates at the
 slow corner. Each tree therefore has the same insertion delay in both modes,
 and paths between trees need no extra hold cells in ``shift``.
@@ -200,18 +200,14 @@ mean. It reroutes only the nets that it changed. The Floorplan chapter
 describes both steps.
 
 The Integration chapter gives the insertion delay that each tree reached at
-both corners. The Sign-off pass run was built before this rule, with every
-tree aimed at 2.6 ns on placement estimates and no routed trim. In that run
-``make clock_report_slow`` put the ``clk_smp`` mean at 2.547 ns and its
-earliest sink at 2.493 ns, which misses the rule, and the other trees met
-their limits. The table gives the skew that ``make clock_report_slow`` and
-``clock_report_fast`` measured in that run on sign-off's extraction of the
-routed layout. The figures will be replaced by those of the closing run.
+both corners in the release 1.0 run. The table gives the skew that ``make
+clock_report_slow`` and ``clock_report_fast`` measured in that run on
+sign-off's extraction of the routed layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Skew, Sign-off pass run (ns)
+   * - Skew, release 1.0 run (ns)
      - Slow corner
      - Fast corner
    * - within ``clk_smp``
@@ -227,11 +223,11 @@ routed layout. The figures will be replaced by those of the closing run.
      - 0.012
      - 0.015
    * - worst crossing path, with the 5% derate
-     - 0.433 (``clk_q`` to ``clk_half``)
-     - 0.194 (``clk_q`` to ``clk_half``)
+     - 0.376 (``clk_q`` to ``clk_half``)
+     - 0.164 (``clk_smp`` to ``clk_q``)
    * - worst crossing path, nominal
-     - 0.193 (``clk_q`` to ``clk_half``)
-     - 0.092 (``clk_q`` to ``clk_half``)
+     - 0.123 (``clk_q`` to ``clk_half``)
+     - 0.053 (``clk_q`` to ``clk_half``)
 
 Crossing between clk_cfg and clk_q
 ----------------------------------

@@ -371,7 +371,7 @@ every strip of rows between macros holds stripes of both nets. A wider pitch
 would save little routing, since each stripe blocks about 4 um of Metal2 and
 Metal4 under it.
 
-In the Sign-off pass run sign-off's static drop analysis of the routed layout
+In the release 1.0 run sign-off's static drop analysis of the routed layout
 measured 4.2 mV on ``VDD`` (0.35% of 1.2 V at the typical corner) at the
 workload's 28.2 mW. That is more than this estimate, which leaves out the
 vias, but far under the 3%.
@@ -438,7 +438,7 @@ cells (the divider's clock buffer, the divider flops, their reset synchronizer
 and logic, and the clock muxes) beside the ``clk_smp`` pin before the cells
 are legalized, and the ``clk_cfg`` mux beside the ``clk_cfg`` pin. The divider
 sits on its own early branch from the pin (0.21 ns at the slow corner in the
-Sign-off pass run).
+release 1.0 run).
 
 ``cts.tcl`` times the slow corner alone and
 
@@ -473,8 +473,8 @@ clk_half tree then had 0.7 ns of skew as built, and its sinks spread from
 2.55 to 2.84 ns on sign-off's extraction.
 
 The table gives the mean register arrival of each tree on placement
-estimates, nominal at the slow corner, in the Sign-off pass run. That run
-aimed every tree at 2.6 ns, before the present rule, and had no routed trim.
+estimates, nominal at the slow corner, in the release 1.0 run, before the
+trim step.
 
 .. list-table::
    :header-rows: 1
@@ -504,9 +504,10 @@ The divider, its branch and the mux take about 0.55 ns before the clk_half
 and clk_q trees. The clk_half tree, with 1,807 register sinks spread over the
 correlator and the banks, is the longest as built and needs no delay cell.
 Its latest sinks lie in the bank channels, where routing adds most to the
-estimates. After routing, on sign-off's extraction, the mean arrivals of the
-clk_smp and clk_q trees came out up to 0.08 ns below these estimates and the
-clk_cfg tree 0.04 ns above, which is why the trim step sets them again.
+estimates. After routing, on the layout tool's extraction, the mean arrivals
+of the clk_smp and clk_q trees came out 0.05 and 0.07 ns below these
+estimates and the clk_cfg tree 0.05 ns above (release 1.0 run), which is why
+the trim step sets them again.
 The Integration chapter gives the routed insertion delays and the Clocks and
 resets chapter the skew.
 
@@ -583,9 +584,10 @@ slack, their totals, and the slew, capacitance and fanout failures of each
 mode and corner, first before and then after each round of repair.
 
 A scene misses where setup slack is below 0, hold slack below 0.02 ns, or any
-slew, capacitance or fanout limit fails. In the Sign-off pass run sign-off's
-hold slacks came within 0.01 ns of the step's own and its setup slacks up to
-0.1 ns higher, so the margins are small. Where nothing misses, ``7_eco`` is a
+slew, capacitance or fanout limit fails. In the release 1.0 run sign-off's
+hold slacks came within 0.01 ns of the step's own (+0.031 against +0.029 ns
+in shift mode at the fast corner) and its setup slack 0.08 ns higher
+(+1.323 against +1.240 ns), so the margins are small. Where nothing misses, ``7_eco`` is a
 copy of ``7_trim`` and the step says so. Otherwise each round
 
 1. repairs slew, capacitance and fanout where they fail, setup by sizing

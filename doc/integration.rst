@@ -19,13 +19,15 @@ height (334.08 x 260.82 um), is kept free for the chip's process monitor. The
 block puts no cell there and no wire on Metal1 to Metal5. Only the block's own
 TopMetal1 supply stripes cross it, so the monitor must accept TopMetal1 above
 it. ``make layout_rules`` checks the keep-out and the empty TopMetal2 on the
-final GDS, and it passed in the Sign-off pass run.
+final GDS, and it passed in the release 1.0 run.
 
 The abstract obstructs Metal1 to TopMetal1 where the block has shapes and
-leaves TopMetal2, which belongs to the chip, free. Note that in the abstract
-of the Sign-off pass run the keep-out is obstructed on Metal1 to Metal5 as
-well, because the routing blockages that keep the block's own wires out of it
-are written as obstructions.
+leaves TopMetal2, which belongs to the chip, free. Note that the abstract
+also obstructs the keep-out on Metal1 to Metal5, because the routing
+blockages that keep the block's own wires out of it are written as
+obstructions. The GDS has no shape there below TopMetal1, so a chip top that
+places the process monitor in the keep-out must treat it as overlapping the
+block's abstract there.
 
 Pins
 ----
@@ -41,7 +43,7 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of the Sign-off pass
+The table gives the centre of every pin in the final DEF of the release 1.0
 run. ``scripts/pin_table.py`` writes it from ``build/pkda/final.def``. After a
 new layout, run ``python3 scripts/pin_table.py build/pkda/final.def --write
 doc/integration.rst`` instead of editing the table by hand.
@@ -172,7 +174,7 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(17 ``VDD`` and 17 ``VSS`` stripes in the final DEF of the Sign-off pass run).
+(17 ``VDD`` and 17 ``VSS`` stripes in the final DEF of the release 1.0 run).
 In the 60 um strip between the banks and the east edge the grid adds short
 ``VDD`` pieces centred at x = 1633.94 um, which are pins as well.
 
@@ -197,14 +199,14 @@ that extent.
    :header-rows: 1
 
    * - Rail
-     - Block drop, Sign-off pass run
+     - Block drop, release 1.0 run
      - Left to the chip
    * - ``VDD``
      - 4.2 mV, 0.35%
      - 2.65%
    * - ``VSS``
-     - 1.2 mV, 0.10%
-     - 2.90%
+     - 1.1 mV, 0.09%
+     - 2.91%
 
 The sign-off drop analysis measured these at the typical corner (1.2 V), at
 the 28.2 mW of the testbench's workload run. The Floorplan chapter derives the
@@ -220,15 +222,13 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in the Sign-off pass run.
+reset, and both passed in the release 1.0 run.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of the Sign-off pass run (``make clock_report_slow`` and
-``clock_report_fast``). These trees were aimed at 2.6 ns on placement
-estimates, before the present rule, and the ``clk_smp`` tree misses it. The
-figures will be replaced by those of the closing run.
+final layout of the release 1.0 run (``make clock_report_slow`` and
+``clock_report_fast``). Every figure meets the rule.
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +237,17 @@ figures will be replaced by those of the closing run.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.493 / 2.547 / 2.573
-     - 1.044 / 1.068 / 1.083
+     - 2.630 / 2.684 / 2.710
+     - 1.084 / 1.107 / 1.123
    * - ``clk_half``
-     - 2.512 / 2.585 / 2.704
-     - 1.033 / 1.073 / 1.149
+     - 2.612 / 2.685 / 2.803
+     - 1.073 / 1.112 / 1.188
    * - ``clk_q``
-     - 2.483 / 2.516 / 2.543
-     - 1.042 / 1.057 / 1.069
+     - 2.653 / 2.685 / 2.713
+     - 1.123 / 1.138 / 1.150
    * - ``clk_cfg``
-     - 2.664 / 2.668 / 2.675
-     - 1.133 / 1.139 / 1.147
+     - 2.689 / 2.693 / 2.700
+     - 1.142 / 1.148 / 1.156
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -262,7 +262,8 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.51 ns at the slow corner in the Sign-off pass run.
+mode at 2.64 ns at the slow corner in the release 1.0 run, against 2.68 ns in
+functional mode.
 
 Resets
 ------
@@ -290,7 +291,7 @@ Scan
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
 ``clk_smp`` at 20 MHz with ``test_mode`` and ``scan_en`` high and both resets
-held inactive. In the Sign-off pass run seven chains held 519 flops and the
+held inactive. In the release 1.0 run seven chains held 519 flops and the
 last 514, and ``make scan_shift`` shifted through every chain of the final
 netlist. Three chains cross from one clock tree to another through a lockup
 latch. No synchronizer stage is on a chain. In shift mode ``scan_in`` and

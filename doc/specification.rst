@@ -198,7 +198,7 @@ snaps to 272 rows.
      - 1,741,693 um2
    * - keep-out
      - 334.08 x 260.82 um at the south-west corner
-   * - utilization at placement, measured in the Sign-off pass run
+   * - utilization at placement, measured in the release 1.0 run
      - 51.8%
 
 After the freeze an RTL change needs a reason from a report, a review or a
