@@ -92,3 +92,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - router 0, DRC not run
      - 13 cells added or resized in four rounds
      - Pin-fed means 2.684 and 2.693 ns on sign-off's extraction; kept.
+   * - `Release 1.0 <release_1_0.rst>`_
+     - 11c0add (layout first built at fd9a636)
+     - SIGNOFF PASS and release bars
+     - +1.323
+     - 0.00
+     - +0.031
+     - none
+     - 0
+     - 607,467 um2 of cells
+     - Fresh clone, make signoff then --release; every own check passes; pin-fed insertion delay met.

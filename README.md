@@ -10,6 +10,13 @@ cross-spectrum phase slope over up to 127 revolution harmonics, and the loop
 steers the delay toward the target set through the register port. The chip
 carries two copies.
 
+This is **release 1.0**, commit 11c0add. `make signoff` in a fresh clone of
+that commit, with an empty build folder, ended in **SIGNOFF PASS** with every
+own check passing, and `signoff run signoff/pkda.toml --release` on the same
+build passed the release bars (SIGNOFF PASS, 30 checks passed, the run record among them). The run is recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst), and every figure below comes
+from it. Later commits change only documents and run records.
+
 ![Routed layout](doc/layout.png)
 
 The picture shows the routed block, 1669.44 x 1043.28 um, with the keep-out
@@ -20,45 +27,35 @@ it from the final DEF.
 
 ## Targets and results
 
-All figures come from the run recorded in [runs/signoff_pass.rst](runs/signoff_pass.rst):
-`make signoff` in a fresh clone of commit 9e4a980, which ended in **SIGNOFF PASS**
-with every own check passing. Later commits change only documents and run
-records.
-
 | Target (specification) | Result | Measured by |
 | --- | --- | --- |
-| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.323 ns (func, slow), hold +0.053 ns (fast); shift +21.4 / +0.053 ns | sign-off slack, 36 items |
+| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.323 ns (func, slow), hold +0.036 ns (func, fast); shift +21.342 / +0.031 ns | sign-off slack, 36 items |
 | Setup uncertainty 3% of each period, hold 50 ps | as specified for all four clocks | sign-off sdc |
-| Input delay 3.5 ns (ADC), output delay 4.3 ns (DAC), 20 ns on the register port | as specified, from the mean clock arrival; port registers within 0.13 ns of it | sign-off sdc, clocks |
-| Skew within a domain at most 0.6 ns | at most 0.19 ns (clk_half), slow corner | `make clock_report_slow` |
-| Skew between launch and capture clocks at most 0.5 ns, slow and fast | 0.43 ns with 5% derate, 0.19 ns without (clk_half to clk_q) | `make clock_report_slow`, `_fast` |
-| Insertion delay 2.7 ns from the pins | clk_smp 2.49 to 2.57 ns, clk_cfg 2.66 to 2.68 ns: up to 0.21 ns short, listed open | `make clock_report_slow` |
-| Insertion delay at most 3.2 ns through the dividers | clk_half 2.51 to 2.70 ns, clk_q 2.48 to 2.54 ns | `make clock_report_slow` |
+| Input delay 3.5 ns (ADC), output delay 4.3 ns (DAC), 20 ns on the register port | as specified, from the mean clock arrival | sign-off sdc, clocks |
+| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow) | clk_smp 2.630 / 2.684 / 2.710 ns, clk_cfg 2.689 / 2.693 / 2.700 ns (min / mean / max); fast corner 1.084 / 1.107 / 1.123 and 1.142 / 1.148 / 1.156 ns | `make clock_report_slow`, `_fast` |
+| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.612 / 2.685 / 2.803 ns, clk_q 2.653 / 2.685 / 2.713 ns; fast corner 1.073 / 1.112 / 1.188 and 1.123 / 1.138 / 1.150 ns | `make clock_report_slow`, `_fast` |
+| Skew within a domain at most 0.6 ns | at most 0.191 ns (clk_half) slow, 0.115 ns fast | `make clock_report_slow`, `_fast` |
+| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.376 ns slow (clk_q to clk_half), 0.164 ns fast (clk_smp to clk_q); 0.123 ns slow without derate | `make clock_report_slow`, `_fast` |
 | Both divided clocks rise on one clk_smp edge after every reset | holds in RTL and in netlist simulation | `make clock_phase_rtl`, `clock_phase_netlist` |
 | ADC pins to DAC pins in at most 16 cycles at D = 0 | 13 cycles | bench figure `adc_to_dac_cycles` |
 | One update per 33,000 quarter-rate cycles | 33,000 | bench figure `update_cycles` |
 | Snapshot time 65,536 half-rate cycles over the lag-MAC count | 8,192 cycles at 8 lag MACs | bench figures `snapshot_cycles`, `lag_macs` |
-| About 31,000 cells | 31,825 logic cells, 33,990 with buffers; 40,989 placed with scan, tree, ties and repair | sign-off size, placement |
+| About 31,000 cells (sign-off ceiling 1.5 x the locked 62,000) | 31,825 logic cells, 33,990 with buffers; 40,995 placed with scan, tree, ties and repair | sign-off size, placement |
 | Starting utilization 52% | 51.8% at placement | `make utilization` |
 | Static IR drop 3% per rail | 0.35% (4.2 mV) at 28.2 mW, fed at the assumed TopMetal2 crossings | sign-off ir |
-| Outline 1.6 : 1, keep-out a fifth by a quarter at the south-west, no cell or wire below TopMetal1 in it | 1669.44 x 1043.28 um, keep-out 334.08 x 260.82 um, empty below TopMetal1, no TopMetal2 | `make layout_rules`, `flow_check` |
+| Outline 1.6 : 1, frozen at 1669.44 x 1043.28 um; keep-out a fifth by a quarter at the south-west, no cell or wire below TopMetal1 in it | die 1,741,693 um2, keep-out 334.08 x 260.82 um, empty below TopMetal1, no TopMetal2 | sign-off goals, `make layout_rules`, `flow_check` |
 | DRC, LVS, antennas | clean; SRAMs are the kit's black boxes | sign-off drc, lvs, antenna |
 | Scan shift at 20 MHz through all chains | 8 chains, 514 to 519 flops, shifted on the final netlist | `make scan_shift` |
+| Testbench quality | coverage 98.3% of lines and 97.8% of branches; mutants 28 of 30 and 16 of 20 caught (bars 85% and 70%) | sign-off coverage, mutants |
+| Hand-off views readable by the chip top | GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode and the chain order, read back within 0.05 ns | `make views_check` |
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command in both modes at the slow,
-typical and fast corners (SIGNOFF PASS), and every own check that `make
-signoff` runs. The RTL and the outline are frozen (the Pickup-to-kicker delay
-aligner chapter gives the figures).
-
-Open, listed in [signoff/pending](signoff/pending):
-
-- The pin-fed clocks land 0.13 to 0.21 ns short of the 2.7 ns insertion delay
-  that the chip balances the ADC capture and DAC blocks to. The trees aim at
-  2.6 ns so that clk_half's latest sinks stay at 2.70 ns. Some clk_q sinks and
-  the snapshot buffers' write clocks also fall up to 0.02 ns under the plan's
-  2.5 ns lower edge.
+typical and fast corners (SIGNOFF PASS), the release bars, and every own
+check that `make signoff` runs. Nothing is listed as pending. The RTL and the
+outline are frozen (the Pickup-to-kicker delay aligner chapter gives the
+figures).
 
 Limits of the design and of its checks:
 
@@ -69,29 +66,18 @@ Limits of the design and of its checks:
 - The bench's integrate run checks exact integration over three passes. The
   window's saturation after 512 passes is checked only by the analysis
   comparison (`make analysis`), on banks preloaded in simulation.
-- Two mutants survive, and no test at the ports can show them (signoff
-  --only mutants on the working tree at commit ef256dd: 28 of 30 caught over
-  all modules, 16 of 20 in control logic). With the delay memory's write
-  clock inverted, each word is written half a cycle early, from the same
-  address and data registers. No read meets the address written in its own
-  cycle, because the coarse delay stops at 254. The one extra word that a
-  reset in the second half of a cycle leaves is rewritten before it is read,
-  or it is read only into the first windows after the reset, whose outputs
-  fall in the 16 edges for which the path holds `dac_data` at 0. With the
-  select of the clk_half reset synchronizer's test bypass stuck at 0,
-  `rst_half_n` leaves reset two clk_smp edges late, in test mode only. The
-  clk_half domain idles in its reset state through those edges, because its
-  inputs from the other domains keep their reset values until a register
-  access or a frame can start, several edges later. Sign-off's bench rules
-  keep the bench at the ports, so it cannot check the write edge or the
-  synchronizer outputs themselves.
-- The resets run releases `rst_smp_n` at a random point of the clk_smp cycle.
-  It checks that `dac_data` starts on edge R + 18 and that a `DELAY_SET`
-  write departs on an edge R + 2 modulo 4, where R is the first edge with
-  `rst_smp_n` high. This holds the path's synchronized reset and the divider
-  to the release edges of the Clocks and resets chapter. The release edges of
-  `rst_half_n` and `rst_q_n` are not checked, since no port shows the first
-  and only the frame timing shows the second.
+- Six mutants survive the sign-off command's mutant check, 2 of 30 over all
+  modules and 4 of 20 in control logic. None of them changes what the
+  specification fixes at the ports, and the Verification chapter gives the
+  argument for each. Sign-off's bench rules keep the bench at the ports, so
+  the delay memory's write edge and the synchronizer outputs are not checked
+  directly.
+- The clk_half tree spreads over 0.19 ns at the slow corner, its latest sinks
+  in the bank channels. The spread is inside the 0.6 ns limit, and the trim
+  step moves whole trees only.
+- The layout tool's extraction reads the nets about 8% heavier than
+  sign-off's, so the trimmed means land 0.01 to 0.02 ns under the 2.7 ns aim
+  on sign-off's extraction.
 - Sign-off timing and drop use the kit's SRAM views as given.
 
 ## Using the repository
@@ -99,10 +85,11 @@ Limits of the design and of its checks:
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
-| `make gds` | synthesis, layout and GDS into `build/pkda/` |
-| `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC |
-| `make signoff` | rebuilds everything from the checkout, runs `signoff run signoff/pkda.toml` and the project's own checks |
+| `make gds` | synthesis, layout (through the clock trim and ECO steps) and GDS into `build/pkda/` |
+| `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode, scan chain order |
+| `make signoff` | rebuilds everything from the checkout, runs `signoff run signoff/pkda.toml` and the project's own checks, and writes the worst-path reports |
 | `make check_fail` | shows each of the project's own checks failing on its bad input |
+| `make docs` | builds the documents, counting every warning as an error |
 
 The project needs the `signoff` command of the machine, which is its sign-off.
 Only its verdict SIGNOFF PASS counts as signed off. The synthesis, layout,
@@ -112,5 +99,7 @@ simulation and equivalence tools and their versions are listed in
 one.
 
 The specification starts at [doc/specification.rst](doc/specification.rst).
-The interface, the design review, the floorplan and the integration notes sit
-beside it, and [runs/](runs/README.rst) keeps the record of each run.
+The interface, the verification plan, the design review, the floorplan and
+the integration notes sit beside it, and [runs/](runs/README.rst) keeps the
+record of each run. The integration notes list the hand-off views and what
+the chip top must provide.
