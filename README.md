@@ -13,9 +13,10 @@ carries two copies.
 This is **release 1.0**, commit 11c0add. `make signoff` in a fresh clone of
 that commit, with an empty build folder, ended in **SIGNOFF PASS** with every
 own check passing, and `signoff run signoff/pkda.toml --release` on the same
-build passed the release bars (SIGNOFF PASS, 30 checks passed, the run record among them). The run is recorded in
-[runs/release_1_0.rst](runs/release_1_0.rst), and every figure below comes
-from it. Later commits change only documents and run records.
+build passed the release bars (SIGNOFF PASS, 30 checks passed, the run record
+among them). The run is recorded in [runs/release_1_0.rst](runs/release_1_0.rst),
+and every figure below comes from it. Later commits change only documents and
+run records.
 
 ![Routed layout](doc/layout.png)
 
