@@ -177,6 +177,10 @@ The layout is the one that a first closing run of ``make signoff`` on commit
 fd9a636 built and passed in the same way, with the same figures; the release
 commit adds only a bench check and documents to it.
 
+``make check_fail`` on the same build then showed every own check failing on
+its bad input (12 cases, among them a moved pin and a model of the wrong
+corner for the views check, and a broken reference for the document build).
+
 Left out or estimated, as the sign-off command's notes say: the release DRC
 ran the kit's deck without its extra rules (the run of ``make signoff`` ran
 the whole deck in 1,531 s and found nothing); neither run checked metal
