@@ -263,6 +263,16 @@ analysis:
 flow_check: place
 	$(call run_check,$@,check_floorplan,CHECK_DEF=$(BUILD)/place.def,$(call layout_check,$(FLOW_CHECK)))
 
+# Power by unit, by clock and behind each clock gate
+# The table reads the power and activity of sign-off's last run, so run it
+# after the sign-off command on the same final netlist.
+# $(1) power table, $(2) activity, $(3) netlist, $(4) sign-off report (optional), $(5) table file
+power_table_command = $(NICE) $(PYTHON_EXE) scripts/power_table.py --instances $(1) --activity $(2) \
+  --netlist $(3) $(if $(4),--report $(4)) --out $(5)
+
+power_table: final_export
+	$(call run_check,$@,power_table,,$(call power_table_command,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(BUILD)/final.v,$(SIGNOFF_OUT)/report.json,$(CHECKS)/$@.txt))
+
 # Hand-off views read back as the chip top reads them
 # The insertion delay is compared with the clock reports of the same layout,
 # so run clock_report_slow and clock_report_fast first.
@@ -329,6 +339,10 @@ move_pin = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP).lef \
 bad_views_pin:
 	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call move_pin,$@))
 
+# Power table cut short by its last rows
+bad_power_table:
+	$(call run_check,$@,power_table,,$(call power_table_command,$(CASES)/bad_power_instances.tsv,$(CASES)/bad_power_activity.tcl,$(CASES)/bad_power_netlist.v,,$(CHECKS)/$@.txt))
+
 # Hand off the fast model as the slow one
 bad_views_corner:
 	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call link_views,$@) && ln -sf $(abspath $(VIEWS_DIR))/$(TOP)_fast.lib $(call bad_views,$@)/$(TOP)_slow.lib)
@@ -343,9 +357,9 @@ bad_docs:
 	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
-  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs
+  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
-  bad_clock_phase bad_flow_check bad_analysis bad_docs bad_views_pin bad_views_corner
+  bad_clock_phase bad_flow_check bad_analysis bad_docs bad_views_pin bad_views_corner bad_power_table
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check
 
 # Show every check failing on its bad input
