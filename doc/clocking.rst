@@ -229,6 +229,256 @@ sign-off's extraction of the routed layout.
      - 0.123 (``clk_q`` to ``clk_half``)
      - 0.053 (``clk_q`` to ``clk_half``)
 
+Clock gating
+------------
+
+The correlator, the snapshot capture and the analyzer are idle through most
+of each frame. In a frame of 33,000 ``clk_q`` cycles the lag-MAC pass takes
+about 4,100 cycles, the DFT up to about 16,300 at 127 harmonics, and the
+capture 128. Their data-path registers are therefore clocked through clock
+gates that open only while their unit works. The real-time path (input, delay
+line, interpolator) works on every sample and has no gate.
+
+Every gate is an instance of ``pkda_clock_gate``, a wrapper around the kit's
+integrated clock gate ``sg13g2_slgcp_1`` (instance ``u_cell``). The gate
+holds its enable in a latch that is open while the clock is low, and passes
+the clock while the latch holds 1. An enable that a register raises on one
+edge therefore passes the next edge, and an enable that falls on one edge
+stops the next. The gate's test enable (pin ``SCE``) is ORed with the enable
+ahead of the latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers behind the gate
+   * - ``u_correlator/u_lag_mac/u_clock_gate``
+     - ``clk_half``
+     - ``mac_busy``
+     - read data, kicker window and its shadow, products, accumulators,
+       block sums
+   * - ``u_correlator/u_dft/u_clock_gate``
+     - ``clk_half``
+     - ``dft_busy``
+     - phase delay, window shift and saturation, sine and cosine, products,
+       low and high sums
+   * - ``u_correlator/u_banks/u_clock_gate``
+     - ``clk_half``
+     - ``mac_busy``, ``dft_busy`` or a memory-window access in progress
+     - bank read registers, read-modify-write sums and write data, DFT
+       word select
+   * - ``u_correlator/u_snapshot/u_clock_gate``
+     - ``clk_smp``
+     - ``capture_busy``
+     - sample registers of the write port, first kicker window
+   * - ``u_analyzer/u_cordic/u_clock_gate``
+     - ``clk_q``
+     - CORDIC start or busy
+     - CORDIC x, y and angle
+   * - ``u_analyzer/u_divider/u_clock_gate``
+     - ``clk_q``
+     - divider start or busy
+     - divider remainder, quotient and divisor
+   * - ``u_analyzer/u_fit_gate``
+     - ``clk_q``
+     - harmonic step not idle
+     - phase unwrapping, stored magnitude, the fit's shift-and-add multiplier
+
+The answer register of the memory window (``mem_rdata`` in the banks) is
+ungated. A snapshot piece goes into it straight from the snapshot buffer's
+read port, and a bank piece from the bank read registers, which are behind
+the banks' gate.
+
+Rules for the gated units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable is a reset register of the gate's own clock, or an OR of such
+registers, ahead of the gate. A register behind a gate loads on the edges
+after the one that raises its enable, never on that edge itself, so each
+gate is open at least one edge before the first edge that its unit needs.
+The table gives the margin, counted from the edge that raises the enable,
+as the units' pipelines in the Correlator and Analyzer chapters give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable rises on edge
+     - First edge that needs a gated register
+   * - lag MAC array
+     - E, pass pending
+     - E + 4 at the earliest (first read data)
+   * - DFT
+     - E, DFT pending
+     - E + 2 at the earliest (first phase)
+   * - accumulator banks, DFT read
+     - E, DFT pending
+     - E + 2 at the earliest (first word select)
+   * - accumulator banks, memory window
+     - E, window access leaves idle
+     - E + 4 at the earliest (bank read register)
+   * - snapshot capture
+     - E, capture armed
+     - E + 1 at the earliest (first sample for the write port)
+   * - CORDIC, divider
+     - E, start register set
+     - E + 1 (operands loaded)
+   * - fit
+     - E, harmonic step leaves idle
+     - E + 19 at the earliest (first CORDIC result)
+
+Each enable stays high until after the last edge at which its unit loads a
+register: ``mac_busy`` until the write-back of the last block is done,
+``dft_busy`` until the last harmonic's result is out, ``capture_busy`` until
+the last sample has gone to the write port, busy until the CORDIC or the
+divider has its result, and the harmonic step until the edge after the
+fit's last shift-and-add step.
+
+Control stays on the ungated clock: request and start edge detectors, busy
+and done flags, state machines, tags, counters, results and every register
+that a request or a start clears. A gate in front of the snapshot's
+state, ``mac_done`` or the fit's sums would lose the first capture after
+reset, hold ``mac_done`` through the next frame, or start a fit from the last
+frame's sums, so these have no coarse gate. The SRAM clock pins have no gate
+either, since an SRAM whose enable is low draws little, and a gate there would
+have to open for every access, the memory-window reads included.
+
+The accumulator banks' gate opens for every memory-window access of the
+register port, from the cycle in which the access leaves idle until it returns
+to idle. A window read of a bank waits while the MAC pass or the DFT runs,
+and while they run the gate is open anyway.
+
+Synthesis adds gates of the same cell on the remaining enable groups of
+``clk_half`` and ``clk_q`` outside the coarse gates, where a group holds at
+least 16 register bits. ``clk_smp`` and ``clk_cfg`` get no inferred gate,
+because their sinks must land within 0.1 ns of 2.7 ns, and a leaf gate's own
+delay is larger. A smaller group does not repay the gate's own clock pin,
+which toggles on every edge, and the multiplexers that inferred gates remove
+would lower the utilization below the band that the Floorplan chapter holds.
+Each inferred gate's enable is the load condition of its registers, so it
+needs no rule of its own. It is open whenever its registers load, also in
+reset where the load condition does not depend on the reset.
+
+Reset, modes and test
+~~~~~~~~~~~~~~~~~~~~~
+
+Every coarse gate's enable register is cleared by its domain's reset, so
+every coarse gate is shut from reset on, and every inferred gate follows the
+load condition of its registers, which is defined from reset on. The gate's latch takes the 0 on the first low phase of its
+clock, and the divided clocks stay low through reset, so the latches of
+``clk_half`` and ``clk_q`` gates are open and shut before the first rising
+edge. No register behind a gate is read before its unit has loaded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Gates
+   * - ``func``
+     - 0
+     - 0
+     - follow their enables
+   * - test, capture
+     - 1
+     - 0
+     - follow their enables
+   * - ``shift``
+     - 1
+     - 1
+     - held open
+
+``scan_en`` drives the test enable of every gate, the inferred ones too, so
+every gate is open while the chains shift. In test mode with ``scan_en`` low
+the gates keep their function, and ``test_mode`` does not open them. Each
+enable register and the registers behind its gate share one clock, so a gate
+works alike at any clock rate, also with every clock on the ``clk_smp`` pin,
+and the capture cycles of a scan test then exercise the enables and the
+gates' latches. ``test_mode`` changes only while both resets are asserted,
+and ``scan_en`` changes while ``clk_smp`` is high, so that each gate's latch
+sees a settled test enable in the low phase before the next edge. The
+Integration chapter lists both for the chip's test controller.
+
+Clock tree and gating checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each coarse gate is placed near the centroid of its registers and drives a
+subtree of its own. Each gate, coarse or inferred, is a node of its clock's
+tree: its clock input is taken early enough in the tree that its registers
+land with the ungated registers of the clock, so the insertion delay rules
+and skew limits above apply to every sink, gated or not. The ``clk_half``
+tree was the longest in release 1.0, at about 2.6 ns as built with no delay
+cell, so its gates replace buffer levels of the tree rather than adding to
+them. The clock report counts the sinks behind gates and the gates of each
+clock, and fails on any sink, gated or not, outside the rules.
+
+Each gate's enable is timed to its clock input with the gate's setup and hold
+checks, in both modes at every corner. The enable register is clocked at the
+full insertion delay, and the coarse gate earlier by its subtree's delay, so
+the setup check loses that difference (under 1.5 ns) against the period. The
+shortest budget is the snapshot gate's on ``clk_smp``, 8.68 ns less the
+subtree's delay, the gate's setup and the uncertainty, which leaves several
+nanoseconds for the enable's own path. Hold gains the same difference.
+``scan_en`` is a constant in both timed modes, so its path to the test enable
+pins is not timed, and the chip's test controller keeps it settled as above.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Release 1.0 drew 28.2 mW on the workload run (five frames, harmonics 2 to 40,
+steering on) at the typical corner. Nearly all of the gated units' register
+power is the clock pin's, so a gate saves about the power of its registers
+and of the tree below it times its idle fraction. The idle fractions come
+from the busy flags in the activity of the release 1.0 workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated part
+     - Release 1.0 (mW)
+     - Idle on the workload
+     - Saving (mW)
+   * - lag MAC registers
+     - 1.63
+     - 89%
+     - 1.4
+   * - DFT registers
+     - 1.21
+     - 86%
+     - 1.0
+   * - bank registers, about 390 of 477 behind the gate
+     - 1.07
+     - 75%
+     - 0.65
+   * - snapshot registers, 92 of 126
+     - 0.61
+     - 99.6%
+     - 0.45
+   * - analyzer registers behind the coarse gates
+     - about 0.4
+     - 97%
+     - 0.35
+   * - ``clk_half`` tree below the gates
+     - about 1.9 of 2.2
+     - about 80%
+     - 1.5
+   * - ``clk_smp`` and ``clk_q`` leaves below the gates
+     - about 0.35
+     - 97%
+     - 0.3
+   * - gates' own clock pins and enables
+     -
+     -
+     - -0.1
+
+That is about 5.5 mW, or 22.7 mW, before the inferred gates. The margin to
+23.0 mW is thin, and the DFT's share falls with the harmonic count. At 127
+harmonics the DFT is busy about half the frame, and the same estimate gives
+about 23.4 mW.
+
 Crossing between clk_cfg and clk_q
 ----------------------------------
 

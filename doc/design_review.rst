@@ -7,7 +7,9 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each row below is a fault that a worked case
 showed, with the fix that the specification now carries and the test or run that
 covers it. Bench runs are named by their ``+test`` argument. A second reading of
-the plan added rows R19 to R22.
+the plan added rows R19 to R22, and the reading of the clock-gating plan of
+release 1.1 (Clocks and resets chapter, Clock gating section) added rows R23
+on.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,118 @@ the plan added rows R19 to R22.
        returns to idle first. The minimum length of rst_cfg_n includes that
        time.
      - ``resets``
+   * - R23
+     - A gate shuts the registers that start or clear a unit. Behind a gate,
+       the snapshot's state misses the first capture request after reset,
+       ``mac_done`` stays high through the next frame, and the fit starts
+       from the last frame's sums, because dft_start clears them while the
+       fit's gate is shut.
+     - serious
+     - Control stays on the ungated clock. Gates take data-path registers
+       only, and every register that a request or a start clears or loads is
+       ungated.
+     - ``workload``, ``step``, ``far`` on RTL and netlists
+   * - R24
+     - A memory-window read of a bank while the MAC pass and the DFT are
+       idle. The banks' gate is shut, the bank read register keeps its last
+       word, and the window returns it as the read data, or never
+       acknowledges where the answer waits on that register.
+     - serious
+     - The banks' gate opens while a window access is out of idle, from the
+       cycle after the request is taken until the acknowledge.
+     - ``memwin``, ``resets`` on RTL and netlists
+   * - R25
+     - Synthesis gates all 2,188 enable flops in groups of 8. The removed
+       multiplexers (about 39,600 um2) outweigh the gates (about 8,400 um2),
+       and utilization falls to about 49.0%, outside the 52% band of 1.5
+       points that the floorplan holds.
+     - serious
+     - Coarse gates, which remove no multiplexer, come first. Synthesis infers
+       gates only on groups of at least 16 bits outside the real-time path
+       and the coarse gates, and the net cell-area change stays within about
+       14,000 um2 of release 1.0.
+     - ``make utilization``, ``make flow_check``
+   * - R26
+     - A gate on the interpolator's tap line, whose 102 enable registers are
+       enabled in all but one cycle per rising coarse step. It saves nothing,
+       costs its own clock pin, and puts a gate into the ``clk_smp`` tree
+       beside the keep-out.
+     - minor
+     - The real-time path (input, delay line, interpolator) has no gate,
+       coarse or inferred.
+     - per-unit power table of the release 1.1 run
+   * - R27
+     - A leaf gate inferred on a 16-bit ``clk_cfg`` group (``cfg_rdata``) adds
+       about 0.4 ns, so its registers land near 3.1 ns against the 2.6 to
+       2.8 ns rule. A gated 72-bit DFT result group launches 0.4 ns late into
+       ``clk_q``, and the derated crossing reaches 0.65 ns against 0.5 ns.
+     - serious
+     - No inferred gate on ``clk_smp`` or ``clk_cfg``. Every gate, inferred
+       or coarse, is a node of its clock's tree, taken early enough that its
+       sinks land with the ungated ones, and the clock report fails on any
+       sink outside the rules.
+     - ``make clock_report_slow``, ``clock_report_fast``
+   * - R28
+     - The ``clk_half`` tree, longest in release 1.0 at about 2.6 ns as built,
+       has about 0.1 ns to spare. A gate adds at least 0.18 ns, so gated sinks
+       land after 2.76 ns and the ``clk_q`` to ``clk_half`` crossing grows
+       from 0.376 ns to about 0.5 ns.
+     - serious
+     - The gates replace buffer levels of the tree instead of adding to them,
+       and the tree step builds the gated subtrees first and taps each gate
+       by its subtree's delay.
+     - ``make clock_report_slow``, ``clock_report_fast``
+   * - R29
+     - At 127 harmonics the DFT is busy half the frame and the bank read
+       registers about 60% of it. With control ungated the saving is about
+       5.0 mW, which misses 23.0 mW.
+     - serious
+     - The plan carries a power estimate from the workload's own busy
+       fractions (harmonics 2 to 40). The goal is judged on that run, and the
+       per-unit table of each run shows where the figure stands.
+     - ``power_mw`` goal, ``make power_table``
+   * - R30
+     - A memory-window read of the snapshot after a pass, with the MAC array's
+       gate shut. If the piece passed through a MAC register behind that gate,
+       the read would return the pass's last sample.
+     - serious
+     - The window's answer register is ungated and takes a snapshot piece
+       straight from the buffer's read port. The plan says so.
+     - ``memwin``
+   * - R31
+     - One rule kept every register that a start loads ungated, while the
+       table put start-loaded operands behind gates. A register that loaded on
+       the edge that raises its enable would keep its old value.
+     - minor
+     - The rule names registers that a request or start clears. Registers
+       behind a gate load only after the edge that raises the enable, and the
+       enables of the CORDIC and the divider include their start register.
+     - ``workload``, ``step`` on RTL and netlists
+   * - R32
+     - The fit gate's enable had no stated end. Read as the store write of
+       the harmonic, it would shut during the last shift-and-add steps.
+     - minor
+     - The enable holds until the edge after the last shift-and-add step.
+     - ``workload``, ``far``
+   * - R33
+     - The first-edge table was not derived from the units' stated pipelines,
+       so an assertion written from it could be wrong.
+     - minor
+     - The table now counts from the enable edge through each unit's
+       pipeline.
+     - ``workload``, ``memwin`` on RTL and netlists
+   * - R34
+     - An inferred gate follows its load condition, so it is not shut in
+       reset when that condition does not use the reset. The plan claimed
+       every gate shut, and the chip's conditions on ``test_mode`` and
+       ``scan_en`` were not in the Integration chapter.
+     - minor
+     - The reset statement is split between coarse and inferred gates, and
+       the Integration chapter gives the test controller's conditions.
+     - ``make xcheck_rtl``, ``xcheck_netlist``
+   * - R35
+     - The Specification still said the block has no clock gates, and the
+       Floorplan chapter's tree, trim and scan steps did not mention them.
+     - minor
+     - Both chapters describe the gates.
+     - ``make docs``

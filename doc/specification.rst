@@ -84,9 +84,11 @@ Units
      - clk_cfg
      - request/acknowledge port and its crossing to clk_q
 
-Every SRAM, clock mux and synchronizer is instantiated through a wrapper module
-of its own (``pkda_ram_*``, ``pkda_clock_mux``, ``pkda_clock_buf``,
-``pkda_sync``, ``pkda_reset_sync``). The block has no clock gates.
+Every SRAM, clock mux, clock gate and synchronizer is instantiated through a
+wrapper module of its own (``pkda_ram_*``, ``pkda_clock_mux``,
+``pkda_clock_buf``, ``pkda_clock_gate``, ``pkda_sync``, ``pkda_reset_sync``).
+From release 1.1 the correlator, the snapshot capture and the analyzer are
+clocked through clock gates, as the Clocks and resets chapter describes.
 
 Memories
 --------
