@@ -7,6 +7,7 @@
     "rtl/pkda_banks.sv",
     "rtl/pkda_bridge.sv",
     "rtl/pkda_clock_buf.sv",
+    "rtl/pkda_clock_gate.sv",
     "rtl/pkda_clock_mux.sv",
     "rtl/pkda_clocks.sv",
     "rtl/pkda_coef_table.sv",

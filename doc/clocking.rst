@@ -281,7 +281,7 @@ ahead of the latch.
      - ``clk_q``
      - divider start or busy
      - divider remainder, quotient and divisor
-   * - ``u_analyzer/u_fit_gate``
+   * - ``u_analyzer/u_clock_gate``
      - ``clk_q``
      - harmonic step not idle
      - phase unwrapping, stored magnitude, the fit's shift-and-add multiplier
