@@ -38,6 +38,6 @@ equivalence = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" STAGES=$(BUILD)/synth/stages \
 # Tool versions for the record
 tool_versions = { $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version; } 2>&1
 
-# Cells, area and estimated slack of a synthesis run
+# Cells, area, clock gates and estimated slack of a synthesis run
 # $(1) output folder
-synthesis_summary = grep -E "FLOW-040|PROOF-001" $(1)/synth.log || true
+synthesis_summary = grep -E "^synth: |FLOW-040|PROOF-001|SEQ-011" $(1)/synth.log || true

@@ -48,6 +48,17 @@ quoted=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@CONSTANTS@|$constants|" \
   -e "s|@THREADS@|$THREADS|" "$(dirname "$0")/job.yaml" > "$work/job.yaml"
 
+# Check the hints
+# The hints of inferred clock gates ask for clock_gates: as_enables, which
+# lets a gate stand for an enable. The proof holds with the gates read as
+# cells, the stricter reading, so the job keeps that.
+hints="$work/in/stages/hints.lec"
+if [ ! -f "$hints" ]; then
+  echo "eqcheck: FAIL, no hints in $STAGES"
+  exit 1
+fi
+sed -n 's/^# /eqcheck: the hints say: /p' "$hints"
+
 # Prove
 echo "eqcheck: proving"
 status=0
