@@ -344,6 +344,93 @@ check "chains end on flops with a reset" {
   }
 }
 
+# Check that every clock gate's test enable comes from scan_en
+# A gate whose test enable is tied would stay shut while the chains shift.
+check "clock gates held open by scan_en" {
+  set wrong {}
+  foreach gate [clock_gates] {
+    set net [[$gate findITerm SCE] getNet]
+    set reached 0
+    while {$net ne "NULL" && !$reached} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} {
+          set reached 1
+        }
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {!$reached} {
+      lappend wrong [$gate getName]
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error "[llength $wrong] gates, such as [lindex $wrong 0], take their test enable elsewhere"
+  }
+  puts "check_floorplan: [llength [clock_gates]] clock gates on scan_en"
+}
+
+# Find the distance in microns from a point to the nearest row
+proc row_distance {x y} {
+  global block dbu
+  set nearest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    set distance [expr {double($dx + $dy) / $dbu}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+# Check that each coarse gate lies at the centroid of its registers
+# The gate is the root of its own subtree, placed there by query. Where the
+# centroid falls on a macro, legalization takes the gate to the nearest row,
+# and beyond that the check allows 20 um.
+check "coarse gates at their registers' centroid" {
+  set wrong {}
+  foreach gate [clock_gates coarse] {
+    set sinks [sinks_behind [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      lappend wrong "[$gate getName] drives no register"
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set centroid_x [expr {$sum_x / [llength $sinks]}]
+    set centroid_y [expr {$sum_y / [llength $sinks]}]
+    set box [$gate getBBox]
+    set distance [expr {(abs($centroid_x - ([$box xMin] + [$box xMax]) / 2.0) \
+      + abs($centroid_y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+    set allowed [expr {[row_distance $centroid_x $centroid_y] + 20.0}]
+    puts [format "check_floorplan: %s lies %.0f um from its registers' centroid, %.0f um allowed" \
+      [$gate getName] $distance $allowed]
+    if {$distance > $allowed} {
+      lappend wrong [format "%s lies %.0f um from its registers' centroid, over %.0f um" [$gate getName] \
+        $distance $allowed]
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error [join $wrong "; "]
+  }
+}
+
 # Check that synchronizers and dividers stay out of the chains
 check "no chain through a synchronizer or divider" {
   read_timing_views slow

@@ -190,6 +190,108 @@ proc register_clocks {} {
   return $clock_of
 }
 
+# Tell whether an instance is a clock gate
+proc is_clock_gate {inst} {
+  return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+}
+
+# Find the clock gates, all of them or one kind
+# Every gate is the kit's integrated clock gate with a test enable. The cell
+# of a gate wrapper, named u_cell, is a coarse gate that drives a subtree of
+# its own. The gates that synthesis infers are leaves of their clock's tree.
+proc clock_gates {{kind all}} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set coarse [string match *.u_cell [$inst getName]]
+    if {$kind eq "all" || ($kind eq "coarse") == $coarse} {
+      lappend gates $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+}
+
+# Name a coarse gate's subtree after its unit
+# u_correlator.u_lag_mac.u_clock_gate.u_cell gives correlator_lag_mac.
+proc gate_tree_name {gate} {
+  set name [regsub {(\.u_clock_gate)?\.u_cell$} [$gate getName] {}]
+  set name [regsub -all {(^|\.)u_} $name {\1}]
+  return [regsub -all {[^A-Za-z0-9]+} $name _]
+}
+
+# Find the net that an instance's output drives
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# List the clock sinks that a net reaches
+# Register, latch and SRAM clock pins are sinks. The walk passes buffers,
+# inverters and delay cells at their input and clock gates at their clock
+# input.
+proc sinks_behind {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      lappend sinks $iterm
+    } elseif {[is_clock_gate $inst]} {
+      if {$pin eq "CLK"} {
+        lappend sinks {*}[sinks_behind [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      lappend sinks {*}[sinks_behind [output_net_of $inst]]
+    } elseif {$pin in {CLK GATE_N}} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Split pins into groups by location
+# Each split cuts the longer side of the group's bounding box where the count
+# on one side is a multiple of the size, so every group but one is full.
+proc location_groups {iterms size} {
+  set count [llength $iterms]
+  if {$count <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {(($groups + 1) / 2) * $size}]
+  return [concat [location_groups [lrange $sorted 0 $first-1] $size] \
+    [location_groups [lrange $sorted $first end] $size]]
+}
+
 # Find the cell that drives an instance's pin
 proc driver_of {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -280,4 +382,35 @@ proc unscanned_registers {clock_of} {
     }
   }
   return [lsort -unique $unscanned]
+}
+
+# Report the worst enable check of each clock's gates in each scene
+# A gate's setup and hold checks at its enable pin are the clock-gating
+# checks. Each gate is counted under the clock that reaches its clock pin in
+# the current mode, the functional one where the caller leaves it, and an
+# enable that no path reaches is reported as untimed.
+proc report_gating_checks {prefix scenes} {
+  set gates [clock_gates]
+  if {[llength $gates] == 0} {
+    puts "$prefix: no clock gates"
+    return
+  }
+  set pins_of [dict create]
+  foreach gate $gates {
+    set clocks [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] clocks]
+    set clock [expr {[llength $clocks] == 1 ? [get_name [lindex $clocks 0]] : "unclocked"}]
+    dict lappend pins_of $clock [sta::db_to_sta_pin [$gate findITerm GATE]]
+  }
+  puts [format "%s: gating %-10s %-9s %5s %8s %8s" $prefix scene clock gates setup hold]
+  foreach scene $scenes {
+    dict for {clock pins} $pins_of {
+      set slacks {}
+      foreach min_max {max min} {
+        set ends [find_timing_paths -to $pins -path_delay $min_max -scenes $scene -group_path_count 1 \
+          -endpoint_path_count 1]
+        lappend slacks [expr {[llength $ends] == 0 ? "untimed" : [format %.3f [expr {[[lindex $ends 0] slack] * 1e9}]]}]
+      }
+      puts [format "%s: gating %-10s %-9s %5d %8s %8s" $prefix $scene $clock [llength $pins] {*}$slacks]
+    }
+  }
 }

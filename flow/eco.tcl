@@ -57,6 +57,7 @@ proc report_scenes {label} {
 }
 
 set misses [report_scenes before]
+report_gating_checks eco $scenes
 
 # Keep the routed layout where nothing misses
 if {[llength $misses] == 0} {
@@ -181,6 +182,9 @@ while {[llength $misses] > 0 && $round < 3} {
 }
 if {[llength $misses] > 0} {
   puts "eco: still missing [join $misses {, }] after $round rounds"
+}
+if {$round > 0} {
+  report_gating_checks eco $scenes
 }
 
 save_stage 7_eco

@@ -10,9 +10,10 @@ set_routing_layers -signal Metal2-Metal5
 buffer_ports
 
 # Buffer the inputs that buffer_ports leaves out
-# It skips inputs that the constraints hold constant, such as test_mode. The
-# scan inputs and scan_en have no loads yet, and the scan step buffers
-# them.
+# It skips inputs that the constraints hold constant, such as test_mode and
+# scan_en, whose only loads here are the clock gates' test enables. The scan
+# inputs have no loads yet, and the scan step buffers them and builds the scan
+# enable tree behind this buffer.
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   set net [[[ord::get_db_block] findBTerm $name] getNet]
@@ -91,6 +92,31 @@ foreach iterm [[[$divider_clock findITerm X] getNet] getITerms] {
 move_beside_port [lsort -unique $divider_cells] clk_smp
 set cfg_mux [[lindex [[[[ord::get_db_block] findBTerm clk_cfg] getNet] getITerms] 0] getInst]
 move_beside_port [list $cfg_mux] clk_cfg
+
+# Place each coarse gate at the centroid of its registers
+# The gate is the root of its own subtree, so its wires spread evenly from
+# there. Where the centroid falls on a macro or its halo, legalization takes
+# the gate to the nearest row.
+foreach gate [clock_gates coarse] {
+  set sinks [sinks_behind [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} {
+    error "place: [$gate getName] drives no register"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set master [$gate getMaster]
+  set x [expr {round($sum_x / [llength $sinks] - [$master getWidth] / 2.0)}]
+  set y [expr {round($sum_y / [llength $sinks] - [$master getHeight] / 2.0)}]
+  $gate setLocation $x $y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "place: %s at %.1f %.1f um, the centroid of its %d registers" [$gate getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks]]
+}
 
 # Give each tied input its own tie cell
 # Registers without a reset have RESET_B tied high, so one tie cell per load

@@ -6,27 +6,54 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 8
 
-# Order the scan flops of each clock by location
-# Rows of the core are read in bands 60 um high, alternately west to east and
-# east to west, so neighbours in a chain are neighbours on the die.
-set band_height [expr {60 * $dbu}]
+# Find the coarse gate's subtree of each flop
+# A coarse gate drives a subtree of its own that the clock tree step feeds and
+# trims apart from the rest of its clock, so its flops count as another clock
+# tree. The gates that synthesis infers stay leaves of their clock's tree, and
+# their flops belong to it.
 set clock_of [register_clocks]
+set tree_of [dict create]
+dict for {inst clock} $clock_of {
+  dict set tree_of $inst $clock
+}
+foreach gate [clock_gates coarse] {
+  foreach iterm [sinks_behind [[$gate findITerm GCLK] getNet]] {
+    set inst [$iterm getInst]
+    if {[dict exists $tree_of $inst]} {
+      dict set tree_of $inst "[dict get $clock_of $inst] [gate_tree_name $gate]"
+    }
+  }
+}
+
+# Order the scan flops of each clock tree by location
+# Rows of the core are read in bands 60 um high, alternately west to east and
+# east to west, so neighbours in a chain are neighbours on the die. The trees
+# of a clock follow each other, the ungated one first.
+set band_height [expr {60 * $dbu}]
 set clock_order {clk_smp clk_half clk_q clk_cfg}
 set ordered {}
 foreach clock $clock_order {
-  set keyed {}
-  dict for {inst inst_clock} $clock_of {
-    if {$inst_clock ne $clock || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-      continue
+  set trees {}
+  foreach tree [dict values $tree_of] {
+    if {[lindex $tree 0] eq $clock} {
+      lappend trees $tree
     }
-    lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach tree [lsort -unique $trees] {
+    set keyed {}
+    dict for {inst inst_tree} $tree_of {
+      if {$inst_tree ne $tree || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set band [expr {$y / $band_height}]
+      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $entry 2]
+    }
+    puts "scan_stitch: [join $tree { behind }] has [llength $keyed] scan flops"
   }
-  puts "scan_stitch: $clock has [llength $keyed] scan flops"
 }
 
 # Find a net that an output pin drives, making one if it is open
@@ -90,29 +117,78 @@ proc has_reset {flop} {
   return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
 }
 
-# Stitch eight chains of equal length
+# Cut the order into eight chains of equal length
+set chain_length [expr {int(ceil([llength $ordered] / double($chain_count)))}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chain_flops($chain) [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+}
+
+# Give each chain a flop with a reset
+# The data-path registers behind a gate have no reset, and a chain of them
+# alone would show an unknown scan output after reset. Such a chain takes the
+# flop with a reset nearest its last flop from the nearest chain that keeps
+# another one.
+proc reset_flops {flops} {
+  return [lmap flop $flops {expr {[has_reset $flop] ? $flop : [continue]}}]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {[llength [reset_flops $chain_flops($chain)]] > 0} {
+    continue
+  }
+  lassign [[lindex $chain_flops($chain) end] getLocation] end_x end_y
+  set taken ""
+  for {set step 1} {$step < $chain_count && $taken eq ""} {incr step} {
+    foreach donor [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+      if {$donor < 0 || $donor >= $chain_count || $taken ne ""} {
+        continue
+      }
+      set candidates [lrange [reset_flops $chain_flops($donor)] 0 end-1]
+      set nearest ""
+      foreach flop $candidates {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+          set nearest [list $flop $distance]
+        }
+      }
+      if {$nearest ne ""} {
+        set taken [lindex $nearest 0]
+        set index [lsearch -exact $chain_flops($donor) $taken]
+        set chain_flops($donor) [lreplace $chain_flops($donor) $index $index]
+        lappend chain_flops($chain) $taken
+        puts "scan_stitch: chain $chain takes [$taken getName] from chain $donor for its end"
+      }
+    }
+  }
+  if {$taken eq ""} {
+    error "scan_stitch: no chain can give chain $chain a flop with a reset"
+  }
+}
+
+# Stitch the chains
 # A lockup latch, open while the launching clock is low, goes between two
 # flops on different clock trees, so the capture edge of the later tree cannot
-# take the new data in the same shift cycle.
-set chain_length [expr {int(ceil([llength $ordered] / double($chain_count)))}]
+# take the new data in the same shift cycle. A coarse gate's subtree is
+# another tree, since each one is trimmed apart from the rest of its clock.
 set lockup_count 0
 set chain_lines {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set flops [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set flops $chain_flops($chain)
 
-  # Move the last flop with a reset on the chain's last clock to its end
+  # Move the last flop with a reset to the chain's end
   # In functional mode scan_out shows that flop, so it is known after reset.
-  set last_clock [dict get $clock_of [lindex $flops end]]
+  # It comes from the chain's last clock tree, or else from the nearest tree
+  # before it. Data-path registers behind a gate have no reset, and a tree of
+  # them can end a chain.
   set last_index -1
   for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
-    set flop [lindex $flops $i]
-    if {[dict get $clock_of $flop] eq $last_clock && [has_reset $flop]} {
+    if {[has_reset [lindex $flops $i]]} {
       set last_index $i
       break
     }
   }
   if {$last_index < 0} {
-    error "scan_stitch: chain $chain has no flop with a reset on $last_clock"
+    error "scan_stitch: chain $chain has no flop with a reset"
   }
   set flops [linsert [lreplace $flops $last_index $last_index] end [lindex $flops $last_index]]
 
@@ -121,7 +197,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks {}
   foreach flop $flops {
     set clock [dict get $clock_of $flop]
-    if {$previous_flop ne {} && [dict get $clock_of $previous_flop] ne $clock} {
+    if {$previous_flop ne {} && [dict get $tree_of $previous_flop] ne [dict get $tree_of $flop]} {
       set latch [cell_beside sg13g2_dllrq_1 scan_lockup_$lockup_count $previous_flop]
       set tie [cell_beside sg13g2_tiehi scan_lockup_tie_$lockup_count $previous_flop]
       [$latch findITerm D] connect $previous_net
@@ -184,44 +260,20 @@ while {$removed} {
   }
 }
 
-# Split pins into groups of eight by location
-# Each split cuts the longer side of the group's bounding box where the count
-# on one side is a multiple of eight, so every group but one is full.
-proc location_groups {iterms size} {
-  set count [llength $iterms]
-  if {$count <= $size} {
-    return [list $iterms]
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed {}
-  foreach iterm $iterms x $xs y $ys {
-    lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
-  }
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $entry 1]
-  }
-  set groups [expr {($count + $size - 1) / $size}]
-  set first [expr {(($groups + 1) / 2) * $size}]
-  return [concat [location_groups [lrange $sorted 0 $first-1] $size] \
-    [location_groups [lrange $sorted $first end] $size]]
-}
-
 # Build the scan enable tree
 # Every level groups its loads by eight, the cells' fanout limit, and puts a
 # buffer at the middle of each group, until the port can drive what is left.
-# The shift clock is slow, so small buffers serve the leaves.
+# The shift clock is slow, so small buffers serve the leaves. The clock gates'
+# test enables join the tree beside the flops' scan enables, so every gate is
+# open while the chains shift.
 set loads {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-    lappend loads [$inst findITerm SCE]
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [is_clock_gate $inst]} {
+    set iterm [$inst findITerm SCE]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    lappend loads $iterm
   }
 }
 set level 0

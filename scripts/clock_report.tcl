@@ -149,8 +149,12 @@ proc collect_sinks {} {
         set group $role
       }
     }
+    if {[llength $clocks] == 0} {
+      dict set sinks $name [dict create pin $pin clocks {} kind $kind group $group early 0.0 late 0.0 gate ""]
+      continue
+    }
     dict set sinks $name [dict create pin $pin clocks $clocks kind $kind group $group \
-      early [latency $pin min] late [latency $pin max]]
+      early [latency $pin min] late [latency $pin max] gate [gate_of_sink $pin]]
   }
   return $sinks
 }
@@ -234,6 +238,37 @@ proc clock_chain {pin} {
   }
   dict set chains $name $chain
   return $chain
+}
+
+# Find the clock gates
+# Every gate is the kit's integrated clock gate, whose clock output is GCLK.
+proc clock_gate_cells {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend gates [get_full_name [sta::db_to_sta_inst $inst]]
+    }
+  }
+  return [lsort $gates]
+}
+set gate_names [dict create]
+foreach gate [clock_gate_cells] {
+  dict set gate_names $gate 1
+}
+
+# Name the nearest clock gate on a sink's clock path, if any
+proc gate_of_sink {pin} {
+  global gate_names
+  foreach step [lrange [clock_chain $pin] 1 end] {
+    if {[string first "/" [get_full_name $step]] < 0} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $step]]
+    if {[dict exists $gate_names $cell]} {
+      return $cell
+    }
+  }
+  return ""
 }
 
 # Read the launch and capture clock pins of paths
@@ -391,11 +426,23 @@ dict for {name sink} $sinks {
     puts "clock_report: $name is reached by [join $clocks {, }], counted in each"
   }
   foreach clock $clocks {
-    dict lappend members $clock [list $name [dict get $sink kind] $latency]
+    dict lappend members $clock [list $name [dict get $sink kind] $latency [dict get $sink gate]]
   }
 }
 if {$unclocked > 0} {
-  puts "clock_report: $unclocked register clock pins reached by no clock, left out"
+  miss "$unclocked register clock pins reached by no clock"
+}
+
+# Find each gate's clock
+# A gate passes its clock to the sinks behind it. One whose output carries no
+# clock leaves them untimed, so it misses.
+set gate_clocks [dict create]
+foreach gate [dict keys $gate_names] {
+  set clocks [lmap clock [get_property [get_pins $gate/CLK] clocks] {get_name $clock}]
+  dict set gate_clocks $gate $clocks
+  if {[llength [get_property [get_pins $gate/GCLK] clocks]] == 0} {
+    miss "clock gate $gate passes no clock"
+  }
 }
 
 # List the clock-generation group
@@ -411,20 +458,26 @@ foreach {role pattern} $generation_patterns {
 }
 
 # Judge insertion delay and skew in each domain
+# The gated column counts the sinks behind a clock gate, and the gates column
+# the gates that the clock reaches.
 puts "clock_report: insertion delay at the $corner corner, without derate"
-puts [format "  %-9s %9s %7s %7s %7s %7s %7s" clock registers macros min mean max skew]
+puts [format "  %-9s %9s %7s %6s %6s %7s %7s %7s %7s" clock registers macros gates gated min mean max skew]
 foreach clock $domains {
   if {![dict exists $members $clock]} {
     error "clock_report: clock $clock reaches no register or macro"
   }
   set latencies {}
   set macros 0
+  set gated 0
   set worst_sink ""
   foreach member [dict get $members $clock] {
-    lassign $member name kind latency
+    lassign $member name kind latency gate
     lappend latencies $latency
     if {$kind eq "macro"} {
       incr macros
+    }
+    if {$gate ne ""} {
+      incr gated
     }
     if {$worst_sink eq "" || $latency > [lindex $worst_sink 1]} {
       set worst_sink [list $name $latency]
@@ -435,10 +488,16 @@ foreach clock $domains {
   set maximum [tcl::mathfunc::max {*}$latencies]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
   set skew [expr {$maximum - $minimum}]
-  puts [format "  %-9s %9d %7d %7.3f %7.3f %7.3f %7.3f" $clock [expr {$count - $macros}] $macros \
-    $minimum $mean $maximum $skew]
-  puts $report [format "domain %s sinks %d macros %d min %.3f mean %.3f max %.3f skew %.3f" \
-    $clock $count $macros $minimum $mean $maximum $skew]
+  set gates 0
+  dict for {gate clocks} $gate_clocks {
+    if {$clock in $clocks} {
+      incr gates
+    }
+  }
+  puts [format "  %-9s %9d %7d %6d %6d %7.3f %7.3f %7.3f %7.3f" $clock [expr {$count - $macros}] $macros \
+    $gates $gated $minimum $mean $maximum $skew]
+  puts $report [format "domain %s sinks %d macros %d min %.3f mean %.3f max %.3f skew %.3f gates %d gated %d" \
+    $clock $count $macros $minimum $mean $maximum $skew $gates $gated]
 
   if {$skew > $domain_skew_limit} {
     miss [format "%s skew %.3f ns over %.1f ns" $clock $skew $domain_skew_limit]
@@ -461,6 +520,32 @@ foreach clock $domains {
       miss [format "%s insertion delay %.3f ns at %s over %.1f ns" $clock $maximum \
         [lindex $worst_sink 0] $ceiling]
     }
+  }
+}
+
+# List the sinks of each gate
+# Each sink counts under the nearest gate on its clock path.
+if {[dict size $gate_clocks] > 0} {
+  puts "clock_report: sinks behind each clock gate, without derate"
+  puts [format "  %-52s %-9s %6s %7s %7s %7s" gate clock sinks min mean max]
+  set behind [dict create]
+  dict for {clock list} $members {
+    foreach member $list {
+      lassign $member name kind latency gate
+      if {$gate ne ""} {
+        dict lappend behind $gate $latency
+      }
+    }
+  }
+  dict for {gate clocks} $gate_clocks {
+    if {![dict exists $behind $gate]} {
+      puts [format "  %-52s %-9s %6d" $gate [join $clocks ,] 0]
+      continue
+    }
+    set latencies [dict get $behind $gate]
+    puts [format "  %-52s %-9s %6d %7.3f %7.3f %7.3f" $gate [join $clocks ,] [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+      [tcl::mathfunc::max {*}$latencies]]
   }
 }
 

@@ -1,4 +1,4 @@
-# Worst paths of each clock pair
+# Worst paths of each clock pair and gating checks
 
 foreach name {DEF SPEF LIB LEF SDC CORNER OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -75,6 +75,38 @@ foreach min_max {max min} check {setup hold} {
     }
   }
 }
+
+# Write the worst enable check of each clock's clock gates
+# A gate's setup and hold checks at its enable pin GATE are the clock-gating
+# checks, and the gate's clock pin sees the clock earlier than the registers
+# that launch the enable.
+set gate_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set name [get_full_name [sta::db_to_sta_inst $inst]]
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_name $clock}]
+    dict lappend gate_pins [join $clocks ,] [get_pins $name/GATE]
+  }
+}
+puts $report ""
+puts $report [format "%-5s %-9s %5s %8s %8s %8s  %s -> %s" check clock gates slack launch_at capture_at start end]
+foreach min_max {max min} check {setup hold} {
+  dict for {clock pins} $gate_pins {
+    set ends [find_timing_paths -to $pins -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $report [format "%-5s %-9s %5d %8s" $check $clock [llength $pins] untimed]
+      continue
+    }
+    set end [lindex $ends 0]
+    lassign [launch_latency [$end path] $min_max [$end pin]] start launch_at
+    puts $report [format "%-5s %-9s %5d %8.3f %8.3f %8.3f  %s -> %s" $check $clock [llength $pins] \
+      [expr {[$end slack] * 1e9}] $launch_at [expr {[$end target_clk_delay] * 1e9}] $start [get_full_name [$end pin]]]
+  }
+}
+if {[dict size $gate_pins] > 0} {
+  puts "worst_paths: gating checks of [dict size $gate_pins] clocks written"
+}
+
 close $report
 if {$found == 0} {
   error "worst_paths: no setup or hold check found"
