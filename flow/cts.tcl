@@ -85,6 +85,7 @@ foreach clock {clk_half clk_q clk_cfg} net [list $half_net $quarter_net $cfg_net
 # furthest gated registers came about 0.1 ns later.
 set gate_trees [dict create]
 set tree_nets {}
+set load_feeds [dict create]
 foreach gate [clock_gates coarse] {
   set clock_iterm [$gate findITerm CLK]
   set clock ""
@@ -97,16 +98,39 @@ foreach gate [clock_gates coarse] {
     error "cts: [$gate getName] does not hang on the root net of a clock"
   }
   set tree [gate_tree_name $gate]
-  lassign [$head_of($clock) getLocation] x y
+  set unit_gate [string match *.u_clock_gate.u_cell [$gate getName]]
+  lassign [[expr {$unit_gate ? $head_of($clock) : $gate}] getLocation] x y
   set feed [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::db_to_sta_pin $clock_iterm] \
     -buffer_name ${tree}_feed -net_name ${tree}_feed -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   set feed [sta::sta_to_db_inst $feed]
-  [$feed findITerm A] disconnect
-  dict set gate_trees $tree [dict create clock $clock gate $gate feed $feed]
+  if {$unit_gate} {
+    [$feed findITerm A] disconnect
+  } else {
+    dict lappend load_feeds $clock [sta::db_to_sta_pin [$feed findITerm A]]
+  }
+  dict set gate_trees $tree [dict create clock $clock gate $gate feed $feed unit $unit_gate]
   lappend tree_nets [[output_net_of $feed] getName] [[[$gate findITerm GCLK] getNet] getName]
   lassign [$gate getLocation] gate_x gate_y
   puts [format "cts: %s on %s, gate %s at %.1f %.1f um" $tree $clock [$gate getName] \
     [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+}
+
+# Feed the load gates of each clock through one shared buffer
+# A load gate drives a few dozen registers at most. With a feed buffer of its
+# own beside the head, each one's wire ran across the die, and the clk_q
+# load gates' 18 feeds loaded the head with 22 pins and cost about 0.5 mW.
+# Their feed buffers stand beside the gates instead, and one shared buffer
+# beside the head drives them through a tree of the builder's own.
+set shared_feeds {}
+dict for {clock pins} $load_feeds {
+  lassign [$head_of($clock) getLocation] x y
+  set shared [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name ${clock}_load_feed \
+    -net_name ${clock}_load_feed -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set shared [sta::sta_to_db_inst $shared]
+  [$shared findITerm A] disconnect
+  dict set shared_feeds $clock $shared
+  lappend tree_nets [[output_net_of $shared] getName]
+  puts "cts: $clock load gates fed through [$shared getName], [llength $pins] gates"
 }
 
 # List the nets behind the inferred gates
@@ -129,7 +153,12 @@ clock_tree_synthesis -clk_nets [list [$smp_net getName] [$half_net getName] [$qu
 
 # Join the feed buffers to their heads
 dict for {tree record} $gate_trees {
-  [[dict get $record feed] findITerm A] connect [output_net_of $head_of([dict get $record clock])]
+  if {[dict get $record unit]} {
+    [[dict get $record feed] findITerm A] connect [output_net_of $head_of([dict get $record clock])]
+  }
+}
+dict for {clock shared} $shared_feeds {
+  [$shared findITerm A] connect [output_net_of $head_of($clock)]
 }
 
 # Feed each clock's own tree through a buffer beside its head
@@ -139,7 +168,7 @@ dict for {tree record} $gate_trees {
 # the clock, as they are. With the chains on the head itself, the trim step's
 # changes to one tree moved the others by up to 0.09 ns and did not settle.
 foreach clock {clk_smp clk_half clk_q clk_cfg} {
-  set feeds [lmap record [dict values $gate_trees] {dict get $record feed}]
+  set feeds [concat [lmap record [dict values $gate_trees] {dict get $record feed}] [dict values $shared_feeds]]
   set loads {}
   foreach iterm [[output_net_of $head_of($clock)] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ni $feeds} {

@@ -197,16 +197,18 @@ proc is_clock_gate {inst} {
 
 # Find the clock gates, all of them or one kind
 # Every gate is the kit's integrated clock gate with a test enable. The cell
-# of a gate wrapper named u_clock_gate is a coarse gate that drives a subtree
-# of its own. The RTL's load gates, named after their register group, and the
-# gates that synthesis infers are leaves of their clock's tree.
+# of a gate wrapper, named u_cell, drives a subtree of its own, which the tree
+# step feeds from its clock's head. The RTL's load gates are such gates too:
+# as leaves of their clock's tree their registers came up to 0.37 ns late,
+# since the nets above them were full. The gates that synthesis infers are
+# leaves of their clock's tree.
 proc clock_gates {{kind all}} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_clock_gate $inst]} {
       continue
     }
-    set coarse [string match *.u_clock_gate.u_cell [$inst getName]]
+    set coarse [string match *.u_cell [$inst getName]]
     if {$kind eq "all" || ($kind eq "coarse") == $coarse} {
       lappend gates $inst
     }

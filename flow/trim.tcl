@@ -65,7 +65,7 @@ proc net_loads {net} {
 # their size, since another size would change the head's load and move the
 # clock's other trees. The path back from a
 # gate's clock pin passes its tree's chain and feed buffer and ends at the
-# head.
+# head, for a load gate through its clock's shared load feed and its tree.
 set trees {}
 set clock_of_tree [dict create]
 foreach clock {clk_smp clk_half clk_q clk_cfg} {
@@ -92,6 +92,10 @@ foreach gate [clock_gates coarse] {
   if {$inst ne "NULL"} {
     set feed_of($tree) $inst
     set head [driver_of $inst A]
+    set heads [lmap name {clk_smp clk_half clk_q clk_cfg} {set head_of($name)}]
+    while {$head ne "NULL" && [$head getName] ni $heads && [$head findITerm A] ne "NULL"} {
+      set head [driver_of $head A]
+    }
     foreach name {clk_smp clk_half clk_q clk_cfg} {
       if {$head ne "NULL" && [$head getName] eq $head_of($name)} {
         set clock $name
