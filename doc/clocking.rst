@@ -194,7 +194,9 @@ way, and a chain of delay cells can be lengthened in fine steps but shortened
 only a little, so every tree is left early. After routing, ahead of the ECO
 repair, the trim step swaps or adds delay cells in each tree's root chain on
 the extracted wires of the routed layout, until ``clk_smp`` and ``clk_cfg``
-reach 2.7 ns and the divided trees the trimmed mean of ``clk_smp``, and
+reach 2.72 ns on the layout tool's extraction, which sign-off's extraction
+reads about 0.02 ns earlier, and the divided trees the trimmed mean of
+``clk_smp``, and
 delays any SRAM clock pin that comes more than 0.08 ns before its clock's
 mean. It reroutes only the nets that it changed. The Floorplan chapter
 describes both steps.
@@ -235,9 +237,11 @@ Clock gating
 The correlator, the snapshot capture and the analyzer are idle through most
 of each frame. In a frame of 33,000 ``clk_q`` cycles the lag-MAC pass takes
 about 4,100 cycles, the DFT up to about 16,300 at 127 harmonics, and the
-capture 128. Their data-path registers are therefore clocked through clock
-gates that open only while their unit works. The real-time path (input, delay
-line, interpolator) works on every sample and has no gate.
+capture 128. Their data-path registers are therefore clocked through seven
+unit gates that open only while their unit works, and the registers that
+load only now and then (results, settings, sums, counters) through 22 load
+gates that open only on the edges that load them. The real-time path (input,
+delay line, interpolator) works on every sample and has no gate.
 
 Every gate is an instance of ``pkda_clock_gate``, a wrapper around the kit's
 integrated clock gate ``sg13g2_slgcp_1`` (instance ``u_cell``). The gate
@@ -286,10 +290,11 @@ ahead of the latch.
      - harmonic step not idle
      - phase unwrapping, stored magnitude, the fit's shift-and-add multiplier
 
-The answer register of the memory window (``mem_rdata`` in the banks) is
-ungated. A snapshot piece goes into it straight from the snapshot buffer's
-read port, and a bank piece from the bank read registers, which are behind
-the banks' gate.
+The banks' gate also clocks the four bank SRAMs, since it is open for every
+access of them. The answer register of the memory window (``mem_rdata`` in
+the banks) has a load gate of its own. A snapshot piece goes into it straight
+from the snapshot buffer's read port, and a bank piece from the bank read
+registers, which are behind the banks' gate.
 
 Rules for the gated units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,32 +346,84 @@ and done flags, state machines, tags, counters, results and every register
 that a request or a start clears. A gate in front of the snapshot's
 state, ``mac_done`` or the fit's sums would lose the first capture after
 reset, hold ``mac_done`` through the next frame, or start a fit from the last
-frame's sums, so these have no coarse gate. The SRAM clock pins have no gate
-either, since an SRAM whose enable is low draws little, and a gate there would
-have to open for every access, the memory-window reads included.
+frame's sums, so these have no unit gate. The only SRAMs behind a gate are
+the four banks, whose gate opens for every access, the memory-window reads
+included. The last write-back write comes on the edge on which ``mac_busy``
+falls, which the gate still passes. The other SRAMs stay on their clocks.
 
 The accumulator banks' gate opens for every memory-window access of the
 register port, from the cycle in which the access leaves idle until it returns
 to idle. A window read of a bank waits while the MAC pass or the DFT runs,
 and while they run the gate is open anyway.
 
-Synthesis adds gates of the same cell on the remaining enable groups of
-``clk_half`` and ``clk_q`` outside the coarse gates, where a group holds at
+Load gates
+~~~~~~~~~~
+
+Each enable group of 16 bits or more on ``clk_half`` and ``clk_q`` outside
+the unit gates has a load gate in the RTL, whose enable is the exact
+condition on which its registers load. The registers then take their new
+value on every edge that the gate passes and need no hold multiplexer. Such
+an enable may be logic of the gate's own clock domain, as an inferred gate's
+would be, and no enable reads a register of another clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load gates
+     - Clock
+     - Registers
+     - Bits
+   * - ``u_correlator/u_dft/u_result_gate``
+     - ``clk_half``
+     - DFT result and harmonic number
+     - 71
+   * - ``u_correlator/u_banks/u_mem_rdata_gate``
+     - ``clk_half``
+     - memory-window answer
+     - 16
+   * - ``u_correlator/u_lag_mac/u_cycle_count_gate``, ``u_mac_cycles_gate``
+     - ``clk_half``
+     - cycle count of the pass and its result
+     - 32
+   * - 14 gates in ``u_analyzer``
+     - ``clk_q``
+     - frame settings, divider operands, fit sums, magnitude sum, errors,
+       steps, update stamp, store data, frame, update and skip counters
+     - 433
+   * - 4 gates in ``u_regs``
+     - ``clk_q``
+     - magnitude threshold, settle time, stamp high half, read data
+     - 64
+
+Groups under 16 bits, and counters that load on most edges, keep their
+multiplexers. A gate's clock pin draws about 7 fJ on each edge at the typical
+corner and a held flop about 10 fJ, so 16 bits repay their gate once they
+idle a tenth of the time, and fewer, larger gates are easier to balance in
+the tree. The 616 bits take about 8,800 um2 of multiplexers out of the
+netlist, which the utilization band allows.
+
+Synthesis may add gates of the same cell on the remaining enable groups of
+``clk_half`` and ``clk_q`` outside the RTL's gates, where a group holds at
 least 16 register bits. ``clk_smp`` and ``clk_cfg`` get no inferred gate,
-because their sinks must land within 0.1 ns of 2.7 ns, and a leaf gate's own
-delay is larger. A smaller group does not repay the gate's own clock pin,
-which toggles on every edge, and the multiplexers that inferred gates remove
-would lower the utilization below the band that the Floorplan chapter holds.
-Each inferred gate's enable is the load condition of its registers, so it
-needs no rule of its own. It is open whenever its registers load, also in
-reset where the load condition does not depend on the reset.
+because their sinks must land within 0.1 ns of 2.7 ns, and the port bridge's
+crossing registers get none either. A gate's clock pin draws about 7 fJ on
+each edge at the typical corner and a held flop about 10 fJ, so 16 bits repay
+their gate once they idle a tenth of the time, and fewer, larger gates are
+easier to balance in the tree. Each inferred gate's enable is the load
+condition of its registers, so it needs no rule of its own. It is open
+whenever its registers load, also in reset where the load condition does not
+depend on the reset. The synthesis tool takes no enable whose registers, or
+the registers that compute it, are cleared through the test-mode bypass of a
+reset synchronizer, and every enable of the block is, so the release 1.1
+netlist has no inferred gate, and the load gates above stand in for them.
+The layout and the clock report handle inferred gates all the same.
 
 Reset, modes and test
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every coarse gate's enable register is cleared by its domain's reset, so
-every coarse gate is shut from reset on, and every inferred gate follows the
-load condition of its registers, which is defined from reset on. The gate's latch takes the 0 on the first low phase of its
+Every unit gate's enable register is cleared by its domain's reset, so
+every unit gate is shut from reset on, and every load gate or inferred gate
+follows the load condition of its registers, which is defined from reset on. The gate's latch takes the 0 on the first low phase of its
 clock, and the divided clocks stay low through reset, so the latches of
 ``clk_half`` and ``clk_q`` gates are open and shut before the first rising
 edge. No register behind a gate is read before its unit has loaded it.
@@ -405,19 +462,25 @@ Integration chapter lists both for the chip's test controller.
 Clock tree and gating checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each coarse gate is placed near the centroid of its registers and drives a
-subtree of its own. Each gate, coarse or inferred, is a node of its clock's
-tree: its clock input is taken early enough in the tree that its registers
-land with the ungated registers of the clock, so the insertion delay rules
-and skew limits above apply to every sink, gated or not. The ``clk_half``
-tree was the longest in release 1.0, at about 2.6 ns as built with no delay
-cell, so its gates replace buffer levels of the tree rather than adding to
-them. The clock report counts the sinks behind gates and the gates of each
-clock, and fails on any sink, gated or not, outside the rules.
+Each gate of the RTL is placed near the centroid of its registers and drives
+a subtree of its own. A unit gate's clock input hangs on its clock's head
+cell (the ``clk_smp`` trunk buffer or the clock multiplexer of the other
+clocks) through a feed buffer of its own, and the tree builder buffers the
+wire from there to the gate. A load gate's feed buffer stands beside the
+gate, and one shared buffer beside the head drives the load gates' feed
+buffers of its clock through a tree of their own. Each clock's ungated
+registers hang on the head through a feed buffer too. Every tree, gated or
+not, therefore has a root chain of its own, which the tree step and the trim step delay to the clock's insertion
+delay apart from the others, so the insertion delay rules and skew limits
+above apply to every sink, gated or not. An inferred gate is a node of its
+clock's tree: the tree step moves its clock input up the tree, level by
+level, until its registers land with the rest. The clock report counts the
+sinks behind gates and the gates of each clock, and fails on any sink, gated
+or not, outside the rules, and on a gate that passes no clock.
 
 Each gate's enable is timed to its clock input with the gate's setup and hold
 checks, in both modes at every corner. The enable register is clocked at the
-full insertion delay, and the coarse gate earlier by its subtree's delay, so
+full insertion delay, and the gate earlier by its subtree's delay, so
 the setup check loses that difference (under 1.5 ns) against the period. The
 shortest budget is the snapshot gate's on ``clk_smp``, 8.68 ns less the
 subtree's delay, the gate's setup and the uncertainty, which leaves several
@@ -457,7 +520,7 @@ from the busy flags in the activity of the release 1.0 workload run.
      - 0.61
      - 99.6%
      - 0.45
-   * - analyzer registers behind the coarse gates
+   * - analyzer registers behind the unit gates
      - about 0.4
      - 97%
      - 0.35
@@ -474,10 +537,15 @@ from the busy flags in the activity of the release 1.0 workload run.
      -
      - -0.1
 
-That is about 5.5 mW, or 22.7 mW, before the inferred gates. The margin to
+That is about 5.5 mW, or 22.7 mW, from the unit gates. The margin to
 23.0 mW is thin, and the DFT's share falls with the harmonic count. At 127
 harmonics the DFT is busy about half the frame, and the same estimate gives
-about 23.4 mW.
+about 23.4 mW. On the layout the unit gates alone gave 23.9 mW, because the
+ungated control of the gated units and the feeds of their trees kept more
+than the estimate allowed. The load gates and the bank SRAMs' gated clock
+brought the figure under the goal. The Clock gating run record gives the
+figure of each step, and the Integration chapter the release figure by unit
+and by clock.
 
 Crossing between clk_cfg and clk_q
 ----------------------------------

@@ -200,10 +200,11 @@ on.
        and utilization falls to about 49.0%, outside the 52% band of 1.5
        points that the floorplan holds.
      - serious
-     - Coarse gates, which remove no multiplexer, come first. Synthesis infers
-       gates only on groups of at least 16 bits outside the real-time path
-       and the coarse gates, and the net cell-area change stays within about
-       14,000 um2 of release 1.0.
+     - Unit gates, which remove no multiplexer, come first. Gates on enable
+       groups (inferred by synthesis, or load gates in the RTL where synthesis
+       takes none) only on groups of at least 16 bits outside the real-time
+       path and the unit gates, and the net cell-area change stays within
+       about 14,000 um2 of release 1.0.
      - ``make utilization``, ``make flow_check``
    * - R26
      - A gate on the interpolator's tap line, whose 102 enable registers are
@@ -220,10 +221,11 @@ on.
        2.8 ns rule. A gated 72-bit DFT result group launches 0.4 ns late into
        ``clk_q``, and the derated crossing reaches 0.65 ns against 0.5 ns.
      - serious
-     - No inferred gate on ``clk_smp`` or ``clk_cfg``. Every gate, inferred
-       or coarse, is a node of its clock's tree, taken early enough that its
-       sinks land with the ungated ones, and the clock report fails on any
-       sink outside the rules.
+     - No gate on an enable group of ``clk_smp`` or ``clk_cfg``. Every gate of
+       the RTL drives a subtree with a root chain of its own, which the tree
+       and trim steps set like the clock's other trees, and an inferred gate
+       is moved up its tree until its sinks land with the rest. The clock
+       report fails on any sink outside the rules.
      - ``make clock_report_slow``, ``clock_report_fast``
    * - R28
      - The ``clk_half`` tree, longest in release 1.0 at about 2.6 ns as built,

@@ -391,22 +391,32 @@ data inputs of registers on its own clock. The dividers are the registers
 behind the source pins of the generated clocks. All 18 of these registers stay
 plain, so no synchronizer stage is on a chain or ends one.
 
+``scan_swap.tcl`` also moves the test enable of every clock gate that does
+not come from ``scan_en`` onto it. The RTL's gates have theirs on ``scan_en``
+already, and an inferred gate comes from synthesis with its test enable tied
+low.
+
 ``scan_stitch.tcl`` stitches eight chains after placement. The scan flops of
-each clock are ordered by location, in bands 60 um high read alternately west
-to east and east to west, and the clocks follow each other in the order
-clk_smp, clk_half, clk_q, clk_cfg. The ordered list is cut into eight chains
-of 519 flops, the last one 514, so three chains change clock tree. Each
-change gets a lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) that is
-open while the launching clock is low. ``scan_en`` drives a buffer tree that
-groups the scan enable pins by eight, by location, level by level (519, 65,
-9 and 2 buffers).
+each clock tree are ordered by location, in bands 60 um high read alternately
+west to east and east to west. Each clock's ungated tree comes first and its
+gated trees follow it, and the clocks follow each other in the order clk_smp,
+clk_half, clk_q, clk_cfg. The ordered list is cut into eight chains of about
+519 flops, and each change of tree on a chain, from one clock to the next or
+between a clock's ungated and gated trees, gets a lockup latch
+(``sg13g2_dllrq_1``, RESET_B tied high) that is open while the launching clock
+is low. In the release 1.1 run the chains held 514 to 520 flops with 13
+lockup latches. ``scan_en`` drives a buffer tree that groups the scan enable
+pins and the gates' test enables by eight, by location, level by level (520,
+65, 9 and 2 buffers).
 
 In functional mode each ``scan_out`` pin shows the last flop of its chain, so
 that flop must be known after reset. Flops without a functional reset have
 their reset pin tied high, and the stitching therefore moves the last flop
 with a reset on the chain's last clock to the chain's end. The flop it
 passes over lies next to it in the location order, so the chain grows by
-one short hop.
+one short hop. Where a chain's last tree holds only gated flops without a
+reset, the chain takes a flop with a reset from the start of the next chain
+for its end (chains 3 and 4 in the release 1.1 run).
 
 The scan inputs and ``scan_en`` have no loads until the chains are stitched,
 so placement cannot buffer them. The stitching puts a buffer beside each of
@@ -440,20 +450,34 @@ are legalized, and the ``clk_cfg`` mux beside the ``clk_cfg`` pin. The divider
 sits on its own early branch from the pin (0.21 ns at the slow corner in the
 release 1.0 run).
 
+``place.tcl`` places each clock gate of the RTL at the centroid of its registers
+after global placement, where they are first known, and the cells are then
+legalized around it.
+
 ``cts.tcl`` times the slow corner alone and
 
-1. puts every clk_smp sink behind a trunk buffer beside the pin, so that the
-   clk_smp tree can be delayed without delaying the divider;
+1. puts every clk_smp sink and the snapshot's gate behind a trunk buffer
+   beside the pin, so that the clk_smp trees can be delayed without delaying
+   the divider;
 2. drives the test input of the clk_cfg mux, 1,460 um away by the pins'
    positions, from a buffer beside the ``clk_smp`` pin. Left on the pin's own
    net, that wire delayed the divider's clock by 0.3 ns;
-3. builds the four trees, and the buffers along the clk_cfg test wire, at a
-   fanout of at most 8, the cells' own limit, and with a skew limit of 0.1 ns
-   for each tree;
+3. hangs each unit gate's clock pin on its clock's head cell through a
+   ``sg13g2_buf_8`` feed buffer of its own, puts each load gate's feed buffer
+   beside the gate behind one shared buffer at the head, and builds the four
+   clocks' trees, each gate's subtree, the tree from each feed buffer to its
+   gate and the tree from each shared buffer to its load gates' feeds,
+   and the buffers along the clk_cfg test wire, at a fanout of at most 8, the
+   cells' own limit, and with a skew limit of 0.1 ns for each tree. The
+   feed buffers leave the head's net while the trees are built, since the
+   tree builder would otherwise hang them on leaves of the ungated tree, and
+   each clock's ungated registers then get a feed buffer of their own too.
+   An inferred gate is moved up its tree until its registers land with the
+   rest;
 4. balances the two inputs of each clock mux, as described below;
-5. measures the mean sink arrival of each clock, leaving out the SRAMs and
-   the dividers, and adds delay cells at each tree's root until the mean
-   reaches 2.6 ns, 0.1 ns under the target, so that every routed tree comes
+5. measures the mean sink arrival of each tree, gated or not, leaving out the
+   SRAMs and the dividers, and adds delay cells behind each tree's feed
+   buffer until the mean reaches 2.6 ns, 0.1 ns under the target, so that every routed tree comes
    out early and the trim step has only to add delay. Each cell is tried as
    each of the kit's delay cells and buffers in turn, and the one that lands
    nearest the aim, at most 0.03 ns past it, stays;
@@ -548,12 +572,13 @@ The routed trees differ from the placement estimates that ``cts.tcl`` aimed
 them on, so ``trim.tcl`` sets their insertion delay again on the routed
 layout. It extracts the wires at the slow corner with sign-off's capacitance
 and measures every register and SRAM clock pin without the derate, the
-dividers left out. It brings the mean of clk_smp and clk_cfg to 2.7 ns and the
-means of clk_half and clk_q to the trimmed clk_smp mean, each within 0.01 ns
-where the cells allow. Each tree is trimmed in its root chain, the delay cells
-behind the trunk buffer of clk_smp and behind the clock mux of the other
-trees, by swapping a chain cell for another buffer or delay cell or adding one
-behind the head cell, keeping the change that lands nearest the aim. An SRAM
+dividers left out. It brings the mean of each clk_smp and clk_cfg tree to
+2.72 ns and the means of the clk_half and clk_q trees to the trimmed clk_smp
+mean, each within 0.01 ns where the cells allow. Each tree, gated or not, is
+trimmed in its own root chain behind its feed buffer, by swapping a chain
+cell for another buffer or delay cell or adding one behind the feed buffer,
+keeping the change that lands nearest the aim. The feed buffers keep their
+size, since resizing them moved the other trees of the clock. An SRAM
 clock pin that comes more than 0.08 ns before its clock's mean gets up to
 three buffers of its own.
 
@@ -567,7 +592,10 @@ changes nothing, and after four rounds at most.
 The layout tool's extraction gives the nets about 8% more capacitance than
 sign-off's, from the same rules file, so on sign-off's extraction each
 trimmed mean lands 0.01 to 0.02 ns under the figure that the trim step
-measured. The Clock trim run record gives the figures, and a trial that aimed
+measured, so the step aims 0.02 ns above 2.7 ns. A tree that comes out late
+on placement estimates cannot be trimmed down. The clk_half tree behind the
+banks' gate, whose registers lie along the bank channels, is the latest as
+built and needs no delay cell. The Clock trim run record gives the figures, and a trial that aimed
 the tree step at 2.7 ns instead, which left clk_half about 0.07 ns late.
 
 ECO
@@ -666,6 +694,10 @@ cannot run counts as failed.
      - eight chains from ``scan_in[i]`` to ``scan_out[i]``, none empty, every
        scan flop on exactly one, each ending on a flop with a reset, no
        synchronizer stage or divider among them
+   * - clock gates
+     - the test enable of every clock gate comes from ``scan_en``, and each
+       gate of the RTL lies within 20 um of the centroid of its registers, plus
+       the distance to the nearest row
    * - routing layers
      - the flow's scripts route signals on Metal1 to Metal5 only and draw no
        grid on TopMetal2, and the layout has no supply wire there

@@ -291,10 +291,19 @@ Scan
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
 ``clk_smp`` at 20 MHz with ``test_mode`` and ``scan_en`` high and both resets
-held inactive. In the release 1.0 run seven chains held 519 flops and the
-last 514, and ``make scan_shift`` shifted through every chain of the final
-netlist. Three chains cross from one clock tree to another through a lockup
-latch. No synchronizer stage is on a chain. In shift mode ``scan_in`` and
+held inactive. In the release 1.1 run the chains held 514 to 520 flops, and
+``make scan_shift`` shifted through every chain of the final netlist. A chain
+that passes from one clock tree to another, a gated subtree counting as a
+tree of its own, does so through a lockup latch, 13 in all. No synchronizer
+stage is on a chain.
+
+The seven clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
+their test enable. While ``scan_en`` is high every gate is open, so the
+chains shift through the gated registers like any other. In a capture cycle,
+with ``scan_en`` low, each gate follows its enable register, so the capture
+tests the enables and the gates' latches. The latch of each gate is open
+while its clock is low, so ``scan_en`` must be settled in the low phase of
+``clk_smp`` before a capture or shift edge. In shift mode ``scan_in`` and
 ``scan_out`` are timed with 20 ns of input and output delay against the 50 ns
 shift clock, and so are the functional outputs, which toggle as their
 registers shift.
@@ -323,6 +332,10 @@ What the chip top must provide
   most 20 fF, as the block's constraints assume.
 - Both resets held low for at least their minimum lengths, and
   ``test_mode`` and ``scan_en`` low in functional use.
+- For scan test, ``test_mode`` changed only while both resets are low, and
+  ``scan_en`` changed only while ``clk_smp`` is high. ``scan_en`` opens every
+  clock gate while the chains shift, and with ``scan_en`` low the gates follow
+  their enables, also in test mode.
 - The TopMetal2 straps and TopVia2 arrays above, with a grid that keeps the
   chip's own drop within the rest of the 3% on each rail.
 - The keep-out at the south-west corner for the process monitor, with the
