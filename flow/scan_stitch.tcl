@@ -179,12 +179,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # In functional mode scan_out shows that flop, so it is known after reset.
   # It comes from the chain's last clock tree, or else from the nearest tree
   # before it. Data-path registers behind a gate have no reset, and a tree of
-  # them can end a chain.
+  # them can end a chain. The interpolator's registers are passed over where
+  # the chain has another, since they take words of the delay memory, which no
+  # reset clears, in the first cycles after a reset.
   set last_index -1
-  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
-    if {[has_reset [lindex $flops $i]]} {
-      set last_index $i
-      break
+  foreach skipped {{^u_realtime[./]u_interp[./]} {^$}} {
+    for {set i [expr {[llength $flops] - 1}]} {$i >= 0 && $last_index < 0} {incr i -1} {
+      set flop [lindex $flops $i]
+      if {[has_reset $flop] && ![regexp $skipped [$flop getName]]} {
+        set last_index $i
+      }
     }
   }
   if {$last_index < 0} {
