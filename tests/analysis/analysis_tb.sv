@@ -9,7 +9,7 @@ module analysis_tb;
   logic       clk_half = 1'b0;
   logic       clk_q = 1'b0;
   logic [2:0] tick = '0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
 
   // stream into the correlator
   logic [13:0] pu_sample = '0;
@@ -127,6 +127,7 @@ module analysis_tb;
     .clk_half        (clk_half),
     .rst_smp_n       (rst_n),
     .rst_half_n      (rst_n),
+    .scan_en         (1'b0),
     .pu_sample       (pu_sample),
     .km_sample       (km_sample),
     .turn_position   (turn_position),
@@ -158,6 +159,7 @@ module analysis_tb;
   pkda_analyzer u_analyzer (
     .clk_q               (clk_q),
     .rst_q_n             (rst_n),
+    .scan_en             (1'b0),
     .steer_enable        (steer_enable),
     .frame_enable        (1'b1),
     .integrate           (integrate),
@@ -561,6 +563,11 @@ module analysis_tb;
     steer_enable = add_rule ? 1'b0 : setting["steer_enable"] != 0;
     measured_capture = add_rule ? 2 : 1;
 
+    // Assert the reset with an edge
+    // A register behind a shut clock gate sees no clock in reset, so only the
+    // falling edge of its asynchronous reset clears it in simulation.
+    #1;
+    rst_n = 1'b0;
     repeat (20) @(negedge clk_q);
     rst_n = 1'b1;
     $display("analysis: reset released, LAG_MACS %0d", LAG_MACS);
