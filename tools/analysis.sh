@@ -31,14 +31,16 @@ done
 [[ -n ${PDK_ROOT:-} && -d $KIT/sg13g2_sram/verilog ]] || fail "PDK_ROOT does not hold the memory models"
 command -v "$POPPY" > /dev/null || fail "$POPPY not found"
 
-# List the units, the memory models and the harness
+# List the units, the memory and cell models and the harness
 mkdir -p "$WORK_DIR"
 FILES=$WORK_DIR/files.f
 : > "$FILES"
-for unit in pkda_pkg pkda_ram_2p_512x16 pkda_ram_1p_64x64 pkda_ram_1p_256x32 pkda_sine_table pkda_snapshot \
-  pkda_lag_mac pkda_banks pkda_dft pkda_correlator pkda_cordic pkda_divider pkda_analyzer; do
+for unit in pkda_pkg pkda_clock_gate pkda_ram_2p_512x16 pkda_ram_1p_64x64 pkda_ram_1p_256x32 pkda_sine_table \
+  pkda_snapshot pkda_lag_mac pkda_banks pkda_dft pkda_correlator pkda_cordic pkda_divider pkda_analyzer; do
   echo "$ROOT/rtl/$unit.sv" >> "$FILES"
 done
+echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" >> "$FILES"
+echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" >> "$FILES"
 for model in RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
   echo "$KIT/sg13g2_sram/verilog/$model.v" >> "$FILES"
