@@ -341,11 +341,11 @@ Mutants
 A mutant is one bit of an operator, condition, constant or register, inverted
 or stuck, or a lost reset, in the RTL as the sign-off command reads it. The sign-off
 command draws 30 mutants over all modules and 20 more in control logic, and a
-mutant is caught when a run fails or hangs. ``signoff --only
-design,bench,coverage,mutants`` on the working tree at commit 6f61f8f, with the
-RTL of that commit and the testbench of the working tree, gave the figures
-below. The draw, the figures and the survivors are the same as before the
-``CLEAR_COUNTS`` sweep was added to the resets run.
+mutant is caught when a run fails or hangs. The sign-off run of the release
+1.1 build (commit 3c4aba1, the RTL of commit 419a796) gave the figures below.
+The draw follows the text of each expression, so the clock gates of release
+1.1 renumbered the mutants of release 1.0 and added two survivors in the new
+enable logic.
 
 .. list-table::
    :header-rows: 1
@@ -355,15 +355,15 @@ below. The draw, the figures and the survivors are the same as before the
      - Bar
      - Replaced
    * - all modules
-     - 28 of 30 (93.3%)
+     - 27 of 30 (90.0%)
      - 85%
-     - 2 proved equivalent
+     - 1 proved equivalent
    * - control logic
-     - 16 of 20 (80%)
+     - 15 of 20 (75%)
      - 70%
-     - 3 proved equivalent, 1 set aside
+     - 2 proved equivalent
 
-Six mutants survive. Because the testbench is held to the ports, the question
+Eight mutants survive. Because the testbench is held to the ports, the question
 for each is whether it changes anything that the specification fixes at the
 ports. None of them does, for the reasons given below.
 
@@ -375,38 +375,48 @@ ports. None of them does, for the reasons given below.
      - Place
      - Change
      - Result
-   * - 12
+   * - 14
      - all
      - ``rtl/pkda_ram_2p_256x16.sv``, line 17
      - write clock of the delay memory (pin ``A_CLK``) inverted
      - no change at the ports
-   * - 14
+   * - 16
      - all
      - ``rtl/pkda_reset_sync.sv``, line 27
      - select of the test bypass of ``u_clocks.u_half_reset_sync`` stuck at 0
      - no change at the ports
+   * - 28
+     - all
+     - ``rtl/pkda_analyzer.sv``, line 545
+     - bit 1 of ``harmonic_state`` stuck at 0 in the idle test of ``fit_clear``
+     - no change
    * - 90
      - control
-     - ``rtl/pkda_regs.sv``, line 109
+     - ``rtl/pkda_regs.sv``, line 118
      - ``u_regs.clear_counts`` without reset
      - no change at the ports
    * - 94
      - control
-     - ``rtl/pkda_lag_mac.sv``, line 105
+     - ``rtl/pkda_lag_mac.sv``, line 112
      - the load of ``step_count`` taken in IDLE instead of PENDING
      - no change
-   * - 96
+   * - 97
      - control
-     - ``rtl/pkda_dft.sv``, line 94
+     - ``rtl/pkda_dft.sv``, line 98
      - ``~start_delayed`` stuck at 1 in the start detector
      - no change
-   * - 109
+   * - 104
      - control
-     - ``rtl/pkda_banks.sv``, line 151
+     - ``rtl/pkda_banks.sv``, line 214
+     - the valid bit stuck at 1 in the load of the banks' write data
+     - no change
+   * - 111
+     - control
+     - ``rtl/pkda_banks.sv``, line 156
      - the DFT's bank compare stuck at 1 in the address of bank 0
      - no change
 
-Mutant 12 makes the delay memory write on the falling edge of ``clk_smp``,
+Mutant 14 makes the delay memory write on the falling edge of ``clk_smp``,
 half a cycle after its write address and data registers change, instead of on
 the next rising edge. Each word is written from the same registers, only
 earlier. A read could see the difference only at the address written in its
@@ -419,7 +429,7 @@ before it is read, or it is read only into the windows of the first edges
 after the reset, whose outputs fall in the 16 edges for which the path holds
 ``dac_data`` at 0 (Real-time path, Start after reset).
 
-Mutant 14 makes the clk_half reset synchronizer always take its second stage.
+Mutant 16 makes the clk_half reset synchronizer always take its second stage.
 In the functional mode that is what it takes anyway. In test mode, where
 ``clk_half`` is the ``clk_smp`` pin, ``rst_half_n`` then leaves reset two
 ``clk_smp`` edges after ``rst_smp_n`` instead of with it. The clk_half domain
@@ -476,7 +486,7 @@ counter wrapping from its last step to 0, because a pass has 65,536 /
 The load therefore writes the value that the counter holds, and no register
 changes.
 
-Mutant 96 turns the DFT's start detector into a level. The analyzer raises
+Mutant 97 turns the DFT's start detector into a level. The analyzer raises
 ``dft_start`` for one ``clk_q`` cycle, which ``clk_half`` samples high on two
 consecutive edges in the functional mode, and the detector lets only the first
 count. The first moves the DFT from IDLE to PENDING in both designs, and on
@@ -485,7 +495,7 @@ when a start arrives, because the analyzer raises ``dft_start`` only after
 the MAC pass of a new capture, and it starts no capture before the previous
 frame's DFT has delivered its last harmonic. No register changes.
 
-Mutant 109 lets bank 0's address register follow ``dft_lag[7:2]`` on every
+Mutant 111 lets bank 0's address register follow ``dft_lag[7:2]`` on every
 lag that the DFT reads, while the bank's enable is still set only on bank 0's
 own lags. The macro ignores its address while its enable is low. In every
 cycle in which bank 0 is enabled its address is the design's: the
@@ -494,12 +504,27 @@ the same address, and a memory-window read of a bank never meets a DFT read,
 because the window waits until the DFT is no longer busy. Every access of the
 bank is therefore unchanged.
 
+Mutant 28 lets ``fit_clear`` also fire when ``dft_start`` meets the harmonic
+step in HARM_STORE, whose code differs from HARM_IDLE only in that bit. The
+analyzer raises ``dft_start`` only as it leaves the MAC step of a frame, and
+the harmonic step returns to HARM_IDLE after each harmonic, within about 30
+``clk_q`` cycles of the DFT's last result. The next ``dft_start`` follows a
+new capture and a MAC pass of 4,096 ``clk_q`` cycles, so the step is always
+idle when it comes, and the mutant changes nothing.
+
+Mutant 104 lets the banks' write data load on every edge that the banks'
+gate passes instead of on the read-modify-write pipeline's valid edges. Each
+bank write takes place on the edge after the valid edge that loaded the
+write data, and the macro samples its data input at that edge, before the
+mutant's extra load takes effect. Every write therefore stores the design's
+word, and the write data is read nowhere else.
+
 What is not verified
 --------------------
 
 - The clock edge on which the delay memory writes, the outputs of the reset
   synchronizers and ``clear_counts`` during a reset are not checked directly,
-  since the testbench is held to the ports. Mutants 12, 14 and 90 rest on the
+  since the testbench is held to the ports. Mutants 14, 16 and 90 rest on the
   arguments above.
 - With ``rst_smp_n`` alone, a ``CLEAR_COUNTS`` write that is carried out after
   the reset may clear the markers of the first edges or not, and the resets
@@ -515,3 +540,14 @@ What is not verified
   the model, and its error bound (Specification, Limits of the design) comes
   from the model alone.
 - Sign-off timing and drop use the kit's SRAM views as given.
+- The testbench is locked for release 1.1, so the clock gates are checked
+  only through the ports: every run gives the same outputs cycle by cycle as
+  before the gates, on the RTL and on both netlists. No run looks at a gate's
+  enable directly, and mutants 28 and 104 in the new enable logic rest on the
+  arguments above.
+- A register behind a shut clock gate sees no clock edge in reset, so in
+  simulation only the falling edge of its asynchronous reset clears it. A
+  simulation that starts with the reset already low leaves such a register
+  unknown until its gate first opens. The testbench, the four-state runs and
+  the analysis harness all assert the resets with an edge. The hardware is
+  cleared by the reset level.
