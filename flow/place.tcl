@@ -93,6 +93,32 @@ move_beside_port [lsort -unique $divider_cells] clk_smp
 set cfg_mux [[lindex [[[[ord::get_db_block] findBTerm clk_cfg] getNet] getITerms] 0] getInst]
 move_beside_port [list $cfg_mux] clk_cfg
 
+# Keep each port buffer beside its pin
+# Global placement draws a port buffer toward its loads, and one input buffer
+# went 235 um from its pin. The long port wire then sat outside the buffer,
+# where the hand-off timing model lumps it into one pin load and missed the
+# block's own timing by 0.06 ns.
+set port_buffers 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [[[ord::get_db_block] findBTerm $name] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {min(max([$pin xMin], [$core xMin] + 2 * $dbu), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + 2 * $dbu), [$core yMax] - 5 * $dbu)}]
+  $buffer setLocation $x $y
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers beside their pins"
+
 # Place each coarse gate at the centroid of its registers
 # The gate is the root of its own subtree, so its wires spread evenly from
 # there. Where the centroid falls on a macro or its halo, legalization takes
