@@ -202,34 +202,34 @@ mean. It reroutes only the nets that it changed. The Floorplan chapter
 describes both steps.
 
 The Integration chapter gives the insertion delay that each tree reached at
-both corners in the release 1.0 run. The table gives the skew that ``make
+both corners in the release 1.1 run. The table gives the skew that ``make
 clock_report_slow`` and ``clock_report_fast`` measured in that run on
-sign-off's extraction of the routed layout.
+sign-off's extraction of the routed layout, over every sink, gated or not.
 
 .. list-table::
    :header-rows: 1
 
-   * - Skew, release 1.0 run (ns)
+   * - Skew, release 1.1 run (ns)
      - Slow corner
      - Fast corner
    * - within ``clk_smp``
-     - 0.080
-     - 0.039
+     - 0.114
+     - 0.088
    * - within ``clk_half``
-     - 0.191
-     - 0.115
+     - 0.164
+     - 0.134
    * - within ``clk_q``
-     - 0.060
-     - 0.027
+     - 0.132
+     - 0.082
    * - within ``clk_cfg``
-     - 0.012
-     - 0.015
+     - 0.003
+     - 0.003
    * - worst crossing path, with the 5% derate
-     - 0.376 (``clk_q`` to ``clk_half``)
-     - 0.164 (``clk_smp`` to ``clk_q``)
+     - 0.365 (``clk_half`` to ``clk_q``)
+     - 0.173 (``clk_smp`` to ``clk_q``)
    * - worst crossing path, nominal
-     - 0.123 (``clk_q`` to ``clk_half``)
-     - 0.053 (``clk_q`` to ``clk_half``)
+     - 0.112 (``clk_half`` to ``clk_q``)
+     - 0.063 (``clk_smp`` to ``clk_q``)
 
 Clock gating
 ------------
@@ -364,7 +364,9 @@ the unit gates has a load gate in the RTL, whose enable is the exact
 condition on which its registers load. The registers then take their new
 value on every edge that the gate passes and need no hold multiplexer. Such
 an enable may be logic of the gate's own clock domain, as an inferred gate's
-would be, and no enable reads a register of another clock.
+would be. No enable reads a register of another synchronous clock. The
+register file's gates read the port bridge's held address, which the bridge
+holds while the request that qualifies it stands, like every other use of it.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +401,9 @@ Groups under 16 bits, and counters that load on most edges, keep their
 multiplexers. A gate's clock pin draws about 7 fJ on each edge at the typical
 corner and a held flop about 10 fJ, so 16 bits repay their gate once they
 idle a tenth of the time, and fewer, larger gates are easier to balance in
-the tree. The 616 bits take about 8,800 um2 of multiplexers out of the
-netlist, which the utilization band allows.
+the tree. In the release 1.1 run synthesis gave 969,012 um2 of cells and
+SRAMs, 4,545 um2 less than release 1.0, and utilization at placement came to
+51.5%, inside the band that the Floorplan chapter holds.
 
 Synthesis may add gates of the same cell on the remaining enable groups of
 ``clk_half`` and ``clk_q`` outside the RTL's gates, where a group holds at

@@ -374,7 +374,8 @@ Metal4 under it.
 In the release 1.0 run sign-off's static drop analysis of the routed layout
 measured 4.2 mV on ``VDD`` (0.35% of 1.2 V at the typical corner) at the
 workload's 28.2 mW. That is more than this estimate, which leaves out the
-vias, but far under the 3%.
+vias, but far under the 3%. With the clock gates of release 1.1 the workload
+drew 22.7 mW and the drop was 1.24 mV on ``VSS`` and 0.93 mV on ``VDD``.
 
 Scan chains
 -----------

@@ -19,7 +19,7 @@ height (334.08 x 260.82 um), is kept free for the chip's process monitor. The
 block puts no cell there and no wire on Metal1 to Metal5. Only the block's own
 TopMetal1 supply stripes cross it, so the monitor must accept TopMetal1 above
 it. ``make layout_rules`` checks the keep-out and the empty TopMetal2 on the
-final GDS, and it passed in the release 1.0 run.
+final GDS, and it passed in the release 1.1 run.
 
 The abstract obstructs Metal1 to TopMetal1 where the block has shapes and
 leaves TopMetal2, which belongs to the chip, free. Note that the abstract
@@ -43,7 +43,7 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of the release 1.0
+The table gives the centre of every pin in the final DEF of the release 1.1
 run. ``scripts/pin_table.py`` writes it from ``build/pkda/final.def``. After a
 new layout, run ``python3 scripts/pin_table.py build/pkda/final.def --write
 doc/integration.rst`` instead of editing the table by hand.
@@ -55,33 +55,33 @@ doc/integration.rst`` instead of editing the table by hand.
    :header: "Pin", "Direction", "Side", "Layer", "x (um)", "y (um)"
 
    ``adc_km_data[0]``, in, west, Metal3, 0.36, 324.24
-   ``adc_km_data[1]``, in, west, Metal3, 0.36, 323.40
-   ``adc_km_data[2]``, in, west, Metal3, 0.36, 331.80
-   ``adc_km_data[3]``, in, west, Metal3, 0.36, 330.96
-   ``adc_km_data[4]``, in, west, Metal3, 0.36, 330.12
+   ``adc_km_data[1]``, in, west, Metal3, 0.36, 332.64
+   ``adc_km_data[2]``, in, west, Metal3, 0.36, 325.08
+   ``adc_km_data[3]``, in, west, Metal3, 0.36, 330.12
+   ``adc_km_data[4]``, in, west, Metal3, 0.36, 328.44
    ``adc_km_data[5]``, in, west, Metal3, 0.36, 329.28
-   ``adc_km_data[6]``, in, west, Metal3, 0.36, 328.44
+   ``adc_km_data[6]``, in, west, Metal3, 0.36, 331.80
    ``adc_km_data[7]``, in, west, Metal3, 0.36, 322.56
-   ``adc_km_data[8]``, in, west, Metal3, 0.36, 325.08
+   ``adc_km_data[8]``, in, west, Metal3, 0.36, 323.40
    ``adc_km_data[9]``, in, west, Metal3, 0.36, 325.92
    ``adc_km_data[10]``, in, west, Metal3, 0.36, 335.16
    ``adc_km_data[11]``, in, west, Metal3, 0.36, 334.32
    ``adc_km_data[12]``, in, west, Metal3, 0.36, 333.48
-   ``adc_km_data[13]``, in, west, Metal3, 0.36, 332.64
-   ``adc_pu_data[0]``, in, west, Metal3, 0.36, 287.28
-   ``adc_pu_data[1]``, in, west, Metal3, 0.36, 278.04
-   ``adc_pu_data[2]``, in, west, Metal3, 0.36, 278.88
-   ``adc_pu_data[3]``, in, west, Metal3, 0.36, 272.16
-   ``adc_pu_data[4]``, in, west, Metal3, 0.36, 282.24
-   ``adc_pu_data[5]``, in, west, Metal3, 0.36, 283.92
-   ``adc_pu_data[6]``, in, west, Metal3, 0.36, 290.64
-   ``adc_pu_data[7]``, in, west, Metal3, 0.36, 286.44
-   ``adc_pu_data[8]``, in, west, Metal3, 0.36, 273.00
-   ``adc_pu_data[9]``, in, west, Metal3, 0.36, 271.32
-   ``adc_pu_data[10]``, in, west, Metal3, 0.36, 275.52
-   ``adc_pu_data[11]``, in, west, Metal3, 0.36, 284.76
-   ``adc_pu_data[12]``, in, west, Metal3, 0.36, 281.40
-   ``adc_pu_data[13]``, in, west, Metal3, 0.36, 280.56
+   ``adc_km_data[13]``, in, west, Metal3, 0.36, 330.96
+   ``adc_pu_data[0]``, in, west, Metal3, 0.36, 304.92
+   ``adc_pu_data[1]``, in, west, Metal3, 0.36, 313.32
+   ``adc_pu_data[2]``, in, west, Metal3, 0.36, 303.24
+   ``adc_pu_data[3]``, in, west, Metal3, 0.36, 311.64
+   ``adc_pu_data[4]``, in, west, Metal3, 0.36, 310.80
+   ``adc_pu_data[5]``, in, west, Metal3, 0.36, 302.40
+   ``adc_pu_data[6]``, in, west, Metal3, 0.36, 309.96
+   ``adc_pu_data[7]``, in, west, Metal3, 0.36, 304.08
+   ``adc_pu_data[8]``, in, west, Metal3, 0.36, 300.72
+   ``adc_pu_data[9]``, in, west, Metal3, 0.36, 295.68
+   ``adc_pu_data[10]``, in, west, Metal3, 0.36, 301.56
+   ``adc_pu_data[11]``, in, west, Metal3, 0.36, 297.36
+   ``adc_pu_data[12]``, in, west, Metal3, 0.36, 299.04
+   ``adc_pu_data[13]``, in, west, Metal3, 0.36, 305.76
    ``adc_turn``, in, west, Metal3, 0.36, 326.76
    ``clk_smp``, in, west, Metal3, 0.36, 321.72
    ``rst_smp_n``, in, west, Metal3, 0.36, 327.60
@@ -130,40 +130,40 @@ doc/integration.rst`` instead of editing the table by hand.
    ``cfg_we``, in, north, Metal2, 766.08, 1042.92
    ``clk_cfg``, in, north, Metal2, 765.12, 1042.92
    ``rst_cfg_n``, in, north, Metal2, 764.16, 1042.92
-   ``dac_data[0]``, out, east, Metal3, 1669.08, 178.92
-   ``dac_data[1]``, out, east, Metal3, 1669.08, 175.56
-   ``dac_data[2]``, out, east, Metal3, 1669.08, 180.60
-   ``dac_data[3]``, out, east, Metal3, 1669.08, 177.24
-   ``dac_data[4]``, out, east, Metal3, 1669.08, 176.40
-   ``dac_data[5]``, out, east, Metal3, 1669.08, 174.72
-   ``dac_data[6]``, out, east, Metal3, 1669.08, 168.00
-   ``dac_data[7]``, out, east, Metal3, 1669.08, 167.16
-   ``dac_data[8]``, out, east, Metal3, 1669.08, 165.48
-   ``dac_data[9]``, out, east, Metal3, 1669.08, 159.60
-   ``dac_data[10]``, out, east, Metal3, 1669.08, 162.96
-   ``dac_data[11]``, out, east, Metal3, 1669.08, 157.08
-   ``dac_data[12]``, out, east, Metal3, 1669.08, 158.76
-   ``dac_data[13]``, out, east, Metal3, 1669.08, 156.24
-   ``dac_data[14]``, out, east, Metal3, 1669.08, 157.92
-   ``dac_data[15]``, out, east, Metal3, 1669.08, 166.32
-   ``scan_en``, in, south, Metal2, 794.88, 0.36
-   ``scan_in[0]``, in, south, Metal2, 797.76, 0.36
-   ``scan_in[1]``, in, south, Metal2, 796.80, 0.36
-   ``scan_in[2]``, in, south, Metal2, 1642.56, 0.36
-   ``scan_in[3]``, in, south, Metal2, 1643.52, 0.36
-   ``scan_in[4]``, in, south, Metal2, 1644.48, 0.36
-   ``scan_in[5]``, in, south, Metal2, 1645.44, 0.36
+   ``dac_data[0]``, out, east, Metal3, 1669.08, 214.20
+   ``dac_data[1]``, out, east, Metal3, 1669.08, 212.52
+   ``dac_data[2]``, out, east, Metal3, 1669.08, 211.68
+   ``dac_data[3]``, out, east, Metal3, 1669.08, 210.84
+   ``dac_data[4]``, out, east, Metal3, 1669.08, 210.00
+   ``dac_data[5]``, out, east, Metal3, 1669.08, 209.16
+   ``dac_data[6]``, out, east, Metal3, 1669.08, 205.80
+   ``dac_data[7]``, out, east, Metal3, 1669.08, 204.96
+   ``dac_data[8]``, out, east, Metal3, 1669.08, 203.28
+   ``dac_data[9]``, out, east, Metal3, 1669.08, 202.44
+   ``dac_data[10]``, out, east, Metal3, 1669.08, 204.12
+   ``dac_data[11]``, out, east, Metal3, 1669.08, 201.60
+   ``dac_data[12]``, out, east, Metal3, 1669.08, 213.36
+   ``dac_data[13]``, out, east, Metal3, 1669.08, 207.48
+   ``dac_data[14]``, out, east, Metal3, 1669.08, 208.32
+   ``dac_data[15]``, out, east, Metal3, 1669.08, 206.64
+   ``scan_en``, in, south, Metal2, 1013.76, 0.36
+   ``scan_in[0]``, in, south, Metal2, 795.84, 0.36
+   ``scan_in[1]``, in, south, Metal2, 797.76, 0.36
+   ``scan_in[2]``, in, south, Metal2, 796.80, 0.36
+   ``scan_in[3]``, in, south, Metal2, 1642.56, 0.36
+   ``scan_in[4]``, in, south, Metal2, 1643.52, 0.36
+   ``scan_in[5]``, in, south, Metal2, 1644.48, 0.36
    ``scan_in[6]``, in, south, Metal2, 1650.24, 0.36
    ``scan_in[7]``, in, south, Metal2, 1651.20, 0.36
-   ``scan_out[0]``, out, south, Metal2, 872.64, 0.36
-   ``scan_out[1]``, out, south, Metal2, 869.76, 0.36
-   ``scan_out[2]``, out, south, Metal2, 870.72, 0.36
-   ``scan_out[3]``, out, south, Metal2, 864.96, 0.36
-   ``scan_out[4]``, out, south, Metal2, 865.92, 0.36
-   ``scan_out[5]``, out, south, Metal2, 873.60, 0.36
-   ``scan_out[6]``, out, south, Metal2, 866.88, 0.36
-   ``scan_out[7]``, out, south, Metal2, 867.84, 0.36
-   ``test_mode``, in, south, Metal2, 795.84, 0.36
+   ``scan_out[0]``, out, south, Metal2, 905.28, 0.36
+   ``scan_out[1]``, out, south, Metal2, 907.20, 0.36
+   ``scan_out[2]``, out, south, Metal2, 916.80, 0.36
+   ``scan_out[3]``, out, south, Metal2, 911.04, 0.36
+   ``scan_out[4]``, out, south, Metal2, 908.16, 0.36
+   ``scan_out[5]``, out, south, Metal2, 910.08, 0.36
+   ``scan_out[6]``, out, south, Metal2, 912.96, 0.36
+   ``scan_out[7]``, out, south, Metal2, 914.88, 0.36
+   ``test_mode``, in, south, Metal2, 794.88, 0.36
 
 .. pin table end
 
@@ -174,7 +174,7 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(17 ``VDD`` and 17 ``VSS`` stripes in the final DEF of the release 1.0 run).
+(17 ``VDD`` and 17 ``VSS`` stripes in the final DEF of the release 1.1 run).
 In the 60 um strip between the banks and the east edge the grid adds short
 ``VDD`` pieces centred at x = 1633.94 um, which are pins as well.
 
@@ -199,18 +199,64 @@ that extent.
    :header-rows: 1
 
    * - Rail
-     - Block drop, release 1.0 run
+     - Block drop, release 1.1 run
      - Left to the chip
    * - ``VDD``
-     - 4.2 mV, 0.35%
-     - 2.65%
+     - 0.93 mV, 0.08%
+     - 2.92%
    * - ``VSS``
-     - 1.1 mV, 0.09%
-     - 2.91%
+     - 1.24 mV, 0.10%
+     - 2.90%
 
 The sign-off drop analysis measured these at the typical corner (1.2 V), at
-the 28.2 mW of the testbench's workload run. The Floorplan chapter derives the
-grid.
+the 22.7 mW of the testbench's workload run. Release 1.0 drew 28.2 mW and
+dropped 4.2 mV on ``VDD``, at a clock buffer in the north-east whose tree the
+clock gates changed. The Floorplan chapter derives the grid.
+
+Power
+-----
+
+Sign-off's power analysis of the release 1.1 run gave 22.685 mW at the
+typical corner on the testbench's workload run (five frames, harmonics 2 to
+40, steering on), 4.377 mW of it in the clock trees. The real-time path,
+which works on every sample, takes 18.2 mW of it. The correlator, the
+snapshot capture and the analyzer are clocked through 29 clock gates that
+are shut for 74% to 100% of the workload (Clocks and resets, Clock gating).
+A workload with more harmonics keeps the DFT busy longer and draws more, up
+to about 0.7 mW more at 127 harmonics by the Clock gating section's
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers (mW)
+     - Clock tree (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - ``clk_smp``
+     - 8.194
+     - 2.659
+     - 3.824
+     - 14.677
+   * - ``clk_half``
+     - 1.241
+     - 1.087
+     - 0.122
+     - 2.450
+   * - ``clk_q``
+     - 0.408
+     - 0.574
+     - 0.011
+     - 0.992
+   * - ``clk_cfg``
+     - 0.052
+     - 0.057
+     - 0
+     - 0.110
+
+The other logic takes 4.456 mW. ``make power_table`` gives the split by unit
+and by gate.
 
 Clocks
 ------
@@ -222,13 +268,14 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in the release 1.0 run.
+reset, and both passed in the release 1.1 run.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of the release 1.0 run (``make clock_report_slow`` and
-``clock_report_fast``). Every figure meets the rule.
+final layout of the release 1.1 run (``make clock_report_slow`` and
+``clock_report_fast``), over every sink, behind a clock gate or not. Every
+figure meets the rule.
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +284,17 @@ final layout of the release 1.0 run (``make clock_report_slow`` and
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.630 / 2.684 / 2.710
-     - 1.084 / 1.107 / 1.123
+     - 2.643 / 2.712 / 2.756
+     - 1.064 / 1.108 / 1.152
    * - ``clk_half``
-     - 2.612 / 2.685 / 2.803
-     - 1.073 / 1.112 / 1.188
+     - 2.647 / 2.708 / 2.812
+     - 1.081 / 1.136 / 1.215
    * - ``clk_q``
-     - 2.653 / 2.685 / 2.713
-     - 1.123 / 1.138 / 1.150
+     - 2.679 / 2.725 / 2.811
+     - 1.107 / 1.141 / 1.188
    * - ``clk_cfg``
-     - 2.689 / 2.693 / 2.700
-     - 1.142 / 1.148 / 1.156
+     - 2.714 / 2.716 / 2.718
+     - 1.170 / 1.171 / 1.173
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -262,7 +309,7 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.64 ns at the slow corner in the release 1.0 run, against 2.68 ns in
+mode at 2.74 ns at the slow corner in the release 1.1 run, against 2.70 ns in
 functional mode.
 
 Resets

@@ -202,6 +202,8 @@ snaps to 272 rows.
      - 334.08 x 260.82 um at the south-west corner
    * - utilization at placement, measured in the release 1.0 run
      - 51.8%
+   * - utilization at placement, measured in the release 1.1 run
+     - 51.5%
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the run record that makes it says which.

@@ -102,3 +102,23 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 607,467 um2 of cells
      - Fresh clone, make signoff then --release; every own check passes; pin-fed insertion delay met.
+   * - `Clock gating <clock_gating.rst>`_
+     - 6d964d4 to 728ed2e
+     - routed, partial and whole sign-off runs
+     - +1.319
+     - 0.00
+     - +0.065
+     - none
+     - router 0
+     - 615,804 um2 of cells (728ed2e)
+     - Unit gates 23.877 mW, load gates 22.372 to 22.927 mW; kept 22.639 mW with clock reports passing.
+   * - `Release 1.1 <release_1_1.rst>`_
+     - 18bd260
+     - SIGNOFF PASS and release bars
+     - +1.796
+     - 0.00
+     - +0.053
+     - none
+     - 0
+     - 616,954 um2 of cells
+     - Fresh clone, make signoff then --release; 22.685 mW against the 23.0 mW goal; every own check passes.

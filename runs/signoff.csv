@@ -3,17 +3,17 @@ pkda,bench_adc_to_dac_cycles,13
 pkda,bench_lag_macs,8
 pkda,bench_snapshot_cycles,8192
 pkda,bench_update_cycles,33000
-pkda,cell_area_um2,607467
+pkda,cell_area_um2,616954
 pkda,core_area_um2,1.70066e+06
 pkda,die_area_um2,1.74169e+06
-pkda,excepted_endpoints,491
+pkda,excepted_endpoints,467
 pkda,exceptions,17
-pkda,hold_slack_ns,0.031151
+pkda,hold_slack_ns,0.053434
 pkda,max_delays_ns,66.04
 pkda,period_ns,8.68
-pkda,power_mw,28.231
-pkda,setup_slack_ns,1.32252
+pkda,power_mw,22.6846
+pkda,setup_slack_ns,1.79598
 pkda,snapshot_mac_work,65536
-pkda,synth_cells,33990
-pkda,timed_endpoints,20096
-pkda,wire_length_um,2.01088e+06
+pkda,synth_cells,33270
+pkda,timed_endpoints,20210
+pkda,wire_length_um,1.97542e+06

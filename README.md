@@ -10,13 +10,20 @@ cross-spectrum phase slope over up to 127 revolution harmonics, and the loop
 steers the delay toward the target set through the register port. The chip
 carries two copies.
 
-This is **release 1.0**, commit 11c0add. `make signoff` in a fresh clone of
-that commit, with an empty build folder, ended in **SIGNOFF PASS** with every
-own check passing, and `signoff run signoff/pkda.toml --release` on the same
-build passed the release bars (SIGNOFF PASS, 30 checks passed, the run record
-among them). The run is recorded in [runs/release_1_0.rst](runs/release_1_0.rst),
-and every figure below comes from it. Later commits change only documents and
-run records.
+This is **release 1.1**, commit 18bd260. It adds clock gating to release 1.0
+for power: the correlator, the snapshot capture and the analyzer are clocked
+through 29 clock gates, and the block draws 22.7 mW on the workload run
+instead of 28.2 mW, with every target of the specification still met.
+`make signoff` in a fresh clone of that commit, with an empty build folder,
+ended in **SIGNOFF PASS** with every own check passing, and `signoff run
+signoff/pkda.toml --release` on the same build passed the release bars. The
+run is recorded in [runs/release_1_1.rst](runs/release_1_1.rst), and every
+figure below comes from it. Later commits change only documents and run
+records.
+
+The earlier release, **release 1.0**, is commit 11c0add (without clock gates,
+28.2 mW), recorded in [runs/release_1_0.rst](runs/release_1_0.rst). It still
+builds and signs off from that commit.
 
 ![Routed layout](doc/layout.png)
 
@@ -30,33 +37,35 @@ it from the final DEF.
 
 | Target (specification) | Result | Measured by |
 | --- | --- | --- |
-| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.323 ns (func, slow), hold +0.036 ns (func, fast); shift +21.342 / +0.031 ns | sign-off slack, 36 items |
+| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.796 ns (func, slow), hold +0.053 ns (func, fast); shift +20.849 / +0.056 ns; clock-gating checks +5.797 / +0.319 ns | sign-off slack, 36 items; `make worst_paths_slow`, `_fast` |
 | Setup uncertainty 3% of each period, hold 50 ps | as specified for all four clocks | sign-off sdc |
 | Input delay 3.5 ns (ADC), output delay 4.3 ns (DAC), 20 ns on the register port | as specified, from the mean clock arrival | sign-off sdc, clocks |
-| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow) | clk_smp 2.630 / 2.684 / 2.710 ns, clk_cfg 2.689 / 2.693 / 2.700 ns (min / mean / max); fast corner 1.084 / 1.107 / 1.123 and 1.142 / 1.148 / 1.156 ns | `make clock_report_slow`, `_fast` |
-| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.612 / 2.685 / 2.803 ns, clk_q 2.653 / 2.685 / 2.713 ns; fast corner 1.073 / 1.112 / 1.188 and 1.123 / 1.138 / 1.150 ns | `make clock_report_slow`, `_fast` |
-| Skew within a domain at most 0.6 ns | at most 0.191 ns (clk_half) slow, 0.115 ns fast | `make clock_report_slow`, `_fast` |
-| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.376 ns slow (clk_q to clk_half), 0.164 ns fast (clk_smp to clk_q); 0.123 ns slow without derate | `make clock_report_slow`, `_fast` |
+| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow), gated sinks included | clk_smp 2.643 / 2.712 / 2.756 ns, clk_cfg 2.714 / 2.716 / 2.718 ns (min / mean / max); fast corner 1.064 / 1.108 / 1.152 and 1.170 / 1.171 / 1.173 ns | `make clock_report_slow`, `_fast` |
+| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.647 / 2.708 / 2.812 ns, clk_q 2.679 / 2.725 / 2.811 ns; fast corner 1.081 / 1.136 / 1.215 and 1.107 / 1.141 / 1.188 ns | `make clock_report_slow`, `_fast` |
+| Skew within a domain at most 0.6 ns | at most 0.164 ns (clk_half) slow, 0.134 ns fast | `make clock_report_slow`, `_fast` |
+| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.365 ns slow (clk_half to clk_q), 0.173 ns fast (clk_smp to clk_q); 0.112 ns slow without derate | `make clock_report_slow`, `_fast` |
 | Both divided clocks rise on one clk_smp edge after every reset | holds in RTL and in netlist simulation | `make clock_phase_rtl`, `clock_phase_netlist` |
 | ADC pins to DAC pins in at most 16 cycles at D = 0 | 13 cycles | bench figure `adc_to_dac_cycles` |
 | One update per 33,000 quarter-rate cycles | 33,000 | bench figure `update_cycles` |
 | Snapshot time 65,536 half-rate cycles over the lag-MAC count | 8,192 cycles at 8 lag MACs | bench figures `snapshot_cycles`, `lag_macs` |
-| About 31,000 cells (sign-off ceiling 1.5 x the locked 62,000) | 31,825 logic cells, 33,990 with buffers; 40,995 placed with scan, tree, ties and repair | sign-off size, placement |
-| Starting utilization 52% | 51.8% at placement | `make utilization` |
-| Static IR drop 3% per rail | 0.35% (4.2 mV) at 28.2 mW, fed at the assumed TopMetal2 crossings | sign-off ir |
+| About 31,000 cells (sign-off ceiling 1.5 x the locked 62,000) | 31,140 logic cells, 33,270 with buffers; 40,888 placed with scan, tree, gates, ties and repair | sign-off size, placement |
+| Starting utilization 52% | 51.5% at placement | `make utilization` |
+| Power at most 23.0 mW on the workload run (release 1.1 goal; 1.0 drew 28.2 mW) | 22.685 mW at the typical corner, 4.377 mW of it in the clock trees | sign-off power and goals, `make power_table` |
+| Static IR drop 3% per rail | 0.10% (1.24 mV, VSS) and 0.08% (0.93 mV, VDD) at 22.7 mW, fed at the assumed TopMetal2 crossings | sign-off ir |
 | Outline 1.6 : 1, frozen at 1669.44 x 1043.28 um; keep-out a fifth by a quarter at the south-west, no cell or wire below TopMetal1 in it | die 1,741,693 um2, keep-out 334.08 x 260.82 um, empty below TopMetal1, no TopMetal2 | sign-off goals, `make layout_rules`, `flow_check` |
 | DRC, LVS, antennas | clean; SRAMs are the kit's black boxes | sign-off drc, lvs, antenna |
-| Scan shift at 20 MHz through all chains | 8 chains, 514 to 519 flops, shifted on the final netlist | `make scan_shift` |
-| Testbench quality | coverage 98.3% of lines and 97.8% of branches; mutants 28 of 30 and 16 of 20 caught (bars 85% and 70%) | sign-off coverage, mutants |
+| Scan shift at 20 MHz through all chains | 8 chains, 514 to 519 flops, every clock gate open, shifted on the final netlist | `make scan_shift` |
+| Testbench quality | coverage 98.3% of lines and 97.2% of branches; mutants 27 of 30 and 15 of 20 caught (bars 85% and 70%) | sign-off coverage, mutants |
 | Hand-off views readable by the chip top | GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode and the chain order, read back within 0.05 ns | `make views_check` |
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command in both modes at the slow,
-typical and fast corners (SIGNOFF PASS), the release bars, and every own
-check that `make signoff` runs. Nothing is listed as pending. The RTL and the
-outline are frozen (the Pickup-to-kicker delay aligner chapter gives the
-figures).
+typical and fast corners (SIGNOFF PASS), the release bars, the 23.0 mW power
+goal, and every own check that `make signoff` runs. Nothing is listed as
+pending. The outline is frozen (the Pickup-to-kicker delay aligner chapter
+gives the figures), and release 1.1 changed the RTL only by its clock gates,
+with the outputs of every bench run equal cycle by cycle.
 
 Limits of the design and of its checks:
 
@@ -67,15 +76,23 @@ Limits of the design and of its checks:
 - The bench's integrate run checks exact integration over three passes. The
   window's saturation after 512 passes is checked only by the analysis
   comparison (`make analysis`), on banks preloaded in simulation.
-- Six mutants survive the sign-off command's mutant check, 2 of 30 over all
-  modules and 4 of 20 in control logic. None of them changes what the
-  specification fixes at the ports, and the Verification chapter gives the
-  argument for each. Sign-off's bench rules keep the bench at the ports, so
+- Eight mutants survive the sign-off command's mutant check, 3 of 30 over all
+  modules and 5 of 20 in control logic, two of them in the new gate enable
+  logic. None of them changes what the specification fixes at the ports, and
+  the Verification chapter gives the argument for each. The testbench is
+  locked for release 1.1, so the gates are checked only through the ports.
+- Synthesis infers no clock gate: its tool takes no enable behind a clear
+  that passes the reset synchronizers' test-mode bypass, which covers every
+  enable of the block ([tools/README.rst](tools/README.rst)). The enable
+  groups of 16 bits or more therefore have load gates in the RTL. Sign-off's bench rules keep the bench at the ports, so
   the delay memory's write edge and the synchronizer outputs are not checked
   directly.
-- The clk_half tree spreads over 0.19 ns at the slow corner, its latest sinks
-  in the bank channels. The spread is inside the 0.6 ns limit, and the trim
-  step moves whole trees only.
+- The gated trees are trimmed as wholes. The banks' tree spreads over
+  0.165 ns along the bank channels, and the CORDIC's tree lands latest at
+  2.811 ns, inside the limits.
+- The power figure holds for the workload run's 39 harmonics. At 127
+  harmonics the DFT is busy about half the frame, and the Clock gating
+  section estimates about 0.7 mW more.
 - The layout tool's extraction reads the nets about 8% heavier than
   sign-off's, so the trimmed means land 0.01 to 0.02 ns under the 2.7 ns aim
   on sign-off's extraction.
@@ -89,6 +106,7 @@ Limits of the design and of its checks:
 | `make gds` | synthesis, layout (through the clock trim and ECO steps) and GDS into `build/pkda/` |
 | `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode, scan chain order |
 | `make signoff` | rebuilds everything from the checkout, runs `signoff run signoff/pkda.toml` and the project's own checks, and writes the worst-path reports |
+| `make power_table` | splits the last sign-off run's power by unit, by clock and behind each clock gate, with each gate's idle fraction |
 | `make check_fail` | shows each of the project's own checks failing on its bad input |
 | `make docs` | builds the documents, counting every warning as an error |
 
