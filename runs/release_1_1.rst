@@ -267,6 +267,17 @@ The worst gating check of each clock:
    hold  clk_half      7    0.319    1.091    0.987  u_correlator.u_lag_mac.counting$_DFFE_PN0P_/CLK -> u_correlator.u_lag_mac.u_cycle_count_gate.u_cell/GATE
    hold  clk_smp       1    0.701    1.060    0.705  u_correlator.u_snapshot.capture_busy$_DFFE_PN0P_/CLK -> u_correlator.u_snapshot.u_clock_gate.u_cell/GATE
 
+The ECO step's report on the layout tool's extraction gives the gating
+checks of both modes, and the shift mode's are the looser:
+
+.. code-block:: text
+
+   eco: gating scene      clock     gates    setup     hold
+   eco: gating func_slow  clk_smp       1    5.802    1.967
+   eco: gating func_fast  clk_half      7   15.025    0.322
+   eco: gating shift_slow clk_q        21   43.275    1.094
+   eco: gating shift_fast clk_half      7   46.686    0.322
+
 The register file's gates take the port bridge's held address, a ``clk_cfg``
 register that the bridge holds while the request that qualifies it stands,
 like every other use of it, and that path is bounded by the bridge's

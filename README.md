@@ -22,8 +22,8 @@ figure below comes from it. Later commits change only documents and run
 records.
 
 The earlier release, **release 1.0**, is commit 11c0add (without clock gates,
-28.2 mW), recorded in [runs/release_1_0.rst](runs/release_1_0.rst). It still
-builds and signs off from that commit.
+28.2 mW), recorded in [runs/release_1_0.rst](runs/release_1_0.rst). It stays
+buildable from that commit.
 
 ![Routed layout](doc/layout.png)
 
