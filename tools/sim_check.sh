@@ -13,6 +13,7 @@ THREADS=${THREADS:-2}
 TIMEOUT_S=${TIMEOUT_S:-1800}
 WORK_DIR=${WORK_DIR:-$ROOT/build/pkda/${BENCH}_$MODE}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+DESIGN_FILE=$(realpath "${DESIGN_FILE:-$ROOT/design.json}")
 
 fail() {
   echo "$BENCH: ERROR $*"
@@ -30,8 +31,8 @@ FILES=$WORK_DIR/files.f
 DEFINES=()
 case $MODE in
   rtl)
-    python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
-      "$ROOT" > "$FILES"
+    python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' \
+      "$ROOT" "$DESIGN_FILE" > "$FILES"
     ;;
   netlist)
     NETLIST=$(realpath "${3:-}" 2> /dev/null) || fail "no netlist given"
@@ -57,7 +58,7 @@ fi
   echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  for macro in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1] + "/design.json"))["macros"]))' "$ROOT"); do
+  for macro in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$DESIGN_FILE"); do
     echo "$KIT/sg13g2_sram/verilog/$macro.v"
   done
   echo "$ROOT/tests/$BENCH/${BENCH}_tb.sv"
