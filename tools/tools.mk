@@ -30,6 +30,9 @@ layout_check = $(NICE) $(LAYPNR) -no_init -no_splash -exit -threads $$THREADS $(
 export_layout = ODB=$(1) DEF=$(2) NETLIST=$(3) $(call layout,tools/export.tcl,$(4))
 
 # Equivalence of a netlist with the RTL
+# The job's lines begin with EQUIVALENCE_PREFIX, and its last one gives PASS
+# or FAIL.
+EQUIVALENCE_PREFIX := eqcheck
 # $(1) netlist, $(2) work folder, $(3) 1 if scan chains are stitched,
 # $(4) RTL files and $(5) synthesis folder (default: the design's)
 equivalence = TOP=$(TOP) RTL_FILES="$(or $(4),$(RTL_FILES))" STAGES=$(or $(5),$(BUILD)/synth)/stages \
