@@ -103,9 +103,9 @@ Settings of a frame
 -------------------
 
 When the capture is requested, the analyzer latches ``HARM_RANGE``,
-``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN`` and ``MAG_THRESHOLD`` for the
-whole frame. A write to these registers during the steps takes effect at the
-next capture. ``DELAY_MIN``, ``DELAY_MAX``, ``STEER_EN`` and the target itself
+``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN``, ``STEP_LIMIT`` and
+``MAG_THRESHOLD`` for the whole frame. A write to these registers during the
+steps takes effect at the next capture. ``DELAY_MIN``, ``DELAY_MAX``, ``STEER_EN`` and the target itself
 are read at frame cycle U.
 
 Phase and magnitude
@@ -196,8 +196,9 @@ in that cycle.
    the error becomes E - 4,096. If D - E is above ``DELAY_MAX`` and
    D - E - 4,096 is at least ``DELAY_MIN``, the error becomes E + 4,096.
    Otherwise the error stays E. 4,096 is 256 samples, one whole turn of lag.
-2. The step is the error's magnitude shifted right by ``LOOP_GAIN``, with the
-   error's sign. Small errors therefore round toward zero and leave D in place.
+2. The step is the error's magnitude shifted right by ``LOOP_GAIN``, then
+   limited to ``STEP_LIMIT``, with the error's sign. Small errors therefore
+   round toward zero and leave D in place.
 3. The new target is D less the step, limited to ``DELAY_MAX`` and then to
    ``DELAY_MIN``. If ``DELAY_MIN`` is above ``DELAY_MAX``, the result is
    ``DELAY_MIN``.
@@ -209,6 +210,52 @@ effect, and the loop's update of that frame is discarded without being
 counted. Each applied update increments ``UPDATE_COUNT`` and copies the
 free-running ``clk_q`` cycle count into ``UPDATE_STAMP``, whether or not D
 changed.
+
+Step 1 decides the wrap on the whole error E, and the limit of step 2 acts on
+the step alone. A step is limited where the shifted magnitude is above
+``STEP_LIMIT``, and an applied update with a limited step sets ``FLAGS`` bit
+5. With ``STEP_LIMIT`` at 0 every update applies a zero step, and it is still
+counted and stamped.
+
+The limit bounds what one bad frame can do to the kicker. With ``LOOP_GAIN``
+at 0, a frame whose fit passes ``MAG_THRESHOLD`` on a disturbed snapshot (a
+beam loss, a turn-marker slip, an injection transient) can move the target
+by up to 4,079 sixteenths, across the whole range of D, and the kicker runs
+at that lag for at least a whole frame (33,000 ``clk_q`` cycles) until the
+next update can bring it back. ``DELAY_MIN`` and ``DELAY_MAX`` bound where
+the target can go but not how far one update moves it. A step within the
+limit is taken whole, so the loop settles from small errors as before.
+
+Note that the limit applies to the step, not to the move of the target.
+Step 3 still takes a target that lies outside ``DELAY_MIN`` and
+``DELAY_MAX`` to the bound in one update, whatever the limit. For example,
+with ``STEP_LIMIT`` at 1, D at 0xF00 and ``DELAY_MAX`` lowered to 0x100, the
+next applied update sets D to 0x100, a move of 3,584 sixteenths, and bit 5
+shows only whether the step was limited.
+
+At the reset value, 0xFEF (4,079), no step is limited. E lies between -2,063
+and 2,048, and D lies between 0 and 0xFEF. D resets to 0, a ``DELAY_SET``
+write above 0xFEF sets 0xFEF, and step 3 leaves D between ``DELAY_MIN`` and
+``DELAY_MAX``, whose writes saturate at 0xFEF in the same way. The wrap to
+E - 4,096 needs D - E + 4,096 to be at most ``DELAY_MAX``, which is at most
+4,079. Since D is at least 0, E is then at least 17 and E - 4,096 at least
+-4,079. The wrap to E + 4,096 needs D - E - 4,096 to be at least
+``DELAY_MIN``, which is at least 0. Since D is at most 4,079, E is then at
+most -17 and E + 4,096 at most 4,079. Every shifted magnitude is therefore at
+most 4,079, the new target equals that of release 1.1, and bit 5 stays 0.
+
+The patched reference model checks this over every error from -2,063 to
+2,048, each wrap that some target and pair of limits gives it, and every
+``LOOP_GAIN``. In the patched copy (Functional ECO of release 1.2, Patch),
+``python3 model/analysis.py --check-step-limit`` compares 131,056 updates
+(8,191 errors and wraps at 16 gains) with the step and target of release 1.1
+and prints a PASS line. The same check fails with 2 counterexamples at
+``--step-limit 0xFEE``, and with 32 when targets and limits may reach 0xFFF
+(``--delay-limit 0xFFF``). The reset value is therefore the smallest limit
+that never cuts a step, and the argument needs the range of D.
+
+The limit is present from release 1.2 on, and releases 1.0 and 1.1 take the
+whole shifted error as the step.
 
 Skipped updates
 ---------------
@@ -239,8 +286,9 @@ these cases, checked in this order.
 The skip counters count with steering frozen as well, so you can watch the
 measurement without moving D. Steps that are still running at U go on to their
 end, and their result is discarded. ``FRAME_COUNT`` counts every frame end.
-``CLEAR_COUNTS`` returns all of these counters, ``MARKER_ERRORS`` and the
-saturation flag to 0, and wins over an increment in the same cycle.
+``CLEAR_COUNTS`` returns all of these counters, ``MARKER_ERRORS``, the
+saturation flag and the limited-step flag to 0, and wins over an increment
+or a setting of a flag in the same cycle.
 
 Bank clearing
 -------------

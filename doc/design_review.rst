@@ -9,6 +9,9 @@ showed, with the fix that the specification now carries and the test or run that
 covers it. Bench runs are named by their ``+test`` argument. A second reading of
 the plan added rows R19 to R22, and the reading of the clock-gating plan of
 release 1.1 (Clocks and resets chapter, Clock gating section) added rows R23
+to R35. The reading of the ECO plan of release 1.2 (Functional ECO of release
+1.2 chapter) added rows R36 to R40, and a reading of the step limit's
+specification, its patched RTL and the ECO plan by worked cases added rows R41
 on.
 
 .. list-table::
@@ -291,3 +294,238 @@ on.
      - minor
      - Both chapters describe the gates.
      - ``make docs``
+   * - R36
+     - The cases of the step limit are added as a thirteenth bench run.
+       ``design.json`` already lists twelve, the sign-off command's limit, so
+       the design check of the ECO's configuration refuses the design, in CI
+       as well.
+     - serious
+     - The new cases join the existing runs, the loop's cases in ``far`` and
+       ``step`` and the register and reset cases in ``regs`` and
+       ``resets``, with all twelve runs within 40 s together.
+     - design and bench checks of the ECO's configuration in CI
+   * - R37
+     - The lock check is run on the patched copy. There the testbench differs
+       from the locked one and no lock folder lies beside it, so the check
+       fails in CI and in the release run.
+     - serious
+     - Both configurations run from the project's root, and the ECO's names
+       the copy's files through its own design file. The frozen RTL,
+       constraints and testbench stay equal to their locked copies, and the
+       ECO's limits file is locked under its own name.
+     - lock check of both configurations from the project's root
+   * - R38
+     - The window of 2.6 to 2.8 ns is applied to every clock. Release 1.1
+       already has ``clk_half`` sinks at 2.812 ns and ``clk_q`` sinks at
+       2.811 ns, within their rule of 3.2 ns, and the frozen tree cannot be
+       trimmed again.
+     - serious
+     - Each clock is held to its own rule of the Clocks and resets chapter
+       (Insertion delay), and each new sink lands within the spread of its
+       leaf's existing sinks.
+     - clock report of the ECO's layout at the slow and fast corners
+   * - R39
+     - CI runs a function group on each configuration and passes its aim of
+       20 minutes, since the mutants alone took 857 to 1,396 s in the
+       release 1.1 runs. A bench-only run instead leaves the released design
+       without coverage and mutants.
+     - serious
+     - The function group runs on the ECO's configuration. The frozen design
+       keeps its lock check, flow through global placement, equivalence
+       proof, early sign-off and floorplan check.
+     - measured CI time, function group of the ECO's configuration
+   * - R40
+     - The incremental route moves wires that the ECO did not touch. In the
+       ECO stage run the router rewired two clock nets outside the repair,
+       ``clk_smp`` sinks sit 0.043 ns inside both bounds, and a frozen tree
+       cannot be trimmed again.
+     - serious
+     - Every untouched net is held as special wiring while the ECO's nets are
+       routed, and the new routes are spliced back. The stage lists the
+       rerouted nets and fails on one outside the ECO's own list.
+     - the stage's list of rerouted nets, clock report of the ECO's layout
+   * - R41
+     - A scan pattern of release 1.1 that captures ``step_direct``,
+       ``step_plus``, ``step_minus`` or ``access_rdata`` on the ECO's
+       netlist. These 53 scan flops (41 step bits and ``access_rdata[11:0]``)
+       now capture values that depend on the 28 new flops, which are off the
+       chains and hold whatever the shift left in them, since the register
+       file decodes random writes and the settings gate is open while the
+       chains shift. The chains shift as before, but the expected responses
+       of release 1.1 no longer hold, so the claim that the tester's patterns
+       stay valid is wrong.
+     - serious
+     - The ECO and Integration chapters say that the chain file stays valid
+       for shifting, and that the patterns must be generated again from the
+       ECO's netlist with the 28 flops as unknown, or the captures of the 53
+       flops masked. They name those flops.
+     - Functional ECO of release 1.2 chapter (Changed logic, Scan) and
+       Integration chapter (Release 1.2, Scan). Open: a list of the scan
+       flops in the fan-out of the 28 new flops, taken from the ECO's final
+       netlist and handed off with the chain file
+   * - R42
+     - ``[frozen]`` of ``signoff/pkda_step_limit.toml`` keeps
+       ``clock_tree`` and ``placement`` with an empty ``except``. The 28 new
+       flops are new sinks of their trees, and the stage removes the cells of
+       an old cone that drive nothing after the copy (ECO stage, step 3),
+       while the placement rule allows no start cell to move or go. The
+       frozen check fails on both.
+     - serious
+     - ``except`` names the 28 flops (``u_regs.step_limit*``,
+       ``u_analyzer.step_limit_latched*``, ``u_analyzer.step_*_limited*``,
+       ``u_analyzer.step_limited_flag*``) and every cell that the stage
+       removes, from the stage's report, each with its reason. R43 keeps
+       that list empty or short.
+     - ``frozen`` check of the ECO's configuration and its ``cells_removed``
+       figure
+   * - R43
+     - The stage copies a changed register's whole fan-in cone wherever the
+       patched synthesis builds it differently. In the release 1.1 netlist
+       the D cones of ``access_rdata[11:0]`` hold 372 gates and those of the
+       three step registers 361, so a restructured synthesis adds and removes
+       several hundred cells, where the change needs a comparator and a
+       multiplexer per step register and an AND-OR cell per read bit. The
+       plan's estimate of added cells is still a placeholder, the
+       configuration has no ``cells_added`` goal, and the stage does not check
+       which registers it finds changed. These are 41 step bits, since
+       ``step_plus[13]`` stays tied low, and ``access_rdata[11:0]``, not the
+       42 and 16 bits that the plan lists.
+     - serious
+     - The plan gives the estimate, how it was counted, and the goal of
+       twice that. The stage fails where the changed registers differ from
+       that list or the added cells pass the goal. The read bits get one
+       AND-OR cell each at the old D input (R44). In the RTL the limit is
+       applied to the signed step of release 1.1 (``direct_whole`` is its
+       expression, ``limit_positive = {2'b00, step_limit_latched}``,
+       ``limit_negative = 14'd0 - limit_positive``, and ``step_direct <=
+       direct_over_limit ? (direct_whole[13] ? limit_negative :
+       limit_positive) : direct_whole``, likewise for ``step_plus`` and
+       ``step_minus``), so every old cell keeps its loads and none is
+       removed. That form matched the three steps of the Steering section
+       on the same 76,450 simulated cases as the patch.
+     - ``cells_added`` goal and ``frozen`` figures of the ECO's
+       configuration, the stage's list of changed registers
+   * - R44
+     - The read path's OR is planned at the D input of ``access_rdata``. A
+       write to 0x0D loads 0 into ``access_rdata``, because a write opens the
+       read data gate and takes the last branch (a unit simulation of the
+       patched register file shows 0x0000 after a write of 0x0123). An OR
+       without the read condition loads the old ``STEP_LIMIT`` there, and the
+       equivalence checks fail only after the layout is done.
+     - minor
+     - The OR term is the read value ANDed with ``access_start &&
+       !access_write && !window_read``, the condition of the register read
+       branch, which implies the idle state.
+     - sign-off ``equiv`` and ``rtl`` on the ECO's netlist, ``make
+       equivalence``
+   * - R45
+     - Synthesis renames, joins or complements a register. A base register
+       missing from the patched netlist stops the stage, as planned, but two
+       cases pass it. A new register that is renamed or joined to another
+       leaves fewer than 28 added registers and ``except`` names that match
+       nothing. A register held as its complement in one netlist and not the
+       other keeps its name (release 1.1 holds every register that resets to
+       1 that way, with Q on an unnamed net, as ``u_regs.delay_max[0]``),
+       so a copied cone reads the layout's Q with the wrong sense, and only
+       the equivalence checks after routing find it.
+     - minor
+     - Before it edits, the stage checks that the added registers are
+       exactly the 28 of the ECO chapter and that each matched register has
+       the same cell function, reset value and output sense in both
+       netlists, and stops otherwise. A stop is mended in the synthesis
+       settings, which already keep registers under their names and
+       polarity, not by an edit by hand.
+     - open: the stage run on a patched netlist with one new register
+       renamed and one matched register complemented, each of which must stop
+       it
+   * - R46
+     - The 12 copies of ``STEP_LIMIT`` join ``u_settings_gate``, whose 52
+       sinks hang on 10 leaf buffers of 4 to 6 sinks each. Placed beside
+       their fan-out, all 12 can land on one leaf and triple its load, which
+       moves that leaf's existing sinks too. The plan bounds where a new flop
+       lies, not how many join a leaf.
+     - minor
+     - At most two new sinks join one leaf, the new flops are spread over
+       the leaves nearest their fan-in and fan-out, and the stage prints each
+       leaf's sink count before and after.
+     - ``clock_report_slow``, ``clock_report_fast`` on the ECO's layout, the
+       stage's leaf lines
+   * - R47
+     - A write of 0x1000 to ``STEP_LIMIT`` is above 0xFEF as a 16-bit word,
+       but the RTL clamps bits [11:0] alone, so the limit becomes 0 and every
+       later step is zero (the unit simulation read 0x000 after it, and 0x005
+       after 0xF005). The register map does not say that bits [15:12] of a
+       written word are ignored, here or for ``DELAY_SET``, ``DELAY_MIN`` and
+       ``DELAY_MAX``.
+     - minor
+     - The register map says that a write takes bits [11:0] and that a value
+       of them above 0xFEF sets 0xFEF, as the RTL and the testbench's write
+       masks already do. No RTL change.
+     - Interface chapter (Register map, 0x0D). Open: a ``regs`` case that
+       writes 0x1000 and 0xF005 to 0x0D and reads 0x000 and 0x005
+   * - R48
+     - A ``STEP_LIMIT`` write that lands in the ``clk_q`` cycle of the
+       capture request. The copy is latched on the same edge as the write, so
+       that frame keeps the old limit, one frame longer than after a write a
+       cycle earlier. The table of requests that meet gives a write during
+       the steps and in the cycle of the update, but not this cycle, for
+       ``STEP_LIMIT`` or the other latched settings. No bench case writes in
+       the update's cycle either.
+     - minor
+     - A row: a settings write in the cycle of the capture request leaves
+       the frame with the value from before the write, and the written value
+       applies from the next capture.
+     - Interface chapter (Requests that meet). Open: a ``step`` case that
+       moves a ``STEP_LIMIT`` write over the cycles around a capture request
+       and around the update, and checks each frame's step against the limit
+       in force at its request
+   * - R49
+     - ``STEP_LIMIT`` at 1, D at 0xF00 and ``DELAY_MAX`` written to 0x100.
+       The next applied update moves D by 3,584 sixteenths to 0x100, because
+       step 3 limits the target after the step, and bit 5 reports the step
+       alone. The Steering section can be read as bounding how far D moves in
+       one update.
+     - minor
+     - The section says that the limit bounds the step, and that an update
+       also takes a D outside the bounds to the bound in one move, whatever
+       the limit.
+     - Harmonic analyzer chapter (Steering). Open: a ``far`` case with D
+       outside the bounds at ``STEP_LIMIT`` 1 that checks the new target and
+       bit 5
+   * - R50
+     - The argument that 0xFEF limits no step uses D at least 0 and
+       ``DELAY_MAX`` at most 4,079 for the wrap to E - 4,096. The wrap to
+       E + 4,096 needs D at most 4,079 and ``DELAY_MIN`` at least 0, which it
+       does not state. Both hold, because every write and every update leaves
+       D between 0 and 0xFEF. A simulation of the patched analyzer over every
+       E from -2,063 to 2,048 at gain 0, with D at 0, 2,000 and 4,079 and
+       random bounds, found no step limited at 0xFEF, and its steps, targets
+       and flags matched the three steps on 60,000 random cases.
+     - minor
+     - The argument states the range of D and where it comes from.
+     - Harmonic analyzer chapter (Steering) and ``python3 model/analysis.py
+       --check-step-limit`` in the patched copy, which passes over 131,056
+       updates and fails at ``--step-limit 0xFEE`` and ``--delay-limit
+       0xFFF``. ``far`` and ``step`` at the reset value
+   * - R51
+     - A ``rst_smp_n`` reset between capture and update clears
+       ``STEP_LIMIT``, its copy, the step registers and bit 5, and the
+       frame's update is dropped, as the Resets section states. Software that
+       sets ``FRAME_EN`` and ``STEER_EN`` again without writing 0x0D steers
+       with no limit from the next capture, so the first frames after a
+       processing reset are unprotected.
+     - minor
+     - The Interface chapter tells you to write ``STEP_LIMIT`` with the
+       other settings before you set ``STEER_EN`` after ``rst_smp_n``.
+     - Interface chapter (Resets). ``resets`` (0x0D reads 0xFEF and bit 5
+       reads 0 first after ``rst_smp_n``)
+   * - R52
+     - CI runs the lock check on the ECO's configuration alone
+       (``ci_function``), while the ECO chapter's CI table and R37 give it
+       for both. The check also holds each configuration to its own locked
+       limits file, so a change of ``signoff/pkda.toml`` would pass CI
+       unseen.
+     - minor
+     - CI adds ``signoff run signoff/pkda.toml --only lock`` with its own
+       output folder.
+     - open: a CI part with the lock check of ``signoff/pkda.toml``

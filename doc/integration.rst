@@ -7,6 +7,25 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register, ``STEP_LIMIT`` at 0x0D, and bit 5 of
+``FLAGS`` (Interface, Register map). It is made as an ECO on the routed
+layout of release 1.1, so the block has no new pin, and its outline, pins,
+keep-out, obstructions and supply stripes are those of release 1.1. The
+abstract ``pkda.lef`` equals that of release 1.1, and the block's
+constraints and scan chains are unchanged. At its reset value the register
+limits no step, so software that never writes 0x0D sees the loop of release
+1.1.
+
+The GDS, netlist, parasitics and timing models are written again from the
+ECO's layout, and you take those of release 1.2 with the abstract of either
+release. The 28 registers that the ECO adds are not on the scan chains, so
+the chain file of release 1.1 stays valid for shifting, but the capture
+patterns must be generated again from the netlist of release 1.2 (Scan). The
+figures in this chapter come from the release 1.1 run.
+
 Outline, keep-out and obstructions
 ----------------------------------
 
@@ -357,7 +376,19 @@ registers shift.
 
 The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
-``scan_out``, for the tester's patterns.
+``scan_out``, for the tester's patterns. Release 1.2 keeps the chains and
+this file as release 1.1 has them.
+
+The 28 flops that release 1.2 adds (Functional ECO of release 1.2, Changed
+logic) are not on the chains, so a pattern can neither set nor read them.
+The chain file of release 1.1 stays valid for shifting, but the capture
+patterns of release 1.1 no longer hold. The captures of 53 scan flops
+depend on the new flops: the 41 step bits ``u_analyzer.step_direct[13:0]``,
+``u_analyzer.step_plus[12:0]`` and ``u_analyzer.step_minus[13:0]``, and
+``u_regs.access_rdata[11:0]``. Generate the capture patterns again from the
+netlist of release 1.2 with the 28 flops as unknown sources, which masks
+those captures. The scan test then does not cover the logic that only the
+new flops observe.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop

@@ -111,9 +111,10 @@ Ports
 Register map
 ------------
 
-Addresses are 8 bits and data is 16 bits. Unused bits read 0. A write to a
-read-only or unused address is acknowledged and has no effect, and a read of an
-unused address returns 0. Registers 0x00 and 0x01 are answered in the clk_cfg
+Addresses are 8 bits and data is 16 bits. Unused bits read 0, and a write
+ignores the bits of the word that lie outside the register's fields. A write to
+a read-only or unused address is acknowledged and has no effect, and a read of
+an unused address returns 0. Registers 0x00 and 0x01 are answered in the clk_cfg
 domain. All others live in the clk_q domain and are reached through the
 crossing described below.
 
@@ -154,19 +155,19 @@ crossing described below.
      - RW
      - 0x000
      - [11:0] delay target D in 1/16 sample; reads the target now in force;
-       a write above 0xFEF sets 0xFEF
+       a write of bits [11:0] above 0xFEF sets 0xFEF
    * - 0x05
      - ``DELAY_MIN``
      - RW
      - 0x000
-     - [11:0] lower limit of the loop's target; a write above 0xFEF sets
-       0xFEF
+     - [11:0] lower limit of the loop's target; a write of bits [11:0]
+       above 0xFEF sets 0xFEF
    * - 0x06
      - ``DELAY_MAX``
      - RW
      - 0xFEF
-     - [11:0] upper limit of the loop's target, at most 0xFEF; a write above
-       0xFEF sets 0xFEF
+     - [11:0] upper limit of the loop's target, at most 0xFEF; a write of
+       bits [11:0] above 0xFEF sets 0xFEF
    * - 0x07
      - ``TARGET_LAG``
      - RW
@@ -199,6 +200,15 @@ crossing described below.
      - RW
      - 0x0000
      - [5:0] lowest bit of the 32-bit window taken from each 64-bit sum
+   * - 0x0D
+     - ``STEP_LIMIT``
+     - RW
+     - 0xFEF
+     - [11:0] largest magnitude of the step of one update, in 1/16 sample.
+       A write takes bits [11:0] and ignores bits [15:12], as for
+       ``DELAY_SET``, ``DELAY_MIN`` and ``DELAY_MAX``, and a value above
+       0xFEF sets 0xFEF. A write of 0x1000 therefore sets 0, and one of
+       0xF005 sets 5.
    * - 0x10
      - ``DELAY_NOW``
      - R
@@ -244,7 +254,8 @@ crossing described below.
      - R
      - 0
      - bit 0: a window saturated (sticky); bit 1: slew done; bit 2: capture
-       in progress; bit 3: MAC pass in progress; bit 4: DFT in progress
+       in progress; bit 3: MAC pass in progress; bit 4: DFT in progress;
+       bit 5: the step of an applied update was limited (sticky)
    * - 0x1A
      - ``SNAPSHOT_CYCLES``
      - R
@@ -284,6 +295,12 @@ crossing described below.
      - R
      - 
      - the piece at MEM_ADDR; each read then increments MEM_ADDR
+
+``STEP_LIMIT`` and ``FLAGS`` bit 5 are present from release 1.2 on. Releases
+1.0 and 1.1 have neither, and read 0 at address 0x0D and in bit 5, as at any
+unused address or bit. The Harmonic analyzer chapter (Steering) gives the
+step rule that ``STEP_LIMIT`` sets. Bit 5 is set by an applied update whose
+step was limited, and ``CLEAR_COUNTS`` clears it with the saturation flag.
 
 Register port
 -------------
@@ -364,6 +381,9 @@ follows.
      - The update at frame cycle U starts from the written target.
    * - ``CLEAR_COUNTS`` and a counter increment in the same cycle
      - The counter reads 0.
+   * - ``CLEAR_COUNTS`` and an applied update that sets ``FLAGS`` bit 5 in
+       the same cycle
+     - The bit reads 0, as a counter does.
    * - snapshot read and a capture or MAC pass
      - The read waits until both have ended, then returns the new snapshot.
    * - snapshot read that waits while the analyzer requests the next capture
@@ -377,9 +397,17 @@ follows.
        writes of one harmonic returns the new cross-spectrum word with the
        previous frame's phase word.
    * - settings write during the steps of a frame
-     - ``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN`` and
-       ``MAG_THRESHOLD`` apply from the next capture. ``DELAY_MIN``,
+     - ``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN``,
+       ``STEP_LIMIT`` and ``MAG_THRESHOLD`` apply from the next capture, also
+       when the write falls in the cycle of the update. ``DELAY_MIN``,
        ``DELAY_MAX`` and ``STEER_EN`` are read at frame cycle U.
+   * - settings write in the ``clk_q`` cycle of the capture request
+       (``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN``,
+       ``STEP_LIMIT`` or ``MAG_THRESHOLD``)
+     - The write lands in the register. The capture latches the settings on
+       the same ``clk_q`` edge and takes the value from before the write, so
+       the frame runs with the old value and the written value applies from
+       the next capture.
    * - waiting ``MEM_DATA`` read and ``rst_cfg_n``
      - The read is withdrawn and no acknowledge follows. ``MEM_ADDR`` is
        unchanged, unless the correlator answered in the same ``clk_q`` cycle
@@ -416,3 +444,8 @@ While ``rst_smp_n`` is low and until the processing domains have left reset,
 After the reset every register holds its reset value, the frame counter
 restarts at frame cycle 0, and the first capture is armed at the start of the
 second frame if you set ``FRAME_EN`` during the first.
+
+``rst_smp_n`` also returns ``STEP_LIMIT`` to 0xFEF, which limits no step. If
+you use the limit, write ``STEP_LIMIT`` again with the other settings before
+you set ``STEER_EN``, or the updates after the reset move the target without
+a limit.

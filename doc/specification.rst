@@ -32,13 +32,17 @@ chapter.
    * - Correlator
      - snapshot buffers, lag multiply-accumulators, accumulator banks, DFT
    * - Harmonic analyzer
-     - frame, phase, fit, division, steering, skipped updates
+     - frame, phase, fit, division, steering and its step limit, skipped
+       updates
    * - Clocks and resets
      - divider, test bypass, generated clocks, insertion delay, reset lengths
    * - Floorplan
      - outline, keep-out, macros, pins, power grid, scan chains
    * - Integration
      - hand-off views and what the chip top must provide
+   * - Functional ECO of release 1.2
+     - the step limit added to the release 1.1 layout: frozen base, patch,
+       ECO stage, new registers, sign-off configuration, CI
    * - Design review
      - faults found in the plan, their fixes and the tests that cover them
    * - Verification
@@ -208,6 +212,32 @@ snaps to 272 rows.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the run record that makes it says which.
 
+Releases
+--------
+
+Each release stays buildable from its own commit. Release 1.2 leaves the RTL,
+constraints and layout scripts of release 1.1 as they are and adds its change
+as a patch and an ECO on the routed layout of release 1.1, as the Functional
+ECO of release 1.2 chapter describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Layout
+   * - 1.0
+     - first release
+     - built from the RTL
+   * - 1.1
+     - clock gates on the correlator, the snapshot capture and the analyzer
+     - built again from the RTL on the same outline
+   * - 1.2
+     - ``STEP_LIMIT`` (0x0D) and ``FLAGS`` bit 5, a limit on the step of each
+       update
+     - ECO on the routed layout of release 1.1, same outline, pins,
+       placement, clock trees and scan chains
+
 Latency
 -------
 
@@ -237,6 +267,9 @@ Sign-off names
      - Name
    * - level and top module
      - ``pkda``
+   * - configurations
+     - ``pkda`` (release 1.1, the frozen base of the ECO), ``pkda_step_limit``
+       (release 1.2, the ECO's layout)
    * - modes
      - ``func``, ``shift``
    * - clocks

@@ -310,9 +310,10 @@ when every check fails on its input by its own verdict, not by an error.
        ``clk_half`` falls
    * - Analysis comparison
      - The correlator and the analyzer against every intermediate of
-       ``model/analysis.py``, in seven cases: lock, far target in both
-       directions, crossed limits, one harmonic, an empty range and a
-       saturating window.
+       ``model/analysis.py``, in seven cases in release 1.1: lock, far target
+       in both directions, crossed limits, one harmonic, an empty range and a
+       saturating window. Release 1.2 adds ten cases of the step limit, 17
+       in all (Release 1.2).
      - ``analysis``
      - ``bad_analysis``: the lock case with two wrong values
    * - Floorplan check
@@ -518,6 +519,34 @@ bank write takes place on the edge after the valid edge that loaded the
 write data, and the macro samples its data input at that edge, before the
 mutant's extra load takes effect. Every write therefore stores the design's
 word, and the write data is read nowhere else.
+
+Release 1.2
+-----------
+
+Release 1.2 is verified on the patched copy (Functional ECO of release 1.2,
+Patch). The function group of the sign-off command runs on the ECO's
+configuration, which names the copy's RTL and testbench::
+
+   signoff run signoff/pkda_step_limit.toml --only lock,design,bench,coverage,mutants --out build/function
+
+The patched testbench keeps the twelve runs above and adds the cases of the
+step limit to ``far``, ``step``, ``regs`` and ``resets``. The own checks that
+read the RTL (``xcheck_rtl``, ``clock_phase_rtl`` and ``analysis``) read the
+patched copy, and those on the netlist and the final layout read the ECO's
+layout. Utilization and the floorplan check stay on the placed design of
+release 1.1, which the ECO does not change.
+
+The patched model writes ten cases of the step limit beside the seven of
+release 1.1: ``analysis_step_limit_plus``, ``_minus``, ``_wrap_minus``,
+``_wrap_minus_at``, ``_wrap_plus``, ``_wrap_plus_at``, ``_at``, ``_below``,
+``_zero`` and ``_frozen``. Each case sets ``STEP_LIMIT``, and the analysis
+comparison also checks the latched limit, the step, whether the selected
+step was limited, the new target and ``FLAGS`` bit 5. The seven cases of
+release 1.1 run at the reset value of ``STEP_LIMIT``, where no step is
+limited and bit 5 must stay 0.
+
+The bench figures and the coverage and mutant figures above are those of
+release 1.1. The run record of release 1.2 gives those of the patched design.
 
 What is not verified
 --------------------

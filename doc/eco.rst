@@ -1,0 +1,290 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 adds the step limit (Interface, Register map, and Harmonic
+analyzer, Steering) to the signed-off layout of release 1.1 as a functional
+ECO. The routed database of release 1.1 is the start. New cells go into free
+sites, only the ECO's nets are routed, and the outline, the pins, the
+place of every existing cell, the clock trees and the scan chains stay as
+release 1.1 has them. The chip therefore sees the same abstract, and the
+release needs no new floorplan, tree or chain file.
+
+Frozen base
+-----------
+
+The RTL, constraints, testbench and layout scripts of release 1.1 are not
+changed, so ``make`` rebuilds the routed database of release 1.1 exactly, in
+``build/pkda/``, with the figures of the release 1.1 run. The lock check
+compares ``rtl/``, ``constraints/``, ``tb/``, ``tests/cases/realtime_*.txt``
+and the limits files of both configurations with their locked copies. The
+ECO is kept in separate files and edits no script of the base.
+
+Note that the timing repair of the base flow (Floorplan, ECO) is a different
+step. It belongs to the base and runs before the functional ECO.
+
+Patch
+-----
+
+The changes to the RTL, the reference model, the testbench and the test
+cases are one patch in ``eco/``. ``make`` copies ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` to ``build/pkda/eco/source/`` and applies the patch
+there, so the project's copies stay equal to the locked ones. The patched
+testbench is the locked testbench plus the cases of the new register, and its
+diff shows what changed. ``eco/design.json`` names the copy's RTL and
+testbench for the sign-off command.
+
+The sign-off command accepts at most twelve bench runs and 40 s for all of
+them, and release 1.1 already has twelve. The new cases therefore join the
+existing runs: the loop's cases go into ``far`` and ``step``, and the register
+and reset cases into ``regs`` and ``resets``.
+
+Changed logic
+-------------
+
+The ECO adds 28 registers. Their values and reset states are those of the
+Interface and Harmonic analyzer chapters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Module
+     - Clock
+   * - ``step_limit``, the ``STEP_LIMIT`` register
+     - 12
+     - ``pkda_regs``
+     - ``clk_q``, ungated
+   * - ``step_limit_latched``, latched at capture with ``LOOP_GAIN``
+     - 12
+     - ``pkda_analyzer``
+     - ``clk_q`` behind ``u_settings_gate``
+   * - ``step_direct_limited``, ``step_plus_limited``,
+       ``step_minus_limited``
+     - 3
+     - ``pkda_analyzer``
+     - ``clk_q`` behind ``u_step_gate``
+   * - ``step_limited_flag``, ``FLAGS`` bit 5
+     - 1
+     - ``pkda_analyzer``
+     - ``clk_q``, ungated
+
+``STEP_LIMIT`` is control and stays on the ungated tree. Its latched copy
+and the three limited-step bits load on the same edges as the settings
+and step registers beside them, so they join those gates and add no gate.
+The flag is cleared by ``CLEAR_COUNTS`` and stays ungated for the reason
+that keeps cleared registers ungated (Clocks and resets, Clock gating).
+
+Two groups of existing registers get new input logic, 53 bits in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - New input logic
+   * - ``u_analyzer.step_direct[13:0]``, ``u_analyzer.step_plus[12:0]``,
+       ``u_analyzer.step_minus[13:0]``
+     - 41
+     - the step limited to ``STEP_LIMIT``
+   * - ``u_regs.access_rdata[11:0]``
+     - 12
+     - ``STEP_LIMIT`` and ``FLAGS`` bit 5 joined by an OR in the register
+       read branch
+
+``step_plus[13]`` stays low in both releases, and bits [15:12] of the read
+data gain nothing. Both new addresses read 0 in release 1.1, so the OR leaves
+the other reads as they were. Every other register keeps its input logic.
+
+The patched analyzer keeps the whole steps of release 1.1 (``direct_whole``,
+``plus_whole`` and ``minus_whole``) and, where the shifted magnitude is above
+the latched limit, selects the limit with the step's sign in their place.
+Each step register therefore gains a comparator, and a multiplexer between
+its old input logic and its D input, so in the step path the ECO adds logic
+and removes none.
+
+Scan
+----
+
+The 28 new registers are plain flops and are left off the scan chains,
+because stitching them in would change the chains that they join and reroute
+scan nets across the frozen placement. The chains, their order and lengths,
+and the chain file stay those of release 1.1, so the chain file stays valid
+for shifting. In shift mode the new flops are clocked from the ``clk_smp`` pin
+like their neighbours and load their functional inputs, so a pattern can
+neither set nor read them.
+
+The test patterns of release 1.1 no longer hold for capture. The 53 scan
+flops of the Changed logic section capture values that depend on the 28 new
+flops, so the expected responses of release 1.1 no longer hold for them. The capture
+patterns must be generated again from the netlist of release 1.2, with the
+28 flops as unknown sources, which masks the captures that depend on them.
+Logic that only the new flops observe, such as the write enable of
+``STEP_LIMIT`` and the set and clear of ``FLAGS`` bit 5, is not covered by
+the scan test (Integration, Scan).
+
+ECO stage
+---------
+
+The ECO stage is a separate script in ``flow/``, run by ``make`` on the
+final database of release 1.1. It writes its database, DEF, GDS and netlist
+as a new layout in ``build/pkda/eco/`` and leaves the base's files as they
+are. The stage takes these steps.
+
+1. Synthesize the patched RTL with the synthesis settings of release 1.1.
+2. Match the two netlists. Registers, ports and macro pins keep their names
+   through synthesis, but gates and nets do not. Each register's fan-in cone
+   is therefore traced from the register outputs, ports and macro outputs
+   that feed it and compared by structure with the cone of the same register
+   in the base. A register of the base that has no register of the same name
+   in the patched netlist stops the stage, because the match rests on those
+   names. The stage also stops when the registers whose input logic changed
+   differ from the 53 of the Changed logic section.
+3. Copy the cones of the new and changed registers into the database, and
+   connect their inputs to the existing nets of the same register outputs.
+   Cells of an old cone that then drive nothing are removed, and each one is
+   named under ``except`` in the ``[frozen]`` table with its reason.
+4. Lock every existing cell, and place the new cells in free sites near
+   their fan-in and fan-out. No existing cell moves.
+5. Connect each new clock pin to an existing leaf of its own tree (the
+   ungated ``clk_q`` tree, the subtree of ``u_settings_gate`` or that of
+   ``u_step_gate``). At most two new sinks join any one leaf. The flop is
+   placed within the spread of that leaf's existing sinks, so the leaf's
+   delay changes by its added load only. No cell is added to a tree.
+6. Route only the ECO's nets: the new nets and the existing nets whose pins
+   changed, the clock leaf and reset nets that gain a sink included.
+   Every other net is written from the base's DEF as special wiring, which the
+   router holds, and the new routes are then spliced back into the base's
+   routing.
+7. Repair antennas on the ECO's nets and fill the rows again.
+8. Compare the wiring of each net with the base, list the nets that were
+   rerouted, and fail if one outside the ECO's own list is among them.
+
+A repair of a new path sizes or buffers the ECO's own cells. Every existing
+cell that the stage removes or resizes is named in its report with the
+reason.
+
+Untouched nets are held because the router, left to itself, also moves
+neighbouring wires and clock trunks. In the run that the ECO stage run
+record describes, it rewired two clock nets that the repair had not touched.
+With the clock trees frozen the trim step cannot centre a tree again, and
+``clk_smp`` sinks sit 0.043 ns inside both bounds of their window in release
+1.1.
+
+Clock trees
+-----------
+
+The ECO's layout must meet the rules of the Clocks and resets chapter
+(Insertion delay) for each clock at the slow and fast corners, with the new
+sinks counted. The window of 2.6 to 2.8 ns for every sink and the mean
+within 0.05 ns of 2.7 ns at the slow corner apply to ``clk_smp`` and
+``clk_cfg`` only. ``clk_half`` and ``clk_q`` are held to at most 3.2 ns,
+and release 1.1 already has sinks of both at 2.81 ns. Skew must stay at most
+0.6 ns within each domain and at most 0.5 ns with the derate on each crossing
+among the three synchronous clocks. ``make clock_report_slow`` and
+``clock_report_fast`` measure these on the ECO's layout.
+
+Sign-off configuration
+----------------------
+
+``signoff/pkda_step_limit.toml`` is run from the project's root, as the
+base's configuration is. It includes the locked
+``signoff/pkda_step_limit.limits.toml``, which holds the block's limits
+unchanged, and names ``eco/design.json``, the ECO's synthesized netlist and
+its DEF and GDS. Its ``[frozen]`` table compares the ECO's layout with its
+start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[frozen]``
+     - Setting
+   * - ``start``
+     - the final layout of release 1.1
+   * - ``keep``
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+       ``clock_tree``
+   * - ``except``
+     - the 28 added flops, which are new sinks of their trees, and every
+       existing cell that the stage removes, each with its reason
+
+The ECO's targets stand in the configuration as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most twice the patch's own estimate below
+   * - ``power_mw``
+     - at most 23.0 mW on the workload run
+
+The patch's estimate of added cells, and how it was made:
+
+ESTIMATE
+
+The sign-off command also reports the cells removed and resized and the nets
+rerouted.
+
+Equivalence
+-----------
+
+The ECO's final netlist is proved equal to the patched RTL three times:
+by the sign-off command's ``equiv`` check against the ECO's synthesized
+netlist, by its ``rtl`` check against the patched RTL, and by the project's
+own equivalence job, which proves the final netlist against the patched RTL
+with the scan enable held low. The proof of the frozen design's placed
+netlist in CI stays as it is.
+
+CI
+--
+
+CI splits its work between the two configurations. The released design is
+the ECO's, so its testbench, coverage and mutants run there, while the flow
+runs on the frozen design that the ECO starts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Configuration
+     - Contents
+   * - lock check
+     - both
+     - the frozen RTL, constraints and testbench, the real-time cases and
+       both limits files against their locked copies
+   * - function group
+     - ``pkda_step_limit``
+     - design, bench, coverage and mutants on the patched copy
+   * - flow
+     - ``pkda``
+     - synthesis and layout through global placement
+   * - equivalence
+     - ``pkda``
+     - the placed netlist against the frozen RTL
+   * - layout checks
+     - ``pkda``
+     - placement, macros and power grid of the placed design
+   * - early sign-off
+     - ``pkda``
+     - ``signoff run --early`` on the placed DEF
+   * - floorplan check
+     - ``pkda``
+     - ``make flow_check`` on the placed design
+
+The base's function group is not repeated, because its mutants alone took
+857 to 1,396 s in the release 1.1 runs and a second group would take CI past
+its aim of 20 minutes. The run record of release 1.2 gives CI's measured
+time.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone with an empty build folder rebuilds the
+release 1.1 database from the frozen sources, applies the patch, runs the ECO
+stage, and runs the sign-off command on ``signoff/pkda_step_limit.toml`` and
+every own check on the ECO's layout. You then run ``signoff run
+signoff/pkda_step_limit.toml --release`` on the same build.
