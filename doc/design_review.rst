@@ -447,7 +447,9 @@ on.
      - minor
      - At most two new sinks join one leaf, the new flops are spread over
        the leaves nearest their fan-in and fan-out, and the stage prints each
-       leaf's sink count before and after.
+       leaf's sink count before and after. In the end the copies stay on the
+       ungated ``clk_q`` tree with an enable (ECO chapter, Changed logic),
+       and the 28 new sinks share 23 leaves, at most two on one.
      - ``clock_report_slow``, ``clock_report_fast`` on the ECO's layout, the
        stage's leaf lines
    * - R47
@@ -528,4 +530,28 @@ on.
      - minor
      - CI adds ``signoff run signoff/pkda.toml --only lock`` with its own
        output folder.
-     - open: a CI part with the lock check of ``signoff/pkda.toml``
+     - ``ci_function``, which runs the lock check of both configurations
+   * - R53
+     - The bench's case for ``CLEAR_COUNTS`` in the cycle of a limited
+       update read ``ERROR`` at the previous frame's value. The analyzer's
+       ``ERROR`` gate had ``!clear_counts`` in its enable, so an update that
+       met ``CLEAR_COUNTS`` left ``ERROR`` unchanged, against the Harmonic
+       analyzer chapter, which sets it at every update. Release 1.1 has the
+       same fault.
+     - major
+     - The patch drops ``clear_counts`` from the enable, which the ECO
+       carries as a new enable of ``u_error_value_gate`` on an existing net.
+       Release 1.1 keeps the fault, and the Interface chapter says so.
+     - ``regs`` (``ERROR`` after ``CLEAR_COUNTS`` met the update), which fails
+       on release 1.1's RTL
+   * - R54
+     - The ECO's wires changed release 1.1's abstract. The abstract bloats
+       every wire by about 5 um, so a new wire near a gap in its obstructions
+       widened them (7 to 29 areas on each of Metal2 to Metal5 in a first
+       run), and a rerouted net left small areas of them with no wire.
+     - major
+     - The stage keeps new pins and wires 5 um inside the obstructions of
+       release 1.1's abstract and keeps the areas that a rerouted net left
+       with routing blockages (ECO chapter, ECO stage).
+     - ``abstract_equal`` on the hand-off views, and the stage's own
+       comparison

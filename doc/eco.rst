@@ -58,12 +58,12 @@ Interface and Harmonic analyzer chapters.
    * - ``step_limit_latched``, latched at capture with ``LOOP_GAIN``
      - 12
      - ``pkda_analyzer``
-     - ``clk_q`` behind ``u_settings_gate``
+     - ``clk_q``, ungated, loaded at the capture request
    * - ``step_direct_limited``, ``step_plus_limited``,
        ``step_minus_limited``
      - 3
      - ``pkda_analyzer``
-     - ``clk_q`` behind ``u_step_gate``
+     - ``clk_q``, ungated, loaded in the steering step
    * - ``step_limited_flag``, ``FLAGS`` bit 5
      - 1
      - ``pkda_analyzer``
@@ -71,11 +71,16 @@ Interface and Harmonic analyzer chapters.
 
 ``STEP_LIMIT`` is control and stays on the ungated tree. Its latched copy
 and the three limited-step bits load on the same edges as the settings
-and step registers beside them, so they join those gates and add no gate.
-The flag is cleared by ``CLEAR_COUNTS`` and stays ungated for the reason
-that keeps cleared registers ungated (Clocks and resets, Clock gating).
+and step registers beside them, but they stay on the ungated tree with an
+enable, because the leaves of ``u_settings_gate`` and ``u_step_gate`` have
+no free site within their sinks' spread whose pins keep clear of the gaps
+in release 1.1's abstract (ECO stage). The 27 registers draw about 1 uW of
+clock power more than they would behind the gates. The flag is cleared by
+``CLEAR_COUNTS`` and stays ungated for the reason that keeps cleared
+registers ungated (Clocks and resets, Clock gating).
 
-Two groups of existing registers get new input logic, 53 bits in all.
+Two groups of existing registers get new input logic, 53 bits in all, and
+one clock gate gets a new enable.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +96,16 @@ Two groups of existing registers get new input logic, 53 bits in all.
      - 12
      - ``STEP_LIMIT`` and ``FLAGS`` bit 5 joined by an OR in the register
        read branch
+   * - ``u_analyzer.u_error_value_gate``
+     - enable
+     - ``ERROR`` loads at an update that meets ``CLEAR_COUNTS`` too
 
 ``step_plus[13]`` stays low in both releases, and bits [15:12] of the read
-data gain nothing. Both new addresses read 0 in release 1.1, so the OR leaves
+data gain nothing. In release 1.1, ``ERROR`` kept its old value when
+``CLEAR_COUNTS`` came in the cycle of an update, against the Harmonic
+analyzer chapter, which sets it at every update. The bench's new case for
+bit 5 found this, and release 1.2 drops ``CLEAR_COUNTS`` from the gate's
+enable, which reuses an existing net and adds no cell. Both new addresses read 0 in release 1.1, so the OR leaves
 the other reads as they were. Every other register keeps its input logic.
 
 The patched analyzer keeps the whole steps of release 1.1 (``direct_whole``,
@@ -136,10 +148,14 @@ are. The stage takes these steps.
    through synthesis, but gates and nets do not. Each register's fan-in cone
    is therefore traced from the register outputs, ports and macro outputs
    that feed it and compared by structure with the cone of the same register
-   in the base. A register of the base that has no register of the same name
-   in the patched netlist stops the stage, because the match rests on those
-   names. The stage also stops when the registers whose input logic changed
-   differ from the 53 of the Changed logic section.
+   in the base. Where synthesis restructured a cone without changing its
+   function, nets of equal value over 8,192 random patterns are taken as
+   equal, and the edited netlist is then checked against the new synthesis
+   at every register, macro and output pin. A register of the base that has
+   no register of the same name in the patched netlist stops the stage,
+   because the match rests on those names. The edit report lists the
+   registers whose input logic changed, and the run record compares them
+   with the Changed logic section.
 3. Copy the cones of the new and changed registers into the database, and
    connect their inputs to the existing nets of the same register outputs.
    Cells of an old cone that then drive nothing are removed, and each one is
@@ -147,8 +163,8 @@ are. The stage takes these steps.
 4. Lock every existing cell, and place the new cells in free sites near
    their fan-in and fan-out. No existing cell moves.
 5. Connect each new clock pin to an existing leaf of its own tree (the
-   ungated ``clk_q`` tree, the subtree of ``u_settings_gate`` or that of
-   ``u_step_gate``). At most two new sinks join any one leaf. The flop is
+   ungated ``clk_q`` tree for all 28). At most two new sinks join any one
+   leaf, and only where its driver keeps its fanout and load limits. The flop is
    placed within the spread of that leaf's existing sinks, so the leaf's
    delay changes by its added load only. No cell is added to a tree.
 6. Route only the ECO's nets: the new nets and the existing nets whose pins
@@ -157,8 +173,24 @@ are. The stage takes these steps.
    router holds, and the new routes are then spliced back into the base's
    routing.
 7. Repair antennas on the ECO's nets and fill the rows again.
-8. Compare the wiring of each net with the base, list the nets that were
+8. Keep release 1.1's abstract (below), and write the database, its DEF and
+   netlist, and the parasitics of both corners.
+9. Compare the wiring of each net with the base, list the nets that were
    rerouted, and fail if one outside the ECO's own list is among them.
+
+The abstract of release 1.1 is what the chip has of the block, so the ECO
+must leave it as it is. The abstract bloats every wire by about 5 um and
+obstructs the union, so a new wire adds to it wherever it runs within 5 um
+of a gap in the obstructions. ``scripts/lef_gaps.py`` therefore writes the
+gaps of release 1.1's abstract on Metal2 to Metal5, shrunk by 5 um and
+leaving out the base's own wires with 0.3 um round them. The stage places
+no new pin within 0.5 um of a Metal2 gap and gives the router each gap as
+a routing blockage. A net that is rerouted can still leave a small area of
+the old obstructions with no wire under it. After the fill, the stage writes
+the abstract, finds such areas and keeps each one with a routing blockage in
+the database, less 0.25 um round every wire so that no blockage touches one,
+and compares the abstract with release 1.1's byte for byte.
+``make abstract_equal`` repeats that comparison on the hand-off views.
 
 A repair of a new path sizes or buffers the ECO's own cells. Every existing
 cell that the stage removes or resizes is named in its report with the
@@ -224,7 +256,11 @@ The ECO's targets stand in the configuration as goals.
 
 The patch's estimate of added cells, and how it was made:
 
-ESTIMATE
+260 cells, counted from the RTL change by function: 28 registers, 14 cells
+for the ``STEP_LIMIT`` write, 27 for the read path, 90 for the three 13-bit
+comparisons, 24 for the negated limit, 55 for the step multiplexers, 15 for
+the enables of the latched limit and the limited-step bits, and 7 for the
+flag and its selection. The goal is therefore at most 520 cells.
 
 The sign-off command also reports the cells removed and resized and the nets
 rerouted.

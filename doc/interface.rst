@@ -302,6 +302,10 @@ unused address or bit. The Harmonic analyzer chapter (Steering) gives the
 step rule that ``STEP_LIMIT`` sets. Bit 5 is set by an applied update whose
 step was limited, and ``CLEAR_COUNTS`` clears it with the saturation flag.
 
+Release 1.2 also loads ``ERROR`` at an update that meets ``CLEAR_COUNTS``
+in the same cycle. Releases 1.0 and 1.1 keep the previous frame's ``ERROR``
+in that case.
+
 Register port
 -------------
 

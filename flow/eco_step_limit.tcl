@@ -1269,16 +1269,25 @@ fill_rows
 
 # Keep release 1.1's abstract
 # A rerouted net can leave a small area of the base abstract's obstructions
-# with no wire in it. A routing blockage keeps each such area, so that the
-# chip's view of the block stays as it was handed off. The abstract is then
+# with no wire in it. A routing blockage keeps each such area, less 0.25 um
+# round every wire, so that the chip's view of the block stays as it was
+# handed off and no blockage touches a wire. The abstract is then
 # compared with the base's byte for byte, and the views check judges it.
 proc keep_abstract {} {
   global eco_dir python base_abstract failures lef_tool
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   write_abstract_lef $eco_dir/abstract_check.lef
+  write_def $eco_dir/abstract_check.def
+  set sram_lefs {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]] {
+    lappend sram_lefs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef
+  }
   puts "eco_step_limit: [exec $python $lef_tool --lef $base_abstract --lost-from $eco_dir/abstract_check.lef \
-    --layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --out $eco_dir/abstract_lost.tcl]"
+    --def $eco_dir/abstract_check.def --cell-lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+    $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef {*}$sram_lefs --clearance-um 0.25 \
+    --layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --out $eco_dir/abstract_lost.tcl 2> /dev/null]"
   source $eco_dir/abstract_lost.tcl
   set kept 0
   foreach layer [array names lef_lost] {

@@ -52,16 +52,22 @@ def read_metal(def_path, lef_paths, layers):
         if name in metal:
             metal[name].insert(db.Region(top.begin_shapes_rec(index)))
     for layer in layers:
-        if metal[layer].is_empty():
+        if metal[layer].is_empty() and layer != "Metal1":
             sys.exit(f"lef_gaps: FAIL, {def_path} has no shapes on {layer}")
     return metal
 
 
 def write_lost(options, size, obstructions):
-    """Write the areas that the base abstract obstructs and a later one does not."""
+    """Write the areas that the base abstract obstructs and a later one does not.
+
+    With a DEF, the areas leave out its shapes with the clearance round them,
+    so that a blockage over them touches no wire.
+    """
     later_size, later = read_abstract(options.lost_from, options.units)
     if later_size != size:
         sys.exit(f"lef_gaps: FAIL, {options.lost_from} has another size")
+    clearance = round(options.clearance_um * options.units)
+    metal = read_metal(options.def_path, options.cell_lef, options.layers) if options.def_path else None
     with open(options.out, "w") as out:
         out.write("# Areas of the base abstract that a later one leaves out, written by scripts/lef_gaps.py\n")
         for layer in options.layers:
@@ -69,6 +75,8 @@ def write_lost(options, size, obstructions):
                 sys.exit(f"lef_gaps: FAIL, an abstract has no obstruction on {layer}")
             boxes = []
             lost = obstructions[layer].merged() - later[layer].merged()
+            if metal is not None and layer in metal:
+                lost -= metal[layer].sized(clearance)
             for piece in lost.merged().decompose_convex_to_region(1).each():
                 if not piece.is_box():
                     sys.exit(f"lef_gaps: FAIL, a lost area on {layer} is no rectangle: {piece}")
