@@ -60,7 +60,7 @@ define step
 endef
 
 .PHONY: all synth place route gds views picture signoff ci clean versions $(LAYOUT_STEPS:%=step_%) place_export \
-  final_export flow_check ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+  final_export flow_check ci_function ci_function_base ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 all: gds views eco
 
@@ -376,7 +376,7 @@ abstract_equal: eco_views
 
 # ECO netlist against the patched RTL
 equivalence: eco_export
-	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,$(call equivalence,$(ECO)/final.v,$(CHECKS)/$@,1,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)))
+	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(ECO)/final.v,$(CHECKS)/$@,1,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)))
 
 # Floorplan and scan targets on the placed design
 flow_check: place
@@ -534,12 +534,14 @@ signoff: eco place_export
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
-# The function group judges the released design, the ECO's patched copy. The
-# frozen sources of release 1.1 are compared with the lock in both
-# configurations.
+# The function group judges the released design, the ECO's patched copy, and
+# then the frozen design of release 1.1, which CI's time aim leaves room for.
+# Both compare the frozen sources with the lock.
 ci_function: eco_source
-	signoff run $(SIGNOFF_CONFIG) --only lock --out $(CI_OUT)/lock
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci_function_base:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_base
 
 ci_flow: place
 
@@ -554,7 +556,7 @@ ci_layout: ci_flow
 
 ci_flow_check: flow_check
 
-CI_PARTS := ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+CI_PARTS := ci_function ci_function_base ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \

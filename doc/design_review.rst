@@ -530,7 +530,8 @@ on.
      - minor
      - CI adds ``signoff run signoff/pkda.toml --only lock`` with its own
        output folder.
-     - ``ci_function``, which runs the lock check of both configurations
+     - ``ci_function`` and ``ci_function_base``, which run the lock check of
+       the two configurations
    * - R53
      - The bench's case for ``CLEAR_COUNTS`` in the cycle of a limited
        update read ``ERROR`` at the previous frame's value. The analyzer's

@@ -548,6 +548,28 @@ limited and bit 5 must stay 0.
 The bench figures and the coverage and mutant figures above are those of
 release 1.1. The run record of release 1.2 gives those of the patched design.
 
+The sign-off command's draw of mutants put none into the new logic. A draw
+of 45 mutants of the new lines, run by hand on copies of the patched RTL,
+caught 35. Three change nothing that any input can show: the reset value of
+the latched limit, that of a limited-step bit, and the limited-step bits'
+enable stuck at 1. Seven survive, each for want of one more update in the
+testbench, and stay open:
+
+- ``>`` turned to ``>=`` on the direct step, or on the wrap-plus step: an
+  update exactly at the limit with no wrap, and one on the wrap-plus step.
+- The direct step taking the negative limit for a positive step, and its
+  limited bit stuck at 0: a positive step above a non-zero limit with bit 5
+  read.
+- The wrap-plus step taking the negative limit, and its flag taken from the
+  direct step: a limit between 736 and 3,360 on the wrap-plus update.
+- Bit 5 set by an update that is not applied: a limited update discarded by
+  a ``DELAY_SET`` write in its cycle.
+
+The review rows R47 to R49 name three more cases that are still open: a
+write of 0x1000 to 0x0D, a ``STEP_LIMIT`` write moved over the cycles round
+a capture request, and an update with the target outside the bounds at
+``STEP_LIMIT`` 1.
+
 What is not verified
 --------------------
 
