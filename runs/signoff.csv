@@ -17,3 +17,21 @@ pkda,snapshot_mac_work,65536
 pkda,synth_cells,33270
 pkda,timed_endpoints,20210
 pkda,wire_length_um,1.97542e+06
+pkda_step_limit,bench_adc_to_dac_cycles,13
+pkda_step_limit,bench_lag_macs,8
+pkda_step_limit,bench_snapshot_cycles,8192
+pkda_step_limit,bench_update_cycles,33000
+pkda_step_limit,cell_area_um2,620953
+pkda_step_limit,core_area_um2,1.70066e+06
+pkda_step_limit,die_area_um2,1.74169e+06
+pkda_step_limit,excepted_endpoints,491
+pkda_step_limit,exceptions,17
+pkda_step_limit,hold_slack_ns,0.053489
+pkda_step_limit,max_delays_ns,66.04
+pkda_step_limit,period_ns,8.68
+pkda_step_limit,power_mw,22.7431
+pkda_step_limit,setup_slack_ns,1.79602
+pkda_step_limit,snapshot_mac_work,65536
+pkda_step_limit,synth_cells,33262
+pkda_step_limit,timed_endpoints,20292
+pkda_step_limit,wire_length_um,2.0153e+06
