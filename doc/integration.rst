@@ -13,18 +13,23 @@ Release 1.2
 Release 1.2 adds one register, ``STEP_LIMIT`` at 0x0D, and bit 5 of
 ``FLAGS`` (Interface, Register map). It is made as an ECO on the routed
 layout of release 1.1, so the block has no new pin, and its outline, pins,
-keep-out, obstructions and supply stripes are those of release 1.1. The
-abstract ``pkda.lef`` equals that of release 1.1, and the block's
-constraints and scan chains are unchanged. At its reset value the register
-limits no step, so software that never writes 0x0D sees the loop of release
-1.1.
+keep-out and supply stripes are those of release 1.1. The constraints and
+scan chains are unchanged. At its reset value the register limits no step,
+so software that never writes 0x0D sees the loop of release 1.1. Release 1.2
+also loads ``ERROR`` at an update that meets ``CLEAR_COUNTS`` (Interface,
+Register map).
 
-The GDS, netlist, parasitics and timing models are written again from the
-ECO's layout, and you take those of release 1.2 with the abstract of either
-release. The 28 registers that the ECO adds are not on the scan chains, so
-the chain file of release 1.1 stays valid for shifting, but the capture
-patterns must be generated again from the netlist of release 1.2 (Scan). The
-figures in this chapter come from the release 1.1 run.
+The GDS, abstract, netlist, parasitics and timing models are written again
+from the ECO's layout. The abstract ``pkda.lef`` differs from release 1.1's
+in one place only: one Metal3 obstruction is 5 nm larger over 0.48 um at
+x 889.295 to 889.775 um, y 172.095 um, where a new via replaces the end of an
+old wire. Take the abstract of release 1.2 with its other views. The 28
+registers that the ECO adds are not on the scan chains, so the chain file of
+release 1.1 stays valid for shifting, but the capture patterns must be
+generated again from the netlist of release 1.2 (Scan). The figures in this
+chapter come from the release 1.1 run, and the run record of release 1.2
+gives those of the ECO's layout, which differ by at most 0.06 mW and
+0.01 ns.
 
 Outline, keep-out and obstructions
 ----------------------------------

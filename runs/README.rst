@@ -122,3 +122,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 616,954 um2 of cells
      - Fresh clone, make signoff then --release; 22.685 mW against the 23.0 mW goal; every own check passes.
+   * - `Release 1.2 <release_1_2.rst>`_
+     - e203a7a (release 12ed6ae)
+     - SIGNOFF PASS and release bars, ECO on release 1.1
+     - +1.796
+     - 0.00
+     - +0.053
+     - none
+     - 0
+     - 620,953 um2 of cells
+     - Fresh clone, make signoff then --release; 349 cells added, 0 moved; 22.743 mW; abstract differs by a 5 nm sliver.
