@@ -27,7 +27,8 @@ after a fix of its Makefile line, commit 8a9ed4a. The run is recorded in
 [runs/release_1_2.rst](runs/release_1_2.rst), and every figure below comes
 from it. Release 1.2's sources and scripts are those of commit 12ed6ae,
 which differs from e203a7a by that fix, CI's parts, the pending row and
-documents; later commits change only documents and run records.
+documents; later commits change only documents, run records and the packages
+that CI installs.
 
 The earlier releases stay buildable from their commits: **release 1.1**,
 commit 18bd260 (clock gating, 22.7 mW), recorded in
