@@ -315,10 +315,10 @@ runs on the frozen design that the ECO starts from.
      - ``make flow_check`` on the placed design
 
 The base's function group runs too, because CI stays within its aim of 20
-minutes with both. Without it, ``.ci/run`` took 7 min 13 s on a fresh
-clone while a sign-off run shared the machine, of which the ECO's mutants
-took 373 s. The run record of release 1.2 gives the measured time with both
-groups.
+minutes with both: ``.ci/run`` on a fresh clone of the release took 9 min
+50 s on an idle machine, of which the two mutant checks took 283 and 251 s.
+Without the base's group it had taken 7 min 13 s while a sign-off run shared
+the machine.
 
 Release run
 -----------

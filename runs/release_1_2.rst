@@ -279,3 +279,14 @@ What failed or went unchecked
   to R49 name three bench cases still open (Verification, Release 1.2).
 - The figures of the Integration chapter other than the Release 1.2 section
   are those of release 1.1.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 606be75, with an empty build folder
+and nothing else running, ended ``ci: 7 passed, 0 failed`` in 9 min 50 s.
+It runs the function group on both configurations (mutants 283 s on the
+ECO's, 251 s on the base's) and the flow through placement, its
+equivalence proof, the early sign-off, the layout checks and the floorplan
+check on the frozen design. An earlier try of the same check failed because
+a stopped run had left files in the same build folder; it is not counted.
