@@ -29,6 +29,8 @@ ERROR_BITS = 14
 MAGNITUDE_SUM_BITS = 32
 ONE_TURN = 4096
 DELAY_LIMIT = 0xFEF
+STEP_LIMIT_RESET = 0xFEF
+HARMONICS_MAX = 128
 
 SAMPLE_MIN = -(1 << (SAMPLE_BITS - 1))
 SAMPLE_MAX = (1 << (SAMPLE_BITS - 1)) - 1
@@ -188,21 +190,31 @@ def fitted_error(weighted, squares, target_fraction):
 
 # Steering
 
-def steer(target, error, delay_min, delay_max, gain):
+def error_wrap(target, error, delay_min, delay_max):
     difference = target - error
     if difference < delay_min and difference + ONE_TURN <= delay_max:
-        wrap_turns = -1
-    elif difference > delay_max and difference - ONE_TURN >= delay_min:
-        wrap_turns = 1
-    else:
-        wrap_turns = 0
-    loop_error = error + wrap_turns * ONE_TURN
-    step = abs(loop_error) >> gain
-    if loop_error < 0:
-        step = -step
+        return -1
+    if difference > delay_max and difference - ONE_TURN >= delay_min:
+        return 1
+    return 0
+
+
+def limited_step(loop_error, gain, step_limit):
+    # Take no limit when step_limit is None, as releases 1.0 and 1.1 do
+    magnitude = abs(loop_error) >> gain
+    limited = step_limit is not None and magnitude > step_limit
+    if limited:
+        magnitude = step_limit
+    step = -magnitude if loop_error < 0 else magnitude
+    return step, limited
+
+
+def steer(target, error, delay_min, delay_max, gain, step_limit=STEP_LIMIT_RESET):
+    wrap_turns = error_wrap(target, error, delay_min, delay_max)
+    step, limited = limited_step(error + wrap_turns * ONE_TURN, gain, step_limit)
     moved = min(target - step, delay_max)
     moved = max(moved, delay_min)
-    return wrap_turns, step, moved
+    return wrap_turns, step, moved, limited
 
 
 # One frame of the analysis chain
@@ -240,6 +252,7 @@ def analyse(case):
     # Apply the skip rules in their order
     target = settings["delay_start"]
     error_register = 0
+    limited_flag = 0
     if squares == 0:
         result["outcome"] = "skip_denom"
     else:
@@ -247,7 +260,7 @@ def analyse(case):
         result["divide"] = (dividend, divisor, quotient)
         result["error"] = error
         result["steer"] = steer(target, error, settings["delay_min"], settings["delay_max"],
-                                settings["loop_gain"])
+                                settings["loop_gain"], settings.get("step_limit", STEP_LIMIT_RESET))
         error_register = error
         if magnitude_sum < settings["mag_threshold"]:
             result["outcome"] = "skip_mag"
@@ -256,8 +269,10 @@ def analyse(case):
         else:
             result["outcome"] = "update"
             target = result["steer"][2]
+            limited_flag = int(result["steer"][3])
     result["target_after"] = target
     result["error_after"] = error_register
+    result["limited_flag_after"] = limited_flag
     return result
 
 
@@ -310,6 +325,15 @@ def settings_of(**values):
     return settings
 
 
+def limit_from_step(case, offset):
+    # Set STEP_LIMIT from the unlimited step of the same frame
+    settings = case["settings"]
+    settings["step_limit"] = None
+    step = analyse(case)["steer"][1]
+    settings["step_limit"] = abs(step) + offset
+    return case
+
+
 CASES = [
     ("lock", "lock near zero error: kicker lag 37.3 samples, target 37 samples, error about 5/16 sample",
      lambda: make_case(11, 48, 37.3, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0))),
@@ -334,10 +358,52 @@ CASES = [
     ("limits", "limits crossed: DELAY_MIN 0x800 above DELAY_MAX 0x400, so the new target is DELAY_MIN",
      lambda: make_case(53, 48, 37.3, 0.9, settings_of(target_lag=0x250, delay_start=0x600,
                                                       delay_min=0x800, delay_max=0x400))),
+    ("step_limit_plus", "positive error above STEP_LIMIT: kicker lag 45.4 samples, target 37 samples,"
+     " LOOP_GAIN 0, so the step of +134 is limited to +0x020",
+     lambda: make_case(61, 48, 45.4, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0, loop_gain=0,
+                                                      step_limit=0x020))),
+    ("step_limit_minus", "negative error above STEP_LIMIT: kicker lag 29.7 samples, target 37 samples,"
+     " LOOP_GAIN 1, so the step of -58 is limited to -0x010",
+     lambda: make_case(67, 48, 29.7, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0, loop_gain=1,
+                                                      step_limit=0x010))),
+    ("step_limit_wrap_minus", "wrapped step limited: the far case's error of +56 samples wraps to -200 samples,"
+     " and at LOOP_GAIN 0 the step of -3200 is limited to -0x400, while E alone would be within the limit",
+     lambda: make_case(71, 32, 10.0, 1.1, settings_of(harm_last=32, target_lag=0xD20, delay_start=0x000,
+                                                      delay_max=0xFE0, loop_gain=0, step_limit=0x400))),
+    ("step_limit_wrap_minus_at", "wrapped step at STEP_LIMIT: the error of +56 samples wraps to -200 samples,"
+     " and at LOOP_GAIN 0 the step of -3200 equals STEP_LIMIT, so it is taken whole and FLAGS bit 5 stays 0,"
+     " while E + 4096 would be limited",
+     lambda: limit_from_step(make_case(101, 32, 10.0, 1.1, settings_of(harm_last=32, target_lag=0xD20,
+                                                                       delay_start=0x000, delay_max=0xFE0,
+                                                                       loop_gain=0)), 0)),
+    ("step_limit_wrap_plus", "wrapped step limited the other way: the error of -32 samples wraps to +224"
+     " samples, and at LOOP_GAIN 2 the step of +896 is limited to +0x100",
+     lambda: make_case(73, 32, 10.0, 1.0, settings_of(harm_last=32, target_lag=0x2A0, delay_start=0xF00,
+                                                      loop_gain=2, step_limit=0x100))),
+    ("step_limit_wrap_plus_at", "wrapped step at STEP_LIMIT the other way: the error of -32 samples wraps"
+     " to +224 samples, and at LOOP_GAIN 2 the step of +896 equals STEP_LIMIT, so it is taken whole and"
+     " FLAGS bit 5 stays 0, while E - 4096 would be limited",
+     lambda: limit_from_step(make_case(103, 32, 10.0, 1.0, settings_of(harm_last=32, target_lag=0x2A0,
+                                                                       delay_start=0xF00, loop_gain=2)), 0)),
+    ("step_limit_at", "STEP_LIMIT equal to the shifted magnitude of a negative error at LOOP_GAIN 0,"
+     " so the whole step is taken and FLAGS bit 5 stays 0",
+     lambda: limit_from_step(make_case(83, 48, 31.6, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0,
+                                                                      loop_gain=0)), 0)),
+    ("step_limit_below", "STEP_LIMIT one below the shifted magnitude of a positive error at LOOP_GAIN 0,"
+     " so the step is one short and FLAGS bit 5 is set",
+     lambda: limit_from_step(make_case(89, 48, 40.2, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0,
+                                                                      loop_gain=0)), -1)),
+    ("step_limit_zero", "STEP_LIMIT 0: the update applies a zero step, is counted and leaves D in place",
+     lambda: make_case(79, 48, 45.4, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0, loop_gain=0,
+                                                      step_limit=0x000))),
+    ("step_limit_frozen", "steering frozen with the step limited: no update is applied, so FLAGS bit 5"
+     " stays 0",
+     lambda: make_case(97, 48, 45.4, 0.9, settings_of(target_lag=0x250, delay_start=0x3A0, loop_gain=0,
+                                                      step_limit=0x020, steer_enable=0))),
 ]
 
 SETTING_ORDER = ("harm_first", "harm_last", "target_lag", "window_shift", "loop_gain", "mag_threshold",
-                 "delay_min", "delay_max", "delay_start", "steer_enable")
+                 "delay_min", "delay_max", "delay_start", "steer_enable", "step_limit")
 
 
 # Case files
@@ -361,14 +427,23 @@ FORMAT = [
     "outcome update|skip_denom|skip_mag|frozen TARGET ERROR: D and the ERROR register after U.",
 ]
 
+# Only the cases that set STEP_LIMIT carry these lines, so the earlier cases keep their bytes.
+FORMAT_STEP_LIMIT = [
+    "setting step_limit L: STEP_LIMIT latched at the capture; a case without it runs at the reset value fef.",
+    "limited SELECTED FLAG: 1 if the step of the selected error was limited, and FLAGS bit 5 after U.",
+]
+
 
 def case_lines(name, note, case, result):
     settings = case["settings"]
     lines = ["// Generated by python3 model/analysis.py --write tests/cases, do not edit",
              "// %s" % note]
     lines += ["// " + line for line in FORMAT]
+    if "step_limit" in settings:
+        lines += ["// " + line for line in FORMAT_STEP_LIMIT]
     for key in SETTING_ORDER:
-        lines.append("setting %s %x" % (key, settings[key]))
+        if key in settings:
+            lines.append("setting %s %x" % (key, settings[key]))
     lines.append("rule %s" % ("add" if "initial" in case else "overwrite"))
     for n in range(SAMPLES):
         lines.append("sample %03x %s %s" % (n, hex_field(case["pickup"][n], 4), hex_field(case["kicker"][n], 4)))
@@ -392,10 +467,13 @@ def case_lines(name, note, case, result):
         dividend, divisor, quotient = result["divide"]
         lines.append("divide %s %s %s" % (hex_field(dividend, 10), hex_field(divisor, 6), hex_field(quotient, 10)))
         lines.append("error %s" % hex_field(result["error"], 4))
-        wrap_turns, step, steered = result["steer"]
+        wrap_turns, step, steered, limited = result["steer"]
         lines.append("steer %x %s %03x" % (wrap_turns & 15, hex_field(step, 4), steered))
     lines.append("outcome %s %03x %s" % (result["outcome"], result["target_after"],
                                          hex_field(result["error_after"], 4)))
+    if "step_limit" in settings:
+        limited = result["steer"][3] if "steer" in result else False
+        lines.append("limited %d %d" % (limited, result["limited_flag_after"]))
     return lines
 
 
@@ -409,6 +487,8 @@ def summary(name, case, result):
         text += ", step %d" % result["steer"][1]
         if result["steer"][0]:
             text += " after a wrap of %+d turn" % result["steer"][0]
+        if result["steer"][3]:
+            text += ", limited to STEP_LIMIT 0x%03X" % settings["step_limit"]
     text += ", %s, D 0x%03X to 0x%03X" % (result["outcome"], settings["delay_start"], result["target_after"])
     return text
 
@@ -452,13 +532,137 @@ def write_cases(folder):
             print("wrote %s, two expected values changed" % path)
 
 
+# Step limit at its reset value
+
+def fitted_error_range():
+    # Run the fit on the steepest unwrapped phases for every harmonic count and fraction
+    # Every unwrapped difference lies between -32768 and 32767, and the weights
+    # beyond any harmonic sum to a positive number, so these phases give the
+    # extremes of A. E is monotonic in A, so every E lies between the results.
+    low = high = 0
+    for count in range(2, HARMONICS_MAX + 1):
+        for slope in (-(1 << (PHASE_BITS - 1)), (1 << (PHASE_BITS - 1)) - 1, 0):
+            phases = [(slope * j) & ((1 << PHASE_BITS) - 1) for j in range(count)]
+            weighted, squares = fit_sums(unwrap(phases))
+            for fraction in range(16):
+                error = fitted_error(weighted, squares, fraction)[3]
+                low = min(low, error)
+                high = max(high, error)
+    return low, high
+
+
+def range_ends(cuts, top):
+    # Give both ends of each range of 0 to top that the cuts divide
+    ends = set()
+    start = 0
+    for last in list(cuts) + [top]:
+        first, last = max(start, 0), min(last, top)
+        if first <= last:
+            ends.update((first, last))
+        start = max(start, last + 1)
+    return sorted(ends)
+
+
+def wrap_witnesses(differences, delay_limit):
+    # Find limits that give each wrap for each difference D - E
+    # Step 1 compares the difference x with DELAY_MIN at x - 4096 and x + 1, and
+    # with DELAY_MAX at x and x + 4096. Each limit therefore falls into one of
+    # three ranges in which the wrap cannot change, and the ends of the ranges
+    # reach every wrap that any pair of limits gives.
+    witnesses = {-1: {}, 0: {}, 1: {}}
+    for difference in differences:
+        minimums = range_ends((difference - ONE_TURN, difference), delay_limit)
+        maximums = range_ends((difference - 1, difference + ONE_TURN - 1), delay_limit)
+        for delay_min in minimums:
+            for delay_max in maximums:
+                turns = error_wrap(difference, 0, delay_min, delay_max)
+                witnesses[turns].setdefault(difference, (delay_min, delay_max))
+    return witnesses
+
+
+def check_step_limit(step_limit, delay_limit):
+    print("step limit: STEP_LIMIT 0x%03X, targets and limits 0 to 0x%03X, LOOP_GAIN 0 to 15"
+          % (step_limit, delay_limit))
+    low, high = fitted_error_range()
+    print("step limit: the fit gives E from %d to %d over 2 to %d harmonics and every fraction of TARGET_LAG"
+          % (low, high, HARMONICS_MAX))
+
+    # Find every wrap that some target and pair of limits gives each error
+    witnesses = wrap_witnesses(range(-high, delay_limit - low + 1), delay_limit)
+    reachable = []
+    for error in range(low, high + 1):
+        for turns in (-1, 0, 1):
+            found = witnesses[turns]
+            target = next((d for d in range(delay_limit + 1) if d - error in found), None)
+            if target is not None:
+                reachable.append((error, turns, target) + found[target - error])
+    for turns in (-1, 1):
+        errors = [error for error, wrapped, _, _, _ in reachable if wrapped == turns]
+        print("step limit: a wrap of %+d turn is reached for E from %d to %d" % (turns, min(errors), max(errors)))
+
+    # Compare the limited step and target with release 1.1's for every gain
+    # Step 2 reads only the wrapped error, the gain and the limit, so one target
+    # and pair of limits stands for all that give the same wrap.
+    checked = 0
+    largest = None
+    counterexamples = []
+    for error, turns, target, delay_min, delay_max in reachable:
+        for gain in range(16):
+            wrapped, step, moved, limited = steer(target, error, delay_min, delay_max, gain, step_limit)
+            _, step_before, moved_before, _ = steer(target, error, delay_min, delay_max, gain, None)
+            checked += 1
+            if wrapped != turns:
+                fail("step limit: wrap %d where %d was found for E %d" % (wrapped, turns, error))
+            magnitude = abs(error + turns * ONE_TURN) >> gain
+            if largest is None or magnitude > largest[0]:
+                largest = (magnitude, error, turns, target, delay_min, delay_max, gain)
+            if limited or step != step_before or moved != moved_before:
+                counterexamples.append("E %d, wrap %+d, D 0x%03X, DELAY_MIN 0x%03X, DELAY_MAX 0x%03X, LOOP_GAIN %d:"
+                                       " step %d and target 0x%03X, release 1.1 %d and 0x%03X"
+                                       % (error, turns, target, delay_min, delay_max, gain, step, moved,
+                                          step_before, moved_before))
+    magnitude, error, turns, target, delay_min, delay_max, gain = largest
+    print("step limit: largest shifted magnitude %d (0x%03X) at E %d, wrap %+d, D 0x%03X, DELAY_MIN 0x%03X,"
+          " DELAY_MAX 0x%03X, LOOP_GAIN %d" % (magnitude, magnitude, error, turns, target, delay_min, delay_max, gain))
+    for line in counterexamples[:5]:
+        print("step limit: counterexample %s" % line)
+    if counterexamples:
+        print("step limit: FAIL, %d of %d updates limited at STEP_LIMIT 0x%03X" % (
+            len(counterexamples), checked, step_limit))
+        return 1
+    print("step limit: PASS, %d updates (%d errors and wraps, 16 gains) take release 1.1's step and target"
+          " at STEP_LIMIT 0x%03X, and FLAGS bit 5 stays 0" % (checked, len(reachable), step_limit))
+    return 0
+
+
+def fail(text):
+    print(text)
+    sys.exit(2)
+
+
+def register_value(text):
+    value = int(text, 0)
+    if not 0 <= value <= 0xFFF:
+        raise argparse.ArgumentTypeError("%s is not a 12-bit value" % text)
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser(description="Analysis chain reference model")
     parser.add_argument("--write", metavar="FOLDER", help="write the test cases into FOLDER")
+    parser.add_argument("--check-step-limit", action="store_true",
+                        help="show that no step is limited at STEP_LIMIT's reset value")
+    parser.add_argument("--step-limit", type=register_value, default=STEP_LIMIT_RESET,
+                        help="STEP_LIMIT for --check-step-limit (default 0xFEF)")
+    parser.add_argument("--delay-limit", type=register_value, default=DELAY_LIMIT,
+                        help="largest DELAY_SET, DELAY_MIN and DELAY_MAX for --check-step-limit (default 0xFEF)")
     arguments = parser.parse_args()
-    if not arguments.write:
+    if not arguments.write and not arguments.check_step_limit:
         parser.error("nothing to do")
-    write_cases(arguments.write)
+    if arguments.write:
+        write_cases(arguments.write)
+    if arguments.check_step_limit:
+        return check_step_limit(arguments.step_limit, arguments.delay_limit)
     return 0
 
 

@@ -26,6 +26,9 @@ module analysis_tb;
   logic [11:0] delay_max = '0;
   logic [11:0] target_lag = '0;
   logic  [3:0] loop_gain = '0;
+  logic [11:0] step_limit = 12'hFEF;
+  logic [11:0] step_limit_setting;
+  logic [11:0] step_limit_later;
   logic  [6:0] harm_first_setting = '0;
   logic  [6:0] harm_last_setting = '0;
   logic [15:0] mag_threshold = '0;
@@ -60,6 +63,7 @@ module analysis_tb;
   logic [15:0] skip_late_count;
   logic [31:0] update_stamp;
   logic        saturated_flag;
+  logic        step_limited_flag;
   logic        slew_done_seen;
   logic        capture_busy_seen;
   logic        mac_busy_seen;
@@ -103,6 +107,8 @@ module analysis_tb;
   string       expect_outcome;
   logic [11:0] expect_target_after;
   logic [15:0] expect_error_after;
+  bit          expect_limited;
+  bit          expect_limited_flag;
   int          lines_read;
 
   // progress of the run
@@ -171,6 +177,7 @@ module analysis_tb;
     .delay_max           (delay_max),
     .target_lag          (target_lag),
     .loop_gain           (loop_gain),
+    .step_limit          (step_limit),
     .harm_first_setting  (harm_first_setting),
     .harm_last_setting   (harm_last_setting),
     .mag_threshold       (mag_threshold),
@@ -202,6 +209,7 @@ module analysis_tb;
     .skip_late_count     (skip_late_count),
     .update_stamp        (update_stamp),
     .saturated_flag      (saturated_flag),
+    .step_limited_flag   (step_limited_flag),
     .slew_done_seen      (slew_done_seen),
     .capture_busy_seen   (capture_busy_seen),
     .mac_busy_seen       (mac_busy_seen),
@@ -270,6 +278,9 @@ module analysis_tb;
     harmonic_total = 0;
     lines_read = 0;
     expect_outcome = "";
+    expect_limited = 1'b0;
+    expect_limited_flag = 1'b0;
+    setting["step_limit"] = 'hFEF;
     while ($fgets(line, handle) > 0) begin
       if (line.len() < 2 || line.substr(0, 1) == "//") begin
         continue;
@@ -349,6 +360,11 @@ module analysis_tb;
           expect_target_after = a[11:0];
           expect_error_after = b[15:0];
         end
+        "limited": begin
+          count = $sscanf(line, "%s %h %h", keyword, a, b);
+          expect_limited = a[0];
+          expect_limited_flag = b[0];
+        end
         default: begin
           $display("analysis: ERROR unknown line %s", line);
           errors++;
@@ -356,7 +372,7 @@ module analysis_tb;
       endcase
     end
     $fclose(handle);
-    if (expect_outcome == "" || setting.num() != 10 || lines_read < 512 + 3 * 256) begin
+    if (expect_outcome == "" || setting.num() != 11 || lines_read < 512 + 3 * 256) begin
       $display("analysis: ERROR %s is incomplete (%0d lines)", case_path, lines_read);
       $display("analysis: RESULT FAIL %s", case_name);
       $finish;
@@ -401,6 +417,9 @@ module analysis_tb;
         measuring = 1'b1;
         expect_equal("bank rule", 0, bank_overwrite, !add_rule);
         steer_enable <= setting["steer_enable"] != 0;
+        step_limit <= step_limit_later;
+        $display("analysis: STEP_LIMIT 0x%03h latched, input now 0x%03h for the rest of the frame", step_limit,
+                 step_limit_later);
       end
     end
   end
@@ -555,6 +574,8 @@ module analysis_tb;
     delay_max = 12'(setting["delay_max"]);
     target_lag = 12'(setting["target_lag"]);
     loop_gain = 4'(setting["loop_gain"]);
+    step_limit_setting = 12'(setting["step_limit"]);
+    step_limit = step_limit_setting;
     harm_first_setting = 7'(setting["harm_first"]);
     harm_last_setting = 7'(setting["harm_last"]);
     mag_threshold = 16'(setting["mag_threshold"]);
@@ -562,6 +583,11 @@ module analysis_tb;
     integrate = add_rule;
     steer_enable = add_rule ? 1'b0 : setting["steer_enable"] != 0;
     measured_capture = add_rule ? 2 : 1;
+
+    // Move the limit away once the frame has latched it
+    // The frame must keep the limit of its capture, so a later change of the
+    // input must not reach the step.
+    step_limit_later = step_limit_setting[11] ? 12'h000 : 12'hFEF;
 
     // Assert the reset with an edge
     // A register behind a shut clock gate sees no clock in reset, so only the
@@ -613,6 +639,8 @@ module analysis_tb;
       expect_equal("steer wrap", 0, outcome_wrap, expect_wrap);
       expect_equal("steer step", 0, u_analyzer.selected_step[13:0], expect_step);
       expect_equal("steered target", 0, u_analyzer.steered_target, expect_steered);
+      expect_equal("step limit latched", 0, u_analyzer.step_limit_latched, step_limit_setting);
+      expect_equal("step limited", 0, u_analyzer.selected_limited, expect_limited);
     end
     check_store();
     updates_before = update_count;
@@ -640,7 +668,9 @@ module analysis_tb;
     end
     expect_equal("target after", 0, delay_target, expect_target_after);
     expect_equal("ERROR after", 0, error_value, expect_error_after);
-    $display("analysis: outcome %s, D 0x%03h, ERROR %0d", outcome, delay_target, $signed(error_value));
+    expect_equal("FLAGS bit 5 after", 0, step_limited_flag, expect_limited_flag);
+    $display("analysis: outcome %s, D 0x%03h, ERROR %0d, FLAGS bit 5 %0d", outcome, delay_target,
+             $signed(error_value), step_limited_flag);
 
     // Make sure that every stage was seen
     expect_equal("blocks seen", 0, blocks_seen, 256 / LAG_MACS);
