@@ -1,7 +1,7 @@
 # Aligner build
 
 TOP := pkda
-BUILD := build/$(TOP)
+BUILD ?= build/$(TOP)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 THREADS ?= 4
@@ -32,15 +32,13 @@ $(shell mkdir -p $(STAMPS) $(LOGS))
 
 # Layout steps in order, each with the database that it saves
 # Each script reads the database of the step before it.
-LAYOUT := floorplan:1_floorplan scan_swap:2_scan_swap pdn:3_pdn place:4_place \
+LAYOUT := floorplan:1_floorplan scan_swap:2_scan_swap pdn:3_pdn place:4_place spares:4_spares \
   scan_stitch:5_scan_stitch cts:6_cts route:7_route trim:7_trim eco:7_eco finish:8_finish
 LAYOUT_STEPS := $(foreach pair,$(LAYOUT),$(firstword $(subst :, ,$(pair))))
 database_of = $(BUILD)/$(lastword $(subst :, ,$(filter $(1):%,$(LAYOUT)))).odb
 FLOW_CHECK := flow/check_floorplan.tcl
 FLOW_SCRIPTS := $(LAYOUT_STEPS:%=flow/%.tcl) flow/views.tcl $(FLOW_CHECK) flow/merge_gds.py
-# The ECO's own scripts are left out of the release 1.1 steps' inputs.
-ECO_FLOW_SCRIPTS := flow/eco_step_limit.tcl
-FLOW_SETTINGS = $(filter-out $(FLOW_SCRIPTS) $(ECO_FLOW_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk))
+FLOW_SETTINGS = $(filter-out $(FLOW_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk))
 
 # Run a step when the content of its inputs has changed
 # The stamp holds a sha256 of every input file and of the command, so a step
@@ -60,9 +58,9 @@ define step
 endef
 
 .PHONY: all synth place route gds views picture signoff ci clean versions $(LAYOUT_STEPS:%=step_%) place_export \
-  final_export flow_check ci_function ci_function_base ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+  final_export flow_check ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
-all: gds views eco
+all: gds views
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -72,6 +70,9 @@ synth:
 	@mkdir -p $(SYNTH_DIR)
 	$(call step,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(call synthesize,$(SYNTH_DIR)),$(SYNTH_NETLIST))
 	@$(call synthesis_summary,$(SYNTH_DIR))
+
+# Spare cells that the spares step inserts, one row each
+SPARES := $(BUILD)/spares.tsv
 
 # Layout steps
 # The clock tree, routing and ECO steps time the shift mode too. The trim
@@ -89,7 +90,8 @@ $(eval $(call layout_step,floorplan,synth,$(SYNTH_NETLIST)))
 $(eval $(call layout_step,scan_swap,step_floorplan,$(call database_of,floorplan)))
 $(eval $(call layout_step,pdn,step_scan_swap,$(call database_of,scan_swap)))
 $(eval $(call layout_step,place,step_pdn,$(call database_of,pdn)))
-$(eval $(call layout_step,scan_stitch,step_place,$(call database_of,place),$(BUILD)/scan_chains.txt))
+$(eval $(call layout_step,spares,step_place,$(call database_of,place),$(SPARES)))
+$(eval $(call layout_step,scan_stitch,step_spares,$(call database_of,spares) $(SPARES),$(BUILD)/scan_chains.txt))
 $(eval $(call layout_step,cts,step_scan_stitch,$(call database_of,scan_stitch) $(SHIFT_SDC)))
 $(eval $(call layout_step,route,step_cts,$(call database_of,cts) $(SHIFT_SDC)))
 $(eval $(call layout_step,trim,step_route,$(call database_of,route),,@grep -E "^trim: (before|after|round [0-9],)" $(LOGS)/trim.log))
@@ -154,111 +156,6 @@ views: gds
 	@test -f flow/views.tcl || { echo "views: flow/views.tcl is missing"; false; }
 	$(call step,views,$(views_inputs),$(views_of),$(VIEWS:%=$(VIEWS_DIR)/%))
 
-# Release 1.2: a functional ECO on the release 1.1 layout
-# The sources and scripts above build release 1.1 unchanged. The patch in eco/
-# changes a copy of the sources in the build folder, and the ECO stage carries
-# the patched RTL into release 1.1's routed database.
-ECO := $(BUILD)/eco
-ECO_SOURCE := $(ECO)/source
-ECO_PATCH := eco/step_limit.patch
-ECO_TREES := rtl tb model tests
-ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SOURCE)/%)
-ECO_SYNTH_DIR := $(ECO)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_DESIGN := eco/design.json
-ECO_CONFIG := signoff/$(TOP)_step_limit.toml
-
-# Copy the sources and apply the patch
-# A hunk that does not apply exactly stops the step.
-patch_sources = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_TREES) $(ECO_SOURCE)/ \
-  && patch -p1 -s -N -F 0 -r - --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
-
-eco_source:
-	@mkdir -p $(ECO)
-	$(call step,eco_source,$(shell find $(ECO_TREES) -type f | sort) $(ECO_PATCH),$(patch_sources),$(ECO_RTL_FILES))
-
-# Synthesize the patched RTL with the release's script
-eco_synth: eco_source
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(call step,eco_synth,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)),$(ECO_SYNTH_NETLIST))
-	@$(call synthesis_summary,$(ECO_SYNTH_DIR))
-
-# Edits of the routed netlist
-# The changed registers' fan-in cones of the new netlist, matched against the
-# old one from the register outputs, which keep their names.
-ECO_EDITS := $(ECO)/edits.tcl
-ECO_EDIT_REPORT := $(ECO)/edits.json
-find_edits = $(NICE) python3 scripts/eco_cones.py --old-synth $(SYNTH_NETLIST) --new-synth $(ECO_SYNTH_NETLIST) \
-  --layout-netlist $(BUILD)/final.v --tcl $(ECO_EDITS) --report $(ECO_EDIT_REPORT) > $(LOGS)/eco_edits.log 2>&1 \
-  || { tail -n 20 $(LOGS)/eco_edits.log; false; }
-
-eco_edits: eco_synth synth final_export
-	$(call step,eco_edits,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/final.v scripts/eco_cones.py,$(find_edits),$(ECO_EDITS) $(ECO_EDIT_REPORT))
-	@grep "^eco_cones:" $(LOGS)/eco_edits.log | tail -n 8
-
-# ECO stage on the routed database
-# It writes the database, the parasitics and the netlist under the names of
-# the finishing step, in the ECO's folder.
-# Gaps in release 1.1's abstract, which the ECO's shapes keep out of
-# The abstract bloats every shape by about 5 um, so the gaps keep that
-# margin, and leave out the base's own shapes with 0.3 um round them.
-ECO_GAPS := $(ECO)/abstract_gaps.tcl
-find_gaps = $(NICE) $(PYTHON_EXE) scripts/lef_gaps.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(BUILD)/final.def \
-  --cell-lef $(GDS_LEFS) --layers Metal2 Metal3 Metal4 Metal5 --margin-um 5 --clearance-um 0.3 --out $(ECO_GAPS) \
-  > $(LOGS)/eco_gaps.log 2>&1 || { tail -n 20 $(LOGS)/eco_gaps.log; false; }
-
-eco_gaps: views final_export
-	@mkdir -p $(ECO)
-	$(call step,eco_gaps,$(VIEWS_DIR)/$(TOP).lef $(BUILD)/final.def scripts/lef_gaps.py,$(find_gaps),$(ECO_GAPS))
-
-eco_layout: eco_edits eco_gaps step_finish
-	$(call step,eco_layout,$(call database_of,finish) $(call finish_spef,slow) $(call finish_spef,fast) $(BUILD)/final.def \
-	  $(ECO_EDITS) $(ECO_EDIT_REPORT) $(ECO_GAPS) $(VIEWS_DIR)/$(TOP).lef scripts/eco_splice.py scripts/lef_gaps.py \
-	  $(ECO_FLOW_SCRIPTS) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk,BASE_DIR=$(BUILD) BUILD_DIR=$(ECO) \
-	  ECO_EDITS=$(ECO_EDITS) ECO_EDIT_REPORT=$(ECO_EDIT_REPORT) ECO_ABSTRACT_GAPS=$(ECO_GAPS) \
-	  ECO_BASE_ABSTRACT=$(VIEWS_DIR)/$(TOP).lef PYTHON_EXE=$(PYTHON_EXE) $(call layout,flow/eco_step_limit.tcl,$(LOGS)/eco_step_limit.log),$(ECO)/8_finish.odb)
-	@grep -E "^eco_step_limit: (cells|nets|PASS|FAIL|failed|every|[0-9]+ routing blockages|[a-z_]+ +(before|after))" \
-	  $(LOGS)/eco_step_limit.log | tail -n 30
-
-# Final ECO layout as DEF, netlist and GDS
-eco_export: eco_layout
-	$(call step,eco_export,$(ECO)/8_finish.odb tools/export.tcl,$(call export_layout,$(ECO)/8_finish.odb,$(ECO)/final.def,$(ECO)/final.v,$(LOGS)/eco_export.log),$(ECO)/final.def $(ECO)/final.v)
-
-eco_stream = $(NICE) $(PYTHON_EXE) flow/merge_gds.py --def $(ECO)/final.def --top $(TOP) --out $(ECO)/final.gds \
-  --map $(PLATFORM_DIR)/sg13g2.map $(GDS_LEFS:%=--lef %) $(GDS_CELLS:%=--gds %) > $(LOGS)/eco_gds.log 2>&1 \
-  || { tail -n 20 $(LOGS)/eco_gds.log; false; }
-
-eco_gds: eco_export
-	$(call step,eco_gds,$(ECO)/final.def flow/merge_gds.py,$(eco_stream),$(ECO)/final.gds)
-
-# Pictures of the ECO layout, whole and with the added cells marked
-eco_pictures = LAYOUT_DEF=$(ECO)/final.def PICTURE=$(ECO)/layout.png PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
-  $(NICE) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/eco_picture.log 2>&1 \
-  && QT_QPA_PLATFORM=offscreen $(NICE) $(PYTHON_EXE) scripts/eco_picture.py --def $(ECO)/final.def \
-  --lef $(filter-out %tech.lef,$(GDS_LEFS)) --report $(ECO_EDIT_REPORT) --out $(ECO)/layout_eco.png >> $(LOGS)/eco_picture.log 2>&1 \
-  || { tail -n 20 $(LOGS)/eco_picture.log; false; }
-
-eco_picture: eco_export
-	$(call step,eco_picture,$(ECO)/final.def $(ECO_EDIT_REPORT) flow/picture.tcl scripts/eco_picture.py,$(eco_pictures),$(ECO)/layout.png $(ECO)/layout_eco.png)
-
-# Hand-off views of the ECO layout
-# The same script as release 1.1's, on the ECO's database and parasitics.
-ECO_VIEWS_DIR := $(ECO)/views
-eco_views_of = mkdir -p $(ECO_VIEWS_DIR) \
-  && VIEW_CORNER=slow VIEWS_DIR=$(ECO_VIEWS_DIR) BUILD_DIR=$(ECO) $(call layout,flow/views.tcl,$(LOGS)/eco_views_slow.log) \
-  && VIEW_CORNER=fast VIEWS_DIR=$(ECO_VIEWS_DIR) BUILD_DIR=$(ECO) $(call layout,flow/views.tcl,$(LOGS)/eco_views_fast.log) \
-  && cp $(ECO)/final.gds $(ECO_VIEWS_DIR)/$(TOP).gds && cp $(ECO)/final.v $(ECO_VIEWS_DIR)/$(TOP).v \
-  && cp $(ECO)/8_finish_slow.spef $(ECO_VIEWS_DIR)/$(TOP)_slow.spef && cp $(ECO)/8_finish_fast.spef $(ECO_VIEWS_DIR)/$(TOP)_fast.spef \
-  && cp $(BUILD)/scan_chains.txt $(ECO_VIEWS_DIR)/$(TOP)_scan_chains.txt
-
-eco_views: eco_gds views
-	$(call step,eco_views,$(ECO)/8_finish.odb $(ECO)/8_finish_slow.spef $(ECO)/8_finish_fast.spef $(ECO)/final.gds \
-	  $(ECO)/final.v $(BUILD)/scan_chains.txt flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC),$(eco_views_of),$(VIEWS:%=$(ECO_VIEWS_DIR)/%))
-
-.PHONY: eco_source eco_synth eco_edits eco_gaps eco_layout eco_export eco_gds eco_picture eco_views eco
-
-eco: eco_gds eco_views eco_picture
-
 # Project checks
 # Each check runs within a time limit, prints its own lines and keeps its
 # verdict in $(CHECKS)/NAME.verdict: PASS, FAIL from the check itself, or
@@ -303,9 +200,6 @@ define run_check
 endef
 
 # Check commands
-# $(1) base abstract, $(2) later abstract
-abstract_compare = sh -c 'if cmp -s "$$0" "$$1"; then echo "abstract_equal: PASS, $$1 equals $$0"; \
-  else diff "$$0" "$$1" | head -n 20; echo "abstract_equal: FAIL, $$1 differs from $$0"; exit 1; fi'
 # $(1) layout, $(2) parasitics, $(3) constraints, $(4) corner, $(5) report
 clock_report_settings = DEF=$(1) SPEF=$(2) SDC=$(3) CORNER=$(4) LIB="$(call corner_libs,$(4))" \
   LEF="$(CHECK_LEFS)" OUT=$(5)
@@ -327,22 +221,21 @@ simulation_settings = WORK_DIR=$(1) TIMEOUT_S=$(CHECK_TIMEOUT_S)
 # The report reads sign-off's own parasitics where its last run judged this
 # final layout, since sign-off extracts the wires a little heavier than the
 # flow, and the finishing step's otherwise.
-# The checks judge the released layout, release 1.2's ECO.
-SIGNOFF_OUT ?= build/signoff/$(TOP)_step_limit
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff_spef = $(SIGNOFF_OUT)/parasitics/$(CELL_CORNER_$(1)).spef
-judged_by_signoff = $(and $(wildcard $(call signoff_spef,$(1))),$(shell grep -qs "$$(sha256sum < $(ECO)/final.def \
+judged_by_signoff = $(and $(wildcard $(call signoff_spef,$(1))),$(shell grep -qs "$$(sha256sum < $(BUILD)/final.def \
   | cut -c1-64)" $(SIGNOFF_OUT)/report.json && echo yes))
-report_spef = $(if $(call judged_by_signoff,$(1)),$(call signoff_spef,$(1)),$(ECO)/8_finish_$(1).spef)
+report_spef = $(if $(call judged_by_signoff,$(1)),$(call signoff_spef,$(1)),$(call finish_spef,$(1)))
 
-clock_report_slow clock_report_fast: clock_report_%: eco_export
+clock_report_slow clock_report_fast: clock_report_%: final_export
 	@echo "$@: parasitics $(call report_spef,$*)"
-	$(call run_check,$@,clock_report,$(call clock_report_settings,$(ECO)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
+	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
 
 # Worst setup and hold path of each clock pair, for the run record
-worst_paths_slow worst_paths_fast: worst_paths_%: eco_export
+worst_paths_slow worst_paths_fast: worst_paths_%: final_export
 	@mkdir -p $(CHECKS)
 	@echo "$@: parasitics $(call report_spef,$*)"
-	@$(call clock_report_settings,$(ECO)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt) \
+	@$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt) \
 	  timeout $(CHECK_TIMEOUT_S) $(call layout_check,scripts/worst_paths.tcl) > $(CHECKS)/$@.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/$@.log; false; }
 	@cat $(CHECKS)/$@.rpt
@@ -352,31 +245,27 @@ utilization: place_export
 	$(call run_check,$@,utilization,$(call utilization_settings,$(BUILD)/place.def),$(call layout_check,scripts/utilization.tcl))
 
 # Keep-out, pin sides and top metal on the final GDS
-layout_rules: eco_gds
-	$(call run_check,$@,layout_rules,$(call layout_rules_settings,$(ECO)/final.gds,$(ECO)/final.def),$(NICE) $(PYTHON_EXE) scripts/layout_rules.py)
+layout_rules: gds
+	$(call run_check,$@,layout_rules,$(call layout_rules_settings,$(BUILD)/final.gds,$(BUILD)/final.def),$(NICE) $(PYTHON_EXE) scripts/layout_rules.py)
 
 # Shift through every scan chain of the final netlist
-scan_shift: eco_export
-	$(call run_check,$@,scan_shift,$(call scan_shift_settings,$(ECO)/final.v,$(SCAN_CHAINS),$(CHECKS)/$@),$(scan_shift_command),$(call chains_listed,$(SCAN_CHAINS)))
+scan_shift: final_export
+	$(call run_check,$@,scan_shift,$(call scan_shift_settings,$(BUILD)/final.v,$(SCAN_CHAINS),$(CHECKS)/$@),$(scan_shift_command),$(call chains_listed,$(SCAN_CHAINS)))
 
 # Unknown outputs after reset and phase of the divided clocks
-xcheck_rtl clock_phase_rtl: %_rtl: eco_source
-	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@) DESIGN_FILE=$(ECO_DESIGN),bash tools/sim_check.sh $* rtl)
+xcheck_rtl clock_phase_rtl: %_rtl:
+	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh $* rtl)
 
-xcheck_netlist clock_phase_netlist: %_netlist: eco_export
-	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh $* netlist $(ECO)/final.v)
+xcheck_netlist clock_phase_netlist: %_netlist: final_export
+	$(call run_check,$@,$*,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh $* netlist $(BUILD)/final.v)
 
-# Analysis chain against the model, every case of the patched copy
-analysis: eco_source
-	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@) SOURCE_DIR=$(ECO_SOURCE),bash tools/analysis.sh)
+# Analysis chain against the model, every case
+analysis:
+	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh)
 
-# ECO abstract against release 1.1's, byte for byte
-abstract_equal: eco_views
-	$(call run_check,$@,abstract_equal,,$(abstract_compare) $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef)
-
-# ECO netlist against the patched RTL
-equivalence: eco_export
-	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(ECO)/final.v,$(CHECKS)/$@,1,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)))
+# Final netlist against the RTL
+equivalence: final_export synth
+	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(BUILD)/final.v,$(CHECKS)/$@,1))
 
 # Floorplan and scan targets on the placed design
 flow_check: place
@@ -389,8 +278,8 @@ flow_check: place
 power_table_command = $(NICE) $(PYTHON_EXE) scripts/power_table.py --instances $(1) --activity $(2) \
   --netlist $(3) $(if $(4),--report $(4)) --out $(5)
 
-power_table: eco_export
-	$(call run_check,$@,power_table,,$(call power_table_command,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(ECO)/final.v,$(SIGNOFF_OUT)/report.json,$(CHECKS)/$@.txt))
+power_table: final_export
+	$(call run_check,$@,power_table,,$(call power_table_command,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(BUILD)/final.v,$(SIGNOFF_OUT)/report.json,$(CHECKS)/$@.txt))
 
 # Hand-off views read back as the chip top reads them
 # The insertion delay is compared with the clock reports of the same layout,
@@ -401,8 +290,8 @@ views_check_settings = VIEWS_DIR=$(1) WORK_DIR=$(2) TOP=$(TOP) CHECKS_DIR=$(CHEC
   LIB_fast="$(call corner_libs,fast)"
 views_check_command = $(NICE) $(PYTHON_EXE) scripts/views_check.py
 
-views_check: eco_views
-	$(call run_check,$@,views_check,$(call views_check_settings,$(ECO_VIEWS_DIR),$(CHECKS)/$@),$(views_check_command))
+views_check: views
+	$(call run_check,$@,views_check,$(call views_check_settings,$(VIEWS_DIR),$(CHECKS)/$@),$(views_check_command))
 
 # Documents as HTML, every warning counted as an error
 DOC_FILES := $(wildcard doc/*.rst)
@@ -447,13 +336,13 @@ bad_analysis:
 # The cases are made from the views at each run, so that they follow the layout.
 # $(1) case
 bad_views = $(CHECKS)/$(1)/views
-link_views = ls $(VIEWS:%=$(ECO_VIEWS_DIR)/%) > /dev/null && rm -rf $(call bad_views,$(1)) \
-  && mkdir -p $(call bad_views,$(1)) && ln -s $(abspath $(VIEWS:%=$(ECO_VIEWS_DIR)/%)) $(call bad_views,$(1))/
+link_views = ls $(VIEWS:%=$(VIEWS_DIR)/%) > /dev/null && rm -rf $(call bad_views,$(1)) \
+  && mkdir -p $(call bad_views,$(1)) && ln -s $(abspath $(VIEWS:%=$(VIEWS_DIR)/%)) $(call bad_views,$(1))/
 
 # Move one pin of the abstract 10 um along its edge
 move_pin = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP).lef \
   && awk '/^ *PIN adc_turn$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 10; $$5 += 10; pin = 0 } { print }' \
-  $(ECO_VIEWS_DIR)/$(TOP).lef > $(call bad_views,$(1))/$(TOP).lef
+  $(VIEWS_DIR)/$(TOP).lef > $(call bad_views,$(1))/$(TOP).lef
 
 bad_views_pin:
 	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call move_pin,$@))
@@ -462,13 +351,9 @@ bad_views_pin:
 bad_power_table:
 	$(call run_check,$@,power_table,,$(call power_table_command,$(CASES)/bad_power_instances.tsv,$(CASES)/bad_power_activity.tcl,$(CASES)/bad_power_netlist.v,,$(CHECKS)/$@.txt))
 
-# Compare release 1.1's abstract with one whose pin was moved
-bad_abstract_equal:
-	$(call run_check,$@,abstract_equal,,$(abstract_compare) $(VIEWS_DIR)/$(TOP).lef $(call bad_views,bad_views_pin)/$(TOP).lef,$(call move_pin,bad_views_pin))
-
 # Hand off the fast model as the slow one
 bad_views_corner:
-	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call link_views,$@) && ln -sf $(abspath $(ECO_VIEWS_DIR))/$(TOP)_fast.lib $(call bad_views,$@)/$(TOP)_slow.lib)
+	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call link_views,$@) && ln -sf $(abspath $(VIEWS_DIR))/$(TOP)_fast.lib $(call bad_views,$@)/$(TOP)_slow.lib)
 
 # Copy the documents and add a reference to a missing section to one of them
 # The case is made from doc/ at each run, so that it follows the documents.
@@ -480,11 +365,10 @@ bad_docs:
 	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
-  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence abstract_equal
+  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
-  bad_clock_phase bad_flow_check bad_analysis bad_docs bad_views_pin bad_views_corner bad_power_table \
-  bad_abstract_equal
-.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence abstract_equal
+  bad_clock_phase bad_flow_check bad_analysis bad_docs bad_views_pin bad_views_corner bad_power_table
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence
 
 # Show every check failing on its bad input
 check_fail:
@@ -509,11 +393,11 @@ check_fail:
 # SIGNOFF_FLAGS passes options such as --record or -j to the sign-off command
 SIGNOFF_FLAGS ?=
 
-signoff: eco place_export
+signoff: gds views picture place_export
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.verdict $(PROJECT_CHECKS:%=$(CHECKS)/%.verdict)
 	@set -o pipefail; failed=0; status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log || status=$$?; \
 	line=$$(grep -E "^SIGNOFF " $(CHECKS)/signoff.log | tail -n 1); \
 	echo "signoff: $${line:-ERROR$(comma) no verdict}$$( [ $$status -eq 0 ] || echo "$(comma) exit $$status")" \
 	  > $(CHECKS)/signoff.verdict; \
@@ -534,14 +418,9 @@ signoff: eco place_export
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
-# The function group judges the released design, the ECO's patched copy, and
-# then the frozen design of release 1.1, which CI's time aim leaves room for.
-# Both compare the frozen sources with the lock.
-ci_function: eco_source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
-ci_function_base:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_base
+# The function group needs only the sources
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci_flow: place
 
@@ -556,7 +435,7 @@ ci_layout: ci_flow
 
 ci_flow_check: flow_check
 
-CI_PARTS := ci_function ci_function_base ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+CI_PARTS := ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source [file dirname [info script]]/design.tcl
-open_stage 4_place slow
+open_stage 4_spares slow
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 8
