@@ -224,7 +224,8 @@ by up to 4,079 sixteenths, across the whole range of D, and the kicker runs
 at that lag for at least a whole frame (33,000 ``clk_q`` cycles) until the
 next update can bring it back. ``DELAY_MIN`` and ``DELAY_MAX`` bound where
 the target can go but not how far one update moves it. A step within the
-limit is taken whole, so the loop settles from small errors as before.
+limit is taken whole, so the loop settles from small errors as it would
+without the limit.
 
 Note that the limit applies to the step, not to the move of the target.
 Step 3 still takes a target that lies outside ``DELAY_MIN`` and
@@ -242,20 +243,17 @@ E - 4,096 needs D - E + 4,096 to be at most ``DELAY_MAX``, which is at most
 -4,079. The wrap to E + 4,096 needs D - E - 4,096 to be at least
 ``DELAY_MIN``, which is at least 0. Since D is at most 4,079, E is then at
 most -17 and E + 4,096 at most 4,079. Every shifted magnitude is therefore at
-most 4,079, the new target equals that of release 1.1, and bit 5 stays 0.
+most 4,079, the whole shifted magnitude is taken as the step, and bit 5 stays
+0.
 
-The patched reference model checks this over every error from -2,063 to
-2,048, each wrap that some target and pair of limits gives it, and every
-``LOOP_GAIN``. In the patched copy (Functional ECO of release 1.2, Patch),
+The reference model checks this over every error from -2,063 to 2,048, each
+wrap that some target and pair of limits gives it, and every ``LOOP_GAIN``.
 ``python3 model/analysis.py --check-step-limit`` compares 131,056 updates
-(8,191 errors and wraps at 16 gains) with the step and target of release 1.1
-and prints a PASS line. The same check fails with 2 counterexamples at
-``--step-limit 0xFEE``, and with 32 when targets and limits may reach 0xFFF
-(``--delay-limit 0xFFF``). The reset value is therefore the smallest limit
-that never cuts a step, and the argument needs the range of D.
-
-The limit is present from release 1.2 on, and releases 1.0 and 1.1 take the
-whole shifted error as the step.
+(8,191 errors and wraps at 16 gains) with the step and target that the whole
+shifted magnitude gives, and prints a PASS line. The same check fails with 2
+counterexamples at ``--step-limit 0xFEE``, and with 32 when targets and limits
+may reach 0xFFF (``--delay-limit 0xFFF``). The reset value is therefore the
+smallest limit that never cuts a step, and the argument needs the range of D.
 
 Skipped updates
 ---------------

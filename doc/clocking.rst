@@ -398,12 +398,15 @@ holds while the request that qualifies it stands, like every other use of it.
      - 64
 
 Groups under 16 bits, and counters that load on most edges, keep their
-multiplexers. A gate's clock pin draws about 7 fJ on each edge at the typical
-corner and a held flop about 10 fJ, so 16 bits repay their gate once they
-idle a tenth of the time, and fewer, larger gates are easier to balance in
-the tree. In the release 1.1 run synthesis gave 969,012 um2 of cells and
-SRAMs, 4,545 um2 less than release 1.0, and utilization at placement came to
-51.5%, inside the band that the Floorplan chapter holds.
+multiplexers. Among them are the step limit's latched copy, 12 bits that load
+with the frame settings, and the three limited-step bits that load in the
+steering step. They stay on the ungated ``clk_q`` tree with an enable. A
+gate's clock pin draws about 7 fJ on each edge at the typical corner and a
+held flop about 10 fJ, so 16 bits repay their gate once they idle a tenth of
+the time, and fewer, larger gates are easier to balance in the tree. In the
+release 1.1 run synthesis gave 969,012 um2 of cells and SRAMs, 4,545 um2 less
+than release 1.0, and utilization at placement came to 51.5%, inside the band
+that the Floorplan chapter holds.
 
 Synthesis may add gates of the same cell on the remaining enable groups of
 ``clk_half`` and ``clk_q`` outside the RTL's gates, where a group holds at

@@ -1,6 +1,13 @@
 Functional ECO of release 1.2
 =============================
 
+This chapter is the record of release 1.2, which builds from its commit
+12ed6ae. Release 2.0 builds the step limit from the RTL (Harmonic analyzer,
+Steering), so the ECO stage, its patch and its sign-off configuration are no
+longer in the Makefile. The files, folders and make targets that this chapter
+names are those of commit 12ed6ae. To rebuild release 1.2, check out that
+commit and run its Makefile.
+
 Release 1.2 adds the step limit (Interface, Register map, and Harmonic
 analyzer, Steering) to the signed-off layout of release 1.1 as a functional
 ECO. The routed database of release 1.1 is the start. New cells go into free
@@ -12,12 +19,13 @@ release needs no new floorplan, tree or chain file.
 Frozen base
 -----------
 
-The RTL, constraints, testbench and layout scripts of release 1.1 are not
-changed, so ``make`` rebuilds the routed database of release 1.1 exactly, in
-``build/pkda/``, with the figures of the release 1.1 run. The lock check
-compares ``rtl/``, ``constraints/``, ``tb/``, ``tests/cases/realtime_*.txt``
-and the limits files of both configurations with their locked copies. The
-ECO is kept in separate files and edits no script of the base.
+In commit 12ed6ae the RTL, constraints, testbench and layout scripts of
+release 1.1 are not changed, so its Makefile rebuilds the routed database of
+release 1.1 exactly, in ``build/pkda/``, with the figures of the release 1.1
+run. Its lock check compares ``rtl/``, ``constraints/``, ``tb/``,
+``tests/cases/realtime_*.txt`` and the limits files of both configurations
+with their locked copies. The ECO is kept in separate files and edits no
+script of the base.
 
 Note that the timing repair of the base flow (Floorplan, ECO) is a different
 step. It belongs to the base and runs before the functional ECO.
@@ -25,13 +33,14 @@ step. It belongs to the base and runs before the functional ECO.
 Patch
 -----
 
-The changes to the RTL, the reference model, the testbench and the test
-cases are one patch in ``eco/``. ``make`` copies ``rtl/``, ``tb/``,
-``model/`` and ``tests/`` to ``build/pkda/eco/source/`` and applies the patch
-there, so the project's copies stay equal to the locked ones. The patched
+The changes to the RTL, the reference model, the testbench and the test cases
+are one patch, ``eco/step_limit.patch``. The Makefile of that commit copies
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/pkda/eco/source/`` and
+applies the patch there, so the project's copies stay equal to the locked
+ones. Release 2.0 starts from the sources with this patch applied. The patched
 testbench is the locked testbench plus the cases of the new register, and its
-diff shows what changed. ``eco/design.json`` names the copy's RTL and
-testbench for the sign-off command.
+diff shows what changed. ``eco/design.json`` of that commit names the copy's
+RTL and testbench for the sign-off command.
 
 The sign-off command accepts at most twelve bench runs and 40 s for all of
 them, and release 1.1 already has twelve. The new cases therefore join the
@@ -133,15 +142,16 @@ patterns must be generated again from the netlist of release 1.2, with the
 28 flops as unknown sources, which masks the captures that depend on them.
 Logic that only the new flops observe, such as the write enable of
 ``STEP_LIMIT`` and the set and clear of ``FLAGS`` bit 5, is not covered by
-the scan test (Integration, Scan).
+the scan test of release 1.2. Release 2.0 puts the 28 registers on the
+chains (Integration, Scan).
 
 ECO stage
 ---------
 
-The ECO stage is a separate script in ``flow/``, run by ``make`` on the
-final database of release 1.1. It writes its database, DEF, GDS and netlist
-as a new layout in ``build/pkda/eco/`` and leaves the base's files as they
-are. The stage takes these steps.
+The ECO stage is a separate script, ``flow/eco_step_limit.tcl``, which the
+Makefile of that commit runs on the final database of release 1.1. It writes
+its database, DEF, GDS and netlist as a new layout in ``build/pkda/eco/`` and
+leaves the base's files as they are. The stage takes these steps.
 
 1. Synthesize the patched RTL with the synthesis settings of release 1.1.
 2. Match the two netlists. Registers, ports and macro pins keep their names
@@ -178,19 +188,20 @@ are. The stage takes these steps.
 9. Compare the wiring of each net with the base, list the nets that were
    rerouted, and fail if one outside the ECO's own list is among them.
 
-The abstract of release 1.1 is what the chip has of the block, so the ECO
-must leave it as it is. The abstract bloats every wire by about 5 um and
-obstructs the union, so a new wire adds to it wherever it runs within 5 um
-of a gap in the obstructions. ``scripts/lef_gaps.py`` therefore writes the
-gaps of release 1.1's abstract on Metal2 to Metal5, shrunk by 5 um and
-leaving out the base's own wires with 0.3 um round them. The stage places
-no new pin within 0.5 um of a Metal2 gap and gives the router each gap as
-a routing blockage. A net that is rerouted can still leave a small area of
-the old obstructions with no wire under it. After the fill, the stage writes
-the abstract, finds such areas and keeps each one with a routing blockage in
-the database, less 0.25 um round every wire so that no blockage touches one,
-and compares the abstract with release 1.1's byte for byte.
-``make abstract_equal`` repeats that comparison on the hand-off views.
+The abstract of release 1.1 is what the chip has of the block, so the ECO must
+leave it as it is. The abstract bloats every wire by about 5 um and obstructs
+the union, so a new wire adds to it wherever it runs within 5 um of a gap in
+the obstructions. ``scripts/lef_gaps.py`` of that commit therefore writes the
+gaps of release 1.1's abstract on Metal2 to Metal5, shrunk by 5 um and leaving
+out the base's own wires with 0.3 um round them. The stage places no new pin
+within 0.5 um of a Metal2 gap and gives the router each gap as a routing
+blockage. A net that is rerouted can still leave a small area of the old
+obstructions with no wire under it. After the fill, the stage writes the
+abstract, finds such areas and keeps each one with a routing blockage in the
+database, less 0.25 um round every wire so that no blockage touches one, and
+compares the abstract with release 1.1's byte for byte. The target
+``abstract_equal`` of that commit repeats that comparison on the hand-off
+views.
 
 A repair of a new path sizes or buffers the ECO's own cells. Every existing
 cell that the stage removes or resizes is named in its report with the
@@ -208,23 +219,23 @@ Clock trees
 
 The ECO's layout must meet the rules of the Clocks and resets chapter
 (Insertion delay) for each clock at the slow and fast corners, with the new
-sinks counted. The window of 2.6 to 2.8 ns for every sink and the mean
-within 0.05 ns of 2.7 ns at the slow corner apply to ``clk_smp`` and
-``clk_cfg`` only. ``clk_half`` and ``clk_q`` are held to at most 3.2 ns,
-and release 1.1 already has sinks of both at 2.81 ns. Skew must stay at most
-0.6 ns within each domain and at most 0.5 ns with the derate on each crossing
-among the three synchronous clocks. ``make clock_report_slow`` and
+sinks counted. The window of 2.6 to 2.8 ns for every sink and the mean within
+0.05 ns of 2.7 ns at the slow corner apply to ``clk_smp`` and ``clk_cfg``
+only. ``clk_half`` and ``clk_q`` are held to at most 3.2 ns, and release 1.1
+already has sinks of both at 2.81 ns. Skew must stay at most 0.6 ns within
+each domain and at most 0.5 ns with the derate on each crossing among the
+three synchronous clocks. In that commit ``make clock_report_slow`` and
 ``clock_report_fast`` measure these on the ECO's layout.
 
 Sign-off configuration
 ----------------------
 
-``signoff/pkda_step_limit.toml`` is run from the project's root, as the
-base's configuration is. It includes the locked
-``signoff/pkda_step_limit.limits.toml``, which holds the block's limits
-unchanged, and names ``eco/design.json``, the ECO's synthesized netlist and
-its DEF and GDS. Its ``[frozen]`` table compares the ECO's layout with its
-start.
+The configuration of release 1.2, ``signoff/pkda_step_limit.toml`` in that
+commit, is run from the project's root, as the base's configuration is. It
+includes the locked ``signoff/pkda_step_limit.limits.toml``, which holds the
+block's limits unchanged, and names ``eco/design.json``, the ECO's synthesized
+netlist and its DEF and GDS. Its ``[frozen]`` table compares the ECO's layout
+with its start.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +289,9 @@ netlist in CI stays as it is.
 CI
 --
 
-CI splits its work between the two configurations. The released design is
-the ECO's, so its testbench, coverage and mutants run there, while the flow
-runs on the frozen design that the ECO starts from.
+In release 1.2 CI splits its work between the two configurations. The released
+design is the ECO's, so its testbench, coverage and mutants run there, while
+the flow runs on the frozen design that the ECO starts from.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +334,10 @@ the machine.
 Release run
 -----------
 
-``make signoff`` in a fresh clone with an empty build folder rebuilds the
-release 1.1 database from the frozen sources, applies the patch, runs the ECO
-stage, and runs the sign-off command on ``signoff/pkda_step_limit.toml`` and
-every own check on the ECO's layout. You then run ``signoff run
-signoff/pkda_step_limit.toml --release`` on the same build.
+In a fresh clone of commit 12ed6ae with an empty build folder, ``make
+signoff`` rebuilds the release 1.1 database from the frozen sources, applies
+the patch, runs the ECO stage, and runs the sign-off command on
+``signoff/pkda_step_limit.toml`` and every own check on the ECO's layout. You
+then run ``signoff run signoff/pkda_step_limit.toml --release`` on the same
+build. The run record of release 1.2 gives the commands and figures of that
+run.

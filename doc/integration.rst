@@ -7,29 +7,38 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds one register, ``STEP_LIMIT`` at 0x0D, and bit 5 of
-``FLAGS`` (Interface, Register map). It is made as an ECO on the routed
-layout of release 1.1, so the block has no new pin, and its outline, pins,
-keep-out and supply stripes are those of release 1.1. The constraints and
-scan chains are unchanged. At its reset value the register limits no step,
-so software that never writes 0x0D sees the loop of release 1.1. Release 1.2
-also loads ``ERROR`` at an update that meets ``CLEAR_COUNTS`` (Interface,
-Register map).
+Release 2.0 is the block built again from the RTL, with the step limit
+(``STEP_LIMIT`` at 0x0D and ``FLAGS`` bit 5) as part of it. Its function is
+exactly that of release 1.2, so software sees no difference. No pin changes
+its name, layer, shape or position, and the outline and the keep-out are
+those of release 1.2, so the chip's floorplan and its wiring to the block stay
+as they are. Take every hand-off view of release 2.0 together, because these
+change for the chip:
 
-The GDS, abstract, netlist, parasitics and timing models are written again
-from the ECO's layout. The abstract ``pkda.lef`` differs from release 1.1's
-in one place only: one Metal3 obstruction is 5 nm larger over 0.48 um at
-x 889.295 to 889.775 um, y 172.095 um, where a new via replaces the end of an
-old wire. Take the abstract of release 1.2 with its other views. The 28
-registers that the ECO adds are not on the scan chains, so the chain file of
-release 1.1 stays valid for shifting, but the capture patterns must be
-generated again from the netlist of release 1.2 (Scan). The figures in this
-chapter come from the release 1.1 run, and the run record of release 1.2
-gives those of the ECO's layout, which differ by at most 0.06 mW and
-0.01 ns.
+- The abstract's obstructions change, and the keep-out is left free of them
+  (Outline, keep-out and obstructions).
+- The 28 registers of the step limit are now on the scan chains, so the chains
+  are longer and the order of their flops changes (Scan). Take the chain file
+  of release 2.0 and generate the capture patterns again from its netlist,
+  because those of releases 1.1 and 1.2 no longer hold.
+- The layout holds spare cells for metal-only ECOs after the tape-out
+  (Floorplan, Spare cells). They are in the netlist and the GDS, and their
+  names begin with ``spare_``. Their inputs are tied, their outputs are open,
+  and none is a sink of a clock tree, so they take no part in the block's
+  timing.
+
+Each figure in the sections below names the run that it comes from.
+
+Release 1.2 adds the step limit as an ECO on the routed layout of release 1.1
+(Functional ECO of release 1.2). It keeps the outline, pins, keep-out, supply
+stripes and scan chains of release 1.1, and its abstract differs from release
+1.1's by one Metal3 obstruction, 5 nm larger over 0.48 um at x 889.295 to
+889.775 um, y 172.095 um. Its 28 new registers are off the chains, so the
+capture patterns of release 1.2 must be generated with them as unknown
+sources.
 
 Outline, keep-out and obstructions
 ----------------------------------
@@ -362,11 +371,14 @@ Scan
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
 ``clk_smp`` at 20 MHz with ``test_mode`` and ``scan_en`` high and both resets
-held inactive. In the release 1.1 run the chains held 514 to 520 flops, and
-``make scan_shift`` shifted through every chain of the final netlist. A chain
-that passes from one clock tree to another, a gated subtree counting as a
-tree of its own, does so through a lockup latch, 13 in all. No synchronizer
-stage is on a chain.
+held inactive. Every functional register is a scan flop on one of the chains,
+except the synchronizer stages and the divider's flops, which are plain flops.
+The spare flops are off the chains too (Floorplan, Spare cells). In the release
+2.0 run the chains held @TBD:shortest_chain@ to @TBD:longest_chain@ flops,
+against 514 to 520 in releases 1.1 and 1.2, and ``make scan_shift``
+@TBD:scan_shift_result@ through every chain of the final netlist. A chain that
+passes from one clock tree to another, a gated subtree counting as a tree of
+its own, does so through a lockup latch, @TBD:lockup_latch_count@ in all.
 
 The seven clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
 their test enable. While ``scan_en`` is high every gate is open, so the
@@ -381,19 +393,9 @@ registers shift.
 
 The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
-``scan_out``, for the tester's patterns. Release 1.2 keeps the chains and
-this file as release 1.1 has them.
-
-The 28 flops that release 1.2 adds (Functional ECO of release 1.2, Changed
-logic) are not on the chains, so a pattern can neither set nor read them.
-The chain file of release 1.1 stays valid for shifting, but the capture
-patterns of release 1.1 no longer hold. The captures of 53 scan flops
-depend on the new flops: the 41 step bits ``u_analyzer.step_direct[13:0]``,
-``u_analyzer.step_plus[12:0]`` and ``u_analyzer.step_minus[13:0]``, and
-``u_regs.access_rdata[11:0]``. Generate the capture patterns again from the
-netlist of release 1.2 with the 28 flops as unknown sources, which masks
-those captures. The scan test then does not cover the logic that only the
-new flops observe.
+``scan_out``, for the tester's patterns. The order differs from that of
+releases 1.1 and 1.2, so generate the capture patterns again from the netlist
+of release 2.0 with this file.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop

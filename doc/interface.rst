@@ -296,15 +296,9 @@ crossing described below.
      - 
      - the piece at MEM_ADDR; each read then increments MEM_ADDR
 
-``STEP_LIMIT`` and ``FLAGS`` bit 5 are present from release 1.2 on. Releases
-1.0 and 1.1 have neither, and read 0 at address 0x0D and in bit 5, as at any
-unused address or bit. The Harmonic analyzer chapter (Steering) gives the
-step rule that ``STEP_LIMIT`` sets. Bit 5 is set by an applied update whose
-step was limited, and ``CLEAR_COUNTS`` clears it with the saturation flag.
-
-Release 1.2 also loads ``ERROR`` at an update that meets ``CLEAR_COUNTS``
-in the same cycle. Releases 1.0 and 1.1 keep the previous frame's ``ERROR``
-in that case.
+The Harmonic analyzer chapter (Steering) gives the step rule that
+``STEP_LIMIT`` sets. ``FLAGS`` bit 5 is set by an applied update whose step
+was limited, and ``CLEAR_COUNTS`` clears it with the saturation flag.
 
 Register port
 -------------
@@ -388,6 +382,10 @@ follows.
    * - ``CLEAR_COUNTS`` and an applied update that sets ``FLAGS`` bit 5 in
        the same cycle
      - The bit reads 0, as a counter does.
+   * - ``CLEAR_COUNTS`` in the cycle in which ``ERROR`` is set (frame cycle
+       U)
+     - ``ERROR`` takes the new error, because ``CLEAR_COUNTS`` does not clear
+       it.
    * - snapshot read and a capture or MAC pass
      - The read waits until both have ended, then returns the new snapshot.
    * - snapshot read that waits while the analyzer requests the next capture

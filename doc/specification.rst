@@ -40,14 +40,14 @@ chapter.
      - outline, keep-out, macros, pins, power grid, scan chains
    * - Integration
      - hand-off views and what the chip top must provide
-   * - Functional ECO of release 1.2
-     - the step limit added to the release 1.1 layout: frozen base, patch,
-       ECO stage, new registers, sign-off configuration, CI
    * - Design review
      - faults found in the plan, their fixes and the tests that cover them
    * - Verification
      - testbench runs and figures, the project's own checks, surviving
        mutants, what is not verified
+   * - Functional ECO of release 1.2
+     - record of release 1.2, which added the step limit to the routed
+       layout of release 1.1 as an ECO
 
 Units
 -----
@@ -215,10 +215,13 @@ failing test, and the run record that makes it says which.
 Releases
 --------
 
-Each release stays buildable from its own commit. Release 1.2 leaves the RTL,
-constraints and layout scripts of release 1.1 as they are and adds its change
-as a patch and an ECO on the routed layout of release 1.1, as the Functional
-ECO of release 1.2 chapter describes.
+Each release stays buildable from its own commit. Release 2.0 is built from
+the RTL, and its function is exactly that of release 1.2. Release 1.2 made its
+change as a patch and an ECO on the routed layout of release 1.1, and the
+Functional ECO of release 1.2 chapter keeps the record of it. Releases 1.0 and
+1.1 have no step limit. They read 0 at address 0x0D and in ``FLAGS`` bit 5,
+take the whole shifted error as the step, and keep the previous frame's
+``ERROR`` when ``CLEAR_COUNTS`` comes in the cycle of an update.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +237,15 @@ ECO of release 1.2 chapter describes.
      - built again from the RTL on the same outline
    * - 1.2
      - ``STEP_LIMIT`` (0x0D) and ``FLAGS`` bit 5, a limit on the step of each
-       update
+       update, and ``ERROR`` loaded at an update that meets ``CLEAR_COUNTS``
      - ECO on the routed layout of release 1.1, same outline, pins,
        placement, clock trees and scan chains
+   * - 2.0
+     - function unchanged from release 1.2. The step limit is part of the
+       RTL and its registers are on the scan chains, spare cells are placed
+       for metal-only ECOs, and the abstract covers the block and leaves the
+       keep-out free.
+     - built again from the RTL on the same outline, pins and keep-out
 
 Latency
 -------
@@ -267,9 +276,8 @@ Sign-off names
      - Name
    * - level and top module
      - ``pkda``
-   * - configurations
-     - ``pkda`` (release 1.1, the frozen base of the ECO), ``pkda_step_limit``
-       (release 1.2, the ECO's layout)
+   * - configuration
+     - ``pkda``
    * - modes
      - ``func``, ``shift``
    * - clocks
