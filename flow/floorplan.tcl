@@ -198,10 +198,12 @@ foreach inst [list $delay_memory $pickup_buffer $kicker_buffer {*}$banks $harmon
 # kit's minimum P-well width (NW.b1), so rows keep 4 um from every macro edge.
 cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
-# Start the rows that touch the keep-out at its east edge
+# Start the rows that touch the keep-out one site east of its edge
 # cut_rows leaves rows under a placement blockage whole. The keep-out's top
 # edge lies on a row boundary, and the rail there is half inside it, so the
-# row above the keep-out is cut as well.
+# row above the keep-out is cut as well. The cells draw their N-well 0.24 um
+# west of their outline, so a row that started on the edge put N-well into
+# the keep-out, where the chip's monitor cells may abut it.
 set keepout_right [expr {round($keepout_width * $dbu)}]
 set keepout_top [expr {round($keepout_height * $dbu)}]
 set cut_count 0
@@ -212,7 +214,7 @@ foreach row [$block getRows] {
   }
   set site [$row getSite]
   set spacing [$row getSpacing]
-  set skipped [expr {int(ceil(double($keepout_right - $x) / $spacing))}]
+  set skipped [expr {int(ceil(double($keepout_right - $x) / $spacing)) + 1}]
   set remaining [expr {[$row getSiteCount] - $skipped}]
   set name [$row getName]
   set orientation [$row getOrient]
@@ -225,19 +227,32 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut_count rows cut at the keep-out"
 
-# Constrain the pins to their edges
-set west_pins [get_ports {adc_pu_data* adc_km_data* adc_turn clk_smp rst_smp_n}]
-set east_pins [get_ports dac_data*]
-set north_pins [get_ports {cfg_* clk_cfg rst_cfg_n}]
-set south_pins [get_ports {test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west_pins \
-  -region [format "left:%.2f-%.2f" [expr {$keepout_height + 5.0}] [expr {$snapshot_bottom - 5.0}]]
-set_io_pin_constraint -pin_names $east_pins \
-  -region [format "right:%.2f-%.2f" [expr {$core_bottom + 10.0}] [expr {$band_top - 10.0}]]
-set_io_pin_constraint -pin_names $north_pins \
-  -region [format "top:%.2f-%.2f" [expr {$core_left + 10.0}] [expr {$bank_x - 10.0}]]
-set_io_pin_constraint -pin_names $south_pins \
-  -region [format "bottom:%.2f-%.2f" [expr {$keepout_width + $delay_width + 40.0}] [expr {$core_right - 10.0}]]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+# Place the pins where release 1.2 has them
+# The chip was laid out against these places, and place_pins moves them with
+# every new netlist, so each pin is placed from the table.
+set pin_file [open [file dirname [info script]]/pins.tsv]
+set pin_count 0
+while {[gets $pin_file line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] name side layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: the table's pin $name is not a port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr pin_count
+}
+close $pin_file
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    incr port_count
+  }
+}
+if {$pin_count != $port_count} {
+  error "floorplan: the table places $pin_count pins, the design has $port_count signal ports"
+}
+puts "floorplan: $pin_count pins placed from the table"
 
 save_stage 1_floorplan

@@ -65,6 +65,8 @@ def read_pins(def_path):
             "layer": layer,
             "x": (x - x0) / scale,
             "y": (y - y0) / scale,
+            "width": (int(right) - int(left)) / scale,
+            "height": (int(top) - int(bottom)) / scale,
         })
     return pins
 
@@ -90,6 +92,18 @@ def table(pins, def_path):
     return "\n".join(lines) + "\n"
 
 
+def placement(pins, def_path):
+    # One line for each pin: name, side, layer, centre and size in um
+    lines = [
+        f"# Written by python3 scripts/pin_table.py {def_path} --placement FILE. Do not edit.",
+        "# pin\tside\tlayer\tx_um\ty_um\twidth_um\theight_um",
+    ]
+    for pin in sorted(pins, key=lambda pin: pin["name"]):
+        lines.append("\t".join([pin["name"], pin["side"], pin["layer"], f"{pin['x']:.3f}", f"{pin['y']:.3f}",
+                                f"{pin['width']:.3f}", f"{pin['height']:.3f}"]))
+    return "\n".join(lines) + "\n"
+
+
 def write_into(path, block):
     with open(path) as source:
         text = source.read()
@@ -104,6 +118,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the pin table of a DEF as reStructuredText")
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("--write", metavar="FILE", help="replace the pin table in FILE instead of printing it")
+    parser.add_argument("--placement", metavar="FILE", help="write the pins' places for the floorplan step to FILE")
     arguments = parser.parse_args()
 
     pins = read_pins(arguments.def_path)
@@ -111,6 +126,12 @@ def main():
     for side in SIDE_ORDER:
         count = sum(1 for pin in pins if pin["side"] == side)
         print(f"pin_table: {count} on the {side} edge", file=sys.stderr)
+
+    if arguments.placement:
+        with open(arguments.placement, "w") as target:
+            target.write(placement(pins, arguments.def_path))
+        print(f"pin_table: wrote the places into {arguments.placement}", file=sys.stderr)
+        return
 
     block = table(pins, arguments.def_path)
     if arguments.write:
