@@ -11,6 +11,9 @@ ASPECT_TOLERANCE = 0.01
 KEEPOUT_WIDTH_SHARE = 0.2
 KEEPOUT_HEIGHT_SHARE = 0.25
 KEEPOUT_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+# Device layers that the routing layer map leaves out, by their GDS numbers
+# in the kit's layer table
+DEVICE_LAYERS = {"NWell": 31, "Activ": 1, "GatPoly": 5, "Cont": 6, "pSD": 14, "nSD": 7}
 PIN_EDGE_TOLERANCE_UM = 0.5
 
 # The kit's TM2.bR: 5 um between TopMetal2 lines where one is wider than
@@ -218,6 +221,8 @@ def main():
     print(f"layout_rules: GDS {gds_path}, DEF {def_path}")
 
     layer_numbers = read_layer_map(map_path)
+    for name, number in DEVICE_LAYERS.items():
+        layer_numbers.setdefault(name, {number})
     for name in KEEPOUT_LAYERS + ["TopMetal2"]:
         if name not in layer_numbers:
             fail(f"layer map has no {name}")
@@ -318,10 +323,10 @@ def main():
                     region.insert(top.begin_shapes_rec_overlapping(info_index, box))
         return region
 
-    # Check the metal in the keep-out
+    # Check the metal and the devices in the keep-out
     keepout_box = db.DBox(*keepout).to_itype(dbu)
     keepout_region = db.Region(keepout_box)
-    for name in KEEPOUT_LAYERS:
+    for name in list(DEVICE_LAYERS) + KEEPOUT_LAYERS:
         inside = layer_region(name, keepout_box) & keepout_region
         area = inside.area() * dbu * dbu
         print(f"layout_rules: {name} in the keep-out: {inside.count()} shapes, {area:.3f} um2")
