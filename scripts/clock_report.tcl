@@ -50,6 +50,40 @@ foreach file [concat $::env(DEF) $::env(SPEF) $::env(LIB) $::env(LEF) $::env(SDC
 }
 puts "clock_report: corner $corner, layout $::env(DEF)"
 
+# Read the spare list
+# Without a list no register is taken for a spare, so every clock pin is judged.
+set spares [dict create]
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  set spare_path $::env(SPARES)
+  if {![file readable $spare_path]} {
+    error "clock_report: cannot read the spare list $spare_path"
+  }
+  set stream [open $spare_path]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  if {[lindex $lines 0] ne [join {instance master role cluster x_um y_um} "\t"]} {
+    error "clock_report: $spare_path line 1 is not the header of a spare list"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields name master role cluster x y
+    if {[llength $fields] != 6 || $role ni {gate flop tie} || ![string match spare_* $name]
+        || ![string is integer -strict $cluster] || ![string is double -strict $x]
+        || ![string is double -strict $y]} {
+      error "clock_report: cannot read $spare_path line $number: $line"
+    }
+    if {[dict exists $spares $name]} {
+      error "clock_report: $spare_path line $number gives $name a second time"
+    }
+    dict set spares $name [dict create master $master role $role]
+  }
+  puts "clock_report: spare list $spare_path, [dict size $spares] instances"
+} else {
+  puts "clock_report: no spare list, every register clock pin is judged"
+}
+
 # Read the layout and its parasitics
 foreach lef $::env(LEF) {
   read_lef $lef
@@ -94,7 +128,8 @@ foreach line [split $annotation "\n"] {
   } else {
     error "clock_report: cannot read annotation line '$line'"
   }
-  if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+  # An open output, such as a spare's, gives a NULL net
+  if {$net ne "" && $net ne "NULL" && [dict exists $clock_nets [get_full_name $net]]} {
     puts "clock_report: clock net [get_full_name $net] has no parasitics"
     incr bare_clock_nets
   }
@@ -102,6 +137,91 @@ foreach line [split $annotation "\n"] {
 puts "clock_report: [dict size $clock_nets] clock nets, $unannotated unannotated drivers, $bare_clock_nets on clock nets"
 if {$bare_clock_nets > 0} {
   miss "$bare_clock_nets clock nets without parasitics"
+}
+
+# Judge the listed spares
+# A spare gate or flop takes every input from a tie of the list and drives
+# nothing, so that no spare is a sink of a clock tree or reaches the function.
+set spare_faults 0
+proc spare_miss {text} {
+  global spare_faults
+  incr spare_faults
+  if {$spare_faults <= 20} {
+    miss $text
+  } else {
+    incr ::misses
+  }
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
+set block [ord::get_db_block]
+dict for {name spare} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    spare_miss "spare $name is missing"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $spare master]} {
+    spare_miss "spare $name is a $master, listed as [dict get $spare master]"
+  }
+  if {[dict get $spare role] eq "tie"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {$other ne $iterm && [$other isInputSignal]} {
+            lappend loads [pin_name $other]
+          }
+        }
+        foreach port [$net getBTerms] {
+          lappend loads "port [$port getName]"
+        }
+      }
+      if {[llength $loads] > 0} {
+        spare_miss "spare $name output $pin is loaded by [join [lrange [lsort $loads] 0 2] {, }]"
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      spare_miss "spare $name input $pin is unconnected"
+      continue
+    }
+    set drivers {}
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [pin_name $other]
+        set driver [[$other getInst] getName]
+        if {[dict exists $spares $driver] && [dict get $spares $driver role] eq "tie"} {
+          set tied 1
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] ne "OUTPUT"} {
+        lappend drivers "port [$port getName]"
+      }
+    }
+    if {$tied && [llength $drivers] == 1} {
+      continue
+    }
+    set source [expr {[llength $drivers] == 0 ? "nothing" : [join $drivers {, }]}]
+    if {[get_property [get_pins $name/$pin] is_register_clock]} {
+      spare_miss "spare $name has a clock, $pin on [$net getName] is driven by $source"
+    } else {
+      spare_miss "spare $name input $pin on [$net getName] is driven by $source, not a listed tie"
+    }
+  }
 }
 
 # Set the derate that the specification names
@@ -409,6 +529,7 @@ lassign [crossing_skews $sinks "nominal" $report] nominal_rows nominal_skipped
 set members [dict create]
 set generation {}
 set unclocked 0
+set spare_sinks 0
 dict for {name sink} $sinks {
   set clocks [dict get $sink clocks]
   set latency [dict get $sink late]
@@ -417,6 +538,15 @@ dict for {name sink} $sinks {
   if {[dict get $sink group] ne ""} {
     lappend generation [list [dict get $sink group] $name $clocks $latency]
     continue
+  }
+  set inst_name [get_full_name [get_cells -of_objects [dict get $sink pin]]]
+  if {[dict exists $spares $inst_name] && [dict get $spares $inst_name role] eq "flop"} {
+    if {[llength $clocks] > 0} {
+      spare_miss "spare $inst_name has a clock, [join $clocks {, }] at $name"
+    } else {
+      incr spare_sinks
+      continue
+    }
   }
   if {[llength $clocks] == 0} {
     incr unclocked
@@ -428,6 +558,12 @@ dict for {name sink} $sinks {
   foreach clock $clocks {
     dict lappend members $clock [list $name [dict get $sink kind] $latency [dict get $sink gate]]
   }
+}
+if {$spare_faults > 20} {
+  puts "clock_report: [expr {$spare_faults - 20}] more faults of listed spares"
+}
+if {[dict size $spares] > 0} {
+  puts "clock_report: faults of listed spares: $spare_faults, clock pins of spare flops left out: $spare_sinks"
 }
 if {$unclocked > 0} {
   miss "$unclocked register clock pins reached by no clock"

@@ -9,6 +9,8 @@ import sys
 import time
 from collections import Counter, defaultdict
 
+import spares as spare_cells
+
 # Units in table order
 # An instance belongs to the longest of these that starts its name, else to
 # its first level where that names a submodule, else to the top.
@@ -170,6 +172,10 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-F
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1", "tri"}
 
 
+class NetlistError(Exception):
+    pass
+
+
 class Netlist:
     def __init__(self):
         self.cells = {}
@@ -184,7 +190,9 @@ class Netlist:
 
 
 def read_netlist(path):
-    with open(input_file(path)) as stream:
+    if not os.path.isfile(path):
+        raise NetlistError(f"cannot read {path}")
+    with open(path) as stream:
         tokens = [token for token in TOKEN.findall(stream.read()) if not token.startswith(("//", "/*"))]
     netlist = Netlist()
     position = 0
@@ -334,9 +342,9 @@ def read_netlist(path):
                 netlist.cells[instance] = cell
                 netlist.pins[instance] = [(pin, net) for pin, net in connections if net is not None]
         except (ValueError, IndexError) as problem:
-            fail(f"cannot read the netlist statement '{statement_text(start)}' ({problem})")
+            raise NetlistError(f"cannot read the netlist statement '{statement_text(start)}' ({problem})")
     if modules != 1:
-        fail(f"{path} holds no module")
+        raise NetlistError(f"{path} holds no module")
 
     # Join the nets of assignments
     parent = {}
@@ -364,7 +372,8 @@ def read_netlist(path):
             if is_output(cell, pin):
                 if net in netlist.driver:
                     other = netlist.driver[net]
-                    fail(f"net {net} is driven by both {other[0] or 'port'} {other[1]} and {instance} {pin}")
+                    raise NetlistError(f"net {net} is driven by both {other[0] or 'port'} {other[1]} "
+                                       f"and {instance} {pin}")
                 netlist.driver[net] = (instance, pin)
             else:
                 netlist.loads[net].append((instance, pin))
@@ -454,6 +463,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the layout that the run judged")
     parser.add_argument("--report", help="report.json of the run, to compare its totals")
     parser.add_argument("--out", help="file that takes the tables")
+    parser.add_argument("--spares", help="spare list of the layout, whose flops have no clock")
     options = parser.parse_args()
 
     # Read the inputs
@@ -462,8 +472,20 @@ def main():
     note(f"instances {options.instances}: {len(power)} rows, {total_w * 1e3:.3f} mW")
     activity = read_activity(options.activity)
     note(f"activity {options.activity}: {len(activity)} entries")
-    netlist = read_netlist(options.netlist)
+    try:
+        netlist = read_netlist(options.netlist)
+    except NetlistError as problem:
+        fail(str(problem))
     note(f"netlist {options.netlist}: {len(netlist.cells)} instances, {len(netlist.driver)} driven nets")
+    spares = {}
+    if options.spares:
+        try:
+            spares = spare_cells.read_list(options.spares)
+        except spare_cells.SpareError as problem:
+            fail(str(problem))
+        note(f"spares {options.spares}: {len(spares)} listed, {spare_cells.count_roles(spares)}")
+    else:
+        note("spares: no spare list given, every register must reach a clock root")
     signoff = None
     if options.report:
         try:
@@ -513,7 +535,21 @@ def main():
             register_clock[instance] = clock
         else:
             memory_clocks[instance].append(clock)
-    unclocked = [instance for instance in registers if instance not in register_clock]
+
+    # Judge the listed spares and leave their flops out of the clock rule
+    spare_flops = {instance for instance, spare in spares.items() if spare["role"] == "flop"}
+    spare_faults = spare_cells.faults(spares, netlist, is_output, is_clock_pin)
+    spare_faults += [f"spare {instance} has a clock, it is a sink of {register_clock[instance]}"
+                     for instance in sorted(spare_flops) if instance in register_clock]
+    for fault in spare_faults[:TOP_LISTED * 4]:
+        note(f"MISS {fault}")
+    if spare_faults:
+        fail(f"{len(spare_faults)} {'fault' if len(spare_faults) == 1 else 'faults'} of listed spares, "
+             f"such as {spare_faults[0]}")
+    if spares:
+        note(f"spares: {len(spares)} listed, present with inputs tied and outputs open, "
+             f"{sum(watts(instance) for instance in spares) * 1e3:.4f} mW")
+    unclocked = [instance for instance in registers if instance not in register_clock and instance not in spare_flops]
     if unclocked:
         fail(f"{len(unclocked)} registers reach no clock root, such as {', '.join(unclocked[:TOP_LISTED])}")
     unclocked = [instance for instance in memories if instance not in memory_clocks]
@@ -665,6 +701,7 @@ def main():
         for clock in clocks:
             by_clock[clock]["memories"] += watts(instance) / len(clocks)
     logic_w = sum(watts(instance) for instance in netlist.cells if kinds[instance] == "other logic")
+    spare_flops_w = sum(watts(instance) for instance in spare_flops)
 
     # Follow each gate to what it clocks
     def gated(instance):
@@ -711,7 +748,7 @@ def main():
 
     # Check the totals
     unit_sum = sum(sum(values.values()) for values in by_unit.values())
-    clock_sum = sum(sum(values.values()) for values in by_clock.values()) + logic_w
+    clock_sum = sum(sum(values.values()) for values in by_clock.values()) + logic_w + spare_flops_w
     for label, value in (("units", unit_sum), ("clocks and logic", clock_sum)):
         if abs(value - total_w) > TOTAL_TOLERANCE * total_w:
             miss(f"the {label} add up to {value * 1e3:.4f} mW, not the power table's {total_w * 1e3:.4f} mW")
@@ -778,9 +815,13 @@ def main():
                      f"{mw(values['clock tree']):>10} {clock_cells[clock]:>6} {mw(values['memories']):>9} "
                      f"{mw(sum(values.values())):>8}")
     lines.append(f"{'other logic':<12} {'':>7} {'':>9} {'':>6} {'':>10} {'':>6} {'':>9} {mw(logic_w):>8}")
+    if spare_flops:
+        lines.append(f"{'spare flops':<12} {'':>7} {mw(spare_flops_w):>9} {len(spare_flops):>6} {'':>10} {'':>6} "
+                     f"{'':>9} {mw(spare_flops_w):>8}")
     lines.append("-" * len(header))
-    lines.append(f"{'total':<12} {'':>7} {mw(sum(v['registers'] for v in by_clock.values())):>9} "
-                 f"{len(register_clock):>6} {mw(sum(v['clock tree'] for v in by_clock.values())):>10} "
+    lines.append(f"{'total':<12} {'':>7} {mw(sum(v['registers'] for v in by_clock.values()) + spare_flops_w):>9} "
+                 f"{len(register_clock) + len(spare_flops):>6} "
+                 f"{mw(sum(v['clock tree'] for v in by_clock.values())):>10} "
                  f"{len(tree_clock):>6} {mw(sum(v['memories'] for v in by_clock.values())):>9} {mw(clock_sum):>8}")
     lines.append("A memory with ports on two clocks is shared evenly between them.")
 

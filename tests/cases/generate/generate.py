@@ -71,6 +71,37 @@ def clock_tree(work):
     write("bad_clock_tree.spef", header("clock_tree", "//") + spef)
 
 
+# Routed clock tree with a clocked spare flop
+# The tree has no delay cells, so the clock report passes at the fast corner
+# but for the spare. The spare list is taken from the placed spares.
+SPARE_COMPONENT = re.compile(r"^\s*- (spare_\S+) (\S+) \+ PLACED \( (-?\d+) (-?\d+) \)", re.M)
+
+
+def spare_role(master):
+    if master.startswith("sg13g2_tie"):
+        return "tie"
+    return "flop" if master.startswith("sg13g2_sdf") else "gate"
+
+
+def spare_clock(work):
+    out_def = os.path.join(work, "spare_clock.def")
+    out_spef = os.path.join(work, "spare_clock.spef")
+    run_openroad("clock_tree.tcl", {"NETLIST": os.path.join(HERE, "spare_clock.v"), "OUT_DEF": out_def,
+                                    "OUT_SPEF": out_spef}, work)
+    spef = re.sub(r'^\*DATE ".*"$', '*DATE ""', read(out_spef), count=1, flags=re.M)
+    text = read(out_def)
+    write("bad_spare_clock.def", header("spare_clock", "#") + text)
+    write("bad_spare_clock.spef", header("spare_clock", "//") + spef)
+
+    # List the spares as the spares step does, in one cluster
+    rows = ["instance\tmaster\trole\tcluster\tx_um\ty_um"]
+    for name, master, x, y in sorted(SPARE_COMPONENT.findall(text)):
+        rows.append(f"{name}\t{master}\t{spare_role(master)}\t0\t{int(x) / UNITS:.2f}\t{int(y) / UNITS:.2f}")
+    if len(rows) != 6:
+        fail(f"found {len(rows) - 1} of the 5 spares in the placed case")
+    write("bad_spare_clock.tsv", "\n".join(rows) + "\n")
+
+
 # Placed scan chain on an outline far too large
 def utilization(work):
     out_def = os.path.join(work, "utilization.def")
@@ -231,7 +262,8 @@ def scan_chains(work):
     write("bad_scan_chains.txt", text)
 
 
-GENERATORS = {"clock_tree": clock_tree, "utilization": utilization, "layout": layout, "scan_chains": scan_chains}
+GENERATORS = {"clock_tree": clock_tree, "spare_clock": spare_clock, "utilization": utilization, "layout": layout,
+              "scan_chains": scan_chains}
 
 
 def main():

@@ -1,7 +1,6 @@
-# Picture of the ECO's cells in the layout
+# Picture of the spare clusters in the layout
 
 import argparse
-import json
 import re
 import sys
 
@@ -9,6 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+CLUSTER_MARGIN_UM = 8
 
 
 def read_sizes(lef_paths):
@@ -29,22 +29,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
     options = parser.parse_args()
 
-    # Read the cell sizes and the ECO's added cells
+    # Read the cell sizes and the spare list
     sizes = read_sizes(options.lef)
-    with open(options.report) as source:
-        added = {cell["name"].replace("\\", "") for cell in json.load(source)["added_cells"]}
+    with open(options.spares) as source:
+        rows = [line.rstrip("\n").split("\t") for line in source]
+    if not rows or rows[0][:4] != ["instance", "master", "role", "cluster"]:
+        sys.exit(f"picture: {options.spares} is no spare list")
+    cluster_of = {row[0]: row[3] for row in rows[1:]}
 
-    # Draw every placed cell as a box, the added ones on a layer of their own
+    # Draw every placed cell as a box, the spares on a layer of their own
     layout = db.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("eco")
-    layers = {kind: layout.layer(number, 0) for kind, number in (("cell", 1), ("macro", 2), ("added", 3), ("die", 4))}
-    found = 0
+    top = layout.create_cell("spares")
+    layers = {kind: layout.layer(number, 0) for kind, number in
+              (("cell", 1), ("macro", 2), ("spare", 3), ("die", 4), ("cluster", 5))}
+    clusters = {}
+    placed = 0
     with open(options.def_path) as source:
         for line in source:
             if line.startswith("DIEAREA"):
@@ -61,9 +66,11 @@ def main():
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             box = db.Box(int(x), int(y), int(x) + round(width * 1000), int(y) + round(height * 1000))
-            if name.replace("\\", "") in added:
-                kind = "added"
-                found += 1
+            if name in cluster_of:
+                kind = "spare"
+                placed += 1
+                cluster = cluster_of[name]
+                clusters[cluster] = clusters.get(cluster, db.Box()) + box
             elif master.startswith("RM_"):
                 kind = "macro"
             elif master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
@@ -71,30 +78,37 @@ def main():
             else:
                 kind = "cell"
             top.shapes(layers[kind]).insert(box)
-    if found != len(added):
-        sys.exit(f"picture: found {found} of the {len(added)} added cells in {options.def_path}")
+    if placed != len(cluster_of):
+        sys.exit(f"picture: found {placed} of the {len(cluster_of)} listed spares in {options.def_path}")
 
-    # Save the picture with the added cells in red, and larger than drawn
+    # Frame each cluster, larger than drawn so that it shows at this scale
+    margin = CLUSTER_MARGIN_UM * 1000
+    for box in clusters.values():
+        top.shapes(layers["cluster"]).insert(box.enlarged(margin, margin))
+
+    # Save the picture with the spares and their clusters in red
     view = lay.LayoutView()
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
-    view.select_cell(view.cellview(index).layout().cell("eco").cell_index(), index)
-    for kind, color, frame in (("die", 0x000000, 0x808080), ("macro", 0x4060a0, 0x4060a0),
-                               ("cell", 0xb0b0b0, 0xb0b0b0), ("added", 0xff0000, 0xff0000)):
+    view.select_cell(view.cellview(index).layout().cell("spares").cell_index(), index)
+    for kind, color, frame in (("die", 0xffffff, 0x000000), ("macro", 0x4060a0, 0x4060a0),
+                               ("cell", 0xb0b0b0, 0xb0b0b0), ("spare", 0xff0000, 0xff0000),
+                               ("cluster", 0xffffff, 0xff0000)):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layers[kind]).layer}/0@{index + 1}"
         properties.fill_color = color
         properties.frame_color = frame
-        properties.dither_pattern = 0
-        properties.width = 3 if kind == "added" else 0
+        properties.dither_pattern = 1 if kind == "cluster" else 0
+        properties.width = 3 if kind == "cluster" else 0
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
     view.max_hier()
     view.zoom_fit()
     box = top.bbox()
     height = round(options.width * box.height() / box.width())
     view.save_image(options.out, options.width, height)
-    print(f"picture: {found} added cells marked, wrote {options.out}")
+    print(f"picture: {placed} spares in {len(clusters)} clusters marked, wrote {options.out}")
 
 
 main()
