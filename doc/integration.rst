@@ -48,19 +48,81 @@ high. The outline is fixed at RTL freeze, and the Floorplan chapter derives
 it. Every coordinate below is measured from the block's south-west corner.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
-height (334.08 x 260.82 um), is kept free for the chip's process monitor. The
-block puts no cell there and no wire on Metal1 to Metal5. Only the block's own
-TopMetal1 supply stripes cross it, so the monitor must accept TopMetal1 above
-it. ``make layout_rules`` checks the keep-out and the empty TopMetal2 on the
-final GDS, and it passed in the release 1.1 run.
+height rounded up to the site and track grid (334.08 x 260.82 um), is kept
+free for the chip's process monitor. The block puts no cell there and no
+shape on Metal1 to Metal5. Only seven of the block's TopMetal1 supply stripes
+cross it, between x = 29.68 and 321.68 um. ``make layout_rules`` checks the
+keep-out and the empty TopMetal2 on the final GDS.
 
-The abstract obstructs Metal1 to TopMetal1 where the block has shapes and
-leaves TopMetal2, which belongs to the chip, free. Note that the abstract
-also obstructs the keep-out on Metal1 to Metal5, because the routing
-blockages that keep the block's own wires out of it are written as
-obstructions. The GDS has no shape there below TopMetal1, so a chip top that
-places the process monitor in the keep-out must treat it as overlapping the
-block's abstract there.
+The abstract ``pkda.lef`` gives the chip's placer and router the following
+shapes. ``make views`` writes it from the layout tool's abstract, with the
+obstructions drawn again from the final GDS and the floorplan's keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pins
+     - Obstructions
+   * - Metal1, Metal4, Metal5
+     - none
+     - the whole outline less the keep-out
+   * - Metal2, Metal3
+     - the signal pins on the edges
+     - the whole outline less the keep-out and less a clearance round each
+       pin
+   * - TopMetal1
+     - the ``VDD`` and ``VSS`` stripes
+     - only where the block draws TopMetal1 outside its pins, which are the
+       short joins between the ``VDD`` pieces in the east strip
+   * - TopMetal2
+     - none
+     - none, since the layer belongs to the chip
+   * - OVERLAP
+     - none
+     - the outline less the keep-out, an L shape given as two rectangles
+
+The chip's router therefore cannot lay its own wires through the block on
+Metal1 to Metal5, where the block's timing and noise analysis would not see
+them, and it finds the keep-out free on those layers. No obstruction covers a
+supply pin, so a TopVia2 array can land anywhere on the stripes. Between the
+stripes the abstract leaves TopMetal1 open. Up to release 1.2 the abstract
+obstructed only where the block had shapes, and it obstructed the keep-out
+on Metal1 to Metal5 as well.
+
+Each signal pin keeps the minimum spacing of its layer in the kit's
+technology LEF (0.21 um on Metal2 and Metal3) clear on every side, out to the
+edge that it sits on, so the chip's wire reaches the pin on the pin's own
+layer from outside the outline. A clearance is 0.62 um wide and reaches
+0.93 um into the block. That is less than the 1 um of parallel run at which
+the kit's spacing table asks 0.24 um beside wide metal, so 0.21 um holds
+beside the cover. Inside a clearance the block draws nothing but the pin's
+own wire.
+
+Place the process monitor in the keep-out. The kit's technology LEF defines
+OVERLAP as a layer of type OVERLAP, and the block's shapes on it give its
+real footprint, so a placer that reads them checks overlap against the L
+shape instead of the SIZE rectangle and accepts the monitor beside the
+block. Keep the monitor's outline within x 0 to 334.08 um and y 0 to
+260.82 um of the block, taken through the block's orientation, and bring its
+wires in across the block's west and south edges, since the cover closes the
+keep-out's north and east sides. Keep the monitor's own TopMetal1 clear of
+the block's stripes. A placer that ignores the OVERLAP layer sees the SIZE
+rectangle over the keep-out, so place the monitor there as a fixed instance
+and accept the overlap of the two boxes.
+
+``make views_check`` reads the abstract back against the GDS. It checks that
+every drawn shape on Metal1 to Metal5 lies inside its layer's obstruction,
+except a pin and the pin's own wire inside its clearance, and that the cover
+has no other opening outside the keep-out. It checks that each signal pin
+keeps its clearance free of obstructions and other pins, and that the
+keep-out holds no obstruction, pin or drawn shape on Metal1 to Metal5. It
+also checks that the OVERLAP shape is the outline less a rectangle at the
+south-west corner of at least a fifth of the width by a quarter of the
+height, that every drawn TopMetal1 shape is a pin or obstructed and no
+obstruction covers a pin, and that nothing is on TopMetal2. ``make
+check_fail`` shows it failing on a 10 um gap in the Metal3 cover and on an
+obstruction in the keep-out.
 
 Pins
 ----

@@ -39,8 +39,51 @@ set spef $build_dir/8_finish_$corner.spef
 puts "views: $corner corner, parasitics $spef"
 read_spef $spef
 
-# Write the abstract and the timing model
-write_abstract_lef $views_dir/$top.lef
+# Find the keep-out and the layers that it blocks
+# The keep-out is the placement blockage at the die's south-west corner, and
+# the routing obstructions over exactly that area name its layers.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin]} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  error "views: no placement blockage at the die's south-west corner"
+}
+set keepout_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] == [$keepout xMin] && [$box yMin] == [$keepout yMin] \
+        && [$box xMax] == [$keepout xMax] && [$box yMax] == [$keepout yMax]} {
+    lappend keepout_layers [[$box getTechLayer] getName]
+  }
+}
+proc microns {box dbu} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+puts "views: keep-out [microns $keepout $dbu] um on [join $keepout_layers {, }]"
+
+# Write the abstract, then give it the block's own obstructions
+# The layout tool obstructs only where the block has shapes, and it closes
+# the keep-out with the floorplan's routing blockages. The script covers the
+# keep-out's layers over the rest of the outline, clear of each signal pin
+# out to the edge, obstructs the upper layers where the final layout draws,
+# and gives the outline less the keep-out on the overlap layer.
+set written_lef $build_dir/views_abstract_$corner.lef
+write_abstract_lef $written_lef
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python [file dirname [info script]]/../scripts/abstract_lef.py \
+  --lef $written_lef --out $views_dir/$top.lef \
+  --tech-lef $platform_dir/lef/sg13g2_tech.lef --gds $build_dir/final.gds \
+  --layer-map $platform_dir/sg13g2.map --outline {*}[microns $die $dbu] \
+  --keepout {*}[microns $keepout $dbu] --keepout-layers {*}$keepout_layers 2>@1]
+
+# Write the timing model
 write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 puts "views: wrote $views_dir/$top.lef and $views_dir/${top}_$corner.lib"
 

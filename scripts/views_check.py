@@ -198,11 +198,54 @@ def box_region(boxes, dbu):
     region = db.Region()
     for x1, y1, x2, y2 in boxes:
         region.insert(db.DBox(x1, y1, x2, y2).to_itype(dbu))
-    region.merge()
-    return region
+    return region.merged()
 
 
-def check_abstract(lef_path, gds_path, layers):
+# Read the routing layers' minimum spacing and the overlap layer
+# A spacing table gives its smallest entry.
+def read_technology(paths):
+    for path in paths:
+        spacing = {}
+        routing = []
+        overlap = None
+        name = kind = None
+        table = False
+        with open(path) as stream:
+            for line in stream:
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) == 2 and name is None:
+                    name, kind = words[1], None
+                elif name is None:
+                    continue
+                elif words[:2] == ["END", name]:
+                    if kind == "ROUTING":
+                        routing.append(name)
+                    elif kind == "OVERLAP":
+                        overlap = name
+                    name, table = None, False
+                elif words[0] == "TYPE":
+                    kind = words[1]
+                elif kind == "ROUTING" and words[0] == "SPACING" and len(words) == 3:
+                    spacing[name] = min(float(words[1]), spacing.get(name, float(words[1])))
+                elif kind == "ROUTING" and words[0] == "SPACINGTABLE":
+                    table = True
+                elif table and words[0] == "WIDTH":
+                    values = [float(word) for word in words[2:] if word != ";"]
+                    spacing[name] = min(values + [spacing.get(name, values[0])])
+                    table = ";" not in words
+        if routing:
+            unknown = [layer for layer in BLOCK_LAYERS if layer not in spacing]
+            if unknown or overlap is None:
+                fail(f"{path} gives no spacing for {', '.join(unknown) or 'every layer'} or no overlap layer")
+            note(f"technology {os.path.basename(path)}: overlap layer {overlap}, minimum spacing "
+                 + ", ".join(f"{layer} {spacing[layer]} um" for layer in BLOCK_LAYERS))
+            return spacing, overlap
+    fail(f"none of {', '.join(paths)} defines routing layers")
+
+
+def check_abstract(lef_path, gds_path, layers, technology):
     note(f"abstract {lef_path} against layout {gds_path}")
     abstract = read_lef(lef_path)
     if abstract is None:
@@ -310,49 +353,140 @@ def check_abstract(lef_path, gds_path, layers):
         len(abstract["pins"]), len(labels), sum(len(boxes) for boxes in shapes.values()),
         ", ".join(f"{count} on {name}" for name, count in sorted(layer_count.items()))))
 
-    # Cover the keep-out below TopMetal1
-    # The chip routes around the abstract, so the abstract must close the
-    # keep-out on every layer that the block keeps out of it.
-    keepout = db.DBox(outline.left, outline.bottom, outline.left + outline.width() * KEEPOUT_WIDTH_SHARE,
-                      outline.bottom + outline.height() * KEEPOUT_HEIGHT_SHARE)
-    keepout_region = db.Region(keepout.to_itype(dbu))
+    # Read the abstract's and the layout's shapes by layer
+    spacing, overlap_layer = technology
 
-    def abstract_region(layer_name):
-        boxes = list(abstract["obstructions"].get(layer_name, []))
-        for pin in abstract["pins"].values():
-            boxes.extend(rect for pin_layer, rect in pin["rects"] if pin_layer == layer_name)
-        return box_region(boxes, dbu)
+    def abstract_obstruction(layer_name):
+        return box_region(abstract["obstructions"].get(layer_name, []), dbu)
 
-    def drawn(layer_name, box=None):
+    def abstract_pins(layer_name, skip=None):
+        return box_region([rect for pin_name, pin in abstract["pins"].items() if pin_name != skip
+                           for pin_layer, rect in pin["rects"] if pin_layer == layer_name], dbu)
+
+    # Read the layout only where the abstract is open, since the cover
+    # takes the rest and flattening every cell's shapes takes minutes.
+    def drawn(layer_name, within=None, every_datatype=False):
         region = db.Region()
-        for purpose in ("NET", "PINSHAPE"):
-            for index in indexes(layer_name, purpose):
-                if box is None:
-                    region.insert(top.begin_shapes_rec(index))
-                else:
-                    region.insert(top.begin_shapes_rec_overlapping(index, box.to_itype(dbu)))
-        return region
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer != layers[layer_name]["layer"]:
+                continue
+            if every_datatype or info.datatype in (layers[layer_name]["NET"], layers[layer_name]["PINSHAPE"]):
+                if within is None:
+                    region += db.Region(top.begin_shapes_rec(index))
+                    continue
+                for polygon in within.each():
+                    region += db.Region(top.begin_shapes_rec_touching(index, polygon.bbox()))
+        return region.merged() if within is None else region & within
 
+    def area(region):
+        return f"{region.area() * dbu * dbu:.3f} um2"
+
+    def where(region):
+        return str(region.bbox().to_dtype(dbu))
+
+    # Find the keep-out from the outline on the overlap layer
+    # The overlap shape is the outline less one rectangle at its south-west
+    # corner, at least the specification's share of the width and height.
+    outline_region = db.Region(outline.to_itype(dbu))
+    overlap = abstract_obstruction(overlap_layer)
+    least = db.DBox(outline.left, outline.bottom, outline.left + outline.width() * KEEPOUT_WIDTH_SHARE,
+                    outline.bottom + outline.height() * KEEPOUT_HEIGHT_SHARE)
+    keepout_region = outline_region - overlap
+    keepout = keepout_region.bbox().to_dtype(dbu)
+    note(f"keep-out: outline less the {overlap_layer} shape is {keepout}, at least {least} by the shares")
+    if overlap.is_empty():
+        miss(f"keep-out: the abstract has no outline on {overlap_layer}")
+        keepout_region = db.Region(least.to_itype(dbu))
+        keepout = least
+    elif not (overlap - outline_region).is_empty():
+        miss(f"keep-out: the {overlap_layer} shape reaches beyond the outline within {where(overlap - outline_region)}")
+    elif keepout_region.count() != 1 or not list(keepout_region.each())[0].is_box() \
+            or keepout.p1 != outline.p1 or not least.inside(keepout):
+        miss(f"keep-out: the outline less the {overlap_layer} shape ({keepout}) is no rectangle at the "
+             f"south-west corner that holds {least}")
+
+    # Keep the keep-out free below TopMetal1
     for layer_name in KEEPOUT_LAYERS:
-        open_part = keepout_region - abstract_region(layer_name)
-        note(f"keep-out {keepout}: {layer_name} open in the abstract over {open_part.area() * dbu * dbu:.3f} um2")
-        if not open_part.is_empty():
-            miss(f"keep-out: the abstract leaves {layer_name} open within {open_part.bbox().to_dtype(dbu)}")
-    inside = drawn("TopMetal1", keepout) & keepout_region
-    uncovered = inside - abstract_region("TopMetal1")
-    note(f"keep-out: TopMetal1 drawn over {inside.area() * dbu * dbu:.3f} um2 of it, "
-         f"{uncovered.area() * dbu * dbu:.3f} um2 of that outside the abstract's TopMetal1")
-    if not uncovered.is_empty():
-        miss(f"keep-out: TopMetal1 in the layout within {uncovered.bbox().to_dtype(dbu)} is not in the abstract")
+        in_abstract = (abstract_obstruction(layer_name) + abstract_pins(layer_name)) & keepout_region
+        in_layout = drawn(layer_name, keepout_region, every_datatype=True)
+        note(f"keep-out: {layer_name} holds {area(in_abstract)} of the abstract and {area(in_layout)} of the layout")
+        if not in_abstract.is_empty():
+            miss(f"keep-out: the abstract has {layer_name} shapes within {where(in_abstract)}")
+        if not in_layout.is_empty():
+            miss(f"keep-out: the layout draws {layer_name} within {where(in_layout)}")
 
-    # Cover every drawn shape of the block's layers
+    # Find each signal pin's clearance out to the edge
+    # The clearance is the layer's minimum spacing round the pin, widened from
+    # the pin to the nearest edge of the outline.
+    clearances = {}
+    for pin_name, pin in sorted(abstract["pins"].items()):
+        for layer_name, rect in pin["rects"]:
+            if layer_name not in KEEPOUT_LAYERS:
+                continue
+            box = db.DBox(*rect)
+            gaps = {"west": box.left - outline.left, "east": outline.right - box.right,
+                    "south": box.bottom - outline.bottom, "north": outline.top - box.top}
+            edge = min(gaps, key=gaps.get)
+            zone = box.enlarged(spacing[layer_name], spacing[layer_name])
+            side = {"west": "left", "east": "right", "south": "bottom", "north": "top"}[edge]
+            setattr(zone, side, getattr(outline, side))
+            clearances.setdefault(layer_name, []).append((pin_name, edge, zone & outline))
+
+    # Keep each clearance free of obstructions and other pins
+    for layer_name in KEEPOUT_LAYERS:
+        obstruction = abstract_obstruction(layer_name)
+        blocked = 0
+        for pin_name, edge, zone in clearances.get(layer_name, []):
+            zone_region = db.Region(zone.to_itype(dbu))
+            against = (obstruction + abstract_pins(layer_name, skip=pin_name)) & zone_region
+            if not against.is_empty():
+                blocked += 1
+                miss(f"pins: {pin_name} on {layer_name} has no {spacing[layer_name]} um clear out to the "
+                     f"{edge} edge, blocked within {where(against)}")
+        count = len(clearances.get(layer_name, []))
+        if count:
+            note(f"pins: {count - blocked} of {count} pins on {layer_name} keep {spacing[layer_name]} um clear "
+                 f"round them out to the edge")
+
+    # Cover every drawn shape below TopMetal1 but the pins
+    # A pin's own wire may run inside its clearance, so a shape outside the
+    # cover passes only within the clearance and joined to the pin. Every
+    # other opening of the cover outside the keep-out is a gap.
+    block_region = outline_region - keepout_region
+    for layer_name in KEEPOUT_LAYERS:
+        obstruction = abstract_obstruction(layer_name)
+        pins = abstract_pins(layer_name)
+        zones = box_region([(zone.left, zone.bottom, zone.right, zone.top)
+                            for _, _, zone in clearances.get(layer_name, [])], dbu)
+        bare = drawn(layer_name, outline_region - obstruction - pins)
+        outside = bare - zones
+        loose = (bare & zones).not_interacting(pins)
+        gaps = block_region - obstruction - pins - zones
+        note(f"cover: {layer_name}, {area(bare & zones)} of pin wires in the clearances, {area(outside)} outside "
+             f"the cover, {area(loose)} loose in the clearances, cover open over {area(gaps)} besides the clearances")
+        if not outside.is_empty():
+            miss(f"cover: {layer_name} in the layout within {where(outside)} is not in the abstract")
+        if not loose.is_empty():
+            miss(f"cover: {layer_name} in the layout within {where(loose)} lies in a pin's clearance, apart from the pin")
+        if not gaps.is_empty():
+            miss(f"cover: the abstract leaves {layer_name} open over {area(gaps)} within {where(gaps)}")
+
+    # Obstruct TopMetal1 where the layout draws, clear of the power pins
     for layer_name in BLOCK_LAYERS:
+        if layer_name in KEEPOUT_LAYERS:
+            continue
+        obstruction = abstract_obstruction(layer_name)
+        pins = abstract_pins(layer_name)
         shapes_drawn = drawn(layer_name)
-        bare = shapes_drawn - abstract_region(layer_name)
-        note(f"cover: {layer_name}, {shapes_drawn.count()} layout shapes, "
-             f"{bare.area() * dbu * dbu:.3f} um2 outside the abstract's pins and obstructions")
+        bare = shapes_drawn - obstruction - pins
+        covered = obstruction & pins
+        note(f"cover: {layer_name}, {shapes_drawn.count()} layout shapes, {area(bare)} outside the abstract's pins "
+             f"and obstructions, {area(covered)} of pins under obstructions")
         if not bare.is_empty():
-            miss(f"cover: {layer_name} in the layout within {bare.bbox().to_dtype(dbu)} is not in the abstract")
+            miss(f"cover: {layer_name} in the layout within {where(bare)} is not in the abstract")
+        if not covered.is_empty():
+            miss(f"cover: the abstract obstructs {layer_name} pins within {where(covered)}")
 
     # Check that the chip's layers stay empty
     for layer_name in CHIP_LAYERS:
@@ -369,8 +503,8 @@ def check_abstract(lef_path, gds_path, layers):
         if in_abstract or in_layout:
             miss(f"chip layers: {layer_name} must stay empty for the chip")
     for layer_name in sorted(abstract["obstructions"]):
-        if layer_name not in BLOCK_LAYERS:
-            miss(f"abstract: obstructions on {layer_name}, outside Metal1 to TopMetal1")
+        if layer_name not in BLOCK_LAYERS + [overlap_layer]:
+            miss(f"abstract: obstructions on {layer_name}, outside Metal1 to TopMetal1 and {overlap_layer}")
 
 
 # Run one timing session and collect its misses
@@ -428,7 +562,7 @@ def main():
 
     # Compare the abstract with the layout
     if "lef" in present and "gds" in present:
-        check_abstract(present["lef"], present["gds"], read_layer_map(layer_map))
+        check_abstract(present["lef"], present["gds"], read_layer_map(layer_map), read_technology(lefs))
     else:
         miss("abstract and layout left unchecked, since one of them is missing")
 

@@ -473,6 +473,13 @@ proc clock_report_figures {sinks} {
           continue
         }
         lassign $fields - pin clocks - - late
+
+        # Leave out a sink that no clock reaches, as the netlist's list does
+        # The clock report judges those itself, and only the spare flops,
+        # whose clock pins are tied, may have none.
+        if {$clocks eq ""} {
+          continue
+        }
         dict set listed $pin 1
         foreach clock [split $clocks ,] {
           if {![dict exists $port_of $clock]} {
