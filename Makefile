@@ -96,7 +96,7 @@ $(eval $(call layout_step,cts,step_scan_stitch,$(call database_of,scan_stitch) $
 $(eval $(call layout_step,route,step_cts,$(call database_of,cts) $(SHIFT_SDC)))
 $(eval $(call layout_step,trim,step_route,$(call database_of,route),,@grep -E "^trim: (before|after|round [0-9],)" $(LOGS)/trim.log))
 $(eval $(call layout_step,eco,step_trim,$(call database_of,trim) $(SHIFT_SDC),,@grep "^eco:" $(LOGS)/eco.log))
-$(eval $(call layout_step,finish,step_eco,$(call database_of,eco)))
+$(eval $(call layout_step,finish,step_eco,$(call database_of,eco) $(SPARES)))
 
 # Placed design as DEF and netlist
 place_export: step_scan_stitch
@@ -132,6 +132,16 @@ draw_picture = LAYOUT_DEF=$(BUILD)/final.def PICTURE=$(PICTURE) PICTURE_RESOLUTI
 picture: final_export
 	$(call step,picture,$(BUILD)/final.def flow/picture.tcl,$(draw_picture),$(PICTURE))
 
+# Picture of the final layout with the spare clusters marked
+SPARE_PICTURE := $(BUILD)/layout_spares.png
+draw_spares = QT_QPA_PLATFORM=offscreen $(NICE) $(PYTHON_EXE) scripts/spare_picture.py --def $(BUILD)/final.def \
+  --spares $(SPARES) --lef $(GDS_LEFS) --out $(SPARE_PICTURE) > $(LOGS)/spare_picture.log 2>&1 \
+  || { tail -n 20 $(LOGS)/spare_picture.log; false; }
+
+spare_picture: final_export
+	$(call step,spare_picture,$(BUILD)/final.def $(SPARES) scripts/spare_picture.py,$(draw_spares),$(SPARE_PICTURE))
+	@cat $(LOGS)/spare_picture.log
+
 # Hand-off views
 # flow/views.tcl writes the abstract and one corner's timing model from the
 # final database, in a session of its own for each corner, and the slow
@@ -150,7 +160,8 @@ views_of = mkdir -p $(VIEWS_DIR) \
   && cp $(BUILD)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 
 views_inputs = $(call database_of,finish) $(call finish_spef,slow) $(call finish_spef,fast) $(BUILD)/final.gds \
-  $(BUILD)/final.v $(BUILD)/scan_chains.txt flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+  $(BUILD)/final.v $(BUILD)/scan_chains.txt flow/views.tcl scripts/abstract_lef.py $(FLOW_SETTINGS) $(FUNC_SDC) \
+  $(SHIFT_SDC)
 
 views: gds
 	@test -f flow/views.tcl || { echo "views: flow/views.tcl is missing"; false; }
@@ -200,11 +211,12 @@ define run_check
 endef
 
 # Check commands
-# $(1) layout, $(2) parasitics, $(3) constraints, $(4) corner, $(5) report
+# $(1) layout, $(2) parasitics, $(3) constraints, $(4) corner, $(5) report,
+# $(6) spare list (optional, without it every register clock pin is judged)
 clock_report_settings = DEF=$(1) SPEF=$(2) SDC=$(3) CORNER=$(4) LIB="$(call corner_libs,$(4))" \
-  LEF="$(CHECK_LEFS)" OUT=$(5)
-# $(1) layout
-utilization_settings = DEF=$(1) LEF="$(CHECK_LEFS)"
+  LEF="$(CHECK_LEFS)" OUT=$(5) SPARES=$(6)
+# $(1) layout, $(2) spare list (default: none)
+utilization_settings = DEF=$(1) LEF="$(CHECK_LEFS)" SPARES=$(or $(2),$(CASES)/no_spares.tsv)
 # $(1) GDS, $(2) DEF
 layout_rules_settings = GDS=$(1) DEF=$(2) LEF="$(CHECK_LEFS)" LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map
 # $(1) netlist, $(2) chain list, $(3) work folder
@@ -229,7 +241,7 @@ report_spef = $(if $(call judged_by_signoff,$(1)),$(call signoff_spef,$(1)),$(ca
 
 clock_report_slow clock_report_fast: clock_report_%: final_export
 	@echo "$@: parasitics $(call report_spef,$*)"
-	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt),$(call layout_check,scripts/clock_report.tcl))
+	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt,$(SPARES)),$(call layout_check,scripts/clock_report.tcl))
 
 # Worst setup and hold path of each clock pair, for the run record
 worst_paths_slow worst_paths_fast: worst_paths_%: final_export
@@ -242,7 +254,12 @@ worst_paths_slow worst_paths_fast: worst_paths_%: final_export
 
 # Utilization at placement, before the clock tree
 utilization: place_export
-	$(call run_check,$@,utilization,$(call utilization_settings,$(BUILD)/place.def),$(call layout_check,scripts/utilization.tcl))
+	$(call run_check,$@,utilization,$(call utilization_settings,$(BUILD)/place.def,$(SPARES)),$(call layout_check,scripts/utilization.tcl))
+
+# Distance from the functional cells to the spare clusters
+spare_distance: place_export
+	$(call run_check,$@,spare_distance,,$(NICE) $(PYTHON_EXE) scripts/spare_distance.py --def $(BUILD)/place.def \
+	  --spares $(SPARES) --limit 150 $(CHECK_LEFS))
 
 # Keep-out, pin sides and top metal on the final GDS
 layout_rules: gds
@@ -269,17 +286,18 @@ equivalence: final_export synth
 
 # Floorplan and scan targets on the placed design
 flow_check: place
-	$(call run_check,$@,check_floorplan,CHECK_DEF=$(BUILD)/place.def,$(call layout_check,$(FLOW_CHECK)))
+	$(call run_check,$@,check_floorplan,CHECK_DEF=$(BUILD)/place.def SPARES=$(SPARES),$(call layout_check,$(FLOW_CHECK)))
 
 # Power by unit, by clock and behind each clock gate
 # The table reads the power and activity of sign-off's last run, so run it
 # after the sign-off command on the same final netlist.
-# $(1) power table, $(2) activity, $(3) netlist, $(4) sign-off report (optional), $(5) table file
+# $(1) power table, $(2) activity, $(3) netlist, $(4) sign-off report (optional), $(5) table file,
+# $(6) spare list (optional)
 power_table_command = $(NICE) $(PYTHON_EXE) scripts/power_table.py --instances $(1) --activity $(2) \
-  --netlist $(3) $(if $(4),--report $(4)) --out $(5)
+  --netlist $(3) $(if $(4),--report $(4)) --out $(5) $(if $(6),--spares $(6))
 
 power_table: final_export
-	$(call run_check,$@,power_table,,$(call power_table_command,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(BUILD)/final.v,$(SIGNOFF_OUT)/report.json,$(CHECKS)/$@.txt))
+	$(call run_check,$@,power_table,,$(call power_table_command,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(BUILD)/final.v,$(SIGNOFF_OUT)/report.json,$(CHECKS)/$@.txt,$(SPARES)))
 
 # Hand-off views read back as the chip top reads them
 # The insertion delay is compared with the clock reports of the same layout,
@@ -327,7 +345,23 @@ bad_clock_phase:
 	$(call run_check,$@,clock_phase,$(call simulation_settings,$(CHECKS)/$@),bash tools/sim_check.sh clock_phase netlist $(CASES)/bad_clock_phase_netlist.v)
 
 bad_flow_check:
-	$(call run_check,$@,check_floorplan,CHECK_DEF=$(CASES)/floorplan_bad_keepout.def,$(call layout_check,$(FLOW_CHECK)))
+	$(call run_check,$@,check_floorplan,CHECK_DEF=$(CASES)/floorplan_bad_keepout.def SPARES=$(CASES)/no_spares.tsv,$(call layout_check,$(FLOW_CHECK)))
+
+# Floorplan check on the placed design with a spare flop on clk_smp
+bad_spare = $(CHECKS)/$(1)/place.def
+clock_spare = mkdir -p $(CHECKS)/$(1) && flop=$$(awk -F'\t' '$$3 == "flop" {print $$1; exit}' $(SPARES)) \
+  && test -n "$$flop" && sed -E -e "s/\( $$flop CLK \)//" -e "s/\( PIN clk_smp \)/& ( $$flop CLK )/" \
+  $(BUILD)/place.def > $(call bad_spare,$(1)) && grep -q "PIN clk_smp ) ( $$flop CLK )" $(call bad_spare,$(1))
+bad_flow_check_spare: place_export
+	$(call run_check,$@,check_floorplan,CHECK_DEF=$(call bad_spare,$@) SPARES=$(SPARES),$(call layout_check,$(FLOW_CHECK)),$(call clock_spare,$@))
+
+# Floorplan check on the placed design without its first listed cluster
+drop_cluster = mkdir -p $(CHECKS)/$(1) && cluster=$$(awk -F'\t' 'NR == 2 {printf "spare_c%02d_", $$4}' $(SPARES)) \
+  && test -n "$$cluster" && awk -v cluster="$$cluster" 'index($$0, "- " cluster) {skip = 1} !skip {print} \
+  skip && /;[[:space:]]*$$/ {skip = 0}' $(BUILD)/place.def | sed -E "s/\( $$cluster[^ ]+ [A-Z0-9_]+ \)//g" \
+  > $(call bad_spare,$(1)) && ! grep -q "$$cluster" $(call bad_spare,$(1))
+bad_flow_check_cluster: place_export
+	$(call run_check,$@,check_floorplan,CHECK_DEF=$(call bad_spare,$@) SPARES=$(SPARES),$(call layout_check,$(FLOW_CHECK)),$(call drop_cluster,$@))
 
 bad_analysis:
 	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh $(CASES)/bad_analysis_lock.txt)
@@ -347,9 +381,46 @@ move_pin = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP).lef \
 bad_views_pin:
 	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call move_pin,$@))
 
+# Open a 10 um gap across the first wide Metal3 obstruction of the abstract
+metal3_gap = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP).lef \
+  && awk '$$1 == "OBS" { obs = 1 } obs && $$1 == "LAYER" { layer = $$2 } \
+  obs && layer == "Metal3" && $$1 == "RECT" && !done && $$4 - $$2 > 100 { middle = ($$2 + $$4) / 2; \
+  print "     RECT", $$2, $$3, middle - 5, $$5, ";"; print "     RECT", middle + 5, $$3, $$4, $$5, ";"; done = 1; next } \
+  { print } END { exit !done }' $(VIEWS_DIR)/$(TOP).lef > $(call bad_views,$(1))/$(TOP).lef
+
+bad_views_metal3_gap:
+	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call metal3_gap,$@))
+
+# Obstruct Metal2 over 20 x 20 um inside the keep-out
+keepout_obstruction = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP).lef \
+  && awk '{ print } $$1 == "OBS" { obs = 1 } obs && $$1 == "LAYER" && $$2 == "Metal2" && !done \
+  { print "     RECT  100 100 120 120 ;"; done = 1 } END { exit !done }' \
+  $(VIEWS_DIR)/$(TOP).lef > $(call bad_views,$(1))/$(TOP).lef
+
+bad_views_keepout:
+	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call keepout_obstruction,$@))
+
 # Power table cut short by its last rows
 bad_power_table:
 	$(call run_check,$@,power_table,,$(call power_table_command,$(CASES)/bad_power_instances.tsv,$(CASES)/bad_power_activity.tcl,$(CASES)/bad_power_netlist.v,,$(CHECKS)/$@.txt))
+
+# Spare flop on the clk_smp leaf, in the small clock tree and in the power case
+bad_clock_report_spare:
+	$(call run_check,$@,clock_report,$(call clock_report_settings,$(CASES)/bad_spare_clock.def,$(CASES)/bad_spare_clock.spef,$(CASES)/bad_clock_tree.sdc,fast,$(CHECKS)/$@.rpt,$(CASES)/bad_spare_clock.tsv),$(call layout_check,scripts/clock_report.tcl))
+
+bad_power_table_spare:
+	$(call run_check,$@,power_table,,$(call power_table_command,$(CASES)/bad_power_spare_instances.tsv,$(CASES)/bad_power_activity.tcl,$(CASES)/bad_power_spare_netlist.v,,$(CHECKS)/$@.txt,$(CASES)/bad_power_spare.tsv))
+
+# Final netlist with its first listed spare flop on clk_smp
+# $(1) case
+clocked_spare_netlist = $(CHECKS)/$(1).v
+clock_spare_flop = mkdir -p $(CHECKS) && flop=$$(awk -F'\t' '$$3 == "flop" { print $$1; exit }' $(SPARES)) \
+  && test -n "$$flop" && awk -v flop="$$flop" '$$2 == flop { inside = 1 } \
+  inside && sub(/\.CLK\([^)]*\)/, ".CLK(clk_smp)") { changed++ } inside && /;/ { inside = 0 } { print } \
+  END { exit changed != 1 }' $(BUILD)/final.v > $(call clocked_spare_netlist,$(1))
+
+bad_equivalence_spare: final_export synth
+	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(call clocked_spare_netlist,$@),$(CHECKS)/$@,1),$(call clock_spare_flop,$@))
 
 # Hand off the fast model as the slow one
 bad_views_corner:
@@ -365,9 +436,11 @@ bad_docs:
 	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
-  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence
+  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
-  bad_clock_phase bad_flow_check bad_analysis bad_docs bad_views_pin bad_views_corner bad_power_table
+  bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
+  bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
+  bad_equivalence_spare
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence
 
 # Show every check failing on its bad input

@@ -39,6 +39,10 @@ and checks. You restart from the step whose script or input changed.
      - ``4_place``
      - port buffers, global placement, repair of slew and load, legal
        placement
+   * - spare cells
+     - ``spares.tcl``
+     - ``4_spares``
+     - spare clusters on free sites, their ties, the spare list
    * - scan stitching
      - ``scan_stitch.tcl``
      - ``5_scan_stitch``
@@ -434,6 +438,176 @@ for each chain: its index, then the scan flops from ``scan_in`` to
 simulation (``scripts/scan_shift.py``) compares this list with the chains
 that it traces in the final netlist and shifts a pattern through each.
 
+Spare cells
+-----------
+
+Spare cells let a fix after tape-out be made in the metal layers alone. They
+stand in clusters, are placed after the tie repair, the repair of slew and
+load and the legalization of ``place.tcl``, and take only free sites, so no
+other cell moves. ``spares.tcl`` inserts them and writes the spare list
+``build/pkda/spares.tsv``, with one tab-separated row for each instance: name,
+master, role (``gate``, ``flop`` or ``tie``), cluster and origin in um. Every
+check that judges every register or cell reads this list and skips exactly
+the instances on it.
+
+Mix
+~~~
+
+The mix comes from the netlist at placement. ``spares.tcl`` counts the
+design's cells by function and takes the three most used general functions,
+the most used AND-OR or OR-AND cell, the 2-input multiplexer and the XOR or
+XNOR that the design uses more, each at its more used drive of 1 and 2, with
+inverters of drive 1 and 2, the more used buffer and one flop of the design's
+own scan type with an asynchronous reset. A cluster holds ten cells and three
+tie cells. On the current netlist the mix is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Uses in the design
+     - Area (um2)
+   * - ``sg13g2_nand2_1``
+     - 2,839
+     - 7.26
+   * - ``sg13g2_nor2_1``
+     - 2,226
+     - 7.26
+   * - ``sg13g2_nand2b_1``
+     - 1,318
+     - 9.07
+   * - ``sg13g2_a22oi_1``
+     - 4,313
+     - 10.89
+   * - ``sg13g2_mux2_2``
+     - 6 (no ``mux2_1``)
+     - 19.96
+   * - ``sg13g2_xnor2_1``
+     - 2,139
+     - 14.52
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 2,834 and 22
+     - 5.44 and 7.26
+   * - ``sg13g2_buf_2``
+     - 1,757
+     - 9.07
+   * - ``sg13g2_sdfrbpq_1``
+     - 4,170
+     - 63.50
+   * - ``sg13g2_tielo``, three a cluster
+     - 
+     - 7.26 each
+
+Every input of a spare is tied low through a tie cell of its own cluster,
+eight loads at most a tie, and every output is left open. The flop's clock
+and reset are tied too, so it is no sink of a clock tree and holds 0. The 23
+inputs of a cluster need three ties. Spare gates, their ties and the tie nets
+are marked so that no repair removes or resizes them. A spare flop marked
+that way stops the clock tree builder, so the flops are held by their fixed
+placement alone, and no step after placement times them, since they have no
+clock and drive nothing. Every spare is placed with fixed status, which the
+legalizations of the later steps leave alone, and ``finish.tcl`` fails unless
+every listed spare is still there with its master and origin.
+
+Placement
+~~~~~~~~~
+
+Every functional standard cell must lie within 150 um, Manhattan distance,
+of the centre of a cluster (the mean of its cells' centres). A functional
+cell here is any standard cell other than a spare, a tie, a fill, decap or
+antenna cell. The step also counts a cell at every pin, since the scan step
+puts buffers beside the scan pins later. Clusters are planned on points
+where the flop fits, and the plan keeps 4 um of the limit for the distance
+between a cluster's centre and its flop, so it serves every cell within
+146 um.
+
+The channels come first, because a regular grid of 150 um lands in neither
+bank channel. ``spares.tcl`` finds them by query: a channel
+lies between two macros whose pin edges face each other, and a macro whose pin
+edge faces no other macro has a pin channel 40 um deep. A line of clusters
+runs along the middle of each. A channel's cells lie within half its width w
+of that line, so its clusters can stand 2 (146 - w/2) um apart, and each line
+is cut into equal spans of at most that length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Length (um)
+     - Clusters
+   * - bank channel, banks 0 and 1 (y = 705 um)
+     - 784
+     - 4
+   * - bank channel, banks 2 and 3 (y = 928 um)
+     - 784
+     - 4
+   * - snapshot channel (y = 599 um)
+     - 403
+     - 2
+   * - delay memory pins (y = 165 um)
+     - 420
+     - 2
+   * - harmonic store pins (y = 362 um)
+     - 417
+     - 2
+
+The rest of the core is served from a grid of half of 147 um or less (71.9 x
+73.4 um, 289 points, each moved to the nearest place where a flop fits). The
+cell farthest from every cluster gets a new one, on the grid point within
+146 um of it that serves the most cells still too far, until every cell is
+served. This took 50 clusters, 64 in all. Earlier plans that kept every
+needed point of a staggered 147 um grid, with a planning distance of 138 to
+140 um, needed 74 to 76 clusters and broke the area budget below.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The spares may take at most one point of utilization, 1% of the core less
+macros and keep-out (1,132,115 um2), which is 11,321 um2. A cluster takes
+154.2 um2 of cells and 21.8 um2 of ties, 176.0 um2 in all, so the budget
+holds 64 clusters. ``spares.tcl`` fails if the spares take more. Utilization
+is held to 52% within 1.5 points, with the spares counted, by
+``check_floorplan.tcl`` and ``scripts/utilization.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - clusters
+     - 64
+   * - spare cells (gates, flops, ties)
+     - 832 (576, 64, 192)
+   * - spare area
+     - 11,264 um2
+   * - utilization at placement without the spares
+     - 51.57%
+   * - utilization at placement with the spares
+     - 52.56%
+   * - farthest functional cell from a cluster
+     - 148.4 um
+
+The figures are those of a trial of the spares and scan steps on the layout
+of the current synthesis. The budget leaves 57 um2, so a netlist that needs
+one more cluster fails the step.
+
+Scan and metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are on no chain, and ``scan_stitch.tcl`` leaves every listed
+spare out of the chains and the scan enable tree and keeps their open
+outputs. A metal-only fix that uses a spare flop joins its clock pin to a
+leaf net of the clock tree that the fix needs. To put it on a chain, the fix
+splices it only between two neighbouring flops of that same tree (the same
+clock and the same gate's subtree), so the shift hold is that of any other
+hop on the tree and no lockup latch is needed. Where no chain runs through
+that tree near the spare, the splice goes to the nearest pair of that tree's
+flops, since a longer scan wire costs nothing at the 20 MHz shift clock. A
+fix that needs a flop on ``clk_q`` beside the register file, for example,
+takes the spare there, clocks it from a ``clk_q`` leaf of the register file's
+gate, and splices it between two flops behind that gate. The chain file and
+the capture patterns are then written again.
+
 Clock trees
 -----------
 
@@ -686,15 +860,23 @@ cannot run counts as failed.
        routing blockages on Metal1 to Metal5 cover it, no row reaches or
        touches it, and no supply wire on those layers enters it
    * - utilization
-     - 52% within 1.5 points, as defined above
+     - 52% within 1.5 points, as defined above, with the spares counted,
+       and the spares within one point
    * - macros
      - R0 or MX, on the 5 nm grid, inside the core
    * - pins
      - each port on its edge and span as in the table above
    * - scan chains
      - eight chains from ``scan_in[i]`` to ``scan_out[i]``, none empty, every
-       scan flop on exactly one, each ending on a flop with a reset, no
-       synchronizer stage or divider among them
+       scan flop but the listed spares on exactly one, no spare on any,
+       each ending on a flop with a reset, no synchronizer stage or divider
+       among them
+   * - spare cells
+     - every listed spare present with its master, each input of a spare
+       gate or flop (the flop's clock included) driven by a listed tie,
+       every output open, each tie driving eight listed spares at most,
+       every cluster with the same mix and one flop, and every functional
+       cell within 150 um of a cluster's centre
    * - clock gates
      - the test enable of every clock gate comes from ``scan_en``, and each
        gate of the RTL lies within 20 um of the centroid of its registers, plus
@@ -707,3 +889,10 @@ cannot run counts as failed.
 ``tests/cases/floorplan_bad_keepout.def``, a small layout with the wrong
 aspect ratio, a cell in the keep-out, no blockages, a macro turned R90, pins
 on the wrong edges and no scan chains, and passes only when the check fails.
+Two more cases are made at check time from the build's ``place.def``:
+``make bad_flow_check_spare`` moves the clock pin of the first listed spare
+flop onto ``clk_smp``, and ``make bad_flow_check_cluster`` removes the first
+listed cluster. Each passes only when the check fails. ``make
+spare_distance`` runs ``scripts/spare_distance.py`` on ``place.def``, which
+prints the farthest functional cell from a cluster holding each spare type,
+with the count of each type, and fails over 150 um.

@@ -23,6 +23,38 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set failures 0
 
+# Read the spare list
+# The checks that judge every register or cell skip exactly these instances.
+if {![info exists ::env(SPARES)]} {
+  puts "check_floorplan: FAIL no spare list given in SPARES"
+  exit 1
+}
+set spare_role [dict create]
+set spare_master [dict create]
+set spare_cluster [dict create]
+set spare_file [open $::env(SPARES)]
+if {[gets $spare_file] ne [join {instance master role cluster x_um y_um} "\t"]} {
+  puts "check_floorplan: FAIL $::env(SPARES) has no spare list header"
+  exit 1
+}
+while {[gets $spare_file line] >= 0} {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 6 || [lindex $fields 2] ni {gate flop tie} || ![string is integer -strict [lindex $fields 3]]} {
+    puts "check_floorplan: FAIL unparsed spare list line '$line'"
+    exit 1
+  }
+  lassign $fields name master role cluster
+  dict set spare_role $name $role
+  dict set spare_master $name $master
+  dict set spare_cluster $name $cluster
+}
+close $spare_file
+puts "check_floorplan: [dict size $spare_role] spares listed in $::env(SPARES)"
+proc is_spare {inst} {
+  global spare_role
+  return [dict exists $spare_role [$inst getName]]
+}
+
 # Record one check's outcome
 # A check that cannot run counts as failed.
 proc check {name body} {
@@ -142,10 +174,11 @@ check "grid clear of the keep-out below TopMetal1" {
 }
 
 # Check utilization as the floorplan defines it
-# Cells at placement over the core less macros and the keep-out, in a band of
-# 1.5 points around 52%.
+# Cells at placement, the spares included, over the core less macros and the
+# keep-out, in a band of 1.5 points around 52%.
 check "utilization 52%" {
   set cell_area 0.0
+  set spare_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -154,6 +187,9 @@ check "utilization 52%" {
       set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller] && ![string match sg13g2_decap* [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
+      if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+      }
     }
   }
   set core [$block getCoreArea]
@@ -163,9 +199,13 @@ check "utilization 52%" {
   set overlap_y [expr {max(0, min($y2, [$core yMax]) - max($y1, [$core yMin]))}]
   set free_area [expr {$core_area - $macro_area - double($overlap_x) * $overlap_y / $dbu / $dbu}]
   set utilization [expr {100.0 * $cell_area / $free_area}]
-  puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, free core %.0f um2)" $utilization $cell_area $free_area]
+  puts [format "check_floorplan: utilization %.2f%% with the spares, %.2f%% without (cells %.0f um2, spares %.0f um2, free core %.0f um2)" \
+    $utilization [expr {100.0 * ($cell_area - $spare_area) / $free_area}] $cell_area $spare_area $free_area]
   if {abs($utilization - 52.0) > 1.5} {
-    error [format "%.1f%%" $utilization]
+    error [format "%.2f%%" $utilization]
+  }
+  if {$spare_area > 0.01 * $free_area} {
+    error [format "spares take %.0f um2, over one point (%.0f um2)" $spare_area [expr {0.01 * $free_area}]]
   }
 }
 
@@ -307,7 +347,11 @@ check "eight scan chains" {
     }
   }
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+    if {[is_spare $inst]} {
+      if {[dict exists $chained $inst]} {
+        lappend problems "spare [$inst getName] is on chain [dict get $chained $inst]"
+      }
+    } elseif {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
       lappend problems "[$inst getName] is on no chain"
     }
   }
@@ -428,6 +472,128 @@ check "coarse gates at their registers' centroid" {
   }
   if {[llength $wrong] > 0} {
     error [join $wrong "; "]
+  }
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Check that every listed spare is in place and unused
+# A spare gate or flop has every input, the flop's clock included, on a tie
+# cell of the list, and every output open. A tie drives listed spares alone,
+# eight at most.
+check "spare cells tied and open" {
+  set wrong {}
+  dict for {name role} $spare_role {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend wrong "$name is missing"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $spare_master $name]} {
+      lappend wrong "$name is [[$inst getMaster] getName], listed as [dict get $spare_master $name]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && $role ne "tie"} {
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        set pin [[$iterm getMTerm] getName]
+        if {$driver eq "NULL" || ![is_spare $driver] || [dict get $spare_role [$driver getName]] ne "tie"
+            || [llength [$net getBTerms]] > 0} {
+          lappend wrong [expr {$pin eq "CLK" ? "$name has a clock" : "$name has its $pin driven"}]
+        }
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && [$load isInputSignal]} {
+            lappend loads [$load getInst]
+          }
+        }
+        if {$role ne "tie" && ([llength $loads] > 0 || [llength [$net getBTerms]] > 0)} {
+          lappend wrong "$name has a loaded output"
+        } elseif {$role eq "tie" && ([llength $loads] > 8 || [llength [lmap load $loads {expr {[is_spare $load] ? [continue] : $load}}]] > 0)} {
+          lappend wrong "tie $name drives [llength $loads] loads or one off the list"
+        }
+      }
+    }
+  }
+  if {[llength $wrong] > 0} {
+    error "[llength $wrong] problems, such as [join [lrange $wrong 0 2] {; }]"
+  }
+}
+
+# Check the clusters' mix, count and distance
+# Every cluster holds the same gates and one flop, so the distance to the
+# nearest cluster's centre, the mean of its cells' centres, holds for each
+# spare type. Functional cells are the standard cells other than spares,
+# ties, fill, decap and antenna cells.
+check "spare clusters within 150 um of every functional cell" {
+  set members [dict create]
+  dict for {name cluster} $spare_cluster {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "listed spare $name is missing"
+    }
+    dict lappend members $cluster $inst
+  }
+  set mix {}
+  set centres {}
+  dict for {cluster insts} $members {
+    set kinds [lsort [lmap inst $insts {
+      expr {[dict get $spare_role [$inst getName]] eq "tie" ? [continue] : [[$inst getMaster] getName]}
+    }]]
+    if {$mix eq ""} {
+      set mix $kinds
+    } elseif {$kinds ne $mix} {
+      error "cluster $cluster holds [join $kinds {, }], another [join $mix {, }]"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  }
+  set flops [llength [lsearch -all -glob $mix sg13g2_sdfrbpq_*]]
+  if {[dict size $members] == 0 || $flops != 1 || [llength $mix] < 9} {
+    error "clusters hold [llength $mix] gates and flops, $flops of them flops"
+  }
+  set worst 0
+  set worst_name ""
+  set counted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [is_spare $inst] || [regexp {^sg13g2_(tie|fill|decap|antenna)} [$master getName]]} {
+      continue
+    }
+    incr counted
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest inf
+    foreach centre $centres {
+      set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  puts [format "check_floorplan: %d clusters of %d cells and %d ties, %d functional cells, farthest %.1f um (%s)" \
+    [dict size $members] [llength $mix] [expr {[dict size $spare_role] - [dict size $members] * [llength $mix]}] \
+    $counted [expr {$worst / double($dbu)}] $worst_name]
+  if {$worst > 150 * $dbu} {
+    error [format "%s is %.1f um from the nearest cluster" $worst_name [expr {$worst / double($dbu)}]]
   }
 }
 

@@ -6,12 +6,35 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 8
 
+# Read the spare list
+# Spare cells stay off the chains and the scan enable tree, and keep their
+# open outputs.
+set spares [dict create]
+set spare_file [open $build_dir/spares.tsv]
+set header [gets $spare_file]
+if {$header ne [join {instance master role cluster x_um y_um} "\t"]} {
+  error "scan_stitch: $build_dir/spares.tsv has no spare list header"
+}
+while {[gets $spare_file line] >= 0} {
+  set fields [split $line "\t"]
+  set inst [$block findInst [lindex $fields 0]]
+  if {[llength $fields] != 6 || $inst eq "NULL"} {
+    error "scan_stitch: spare list line '$line' names no instance of the design"
+  }
+  dict set spares $inst [lindex $fields 2]
+}
+close $spare_file
+puts "scan_stitch: [dict size $spares] spare cells left alone"
+
 # Find the coarse gate's subtree of each flop
 # A coarse gate drives a subtree of its own that the clock tree step feeds and
 # trims apart from the rest of its clock, so its flops count as another clock
 # tree. The gates that synthesis infers stay leaves of their clock's tree, and
 # their flops belong to it.
 set clock_of [register_clocks]
+foreach inst [dict keys $spares] {
+  dict unset clock_of $inst
+}
 set tree_of [dict create]
 dict for {inst clock} $clock_of {
   dict set tree_of $inst $clock
@@ -248,7 +271,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(tielo|buf_)} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(tielo|buf_)} [[$inst getMaster] getName]] || [dict exists $spares $inst]} {
       continue
     }
     set loads 0
@@ -272,6 +295,9 @@ while {$removed} {
 # open while the chains shift.
 set loads {}
 foreach inst [$block getInsts] {
+  if {[dict exists $spares $inst]} {
+    continue
+  }
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [is_clock_gate $inst]} {
     set iterm [$inst findITerm SCE]
     if {[$iterm getNet] ne "NULL"} {
@@ -338,7 +364,13 @@ foreach blockage [$block getBlockages] {
   set overlap_y [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
   set keepout_area [expr {$keepout_area + double($overlap_x) * $overlap_y / $dbu / $dbu}]
 }
-puts [format "scan_stitch: cells %.0f um2, utilization %.1f%%" $cell_area \
-  [expr {100.0 * $cell_area / ($core_area - $macro_area - $keepout_area)}]]
+set spare_area 0.0
+foreach inst [dict keys $spares] {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set free_area [expr {$core_area - $macro_area - $keepout_area}]
+puts [format "scan_stitch: cells %.0f um2, utilization %.1f%% with the spares, %.1f%% without" $cell_area \
+  [expr {100.0 * $cell_area / $free_area}] [expr {100.0 * ($cell_area - $spare_area) / $free_area}]]
 
 save_stage 5_scan_stitch
