@@ -34,9 +34,9 @@ export_layout = ODB=$(1) DEF=$(2) NETLIST=$(3) $(call layout,tools/export.tcl,$(
 # or FAIL.
 EQUIVALENCE_PREFIX := eqcheck
 # $(1) netlist, $(2) work folder, $(3) 1 if scan chains are stitched,
-# $(4) RTL files and $(5) synthesis folder (default: the design's)
+# $(4) RTL files, $(5) synthesis folder and $(6) spare list (default: the design's)
 equivalence = TOP=$(TOP) RTL_FILES="$(or $(4),$(RTL_FILES))" STAGES=$(or $(5),$(BUILD)/synth)/stages \
-  SCAN=$(3) EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) \
+  SCAN=$(3) SPARES=$(or $(6),$(SPARES)) EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) \
   $(NICE) bash tools/eqcheck/run.sh $(1) $(2)
 
 # Tool versions for the record

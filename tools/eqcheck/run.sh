@@ -5,6 +5,7 @@ set -euo pipefail
 
 netlist=$1
 work=$2
+here=$(dirname "$0")
 
 # Work in the real folder, with the inputs one folder below
 mkdir -p "$work"
@@ -32,6 +33,13 @@ if [ "$SCAN" = 1 ]; then
   constants="scan_en: 0"
 fi
 
+# Read the spare list first
+# Without a list no register is taken for a spare.
+if [ -n "${SPARES:-}" ] && [ ! -f "$SPARES" ]; then
+  echo "eqcheck: FAIL, no spare list $SPARES"
+  exit 1
+fi
+
 # Write the reference
 echo "eqcheck: reference from the RTL"
 $GATESYN ref --top "$TOP" "${lib_words[@]}" "${removed[@]}" --threads "$THREADS" \
@@ -40,13 +48,13 @@ $GATESYN ref --top "$TOP" "${lib_words[@]}" "${removed[@]}" --threads "$THREADS"
 
 # Copy the netlist and the synthesis stages beside it
 echo "eqcheck: netlist $netlist"
-python3 "$(dirname "$0")/drop_port.py" "$netlist" "$work/in/net.v" "${removed[@]:1}"
+python3 "$here/drop_port.py" "$netlist" "$work/in/net.v" "${removed[@]:1}"
 cp -r "$STAGES" "$work/in/stages"
 
 # Write the job
 quoted=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@CONSTANTS@|$constants|" \
-  -e "s|@THREADS@|$THREADS|" "$(dirname "$0")/job.yaml" > "$work/job.yaml"
+  -e "s|@THREADS@|$THREADS|" "$here/job.yaml" > "$work/job.yaml"
 
 # Check the hints
 # The hints of inferred clock gates ask for clock_gates: as_enables, which
@@ -67,5 +75,28 @@ tail -n 5 "$work/run.log"
 if [ "$status" -ne 0 ]; then
   echo "eqcheck: FAIL (exit $status), see $work/run.log"
   exit 1
+fi
+
+# Check the spares
+# The job keeps unread: refuse, since unread: spare wants a resets rule and
+# plain controls, which the lockup latches' clocks and the registers without
+# a reset fail. The spare flops are held to the spare rules instead and
+# looked up in eqcheck's own listing of the netlist's storage cells, where no
+# port may show them.
+if [ -z "${SPARES:-}" ]; then
+  echo "eqcheck: no spare list, no register is taken for a spare"
+else
+  echo "eqcheck: spares of $SPARES"
+  rules=0
+  python3 "$here/../../scripts/spares.py" --netlist "$netlist" --spares "$SPARES" > "$work/spares.log" 2>&1 \
+    || rules=$?
+  sed 's/^/eqcheck: /' "$work/spares.log"
+  if [ "$rules" -ne 0 ]; then
+    echo "eqcheck: FAIL, the listed spares break their rules, see $work/spares.log"
+    exit 1
+  fi
+  (cd "$work" && $EQCHECK resets --config job.yaml --design 2 > registers.txt 2> registers.log) \
+    || { echo "eqcheck: FAIL, eqcheck resets ended with an error, see $work/registers.log"; exit 1; }
+  python3 "$here/unseen.py" "$work/registers.txt" "$work/report.json" "$SPARES" || exit 1
 fi
 echo "eqcheck: PASS"
