@@ -12,7 +12,9 @@ release 1.1 (Clocks and resets chapter, Clock gating section) added rows R23
 to R35. The reading of the ECO plan of release 1.2 (Functional ECO of release
 1.2 chapter) added rows R36 to R40, and a reading of the step limit's
 specification, its patched RTL and the ECO plan by worked cases added rows R41
-on.
+to R54. The plan of release 2.0's spare cells and hand-off abstract was read
+twice: the first reading gave rows N1 to N9, and a second one, by worked
+cases on the placed and routed layout, gave rows N10 to N18.
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +558,152 @@ on.
        with routing blockages (ECO chapter, ECO stage).
      - ``abstract_equal`` on the hand-off views, and the stage's own
        comparison
+   * - N1
+     - A spare flop with its clock tied and its output open is on no chain,
+       so the floorplan check fails; the equivalence job refuses unread
+       registers; the clock report counts its clock pin as unclocked; and
+       the power table finds registers that reach no clock root.
+     - serious
+     - The spares step writes a spare list. The floorplan check, the clock
+       report, the power table and the equivalence job skip exactly the
+       listed spares and fail on a listed spare that has a clock, a loaded
+       output or a driven input other than a tie of the list. The equivalence
+       job passes with the spares in the netlist (eqcheck refuses its setting
+       for unread registers on this netlist, Tools README), and it checks that
+       the netlist's storage cells named as spares are exactly the listed
+       spare flops and that no port shows them.
+     - ``flow_check``, ``clock_report_slow``, ``clock_report_fast``,
+       ``power_table``, ``equivalence`` on the 2.0 layout;
+       ``bad_flow_check_spare``, ``bad_clock_report_spare``,
+       ``bad_power_table_spare``, ``bad_equivalence_spare``
+   * - N2
+     - At 1 to 2% of the cells, with two flops a cluster and one tie for each
+       pin, the spares add 1.4 to 2.2 points and take the block to 53.3 to
+       54.1%, over the floorplan check's ceiling of 53.5%.
+     - serious
+     - At most one point of utilization for spares and their ties, one flop a
+       cluster, ties shared by eight loads, insertion after the tie repair,
+       and one band of 52% +- 1.5 points (Floorplan, Spare cells).
+     - The spares step's area check, ``utilization``, ``flow_check``
+   * - N3
+     - The bank channels are all halo, so a cell in the upper bank channel at
+       (1209, 931) um is 368 um from the nearest allowed cluster site, and a
+       regular 150 um grid lands in neither bank channel's 72 um window.
+     - serious
+     - Lines of clusters along the macro channels, and clusters elsewhere
+       placed on a candidate grid of half of 147 um until every functional
+       cell is within 146 um of a cluster's centre, measured as Manhattan
+       distance.
+     - ``spare_distance``, ``flow_check`` (150 um)
+   * - N4
+     - The detailed placement calls of placement, clock tree and routing move
+       spares placed as PLACED, so the check that each spare is unchanged
+       fails.
+     - minor
+     - Spares are FIRM (FIXED in the DEF).
+     - The finishing step's spare check
+   * - N5
+     - The tie repair leaves held loads on their original tie, about 17 pins
+       on one tie against the fanout limit of 8.
+     - minor
+     - Each cluster has its own ties with at most eight loads, held against
+       removal.
+     - ``flow_check`` (tie rule), sign-off's electrical check (fanout)
+   * - N6
+     - "Every functional register on a chain" read literally takes in the
+       synchronizer and divider flops, which must stay plain.
+     - minor
+     - They are named as the exception (Floorplan, Scan chains).
+     - ``flow_check`` (chain rules)
+   * - N7
+     - "Every drawn shape inside its obstruction" fails on every pin, which
+       must stay outside the cover to be reached.
+     - minor
+     - Pins are left out of that rule, and each pin has the layer's minimum
+       spacing clear round it out to the outline edge.
+     - ``views_check``, ``bad_views_pin``, ``bad_views_metal3_gap``,
+       ``bad_views_keepout``
+   * - N8
+     - The utilization script allows 2.0 points and the floorplan check 1.5.
+     - minor
+     - One band, 52% +- 1.5 points, in both scripts and every document.
+     - ``utilization``, ``flow_check``
+   * - N9
+     - The spare mix has no latch, so a metal-only splice of a ``clk_q``
+       spare between flops of another tree has no lockup latch.
+     - minor
+     - A used spare flop is spliced into a chain only between flops of its
+       own clock tree (Floorplan, Spare cells).
+     - Floorplan chapter, Spare cells. No run uses a spare.
+   * - N10
+     - Scan stitching removes every buffer and tie cell whose output drives
+       nothing, so it destroys every spare buffer, or stops on a spare held
+       with dont_touch (ODB-0362).
+     - serious
+     - Scan stitching leaves the listed spares out of that removal.
+     - The flow through scan stitching, the finishing step's spare check
+   * - N11
+     - Scan stitching takes the scan-enable pin of every scan flop into the
+       scan-enable tree, the spare flops' included, which then break the rule
+       that a spare's inputs come from its ties.
+     - serious
+     - Scan stitching leaves the listed spares off the chains and out of the
+       scan-enable tree.
+     - ``flow_check`` (tie rule)
+   * - N12
+     - With its clock pin tied, a spare flop is an unclocked register pin for
+       the timer's setup check, and sign-off's constraint check requires that
+       check to be clean.
+     - serious
+     - None needed. Sign-off's constraint check passed with the 59 spare flops
+       of the 2.0 layout, in the early run on the placed design and in the full
+       run.
+     - Sign-off's ``constrained`` check
+   * - N13
+     - The floorplan step placed the pins again from each netlist, and 46 of
+       the 110 pins moved on the 2.0 netlist (``adc_km_data[0]`` from y 324.24
+       to 330.12 um), which the views check could not see.
+     - serious
+     - The floorplan step places every pin from a table of release 1.2's pins
+       and fails where the table and the ports differ.
+     - The floorplan step, and the comparison of the 2.0 pins with release
+       1.2's (110 of 110 equal, run record of release 2.0)
+   * - N14
+     - 107 of 110 pins have a wire of their own net on the pin's layer within
+       the clearance round the pin, so the rules "every drawn shape other than
+       a pin is covered" and "the clearance is free" cannot both hold.
+     - minor
+     - A shape of the pin's own net that touches the pin may lie in the
+       clearance. Any other opening of the cover fails.
+     - ``views_check``, ``bad_views_metal3_gap``
+   * - N15
+     - The rows beside the keep-out started on its east edge, and their
+       cells' N-well reaches 0.24 um into it, where a monitor cell that abuts
+       the edge breaks the kit's N-well spacing.
+     - serious
+     - Those rows start one site east of the edge, and the integration notes
+       give the monitor's margin from the edge.
+     - ``layout_rules`` (device layers in the keep-out; it fails on release
+       1.2's GDS with 30 N-well shapes)
+   * - N16
+     - A chip floorplan that cuts rows round the block's bounding box removes
+       every row in the keep-out.
+     - minor
+     - The integration notes tell the chip to make its rows in the keep-out
+       after cutting, or to place the monitor as a fixed macro.
+     - Integration chapter (Outline, keep-out and obstructions). No chip run.
+   * - N17
+     - A full grid of 147 um pitch with every point moved to the nearest
+       legal row needs about 89 clusters, 1.35 points of utilization, over the
+       one-point budget.
+     - minor
+     - The count comes from coverage: a cluster goes on the cell farthest
+       from every cluster until all are within reach.
+     - The spares step's area check (59 clusters, 10,384 of 11,321 um2)
+   * - N18
+     - A spare used by a metal-only ECO has a clock and a loaded output, so
+       every spare rule fails on it afterwards.
+     - minor
+     - Such an ECO takes its used spares off the spare list and names them
+       under its configuration's frozen exceptions.
+     - Floorplan chapter, Spare cells. No run uses a spare.

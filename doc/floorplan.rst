@@ -442,9 +442,13 @@ Spare cells
 -----------
 
 Spare cells let a fix after tape-out be made in the metal layers alone. They
-stand in clusters, are placed after the tie repair, the repair of slew and
-load and the legalization of ``place.tcl``, and take only free sites, so no
-other cell moves. ``spares.tcl`` inserts them and writes the spare list
+stand in clusters and are placed after the tie repair, the repair of slew and
+load and the legalization of ``place.tcl``. Each takes legal sites near its
+cluster's point over the placed logic, with fixed status, and detailed
+placement then moves the logic aside (0.1 um on average, 20.9 um at most).
+The placed logic is packed too tightly in places for a flop to find a free
+gap near its point: one analyzer cell at (1502, 421) um had none within
+146 um. ``spares.tcl`` inserts them and writes the spare list
 ``build/pkda/spares.tsv``, with one tab-separated row for each instance: name,
 master, role (``gate``, ``flop`` or ``tie``), cluster and origin in um. Every
 check that judges every register or cell reads this list and skips exactly
@@ -468,10 +472,10 @@ tie cells. On the current netlist the mix is:
      - Uses in the design
      - Area (um2)
    * - ``sg13g2_nand2_1``
-     - 2,839
+     - 2,840
      - 7.26
    * - ``sg13g2_nor2_1``
-     - 2,226
+     - 2,227
      - 7.26
    * - ``sg13g2_nand2b_1``
      - 1,318
@@ -480,16 +484,16 @@ tie cells. On the current netlist the mix is:
      - 4,313
      - 10.89
    * - ``sg13g2_mux2_2``
-     - 6 (no ``mux2_1``)
+     - 7 (no ``mux2_1``)
      - 19.96
    * - ``sg13g2_xnor2_1``
      - 2,139
      - 14.52
    * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
-     - 2,834 and 22
+     - 2,832 and 24
      - 5.44 and 7.26
    * - ``sg13g2_buf_2``
-     - 1,757
+     - 1,759
      - 9.07
    * - ``sg13g2_sdfrbpq_1``
      - 4,170
@@ -552,12 +556,14 @@ is cut into equal spans of at most that length.
      - 2
 
 The rest of the core is served from a grid of half of 147 um or less (71.9 x
-73.4 um, 289 points, each moved to the nearest place where a flop fits). The
-cell farthest from every cluster gets a new one, on the grid point within
-146 um of it that serves the most cells still too far, until every cell is
-served. This took 50 clusters, 64 in all. Earlier plans that kept every
-needed point of a staggered 147 um grid, with a planning distance of 138 to
-140 um, needed 74 to 76 clusters and broke the area budget below.
+73.4 um, 308 points, each moved to the nearest row site off the macros and
+the keep-out). The cell farthest from every cluster gets a new one, on the
+grid point within 146 um of it that serves the most cells still too far,
+until every cell is served. This took 45 clusters, 59 in all. A full grid of
+147 um pitch, every point moved to the nearest legal row, needs about 89
+clusters and 1.35 points of utilization, over the budget below (review row
+N17), so the count comes from coverage and the grid only gives the
+candidates.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -575,21 +581,21 @@ is held to 52% within 1.5 points, with the spares counted, by
    * - Quantity
      - Value
    * - clusters
-     - 64
+     - 59
    * - spare cells (gates, flops, ties)
-     - 832 (576, 64, 192)
+     - 767 (531, 59, 177)
    * - spare area
-     - 11,264 um2
+     - 10,384 um2
    * - utilization at placement without the spares
-     - 51.57%
+     - 51.54%
    * - utilization at placement with the spares
-     - 52.56%
+     - 52.45%
    * - farthest functional cell from a cluster
-     - 148.4 um
+     - 145.7 um
 
-The figures are those of a trial of the spares and scan steps on the layout
-of the current synthesis. The budget leaves 57 um2, so a netlist that needs
-one more cluster fails the step.
+The figures are those of ``make utilization`` and ``make spare_distance`` on
+the placed design of release 2.0 (run record of release 2.0). The budget
+leaves 937 um2, room for five more clusters.
 
 Scan and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,7 +612,9 @@ flops, since a longer scan wire costs nothing at the 20 MHz shift clock. A
 fix that needs a flop on ``clk_q`` beside the register file, for example,
 takes the spare there, clocks it from a ``clk_q`` leaf of the register file's
 gate, and splices it between two flops behind that gate. The chain file and
-the capture patterns are then written again.
+the capture patterns are then written again. A used spare has a clock and a
+loaded output, so the fix takes it off the spare list and names it under the
+frozen exceptions of its own sign-off configuration (review row N18).
 
 Clock trees
 -----------
