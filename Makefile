@@ -363,6 +363,14 @@ drop_cluster = mkdir -p $(CHECKS)/$(1) && cluster=$$(awk -F'\t' 'NR == 2 {printf
 bad_flow_check_cluster: place_export
 	$(call run_check,$@,check_floorplan,CHECK_DEF=$(call bad_spare,$@) SPARES=$(SPARES),$(call layout_check,$(FLOW_CHECK)),$(call drop_cluster,$@))
 
+# Distance on the placed design without its first listed cluster, in the
+# layout and in the list
+drop_listed_cluster = $(call drop_cluster,$(1)) && awk -F'\t' 'NR == 1 { print; next } NR == 2 { dropped = $$4 } \
+  $$4 != dropped { print }' $(SPARES) > $(CHECKS)/$(1)/spares.tsv
+bad_spare_distance: place_export
+	$(call run_check,$@,spare_distance,,$(NICE) $(PYTHON_EXE) scripts/spare_distance.py --def $(call bad_spare,$@) \
+	  --spares $(CHECKS)/$@/spares.tsv --limit 150 $(CHECK_LEFS),$(call drop_listed_cluster,$@))
+
 bad_analysis:
 	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh $(CASES)/bad_analysis_lock.txt)
 
@@ -440,7 +448,7 @@ PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization la
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
   bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
   bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
-  bad_equivalence_spare
+  bad_equivalence_spare bad_spare_distance
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence
 
 # Show every check failing on its bad input
