@@ -109,7 +109,16 @@ wires in across the block's west and south edges, since the cover closes the
 keep-out's north and east sides. Keep the monitor's own TopMetal1 clear of
 the block's stripes. A placer that ignores the OVERLAP layer sees the SIZE
 rectangle over the keep-out, so place the monitor there as a fixed instance
-and accept the overlap of the two boxes.
+and accept the overlap of the two boxes. A row cut round the block's bounding
+box also removes every row in the keep-out, so make the monitor's rows there
+after cutting, or place the monitor as a fixed macro.
+
+Keep the monitor's N-well at least 1.8 um west of the keep-out's east edge
+(x 332.28 um), the kit's N-well spacing (NW.b1), because the delay memory
+draws N-well up to that edge. The block's rows beside the keep-out start one
+site east of it, so their N-well keeps 0.24 um from the edge, and ``make
+layout_rules`` holds N-well, active, poly, contact and implant out of the
+keep-out.
 
 ``make views_check`` reads the abstract back against the GDS. It checks that
 every drawn shape on Metal1 to Metal5 lies inside its layer's obstruction,
@@ -508,8 +517,9 @@ alone, so the fast model carries the fast clock-to-output times.
    * - ``pkda.lef``
      - all
      - Abstract for placement and routing: outline, signal pins on Metal2
-       and Metal3, ``VDD`` and ``VSS`` stripes on TopMetal1, obstructions on
-       Metal1 to TopMetal1.
+       and Metal3, ``VDD`` and ``VSS`` stripes on TopMetal1, Metal1 to
+       Metal5 obstructed outside the keep-out, the L-shaped outline on
+       OVERLAP (Outline, keep-out and obstructions).
    * - ``pkda_slow.lib``
      - slow, 1.08 V, 125 C
      - Timing model for setup at the chip top.
@@ -550,10 +560,11 @@ Note the following when you time the block at the chip top.
 
 ``make views_check`` reads every view back in fresh sessions of the open
 tools, as the chip top does: the abstract against the GDS (outline, every
-pin's name, layer and shape, obstructions over every drawn shape and over the
-keep-out, nothing on TopMetal2), each model in a wrapper against the netlist
+pin's name, layer and shape, the cover and the keep-out as given in Outline,
+keep-out and obstructions, nothing on TopMetal2), each model in a wrapper against the netlist
 with its corner's parasitics and the hand-off constraints (insertion delay,
 every input check and output arrival, within 0.05 ns), the hand-off
 constraints as plain SDC, and the chain file traced through the netlist.
-``make check_fail`` shows it failing on a moved pin and on a model of the
-wrong corner.
+``make check_fail`` shows it failing on a moved pin, on a model of the
+wrong corner, on a gap in the Metal3 cover and on an obstruction in the
+keep-out.
