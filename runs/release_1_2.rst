@@ -64,11 +64,9 @@ The equivalence check is new in this release and did not run: the time
 limit that every own check gets was put in front of the job's variable
 settings, so the shell found no command ``TOP=pkda``. Commit 8a9ed4a runs it
 through ``env``. Pulled into the same build, ``make equivalence`` then
-proved the ECO's final netlist equal to the patched RTL::
-
-   eqcheck: proving
-   eqcheck: PASS
-   equivalence: PASS (eqcheck: PASS)
+proved the ECO's final netlist equal to the patched RTL, and its verdict line
+read ``equivalence: PASS``. The job's own lines are those that the tools'
+README describes.
 
 ``abstract_equal`` fails, and stays open (below). The goals include
 ``cells_moved`` at 0, ``cells_added`` at most 520 and the power goal of
