@@ -567,11 +567,12 @@ cases on the placed and routed layout, gave rows N10 to N18.
      - The spares step writes a spare list. The floorplan check, the clock
        report, the power table and the equivalence job skip exactly the
        listed spares and fail on a listed spare that has a clock, a loaded
-       output or a driven input other than a tie of the list. The equivalence
-       job passes with the spares in the netlist (eqcheck refuses its setting
-       for unread registers on this netlist, Tools README), and it checks that
-       the netlist's storage cells named as spares are exactly the listed
-       spare flops and that no port shows them.
+       output or a driven input other than a tie of the list. The
+       equivalence job passes with the spares in the netlist (the checker
+       refuses its setting for unread registers on this netlist, as the
+       tools' README says), and it checks that the netlist's storage cells
+       named as spares are exactly the listed spare flops and that no port
+       shows them.
      - ``flow_check``, ``clock_report_slow``, ``clock_report_fast``,
        ``power_table``, ``equivalence`` on the 2.0 layout;
        ``bad_flow_check_spare``, ``bad_clock_report_spare``,
