@@ -465,8 +465,9 @@ cases on the placed and routed layout, gave rows N10 to N18.
      - The register map says that a write takes bits [11:0] and that a value
        of them above 0xFEF sets 0xFEF, as the RTL and the testbench's write
        masks already do. No RTL change.
-     - Interface chapter (Register map, 0x0D). Open: a ``regs`` case that
+     - Interface chapter (Register map, 0x0D). From release 2.0, ``regs``
        writes 0x1000 and 0xF005 to 0x0D and reads 0x000 and 0x005
+       (Verification, Release 2.0)
    * - R48
      - A ``STEP_LIMIT`` write that lands in the ``clk_q`` cycle of the
        capture request. The copy is latched on the same edge as the write, so
@@ -479,10 +480,12 @@ cases on the placed and routed layout, gave rows N10 to N18.
      - A row: a settings write in the cycle of the capture request leaves
        the frame with the value from before the write, and the written value
        applies from the next capture.
-     - Interface chapter (Requests that meet). Open: a ``step`` case that
-       moves a ``STEP_LIMIT`` write over the cycles around a capture request
-       and around the update, and checks each frame's step against the limit
-       in force at its request
+     - Interface chapter (Requests that meet). From release 2.0, ``regs``
+       frames 1 to 5 move a ``STEP_LIMIT`` write over five ``clk_cfg``
+       offsets around the update and three around the capture request, and
+       check each frame's step against the limit in force at its request.
+       The ports cannot tell a write in the request's own ``clk_q`` cycle
+       from one a cycle later (Verification, Release 2.0)
    * - R49
      - ``STEP_LIMIT`` at 1, D at 0xF00 and ``DELAY_MAX`` written to 0x100.
        The next applied update moves D by 3,584 sixteenths to 0x100, because
@@ -493,9 +496,9 @@ cases on the placed and routed layout, gave rows N10 to N18.
      - The section says that the limit bounds the step, and that an update
        also takes a D outside the bounds to the bound in one move, whatever
        the limit.
-     - Harmonic analyzer chapter (Steering). Open: a ``far`` case with D
-       outside the bounds at ``STEP_LIMIT`` 1 that checks the new target and
-       bit 5
+     - Harmonic analyzer chapter (Steering). From release 2.0, ``regs``
+       frame 1 (D 0xF00, ``DELAY_MAX`` 0x100, ``STEP_LIMIT`` 1: D reaches
+       0x100 in one update with bit 5 at 0; Verification, Release 2.0)
    * - R50
      - The argument that 0xFEF limits no step uses D at least 0 and
        ``DELAY_MAX`` at most 4,079 for the wrap to E - 4,096. The wrap to

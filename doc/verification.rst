@@ -523,9 +523,10 @@ word, and the write data is read nowhere else.
 Release 1.2
 -----------
 
-Release 1.2 is verified on the patched copy (Functional ECO of release 1.2,
-Patch). The function group of the sign-off command runs on the ECO's
-configuration, which names the copy's RTL and testbench::
+This section is the record of release 1.2, whose files are those of its
+commit 12ed6ae. Release 1.2 is verified on the patched copy (Functional ECO
+of release 1.2, Patch). The function group of the sign-off command runs on
+the ECO's configuration, which names the copy's RTL and testbench::
 
    signoff run signoff/pkda_step_limit.toml --only lock,design,bench,coverage,mutants --out build/function
 
@@ -552,8 +553,8 @@ The sign-off command's draw of mutants put none into the new logic. A draw
 of 45 mutants of the new lines, run by hand on copies of the patched RTL,
 caught 35. Three change nothing that any input can show: the reset value of
 the latched limit, that of a limited-step bit, and the limited-step bits'
-enable stuck at 1. Seven survive, each for want of one more update in the
-testbench, and stay open:
+enable stuck at 1. Seven survived, each for want of one more update in the
+testbench, and the cases of release 2.0 catch all seven (Release 2.0):
 
 - ``>`` turned to ``>=`` on the direct step, or on the wrap-plus step: an
   update exactly at the limit with no wrap, and one on the wrap-plus step.
@@ -565,10 +566,263 @@ testbench, and stay open:
 - Bit 5 set by an update that is not applied: a limited update discarded by
   a ``DELAY_SET`` write in its cycle.
 
-The review rows R47 to R49 name three more cases that are still open: a
-write of 0x1000 to 0x0D, a ``STEP_LIMIT`` write moved over the cycles round
-a capture request, and an update with the target outside the bounds at
-``STEP_LIMIT`` 1.
+The review rows R47 to R49 named three more cases that release 1.2 left
+open: a write of 0x1000 to 0x0D, a ``STEP_LIMIT`` write moved over the
+cycles round a capture request, and an update with the target outside the
+bounds at ``STEP_LIMIT`` 1. Release 2.0 covers all three.
+
+Release 2.0
+-----------
+
+Release 2.0 builds the step limit from the block's own RTL, so the step limit
+is now part of the block's testbench and of its sign-off configuration. You
+run the function group with::
+
+   signoff run signoff/pkda.toml --only lock,design,bench,coverage,mutants --out build/function
+
+The testbench is release 1.2's patched bench, which the commit that applied
+the step-limit patch to the sources (44dda5c) holds, with new cases at the
+end of the ``regs`` run. ``git diff --stat 44dda5c -- tb/`` gives 215 lines
+added to ``tb/pkda_tb.sv`` and none removed. No check was removed or
+relaxed, the twelve runs of ``design.json`` are unchanged, and the four bench
+figures keep their values (13, 8, 8,192 and 33,000).
+
+Cases of a constant error
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cases steer the beam of the ``DELAY_SET`` cases of the ``regs`` run,
+whose kicker input is the pickup stream 60 samples late. That input does not
+depend on D, so every frame measures the same error, E = 960 less
+``TARGET_LAG`` in 1/16 sample, and the testbench sets D, ``DELAY_MAX`` and
+``STEP_LIMIT`` through the port to the state that a case needs instead of
+waiting for the loop to reach it. Each case therefore costs one frame. After
+its capture request each frame clears the counts and bit 5 with
+``CLEAR_COUNTS`` and writes D and ``DELAY_MAX``, and during its steps it
+writes the settings of the next frame. After the update the testbench checks
+``UPDATE_COUNT``, ``UPDATE_STAMP``, ``ERROR``, the new target against the
+steering law with each limit that can be in force, and bit 5. The frames run
+at ``DELAY_MIN`` 0 and, except in frame 1, at ``DELAY_MAX`` 0xFEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 30 26
+
+   * - Frame
+     - State at the update
+     - Checks
+     - Covers
+   * - 1
+     - D 0xF00, ``DELAY_MAX`` 0x100, ``STEP_LIMIT`` 1, ``LOOP_GAIN`` 11,
+       E = -320, which step 1 wraps to 3,776 and the gain shifts to exactly 1
+     - D at 0x100 after one update, a move of 3,584, with bit 5 at 0
+     - R49. ``>`` turned to ``>=`` on the wrap-plus step
+   * - 2
+     - D 0x800, ``STEP_LIMIT`` 20, ``LOOP_GAIN`` 4, E = 320, a direct step
+       of exactly 20
+     - D 0x7EC, bit 5 at 0, a write of 7 around the update not taken
+     - ``>`` turned to ``>=`` on the direct step
+   * - 3 to 5
+     - D 0x800, E = 320, ``STEP_LIMIT`` from a write around the previous
+       update or around the frame's capture request
+     - D at 0x800 less the limit in force at the request, bit 5 at 1
+     - R48. A positive direct step given the negative limit, the direct
+       limited bit stuck at 0
+   * - 6
+     - D 0xFA0, ``STEP_LIMIT`` 100, E = -320, a wrapped step of 236 and a
+       direct step of 20
+     - D 0xF3C, bit 5 at 1
+     - The wrap-plus step given the negative limit, its flag taken from
+       the direct step
+   * - 7
+     - D 0xF3C, ``STEP_LIMIT`` 100, E = -320, a ``DELAY_SET`` write of 0x900
+       in the update's cycle
+     - No update or skip counted, ``UPDATE_STAMP`` unchanged, D 0x900,
+       ``ERROR`` -320, bit 5 at 0
+     - Bit 5 set by an update that is not applied
+   * - after 7
+     - Writes of 0x1000 and 0xF005 to ``STEP_LIMIT``
+     - Read back as 0x000 and 0x005
+     - R47
+
+In the testbench ``clk_cfg`` runs at exactly 40 ns, so a frame of 33,000
+``clk_q`` cycles lasts exactly 28,644 ``clk_cfg`` cycles, and every frame
+meets the two clocks in the same phase. A write raised a given number of
+``clk_cfg`` cycles from a frame event therefore reaches the register file in
+the same ``clk_q`` cycle relative to that event in every frame. The testbench counts these offsets as the ``DELAY_SET`` writes against
+the update do, and their sweep finds the offset at which such a write meets
+the update in its own cycle (2 in the sign-off run).
+
+The ``STEP_LIMIT`` writes around the update take the five offsets from two
+below that offset to two above it, one in each of frames 1 to 5. Every frame
+steps by the limit latched at its own capture request, whatever the offset of
+the write around its update, and the next frame takes the written value
+unless a write around its request lands first. The writes around the capture
+request start one offset below and move one offset later after each write
+that set the next frame's limit, and one earlier after each that did not. In
+the sign-off run the writes at offsets 1 and 2 set the next frame's limit,
+and the frame after the write at offset 3 ran with the value from before it.
+``STEP_LIMIT`` read back the written value after each of these writes. The
+testbench fails if a write sets the limit at a higher offset than one that
+did not, or if the writes all land on one side of the request. The ports
+cannot tell a write in the request's own cycle from one a cycle later,
+because both leave the frame with the value from before the write, as the
+Requests that meet table of the Interface chapter states.
+
+Bench time
+~~~~~~~~~~
+
+The new frames add 8.0 ms of simulated time and 3.1 s to the ``regs`` run,
+whose simulated time grows from 6.67 to 14.69 ms, and all runs together take
+27.8 s of the sign-off command's 40 s. The
+seconds below are the simulator's CPU time per run in the bench check of
+``signoff run signoff/pkda.toml --only lock,design,bench``, whose total the
+command reports as ``rtl_simulation_s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time
+     - Release 1.2 bench
+     - Release 2.0 bench
+   * - ``+test=workload``
+     - 7.68 ms
+     - 2.98 s
+     - 2.97 s
+   * - ``+test=realtime``
+     - 0.22 ms
+     - 0.12 s
+     - 0.11 s
+   * - ``+test=far``
+     - 12.38 ms
+     - 4.81 s
+     - 4.64 s
+   * - ``+test=step``
+     - 6.64 ms
+     - 2.58 s
+     - 2.50 s
+   * - ``+test=markers``
+     - 8.46 ms
+     - 3.22 s
+     - 3.19 s
+   * - ``+test=harmonics``
+     - 6.64 ms
+     - 2.50 s
+     - 2.49 s
+   * - ``+test=memwin``
+     - 3.42 ms
+     - 1.33 s
+     - 1.37 s
+   * - ``+test=integrate``
+     - 6.15 ms
+     - 2.45 s
+     - 2.31 s
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - 3.28 ms
+     - 1.27 s
+     - 1.28 s
+   * - ``+test=regs``
+     - 14.69 ms
+     - 2.49 s
+     - 5.60 s
+   * - ``+test=resets +seed=2``
+     - 3.28 ms
+     - 1.25 s
+     - 1.26 s
+   * - ``+test=realtime +seed=2 +verilator+rand+reset+2``
+     - 0.24 ms
+     - 0.13 s
+     - 0.13 s
+   * - all runs
+     - 
+     - 25.1 s
+     - 27.8 s
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/pkda.toml --only coverage`` on the release 2.0 RTL
+measured 98.30% of the lines (1,389 of 1,413) and 97.29% of the branches
+(647 of 665) with the release 2.0 bench. Release 1.2's bench reaches the same
+lines and 646 branches on the same RTL. The branch it misses is the positive
+limit of a limited direct step, which frames 3 to 5 take. Every line and
+branch of the step limit is now reached.
+
+Mutant figures
+~~~~~~~~~~~~~~
+
+The 45 mutants of the step-limit lines that release 1.2 ran by hand were not
+kept as a list, so they were drawn again over the same lines (the lines that
+the step-limit patch adds to ``rtl/``), 11 in the register file and 34 in the
+analyzer, with the seven survivors and the three mutants that no input can
+show among them. Each ran on its own copy of the RTL, built as the sign-off
+command builds the bench, through the twelve runs until one failed. The run record of the
+step-limit mutants lists all 45.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Caught
+     - Survive
+     - No input can show them
+   * - release 1.2 patched bench
+     - 35 of 45
+     - 7
+     - 3
+   * - release 2.0 bench
+     - 42 of 45
+     - 0
+     - 3
+
+The ``regs`` run catches the seven former survivors. Three mutants change
+nothing that any input can show, for the reasons below.
+
+The reset value of the latched limit (0xFEF with bit 0 inverted) is read only
+by the step registers and the limited-step bits, which load only in the
+steering step of a frame. A frame reaches that step only after its capture
+request, and the request loads the latched limit from ``STEP_LIMIT`` on the
+edge that starts the capture. Every reset of ``rst_q_n`` leaves the sequencer
+idle, so the reset value is overwritten before any step reads it.
+
+The reset value of a limited-step bit (the direct step's bit reset to 1) is
+read only when an update is applied. An update is applied only in the result
+step of a frame that is not late, which the sequencer reaches only through
+the steering step, and that step loads all three bits.
+
+The limited-step bits' enable stuck at 1 lets the bits load their compare in
+every cycle instead of only in the steering step. The compare reads the
+fitted error, which changes only when the division ends, the wrapped errors,
+which load only in the step before steering, and the latched gain and limit,
+which load only at a capture request, when the sequencer is idle. None of
+them changes between the steering step and the end of the result step, and
+an update is applied only in the result step. At every applied update the
+bits therefore hold what the steering step gave them, and in every other
+cycle nothing reads them, because bit 5 is set only by an applied update.
+
+The sign-off command's own draw on the release 2.0 RTL gave the figures
+below (``signoff run signoff/pkda.toml --only mutants -j 3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Replaced
+   * - all modules
+     - 27 of 30 (90.0%)
+     - 85%
+     - 1 proved equivalent
+   * - control logic
+     - 15 of 20 (75%)
+     - 70%
+     - 2 proved equivalent
+
+As in release 1.2, the draw put no mutant into the step-limit lines. Its
+eight survivors are those of release 1.1 (14, 16, 28, 90, 94, 97, 104 and
+111) on the same statements, and the arguments under Mutants hold for each. The
+check took 802 s.
 
 What is not verified
 --------------------
