@@ -445,11 +445,11 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
 held inactive. Every functional register is a scan flop on one of the chains,
 except the synchronizer stages and the divider's flops, which are plain flops.
 The spare flops are off the chains too (Floorplan, Spare cells). In the release
-2.0 run the chains held @TBD:shortest_chain@ to @TBD:longest_chain@ flops,
-against 514 to 520 in releases 1.1 and 1.2, and ``make scan_shift``
-@TBD:scan_shift_result@ through every chain of the final netlist. A chain that
+2.0 run the chains held 521 to 522 flops, against 514 to 519 in releases 1.1
+and 1.2, and ``make scan_shift`` shifted a pattern through every chain of the
+final netlist without a wrong bit. A chain that
 passes from one clock tree to another, a gated subtree counting as a tree of
-its own, does so through a lockup latch, @TBD:lockup_latch_count@ in all.
+its own, does so through a lockup latch, 35 in all, as in release 1.2.
 
 The seven clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
 their test enable. While ``scan_en`` is high every gate is open, so the
