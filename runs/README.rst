@@ -132,3 +132,23 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 620,953 um2 of cells
      - Fresh clone, make signoff then --release; 349 cells added, 0 moved; 22.743 mW; abstract differs by a 5 nm sliver.
+   * - `Step-limit mutants <step_limit_mutants.rst>`_
+     - 491a7de
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 45 hand-drawn mutants of the step limit: 35 caught on release 1.2's bench, 42 on the new one; 27.8 s for twelve runs.
+   * - `Release 2.0 <release_2_0.rst>`_
+     - fcd033d
+     - SIGNOFF PASS and release bars
+     - +1.391
+     - 0.00
+     - +0.042
+     - none
+     - 0
+     - 628,539 um2 of cells, 10,384 of them spares
+     - Fresh clone, make signoff then --release; every own check passes in one run; 22.556 mW; 59 spare clusters; abstract covers Metal1 to Metal5.

@@ -3,20 +3,20 @@ pkda,bench_adc_to_dac_cycles,13
 pkda,bench_lag_macs,8
 pkda,bench_snapshot_cycles,8192
 pkda,bench_update_cycles,33000
-pkda,cell_area_um2,616954
+pkda,cell_area_um2,628539
 pkda,core_area_um2,1.70066e+06
 pkda,die_area_um2,1.74169e+06
-pkda,excepted_endpoints,467
+pkda,excepted_endpoints,491
 pkda,exceptions,17
-pkda,hold_slack_ns,0.053434
+pkda,hold_slack_ns,0.042058
 pkda,max_delays_ns,66.04
 pkda,period_ns,8.68
-pkda,power_mw,22.6846
-pkda,setup_slack_ns,1.79598
+pkda,power_mw,22.5559
+pkda,setup_slack_ns,1.39098
 pkda,snapshot_mac_work,65536
-pkda,synth_cells,33270
-pkda,timed_endpoints,20210
-pkda,wire_length_um,1.97542e+06
+pkda,synth_cells,33262
+pkda,timed_endpoints,20348
+pkda,wire_length_um,2.00525e+06
 pkda_step_limit,bench_adc_to_dac_cycles,13
 pkda_step_limit,bench_lag_macs,8
 pkda_step_limit,bench_snapshot_cycles,8192
