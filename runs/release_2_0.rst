@@ -269,6 +269,16 @@ edge; it has nothing on TopMetal2, and the OVERLAP layer holds the L-shaped
 outline. All 110 signal pins equal release 1.2's in name, direction, layer,
 shape and position.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 397c00e, with an empty home folder, ran the
+lock, design, bench, coverage and mutants checks on ``signoff/pkda.toml``,
+the flow through placement with the spares and chains, the equivalence
+proof of the placed netlist, the early sign-off, sign-off's placement checks
+and the floorplan check, and ended with ``ci: 6 passed, 0 failed`` in
+6 min 6 s, inside the 20-minute aim.
+
 What failed or was not checked
 ------------------------------
 

@@ -20,7 +20,8 @@ unchanged. In a fresh clone of the release commit fcd033d with an empty
 build folder, `make signoff` rebuilt everything and ended in **SIGNOFF PASS**
 on `signoff/pkda.toml` with every own check passing in the same run, and
 `signoff run signoff/pkda.toml --release` on the same build passed the
-release bars. The run is recorded in
+release bars. CI (`make ci` through `.ci/run`) passed on a fresh clone in
+6 min 6 s. The run is recorded in
 [runs/release_2_0.rst](runs/release_2_0.rst), and every figure below comes
 from it. Later commits change only documents, run records, pictures and
 runs/signoff.csv.
