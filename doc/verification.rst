@@ -264,24 +264,29 @@ when every check fails on its input by its own verdict, not by an error.
      - Insertion delay of every clock and skew within each domain and between
        launch and capture clocks on crossing paths, against the rules of the
        Clocks and resets chapter (Insertion delay), on sign-off's parasitics
-       where its last run judged the same layout.
+       where its last run judged the same layout. The clock pins of the
+       listed spare flops are left out, and a listed spare with a clock, a
+       loaded output or a driven input fails.
      - ``clock_report_slow``, ``clock_report_fast``
      - ``bad_clock_report``: a small tree with six delay cells on the
-       ``clk_q`` branch and two on one ``clk_smp`` leaf
+       ``clk_q`` branch and two on one ``clk_smp`` leaf.
+       ``bad_clock_report_spare``: a spare flop on a clock leaf
    * - Views check
      - The hand-off views read back as the chip top reads them (Integration,
        Hand-off views).
      - ``views_check``
      - ``bad_views_pin``: ``adc_turn`` moved 10 um in the abstract.
-       ``bad_views_corner``: the fast model handed off as the slow one
+       ``bad_views_corner``: the fast model handed off as the slow one.
+       ``bad_views_metal3_gap``: a 10 um gap in the Metal3 cover.
+       ``bad_views_keepout``: a Metal2 obstruction in the keep-out
    * - Utilization
      - Standard-cell utilization at placement against the target of the
-       Floorplan chapter.
+       Floorplan chapter, 52% within 1.5 points, with and without the spares.
      - ``utilization``
      - ``bad_utilization``: 24 scan flops on an outline of 160 x 100 um
    * - Layout rules
-     - On the final GDS, an empty keep-out below TopMetal1, every pin on its
-       edge, nothing on TopMetal2, and the kit's TM2.bR spacing.
+     - On the final GDS, an empty keep-out below TopMetal1 (device layers
+       included), every pin on its edge, nothing on TopMetal2, and the kit's TM2.bR spacing.
      - ``layout_rules``
      - ``bad_layout_rules``: ``dac_data[0]`` on the west edge, Metal3 and
        Metal5 in the keep-out, TopMetal2 in the block, two wide TopMetal2
@@ -322,7 +327,27 @@ when every check fails on its input by its own verdict, not by an error.
      - ``flow_check``
      - ``bad_flow_check``: a small layout with a cell in the keep-out, a
        turned memory, pins on the wrong edges and no scan chains, among
-       others
+       others. ``bad_flow_check_spare``: a spare flop on ``clk_smp``.
+       ``bad_flow_check_cluster``: the placed design without one cluster
+   * - Spare distance
+     - The largest Manhattan distance from a functional cell to a cluster
+       holding each spare type, at most 150 um (Floorplan, Spare cells).
+     - ``spare_distance``
+     - ``bad_spare_distance``: the placed design and the spare list without
+       one cluster
+   * - Power table
+     - Sign-off's power split by unit, by clock and behind each clock gate,
+       with every register reaching a clock root other than the listed spare
+       flops.
+     - ``power_table``
+     - ``bad_power_table``: a table cut short. ``bad_power_table_spare``: a
+       spare flop on ``clk_smp``
+   * - Equivalence
+     - The final netlist proved equal to the RTL, with the spare flops held
+       to the spare list (tools' README).
+     - ``equivalence``
+     - ``bad_equivalence_spare``: the final netlist with a spare flop on
+       ``clk_smp``
    * - Docs
      - Every document in ``doc/`` built to HTML, with every warning counted
        as an error.
