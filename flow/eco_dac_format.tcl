@@ -10,17 +10,32 @@ set final 9_dac_format
 file mkdir $eco_dir
 set failures {}
 
+# Stop the stage with a verdict line
+proc stop {message} {
+  puts "eco_dac_format: FAIL, $message"
+  error "eco_dac_format: $message"
+}
+
 # Read the base
 read_db $base_dir/8_finish.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# Note the order of the ports
+# A design read from DEF takes its ports in the file's order, and the
+# abstract lists them in that order, so the final DEF keeps the base's.
+set list [open $eco_dir/port_order.txt w]
+foreach bterm [$block getBTerms] {
+  puts $list [$bterm getName]
+}
+close $list
+
 # Read the spare list
 set spare_file [open $::env(SPARES)]
 set header [gets $spare_file]
 if {$header ne [join {instance master role cluster x_um y_um} "\t"]} {
-  error "eco_dac_format: $::env(SPARES) has no spare list header"
+  stop "$::env(SPARES) has no spare list header"
 }
 set spares [dict create]
 while {[gets $spare_file line] >= 0} {
@@ -31,28 +46,33 @@ close $spare_file
 
 # Spares of the fix
 # The register sits in the cluster beside the register file, so that its
-# write, read-back, clock, reset and scan nets stay short. One net crosses to
-# the port: a buffer and two inverters keep its spans under each input's
-# antenna length, and the format gate sits in the cluster nearest the port
-# buffer. The repeaters pass south of the harmonic store's memory, whose
-# Metal1 to Metal4 block the straight way east.
+# write, read-back, clock, reset and scan nets stay short. A second register
+# in the cluster beside the output registers takes the bit into clk_smp, since
+# the hand-off timing model leaves out paths that the divided clocks launch
+# to an output. From there buffers carry the bit south of the harmonic
+# store's memory, whose Metal1 to Metal4 block the straight way east, to the
+# format gate in the cluster nearest the port buffer of dac_data[15]. Every
+# span stays under its input's antenna length, so the repeaters are inverter
+# pairs where a span is longer than a buffer's input takes.
 set used {
-  spare_c32_sdfrbpq_1 {CONTROL.DAC_TWOS register}
+  spare_c32_sdfrbpq_1 {CONTROL.DAC_TWOS register, clk_q}
   spare_c32_mux2_2 {DAC_TWOS write multiplexer}
   spare_c32_nand2_1 {DAC_TWOS read term}
   spare_c32_nand2b_1 {read data bit 3, OR of the read term}
-  spare_c32_buf_2 {DAC_TWOS repeater at the register}
-  spare_c34_inv_2 {DAC_TWOS repeater, first inverter}
-  spare_c49_inv_2 {DAC_TWOS repeater, second inverter}
+  spare_c33_inv_2 {DAC_TWOS repeater, first inverter}
+  spare_c33_inv_1 {DAC_TWOS repeater, second inverter}
+  spare_c34_sdfrbpq_1 {DAC_TWOS taken into clk_smp}
+  spare_c34_inv_2 {format bit repeater, first inverter}
+  spare_c49_inv_2 {format bit repeater, second inverter}
   spare_c57_xnor2_1 {format gate of dac_data[15]}
 }
 dict for {name role} $used {
   if {![dict exists $spares $name]} {
-    error "eco_dac_format: $name is not on the spare list"
+    stop "$name is not on the spare list"
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex [dict get $spares $name] 0]} {
-    error "eco_dac_format: $name is missing or not of its listed type"
+    stop "$name is missing or not of its listed type"
   }
 }
 
@@ -60,7 +80,7 @@ dict for {name role} $used {
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco_dac_format: no instance $name"
+    stop "no instance $name"
   }
   return $inst
 }
@@ -68,7 +88,7 @@ proc find_inst {name} {
 proc find_iterm {name pin} {
   set iterm [[find_inst $name] findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "eco_dac_format: no pin $name/$pin"
+    stop "no pin $name/$pin"
   }
   return $iterm
 }
@@ -76,7 +96,7 @@ proc find_iterm {name pin} {
 proc net_of {name pin} {
   set net [[find_iterm $name $pin] getNet]
   if {$net eq "NULL"} {
-    error "eco_dac_format: $name/$pin is on no net"
+    stop "$name/$pin is on no net"
   }
   return $net
 }
@@ -87,7 +107,7 @@ proc driver_of_net {net} {
       return $iterm
     }
   }
-  error "eco_dac_format: [$net getName] has no driver"
+  stop "[$net getName] has no driver"
 }
 
 proc fanout {net} {
@@ -108,13 +128,12 @@ proc distance {first second} {
 # Name the nets of the base that the fix joins
 # The base is frozen, so its synthesis names stay. Each is checked against
 # the cell that drives it.
-set register spare_c32_sdfrbpq_1
 set output_register {u_realtime.u_interp.dac_data\[15\]$_DFF_PN0_}
 set output_word [net_of $output_register Q]
 set port_net [[$block findBTerm {dac_data[15]}] getNet]
 set port_buffer [[driver_of_net $port_net] getInst]
 if {[[$port_buffer findITerm A] getNet] ne $output_word} {
-  error "eco_dac_format: the port buffer of dac_data\[15\] is not on the output register"
+  stop "the port buffer of dac_data\[15\] is not on the output register"
 }
 set expected {
   _29346_ _58370_
@@ -125,7 +144,7 @@ set expected {
 dict for {name driver} $expected {
   set net [$block findNet $name]
   if {$net eq "NULL" || [[[driver_of_net $net] getInst] getName] ne $driver} {
-    error "eco_dac_format: net $name is missing or not driven by $driver"
+    stop "net $name is missing or not driven by $driver"
   }
 }
 set write_strobe [$block findNet _29346_]
@@ -134,85 +153,8 @@ set read_bit [$block findNet _01159_]
 set write_bit [$block findNet {u_bridge.hold_wdata\[3\]}]
 set read_gate [find_inst _30188_]
 if {[fanout $read_bit] != 1 || [[$read_gate findITerm B1] getNet] ne $read_bit} {
-  error "eco_dac_format: _01159_ does not feed _30188_/B1 alone"
+  stop "_01159_ does not feed _30188_/B1 alone"
 }
-
-# Find the clock leaf and the chain link
-# The register joins the ungated clk_q leaf of its chain neighbours.
-set chain_before {u_regs.mem_select\[2\]$_DFFE_PN0P_}
-set chain_after {u_regs.mem_addr\[9\]$_DFFE_PN0P_}
-set clock_leaf [net_of $chain_before CLK]
-if {$clock_leaf ne [net_of $chain_after CLK] || ![string match clknet_leaf_*__00459_ [$clock_leaf getName]]} {
-  error "eco_dac_format: the chain neighbours are not on one leaf of the ungated clk_q tree"
-}
-set chain_link [net_of $chain_before Q]
-if {[net_of $chain_after SCD] ne $chain_link} {
-  error "eco_dac_format: $chain_after does not follow $chain_before in its chain"
-}
-
-# Find the reset and scan enable nets
-# Each is the net with room for one more load whose driver lies nearest the
-# register, among the nets of that pin on the flops within 150 um of it.
-proc nearest_with_room {pin} {
-  global block dbu
-  set register [find_inst $::register]
-  set best ""
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm $pin] eq "NULL" || [distance $register $inst] > 150 * $dbu} {
-      continue
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} {
-      continue
-    }
-    if {[fanout $net] >= 8 || [string match spare_* [$net getName]]} {
-      continue
-    }
-    set gap [distance $register [[driver_of_net $net] getInst]]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $net $gap]
-    }
-  }
-  if {$best eq ""} {
-    error "eco_dac_format: no $pin net near the register has room"
-  }
-  return [lindex $best 0]
-}
-set reset_net [nearest_with_room RESET_B]
-set scan_net [nearest_with_room SCE]
-
-# Trace a net back through buffers and inverters
-# The reset net must come from the clk_q reset synchronizer, and the scan
-# enable net from the scan_en port through an even number of inverters.
-proc trace_root {net} {
-  set inversions 0
-  while 1 {
-    if {[llength [$net getBTerms]] > 0} {
-      return [list port [[lindex [$net getBTerms] 0] getName] $inversions]
-    }
-    set inst [[driver_of_net $net] getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master match kind]} {
-      if {$kind eq "inv"} {
-        incr inversions
-      }
-      set net [[$inst findITerm A] getNet]
-      continue
-    }
-    return [list cell [$inst getName] $inversions]
-  }
-}
-lassign [trace_root $reset_net] kind root inversions
-if {$root ne "u_clocks.u_q_reset_sync.u_bypass" || $inversions % 2} {
-  error "eco_dac_format: [$reset_net getName] is not on the rst_q_n tree ($kind $root)"
-}
-lassign [trace_root $scan_net] kind root inversions
-if {$root ne "scan_en" || $inversions % 2} {
-  error "eco_dac_format: [$scan_net getName] is not on the scan_en tree ($kind $root, $inversions inversions)"
-}
-puts "eco_dac_format: register clock [$clock_leaf getName] ([fanout $clock_leaf] loads), reset\
-  [$reset_net getName] ([fanout $reset_net]), scan enable [$scan_net getName] ([fanout $scan_net]),\
-  chain $chain_before -> $register -> $chain_after"
 
 # Note the pins and wiring of the base
 # Nets with wiring on Metal5 keep it, so a pin that they gain is routed as a
@@ -232,6 +174,128 @@ proc on_metal5 {net} {
     }
   }
   return 0
+}
+
+# Tell whether a net has the right root
+# A reset net must come from its domain's reset synchronizer and a scan
+# enable net from the scan_en port, each through an even number of
+# inverters.
+proc trace_root {net} {
+  set inversions 0
+  while 1 {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] $inversions]
+    }
+    set inst [[driver_of_net $net] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master match kind]} {
+      if {$kind eq "inv"} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list [$inst getName] $inversions]
+  }
+}
+
+proc check_root {net root} {
+  lassign [trace_root $net] found inversions
+  if {$found ne $root || $inversions % 2} {
+    stop "[$net getName] comes from $found through $inversions inverters, not from $root"
+  }
+}
+
+# Find the hookups of a spare register
+# The register joins the chain between two neighbours of its own clock tree
+# that sit on one leaf within 150 um of it, where the first drives the
+# second's scan input directly on a net without Metal5 wiring, and it takes
+# their leaf. Its reset and scan enable nets are the nearest of their trees
+# whose drivers have room for one more load, among the nets of the flops
+# within 150 um.
+proc hookups {register leaf_pattern reset_root} {
+  global block dbu chains
+  set inst [find_inst $register]
+  set best ""
+  foreach line $chains {
+    set flops [lrange $line 1 end]
+    foreach before [lrange $flops 0 end-1] after [lrange $flops 1 end] {
+      set first [$block findInst [string map {[ \\[ ] \\]} $before]]
+      set second [$block findInst [string map {[ \\[ ] \\]} $after]]
+      if {$first eq "NULL" || $second eq "NULL"} {
+        continue
+      }
+      set gap [expr {[distance $inst $first] + [distance $inst $second]}]
+      if {$gap > 300 * $dbu || ($best ne "" && $gap >= [lindex $best 2])} {
+        continue
+      }
+      set leaf [[$first findITerm CLK] getNet]
+      set link [[$first findITerm Q] getNet]
+      if {$leaf ne [[$second findITerm CLK] getNet] || ![string match $leaf_pattern [$leaf getName]]
+          || [fanout $leaf] >= 8 || [[$second findITerm SCD] getNet] ne $link || [on_metal5 $link]} {
+        continue
+      }
+      set best [list $first $second $gap]
+    }
+  }
+  if {$best eq ""} {
+    stop "no chain link on a $leaf_pattern leaf lies near $register"
+  }
+  lassign $best first second gap
+  set result [dict create before [$first getName] after [$second getName] \
+    leaf [[$first findITerm CLK] getNet] link [[$first findITerm Q] getNet]]
+  foreach {pin root} [list RESET_B $reset_root SCE scan_en] {
+    set nearest ""
+    foreach other [$block getInsts] {
+      if {[$other findITerm $pin] eq "NULL" || [distance $inst $other] > 150 * $dbu} {
+        continue
+      }
+      set net [[$other findITerm $pin] getNet]
+      if {$net eq "NULL" || [fanout $net] >= 8 || [string match spare_* [$net getName]]} {
+        continue
+      }
+      lassign [trace_root $net] found inversions
+      if {$found ne $root || $inversions % 2} {
+        continue
+      }
+      set gap [distance $inst [[driver_of_net $net] getInst]]
+      if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+        set nearest [list $net $gap]
+      }
+    }
+    if {$nearest eq ""} {
+      stop "no $pin net of $root near $register has room"
+    }
+    dict set result $pin [lindex $nearest 0]
+  }
+  puts "eco_dac_format: $register on clock [[dict get $result leaf] getName] ([fanout [dict get $result leaf]] loads),\
+    reset [[dict get $result RESET_B] getName] ([fanout [dict get $result RESET_B]]), scan enable\
+    [[dict get $result SCE] getName] ([fanout [dict get $result SCE]]), chain [dict get $result before] ->\
+    $register -> [dict get $result after]"
+  return $result
+}
+
+# Read the chains
+set source [open $::env(BASE_CHAINS)]
+set chains {}
+foreach line [split [string trimright [read $source] "\n"] "\n"] {
+  if {![string match #* $line]} {
+    lappend chains $line
+  }
+}
+close $source
+
+# Find the hookups of the two registers
+# The format bit is a clk_q register, taken into clk_smp by a second
+# register beside the output registers.
+set register spare_c32_sdfrbpq_1
+set sampler spare_c34_sdfrbpq_1
+set register_hookups [hookups $register clknet_leaf_*__00459_ u_clocks.u_q_reset_sync.u_bypass]
+set sampler_hookups [hookups $sampler clknet_leaf_*_clk_smp_tree* u_clocks.u_smp_reset_sync.u_bypass]
+
+# Check a forced scan enable net, to show the trace failing
+if {[info exists ::env(ECO_SCAN_NET)]} {
+  check_root [$block findNet $::env(ECO_SCAN_NET)] scan_en
 }
 
 # Reconnect a pin
@@ -280,13 +344,16 @@ dict for {name role} $used {
 # Apply the fix
 set twos dac_twos
 set format_net dac_data_format
-reconnect $register CLK [$clock_leaf getName]
-reconnect $register RESET_B [$reset_net getName]
-reconnect $register SCE [$scan_net getName]
-reconnect $register SCD [$chain_link getName]
-reconnect $register D dac_twos_next
-reconnect $register Q $twos
-reconnect $chain_after SCD $twos
+foreach {flop found data output} [list $register $register_hookups dac_twos_next $twos \
+    $sampler $sampler_hookups dac_twos_east1 dac_twos_smp] {
+  reconnect $flop CLK [[dict get $found leaf] getName]
+  reconnect $flop RESET_B [[dict get $found RESET_B] getName]
+  reconnect $flop SCE [[dict get $found SCE] getName]
+  reconnect $flop SCD [[dict get $found link] getName]
+  reconnect $flop D $data
+  reconnect $flop Q $output
+  reconnect [dict get $found after] SCD $output
+}
 reconnect spare_c32_mux2_2 S [$write_strobe getName]
 reconnect spare_c32_mux2_2 A1 [$write_bit getName]
 reconnect spare_c32_mux2_2 A0 $twos
@@ -298,9 +365,11 @@ reconnect spare_c32_nand2b_1 A_N [$read_bit getName]
 reconnect spare_c32_nand2b_1 B dac_twos_read_n
 reconnect spare_c32_nand2b_1 Y dac_twos_read
 reconnect _30188_ B1 dac_twos_read
-reconnect spare_c32_buf_2 A $twos
-reconnect spare_c32_buf_2 X dac_twos_east1
-reconnect spare_c34_inv_2 A dac_twos_east1
+reconnect spare_c33_inv_2 A $twos
+reconnect spare_c33_inv_2 Y dac_twos_south
+reconnect spare_c33_inv_1 A dac_twos_south
+reconnect spare_c33_inv_1 Y dac_twos_east1
+reconnect spare_c34_inv_2 A dac_twos_smp
 reconnect spare_c34_inv_2 Y dac_twos_east2
 reconnect spare_c49_inv_2 A dac_twos_east2
 reconnect spare_c49_inv_2 Y dac_twos_east3
@@ -541,7 +610,8 @@ write_def $eco_dir/routed.def
 # Splice the routes into the patched DEF and read it as the design
 set spliced $eco_dir/spliced.def
 puts "eco_dac_format: [exec $python $helper splice --patched $patched --routed $eco_dir/routed.def \
-  --nets $eco_dir/eco_nets.txt --islands $eco_dir/islands.tsv --cuts $cuts --out $spliced]"
+  --nets $eco_dir/eco_nets.txt --islands $eco_dir/islands.tsv --cuts $cuts --pin-order $eco_dir/port_order.txt \
+  --out $spliced]"
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $spliced
 set block [ord::get_db_block]
@@ -606,51 +676,40 @@ if {[llength $untied] > 0} {
 }
 puts "eco_dac_format: [llength $untied] inputs of remaining spares off their ties"
 
-# Report the wire length of each new net against its loads' antenna length
-# The length is that of the net's metal that reaches a gate before its
-# driver does only where the router leaves a gate-side leg on a higher layer.
-# The length given is the whole net's, against the shortest no-diffusion
-# length among its loads (200 times the gate area over a 0.2 um wire), and
-# the antenna check that follows judges the net by the technology's rule.
+# Report each span of the fix against its input's antenna length
+# A span is the Manhattan distance from the driver to one load, and the
+# length is 200 times the input's gate area over a 0.2 um wire, which holds
+# where the wire reaches the gate before the driver joins it. The antenna
+# check above judges each net by the technology's own rule, which counts the
+# driver's diffusion.
+set over 0
 foreach name [lsort [dict keys $eco_nets]] {
   set net [$block findNet $name]
-  set wire [$net getWire]
-  set length 0
-  if {$wire ne "NULL"} {
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {![$shape isVia]} {
-        set length [expr {$length + max([$shape getDX], [$shape getDY])}]
-      }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  set limit ""
+  if {$driver eq "" || [string match spare_*_low_* $name]} {
+    continue
+  }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
     set mterm [$iterm getMTerm]
-    if {![$mterm hasDefaultAntennaModel]} {
+    if {![$iterm isInputSignal] || ![$mterm hasDefaultAntennaModel]} {
       continue
     }
     set area [lindex [[$mterm getDefaultAntennaModel] getGateArea] 0 0]
-    if {$area ne "" && $area > 0} {
-      set pin_limit [expr {200.0 * $area / 0.2}]
-      if {$limit eq "" || $pin_limit < $limit} {
-        set limit $pin_limit
-      }
+    set limit [expr {200.0 * $area / 0.2}]
+    set span [expr {double([distance $driver [$iterm getInst]]) / $dbu}]
+    if {$span > $limit} {
+      incr over
     }
+    puts [format "eco_dac_format: span %s -> %s/%s %.1f um, antenna length %.1f um%s" $name \
+      [[$iterm getInst] getName] [$mterm getName] $span $limit [expr {$span > $limit ? ", over" : ""}]]
   }
-  puts [format "eco_dac_format: net %s %.1f um of wire, shortest load antenna length %s" $name \
-    [expr {double($length) / $dbu}] [expr {$limit eq "" ? "none" : [format "%.1f um" $limit]}]]
 }
-
-# Save the layout
-write_db $eco_dir/$final.odb
-write_def $eco_dir/$final.def
-write_verilog $eco_dir/$final.v
+puts "eco_dac_format: $over spans over their input's antenna length"
 
 # Write the used spares
 set table [open $eco_dir/used_spares.tsv w]
@@ -679,27 +738,26 @@ dict for {name item} $spares {
   }
 }
 close $list
-set source [open $::env(BASE_CHAINS)]
-set chains [split [string trimright [read $source] "\n"] "\n"]
-close $source
-set spliced_chains 0
 set target [open $eco_dir/scan_chains.txt w]
+puts $target "# Scan chains of pkda after the DAC format ECO, one a line: chain index, then the scan flops from\
+  scan_in to scan_out"
+puts $target "# Written by flow/eco_dac_format.tcl from release 2.0's list. Lockup latches and buffers are not listed."
+set spliced_chains 0
 foreach line $chains {
-  if {[string match #* $line]} {
-    puts $target $line
-    continue
-  }
   set flops [lrange $line 1 end]
-  set position [lsearch -exact $flops [string map {\\ {}} $chain_before]]
-  if {$position >= 0 && [lindex $flops [expr {$position + 1}]] eq [string map {\\ {}} $chain_after]} {
-    set flops [linsert $flops [expr {$position + 1}] $register]
-    incr spliced_chains
+  foreach {flop found} [list $register $register_hookups $sampler $sampler_hookups] {
+    set before [string map {\\ {}} [dict get $found before]]
+    set position [lsearch -exact $flops $before]
+    if {$position >= 0 && [lindex $flops [expr {$position + 1}]] eq [string map {\\ {}} [dict get $found after]]} {
+      set flops [linsert $flops [expr {$position + 1}] $flop]
+      incr spliced_chains
+    }
   }
-  puts $target [concat [lindex $line 0] $flops]
+  puts $target [join [concat [lindex $line 0] $flops] " "]
 }
 close $target
-if {$spliced_chains != 1} {
-  lappend failures "the chain file has $spliced_chains links $chain_before -> $chain_after"
+if {$spliced_chains != 2} {
+  lappend failures "the chain file took $spliced_chains of the 2 new links"
 }
 
 # Extract the wires and time both modes on them

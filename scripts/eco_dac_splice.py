@@ -371,8 +371,16 @@ def splice_command(args):
     missing = eco_nets - found
     if missing:
         sys.exit(f"splice: ECO nets missing from the patched DEF: {' '.join(sorted(missing))}")
+    # Order the pins as the base database does, since the abstract follows it
+    pins = dict(entries(patched, patched_sections["PINS"]))
+    with open(args.pin_order) as source:
+        order = [line.strip() for line in source if line.strip()]
+    if sorted(order) != sorted(pins):
+        sys.exit(f"splice: the pin order of {args.pin_order} does not name the patched DEF's pins")
+    pin_lines = [line for name in order for line in pins[name]]
     start, end = patched_sections["NETS"]
-    output = patched[:start + 1] + body + patched[end:]
+    pin_start, pin_end = patched_sections["PINS"]
+    output = (patched[:pin_start + 1] + pin_lines + patched[pin_end:start + 1] + body + patched[end:])
     with open(args.out, "w") as target:
         target.write("\n".join(output))
     print(f"splice: {len(eco_nets)} ECO nets, {len(islands)} of them completed on kept wiring at "
@@ -484,6 +492,7 @@ def main():
     command.add_argument("--routed", required=True)
     command.add_argument("--nets", required=True)
     command.add_argument("--islands", required=True)
+    command.add_argument("--pin-order", required=True)
     command.add_argument("--cuts", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=splice_command)
