@@ -219,18 +219,19 @@ diff -ruN a/tb/pkda_tb.sv b/tb/pkda_tb.sv
      // A long rst_smp_n: STATUS shows it, ID answers, other registers wait
      write_settings();
      smp_reset_low();
-@@ -2542,6 +2594,240 @@
+@@ -2542,6 +2594,241 @@
      expect_processing_reset("after test mode");
    endtask
  
 +  // DAC code format
 +
 +  // clk_smp cycles from the clk_q edge that writes CONTROL to the first dac_data word in the new format
-+  localparam int FORMAT_CYCLES = 0;
++  localparam int FORMAT_CYCLES = 1;
 +
 +  // The writing clk_q edge falls 13.2 to 17.8 clk_smp periods before cfg_ack rises
-+  localparam real FORMAT_WINDOW_FIRST = 13.2;
-+  localparam real FORMAT_WINDOW_LAST = 17.8;
++  // The figures are given to a tenth of a period, so the window takes in their rounding.
++  localparam real FORMAT_WINDOW_FIRST = 13.15;
++  localparam real FORMAT_WINDOW_LAST = 17.85;
 +
 +  // Number the last clk_smp edge at or before now, which edge_count counts only after the drive offset
 +  function automatic longint edge_now();
@@ -348,8 +349,8 @@ diff -ruN a/tb/pkda_tb.sv b/tb/pkda_tb.sv
 +      if (ahead > farthest) farthest = ahead;
 +    end
 +    $display("FIGURE dac_format_cycles %0d", found[0]);
-+    note($sformatf("%0d format changes: the first new word comes %0d cycles after the writing clk_q edge, %s %0.2f to %0.2f",
-+                   change_edges.size(), found[0], "which fell before cfg_ack by", nearest, farthest));
++    note($sformatf("%0d format changes: %0d clk_smp cycles from the writing clk_q edge to the first new word, %s %0.2f to %0.2f",
++                   change_edges.size(), found[0], "with that edge before cfg_ack by", nearest, farthest));
 +  endtask
 +
 +  // Change the format at zero input with cfg_ack at every quarter of the clk_q cycle, then count the cycles
@@ -460,7 +461,7 @@ diff -ruN a/tb/pkda_tb.sv b/tb/pkda_tb.sv
    // Registers
  
    // Check every address against its reset value
-@@ -2970,6 +3256,11 @@
+@@ -2970,6 +3257,11 @@
      check_no_effect();
      check_read_data_held();
  
