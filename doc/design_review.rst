@@ -14,7 +14,11 @@ to R35. The reading of the ECO plan of release 1.2 (Functional ECO of release
 specification, its patched RTL and the ECO plan by worked cases added rows R41
 to R54. The plan of release 2.0's spare cells and hand-off abstract was read
 twice: the first reading gave rows N1 to N9, and a second one, by worked
-cases on the placed and routed layout, gave rows N10 to N18.
+cases on the placed and routed layout, gave rows N10 to N18. The change of
+release 2.1 (the offset-binary DAC code, as a metal-only ECO on the routed
+layout of release 2.0) and its ECO plan were read by worked cases, which gave
+rows M1 to M10, and a second reading of the plan by worked cases on the
+routed layout of release 2.0 gave rows E1 to E6.
 
 .. list-table::
    :header-rows: 1
@@ -711,3 +715,146 @@ cases on the placed and routed layout, gave rows N10 to N18.
      - Such an ECO takes its used spares off the spare list and names them
        under its configuration's frozen exceptions.
      - Floorplan chapter, Spare cells. No run uses a spare.
+   * - M1
+     - The budget of the path from ``CONTROL`` bit 3 to ``dac_data[15]``
+       counted the launch clock's 2.7 ns arrival inside the 4.119 ns that the
+       period leaves after uncertainty and output delay. That left 1.42 ns
+       for about 1,650 um of wire and gates that need about 2.6 ns, and moved
+       the format gate before the output register, where the pins read
+       0x0000 in reset.
+     - serious
+     - The output delay counts from the mean ``clk_smp`` arrival, so the
+       path has about 3.85 ns after its own clock edge, with the derate on
+       both clock paths taken off. The gate stays after the output register
+       and ahead of the port buffer (Real-time path, Output format).
+     - Sign-off's slack on ``dac_data[15]`` and the worst paths through the
+       new logic in the release 2.1 run
+   * - M2
+     - The change asked for an exact count of ``clk_smp`` cycles from
+       ``cfg_ack`` to the first word in the new format. The bit loads on a ``clk_q``
+       edge, and ``cfg_ack`` rises 114.7 to 154.7 ns later as the phase of
+       ``clk_cfg`` falls, so no such count exists.
+     - serious
+     - The Interface chapter counts from the ``clk_q`` edge that writes
+       ``CONTROL`` and gives the window before ``cfg_ack`` (DAC output
+       format).
+     - The bench's window case at several ``clk_cfg`` phases
+   * - M3
+     - A bit that resets to 1 for offset binary cannot show two's complement
+       in reset or in the zero hold, and every routine ``CONTROL`` write of
+       release 2.0 (0x0002, 0x0003) clears it and steps a running kicker by
+       half of full scale.
+     - serious
+     - Bit 3 at 0, its reset value, selects offset binary, and 1 selects two's
+       complement.
+     - The bench's writes of 0x0002, 0x0003, 0x0008 and 0x000A
+   * - M4
+     - The floorplan check on the ECO's routed layout reads 55.5%
+       utilization against the band of 50.5 to 53.5%, and its cluster rule
+       fails on every cluster that gave a cell.
+     - serious
+     - ``utilization`` and ``flow_check`` stay on the placed design of
+       release 2.0, and ``[frozen]`` shows that the ECO moved nothing.
+     - ``flow_check``, ``[frozen]`` ``placement`` and ``base_layers``
+   * - M5
+     - Nearly every leaf of the ``scan_en`` and reset trees drives eight
+       loads, so a driver near the register file may have no room for the
+       spare flop's scan enable and reset, and a direct wire from a far one
+       that has room breaks the antenna limit.
+     - serious
+     - The ECO takes the nearest net of each tree whose driver has room, and
+       a spare buffer would take over one load of the nearest full leaf only
+       where none has. At the register's cluster two have room within 35 um
+       (``net4274`` of ``rst_q_n`` and ``scan_en_0_205``, seven loads each),
+       so each now drives eight and no buffer or moved pin is needed.
+     - Sign-off's electrical and antenna checks, and the ECO stage's trace of
+       each net to its tree's root
+   * - M6
+     - A spare buffer placed beside a gate at the end of a 300 um span takes
+       the same span on its own smaller input and breaks the antenna rule
+       further (a ratio of 281 against 200).
+     - serious
+     - Each span is kept within the antenna length of the input at its end
+       and routed on the lower layers (Floorplan, Spare cells, Scan and
+       metal-only fixes).
+     - Sign-off's antenna check
+   * - M7
+     - With the specification changed only in the patch, the committed
+       documents would describe release 2.0's code for release 2.1.
+     - minor
+     - The Interface, Real-time path and Integration chapters carry the
+       change and say which releases have it.
+     - ``make docs``
+   * - M8
+     - The hand-off timing models change, since ``dac_data[15]`` gains a
+       path from a ``clk_q`` register.
+     - minor
+     - The Integration chapter says so (Release 2.1).
+     - ``views_check`` and the Integration chapter
+   * - M9
+     - The record check of the ``--release`` run needs the rows of the ECO's
+       configuration in ``runs/signoff.csv``.
+     - minor
+     - ``make signoff`` runs the sign-off command with ``--record``.
+     - The ``--release`` run of release 2.1
+   * - M10
+     - The list of frozen masks named five layers and the ``[frozen]`` table
+       six.
+     - minor
+     - One list of six: Metal5, Via4, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2.
+     - ``[frozen]`` ``layers`` of the ECO's configuration, and the
+       layer-by-layer comparison of the GDS of releases 2.0 and 2.1
+   * - E1
+     - The planned repeaters ran from the register's cluster east along
+       y = 518 um and down x = 1582 um to the format gate. The last span
+       crosses the harmonic store's memory (x 1245 to 1662 um, y 223 to
+       342 um), whose view blocks Metal1 to Metal4, and with Metal5 frozen
+       the way round is about 917 um, twice the 434 um antenna length of the
+       ``xnor2`` input.
+     - serious
+     - The repeaters pass west of and below the memory: a ``buf_2`` at the
+       register, ``inv_2`` of clusters 34 and 49, and the ``xnor2`` of
+       cluster 57, with pin spans of 277, 386 and 268 um against 484, 484 and
+       434 um.
+     - The ECO stage's wire length of each net against its loads' antenna
+       length, and sign-off's antenna check
+   * - E2
+     - The ``xnor2`` output to the port buffer of ``dac_data[15]`` is about
+       116 um, over the 109 um that 200 times the buffer's 0.1092 um2 gate
+       allows a wire without diffusion, and no ``xnor2`` spare lies nearer.
+     - minor
+     - The net passes by the technology LEF's rule for wire that the
+       driver's diffusion joins (a cumulative ratio of 3,200 and more), so
+       the rule is stated as the LEF gives it and the router's antenna check
+       judges each net.
+     - The ECO stage's antenna check and sign-off's antenna check
+   * - E3
+     - Some ``scan_en_*`` nets of the scan enable tree carry the inverted
+       enable: the nearest one with room to the register, ``scan_en_0_219``,
+       comes through three inverters.
+     - minor
+     - The ECO stage traces each chosen reset and scan enable net through
+       buffers and inverters to its root and stops on the wrong root or an
+       odd count. ``scan_en_0_205`` passes ten inverters.
+     - The ECO stage's trace, sign-off's ``equiv`` with ``scan_en`` held at
+       0, and the scan shift run on the ECO's netlist
+   * - E4
+     - The spares and their tie nets are dont_touch, so the first edit of the
+       plan stops with ODB-0372.
+     - minor
+     - The stage clears dont_touch on the used spares and the tie nets that
+       lose pins, sets it again on the remaining spares and their ties, and
+       checks that every input of a remaining spare is still tied.
+     - The ECO stage's log
+   * - E5
+     - Row M5 described a spare buffer that the ECO does not need.
+     - minor
+     - Row M5 gives what the ECO does.
+     - Row M5
+   * - E6
+     - The plan gave cluster origins as the places of the used gates.
+     - minor
+     - The used-spare table takes each place from the spare list, and the
+       stage checks each used spare against it on the final layout.
+     - The ECO stage's comparison with the base

@@ -608,8 +608,21 @@ splices it only between two neighbouring flops of that same tree (the same
 clock and the same gate's subtree), so the shift hold is that of any other
 hop on the tree and no lockup latch is needed. Where no chain runs through
 that tree near the spare, the splice goes to the nearest pair of that tree's
-flops, since a longer scan wire costs nothing at the 20 MHz shift clock. A
-fix that needs a flop on ``clk_q`` beside the register file, for example,
+flops, since a longer scan wire costs nothing in time at the 20 MHz shift
+clock.
+
+That does not hold for the antenna rule. A metal-only fix can add no diode,
+and with Metal5 frozen a long span cannot move to a higher layer, so a link
+that it splices in must stay within the antenna length of the input that it
+drives. That length follows from the cumulative area ratio of 200 in the
+kit's technology LEF and the input's gate area: about 213 um into a
+``sg13g2_buf_2``, 226 um into a flop's scan input and 434 um into a
+``sg13g2_xnor2_1`` input. A longer link is broken by spare buffers or
+inverters. Each span must stay within the length of the input at its end,
+and a spare buffer's input is often smaller than that of the gate behind it,
+so a buffer placed beside that gate does not shorten the span that it takes.
+
+A fix that needs a flop on ``clk_q`` beside the register file, for example,
 takes the spare there, clocks it from a ``clk_q`` leaf of the register file's
 gate, and splices it between two flops behind that gate. The chain file and
 the capture patterns are then written again. A used spare has a clock and a

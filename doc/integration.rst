@@ -7,6 +7,40 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
+Release 2.1
+-----------
+
+Release 2.1 drives the kicker DAC in offset binary, the code that the chip's
+DAC takes, so the DAC sees its own zero code, 0x8000, in reset and in the zero
+hold after it. ``CONTROL`` bit 3 (``DAC_TWOS``) set to 1 gives the two's
+complement words of release 2.0 (Interface, DAC output format). The change is
+a metal-only ECO on the routed layout of release 2.0, made from the spare
+cells that release 2.0 placed. No cell is added, removed, moved or resized.
+These change for the chip:
+
+- ``CONTROL`` gains bit 3, and ``dac_data`` is offset binary from reset.
+- Seven masks change, Metal1 to Metal4 and Via1 to Via3. Metal5, Via4,
+  TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers are those of
+  release 2.0.
+- The flop of bit 3 and its ``clk_smp`` copy are spliced into scan chains 6
+  and 0, so the chain order changes and those chains are one flop longer
+  (``TBD_chain_lengths`` in the release 2.1 run). Take the chain file of
+  release 2.1 and generate the capture patterns again from its netlist.
+- The timing models change, because ``dac_data[15]`` gains a path from the
+  ``clk_smp`` copy of bit 3 through the format gate. Take ``pkda_slow.lib``
+  and ``pkda_fast.lib`` of release 2.1.
+
+No pin changes, and the outline and the abstract are those of release 2.0,
+so the chip's floorplan and its wiring to the block stay as they are. In the
+release 2.1 run the LEF compared with release 2.0's as ``TBD_lef_compare``.
+
+The following is advice for the chip's software, not a rule of the block.
+Every ``CONTROL`` write loads bit 3 with the other bits, and ``rst_smp_n``
+clears it. Where a two's complement DAC is fitted, keep bit 3 set in every
+``CONTROL`` write, and write it again after each processing reset. Change the
+format only while the kicker is gated off, because a change steps the output
+by half of full scale.
+
 Release 2.0
 -----------
 
@@ -444,7 +478,8 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
 ``clk_smp`` at 20 MHz with ``test_mode`` and ``scan_en`` high and both resets
 held inactive. Every functional register is a scan flop on one of the chains,
 except the synchronizer stages and the divider's flops, which are plain flops.
-The spare flops are off the chains too (Floorplan, Spare cells). In the release
+The spare flops are off the chains too (Floorplan, Spare cells), except the
+one that release 2.1 uses for ``CONTROL`` bit 3. In the release
 2.0 run the chains held 521 to 522 flops, against 514 to 519 in releases 1.1
 and 1.2, and ``make scan_shift`` shifted a pattern through every chain of the
 final netlist without a wrong bit. A chain that
@@ -464,9 +499,10 @@ registers shift.
 
 The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
-``scan_out``, for the tester's patterns. The order differs from that of
-releases 1.1 and 1.2, so generate the capture patterns again from the netlist
-of release 2.0 with this file.
+``scan_out``, for the tester's patterns. The order of release 2.0 differs
+from that of releases 1.1 and 1.2, and release 2.1 writes the file again, so
+generate the capture patterns from the netlist and chain file of the release
+that you take.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop

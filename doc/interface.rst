@@ -45,7 +45,8 @@ Ports
    * - ``dac_data``
      - out
      - 16
-     - clk_smp, two's complement, 4.3 ns output delay
+     - clk_smp, offset binary or two's complement by ``CONTROL`` bit 3
+       (two's complement only up to release 2.0), 4.3 ns output delay
      - east
    * - ``clk_cfg``
      - in
@@ -143,7 +144,10 @@ crossing described below.
      - bit 0 ``STEER_EN``: the loop updates the delay target; bit 1
        ``FRAME_EN``: analysis frames take snapshots; bit 2 ``INTEGRATE``:
        with steering frozen, each pass adds to the banks instead of
-       overwriting them
+       overwriting them; from release 2.1, bit 3 ``DAC_TWOS``: 0,
+       ``dac_data`` in offset binary; 1, ``dac_data`` in two's complement
+       (DAC output format). Every write loads all four bits (write mask
+       0x000F, and 0x0007 up to release 2.0).
    * - 0x03
      - ``COMMAND``
      - W
@@ -361,6 +365,33 @@ The acknowledge of a ``MEM_DATA`` read waits until the piece is available.
      - none
      - never
 
+DAC output format
+-----------------
+
+From release 2.1, ``CONTROL`` bit 3 (``DAC_TWOS``) selects the code on
+``dac_data``. At 0, its reset value, ``dac_data`` is offset binary, the two's
+complement word with bit 15 inverted, so the zero code is 0x8000. At 1 it is
+two's complement, as in release 2.0. Releases up to 2.0 have no bit 3. They
+read it as 0, ignore it in a write and always drive two's complement.
+
+Every ``CONTROL`` write loads bit 3 with the other bits. A write of 0x0002 or
+0x0003 keeps offset binary, a write of 0x0008 selects two's complement and
+clears bits 0 to 2, and a write of 0x000A selects two's complement and sets
+``FRAME_EN``. ``CONTROL`` still reads 0x0000 after reset.
+
+The bit is a ``clk_q`` register. A ``clk_smp`` register takes a copy of it on
+every ``clk_smp`` edge, and the format is applied to bit 15 after the
+``clk_smp`` output register from that copy (Real-time path, Output format).
+Count the ``clk_q`` edge that writes ``CONTROL`` as cycle 0; it is also a
+``clk_smp`` edge. The copy changes on the next ``clk_smp`` edge, cycle 1, so
+the first ``dac_data`` word in the new format is the one that the pins carry
+from cycle 1 on, and every earlier word is in the old format. At the ports
+the write is seen only through ``cfg_ack``. Because ``clk_cfg`` is
+asynchronous, the writing ``clk_q`` edge falls 13.2 to 17.8 ``clk_smp``
+periods (114.7 to 154.7 ns) before ``cfg_ack`` rises, depending on the phase
+of ``clk_cfg``, so no exact count from ``cfg_ack`` exists. Check the change
+against that window.
+
 Requests that meet
 ------------------
 
@@ -415,6 +446,11 @@ follows.
        unchanged, unless the correlator answered in the same ``clk_q`` cycle
        as the withdrawal, in which case it has advanced by one. Read
        ``MEM_ADDR`` after the reset if you need to know.
+   * - ``CONTROL`` write that changes bit 3 while samples flow (from
+       release 2.1)
+     - The first word in the new format is the one that DAC output format
+       gives, and every earlier word keeps the old format. Only bit 15
+       changes, so the output steps by half of full scale at that word.
    * - register write and ``rst_cfg_n``
      - The write takes effect if the ``clk_q`` side saw the request before it
        fell, and otherwise it is lost. Read the register back after the reset.
@@ -451,3 +487,10 @@ second frame if you set ``FRAME_EN`` during the first.
 you use the limit, write ``STEP_LIMIT`` again with the other settings before
 you set ``STEER_EN``, or the updates after the reset move the target without
 a limit.
+
+From release 2.1, ``rst_q_n`` resets ``CONTROL`` bit 3. A reset of ``rst_cfg_n``
+alone leaves the bit unchanged, as it leaves every ``clk_q`` register.
+``rst_smp_n`` drives ``rst_q_n`` through its synchronizer, so a reset of the
+processing domains clears the bit, also after a write of 1, and ``dac_data``
+reads 0x8000 (offset binary) in the reset and in the zero hold after it,
+until a write sets the bit again.

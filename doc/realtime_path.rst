@@ -435,9 +435,46 @@ Start after reset
 The memory holds no defined data after reset, so the first two words that
 the read data register takes after ``rst_n`` rises are undefined. ``dac_data`` is
 therefore held at 0 for the first 16 edges after ``rst_n`` rises and follows
-the formula from the 17th edge on. After reset ``delay_now`` is 0, the target
+the formula from the 17th edge on. The pins show the zero code of the format
+in force (Output format). After reset ``delay_now`` is 0, the target
 register is 0 and ``slew_done`` is 1. Since the slew starts from 0, no later
 read reaches an address that has not been written since reset.
+
+Output format
+-------------
+
+The output register holds the rounded and saturated word in two's complement,
+and the unit's ``dac_data`` is that register in every release. Up to release
+2.0 the word reaches the ``dac_data`` pins unchanged through their port
+buffers. From release 2.1 the block's top level puts one gate on bit 15,
+after the output register and ahead of the port buffer of ``dac_data[15]``.
+The gate takes ``CONTROL`` bit 3 (``DAC_TWOS``, a ``clk_q`` register) through a
+``clk_smp`` register of its own, ``dac_twos_smp``, which the processing reset
+clears. With ``dac_word`` for the output register,
+
+    dac_data[15] = dac_word[15] XNOR dac_twos_smp
+
+and bits 14 to 0 pass unchanged. At ``DAC_TWOS`` = 0, the bit's reset value,
+the pins carry offset binary, and the zero code is 0x8000. The Interface
+chapter (DAC output format) gives the bit and the cycle at which a write of it
+reaches the pins.
+
+The gate follows the output register, which resets to 0, so at
+``DAC_TWOS`` = 0 the pins read 0x8000 in reset and in the zero hold above. It
+precedes the port buffer, which every port keeps. The word path gains no
+register, so the latency of 13 cycles is unchanged.
+
+Every path to the ``dac_data`` pins starts at a ``clk_smp`` register, because
+the hand-off timing model of the block leaves out paths that the divided
+clocks launch to an output: with the gate fed from the ``clk_q`` register
+itself, the model gave ``dac_data[15]`` 0.064 ns early at the fast corner.
+The copy takes one ``clk_smp`` period from the ``clk_q`` register, and its
+path to the pin has another. The 4.3 ns output delay counts from the mean
+``clk_smp`` arrival, which leaves 8.68 - 0.261 - 4.3 = 4.119 ns after that
+arrival, and about 3.85 ns after the 5% derate on both clock paths, for the
+copy's clock-to-output, about 650 um of wire through two repeaters and the
+gate. The setup slack of that path at ``dac_data[15]``, slow corner, is
+``TBD_dac15_slack`` in the release 2.1 run.
 
 Error bound of the falling step
 -------------------------------
@@ -639,6 +676,11 @@ first edge of the simulation.
    target. A second write is made only from edge d + L on, and is checked
    by step 3 against that stream.
 5. At the end, ``DELAY_SET`` and ``DELAY_NOW`` both read the last target.
+
+The case files hold two's complement words in every release. From release
+2.1, with ``CONTROL`` at its reset value, the pins carry offset binary, so the
+hold in step 2 reads 0x8000 and every expected word is compared with bit 15
+inverted.
 
 Any other difference from the expected stream is a fault, and so is a
 departure before the write or none within 256 edges. The model makes the

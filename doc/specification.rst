@@ -218,7 +218,10 @@ Releases
 Each release stays buildable from its own commit. Release 2.0 is built from
 the RTL, and its function is exactly that of release 1.2. Release 1.2 made its
 change as a patch and an ECO on the routed layout of release 1.1, and the
-Functional ECO of release 1.2 chapter keeps the record of it. Releases 1.0 and
+Functional ECO of release 1.2 chapter keeps the record of it. Release 2.1
+changes the DAC code as a metal-only ECO on the routed layout of release 2.0,
+and releases up to 2.0 drive ``dac_data`` in two's complement and have no
+``CONTROL`` bit 3 (Interface, DAC output format). Releases 1.0 and
 1.1 have no step limit. They read 0 at address 0x0D and in ``FLAGS`` bit 5,
 take the whole shifted error as the step, and keep the previous frame's
 ``ERROR`` when ``CLEAR_COUNTS`` comes in the cycle of an update.
@@ -246,6 +249,12 @@ take the whole shifted error as the step, and keep the previous frame's
        for metal-only ECOs, and the abstract covers the block and leaves the
        keep-out free.
      - built again from the RTL on the same outline, pins and keep-out
+   * - 2.1
+     - ``CONTROL`` bit 3 (``DAC_TWOS``). ``dac_data`` is offset binary from
+       reset and two's complement with the bit set.
+     - metal-only ECO on the routed layout of release 2.0 from its spare
+       cells, Metal1 to Metal4 and Via1 to Via3 changed, same cells, pins and
+       abstract
 
 Latency
 -------
