@@ -8,6 +8,12 @@ set base_dir $::env(BASE_DIR)
 set eco_dir $build_dir
 set final 9_dac_format
 file mkdir $eco_dir
+
+# Remove the outputs of an earlier run, so that none is taken for this one's
+foreach name [list $final.odb $final.def $final.v ${final}_slow.spef ${final}_fast.spef used_spares.tsv spares.tsv \
+    scan_chains.txt eco_nets.txt] {
+  file delete -force $eco_dir/$name
+}
 set failures {}
 
 # Stop the stage with a verdict line
@@ -710,6 +716,11 @@ foreach name [lsort [dict keys $eco_nets]] {
   }
 }
 puts "eco_dac_format: $over spans over their input's antenna length"
+
+# Save the layout
+write_db $eco_dir/$final.odb
+write_def $eco_dir/$final.def
+write_verilog $eco_dir/$final.v
 
 # Write the used spares
 set table [open $eco_dir/used_spares.tsv w]
