@@ -252,49 +252,90 @@ timed out or ended without a verdict. ``make signoff`` runs all of them after
 the sign-off command. ``make check_fail`` runs each bad case and passes only
 when every check fails on its input by its own verdict, not by an error.
 
+From release 2.1 the checks judge the released design, which is the
+metal-only ECO on the routed layout of release 2.0. The column Judges of the
+table gives the design that each check reads. Utilization, the floorplan
+check and the 150 um spare distance are defined at placement, and the ECO
+places nothing. These three therefore stay on release 2.0's placed design
+with release 2.0's spare list, and sign-off's ``[frozen]`` checks of
+``placement`` and ``base_layers`` show that the ECO moved no cell.
+
+The ECO stage takes the spares that it uses off the spare list and writes
+them to the used-spare table, ``build/pkda/dac_format/used_spares.tsv``, with
+their type, cluster, place and role. On the ECO's layout the clock reports,
+the power table, ``spare_distance_eco`` and the equivalence job read that
+table and the remaining spare list. They hold each used spare as logic and
+each remaining spare to the spare rules. Each of them fails when a used spare
+is still on the spare list, and when a spare instance is on neither list, as
+a used flop that is missing from the table is.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 18 28
+   :widths: 12 36 14 15 23
 
    * - Check
      - What it checks
+     - Judges
      - Target
      - Bad case in ``make check_fail``
    * - Clock report
      - Insertion delay of every clock and skew within each domain and between
        launch and capture clocks on crossing paths, against the rules of the
        Clocks and resets chapter (Insertion delay), on sign-off's parasitics
-       where its last run judged the same layout. The clock pins of the
-       listed spare flops are left out, and a listed spare with a clock, a
-       loaded output or a driven input fails.
+       where its last run judged the same layout and on the ECO stage's
+       otherwise. The clock pins of the remaining spare flops are left out,
+       and a remaining spare with a clock, a loaded output or a driven input
+       fails. The used spares are judged as logic.
+     - release 2.1 layout
      - ``clock_report_slow``, ``clock_report_fast``
      - ``bad_clock_report``: a small tree with six delay cells on the
        ``clk_q`` branch and two on one ``clk_smp`` leaf.
-       ``bad_clock_report_spare``: a spare flop on a clock leaf
+       ``bad_clock_report_spare``: a spare flop on a clock leaf.
+       ``bad_clock_report_used_listed``: that flop in the used-spare table
+       and still on the spare list. ``bad_clock_report_used_missing``: that
+       flop on neither list
    * - Views check
      - The hand-off views read back as the chip top reads them (Integration,
        Hand-off views).
+     - release 2.1 views
      - ``views_check``
      - ``bad_views_pin``: ``adc_turn`` moved 10 um in the abstract.
        ``bad_views_corner``: the fast model handed off as the slow one.
        ``bad_views_metal3_gap``: a 10 um gap in the Metal3 cover.
        ``bad_views_keepout``: a Metal2 obstruction in the keep-out
+   * - Abstract
+     - The abstract equal to release 2.0's, line by line, except its comment
+       lines, which name the layout that it was read from.
+     - release 2.1 views against release 2.0's
+     - ``abstract_equal``
+     - ``bad_abstract_equal``: release 2.0's abstract against one with
+       ``adc_turn`` moved 10 um
    * - Utilization
      - Standard-cell utilization at placement against the target of the
        Floorplan chapter, 52% within 1.5 points, with and without the spares.
+     - release 2.0 placed design
      - ``utilization``
      - ``bad_utilization``: 24 scan flops on an outline of 160 x 100 um
    * - Layout rules
      - On the final GDS, an empty keep-out below TopMetal1 (device layers
        included), every pin on its edge, nothing on TopMetal2, and the kit's TM2.bR spacing.
+     - release 2.1 GDS
      - ``layout_rules``
      - ``bad_layout_rules``: ``dac_data[0]`` on the west edge, Metal3 and
        Metal5 in the keep-out, TopMetal2 in the block, two wide TopMetal2
        lines 3 um apart
+   * - Masks
+     - The GDS of releases 2.0 and 2.1 compared layer by layer. Only Metal1
+       to Metal4 and Via1 to Via3 may differ, and the layers that differ are
+       written to ``checks/mask_compare.tsv``.
+     - release 2.1 GDS against release 2.0's
+     - ``mask_compare``
+     - ``bad_mask_compare``: release 2.1's GDS with one Metal5 box added
    * - Scan shift
      - The eight chains traced through the final netlist and compared with
        the chain list, then a pattern shifted through every chain at 20 MHz
        from an unknown start in the simulator.
+     - release 2.1 netlist and chain list
      - ``scan_shift``
      - ``bad_scan_shift``: the second flop of chain 4 with its scan enable
        tied low. ``bad_scan_chains_missing``: no chain list
@@ -303,6 +344,7 @@ when every check fails on its input by its own verdict, not by an error.
        ``scan_out``, ``cfg_ack`` and acknowledged ``cfg_rdata`` are never
        unknown after both resets, through reads of the registers and two
        writes.
+     - patched RTL, release 2.1 netlist
      - ``xcheck_rtl``, ``xcheck_netlist``
      - ``bad_xcheck``: a netlist whose acknowledge register has no reset
    * - Clock phase
@@ -310,6 +352,7 @@ when every check fails on its input by its own verdict, not by an error.
        cycle. Both divided clocks are low in reset and rise together first,
        and every later rise falls on a ``clk_smp`` edge, two and four edges
        apart. The netlist also runs from two random starts.
+     - patched RTL, release 2.1 netlist
      - ``clock_phase_rtl``, ``clock_phase_netlist``
      - ``bad_clock_phase``: a divider whose ``clk_q`` rises where
        ``clk_half`` falls
@@ -319,11 +362,13 @@ when every check fails on its input by its own verdict, not by an error.
        in both directions, crossed limits, one harmonic, an empty range and a
        saturating window. Release 1.2 adds ten cases of the step limit, 17
        in all (Release 1.2).
+     - patched RTL and model
      - ``analysis``
      - ``bad_analysis``: the lock case with two wrong values
    * - Floorplan check
      - The placed design against the floorplan and scan targets (Floorplan,
        Checks).
+     - release 2.0 placed design
      - ``flow_check``
      - ``bad_flow_check``: a small layout with a cell in the keep-out, a
        turned memory, pins on the wrong edges and no scan chains, among
@@ -332,25 +377,59 @@ when every check fails on its input by its own verdict, not by an error.
    * - Spare distance
      - The largest Manhattan distance from a functional cell to a cluster
        holding each spare type, at most 150 um (Floorplan, Spare cells).
+     - release 2.0 placed design
      - ``spare_distance``
      - ``bad_spare_distance``: the placed design and the spare list without
        one cluster
+   * - Spare distance after the ECO
+     - The largest distance from a functional cell, the used spares
+       included, to a remaining spare of each type, reported without a
+       limit.
+     - release 2.1 layout
+     - ``spare_distance_eco``
+     - ``bad_spare_distance_used_listed``: the layout of
+       ``bad_clock_report_spare`` with its spare flop in the used-spare table
+       and still on the spare list. ``bad_spare_distance_used_missing``: that
+       flop on neither list
    * - Power table
      - Sign-off's power split by unit, by clock and behind each clock gate,
-       with every register reaching a clock root other than the listed spare
-       flops.
+       with every register reaching a clock root other than the remaining
+       spare flops. The used spares count as logic.
+     - release 2.1 layout, sign-off's last run
      - ``power_table``
      - ``bad_power_table``: a table cut short. ``bad_power_table_spare``: a
-       spare flop on ``clk_smp``
+       spare flop on ``clk_smp``. ``bad_power_table_used_listed``: that flop
+       in the used-spare table and still on the spare list.
+       ``bad_power_table_used_missing``: that flop on neither list
    * - Equivalence
-     - The final netlist proved equal to the RTL, with the spare flops held
-       to the spare list (tools' README).
+     - The final netlist proved equal to the RTL, with the remaining spare
+       flops held to the spare list (tools' README). The used flop keeps its
+       ``spare_`` name and is proved as a register of the RTL.
+     - release 2.1 netlist against the patched RTL
      - ``equivalence``
-     - ``bad_equivalence_spare``: the final netlist with a spare flop on
-       ``clk_smp``
+     - ``bad_equivalence_spare``: release 2.0's final netlist with a spare
+       flop on ``clk_smp``. ``bad_equivalence_used_listed``: release 2.1's
+       netlist with its used flop back on the spare list.
+       ``bad_equivalence_used_missing``: the same netlist with that flop left
+       out of the used-spare table
+   * - ECO stage
+     - The stage compares its final DEF with release 2.0's
+       (``scripts/eco_dac_splice.py compare``) and fails where a net outside
+       its list of rerouted nets or a shape on Metal5 and above differs, or
+       where a used spare differs from the table. It joins a spare flop's
+       reset and scan enable only to nets that it traces to their tree's
+       root through an even number of inverters.
+     - release 2.1 layout against release 2.0's
+     - ``eco_layout``, inside the stage
+     - ``bad_eco_outside``: the net list without ``dac_twos``.
+       ``bad_eco_metal5``: release 2.1's DEF with one Metal5 wire moved.
+       ``bad_eco_used``: the used-spare table with its first spare 0.48 um
+       off in x. ``bad_eco_scan_polarity``: the stage given an inverted scan
+       enable net
    * - Docs
      - Every document in ``doc/`` built to HTML, with every warning counted
        as an error.
+     - ``doc/``
      - ``docs``
      - ``bad_docs``: the documents with a reference to a missing section
 
@@ -849,6 +928,158 @@ eight survivors are those of release 1.1 (14, 16, 28, 90, 94, 97, 104 and
 111) on the same statements, and the arguments under Mutants hold for each. The
 check took 802 s.
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``CONTROL`` bit 3 (``DAC_TWOS``) and drives ``dac_data`` in
+offset binary from reset (Interface, DAC output format). The change is a
+metal-only ECO on the routed layout of release 2.0. The RTL, testbench, model
+and test cases of release 2.0 stay as they are, and ``make`` applies
+``eco/dac_format.patch`` to a copy of them in ``build/pkda/dac_format/source``.
+The function group runs on the ECO's configuration, which names the copy's RTL
+and testbench::
+
+   signoff run signoff/pkda_dac_format.toml --only lock,design,bench,coverage,mutants --out build/function
+
+Bench cases
+~~~~~~~~~~~
+
+The patched testbench is release 2.0's with new cases in three of the twelve
+runs, which stay as they are. Two existing checks change with the new code:
+the zero hold after reset reads 0x8000, and ``CONTROL``'s write mask is
+0x000F. The testbench keeps the format in force and compares each word with
+the models after taking it out, so the real-time vectors and their expected
+words are those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - New cases
+     - Checks
+   * - ``+test=regs``
+     - Writes of 0x0002, 0x0003, 0x0007 and 0xFFF3, then 0x0008 and 0x000A,
+       at a constant input. Then a sweep of format changes with ``cfg_ack``
+       in every quarter of the ``clk_q`` cycle.
+     - Offset binary kept over the first four writes, with 0xFFF3 reading
+       back as 0x0003. Two's complement after 0x0008 and 0x000A, with bits
+       0 to 2 as written. The count and the window below.
+   * - ``+test=realtime``
+     - The five unit vector files played again in two's complement, with
+       the format switched in traffic and back.
+     - Every word against the model and the same expected words, and no word
+       in the old format after the first word in the new one.
+   * - ``+test=resets``
+     - Power-up. A write of 0x000A, then ``rst_cfg_n`` alone and
+       ``rst_smp_n`` alone.
+     - 0x8000 in reset and in the zero hold at power-up. ``rst_cfg_n`` alone
+       keeps the bit and the code. ``rst_smp_n`` alone gives 0x8000 in reset
+       and in the zero hold, then offset binary. ``CONTROL`` read in the
+       first cycle after each reset and again later.
+
+The Interface chapter (DAC output format) gives the count of one ``clk_smp``
+cycle from the writing ``clk_q`` edge to the first word in the new format,
+and the window of that edge before ``cfg_ack``. After each ``CONTROL`` write
+that changes the format, the testbench finds the first word in the new
+format, from the model where it follows the port and from bit 15 where the
+input holds still. In every run, the ``clk_q`` edge one cycle before that word
+must lie 13.15 to 17.85 periods before ``cfg_ack`` rises, which is the
+specification's 13.2 to 17.8 with its rounding. Over the 18 format changes of
+the ``regs`` run, exactly one count must place a ``clk_q`` edge in the window
+for every change, and that count must be 1. The run prints it as the bench
+figure ``dac_format_cycles``. A gate before the output register, a missing
+``clk_smp`` register and one more ``clk_q`` cycle leave counts of 2, 0 and 5
+(mutants 15, 16 and 17 of the run record of the DAC format mutants).
+
+Figures
+~~~~~~~
+
+The figures below come from the runs in the run record of the DAC format
+mutants. They were made on a copy of the checkout in which the patched
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` stood in place of release 2.0's,
+with ``signoff/pkda.toml`` naming the patched files. In its final bench check
+all twelve runs passed in 32.2 s of CPU time, against 32.0 s for release 2.0's
+bench run one after the other on the same machine (the 27.8 s of the
+Release 2.0 section come from another run). The sign-off command
+recorded ``bench_dac_format_cycles`` at 1 and the four bench figures at the
+values above, and the writing ``clk_q`` edge fell 13.27 to 17.77 periods
+before ``cfg_ack`` in the ``regs`` run. Release 2.0's figures in the table
+are those of the Release 2.0 section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - RTL lines covered
+     - 1,389 of 1,413 (98.30%)
+     - 1,396 of 1,420 (98.31%)
+   * - RTL branches covered
+     - 647 of 665 (97.29%)
+     - 649 of 667 (97.30%)
+   * - sign-off draw, all modules
+     - 27 of 30, 1 proved equivalent
+     - 27 of 30, 1 proved equivalent
+   * - sign-off draw, control logic
+     - 15 of 20, 2 proved equivalent
+     - 15 of 20, 2 proved equivalent
+   * - hand-drawn mutants
+     - 42 of 45 of the step-limit lines, 3 that no input can show
+     - 21 of 23 of the DAC format lines, 2 that no input can show
+
+The sign-off command's draw put one mutant into the new lines,
+``dac_twos_smp`` stuck at 1 at the format gate, and the ``realtime`` run
+catches it. Its eight survivors lie outside the new lines.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 23 mutants of the lines that the patch adds to ``rtl/`` were drawn by
+hand: the bit inverted or stuck at the gate, the format on bit 14, wrong
+reset values or no reset on ``dac_twos`` and ``dac_twos_smp``, a wrong write
+address, enable or data bit, a wrong or missing read-back, the gate before
+the output register, the format held at offset binary in reset, and the
+``clk_smp`` register bypassed, inverted at its input or one ``clk_q`` cycle
+late. Each ran on its own copy of the RTL through the twelve runs until
+one failed. The ``workload``, ``realtime``, ``regs`` and ``resets`` runs catch
+21 of them. The run record of the DAC format mutants lists all 23 with the
+run and the first failing line of each, and its script
+(``scripts/dac_format_mutants.sh``) runs them again on the patched copy.
+
+A first draw on an earlier form of the patch left one survivor, the bit
+written from bit 3 of the limited delay value, which differs only for a write
+with bits 11 to 0 from 0xFF0 to 0xFF7. The write of 0xFFF3 in the ``regs``
+run catches it. No RTL was changed for a mutant, and no check was removed or
+relaxed.
+
+Two mutants change nothing that any input can show.
+
+- Mutant 19 writes the bit in each cycle of the bridge's access state
+  instead of its first cycle alone. The address, direction and data are held
+  through that state, so the second load repeats the first.
+- Mutant 22 resets ``dac_twos_smp`` with ``rst_q_n`` instead of the
+  ``clk_smp`` domain's reset. Both fall together, and between the two
+  releases ``dac_twos`` is held at 0, so the register loads the 0 that the
+  mutant holds. In test mode both follow the pin. The two differ only from a
+  random start before the first reset, where no output is judged.
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+The own checks simulate the ECO's final netlist,
+``build/pkda/dac_format/final.v``. ``xcheck_netlist`` runs it four-state from
+an unknown start and fails on an unknown output after both resets.
+``clock_phase_netlist`` checks the phase of the divided clocks over its
+twelve resets and from two random starts. ``scan_shift`` traces the eight
+chains against the chain list that the ECO stage writes and shifts a
+pattern through every chain. That list splices the bit's flop into chain 6
+and its ``clk_smp`` copy into chain 0, which then hold 523 flops each. The
+sign-off command also runs the bench on the ECO's synthesized and final
+netlists. The verdicts of these runs and of the other own checks in the
+release 2.1 run are ``TBD_release_run``.
+
 What is not verified
 --------------------
 
@@ -881,3 +1112,20 @@ What is not verified
   unknown until its gate first opens. The testbench, the four-state runs and
   the analysis harness all assert the resets with an edge. The hardware is
   cleared by the reset level.
+- Mutants 19 and 22 of release 2.1's new logic change nothing at the ports
+  and rest on the arguments under Release 2.1 (Mutants of the new logic).
+- Release 2.1's bench time, coverage and mutant figures come from runs on a
+  copy of the checkout with the patched sources in place of release 2.0's,
+  not from a run of ``signoff/pkda_dac_format.toml``. The hand-drawn mutants
+  ran in a bench compiled at ``-O0``, and the gate-level runs of the bench
+  were not part of those runs.
+- The sign-off draw's survivors on the patched RTL were not compared one by
+  one with those of release 2.0. The record of the draw numbers one of them
+  29 where release 2.0's has 28, and the arguments under Mutants were not
+  checked again for it.
+- No release 2.1 case cuts a ``CONTROL`` write with ``rst_cfg_n`` or
+  ``rst_smp_n``. Only the Requests that meet table of the Interface chapter
+  gives that outcome for the new bit.
+- The window before ``cfg_ack`` is checked only at the phases that the
+  testbench's ``clk_cfg`` meets, from 13.27 to 17.77 periods in the ``regs``
+  run, so neither end of the window was reached.
