@@ -727,9 +727,7 @@ CI_OUT := $(BUILD)/ci
 CI_FLAGS ?=
 
 # The function group judges the released design, the ECO's patched copy, and
-# compares the frozen sources with the lock. The frozen design's own group
-# stays out of CI, since the two groups together take CI past its 20-minute
-# aim on four cores.
+# compares the frozen sources with the lock.
 ci_function: eco_source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function $(CI_FLAGS)
 
@@ -749,7 +747,10 @@ ci_layout: ci_flow
 
 ci_flow_check: flow_check
 
-CI_PARTS := ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+# The base's function group keeps release 2.0's bench on its own sources. On
+# a fresh clone at the default thread count the six other parts took 7 min
+# 11 s and this one 5 min 28 s, inside the 20-minute aim.
+CI_PARTS := ci_function ci_function_base ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \
