@@ -19,12 +19,14 @@ cells that release 2.0 placed. No cell is added, removed, moved or resized.
 These change for the chip:
 
 - ``CONTROL`` gains bit 3, and ``dac_data`` is offset binary from reset.
-- Seven masks change, Metal1 to Metal4 and Via1 to Via3. Metal5, Via4,
-  TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers are those of
-  release 2.0.
+- Only Metal1 to Metal4 and Via1 to Via3 may change, and six of those seven
+  masks do: Metal2, Via1, Via2, Metal3, Via3 and Metal4. Metal1, Metal5,
+  Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers are those
+  of release 2.0 (``make mask_compare`` in the release 2.1 run).
 - The flop of bit 3 and its ``clk_smp`` copy are spliced into scan chains 6
   and 0, so the chain order changes and those chains are one flop longer
-  (``TBD_chain_lengths`` in the release 2.1 run). Take the chain file of
+  (523 flops each, the others 521 and 522, in the release 2.1 run). Take the
+  chain file of
   release 2.1 and generate the capture patterns again from its netlist.
 - The timing models change, because ``dac_data[15]`` gains a path from the
   ``clk_smp`` copy of bit 3 through the format gate. Take ``pkda_slow.lib``
@@ -32,7 +34,8 @@ These change for the chip:
 
 No pin changes, and the outline and the abstract are those of release 2.0,
 so the chip's floorplan and its wiring to the block stay as they are. In the
-release 2.1 run the LEF compared with release 2.0's as ``TBD_lef_compare``.
+release 2.1 run the LEF equals release 2.0's line by line but for its
+comment lines, which name the layout that it was read from.
 
 The following is advice for the chip's software, not a rule of the block.
 Every ``CONTROL`` write loads bit 3 with the other bits, and ``rst_smp_n``

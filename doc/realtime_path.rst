@@ -473,8 +473,8 @@ path to the pin has another. The 4.3 ns output delay counts from the mean
 ``clk_smp`` arrival, which leaves 8.68 - 0.261 - 4.3 = 4.119 ns after that
 arrival, and about 3.85 ns after the 5% derate on both clock paths, for the
 copy's clock-to-output, about 650 um of wire through two repeaters and the
-gate. The setup slack of that path at ``dac_data[15]``, slow corner, is
-``TBD_dac15_slack`` in the release 2.1 run.
+gate. In the release 2.1 run that path keeps +1.977 ns at the slow corner,
+in the ECO stage's own timing on its extraction.
 
 Error bound of the falling step
 -------------------------------

@@ -1077,8 +1077,10 @@ chains against the chain list that the ECO stage writes and shifts a
 pattern through every chain. That list splices the bit's flop into chain 6
 and its ``clk_smp`` copy into chain 0, which then hold 523 flops each. The
 sign-off command also runs the bench on the ECO's synthesized and final
-netlists. The verdicts of these runs and of the other own checks in the
-release 2.1 run are ``TBD_release_run``.
+netlists. In the release 2.1 run (runs/release_2_1.rst) the four-state,
+clock phase and scan shift checks on the ECO's netlist passed, the scan
+shift through all eight chains with 0 wrong bits, and the sign-off command's
+gate-level runs of the bench passed (``gatesim``, 24 of 24 items).
 
 What is not verified
 --------------------

@@ -152,3 +152,23 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 628,539 um2 of cells, 10,384 of them spares
      - Fresh clone, make signoff then --release; every own check passes in one run; 22.556 mW; 59 spare clusters; abstract covers Metal1 to Metal5.
+   * - `DAC format mutants <dac_format_mutants.rst>`_
+     - 0ffc4f2
+     - bench of the patched copy
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - not measured
+     - 23 hand-drawn mutants of the new logic: 21 caught, 2 shown by no input; coverage 98.3% / 97.3%; count 1 cycle.
+   * - `Release 2.1 <release_2_1.rst>`_
+     - 6f99f1d
+     - SIGNOFF PASS and release bars
+     - +1.391
+     - 0.00
+     - +0.042
+     - none
+     - 0
+     - 628,539 um2 of cells, 10 spares now logic
+     - Fresh clone, make signoff then --release; metal-only ECO on release 2.0 with 10 spares, 31 nets, 6 masks; every own check passes in one run; 22.568 mW.

@@ -17,6 +17,25 @@ pkda,snapshot_mac_work,65536
 pkda,synth_cells,33262
 pkda,timed_endpoints,20348
 pkda,wire_length_um,2.00525e+06
+pkda_dac_format,bench_adc_to_dac_cycles,13
+pkda_dac_format,bench_dac_format_cycles,1
+pkda_dac_format,bench_lag_macs,8
+pkda_dac_format,bench_snapshot_cycles,8192
+pkda_dac_format,bench_update_cycles,33000
+pkda_dac_format,cell_area_um2,628539
+pkda_dac_format,core_area_um2,1.70066e+06
+pkda_dac_format,die_area_um2,1.74169e+06
+pkda_dac_format,excepted_endpoints,493
+pkda_dac_format,exceptions,17
+pkda_dac_format,hold_slack_ns,0.042128
+pkda_dac_format,max_delays_ns,66.04
+pkda_dac_format,period_ns,8.68
+pkda_dac_format,power_mw,22.5683
+pkda_dac_format,setup_slack_ns,1.39098
+pkda_dac_format,snapshot_mac_work,65536
+pkda_dac_format,synth_cells,33195
+pkda_dac_format,timed_endpoints,20358
+pkda_dac_format,wire_length_um,2.00726e+06
 pkda_step_limit,bench_adc_to_dac_cycles,13
 pkda_step_limit,bench_lag_macs,8
 pkda_step_limit,bench_snapshot_cycles,8192
