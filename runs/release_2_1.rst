@@ -56,7 +56,7 @@ passed in that one run:
    analysis: PASS (analysis: PASS, all 17 cases)
    docs: PASS (docs: PASS, 11 documents in build/pkda/docs)
    power_table: PASS (power_table: PASS, 22.568 mW in 14 groups, 0.35% not attributed)
-   equivalence: PASS (eqcheck: PASS)
+   equivalence: PASS
    spare_distance: PASS (spare_distance: PASS farthest 145.7 um, limit 150 um)
    spare_distance_eco: PASS (spare_distance: PASS farthest 259.3 um, reported without a limit)
    mask_compare: PASS (gds_layers: PASS, 6 layers differ (Metal2, Via1, Via2, Metal3, Via3, Metal4), all of them allowed)
