@@ -4,8 +4,6 @@
 # tools/analysis.sh [CASE...]
 # Without arguments every tests/cases/analysis_*.txt runs. A case passes when
 # every intermediate of the correlator and the analyzer equals the model's.
-# SOURCE_DIR names the tree that holds rtl/ and tests/, such as the ECO's
-# patched copy.
 # tests/cases/bad_analysis_lock.txt holds two wrong values and must fail.
 set -uo pipefail
 
@@ -15,7 +13,6 @@ THREADS=${THREADS:-2}
 TIMEOUT_S=${TIMEOUT_S:-1800}
 WORK_DIR=${WORK_DIR:-$ROOT/build/pkda/analysis}
 KIT=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
-SOURCE_DIR=${SOURCE_DIR:-$ROOT}
 
 fail() {
   echo "analysis: ERROR $*"
@@ -26,7 +23,7 @@ fail() {
 if [[ $# -gt 0 ]]; then
   CASES=("$@")
 else
-  CASES=("$SOURCE_DIR"/tests/cases/analysis_*.txt)
+  CASES=("$ROOT"/tests/cases/analysis_*.txt)
 fi
 for case in "${CASES[@]}"; do
   [[ -f $case ]] || fail "case $case not found"
@@ -40,7 +37,7 @@ FILES=$WORK_DIR/files.f
 : > "$FILES"
 for unit in pkda_pkg pkda_clock_gate pkda_ram_2p_512x16 pkda_ram_1p_64x64 pkda_ram_1p_256x32 pkda_sine_table \
   pkda_snapshot pkda_lag_mac pkda_banks pkda_dft pkda_correlator pkda_cordic pkda_divider pkda_analyzer; do
-  echo "$SOURCE_DIR/rtl/$unit.sv" >> "$FILES"
+  echo "$ROOT/rtl/$unit.sv" >> "$FILES"
 done
 echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" >> "$FILES"
 echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" >> "$FILES"
@@ -48,7 +45,7 @@ for model in RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_I
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
   echo "$KIT/sg13g2_sram/verilog/$model.v" >> "$FILES"
 done
-echo "$SOURCE_DIR/tests/analysis/analysis_tb.sv" >> "$FILES"
+echo "$ROOT/tests/analysis/analysis_tb.sv" >> "$FILES"
 while read -r file; do
   [[ -f $file ]] || fail "$file not found"
 done < "$FILES"

@@ -13,7 +13,7 @@ THREADS=${THREADS:-2}
 TIMEOUT_S=${TIMEOUT_S:-1800}
 WORK_DIR=${WORK_DIR:-$ROOT/build/pkda/${BENCH}_$MODE}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-DESIGN_FILE=$(realpath "${DESIGN_FILE:-$ROOT/design.json}")
+DESIGN_FILE=$ROOT/design.json
 
 fail() {
   echo "$BENCH: ERROR $*"

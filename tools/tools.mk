@@ -8,9 +8,9 @@ EQCHECK ?= eqcheck
 # Synthesis
 # A constraint line that gatesyn can't run is only a warning there (SDC-002),
 # so the step fails on it here.
-# $(1) output folder, $(2) RTL files (default: the design's)
+# $(1) output folder
 synthesize = TOP=$(TOP) SYNTH_DIR=$(1) SDC_FILE=$(FUNC_SDC) \
-  RTL_FILES="$(or $(2),$(RTL_FILES))" $(NICE) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
+  RTL_FILES="$(RTL_FILES)" $(NICE) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -n 20 $(1)/synth.log; false; } \
   && { ! grep "SDC-002" $(1)/synth.log || { rm -f $(1)/$(TOP).v; false; }; }
 
@@ -33,11 +33,9 @@ export_layout = ODB=$(1) DEF=$(2) NETLIST=$(3) $(call layout,tools/export.tcl,$(
 # The job's lines begin with EQUIVALENCE_PREFIX, and its last one gives PASS
 # or FAIL.
 EQUIVALENCE_PREFIX := eqcheck
-# $(1) netlist, $(2) work folder, $(3) 1 if scan chains are stitched,
-# $(4) RTL files, $(5) synthesis folder and $(6) spare list (default: the design's),
-# $(7) table of the spares that an ECO used (optional)
-equivalence = TOP=$(TOP) RTL_FILES="$(or $(4),$(RTL_FILES))" STAGES=$(or $(5),$(BUILD)/synth)/stages \
-  SCAN=$(3) SPARES=$(or $(6),$(SPARES)) USED_SPARES=$(7) EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) \
+# $(1) netlist, $(2) work folder, $(3) 1 if scan chains are stitched
+equivalence = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" STAGES=$(BUILD)/synth/stages \
+  SCAN=$(3) SPARES=$(SPARES) EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) \
   $(NICE) bash tools/eqcheck/run.sh $(1) $(2)
 
 # Tool versions for the record

@@ -40,21 +40,6 @@ if [ -n "${SPARES:-}" ] && [ ! -f "$SPARES" ]; then
   exit 1
 fi
 
-# Check that the spares that an ECO used have left the list
-if [ -n "${USED_SPARES:-}" ]; then
-  if [ -z "${SPARES:-}" ] || [ ! -f "$USED_SPARES" ]; then
-    echo "eqcheck: FAIL, no spare list or no used-spare table $USED_SPARES"
-    exit 1
-  fi
-  twice=$(awk -F'\t' 'NR == FNR { if (FNR > 1) used[$1] = 1; next } FNR > 1 && ($1 in used) { print $1 }' \
-    "$USED_SPARES" "$SPARES")
-  if [ -n "$twice" ]; then
-    echo "eqcheck: FAIL, $(echo "$twice" | wc -l) spares are in the used-spare table and still on the spare list," \
-      "such as $(echo "$twice" | head -n 1)"
-    exit 1
-  fi
-fi
-
 # Write the reference
 echo "eqcheck: reference from the RTL"
 $GATESYN ref --top "$TOP" "${lib_words[@]}" "${removed[@]}" --threads "$THREADS" \
@@ -112,6 +97,6 @@ else
   fi
   (cd "$work" && $EQCHECK resets --config job.yaml --design 2 > registers.txt 2> registers.log) \
     || { echo "eqcheck: FAIL, eqcheck resets ended with an error, see $work/registers.log"; exit 1; }
-  python3 "$here/unseen.py" "$work/registers.txt" "$work/report.json" "$SPARES" ${USED_SPARES:+"$USED_SPARES"} || exit 1
+  python3 "$here/unseen.py" "$work/registers.txt" "$work/report.json" "$SPARES" || exit 1
 fi
 echo "eqcheck: PASS"

@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-listing_path, report_path, spares_path, *used_paths = sys.argv[1:]
+listing_path, report_path, spares_path = sys.argv[1:]
 SUMMARY = re.compile(r"^(\d+) set, (\d+) unset, and (\d+) unset that a port may show within (\d+) ticks$")
 
 
@@ -48,24 +48,9 @@ for line in open(spares_path).read().splitlines()[1:]:
     fields = line.split("\t")
     if len(fields) > 2 and fields[2] == "flop":
         flops.append(fields[0])
-
-# Take the spares that an ECO used out of the match
-# A used flop keeps its spare_ name, and the proof holds it as logic.
-used = []
-if used_paths:
-    lines = open(used_paths[0]).read().splitlines()
-    if not lines or lines[0].split("\t") != ["instance", "master", "cluster", "x_um", "y_um", "role"]:
-        fail(f"{used_paths[0]} line 1 is not the header of a used-spare table")
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != 6 or not fields[0].startswith("spare_") or fields[0] in used:
-            fail(f"cannot read {used_paths[0]} line {number}: {line[:120]}")
-        used.append(fields[0])
-    used_cells = [name for name in used if name in cells]
-    print(f"eqcheck: {len(used)} used spares, {len(used_cells)} of them storage cells held as logic")
 missing = [name for name in flops if name not in cells]
 shown = [name for name in flops if cells.get(name) == "shown"]
-unlisted = sorted(name for name in cells if name.startswith("spare_") and name not in flops and name not in used)
+unlisted = sorted(name for name in cells if name.startswith("spare_") and name not in flops)
 print(f"eqcheck: {len(cells)} storage cells, {len(cells) - counts[2]} that no port shows within "
       f"{summary[4]} ticks, {len(flops)} listed spare flops")
 if missing:
@@ -73,7 +58,5 @@ if missing:
 if shown:
     fail(f"a port may show {len(shown)} listed spare flops, such as {shown[0]}")
 if unlisted:
-    where = "the list or the used-spare table" if used_paths else "the list"
-    fail(f"{len(unlisted)} spare storage cells are not on {where}, such as {unlisted[0]}")
-besides = " besides the used ones" if used else ""
-print(f"eqcheck: the {len(flops)} spare storage cells{besides} are exactly the listed spare flops, and no port shows them")
+    fail(f"{len(unlisted)} spare storage cells are not on the list, such as {unlisted[0]}")
+print(f"eqcheck: the {len(flops)} spare storage cells are exactly the listed spare flops, and no port shows them")
