@@ -84,39 +84,6 @@ if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
   puts "clock_report: no spare list, every register clock pin is judged"
 }
 
-# Read the table of spares that an ECO used
-# Each used spare is held as logic, so it leaves the spare list.
-set used [dict create]
-set used_table 0
-if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
-  set used_path $::env(USED_SPARES)
-  if {![file readable $used_path]} {
-    error "clock_report: cannot read the used-spare table $used_path"
-  }
-  set stream [open $used_path]
-  set lines [split [string trimright [read $stream] "\n"] "\n"]
-  close $stream
-  if {[lindex $lines 0] ne [join {instance master cluster x_um y_um role} "\t"]} {
-    error "clock_report: $used_path line 1 is not the header of a used-spare table"
-  }
-  set number 1
-  foreach line [lrange $lines 1 end] {
-    incr number
-    set fields [split $line "\t"]
-    lassign $fields name master cluster x y role
-    if {[llength $fields] != 6 || ![string match spare_* $name] || ![string is integer -strict $cluster]
-        || ![string is double -strict $x] || ![string is double -strict $y] || [string trim $role] eq ""} {
-      error "clock_report: cannot read $used_path line $number: $line"
-    }
-    if {[dict exists $used $name]} {
-      error "clock_report: $used_path line $number gives $name a second time"
-    }
-    dict set used $name [dict create master $master x $x y $y role $role]
-  }
-  set used_table 1
-  puts "clock_report: used-spare table $used_path, [dict size $used] instances"
-}
-
 # Read the layout and its parasitics
 foreach lef $::env(LEF) {
   read_lef $lef
@@ -172,7 +139,9 @@ if {$bare_clock_nets > 0} {
   miss "$bare_clock_nets clock nets without parasitics"
 }
 
-# Count the faults of spares, printing the first 20
+# Judge the listed spares
+# A spare gate or flop takes every input from a tie of the list and drives
+# nothing, so that no spare is a sink of a clock tree or reaches the function.
 set spare_faults 0
 proc spare_miss {text} {
   global spare_faults
@@ -187,47 +156,6 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
 }
 set block [ord::get_db_block]
-
-# Hold the used spares to their table
-# A used spare that is still listed is reported once and then held as logic.
-# With a table, every spare_ instance of the layout must be on the list or in
-# the table, so that a used flop missing from both is caught.
-if {$used_table} {
-  set dbu [$block getDbUnitsPerMicron]
-  dict for {name entry} $used {
-    if {[dict exists $spares $name]} {
-      spare_miss "spare $name is in the used-spare table and still on the spare list"
-      dict unset spares $name
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      spare_miss "used spare $name is missing"
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {$master ne [dict get $entry master]} {
-      spare_miss "used spare $name is a $master, in the table as [dict get $entry master]"
-    }
-    lassign [$inst getLocation] x y
-    if {abs($x / double($dbu) - [dict get $entry x]) > 0.005 || abs($y / double($dbu) - [dict get $entry y]) > 0.005} {
-      spare_miss [format "used spare %s is at (%.2f, %.2f), in the table at (%s, %s)" $name \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $entry x] [dict get $entry y]]
-    }
-  }
-  set unaccounted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match spare_* $name] && ![dict exists $spares $name] && ![dict exists $used $name]} {
-      incr unaccounted
-      spare_miss "$name is neither on the spare list nor in the used-spare table"
-    }
-  }
-  puts "clock_report: used spares held as logic: [dict size $used], spare instances on neither list: $unaccounted"
-}
-
-# Judge the listed spares
-# A spare gate or flop takes every input from a tie of the list and drives
-# nothing, so that no spare is a sink of a clock tree or reaches the function.
 dict for {name spare} $spares {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -632,10 +560,10 @@ dict for {name sink} $sinks {
   }
 }
 if {$spare_faults > 20} {
-  puts "clock_report: [expr {$spare_faults - 20}] more faults of spares"
+  puts "clock_report: [expr {$spare_faults - 20}] more faults of listed spares"
 }
 if {[dict size $spares] > 0} {
-  puts "clock_report: faults of spares: $spare_faults, clock pins of spare flops left out: $spare_sinks"
+  puts "clock_report: faults of listed spares: $spare_faults, clock pins of spare flops left out: $spare_sinks"
 }
 if {$unclocked > 0} {
   miss "$unclocked register clock pins reached by no clock"

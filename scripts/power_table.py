@@ -450,35 +450,6 @@ def trace_clocks(netlist):
     return net_clock, tree_clock, sinks, data_loads
 
 
-# Read the table of spares that an ECO used
-USED_HEADER = ["instance", "master", "cluster", "x_um", "y_um", "role"]
-
-
-def read_used(path):
-    with open(input_file(path)) as stream:
-        text = stream.read()
-    if not text.endswith("\n"):
-        fail(f"{path} does not end with a whole line")
-    lines = text[:-1].split("\n")
-    if lines[0].split("\t") != USED_HEADER:
-        fail(f"{path} line 1 is not the header of a used-spare table")
-    used = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        try:
-            if len(fields) != len(USED_HEADER) or not fields[0].startswith("spare_") or not fields[5].strip():
-                raise ValueError
-            int(fields[2])
-            float(fields[3])
-            float(fields[4])
-        except ValueError:
-            fail(f"cannot read {path} line {number}: {line[:120]}")
-        if fields[0] in used:
-            fail(f"{path} line {number} gives {fields[0]} a second time")
-        used[fields[0]] = fields[1]
-    return used
-
-
 def pick(counter):
     order = {unit: index for index, unit in enumerate(UNITS)}
     return min(counter, key=lambda unit: (-counter[unit], order.get(unit, len(UNITS)), unit))
@@ -493,7 +464,6 @@ def main():
     parser.add_argument("--report", help="report.json of the run, to compare its totals")
     parser.add_argument("--out", help="file that takes the tables")
     parser.add_argument("--spares", help="spare list of the layout, whose flops have no clock")
-    parser.add_argument("--used", help="table of the spares that an ECO used, held as logic")
     options = parser.parse_args()
 
     # Read the inputs
@@ -516,10 +486,6 @@ def main():
         note(f"spares {options.spares}: {len(spares)} listed, {spare_cells.count_roles(spares)}")
     else:
         note("spares: no spare list given, every register must reach a clock root")
-    used = {}
-    if options.used:
-        used = read_used(options.used)
-        note(f"used spares {options.used}: {len(used)} held as logic")
     signoff = None
     if options.report:
         try:
@@ -570,34 +536,15 @@ def main():
         else:
             memory_clocks[instance].append(clock)
 
-    # Hold the used spares to their table
-    # A used spare that is still listed is reported once and then held as
-    # logic. With a table, every spare_ instance must be on the list or in the
-    # table, so that a used flop missing from both is caught.
-    used_faults = []
-    if options.used:
-        for instance, master in used.items():
-            if instance in spares:
-                used_faults.append(f"spare {instance} is in the used-spare table and still on the spare list")
-                del spares[instance]
-            if instance not in netlist.cells:
-                used_faults.append(f"used spare {instance} is missing")
-            elif netlist.cells[instance] != master:
-                used_faults.append(f"used spare {instance} is a {netlist.cells[instance]}, in the table as {master}")
-        unaccounted = sorted(instance for instance in netlist.cells
-                             if instance.startswith("spare_") and instance not in spares and instance not in used)
-        used_faults += [f"{instance} is neither on the spare list nor in the used-spare table" for instance in unaccounted]
-        note(f"used spares: {len(used)} held as logic, {len(unaccounted)} spare instances on neither list")
-
     # Judge the listed spares and leave their flops out of the clock rule
     spare_flops = {instance for instance, spare in spares.items() if spare["role"] == "flop"}
-    spare_faults = used_faults + spare_cells.faults(spares, netlist, is_output, is_clock_pin)
+    spare_faults = spare_cells.faults(spares, netlist, is_output, is_clock_pin)
     spare_faults += [f"spare {instance} has a clock, it is a sink of {register_clock[instance]}"
                      for instance in sorted(spare_flops) if instance in register_clock]
     for fault in spare_faults[:TOP_LISTED * 4]:
         note(f"MISS {fault}")
     if spare_faults:
-        fail(f"{len(spare_faults)} {'fault' if len(spare_faults) == 1 else 'faults'} of spares, "
+        fail(f"{len(spare_faults)} {'fault' if len(spare_faults) == 1 else 'faults'} of listed spares, "
              f"such as {spare_faults[0]}")
     if spares:
         note(f"spares: {len(spares)} listed, present with inputs tied and outputs open, "

@@ -2,17 +2,13 @@
 # Spare cell distance
 """Report how far the functional cells of a placed layout are from spare cells.
 
-Usage: spare_distance.py --def LAYOUT.def --spares SPARES.tsv [--used USED.tsv] [--limit UM] LEF...
+Usage: spare_distance.py --def LAYOUT.def --spares SPARES.tsv [--limit UM] LEF...
 
 A functional cell is every standard cell that is not on the spare list and
 is not a fill, decap, tie, antenna or tap cell. For each spare type (master)
 the script gives the largest Manhattan distance from a functional cell's
 centre to the centre of the nearest cluster that holds that type, a
 cluster's centre being the mean of its listed cells' centres.
-
-After an ECO the spare list holds the remaining spares and --used names the
-table of the spares that the ECO used, which count as functional cells. Every
-spare_ cell of the layout must then be in exactly one of the two.
 """
 
 import argparse
@@ -21,7 +17,6 @@ import sys
 
 PREFIX = "spare_distance"
 SPARE_HEADER = ["instance", "master", "role", "cluster", "x_um", "y_um"]
-USED_HEADER = ["instance", "master", "cluster", "x_um", "y_um", "role"]
 NOT_FUNCTIONAL = re.compile(r"^sg13g2_(fill|decap|tie|antenna)")
 NOT_FUNCTIONAL_CLASSES = ("SPACER", "TIEHIGH", "TIELOW", "ANTENNACELL", "WELLTAP", "ENDCAP")
 
@@ -110,28 +105,6 @@ def read_spares(path):
     return spares
 
 
-# Read the table of spares that an ECO used
-def read_used(path):
-    used = {}
-    with open(path) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header != USED_HEADER:
-            fail(f"{path}: header is not '{' '.join(USED_HEADER)}'")
-        for number, line in enumerate(table, start=2):
-            fields = line.rstrip("\n").split("\t")
-            try:
-                if len(fields) != 6 or not fields[0].startswith("spare_") or not fields[5].strip():
-                    raise ValueError
-                int(fields[2])
-                position = (float(fields[3]), float(fields[4]))
-            except ValueError:
-                fail(f"{path}:{number}: unparsed line '{line.strip()}'")
-            if fields[0] in used:
-                fail(f"{path}:{number}: {fields[0]} a second time")
-            used[fields[0]] = (fields[1], position)
-    return used
-
-
 def centre(component, masters, units):
     master, _, x, y, orient = component
     width, height = masters[master]["size"]
@@ -144,7 +117,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True)
-    parser.add_argument("--used")
     parser.add_argument("--limit", type=float)
     parser.add_argument("lefs", nargs="+")
     options = parser.parse_args()
@@ -156,7 +128,6 @@ def main():
         print(f"{PREFIX}: reading {options.layout}")
         units, components = read_def(options.layout)
         spares = read_spares(options.spares)
-        used = read_used(options.used) if options.used else {}
     except OSError as error:
         fail(f"cannot read {error.filename}: {error.strerror}")
 
@@ -167,30 +138,6 @@ def main():
     for name, (master, role, cluster) in spares.items():
         if components[name][0] != master:
             fail(f"{name} is {components[name][0]} in the layout, listed as {master}")
-
-    # Hold the used spares to their table
-    if options.used:
-        faults = []
-        for name, (master, (x, y)) in used.items():
-            if name in spares:
-                faults.append(f"{name} is in the used-spare table and still on the spare list")
-            if name not in components:
-                faults.append(f"used spare {name} is not in the layout")
-                continue
-            placed, _, placed_x, placed_y, _ = components[name]
-            if placed != master:
-                faults.append(f"used spare {name} is {placed} in the layout, {master} in the table")
-            if abs(placed_x / units - x) > 0.005 or abs(placed_y / units - y) > 0.005:
-                faults.append(f"used spare {name} is at ({placed_x / units:.2f}, {placed_y / units:.2f}), "
-                              f"in the table at ({x:.2f}, {y:.2f})")
-        unaccounted = sorted(name for name in components
-                             if name.startswith("spare_") and name not in spares and name not in used)
-        faults += [f"{name} is neither on the spare list nor in the used-spare table" for name in unaccounted]
-        print(f"{PREFIX}: {len(used)} used spares, {len(unaccounted)} spare cells on neither list")
-        for line in faults[:20]:
-            print(f"{PREFIX}: MISS {line}")
-        if faults:
-            fail(f"{len(faults)} faults of the spare list and the used-spare table")
     unknown = sorted({component[0] for component in components.values() if component[0] not in masters})
     if unknown:
         fail(f"no LEF gives the size of {unknown[0]}")
@@ -220,18 +167,13 @@ def main():
         fail("the layout has no functional cells")
     print(f"{PREFIX}: {len(functional)} functional cells, {len(members)} clusters, {len(spares)} listed spares")
 
-    # Measure each spare type, with those that the ECO used up
-    types = sorted({master for master, _, _ in spares.values()} | {master for master, _ in used.values()})
+    # Measure each spare type
+    types = sorted({master for master, _, _ in spares.values()})
     worst_overall = 0.0
-    used_up = []
     print(f"{PREFIX}: {'type':<18} {'role':<5} {'count':>5} {'clusters':>8} {'farthest (um)':>14}")
     for master in types:
         centres = [cluster_centre[c] for c in members if master in cluster_types[c]]
         count = sum(1 for m, _, _ in spares.values() if m == master)
-        if not centres:
-            used_up.append(master)
-            print(f"{PREFIX}: {master:<18} {'-':<5} {0:>5} {0:>8} {'none left':>14}")
-            continue
         role = next(r for m, r, _ in spares.values() if m == master)
         worst = 0.0
         for x, y in functional:
@@ -241,15 +183,12 @@ def main():
         print(f"{PREFIX}: {master:<18} {role:<5} {count:>5} {len(centres):>8} {worst:>14.1f}")
 
     if options.limit is not None:
-        if used_up:
-            fail(f"no spare {used_up[0]} is left, so its distance is over {options.limit:.0f} um")
         if worst_overall > options.limit:
             fail(f"a functional cell is {worst_overall:.1f} um from its nearest cluster of one type, "
                  f"over {options.limit:.0f} um")
         print(f"{PREFIX}: PASS farthest {worst_overall:.1f} um, limit {options.limit:.0f} um")
     else:
-        left = f", {len(used_up)} types used up" if used_up else ""
-        print(f"{PREFIX}: PASS farthest {worst_overall:.1f} um{left}, reported without a limit")
+        print(f"{PREFIX}: farthest {worst_overall:.1f} um")
 
 
 if __name__ == "__main__":

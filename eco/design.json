@@ -1,110 +1,0 @@
-{
-  "top": "pkda",
-  "files": [
-    "build/pkda/dac_format/source/rtl/pkda_pkg.sv",
-    "build/pkda/dac_format/source/rtl/pkda.sv",
-    "build/pkda/dac_format/source/rtl/pkda_analyzer.sv",
-    "build/pkda/dac_format/source/rtl/pkda_banks.sv",
-    "build/pkda/dac_format/source/rtl/pkda_bridge.sv",
-    "build/pkda/dac_format/source/rtl/pkda_clock_buf.sv",
-    "build/pkda/dac_format/source/rtl/pkda_clock_gate.sv",
-    "build/pkda/dac_format/source/rtl/pkda_clock_mux.sv",
-    "build/pkda/dac_format/source/rtl/pkda_clocks.sv",
-    "build/pkda/dac_format/source/rtl/pkda_coef_table.sv",
-    "build/pkda/dac_format/source/rtl/pkda_cordic.sv",
-    "build/pkda/dac_format/source/rtl/pkda_correlator.sv",
-    "build/pkda/dac_format/source/rtl/pkda_delay_line.sv",
-    "build/pkda/dac_format/source/rtl/pkda_dft.sv",
-    "build/pkda/dac_format/source/rtl/pkda_divider.sv",
-    "build/pkda/dac_format/source/rtl/pkda_input.sv",
-    "build/pkda/dac_format/source/rtl/pkda_interp.sv",
-    "build/pkda/dac_format/source/rtl/pkda_lag_mac.sv",
-    "build/pkda/dac_format/source/rtl/pkda_ram_1p_256x32.sv",
-    "build/pkda/dac_format/source/rtl/pkda_ram_1p_64x64.sv",
-    "build/pkda/dac_format/source/rtl/pkda_ram_2p_256x16.sv",
-    "build/pkda/dac_format/source/rtl/pkda_ram_2p_512x16.sv",
-    "build/pkda/dac_format/source/rtl/pkda_realtime.sv",
-    "build/pkda/dac_format/source/rtl/pkda_regs.sv",
-    "build/pkda/dac_format/source/rtl/pkda_reset_sync.sv",
-    "build/pkda/dac_format/source/rtl/pkda_sine_table.sv",
-    "build/pkda/dac_format/source/rtl/pkda_snapshot.sv",
-    "build/pkda/dac_format/source/rtl/pkda_sync.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_smp",
-      "period_ns": 8.68,
-      "target_ns": 8.68
-    },
-    {
-      "port": "clk_cfg",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_smp_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_cfg_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "pkda_tb",
-    "files": [
-      "build/pkda/dac_format/source/tb/pkda_tb_pkg.sv",
-      "build/pkda/dac_format/source/tb/pkda_tb_model_pkg.sv",
-      "build/pkda/dac_format/source/tb/pkda_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=realtime",
-      "+test=far",
-      "+test=step",
-      "+test=markers",
-      "+test=harmonics",
-      "+test=memwin",
-      "+test=integrate",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regs",
-      "+test=resets +seed=2",
-      "+test=realtime +seed=2 +verilator+rand+reset+2"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/pkda/dac_format/source/model/realtime.py",
-  "macros": [
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_2P_512x16_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "core_area_um2",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "NEORV32 CPU co-processor, integer multiplier/divider unit, divider core"
-    ]
-  }
-}
