@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 # Read the slow corner, cells first since they set the units
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {
-  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_2P_512x16_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -16,7 +16,7 @@ mkdir -p "$work/in"
 # Cells and memories at the slow corner
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
              RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
   libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
