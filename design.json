@@ -21,7 +21,7 @@
     "rtl/pkda_lag_mac.sv",
     "rtl/pkda_ram_1p_256x32.sv",
     "rtl/pkda_ram_1p_64x64.sv",
-    "rtl/pkda_ram_2p_256x16.sv",
+    "rtl/pkda_ram_2p_256x32.sv",
     "rtl/pkda_ram_2p_512x16.sv",
     "rtl/pkda_realtime.sv",
     "rtl/pkda_regs.sv",
@@ -85,7 +85,7 @@
   "spec": "doc/specification.rst",
   "model": "model/realtime.py",
   "macros": [
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"

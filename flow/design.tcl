@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 
 # SRAM masters that the memory wrappers instantiate
 set sram_masters {
-  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_2P_512x16_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -111,7 +111,7 @@ proc find_macros {master_name {name_pattern *}} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
-set delay_memory [find_macros RM_IHPSG13_2P_256x16_c2_bm_bist]
+set delay_memory [find_macros RM_IHPSG13_2P_256x32_c2_bm_bist]
 set pickup_buffer [find_macros RM_IHPSG13_2P_512x16_c2_bm_bist *u_pu_buf*]
 set kicker_buffer [find_macros RM_IHPSG13_2P_512x16_c2_bm_bist *u_km_buf*]
 set banks [find_macros RM_IHPSG13_1P_64x64_c2_bm_bist]
@@ -227,11 +227,29 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut_count rows cut at the keep-out"
 
-# Place the pins where release 1.2 has them
-# The chip was laid out against these places, and place_pins moves them with
-# every new netlist, so each pin is placed from the table.
+# Find the span of each edge's pins
+# West pins run from 5 um above the keep-out to 5 um below the pickup buffer,
+# DAC pins from 10 um above the core edge to 10 um below the top of the south
+# band, register port pins from 10 um inside the core to 10 um west of the
+# banks, and test pins from 40 um east of the delay memory to 10 um inside the
+# core.
+set pin_spans [dict create \
+  west [list [expr {$keepout_height + 5.0}] [expr {$snapshot_bottom - 5.0}]] \
+  east [list [expr {$core_bottom + 10.0}] [expr {$band_top - 10.0}]] \
+  north [list [expr {$core_left + 10.0}] [expr {$bank_x - 10.0}]] \
+  south [list [expr {$keepout_width + $delay_width + 40.0}] [expr {$core_right - 10.0}]]]
+dict for {side span} $pin_spans {
+  puts [format "floorplan: %s pins span %.2f to %.2f um" $side {*}$span]
+}
+
+# Place the pins from the table
+# The chip is laid out against these places, and place_pins moves them with
+# every new netlist. The table keeps the order of release 1.2's pins on each
+# edge, and scripts/pin_table.py --refit places them again in the spans above
+# when the outline changes. A pin off its edge or span stops the step.
 set pin_file [open [file dirname [info script]]/pins.tsv]
 set pin_count 0
+set tolerance 0.001
 while {[gets $pin_file line] >= 0} {
   if {[string match "#*" $line]} {
     continue
@@ -239,6 +257,18 @@ while {[gets $pin_file line] >= 0} {
   lassign [split $line "\t"] name side layer x y width height
   if {[$block findBTerm $name] eq "NULL"} {
     error "floorplan: the table's pin $name is not a port"
+  }
+  lassign [dict get $pin_spans $side] low high
+  set along [expr {$side in {west east} ? $y : $x}]
+  switch $side {
+    west {set edge [expr {$x - $width / 2}]}
+    east {set edge [expr {$x + $width / 2 - $die_width}]}
+    south {set edge [expr {$y - $height / 2}]}
+    north {set edge [expr {$y + $height / 2 - $die_height}]}
+  }
+  if {abs($edge) > $tolerance || $along < $low - $tolerance || $along > $high + $tolerance} {
+    error [format "floorplan: the table puts %s at %.3f %.3f um, off the %s edge or its span %.2f to %.2f um" \
+      $name $x $y $side $low $high]
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   incr pin_count

@@ -7,7 +7,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach master {
-  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_2P_512x16_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
