@@ -18,12 +18,8 @@ PHASES = 16
 COEF_FRACTION = 14
 COEF_ONE = 1 << COEF_FRACTION
 KAISER_BETA = 5.0
-GAP_BAND = 0.25
-SET_TAP4 = 16
-SET_GAP = 17
 ROUND_SHIFT = 12
 STARTUP_CYCLES = 16
-FALL_STEP_READS = 7
 LATENCY = 13
 
 PRODUCT_BITS = 28
@@ -35,6 +31,7 @@ SAMPLE_MAX = (1 << (SAMPLE_BITS - 1)) - 1
 DAC_MIN = -(1 << (DAC_BITS - 1))
 DAC_MAX = (1 << (DAC_BITS - 1)) - 1
 
+CASE_HEADER_LINES = 4
 COLUMNS = ("adc_pu_data adc_km_data adc_turn delay_target clear_counts"
            " | dac_data delay_now slew_done turn_position marker_errors")
 
@@ -68,29 +65,6 @@ def phase_set(phase):
     return real / real.sum()
 
 
-def gap_offsets():
-    # position of each tap relative to the missing sample, newer positive
-    return np.array([4, 3, 2, 1, -1, -2, -3, -4])
-
-
-def gap_set_real():
-    # Minimax design on a dense grid by iteratively reweighted least squares,
-    # symmetric, with the DC gain held at exactly one.
-    omega = np.linspace(0.0, 2.0 * np.pi * GAP_BAND, 801)
-    cosines = 2.0 * np.cos(np.outer(omega, np.arange(1, 5)))
-    matrix = cosines[:, :3] - cosines[:, 3:4]
-    wanted = 1.0 - 0.5 * cosines[:, 3]
-    weight = np.full(len(omega), 1.0 / len(omega))
-    for _ in range(2000):
-        root = np.sqrt(weight)
-        solution = np.linalg.lstsq(matrix * root[:, None], wanted * root, rcond=None)[0]
-        error = np.abs(matrix @ solution - wanted)
-        weight = weight * error
-        weight = weight / weight.sum()
-    side = np.append(solution, 0.5 - solution.sum())
-    return np.array([side[3], side[2], side[1], side[0], side[0], side[1], side[2], side[3]])
-
-
 def coefficient_table():
     table = []
     for phase in range(PHASES):
@@ -98,8 +72,6 @@ def coefficient_table():
             table.append([COEF_ONE if k == CENTRE_TAP else 0 for k in range(TAPS)])
         else:
             table.append(quantize_set(phase_set(phase)))
-    table.append([COEF_ONE if k == CENTRE_TAP + 1 else 0 for k in range(TAPS)])
-    table.append(quantize_set(gap_set_real()))
     return table
 
 
@@ -135,14 +107,14 @@ class RealtimePath:
         # delay line
         self.target = 0
         self.delay = 0
-        self.fall_step = 0
         self.slew_done = 1
         self.select_pipe = [(0, 0)] * 3
-        self.hold_pipe = [0] * 3
+        self.shift_pipe = [1] * 3
         self.write_addr = 0
         self.read_addr = 255
+        self.read_pair = 0
         self.memory = [(None, None)] * 256
-        self.read_out = (None, None)
+        self.read_out = [(None, None)]
         self.tap_sample = (None, None)
 
         # interpolator
@@ -164,26 +136,16 @@ class RealtimePath:
         self.edge = -1
 
     def next_delay_state(self):
-        # Return the delay, falling-step count, coefficient set and tap hold
-        # that the next edge loads.
+        # Return the delay, coefficient set and tap shift that the next edge
+        # loads. The shift is 0 at a rising coarse step, where the newest
+        # sample repeats, and 2 at a falling one, where two samples enter.
         delay = self.delay
         target = self.target
-        if self.fall_step == FALL_STEP_READS:
-            return delay - 1, 0, (delay - 1) & 15, 0
-        if self.fall_step:
-            step = self.fall_step + 1
-            if step <= 3:
-                return delay, step, 0, 0
-            if step == 4:
-                return delay, step, SET_GAP, 0
-            return delay, step, SET_TAP4, 0
         if delay < target:
-            return delay + 1, 0, (delay + 1) & 15, int(delay & 15 == 15)
-        if delay > target and delay & 15 == 0:
-            return delay, 1, 0, 0
+            return delay + 1, (delay + 1) & 15, int(delay & 15 != 15)
         if delay > target:
-            return delay - 1, 0, (delay - 1) & 15, 0
-        return delay, 0, delay & 15, 0
+            return delay - 1, (delay - 1) & 15, 2 if delay & 15 == 0 else 1
+        return delay, delay & 15, 1
 
     def clock(self, adc_pu_data, adc_km_data, adc_turn, delay_target, clear_counts):
         self.edge += 1
@@ -234,28 +196,37 @@ class RealtimePath:
                 partial_high[k] = window[k][0] * (self.coef[k] >> 8)
         record = ([w[1] for w in window], self.window_tag[0], self.window_tag[1])
 
-        # shift or hold the tap line, load the coefficients
-        if self.hold_pipe[2]:
+        # shift the tap line by zero, one or two samples, load the coefficients
+        shift = self.shift_pipe[2]
+        if shift == 0:
             taps = list(self.taps)
-        else:
+        elif shift == 1:
             taps = [(None, None), self.tap_sample] + self.taps[1:TAPS - 1]
+        else:
+            assert len(self.read_out) == 2, "falling step without a sample pair"
+            taps = [(None, None), self.read_out[1], self.tap_sample] + self.taps[1:TAPS - 2]
         coef = list(TABLE[self.select_pipe[2][0]])
         window_tag = self.select_pipe[2]
 
         # delay memory, written one edge after capture and read one edge later
+        # A falling coarse step reads the sample behind the newest one as well.
         assert self.read_addr != self.write_addr, "read and write of one address"
-        tap_sample = self.read_out
-        read_out = self.memory[self.read_addr]
+        tap_sample = self.read_out[0]
+        read_out = [self.memory[self.read_addr]]
+        if self.read_pair:
+            older = (self.read_addr - 1) & 255
+            assert older != self.write_addr, "read and write of one address"
+            read_out.append(self.memory[older])
         self.memory[self.write_addr] = (self.pu_sample, self.pu_index)
-        read_coarse = (self.delay >> 4) - int(self.fall_step != 0)
-        read_addr = (self.write_addr - read_coarse) & 255
+        read_addr = (self.write_addr - (self.delay >> 4)) & 255
+        read_pair = int(self.shift_pipe[0] == 2)
         write_addr = (self.write_addr + 1) & 255
 
         # slew the delay toward the target
-        delay, fall_step, select, hold = self.next_delay_state()
-        slew_done = int(delay == self.target and fall_step == 0)
+        delay, select, shift = self.next_delay_state()
+        slew_done = int(delay == self.target)
         select_pipe = [(select, delay)] + self.select_pipe[:2]
-        hold_pipe = [hold] + self.hold_pipe[:2]
+        shift_pipe = [shift] + self.shift_pipe[:2]
         target = min(delay_target, DELAY_MAX)
 
         # count markers that disagree with the turn counter
@@ -285,12 +256,12 @@ class RealtimePath:
         self.tap_sample = tap_sample
         self.read_out = read_out
         self.read_addr = read_addr
+        self.read_pair = read_pair
         self.write_addr = write_addr
         self.delay = delay
-        self.fall_step = fall_step
         self.slew_done = slew_done
         self.select_pipe = select_pipe
-        self.hold_pipe = hold_pipe
+        self.shift_pipe = shift_pipe
         self.target = target
         self.pu_sample = adc_pu_data
         self.pu_index = self.edge
@@ -308,7 +279,6 @@ class RealtimePath:
             "km_sample": self.km_sample,
             "turn_position": self.turn_position,
             "marker_errors": self.marker_errors,
-            "fall_step": self.fall_step,
             "record": self.dac_record,
         }
 
@@ -316,131 +286,73 @@ class RealtimePath:
 # Window check
 
 def check_window(record, edge):
-    # Check that every output is formed from the samples that its delay
-    # names, with the one estimated sample of a falling step as the only gap.
+    # Check that every output is formed from consecutive samples, the
+    # newest one as old as its delay names.
     indices, select, delay = record
     coef = TABLE[select]
     used = [indices[k] for k in range(TAPS) if coef[k] != 0]
     if None in used:
         raise AssertionError("edge %d: window uses unwritten memory" % edge)
-    if select == SET_GAP:
-        newer = indices[:4]
-        older = indices[4:]
-        assert newer == list(range(newer[0], newer[0] - 4, -1)), (edge, indices)
-        assert older == list(range(newer[3] - 2, newer[3] - 6, -1)), (edge, indices)
-        centre = newer[3] - 1
-    elif select == SET_TAP4:
-        centre = indices[CENTRE_TAP + 1]
-    elif select == 0:
-        centre = indices[CENTRE_TAP]
-    else:
+    if select != 0:
         assert indices == list(range(indices[0], indices[0] - TAPS, -1)), (edge, indices)
-        centre = indices[CENTRE_TAP]
-    assert select == delay & 15 or delay & 15 == 0, (edge, select, delay)
+    assert select == delay & 15, (edge, select, delay)
+    centre = indices[CENTRE_TAP]
     assert centre == edge - LATENCY - (delay >> 4), (edge, indices, select, delay)
     return centre
 
 
-def run(stimulus):
+# Direct formula
+
+def direct_output(sample, delay_after, edge):
+    # Form dac_data after the edge from the sample captured at each edge and
+    # delay_now after each edge, both given as functions of the edge.
+    if edge < STARTUP_CYCLES:
+        return 0
+    delay = delay_after(edge - (LATENCY - CENTRE_TAP))
+    newest = edge - (LATENCY - CENTRE_TAP) - (delay >> 4)
+    total = sum(TABLE[delay & 15][k] * sample(newest - k) for k in range(TAPS))
+    return max(DAC_MIN, min(DAC_MAX, (total + (1 << (ROUND_SHIFT - 1))) >> ROUND_SHIFT))
+
+
+class DirectCheck:
+    # Keep a plain history of the pickup samples and of delay_now, and stop
+    # on any dac_data word that differs from the direct formula.
+
+    def __init__(self, label):
+        self.label = label
+        self.samples = [0]
+        self.delays = [0]
+
+    def sample(self, index):
+        if index < -1:
+            raise AssertionError("%s: the direct formula needs sample %d, before reset" % (self.label, index))
+        return self.samples[index + 1]
+
+    def delay_after(self, edge):
+        return self.delays[max(edge, -1) + 1]
+
+    def check(self, adc_pu_data, delay_now, dac_data):
+        self.samples.append(adc_pu_data)
+        self.delays.append(delay_now)
+        edge = len(self.samples) - 2
+        expected = direct_output(self.sample, self.delay_after, edge) & 0xFFFF
+        if dac_data & 0xFFFF != expected:
+            source = edge - (LATENCY - CENTRE_TAP)
+            raise AssertionError("%s: edge %d: dac_data %04x, direct formula %04x (delay_now 0x%03X after edge %d)" % (
+                self.label, edge, dac_data & 0xFFFF, expected, self.delay_after(source), source))
+
+
+def run(stimulus, label="run"):
     path = RealtimePath()
+    direct = DirectCheck(label)
     rows = []
     for cycle in stimulus:
         outputs = path.clock(*cycle)
         if outputs["record"] is not None:
             check_window(outputs["record"], path.edge)
+        direct.check(cycle[0], outputs["delay_now"], outputs["dac_data"])
         rows.append((cycle, outputs))
     return rows
-
-
-# Error bound of the falling step
-
-BANDS = (1 / 16, 1 / 8, 3 / 16, 1 / 4, 5 / 16)
-
-
-def response_error_gap(band):
-    omega = np.linspace(0.0, 2.0 * np.pi * band, 2001)
-    coef = np.array(TABLE[SET_GAP]) / COEF_ONE
-    response = (coef[None, :] * np.exp(1j * np.outer(omega, gap_offsets()))).sum(axis=1)
-    return float(np.abs(response - 1.0).max())
-
-
-def response_error_phases(band):
-    omega = np.linspace(0.0, 2.0 * np.pi * band, 2001)
-    worst = 0.0
-    for phase in range(1, PHASES):
-        coef = np.array(TABLE[phase]) / COEF_ONE
-        response = (coef[None, :] * np.exp(-1j * np.outer(omega, np.arange(TAPS)))).sum(axis=1)
-        ideal = np.exp(-1j * omega * (CENTRE_TAP + phase / PHASES))
-        worst = max(worst, float(np.abs(response - ideal).max()))
-    return worst
-
-
-def sine_stimulus(cycles, frequency, phase, amplitude, targets):
-    stimulus = []
-    for n in range(cycles):
-        value = amplitude * math.sin(2.0 * math.pi * frequency * n + phase)
-        target = 0
-        for start, level in targets:
-            if n >= start:
-                target = level
-        stimulus.append((int(math.floor(value + 0.5)), 0, 0, target, 0))
-    return stimulus
-
-
-def measured_errors(frequency, phase):
-    # Slew up, then down through 22 falling steps, and compare every output
-    # with a full-scale sine delayed exactly by the delay that formed it.
-    amplitude = SAMPLE_MAX
-    stimulus = sine_stimulus(1100, frequency, phase, amplitude, ((0, 0x1A0), (560, 0x040)))
-    rows = run(stimulus)
-    gap = 0.0
-    other = 0.0
-    for edge, (_, outputs) in enumerate(rows):
-        record = outputs["record"]
-        if record is None:
-            continue
-        indices, select, delay = record
-        if min(indices) < 0:
-            continue
-        position = edge - LATENCY - delay / PHASES
-        ideal = 4 * amplitude * math.sin(2.0 * math.pi * frequency * position + phase)
-        error = abs(outputs["dac_data"] - ideal)
-        if select == SET_GAP:
-            gap = max(gap, error)
-        else:
-            other = max(other, error)
-    return gap, other
-
-
-def error_bound(report):
-    # The estimated output may differ from the ideal by the response error
-    # times the amplitude, plus the input's rounding through the estimate's
-    # coefficients and the output's own rounding.
-    amplitude = 4 * SAMPLE_MAX
-    rounding = 2.0 * sum(abs(c) for c in TABLE[SET_GAP]) / COEF_ONE + 0.5
-    report("Falling-step error against an ideal fractional delay, full-scale sine")
-    report("band (fs)  harmonic  gap response  phases response  gap bound  gap measured  others measured")
-    failed = False
-    for band in BANDS:
-        gap_response = response_error_gap(band)
-        phase_response = response_error_phases(band)
-        gap_measured = 0.0
-        other_measured = 0.0
-        for step in range(1, 9):
-            frequency = band * step / 8
-            for phase in (0.3, 1.4, 2.5):
-                gap, other = measured_errors(frequency, phase)
-                gap_measured = max(gap_measured, gap)
-                other_measured = max(other_measured, other)
-        bound = gap_response * amplitude + rounding
-        report("%9.4f  %8d  %11.3f%%  %14.3f%%  %5.0f LSB  %8.1f LSB  %11.1f LSB" % (
-            band, round(band * 256), 100 * gap_response, 100 * phase_response,
-            bound, gap_measured, other_measured))
-        if gap_measured > bound:
-            report("FAIL: measured falling-step error above the bound at band %.4f" % band)
-            failed = True
-    report("LSB of the 16-bit output, full scale 32768")
-    return not failed
 
 
 # Test case files
@@ -450,8 +362,8 @@ def hex_field(value, digits):
 
 
 def write_case(folder, name, stimulus, note):
-    rows = run(stimulus)
     path = os.path.join(folder, "realtime_%s.txt" % name)
+    rows = run(stimulus, path)
     with open(path, "w") as handle:
         handle.write("// Generated by python3 model/realtime.py --write tests/cases, do not edit\n")
         handle.write("// %s\n" % note)
@@ -467,7 +379,7 @@ def write_case(folder, name, stimulus, note):
                 hex_field(outputs["marker_errors"], 4),
             ]
             handle.write(" ".join(fields) + "\n")
-    print("wrote %s, %d cycles" % (path, len(rows)))
+    print("wrote %s, %d cycles, dac_data as the direct formula on every edge" % (path, len(rows)))
     return rows
 
 
@@ -503,23 +415,14 @@ def case_latency(rng):
 
 
 def scheduled(pu, km, turn, schedule, clear=None):
-    # Drive the target from a schedule whose entries can wait for a state
-    # of the delay line, so that steps land where the case needs them.
-    path = RealtimePath()
+    # Drive the target from a schedule of edges and values
     stimulus = []
     target = 0
     pending = list(schedule)
     for n in range(len(pu)):
-        while pending:
-            condition, value = pending[0]
-            ready = condition(n, path) if callable(condition) else n >= condition
-            if not ready:
-                break
-            target = value
-            pending.pop(0)
-        cycle = (pu[n], km[n], turn[n], target, clear[n] if clear else 0)
-        path.clock(*cycle)
-        stimulus.append(cycle)
+        while pending and n >= pending[0][0]:
+            target = pending.pop(0)[1]
+        stimulus.append((pu[n], km[n], turn[n], target, clear[n] if clear else 0))
     return stimulus
 
 
@@ -532,22 +435,19 @@ def case_slew(rng):
         pu[n] = SAMPLE_MIN
     km = [rng.randint(SAMPLE_MIN, SAMPLE_MAX) for _ in range(cycles)]
     turn = markers(cycles, range(5, cycles, 256))
-    second_step = {"count": 0}
 
-    def falling_step_third(n, path):
-        if path.fall_step == 1:
-            second_step["count"] += 1
-        return second_step["count"] >= 2 and path.fall_step == 3
-
+    # Keep the reversals at edges 630, 667 and 906, where release 2.1 met
+    # them inside and just after its eight-edge falling steps, so that the
+    # stimulus stays the same.
     schedule = [
         (20, 0x0A7),
         (300, 0x041),
         (480, 0x063),
         (600, 0x030),
-        (falling_step_third, 0x070),
-        (lambda n, path: path.delay == 0x06F, 0x060),
+        (630, 0x070),
+        (667, 0x060),
         (900, 0x045),
-        (lambda n, path: n > 900 and path.fall_step == 5, 0x060),
+        (906, 0x060),
         (1000, 0x045),
         (1100, 0x009),
         (1300, 0x000),
@@ -660,20 +560,23 @@ def steady_tag(target):
 
 
 def slew_edges(start, end):
-    return abs(end - start) + FALL_STEP_READS * (max(start, end) >> 4) + 2 * LATENCY
+    return abs(end - start) + 2 * LATENCY
 
 
 def top_run(signal, writes, edges, shift=0):
     # Run the path on the repeating input, each target landing at its edge,
     # and return the output with the coefficient set and delay that formed it
     path = RealtimePath()
+    direct = DirectCheck("top-level run")
     pending = list(writes)
     target = 0
     outputs = []
     for edge in range(edges):
         while pending and pending[0][0] <= edge:
             target = pending.pop(0)[1]
-        result = path.clock(signal[(edge + shift) % TOP_PERIOD], 0, 0, target, 0)
+        sample = signal[(edge + shift) % TOP_PERIOD]
+        result = path.clock(sample, 0, 0, target, 0)
+        direct.check(sample, result["delay_now"], result["dac_data"])
         record = result["record"]
         if record is None:
             outputs.append((result["dac_data"], None))
@@ -960,6 +863,7 @@ def write_top_case(folder, name, seed, targets, note):
     words = top_layout(targets, tables["lengths"])["words"]
     print("wrote %s, %d words" % (path, words))
     check_top_case(path, tables, rng)
+    print("checked %s: all %d dac_data words as the direct formula" % (path, check_top_direct(path)))
 
 
 def chunked(values):
@@ -972,6 +876,225 @@ def write_top_cases(folder):
         write_top_case(folder, name, seed, targets, note)
 
 
+# Comparison with an earlier release
+
+class CompareError(Exception):
+    pass
+
+
+def read_case_rows(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("//"):
+                rows.append(line.split())
+    return rows
+
+
+def check_case_direct(path):
+    # Check every dac_data word of a unit case against the direct formula,
+    # formed from the file's own adc_pu_data and delay_now columns
+    rows = read_case_rows(path)
+    samples = [signed(int(row[0], 16), SAMPLE_BITS) for row in rows]
+    delays = [int(row[6], 16) for row in rows]
+
+    def sample(index):
+        if index < -1:
+            raise CompareError("%s: the direct formula needs sample %d, before reset" % (path, index))
+        return 0 if index == -1 else samples[index]
+
+    def delay_after(edge):
+        return 0 if edge < 0 else delays[edge]
+
+    for edge, row in enumerate(rows):
+        expected = direct_output(sample, delay_after, edge) & 0xFFFF
+        if int(row[5], 16) != expected:
+            source = edge - (LATENCY - CENTRE_TAP)
+            raise CompareError("%s: line %d, edge %d: dac_data %s, direct formula %04x (delay_now 0x%03X after edge %d)" % (
+                path, edge + CASE_HEADER_LINES + 1, edge, row[5], expected, delay_after(source), source))
+    return len(rows)
+
+
+def first_falling_step(path):
+    previous = 0
+    for edge, row in enumerate(read_case_rows(path)):
+        delay = int(row[6], 16)
+        if previous & 15 == 0 and delay == previous - 1:
+            return edge
+        previous = delay
+    return None
+
+
+def slewed(start, end, steps):
+    if end > start:
+        return min(start + steps, end)
+    return max(start - steps, end)
+
+
+def top_sections(words):
+    period = words[0]
+    writes = words[1]
+    targets = [words[2 + 3 * w] for w in range(writes)]
+    lengths = [words[3 + 3 * w] for w in range(writes)]
+    layout = top_layout(targets, lengths)
+    if len(words) != layout["words"]:
+        raise CompareError("%d words, the layout gives %d" % (len(words), layout["words"]))
+    sections = {"input": words[layout["input"]:layout["input"] + period]}
+    for level, start in enumerate(layout["steady"]):
+        sections["steady %d" % level] = words[start:start + period]
+    for index, start in enumerate(layout["blocks"]):
+        sections["write %d" % (index + 1)] = words[2 + 3 * index:5 + 3 * index]
+        sections["blocks %d" % (index + 1)] = words[start:start + period * lengths[index]]
+    return period, targets, lengths, layout, sections
+
+
+def check_top_direct(path):
+    # Check every steady and block word of a top-level case against the
+    # direct formula, with delay_now moving one sixteenth per edge from the
+    # departure on
+    words = read_top_words(path)
+    period, targets, lengths, layout, _ = top_sections(words)
+    signal = [signed(w, DAC_BITS) for w in words[layout["input"]:layout["input"] + period]]
+    levels = [0] + [min(t, DELAY_MAX) for t in targets]
+    origin = period * STARTUP_CYCLES
+    checked = 0
+
+    def sample(index):
+        return signal[index % period]
+
+    for level, start in enumerate(layout["steady"]):
+        for residue in range(period):
+            expected = direct_output(sample, lambda edge: levels[level], origin + residue) & 0xFFFF
+            if words[start + residue] != expected:
+                raise CompareError("%s: word %d, steady stream at D = 0x%03X, b mod P = %d: %04x, direct formula %04x" % (
+                    path, start + residue, levels[level], residue, words[start + residue], expected))
+            checked += 1
+    for index, start in enumerate(layout["blocks"]):
+        first, last = levels[index], levels[index + 1]
+        for residue in range(period):
+            departure = origin + residue
+            for position in range(lengths[index]):
+                word = start + residue * lengths[index] + position
+
+                def delay_after(edge):
+                    return slewed(first, last, edge - departure + LATENCY - CENTRE_TAP + 1)
+
+                expected = direct_output(sample, delay_after, departure + position) & 0xFFFF
+                if words[word] != expected:
+                    raise CompareError("%s: word %d, write %d, block %d, position %d: %04x, direct formula %04x (D = 0x%03X)" % (
+                        path, word, index + 1, residue, position, words[word], expected,
+                        delay_after(departure + position - LATENCY + CENTRE_TAP)))
+                checked += 1
+    return checked
+
+
+def first_line_difference(earlier, later):
+    with open(earlier) as handle:
+        old_lines = handle.read().splitlines()
+    with open(later) as handle:
+        new_lines = handle.read().splitlines()
+    for number, (old, new) in enumerate(zip(old_lines, new_lines), start=1):
+        if old != new:
+            return number, old, new
+    if len(old_lines) != len(new_lines):
+        number = min(len(old_lines), len(new_lines)) + 1
+        return number, "(%d lines)" % len(old_lines), "(%d lines)" % len(new_lines)
+    return None
+
+
+def compare_case(earlier, later):
+    rows_old = read_case_rows(earlier)
+    rows_new = read_case_rows(later)
+    if len(rows_old) != len(rows_new):
+        raise CompareError("%s has %d edges, %s has %d" % (earlier, len(rows_old), later, len(rows_new)))
+
+    # same stimulus on every edge
+    for edge, (old, new) in enumerate(zip(rows_old, rows_new)):
+        if old[:5] != new[:5]:
+            raise CompareError("edge %d: inputs differ (%s against %s)" % (edge, " ".join(old[:5]), " ".join(new[:5])))
+    print("  inputs: the same on all %d edges" % len(rows_new))
+
+    # first difference against the first falling coarse step
+    difference = first_line_difference(earlier, later)
+    falling = first_falling_step(later)
+    if falling is None:
+        print("  first falling coarse step: none")
+    else:
+        print("  first falling coarse step: edge %d, line %d" % (falling, falling + CASE_HEADER_LINES + 1))
+    if difference is None:
+        print("  lines: identical")
+    else:
+        number, old, new = difference
+        edge = number - CASE_HEADER_LINES - 1
+        print("  lines 1 to %d identical, first difference at line %d, edge %d" % (number - 1, number, edge))
+        print("    earlier: %s" % old)
+        print("    later:   %s" % new)
+        if edge < 0 or falling is None or edge < falling:
+            raise CompareError("line %d differs before the first falling coarse step" % number)
+
+    # direct formula on every word
+    checked = check_case_direct(later)
+    if difference is None:
+        print("  direct formula: all %d dac_data words agree" % checked)
+    else:
+        print("  direct formula: all %d dac_data words agree, %d of them from the first difference on" % (
+            checked, checked - (difference[0] - CASE_HEADER_LINES - 1)))
+
+
+def compare_top(earlier, later):
+    _, targets_old, _, _, old = top_sections(read_top_words(earlier))
+    _, targets_new, _, _, new = top_sections(read_top_words(later))
+    if targets_old != targets_new or old["input"] != new["input"]:
+        raise CompareError("the writes or the input differ")
+    print("  input and writes: the same (DELAY_SET %s)" % ", ".join("0x%03X" % t for t in targets_new))
+
+    # every section apart from the falling writes must be unchanged
+    levels = [0] + targets_new
+    for name in new:
+        if name.startswith("write") or name.startswith("blocks"):
+            index = int(name.split()[1])
+            falling = levels[index] < levels[index - 1]
+            if old[name] == new[name]:
+                state = "the same"
+            elif falling:
+                state = "changed, %d words against %d" % (len(new[name]), len(old[name]))
+            else:
+                raise CompareError("%s differs, and write %d is no falling slew" % (name, index))
+            print("  %-9s %s%s" % (name, state, " (falling slew)" if falling else ""))
+        elif old[name] != new[name]:
+            raise CompareError("%s differs" % name)
+        else:
+            print("  %-9s the same" % name)
+
+    difference = first_line_difference(earlier, later)
+    if difference is None:
+        print("  lines: identical")
+    else:
+        number, old_line, new_line = difference
+        print("  lines 1 to %d identical, first difference at line %d" % (number - 1, number))
+        print("    earlier: %s" % old_line)
+        print("    later:   %s" % new_line)
+
+    checked = check_top_direct(later)
+    print("  direct formula: all %d dac_data words agree" % checked)
+
+
+def compare_release(earlier, later):
+    print("comparing %s with %s" % (later, earlier))
+    with open(later) as handle:
+        top = "--write-top" in handle.readline()
+    try:
+        if top:
+            compare_top(earlier, later)
+        else:
+            compare_case(earlier, later)
+    except CompareError as error:
+        print("FAIL: %s" % error)
+        return False
+    print("PASS: %s" % later)
+    return True
+
+
 # Coefficient table module
 
 def write_rom(path):
@@ -980,7 +1103,7 @@ def write_rom(path):
         "// Generated by python3 model/realtime.py --rom rtl/pkda_coef_table.sv, do not edit",
         "",
         "module pkda_coef_table (",
-        "  input  logic [4:0]       select,",
+        "  input  logic [3:0]       select,",
         "  output logic [7:0][15:0] coefficients",
         ");",
         "",
@@ -990,9 +1113,8 @@ def write_rom(path):
     ]
     for index, row in enumerate(TABLE):
         words = ", ".join("16'h%04X" % (c & 0xFFFF) for c in reversed(row))
-        lines.append("      5'd%d: coefficients = {%s};" % (index, words))
+        lines.append("      4'd%d: coefficients = {%s};" % (index, words))
     lines += [
-        "      default: coefficients = '0;",
         "    endcase",
         "  end",
         "",
@@ -1007,6 +1129,18 @@ def print_table():
     print("set  " + " ".join("%7s" % ("tap %d" % k) for k in range(TAPS)))
     for index, row in enumerate(TABLE):
         print("%3d  " % index + " ".join("%7d" % c for c in row))
+
+
+def sine_stimulus(cycles, frequency, phase, amplitude, targets):
+    stimulus = []
+    for n in range(cycles):
+        value = amplitude * math.sin(2.0 * math.pi * frequency * n + phase)
+        target = 0
+        for start, level in targets:
+            if n >= start:
+                target = level
+        stimulus.append((int(math.floor(value + 0.5)), 0, 0, target, 0))
+    return stimulus
 
 
 def print_trace(start, end):
@@ -1029,13 +1163,15 @@ def main():
     parser.add_argument("--write", metavar="FOLDER", help="write the test cases into FOLDER")
     parser.add_argument("--write-top", metavar="FOLDER", help="write only the top-level cases into FOLDER")
     parser.add_argument("--rom", metavar="FILE", help="write the coefficient table module")
-    parser.add_argument("--bound", action="store_true", help="compute the falling-step error bound")
     parser.add_argument("--table", action="store_true", help="print the coefficient table")
+    parser.add_argument("--compare-release", nargs=2, metavar=("EARLIER", "LATER"),
+                        help="compare a case file with the same case of an earlier release and check"
+                             " every dac_data word of LATER against the direct formula")
     parser.add_argument("--trace", nargs=2, type=int, metavar=("FIRST", "LAST"),
                         help="print the windows of the edges FIRST to LAST of a short slew")
     arguments = parser.parse_args()
-    if not (arguments.write or arguments.write_top or arguments.rom or arguments.bound or arguments.table
-            or arguments.trace):
+    if not (arguments.write or arguments.write_top or arguments.rom or arguments.table or arguments.trace
+            or arguments.compare_release):
         parser.error("nothing to do")
     if arguments.table:
         print_table()
@@ -1048,7 +1184,7 @@ def main():
         write_top_cases(arguments.write_top)
     if arguments.trace:
         print_trace(*arguments.trace)
-    if arguments.bound and not error_bound(print):
+    if arguments.compare_release and not compare_release(*arguments.compare_release):
         return 1
     return 0
 
