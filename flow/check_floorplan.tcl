@@ -235,12 +235,16 @@ check "macro orientations R0 or MX, on the grid, in the core" {
 
 # Check that each port lies on its edge
 # West pins lie above the keep-out, DAC pins on the lower half of the east
-# edge, register port pins west of the banks and test pins east of the
-# keep-out.
+# edge, register port pins west of the banks and test pins east of the delay
+# memory. Without a delay memory every test pin fails.
 set bank_left [$die xMax]
+set delay_memory_right [$die xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
     set bank_left [expr {min($bank_left, [[$inst getBBox] xMin])}]
+  }
+  if {[[$inst getMaster] isBlock] && [string match *u_delay_mem.u_macro [$inst getName]]} {
+    set delay_memory_right [[$inst getBBox] xMax]
   }
 }
 set pin_rules {
@@ -266,10 +270,10 @@ check "pin sides" {
         west {set ok [expr {$x <= [$die xMin] + 1000 && $y > [lindex $keepout 3]}]}
         east {set ok [expr {$x >= [$die xMax] - 1000 && $y < [$die yMin] + [$die dy] / 2}]}
         north {set ok [expr {$y >= [$die yMax] - 1000 && $x < $bank_left}]}
-        south {set ok [expr {$y <= [$die yMin] + 1000 && $x > [lindex $keepout 2]}]}
+        south {set ok [expr {$y <= [$die yMin] + 1000 && $x > $delay_memory_right}]}
       }
       if {!$ok} {
-        lappend wrong "[$bterm getName] is not on the $side edge"
+        lappend wrong "[$bterm getName] is off its part of the $side edge"
       }
     }
     if {$found == 0} {

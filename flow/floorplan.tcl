@@ -62,9 +62,11 @@ set height [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
 puts [format "floorplan: outline solved for 52%% from this netlist is %.2f um high" $height]
 
 # Take the outline frozen with the RTL
-# The frozen outline is 1669.44 x 1043.28 um, solved from the netlist of the
-# frozen RTL. A height just under it snaps to the same 272 rows below.
-set height 1043.0
+# The frozen outline is 1693.44 x 1058.40 um, solved from the netlist of the
+# frozen RTL of release 3.0: 488,440 um2 of cells and 4,261 flops, 588,810
+# um2 predicted at placement and 524,675 um2 of macros give 1055.69 um. A
+# height just under the frozen one snaps to the same 276 rows below.
+set height 1058.0
 
 # Snap the core to whole rows and sites
 set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]

@@ -488,8 +488,10 @@ foreach master_name [concat $mix sg13g2_tielo] {
   puts [format "spares: %-18s %4d placed" $master_name [llength [lsearch -all -index 1 $spare_rows $master_name]]]
 }
 
-# Check the area against one point of utilization
-# Utilization counts cells over the core less macros and the keep-out.
+# Check the area against one point of utilization and the band
+# Utilization counts cells over the core less macros and the keep-out, and
+# with the spares it must stay within 1.5 points of 52%, as the floorplan
+# check and the utilization check hold it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -514,10 +516,14 @@ puts [format "spares: %d clusters, %d cells (%d gates, %d flops, %d ties), %.0f 
   $cluster [llength $spare_rows] [llength [lsearch -all -index 2 $spare_rows gate]] \
   [llength [lsearch -all -index 2 $spare_rows flop]] [llength [lsearch -all -index 2 $spare_rows tie]] \
   $spare_area $budget]
-puts [format "spares: utilization %.2f%% with the spares, %.2f%% without" [expr {100.0 * $cell_area / $free_area}] \
+set utilization [expr {100.0 * $cell_area / $free_area}]
+puts [format "spares: utilization %.2f%% with the spares, %.2f%% without" $utilization \
   [expr {100.0 * ($cell_area - $spare_area) / $free_area}]]
 if {$spare_area > $budget} {
   error "spares: the spares take more than one point of utilization"
+}
+if {abs($utilization - 52.0) > 1.5} {
+  error [format "spares: utilization %.2f%% with the spares lies outside 50.5 to 53.5%%" $utilization]
 }
 
 # Legalize the logic around the spares
