@@ -18,7 +18,14 @@ cases on the placed and routed layout, gave rows N10 to N18. The change of
 release 2.1 (the offset-binary DAC code, as a metal-only ECO on the routed
 layout of release 2.0) and its ECO plan were read by worked cases, which gave
 rows M1 to M10, and a second reading of the plan by worked cases on the
-routed layout of release 2.0 gave rows E1 to E6.
+routed layout of release 2.0 gave rows E1 to E6. The ECO stage, configuration
+and checks that those rows name are those of release 2.1's commit 6f99f1d.
+The plan of release 3.0, a derivative of release 2.1 with a sample-pair delay
+memory, was read by cases worked edge by edge through the delay line, which
+gave rows P1 to P5. A second, independent reading ran a cycle model of the
+plan's organization edge by edge, checked all eight taps of every window, the
+same-word rule and the order of every write and read, and gave rows P6 to
+P14.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +45,12 @@ routed layout of release 2.0 gave rows E1 to E6.
        step is taken at a centre-tap phase, one output uses an estimate of the
        skipped sample, and the slew pauses until the gap leaves the window. The
        remaining error bound comes from the model and is listed as a limit of the
-       256x16 memory.
-     - ``realtime`` (bit-exact against the model over rising and falling steps)
+       256x16 memory. The derivative, release 3.0, closes this row. Its
+       256x32 delay memory holds sample pairs, so a falling step loads two
+       samples and every output is exact (rows P1 to P5).
+     - ``realtime`` (bit-exact against the model over rising and falling steps).
+       From release 3.0 the model also checks every output against the
+       direct formula (Real-time path, Reference model and test cases).
    * - R2
      - Target 150, D = 100, gain one half. The measured lag wraps past 128 and D
        runs to its clamp.
@@ -858,3 +869,151 @@ routed layout of release 2.0 gave rows E1 to E6.
      - The used-spare table takes each place from the spare list, and the
        stage checks each used spare against it on the final layout.
      - The ECO stage's comparison with the base
+   * - P1
+     - With one staging register the window at c = 0 lacks the even sample.
+       In ``realtime_latency`` the impulse x[40] is written with x[41] in
+       word 20 at edge 42, a read of word 20 returns it at edge 44 at the
+       earliest, and the window needs it at edge 43. The outputs after
+       edges 51 and 53 would read 4 x[40] and 4 x[42] instead of 4 x[38] and
+       4 x[40].
+     - serious
+     - A second staging register keeps x[2k] one edge longer, at the read
+       register's stage, and is the window's only staging source
+       (Real-time path, Delay memory).
+     - The locked ``realtime_latency`` vector, the bench's falling case to
+       c = 0, and the same-word assertion with its failing copy
+   * - P2
+     - Staging is never needed at c = 1, where the read one edge after the
+       write and the carry register serve every sample. The even sample of
+       a pair is written at edge 2 of the stage table, not 1.
+     - minor
+     - The stage table has rows for the even and the odd sample, and only
+       c = 0 uses staging (Real-time path, Pipeline).
+     - The bench's falling case to c = 1 and the locked vectors
+   * - P3
+     - A falling case from 0xFEF tests no boundary unless it crosses the wrap
+       of the word address, since at c = 254 the read stays far from the
+       write. The clamp's old reason, a read meeting the write address, no
+       longer holds.
+     - minor
+     - The clamp at 0xFEF stays because the register interface does not
+       change, and the old reason is gone (Real-time path, Delay format).
+     - The regenerated ``realtime_range`` vector and the bench's 0xFEF case
+       across the wrap
+   * - P4
+     - The requirements name a two-port 256x16 delay memory, and R1 kept it.
+     - minor
+     - The derivative reverses R1 on purpose, and the specification states
+       the departure (Specification, Memories).
+     - Row R1 and the README
+   * - P5
+     - The plan's figures were off. Read and written at every edge, the
+       256x32 draws 6.85 mW. The unchanged outline would be at 53.4%
+       utilization without the spares and 54.3% with them. The macro's
+       access time reaches 5.57 ns in the upper entries of the slow Liberty
+       table.
+     - minor
+     - The figures are corrected. Port B reads on demand, the derivative
+       takes a new outline, and the read data goes straight into the read
+       register.
+     - Sign-off's slack on the read path, ``make utilization`` and the power
+       table
+   * - P6
+     - A falling step at c from 1 to 254, both parities of m, followed one
+       edge later by a rising step. If tap 1 stays a tap-line register that
+       the delay line overrides only in the window with two new samples, the
+       held window shows x[m - 2] at tap 1 instead of x[m - 1] (at c = 1,
+       m = 57, window 61 read 57, 55, 55 instead of 57, 56, 55), and one to six
+       outputs are wrong. Taps 2 to 7 shifted among themselves instead of
+       from the formed window load x[m - 2] twice after every such window.
+     - serious
+     - The tap line's registers load from the window as it was formed, taps
+       0 and 1 included, at a hold as at a shift (Real-time path, Coarse
+       steps).
+     - A unit case with falling steps at c = 1, 2, 3 and more and to c = 0,
+       both parities of m, each followed one edge later by a rising step,
+       on random input, with the window check covering all eight taps
+   * - P7
+     - A rising slew from 0 to 0x40 and D held at 0x35. A read rule that
+       compares the needed word with the read register's contents reads
+       every word twice at c of 1 or more, because the read for the previous
+       window is still on its way. At a rising step with m even the second
+       read reloads the carry, tap 1 becomes x[m + 1], and six outputs are
+       wrong. Port B reads at 0.995 of the edges instead of 0.5, about
+       4.9 mW instead of 3.4 mW.
+     - serious
+     - The rule compares with the read address register, which counts a
+       read on its way, and the carry loads only when a read returns
+       (Real-time path, Read schedule).
+     - The unit case of P6 with rising steps at m even and odd, and the
+       delay memory's share of the power table on the workload
+   * - P8
+     - The first edges after reset. If the register of the last word read
+       resets to the first word that the window needs, that read is taken
+       as already made and the sample comes from undefined macro outputs. It
+       reaches the first output after the hold through tap 7 when the phase
+       is not 0 (``delay_target`` 0x006 from the first edge gives set 6,
+       whose tap 7 is -121).
+     - minor
+     - The read address register resets to a word other than the first one
+       read (Real-time path, Start after reset).
+     - A unit case with ``delay_target`` 0x006 from the first edge after
+       reset and ``dac_data`` checked from the first edge after the hold, run
+       again after a reset in mid-run with non-zero data in the memory
+   * - P9
+     - The sample before the first one captured must read 0, the input
+       register's reset value, and the plan stored it only through a write
+       during reset, which also kept port A enabled at every edge in reset.
+     - minor
+     - The input register's reset value counts as x[0], an even sample, so
+       no write is enabled in reset and word 0 is written at edge 2 (Real-time
+       path, Start after reset).
+     - The unit case of P8
+   * - P10
+     - The plan's carry rule implies a load enable on the read register,
+       which puts a multiplexer between the macro's outputs and the register
+       against the rule of no logic in between. The read path has 8.68 -
+       0.261 - 5.567 = 2.85 ns, about 2.4 ns after setup and derate.
+     - minor
+     - The read register loads at every edge, since the macro holds its
+       outputs from one read to the next. Only the carry has an enable.
+     - Sign-off's slack on the paths from the macro's outputs to the read
+       register at the slow corner
+   * - P11
+     - Taps 0 and 1 pass three-way multiplexers before the partial
+       products, a stage among the worst clk_smp paths of the first
+       synthesis, and a word's samples spread over about 630 um of the
+       macro's pin edge instead of about 420 um.
+     - minor
+     - The multiplexer selects come from registers, one edge ahead of the
+       window, and the latency of 13 edges stays.
+     - The worst clk_smp paths into ``u_interp.partial_*`` of the first
+       placement of release 3.0
+   * - P12
+     - At c = 254 the read does not trail the write by 127 to 128 words.
+       Port B reads at even edges, at which port A writes word k + 127 while
+       port B reads word k.
+     - minor
+     - The text gives 127 words behind the word written at the same edge
+       (Real-time path, Same-word rule).
+     - The review's slew over the whole range
+   * - P13
+     - No case of the plan can trip the same-word assertion, and on idle
+       edges port B's address holds its last value, so the assertion must
+       be qualified by both enables.
+     - minor
+     - The assertion is qualified by both ports' enables, and a copy of the
+       RTL that reads the even sample at c = 0 from the memory instead of the
+       second staging register makes it fail.
+     - The assertion's failing copy (Verification, Release 3.0)
+   * - P14
+     - The plan did not list the texts and cases that change: the whole-range
+       slew of 4,079 edges both ways, the top-level departure at 11 edges in
+       every case, the three vectors with falling steps, sets 16 and 17, the
+       error bound and its option, and the 5-bit select. The top-level falling
+       case never reaches c = 0 and does not set the parity of m.
+     - minor
+     - The documents, the model and the coefficient table carry the changes,
+       and the three vectors are written again from the model.
+     - The run record of the real-time vectors of release 3.0, and a unit
+       case of falling steps to c = 1 and to c = 0 at both parities

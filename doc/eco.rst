@@ -8,6 +8,11 @@ longer in the Makefile. The files, folders and make targets that this chapter
 names are those of commit 12ed6ae. To rebuild release 1.2, check out that
 commit and run its Makefile.
 
+Release 2.1 changed the DAC code as a metal-only ECO on the routed layout of
+release 2.0, with a stage, patch and configuration of its own, and builds
+from its commit 6f99f1d. The current sources carry both changes in the RTL,
+and their Makefile builds release 3.0 from the RTL with no ECO stage.
+
 Release 1.2 adds the step limit (Interface, Register map, and Harmonic
 analyzer, Steering) to the signed-off layout of release 1.1 as a functional
 ECO. The routed database of release 1.1 is the start. New cells go into free
@@ -28,7 +33,8 @@ with their locked copies. The ECO is kept in separate files and edits no
 script of the base.
 
 Note that the timing repair of the base flow (Floorplan, ECO) is a different
-step. It belongs to the base and runs before the functional ECO.
+step. It belongs to the base, and in release 1.2 it ran before the functional
+ECO.
 
 Patch
 -----
@@ -284,14 +290,14 @@ by the sign-off command's ``equiv`` check against the ECO's synthesized
 netlist, by its ``rtl`` check against the patched RTL, and by the project's
 own equivalence job, which proves the final netlist against the patched RTL
 with the scan enable held low. The proof of the frozen design's placed
-netlist in CI stays as it is.
+netlist in CI stayed as it was.
 
 CI
 --
 
-In release 1.2 CI splits its work between the two configurations. The released
-design is the ECO's, so its testbench, coverage and mutants run there, while
-the flow runs on the frozen design that the ECO starts from.
+In release 1.2 CI split its work between the two configurations. The released
+design was the ECO's, so its testbench, coverage and mutants ran there, while
+the flow ran on the frozen design that the ECO starts from.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +331,7 @@ the flow runs on the frozen design that the ECO starts from.
      - ``pkda``
      - ``make flow_check`` on the placed design
 
-The base's function group runs too, because CI stays within its aim of 20
+The base's function group ran too, because CI stayed within its aim of 20
 minutes with both: ``.ci/run`` on a fresh clone of the release took 9 min
 50 s on an idle machine, of which the two mutant checks took 283 and 251 s.
 Without the base's group it had taken 7 min 13 s while a sign-off run shared

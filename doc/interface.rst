@@ -304,6 +304,10 @@ The Harmonic analyzer chapter (Steering) gives the step rule that
 ``STEP_LIMIT`` sets. ``FLAGS`` bit 5 is set by an applied update whose step
 was limited, and ``CLEAR_COUNTS`` clears it with the saturation flag.
 
+``DELAY_NOW`` moves toward ``DELAY_SET`` by one sixteenth of a sample at every
+``clk_smp`` edge, so a slew over the whole range, from 0 to 0xFEF or back,
+takes 4,079 edges either way (Real-time path, Slew).
+
 Register port
 -------------
 

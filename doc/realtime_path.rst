@@ -3,10 +3,15 @@ Real-time path
 
 The real-time path takes the pickup stream from the ADC pins, delays it by
 the programmed delay D and drives the kicker DAC. D is given in sixteenths of
-a sample. Its whole samples come from a delay memory (a two-port 256x16
-macro), and its fraction from an 8-tap, 16-phase polyphase interpolator. The
-path also carries the sample-in-turn counter, which the snapshot unit uses to
-start its captures. Everything runs on clk_smp.
+a sample. Its whole samples come from a delay memory, and its fraction from an
+8-tap, 16-phase polyphase interpolator. The path also carries the
+sample-in-turn counter, which the snapshot unit uses to start its captures.
+Everything runs on clk_smp.
+
+The delay memory is a two-port 256x32 whose words hold pairs of samples. The
+requirements name a two-port 256x16 for this memory. Release 3.0 departs from
+it on purpose, so that a falling coarse step of the delay is exact, and
+releases up to 2.1 keep the 256x16 (Releases up to 2.1).
 
 The unit is ``pkda_realtime``. It contains ``pkda_input`` (input registers and
 turn counter), ``pkda_delay_line`` (slew, memory addressing and the memory
@@ -52,11 +57,11 @@ Ports
    * - ``delay_now``
      - out
      - 12
-     - delay in force at the read address
+     - delay in force, which selects the window's samples and phase
    * - ``slew_done``
      - out
      - 1
-     - the delay equals the clamped target and no step is in progress
+     - the delay equals the clamped target
    * - ``pu_sample``, ``km_sample``
      - out
      - 14 each
@@ -74,24 +79,150 @@ Ports
      - 1
      - clears ``marker_errors`` while high
 
+Output
+------
+
+Number the clk_smp edges so that edge 1 is the first one after ``rst_n``
+rises, and let x[n] be the sample on ``adc_pu_data`` captured at edge n, so
+that ``pu_sample`` holds x[n] after edge n. The input register's reset value,
+0, counts as x[0]. Let D = 16c + f be the value of ``delay_now`` after edge
+e - 10. From edge 17 on (Start after reset), the value on ``dac_data`` after
+every edge e is
+
+    dac_data(e) = sat((sum over k = 0..7 of h_f[k] x[e - 10 - c - k] + 2048) >> 12)
+
+where h_f is coefficient set f of the table below and sat() limits the result
+to -32768..32767. The formula holds at every edge, through rising and falling
+coarse steps alike. Tap 0 holds the newest sample and tap 3 the centre. Set 0
+has only tap 3, so at f = 0 the output is exactly 4 x[e - 13 - c].
+
+Delay format
+------------
+
+D[11:4] is the coarse delay c in whole samples and D[3:0] is the phase f. A
+target above 0xFEF is clamped to 0xFEF when it is registered, which limits c
+to 254. The delay memory would allow a longer delay, since at c = 254 port B
+reads 127 words behind the word that port A writes at the same edge. The
+clamp stays because the register interface does not change (Interface,
+Register map).
+
+Delay memory
+------------
+
+The delay memory ``u_delay_mem`` is a ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+behind the wrapper ``pkda_ram_2p_256x32``. Word k, modulo 256, holds the pair
+x[2k] and x[2k + 1], so the memory keeps the last 512 samples, about twice
+what the longest delay reads. Port A writes and port B reads. The Floorplan
+chapter gives the assignment of the two samples to the macro's data bits,
+which follows from its pin positions.
+
+Port A writes word k at edge 2k + 2, the edge after the odd sample x[2k + 1]
+is registered. Four registers beside the macro hold samples on their way into
+and out of the memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - RTL name
+     - Loads
+     - Holds
+   * - staging register
+     - ``stage_even``
+     - at edge 2k + 1
+     - x[2k], for the write of word k
+   * - second staging register
+     - ``stage_held``
+     - at edge 2k + 3, from the staging register
+     - x[2k], for tap 0 at c = 0
+   * - read register
+     - ``word_even``, ``word_odd``
+     - at every edge, from the macro's outputs
+     - both samples of the word last read (28 bits)
+   * - carry register
+     - ``carry``
+     - at the edge after each read of port B
+     - the odd half of the word that the read replaces
+
+The read data goes into the read register with no logic in between, because
+the macro's access time at the slow corner reaches 5.57 ns in the upper
+entries of its Liberty table. The register therefore has no load enable. It
+loads at every edge, and the macro holds its outputs from one read to the
+next. The carry and second staging registers sit at the read register's
+stage, and taps 0 and 1 are selected from these three registers (Coarse
+steps). The selects come from registers, since they are known one edge
+before the window.
+
+The second staging register serves c = 0 only. There the window needs x[2k]
+after edge 2k + 3, one edge before a read of word k could bring it (written at
+edge 2k + 2, read at 2k + 3, in the read register at 2k + 4). At c = 1 and
+above, every sample comes from a read at least one edge after its word's
+write.
+
+Port A is enabled only at its write edges, one edge in two, and port B reads
+only on demand, in steady state also one edge in two (Read schedule). From the
+kit's typical Liberty, 26.0 pJ a read and 33.4 pJ a write, the macro then
+draws about 3.4 mW, against 6.85 mW if both ports ran at every edge. Both
+figures are estimates.
+
+Read schedule
+-------------
+
+Let w be the edge that forms a window, and let m = w - 3 - c be its newest
+sample, with c the coarse delay after edge w - 3. Port B reads word m >> 1 at
+edge w - 1, and the word enters the read register at edge w. No read is made
+when that word is the last one read, as the read address register holds it,
+so that a read still on its way counts. No read is made either when c = 0 and
+m is even, because tap 0 then comes from the second staging register.
+
+Port B therefore reads at most one word an edge. At a constant delay it reads
+at every second edge, and around a coarse step the spacing of two reads
+changes by one edge. A port's enables are low at every edge at which it makes
+no access: ``A_MEN`` and ``A_WEN`` follow the write, and ``B_MEN`` and
+``B_REN`` the read. ``A_REN`` and ``B_WEN`` are tied low. While ``rst_n`` is
+low neither port is enabled (Start after reset).
+
+Same-word rule
+--------------
+
+The macro has no conflict handling, so the two ports must never address one
+word at one edge. Every word is read at least one edge after its write. At
+c of 1 or more, word k is read no earlier than edge 2k + c + 2. At c = 0 it is
+read for its odd sample at edge 2k + 3, one edge after its write, and never at
+its write edge 2k + 2, because the even sample then comes from the second
+staging register. At c = 254 port B reads word k at the edge at which port
+A writes word k + 127.
+
+The wrapper holds an assertion, ``a_one_word``, that fails at any edge at
+which port A writes and port B reads the same word, with both ports enabled.
+Every simulation of the RTL checks it at every edge.
+
 Pipeline
 --------
 
 The table gives the clk_smp edge at which each stage is loaded, counted from
-the edge that captures a sample into the input register, at D = 0.
+the edge that captures a sample into the input register, at D = 0. The two
+samples of a pair take different routes to tap 0, so the stages of the delay
+memory have a row for each.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Edge at D = 0
-   * - input register (``pu_sample``)
+   * - input register (``pu_sample``), even and odd sample
      - 0
-   * - delay memory write, port A
+   * - staging register, even sample
      - 1
-   * - delay memory read, port B
+   * - delay memory write, port A, odd sample
+     - 1
+   * - delay memory write, port A, even sample
      - 2
-   * - read data register, tap 0
+   * - delay memory read, port B, odd sample
+     - 2
+   * - second staging register, even sample, tap 0
+     - 3
+   * - read register, odd sample, tap 0
      - 3
    * - centre tap, tap 3
      - 6
@@ -112,107 +243,97 @@ the edge that captures a sample into the input register, at D = 0.
 
 At D = 0 a sample captured at edge n appears on ``dac_data`` after edge
 n + 13, so the DAC pins change 13 cycles after the capture edge against the
-specification's limit of 16. Each further sixteenth of delay adds 1/16 sample.
-The memory's read data goes into the tap 0 register with no logic in between,
-because the macro's access time at the slow corner uses most of the period.
-
-Delay format and memory addressing
-----------------------------------
-
-D[11:4] is the coarse delay c in whole samples and D[3:0] is the phase f.
-The write address advances by one every cycle. The read address is the write
-address less one less the coarse delay, so at c = 0 the memory returns the
-sample written one edge earlier. The macro has no conflict handling, so a read
-must never meet the write address. This limits c to 254 and D to 0xFEF. A
-target above 0xFEF is clamped to 0xFEF when it is registered.
-
-Output in normal operation
---------------------------
-
-Let x[n] be the sample on ``adc_pu_data`` at edge n, and let D = 16c + f be
-the value of ``delay_now`` after edge e - 10. Outside a falling step, the value
-on ``dac_data`` after edge e is
-
-    dac_data(e) = sat((sum over k = 0..7 of h_f[k] x[e - 10 - c - k] + 2048) >> 12)
-
-where h_f is coefficient set f of the table below and sat() limits the result
-to -32768..32767. Tap 0 holds the newest sample and tap 3 the centre. Set 0
-has only tap 3, so at f = 0 the output is exactly 4 x[e - 13 - c].
+specification's limit of 16. Each further sixteenth of delay adds 1/16
+sample. At D = 0 the odd sample reaches tap 0 through the memory, read one
+edge after its word's write, and the even sample through the two staging
+registers.
 
 Slew
 ----
 
 The delay line moves ``delay_now`` toward the clamped target by one sixteenth
-at every edge, so a coarse change is always one sample and comes with a wrap
-of the phase. A change of ``delay_target`` is registered at the next edge, and
-``delay_now`` moves and ``slew_done`` falls one edge later. ``slew_done``
-rises with the edge that makes ``delay_now`` equal to the clamped target,
-unless a falling step is still in progress. Because every change reaches
-``slew_done`` within two clk_smp edges, a clk_q reader sees the new state at
-its next edge.
+at every edge, in both directions, so a coarse change is always one sample and
+comes with a wrap of the phase. A slew over the whole range, from 0 to 0xFEF
+or back, takes 4,079 edges either way. A change of ``delay_target`` is
+registered at the next edge, and ``delay_now`` moves and ``slew_done`` falls
+one edge later. ``slew_done`` rises with the edge that makes ``delay_now``
+equal to the clamped target. Because every change reaches ``slew_done``
+within two clk_smp edges, a clk_q reader sees the new state at its next edge.
 
-A slew over the whole range takes 4,079 edges upward and 5,857 edges
-downward, since each of the 254 falling coarse steps adds seven edges.
+Coarse steps
+------------
 
-Rising coarse step
-------------------
+Within one coarse delay the newest sample advances by one at every edge, and
+the tap line shifts by one sample. At a coarse step the tap line loads no
+sample or two instead, so that every window stays a run of eight consecutive
+samples, the formula of the Output section holds unchanged through the step,
+and both kinds of step are exact.
 
-When D goes from 16c + 15 to 16(c + 1), the read address stays where it was,
-so the memory returns the previous sample again. Taps 1 to 7 hold for that
-edge instead of shifting the repeat in, and tap 0 reloads the same sample.
-The window therefore stays a run of consecutive samples, and the formula
-above holds unchanged through the step. A rising step is exact.
+- Rising step, D from 16c + 15 to 16(c + 1). The newest sample stays the
+  same. Taps 1 to 7 hold for that edge and tap 0 reloads the same sample.
+- Falling step, D from 16c to 16c - 1. The newest sample advances by two.
+  Tap 0 takes the new newest sample x[m] and tap 1 the sample x[m - 1] behind
+  it, both from the delay line, and taps 2 to 7 shift by two.
 
-Falling coarse step
--------------------
+The tap line's registers always load from the window as it was formed, taps
+0 and 1 included. A rising step that follows a falling step at the next edge
+therefore holds the x[m - 1] that the delay line gave to tap 1, and the shift
+after a falling step moves it on to tap 2.
 
-A falling slew needs 17 input samples for 16 outputs, and port B reads only
-one sample per edge, so each falling coarse step skips one sample. The step
-is taken only at phase 0, where the output uses the centre tap alone. When
-``delay_now`` is 16c with c of at least 1 and the target is lower, the read
-address advances by two at the next edge and ``delay_now`` stays at 16c for
-seven more edges while the skipped sample travels through the window. The
-eighth edge sets ``delay_now`` to 16c - 1, and the slew goes on. A step that
-has begun always completes in this way, even if the target changes meanwhile.
+In the rules below, c is the coarse delay after the step. Tap 0 comes from
+the second staging register at c = 0 when m is even, and otherwise from the
+even or odd half of the read register. At a falling step tap 1 comes from
+the even half of the read register when m is odd, because both samples share
+a word. When m is even and c is 1 or more, the read of word m >> 1 replaces
+the word that held x[m - 1], and tap 1 comes from the carry register. When m
+is even and c = 0, no read is made, and tap 1 comes from the odd half of the
+read register, which still holds the previous word.
 
-Let a be the last edge after which ``delay_now`` is 16c with no step in
-progress, and let m = e - 13 - c be the sample that a delay of 16c puts on the
-output at edge e. The missing sample is s = a + 1 - c, the one that the first
-read of the step skips. The outputs around the step are formed as follows.
+Falling steps at each alignment
+-------------------------------
+
+The table follows a falling step through the delay line at both alignments
+of the pair, to a coarse delay of 0 and of 1. ``delay_now`` takes its new
+value at edge t, and the first window with two new samples is formed at edge
+t + 3. Its output leaves on ``dac_data`` after edge t + 10. Word 49 holds
+x[98] and x[99] and is written at edge 100, and word 50 holds x[100] and
+x[101] and is written at edge 102.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 10 24 24 24
 
-   * - Output edge e
-     - ``delay_now`` after e - 10
-     - Set
-     - Output
-   * - a + 10
-     - 16c
-     - 0
-     - 4 x[m], tap 3
-   * - a + 11 to a + 13
-     - 16c, step in progress
-     - 0
-     - 4 x[m], tap 3 (the gap lies between newer taps)
-   * - a + 14
-     - 16c, step in progress
-     - 17
-     - estimate of x[m] = x[s] from x[s + 4] .. x[s + 1] in taps 0 to 3
-       and x[s - 1] .. x[s - 4] in taps 4 to 7
-   * - a + 15 to a + 17
-     - 16c, step in progress
-     - 16
-     - 4 x[m], tap 4 (the gap lies between older taps)
-   * - a + 18 on
-     - 16c - 1 and lower
-     - f
-     - normal formula with coarse delay c - 1
+   * - ``delay_now`` at edge t
+     - m
+     - Read of port B at edge t + 2
+     - Tap 0
+     - Tap 1
+   * - 0x010 to 0x00F at edge 100
+     - 100, even
+     - none
+     - x[100], second staging register
+     - x[99], odd half of the read register, which holds word 49 from edge
+       102
+   * - 0x010 to 0x00F at edge 101
+     - 101, odd
+     - word 50 at edge 103, one edge after its write
+     - x[101], odd half of the read register
+     - x[100], even half of the read register
+   * - 0x020 to 0x01F at edge 101
+     - 100, even
+     - word 50 at edge 103, one edge after its write
+     - x[100], even half of the read register
+     - x[99], carry register
+   * - 0x020 to 0x01F at edge 100
+     - 99, odd
+     - word 49 at edge 102
+     - x[99], odd half of the read register
+     - x[98], even half of the read register
 
-Six of the seven outputs during the step are exact. The output at a + 14 is
-the only one that differs from an ideal delay, by the error bound given
-below. The delay seen at the DAC never jumps. It stays at 16c for eight
-outputs and then moves on by one sixteenth per output.
+At a coarse delay of 2 or more the sources are those of a coarse delay of 1,
+and the read comes later after the write. In the third row, for example, the
+output after edge 111 is the first formed with D = 0x01F, from set 15 over
+x[100] down to x[93].
 
 Coefficient table
 -----------------
@@ -226,11 +347,7 @@ where sinc(t) = sin(pi t)/(pi t) and w(t) = I0(5 sqrt(1 - (t/4)^2)) / I0(5).
 Each set is divided by its sum, rounded to the nearest integer, and its
 largest coefficient (both centre taps in a symmetric set) takes up the
 residue, so that every set sums to exactly 16384 and passes DC with unit
-gain. Set 0 is the pure centre tap and set 16 the pure tap 4.
-
-Set 17 is the estimate of the skipped sample. It is symmetric, sums to 16384,
-and is designed to give the smallest largest error for sine inputs from DC to
-a quarter of the sample rate (harmonic 64).
+gain. Set 0 is the pure centre tap.
 
 .. list-table::
    :header-rows: 1
@@ -388,24 +505,6 @@ a quarter of the sample rate (harmonic 64).
      - -816
      - 262
      - -71
-   * - 16
-     - 0
-     - 0
-     - 0
-     - 0
-     - 16384
-     - 0
-     - 0
-     - 0
-   * - 17
-     - -966
-     - 4019
-     - -9088
-     - 14227
-     - 14227
-     - -9088
-     - 4019
-     - -966
 
 ``rtl/pkda_coef_table.sv`` is generated from the model with
 ``python3 model/realtime.py --rom rtl/pkda_coef_table.sv``, and
@@ -419,7 +518,7 @@ byte, and the first multiplier stage forms the two 14x8 partial products. The
 second stage joins them into a 28-bit product. The adder tree forms four
 29-bit pair sums (taps 0 and 1, 2 and 3, 4 and 5, 6 and 7) and then their
 30-bit total. No stage can overflow with this table, because the largest sum
-of coefficient magnitudes (set 17, 56,600) times 8192 stays below 2^29.
+of coefficient magnitudes (set 8, 27,128) times 8192 stays below 2^29.
 
 The round stage adds 2048 and shifts right by 12 bits, which rounds to the
 nearest value with ties toward plus infinity. The gain is 4 at every phase,
@@ -432,13 +531,19 @@ scale.
 Start after reset
 -----------------
 
-The memory holds no defined data after reset, so the first two words that
-the read data register takes after ``rst_n`` rises are undefined. ``dac_data`` is
-therefore held at 0 for the first 16 edges after ``rst_n`` rises and follows
-the formula from the 17th edge on. The pins show the zero code of the format
-in force (Output format). After reset ``delay_now`` is 0, the target
-register is 0 and ``slew_done`` is 1. Since the slew starts from 0, no later
-read reaches an address that has not been written since reset.
+``dac_data`` is held at 0 for the first 16 edges after ``rst_n`` rises, edges
+1 to 16, and follows the formula of the Output section from edge 17 on. The
+pins show the zero code of the format in force (Output format). After reset
+``delay_now`` is 0, the target register is 0 and ``slew_done`` is 1.
+
+The memory holds no defined data after reset, and the macro's outputs are
+undefined until its first read. The delay line's sample count starts at
+x[0], the input register's reset value, which is an even sample, so no write
+is enabled while ``rst_n`` is low. Word 0, x[0] and x[1], is written at edge 2 with x[0] from
+the staging register. The window formed at edge 4 needs x[1], so port B reads
+word 0 at edge 3. The read address register resets to a word other than 0,
+because a read of the word that it holds is taken as already made. Since the
+slew starts from 0, every read fetches a word written since reset.
 
 Output format
 -------------
@@ -473,73 +578,8 @@ path to the pin has another. The 4.3 ns output delay counts from the mean
 ``clk_smp`` arrival, which leaves 8.68 - 0.261 - 4.3 = 4.119 ns after that
 arrival, and about 3.85 ns after the 5% derate on both clock paths, for the
 copy's clock-to-output, about 650 um of wire through two repeaters and the
-gate. In the release 2.1 run that path keeps +1.977 ns at the slow corner,
-in the ECO stage's own timing on its extraction.
-
-Error bound of the falling step
--------------------------------
-
-The bound compares the estimated output with an ideal delay, a full-scale
-sine of the same frequency delayed by exactly D/16 + 13 samples and scaled
-by 4, with no quantization. The response error is the largest of
-abs(G(w) - 1) over the band, where G is the response of set 17 with its
-quantized coefficients. The bound adds the input's rounding through set 17
-and the output's rounding to the response error times full scale. The model
-also runs the bit-exact path with full-scale sines at eight frequencies and
-three phases per band through 22 falling steps, and fails if any estimated
-output exceeds the bound. Figures are in LSB of the 16-bit output (full scale
-32768), and the last column shows the ordinary interpolation error at the
-same frequencies for comparison.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Band up to
-     - Harmonic
-     - Set 17 response error
-     - Bound (LSB)
-     - Measured (LSB)
-     - Phases 1 to 15, response error
-   * - fs/16
-     - 16
-     - 0.78%
-     - 263
-     - 221
-     - 0.20%
-   * - fs/8
-     - 32
-     - 0.85%
-     - 287
-     - 273
-     - 0.22%
-   * - 3fs/16
-     - 48
-     - 0.87%
-     - 293
-     - 287
-     - 0.22%
-   * - fs/4
-     - 64
-     - 0.87%
-     - 293
-     - 273
-     - 0.39%
-   * - 5fs/16
-     - 80
-     - 42.7%
-     - 13994
-     - 13930
-     - 1.34%
-
-For input limited to harmonic 64, one output per falling coarse step differs
-from the ideal delay by at most 293 LSB (0.89% of full scale) for a
-full-scale sine. For a signal made of several sines, the error is at most the
-sum of each sine's amplitude times its response error. Above harmonic 64 the
-estimate degrades quickly, since eight neighbours cannot fix a missing sample
-of a signal near half the Nyquist frequency and beyond. Rising steps and all
-other outputs carry no error beyond that of the interpolator itself. This is
-a limit of the 256x16 delay memory, which reads one sample per edge.
-``python3 model/realtime.py --bound`` recomputes this table.
+gate. In release 2.1, which added the gate as a metal-only ECO, that path
+kept +1.977 ns at the slow corner.
 
 Sample-in-turn counter and marker errors
 ----------------------------------------
@@ -582,8 +622,8 @@ that ``$readmemh`` reads into a 16-bit array, ten words per edge.
      - D = 0, impulses that reach ``dac_data`` 13 edges after capture
    * - ``realtime_slew.txt``
      - 3000
-     - rising and falling coarse steps, a target change inside a falling
-       step, a falling step just after a rising one, D down to 0
+     - rising and falling coarse steps, three reversals of the target during
+       a slew, a falling step to a coarse delay of 0, D down to 0
    * - ``realtime_range.txt``
      - 4400
      - a target above 0xFEF, the longest delay, falling steps near the top
@@ -594,9 +634,21 @@ that ``$readmemh`` reads into a 16-bit array, ten words per edge.
      - 400
      - full-scale square waves that saturate at fractional phases
 
-The model checks its own windows as it runs. Every output must be formed from
-the samples that its delay names, with the skipped sample of a falling step as
-the only gap.
+The model checks its own windows as it runs. Every window must be a run of
+eight consecutive samples whose newest one is the sample that its delay names.
+The model also forms every ``dac_data`` word again from the formula of the
+Output section, over its own plain history of ``adc_pu_data`` and
+``delay_now``, and stops at the first difference. It holds one sample per
+memory address, so it gives the function at the ports and not the pair
+organization of the delay memory.
+
+``python3 model/realtime.py --compare-release EARLIER LATER`` compares a case
+file with the same case of an earlier release. It fails when the inputs
+differ, when a line differs before the first falling coarse step of LATER, or
+when a ``dac_data`` word of LATER differs from the formula. The cases without
+a falling coarse step (``realtime_latency``, ``realtime_marker``,
+``realtime_saturate`` and ``realtime_top_rise``) are the same files as in
+release 2.1.
 
 Checking at the top level
 -------------------------
@@ -630,9 +682,9 @@ cases.
      - a rising slew from 0 across five coarse steps to phase 10
    * - ``realtime_top_fall.txt``
      - 0x060, then 0x015
-     - 4723
+     - 3987
      - a rising slew to 0x060, then a falling slew through five falling
-       coarse steps, each with its estimated output
+       coarse steps
 
 The files hold 16-bit hex words for ``$readmemh``, laid out as follows, with
 P the period, W the number of writes and L the block length of a write. The
@@ -686,14 +738,32 @@ Any other difference from the expected stream is a fault, and so is a
 departure before the write or none within 256 edges. The model makes the
 first word of every block differ from the steady stream, so the departure
 is found at exactly the edge where the model puts it. It comes 11 edges
-after the edge that loads the new target into the delay line when the slew
-starts by a phase step, and 14 edges when it starts with a falling coarse
-step, whose estimated sample is then the first output to change. A fixed
-latency between ``DELAY_SET`` and ``delay_target`` cannot be seen at the top,
-and the unit's own cases check the timing at ``delay_target``.
+after the edge that loads the new target into the delay line, whether the
+slew starts with a phase step or a coarse step. A fixed latency between
+``DELAY_SET`` and ``delay_target`` cannot be seen at the top, and the unit's
+own cases check the timing at ``delay_target``.
 
-After writing each case, the model runs the path again with random reset
-and write latencies, follows the steps above on the output, and stops if
-they fail. It also checks that they fail on four wrong streams: a wrong
-word in a block, a wrong word in a steady stream, a wrong target, and a
-write that never arrives.
+After writing each case, the model reads it back and checks every steady and
+block word against the formula of the Output section, with ``delay_now``
+moving one sixteenth per edge from the departure. It then runs the path again
+with random reset and write latencies, follows the steps above on the output,
+and stops if they fail. It also checks that they fail on four wrong streams:
+a wrong word in a block, a wrong word in a steady stream, a wrong target, and
+a write that never arrives.
+
+Releases up to 2.1
+------------------
+
+Releases up to 2.1 use the two-port 256x16 that the requirements name, with
+one sample per word, written and read at every edge. A falling slew needs 17
+samples for 16 outputs and that memory reads one sample an edge, so each
+falling coarse step skipped one sample. The step was taken at phase 0, and
+``delay_now`` then stayed at 16c for seven more edges while the gap passed
+through the window. During that pause the outputs used set 0 while the gap
+lay among the newer taps, set 16 (the pure tap 4) while it lay among the
+older ones, and for one output set 17, an estimate of the skipped sample from
+its eight neighbours, so that one output of each falling step came from the
+estimate. A slew over the whole range took 4,079 edges upward and 5,857
+downward. For a full-scale sine the estimated output lay within 0.89% of
+full scale (293 LSB) up to harmonic 64 of the revolution frequency and was
+42.7% of full scale off at harmonic 80.

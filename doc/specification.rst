@@ -105,7 +105,7 @@ Memories
      - Port A
      - Port B
    * - delay memory
-     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
      - write, clk_smp
      - read, clk_smp
    * - pickup snapshot
@@ -128,6 +128,13 @@ Memories
 The macros have no conflict handling, so the design never reads and writes one
 address of a macro in the same cycle. Their test inputs are tied inactive, and
 A_DLY and B_DLY are tied high, as the datasheets require.
+
+The requirements name a two-port 256x16 for the delay memory. Release 3.0
+departs from it on purpose and takes a two-port 256x32 whose words hold pairs
+of samples, so that a falling coarse step of the delay is exact and every
+output follows the formula of the Real-time path chapter. Releases up to 2.1
+keep the 256x16, and in them one output of each falling coarse step comes
+from an estimate of a skipped sample (Real-time path, Releases up to 2.1).
 
 Clocks and modes
 ----------------
@@ -209,22 +216,48 @@ snaps to 272 rows.
    * - utilization at placement, measured in the release 1.1 run
      - 51.5%
 
+This outline serves releases 1.0 to 2.1. The 256x32 delay memory of release
+3.0 adds 38,700 um2 of macro area, which would put this outline at 53.4%
+utilization without the spare cells and 54.3% with them. Release 3.0
+therefore takes a new outline by the same rule from its own netlist (488,440
+um2 of cells and 524,675 um2 of macros), frozen with its RTL. The Floorplan
+chapter derives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline of release 3.0
+     - Value
+   * - die width
+     - 1693.44 um
+   * - die height
+     - 1058.40 um, 276 rows
+   * - die area
+     - 1,792,337 um2
+   * - keep-out
+     - 338.88 x 264.60 um at the south-west corner
+   * - utilization at placement, first placement of release 3.0
+     - 51.82% without the spare cells, 52.76% with them
+
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the run record that makes it says which.
 
 Releases
 --------
 
-Each release stays buildable from its own commit. Release 2.0 is built from
-the RTL, and its function is exactly that of release 1.2. Release 1.2 made its
-change as a patch and an ECO on the routed layout of release 1.1, and the
-Functional ECO of release 1.2 chapter keeps the record of it. Release 2.1
-changes the DAC code as a metal-only ECO on the routed layout of release 2.0,
-and releases up to 2.0 drive ``dac_data`` in two's complement and have no
-``CONTROL`` bit 3 (Interface, DAC output format). Releases 1.0 and
-1.1 have no step limit. They read 0 at address 0x0D and in ``FLAGS`` bit 5,
-take the whole shifted error as the step, and keep the previous frame's
-``ERROR`` when ``CLEAR_COUNTS`` comes in the cycle of an update.
+Each release stays buildable from its own commit. Release 3.0 is a derivative
+of release 2.1 built from the RTL, which carries release 2.1's DAC code, and
+it changes only the delay memory and the delay line. Release 2.1 changed the
+DAC code as a metal-only ECO on the routed layout of release 2.0 and is built
+from its commit 6f99f1d. Releases up to 2.0 drive ``dac_data`` in two's
+complement and have no ``CONTROL`` bit 3 (Interface, DAC output format).
+Release 2.0 is built from the RTL, and its function is exactly that of release
+1.2. Release 1.2 made its change as a patch and an ECO on the routed layout of
+release 1.1, and the Functional ECO of release 1.2 chapter keeps the record of
+it. Releases 1.0 and 1.1 have no step limit. They read 0 at address 0x0D and
+in ``FLAGS`` bit 5, take the whole shifted error as the step, and keep the
+previous frame's ``ERROR`` when ``CLEAR_COUNTS`` comes in the cycle of an
+update.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +288,12 @@ take the whole shifted error as the step, and keep the previous frame's
      - metal-only ECO on the routed layout of release 2.0 from its spare
        cells, Metal1 to Metal4 and Via1 to Via3 changed, same cells, pins and
        abstract
+   * - 3.0
+     - a two-port 256x32 delay memory of sample pairs. Falling coarse steps
+       are exact, the delay slews one sixteenth an edge both ways, and
+       coefficient sets 16 and 17 are gone.
+     - built from the RTL on a new outline, with release 2.1's DAC code in
+       the RTL
 
 Latency
 -------
@@ -263,17 +302,6 @@ At zero programmed delay the DAC pins change 13 clk_smp cycles after the
 capture edge of the ADC input register, against the limit of 16 cycles that
 the beam transit less cabling leaves (139 ns). The Real-time path chapter
 gives the stage of each cycle.
-
-Limits of the design
---------------------
-
-A falling coarse step of the delay needs 17 input samples for 16 outputs, and
-the 256x16 delay memory reads one sample a cycle, so one sample is never read.
-The output formed around that sample uses an estimate of it. For a full-scale
-sine up to harmonic 64 of the revolution frequency the estimated output lies
-within 293 LSB of the 16-bit output (0.89% of full scale). Above harmonic 64 the
-error grows quickly (42.7% of full scale at harmonic 80). Rising steps are
-exact. The Real-time path chapter derives the bound from the model.
 
 Sign-off names
 --------------

@@ -103,11 +103,11 @@ Design review chapter.
        steps.
      - Latency and gain of the impulse, the top-level cases word by word,
        every ``dac_data`` value against the model while the delay slews,
-       rising and falling coarse steps, a target that lands inside a falling
-       step, ``DELAY_NOW`` at the end.
-     - Real-time path: Pipeline, Slew, Rising coarse step, Falling coarse
-       step, Start after reset, Checking at the top level. Specification:
-       Latency. Review row R1.
+       rising and falling coarse steps, reversals of the target during a
+       slew, ``DELAY_NOW`` at the end.
+     - Real-time path: Output, Pipeline, Slew, Coarse steps, Start after
+       reset, Checking at the top level. Specification: Latency. Review row
+       R1.
    * - ``+test=far``
      - The loop with ``LOOP_GAIN`` 0 from D = 0 to a needed delay of 200
        samples and from 230 to 20 samples, then with ``LOOP_GAIN`` 1 from 100
@@ -252,90 +252,49 @@ timed out or ended without a verdict. ``make signoff`` runs all of them after
 the sign-off command. ``make check_fail`` runs each bad case and passes only
 when every check fails on its input by its own verdict, not by an error.
 
-From release 2.1 the checks judge the released design, which is the
-metal-only ECO on the routed layout of release 2.0. The column Judges of the
-table gives the design that each check reads. Utilization, the floorplan
-check and the 150 um spare distance are defined at placement, and the ECO
-places nothing. These three therefore stay on release 2.0's placed design
-with release 2.0's spare list, and sign-off's ``[frozen]`` checks of
-``placement`` and ``base_layers`` show that the ECO moved no cell.
-
-The ECO stage takes the spares that it uses off the spare list and writes
-them to the used-spare table, ``build/pkda/dac_format/used_spares.tsv``, with
-their type, cluster, place and role. On the ECO's layout the clock reports,
-the power table, ``spare_distance_eco`` and the equivalence job read that
-table and the remaining spare list. They hold each used spare as logic and
-each remaining spare to the spare rules. Each of them fails when a used spare
-is still on the spare list, and when a spare instance is on neither list, as
-a used flop that is missing from the table is.
-
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 14 15 23
+   :widths: 14 40 18 28
 
    * - Check
      - What it checks
-     - Judges
      - Target
      - Bad case in ``make check_fail``
    * - Clock report
      - Insertion delay of every clock and skew within each domain and between
        launch and capture clocks on crossing paths, against the rules of the
        Clocks and resets chapter (Insertion delay), on sign-off's parasitics
-       where its last run judged the same layout and on the ECO stage's
-       otherwise. The clock pins of the remaining spare flops are left out,
-       and a remaining spare with a clock, a loaded output or a driven input
-       fails. The used spares are judged as logic.
-     - release 2.1 layout
+       where its last run judged the same layout. The clock pins of the
+       listed spare flops are left out, and a listed spare with a clock, a
+       loaded output or a driven input fails.
      - ``clock_report_slow``, ``clock_report_fast``
      - ``bad_clock_report``: a small tree with six delay cells on the
        ``clk_q`` branch and two on one ``clk_smp`` leaf.
-       ``bad_clock_report_spare``: a spare flop on a clock leaf.
-       ``bad_clock_report_used_listed``: that flop in the used-spare table
-       and still on the spare list. ``bad_clock_report_used_missing``: that
-       flop on neither list
+       ``bad_clock_report_spare``: a spare flop on a clock leaf
    * - Views check
      - The hand-off views read back as the chip top reads them (Integration,
        Hand-off views).
-     - release 2.1 views
      - ``views_check``
      - ``bad_views_pin``: ``adc_turn`` moved 10 um in the abstract.
        ``bad_views_corner``: the fast model handed off as the slow one.
        ``bad_views_metal3_gap``: a 10 um gap in the Metal3 cover.
        ``bad_views_keepout``: a Metal2 obstruction in the keep-out
-   * - Abstract
-     - The abstract equal to release 2.0's, line by line, except its comment
-       lines, which name the layout that it was read from.
-     - release 2.1 views against release 2.0's
-     - ``abstract_equal``
-     - ``bad_abstract_equal``: release 2.0's abstract against one with
-       ``adc_turn`` moved 10 um
    * - Utilization
      - Standard-cell utilization at placement against the target of the
        Floorplan chapter, 52% within 1.5 points, with and without the spares.
-     - release 2.0 placed design
      - ``utilization``
      - ``bad_utilization``: 24 scan flops on an outline of 160 x 100 um
    * - Layout rules
      - On the final GDS, an empty keep-out below TopMetal1 (device layers
        included), every pin on its edge, nothing on TopMetal2, and the kit's TM2.bR spacing.
-     - release 2.1 GDS
      - ``layout_rules``
      - ``bad_layout_rules``: ``dac_data[0]`` on the west edge, Metal3 and
        Metal5 in the keep-out, TopMetal2 in the block, two wide TopMetal2
        lines 3 um apart
-   * - Masks
-     - The GDS of releases 2.0 and 2.1 compared layer by layer. Only Metal1
-       to Metal4 and Via1 to Via3 may differ, and the layers that differ are
-       written to ``checks/mask_compare.tsv``.
-     - release 2.1 GDS against release 2.0's
-     - ``mask_compare``
-     - ``bad_mask_compare``: release 2.1's GDS with one Metal5 box added
    * - Scan shift
      - The eight chains traced through the final netlist and compared with
        the chain list, then a pattern shifted through every chain at 20 MHz
        from an unknown start in the simulator.
-     - release 2.1 netlist and chain list
      - ``scan_shift``
      - ``bad_scan_shift``: the second flop of chain 4 with its scan enable
        tied low. ``bad_scan_chains_missing``: no chain list
@@ -344,7 +303,6 @@ a used flop that is missing from the table is.
        ``scan_out``, ``cfg_ack`` and acknowledged ``cfg_rdata`` are never
        unknown after both resets, through reads of the registers and two
        writes.
-     - patched RTL, release 2.1 netlist
      - ``xcheck_rtl``, ``xcheck_netlist``
      - ``bad_xcheck``: a netlist whose acknowledge register has no reset
    * - Clock phase
@@ -352,7 +310,6 @@ a used flop that is missing from the table is.
        cycle. Both divided clocks are low in reset and rise together first,
        and every later rise falls on a ``clk_smp`` edge, two and four edges
        apart. The netlist also runs from two random starts.
-     - patched RTL, release 2.1 netlist
      - ``clock_phase_rtl``, ``clock_phase_netlist``
      - ``bad_clock_phase``: a divider whose ``clk_q`` rises where
        ``clk_half`` falls
@@ -362,13 +319,11 @@ a used flop that is missing from the table is.
        in both directions, crossed limits, one harmonic, an empty range and a
        saturating window. Release 1.2 adds ten cases of the step limit, 17
        in all (Release 1.2).
-     - patched RTL and model
      - ``analysis``
      - ``bad_analysis``: the lock case with two wrong values
    * - Floorplan check
      - The placed design against the floorplan and scan targets (Floorplan,
        Checks).
-     - release 2.0 placed design
      - ``flow_check``
      - ``bad_flow_check``: a small layout with a cell in the keep-out, a
        turned memory, pins on the wrong edges and no scan chains, among
@@ -377,61 +332,36 @@ a used flop that is missing from the table is.
    * - Spare distance
      - The largest Manhattan distance from a functional cell to a cluster
        holding each spare type, at most 150 um (Floorplan, Spare cells).
-     - release 2.0 placed design
      - ``spare_distance``
      - ``bad_spare_distance``: the placed design and the spare list without
        one cluster
-   * - Spare distance after the ECO
-     - The largest distance from a functional cell, the used spares
-       included, to a remaining spare of each type, reported without a
-       limit.
-     - release 2.1 layout
-     - ``spare_distance_eco``
-     - ``bad_spare_distance_used_listed``: the layout of
-       ``bad_clock_report_spare`` with its spare flop in the used-spare table
-       and still on the spare list. ``bad_spare_distance_used_missing``: that
-       flop on neither list
    * - Power table
      - Sign-off's power split by unit, by clock and behind each clock gate,
-       with every register reaching a clock root other than the remaining
-       spare flops. The used spares count as logic.
-     - release 2.1 layout, sign-off's last run
+       with every register reaching a clock root other than the listed spare
+       flops.
      - ``power_table``
      - ``bad_power_table``: a table cut short. ``bad_power_table_spare``: a
-       spare flop on ``clk_smp``. ``bad_power_table_used_listed``: that flop
-       in the used-spare table and still on the spare list.
-       ``bad_power_table_used_missing``: that flop on neither list
+       spare flop on ``clk_smp``
    * - Equivalence
-     - The final netlist proved equal to the RTL, with the remaining spare
-       flops held to the spare list (tools' README). The used flop keeps its
-       ``spare_`` name and is proved as a register of the RTL.
-     - release 2.1 netlist against the patched RTL
+     - The final netlist proved equal to the RTL, with the spare flops held
+       to the spare list (tools' README).
      - ``equivalence``
-     - ``bad_equivalence_spare``: release 2.0's final netlist with a spare
-       flop on ``clk_smp``. ``bad_equivalence_used_listed``: release 2.1's
-       netlist with its used flop back on the spare list.
-       ``bad_equivalence_used_missing``: the same netlist with that flop left
-       out of the used-spare table
-   * - ECO stage
-     - The stage compares its final DEF with release 2.0's
-       (``scripts/eco_dac_splice.py compare``) and fails where a net outside
-       its list of rerouted nets or a shape on Metal5 and above differs, or
-       where a used spare differs from the table. It joins a spare flop's
-       reset and scan enable only to nets that it traces to their tree's
-       root through an even number of inverters.
-     - release 2.1 layout against release 2.0's
-     - ``eco_layout``, inside the stage
-     - ``bad_eco_outside``: the net list without ``dac_twos``.
-       ``bad_eco_metal5``: release 2.1's DEF with one Metal5 wire moved.
-       ``bad_eco_used``: the used-spare table with its first spare 0.48 um
-       off in x. ``bad_eco_scan_polarity``: the stage given an inverted scan
-       enable net
+     - ``bad_equivalence_spare``: the final netlist with a spare flop on
+       ``clk_smp``
    * - Docs
      - Every document in ``doc/`` built to HTML, with every warning counted
        as an error.
-     - ``doc/``
      - ``docs``
      - ``bad_docs``: the documents with a reference to a missing section
+
+Release 2.1 judged its metal-only ECO with more checks, which its commit
+6f99f1d keeps with their bad cases: the ECO stage's comparison of its layout
+with release 2.0's, the abstract and the masks compared with release 2.0's
+(``abstract_equal``, ``mask_compare``), the spare distance after the ECO
+(``spare_distance_eco``), and a table of used spares that the clock reports,
+the power table and the equivalence job read. Release 3.0 builds every view
+from the RTL, so the checks below judge the one design that the sources
+build.
 
 In the Sign-off pass run (commit 9e4a980) every own check that ``make
 signoff`` ran passed. Its record lists the clock reports, utilization, layout
@@ -932,24 +862,23 @@ Release 2.1
 -----------
 
 Release 2.1 adds ``CONTROL`` bit 3 (``DAC_TWOS``) and drives ``dac_data`` in
-offset binary from reset (Interface, DAC output format). The change is a
-metal-only ECO on the routed layout of release 2.0. The RTL, testbench, model
-and test cases of release 2.0 stay as they are, and ``make`` applies
-``eco/dac_format.patch`` to a copy of them in ``build/pkda/dac_format/source``.
-The function group runs on the ECO's configuration, which names the copy's RTL
-and testbench::
-
-   signoff run signoff/pkda_dac_format.toml --only lock,design,bench,coverage,mutants --out build/function
+offset binary from reset (Interface, DAC output format). It made the change as
+a metal-only ECO on the routed layout of release 2.0, and it was verified on a
+patched copy of release 2.0's RTL, testbench, model and test cases, with its
+own sign-off configuration (``signoff/pkda_dac_format.toml``), ECO stage and
+mutant script. Its commit 6f99f1d keeps all of them. The sources now carry the
+patch, so the cases below are part of the block's testbench and run under
+``signoff/pkda.toml`` with the others.
 
 Bench cases
 ~~~~~~~~~~~
 
-The patched testbench is release 2.0's with new cases in three of the twelve
-runs, which stay as they are. Two existing checks change with the new code:
-the zero hold after reset reads 0x8000, and ``CONTROL``'s write mask is
-0x000F. The testbench keeps the format in force and compares each word with
-the models after taking it out, so the real-time vectors and their expected
-words are those of release 2.0.
+Release 2.1 added cases to three of the twelve runs, which stay as they are.
+Two existing checks changed with the new code: the zero hold after reset
+reads 0x8000, and ``CONTROL``'s write mask is 0x000F. The testbench keeps the
+format in force and compares each word with the models after taking it out,
+so in release 2.1 the real-time vectors and their expected words were those
+of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -995,17 +924,17 @@ figure ``dac_format_cycles``. A gate before the output register, a missing
 Figures
 ~~~~~~~
 
-The figures below come from the runs in the run record of the DAC format
-mutants. They were made on a copy of the checkout in which the patched
-``rtl/``, ``tb/``, ``model/`` and ``tests/`` stood in place of release 2.0's,
-with ``signoff/pkda.toml`` naming the patched files. In its final bench check
-all twelve runs passed in 32.2 s of CPU time, against 32.0 s for release 2.0's
-bench run one after the other on the same machine (the 27.8 s of the
-Release 2.0 section come from another run). The sign-off command
-recorded ``bench_dac_format_cycles`` at 1 and the four bench figures at the
-values above, and the writing ``clk_q`` edge fell 13.27 to 17.77 periods
-before ``cfg_ack`` in the ``regs`` run. Release 2.0's figures in the table
-are those of the Release 2.0 section.
+The figures below are those of release 2.1, from the runs in the run record of
+the DAC format mutants. They were made on a copy of the checkout in which the
+patched ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stood in place of release
+2.0's, with ``signoff/pkda.toml`` naming the patched files. In its final bench
+check all twelve runs passed in 32.2 s of CPU time, against 32.0 s for release
+2.0's bench run one after the other on the same machine (the 27.8 s of the
+Release 2.0 section come from another run). The sign-off command recorded
+``bench_dac_format_cycles`` at 1 and the four bench figures at the values
+above, and the writing ``clk_q`` edge fell 13.27 to 17.77 periods before
+``cfg_ack`` in the ``regs`` run. Release 2.0's figures in the table are those
+of the Release 2.0 section.
 
 .. list-table::
    :header-rows: 1
@@ -1045,8 +974,8 @@ the output register, the format held at offset binary in reset, and the
 late. Each ran on its own copy of the RTL through the twelve runs until
 one failed. The ``workload``, ``realtime``, ``regs`` and ``resets`` runs catch
 21 of them. The run record of the DAC format mutants lists all 23 with the
-run and the first failing line of each, and its script
-(``scripts/dac_format_mutants.sh``) runs them again on the patched copy.
+run and the first failing line of each. The script that runs them again on
+the patched copy is in commit 6f99f1d.
 
 A first draw on an earlier form of the patch left one survivor, the bit
 written from bit 3 of the limited delay value, which differs only for a write
@@ -1068,19 +997,53 @@ Two mutants change nothing that any input can show.
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
 
-The own checks simulate the ECO's final netlist,
-``build/pkda/dac_format/final.v``. ``xcheck_netlist`` runs it four-state from
-an unknown start and fails on an unknown output after both resets.
-``clock_phase_netlist`` checks the phase of the divided clocks over its
-twelve resets and from two random starts. ``scan_shift`` traces the eight
-chains against the chain list that the ECO stage writes and shifts a
-pattern through every chain. That list splices the bit's flop into chain 6
-and its ``clk_smp`` copy into chain 0, which then hold 523 flops each. The
-sign-off command also runs the bench on the ECO's synthesized and final
-netlists. In the release 2.1 run (runs/release_2_1.rst) the four-state,
-clock phase and scan shift checks on the ECO's netlist passed, the scan
+In release 2.1 the four-state, clock phase and scan shift checks ran on the
+ECO's final netlist, with the bit's flop spliced into chain 6 and its
+``clk_smp`` copy into chain 0. In the release 2.1 run they passed, the scan
 shift through all eight chains with 0 wrong bits, and the sign-off command's
 gate-level runs of the bench passed (``gatesim``, 24 of 24 items).
+
+Release 3.0
+-----------
+
+Release 3.0 changes the delay memory and the delay line (Real-time path), and
+every other unit keeps the RTL of release 2.1. At the ports its function
+differs from release 2.1 only at falling coarse steps and in the time that a
+falling slew takes. The bench figures, coverage and mutants above are those
+of earlier releases. Mutant 14 of the Mutants section lies in the 256x16
+wrapper, which release 3.0 no longer has.
+
+Real-time vectors
+~~~~~~~~~~~~~~~~~
+
+The model writes the real-time cases again for release 3.0. The four cases
+without a falling coarse step (``realtime_latency``, ``realtime_marker``,
+``realtime_saturate`` and ``realtime_top_rise``) come out byte for byte as in
+release 2.1. ``realtime_slew``, ``realtime_range`` and ``realtime_top_fall``
+equal release 2.1's up to their first falling coarse step, and every
+``dac_data`` word of the seven cases agrees with the formula of the Real-time
+path chapter (Output). The run record of the real-time vectors of release 3.0
+gives the comparison and the bad inputs on which it failed.
+
+Same-word assertion
+~~~~~~~~~~~~~~~~~~~
+
+The wrapper of the delay memory holds the assertion ``a_one_word``, which
+fails at any clk_smp edge at which port A writes and port B reads the same
+word with both ports enabled (Real-time path, Same-word rule). The simulator
+evaluates it at every edge of every bench run on the RTL, and the sign-off
+command fails a run in which an assertion fails. It is a check of the RTL
+only, since the netlists and the mutant draw are made without assertions.
+
+A copy of the RTL that takes the even sample at c = 0 from the memory instead
+of the second staging register reads word k at edge 2k + 2, the edge that
+writes it, so the assertion fails on that copy.
+
+.. Release 3.0: the run of the assertion on its failing copy, the bench's new
+   cases (falling steps to c = 0 and to c = 1 at both parities, the case from
+   0xFEF across the wrap of the word address, rising steps one edge after
+   falling ones, the start after reset with a non-zero phase), their figures
+   and the mutants of the new delay line go here.
 
 What is not verified
 --------------------
@@ -1099,9 +1062,11 @@ What is not verified
   the analysis comparison, on banks preloaded in simulation. The integrate run
   checks exact integration over three passes, since a full-scale sum needs 512
   passes, far beyond the testbench's time.
-- The estimated output of a falling coarse step is checked bit-exact against
-  the model, and its error bound (Specification, Limits of the design) comes
-  from the model alone.
+- The model holds one sample per memory address, so it checks the function
+  at the ports and not the pair organization of the delay memory. The
+  staging, read and carry registers and the same-word rule are checked only
+  in RTL simulation, through the outputs and the assertion, which the
+  netlists do not contain.
 - Sign-off timing and drop use the kit's SRAM views as given.
 - The testbench is locked for release 1.1, so the clock gates are checked
   only through the ports: every run gives the same outputs cycle by cycle as
