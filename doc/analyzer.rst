@@ -89,8 +89,8 @@ requested at the start of the frame. The DFT delivers one harmonic every 256
 
 U = 26,000 lies about 1,200 cycles after the worst-case end at ``LAG_MACS`` = 4.
 The 7,000 cycles from U to the end of the frame hold the longest slew of the
-delay line, about 1,500 cycles over the full range with the pauses at falling
-steps, and a settling time of up to about 5,400 cycles, so that the next capture
+delay line, about 1,020 cycles over the full range (4,079 clk_smp edges either
+way), and a settling time of up to about 5,400 cycles, so that the next capture
 is requested at the start of the next frame. A longer ``SETTLE`` moves the
 capture into the frame, up to the last capture cycle, and beyond it the frame
 skips its update.
