@@ -91,7 +91,9 @@ Outline
 The outline is a rectangle 1.6 times as wide as it is high. Its size follows
 from the utilization target of 52%, which is defined as the standard-cell area
 at placement (after the scan swap and before the clock tree) over the core
-area less the macros and the keep-out.
+area less the macros and the keep-out. With the spares counted, utilization
+must lie between 50.5 and 53.5%. The spares step, ``check_floorplan.tcl`` and
+``make utilization`` all hold the layout to that band.
 
 The cell area at placement is not known when the floorplan is made, so the
 floorplan step predicts it from the synthesized netlist. Each plain flop that
@@ -106,50 +108,72 @@ is
 
     A_free = 1.52 H^2 - (2.88 my + 1.75 mx) H + 3 mx my
 
-``floorplan.tcl`` sets A_free equal to the predicted cell area divided by
-0.52, solves for H, and rounds the core to whole rows (3.78 um) and sites
-(0.48 um). The margins are whole rows and sites, so the rows and the routing
-tracks stay on the cells' grid.
+``floorplan.tcl`` sets A_free equal to the macro area plus the predicted cell
+area divided by 0.52, solves for H, and rounds the core up to whole rows
+(3.78 um) and the width to whole sites (0.48 um). The keep-out's width is
+rounded up to whole sites and its height to whole Metal tracks (0.42 um). The
+margins are whole rows and sites, so the rows and the routing tracks stay on
+the cells' grid.
+
+Releases 1.0 to 2.1 share the outline of release 1.0's RTL freeze. Release
+3.0 replaces the 256x16 delay memory by the two-port 256x32, which adds
+38,746 um2 of macro area. At release 2.0's cell area that would put the
+unchanged outline at 53.4% without the spares and 54.3% with them, and the
+release 3.0 netlist placed on it measured 53.52% and 54.41%, over the band.
+Release 3.0 therefore takes a new outline by the same rule from its own
+synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - First synthesis
-     - Current synthesis
-   * - Cells and flops of the netlist
-     - 35,438 and 4,519
-     - 34,071 and 4,165
+     - Release 2.0
+     - Release 3.0
    * - Standard-cell area of the netlist
-     - 515,070 um2
-     - 488,435 um2
-   * - Scan swap
-     - 65,594 um2
-     - 60,456 um2
+     - 483,262 um2
+     - 488,440 um2
+   * - Scan swap (flops, area)
+     - 4,193 flops, 60,862 um2
+     - 4,261 flops, 61,849 um2
    * - Predicted area at placement
-     - 621,311 um2
-     - 587,313 um2
+     - 582,213 um2
+     - 588,810 um2
    * - Macro area
      - 485,929 um2
-     - 485,929 um2
+     - 524,675 um2
+   * - Solved height x width
+     - 1039.35 x 1662.96 um
+     - 1055.69 x 1689.10 um
+   * - Rows x sites
+     - 272 x 3,446
+     - 276 x 3,496
    * - Die
-     - 1705.44 x 1065.96 um
-     - 1669.44 x 1043.28 um (272 rows of 3,446 sites)
+     - 1669.44 x 1043.28 um (1.742 mm2)
+     - 1693.44 x 1058.40 um (1.792 mm2)
    * - Keep-out
-     - 341.28 x 266.70 um
      - 334.08 x 260.82 um
-   * - Area at placement, measured
-     - 621,969 um2
-     - 587,996 um2
-   * - Utilization at placement, measured
-     - 51.7%
-     - 51.9%
+     - 338.88 x 264.60 um
+   * - Free core (core less macros and keep-out)
+     - 1,132,115 um2
+     - 1,140,950 um2
+   * - Utilization at placement, without and with the spares
+     - 51.54% and 52.45%
+     - 51.82% and 52.76%
 
-The measured rows of the current synthesis come from the First layout run,
-and the figures below are those of the current synthesis. The first estimate
-(540,000 um2 of cells at placement, a die of about 1,610 x 1,006 um) was low
-by 9%. The outline is set from the netlist at RTL freeze and does not change
-after, so later RTL changes move the utilization, not the die.
+The utilization figures are those of ``make utilization`` on the placed
+design of release 2.0 and on the placement of the release 3.0 netlist. The
+spares step measures before the scan stitching adds its buffers and lockup
+latches, and reads about half a point less (51.27% and 52.22% for release
+3.0).
+
+The outline of release 3.0 is frozen with its RTL. ``floorplan.tcl`` still
+solves and prints the height for the netlist that it reads, so a drift shows
+in its log, but it builds the die from the frozen height of 1058.0 um, which
+snaps to the same 276 rows. Any netlist whose solved height lies above 1054.62
+and up to 1058.40 um gives this outline by the rule. The sign-off configuration
+holds the outline as a goal on ``die_area_um2``, 1,792,200 to 1,792,500 um2,
+around the die's 1,792,336.9 um2. Later RTL changes move the utilization, not
+the die.
 
 Keep-out
 --------
@@ -159,24 +183,27 @@ fifth of the width by a quarter of the height, rounded up to the site and
 track grid. It holds no cells and no wires on Metal1 to Metal5. The floorplan
 step draws a placement blockage over it and routing blockages on Metal1 to
 Metal5, all from the die's corner. The power grid stops its Metal1 rails and
-Metal5 stripes at the keep-out, so only the TopMetal1 stripes cross it.
+Metal5 stripes at the keep-out, so only the TopMetal1 stripes cross it. The
+abstract covers the block outside the keep-out, with an L-shaped outline, as
+in release 2.0 (Integration, Outline, keep-out and obstructions).
 
-The floorplan step also starts every row that reaches the keep-out at its
-east edge (334.08 um), 68 rows in all, because the placement blockage alone
-leaves the rows whole beneath it. The keep-out's top edge (260.82 um) lies on
-a row boundary, and the rails on a row boundary stand 0.22 um to either side
-of it, so the row just above the keep-out is cut as well. Otherwise its cells
-would put the lower half of their Metal1 rail pins inside the keep-out, and
-the grid, which stops its own rail at the keep-out, would not reach them.
+The floorplan step also starts every row that reaches the keep-out one site
+east of its east edge (338.88 um), 69 rows in all, because the placement
+blockage alone leaves the rows whole beneath it. The keep-out's top edge
+(264.60 um) lies on a row boundary, and the rails on a row boundary stand
+0.22 um to either side of it, so the row just above the keep-out is cut as
+well. Otherwise its cells would put the lower half of their Metal1 rail pins
+inside the keep-out, and the grid, which stops its own rail at the keep-out,
+would not reach them.
 
 Regions
 -------
 
 The regions are not fenced. The macro positions and the pins set them, and
 the placer fills them from the netlist's connections. Their sizes come from
-the synthesis, where the real-time path has 54,089 um2 of cells, the
-correlator (snapshot control, lag MACs, banks and DFT) most of the rest, and
-the analyzer and register file about a tenth.
+the synthesis, where the real-time path has 57,324 um2 of cells in release
+3.0, the correlator (snapshot control, lag MACs, banks and DFT) most of the
+rest, and the analyzer and register file about a tenth.
 
 .. list-table::
    :header-rows: 1
@@ -185,24 +212,25 @@ the analyzer and register file about a tenth.
      - Place (um)
      - Contents
    * - input region
-     - west edge, y 261 to 340, above the keep-out
+     - west edge, y 265 to 344, above the keep-out
      - ADC and clock pins, input registers, divider, reset synchronizers
    * - south band
      - east of the keep-out, up to y = 225
-     - delay memory, tap line and multipliers above its pins, adder tree
-       and output stages running east to the DAC pins
+     - delay memory, its staging, read and carry registers and tap
+       multiplexers along its pins, tap line and multipliers above them,
+       adder tree and output stages running east to the DAC pins
    * - snapshot region
-     - west side, y 340 to 859
+     - west side, y 344 to 862
      - the two snapshot buffers and the channel between them
    * - centre
-     - x 410 to 817
+     - x 410 to 841
      - lag MAC array, between the snapshot channel and the banks
    * - bank region
-     - north-east, x 817 to 1601, y 601 to 1032
+     - north-east, x 841 to 1625, y 616 to 1047
      - four accumulator banks in two facing pairs, read-modify-write logic
        in their channels, DFT beside them
    * - analyzer region
-     - east, y 225 to 601
+     - east, y 225 to 616
      - harmonic store, analyzer on clk_q
    * - register port
      - north edge, west of the banks
@@ -213,9 +241,10 @@ delay memory:
 
     band height = (A_realtime / 0.52 + A_delay_memory) / band width
 
-With 54,089 um2 of cells and a band width of 1,328 um this gives 122 um,
-less than the delay memory's own height plus an 80 um channel for its pins,
-so the band ends 80 um above the memory at y = 225 um.
+With 57,324 um2 of cells, the 256x32's 96,267 um2 and a band width of
+1,347 um this gives 153 um, less than the delay memory's own height plus an
+80 um channel for its pins, so the band ends 80 um above the memory at
+y = 225 um.
 
 Macros
 ------
@@ -225,57 +254,100 @@ on Metal4. Macros are placed only in R0 (pins facing south) or MX (pins
 facing north), so the pins stay horizontal on the edge that faces the logic.
 The floorplan step finds each macro by its master and instance name and
 places it on the site and row grid, which is also on the 5 nm manufacturing
-grid.
+grid. The places below are those of release 3.0, lower left to upper right.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Orientation
-     - Place
+     - Place (um)
      - Reason
-   * - delay memory (256x16, 420 x 137 um)
+   * - delay memory (two-port 256x32, 702.83 x 136.97 um)
      - MX
-     - against the keep-out, on the south core edge
+     - 338.88, 7.56 to 1041.71, 144.53, against the keep-out on the south
+       core edge
      - its read data feeds the tap line and the eight multipliers directly
        above its pins, and against the keep-out no strip of rows is left too
        narrow for the grid
-   * - pickup snapshot buffer (512x16, 403 x 220 um)
+   * - pickup snapshot buffer (512x16, 402.61 x 219.77 um)
      - MX
-     - west core edge, above the input region
+     - 7.68, 343.98 to 410.29, 563.75, on the west core edge above the input
+       region
      - written from the input registers below, read by the lag MACs across
        the channel
    * - kicker snapshot buffer (512x16)
      - R0
-     - west core edge, 80 um above the pickup buffer
+     - 7.68, 642.60 to 410.29, 862.37
      - faces the pickup buffer across a shared channel that runs east
-   * - banks 0 and 1 (64x64, 784 x 64 um each)
+   * - banks 0 and 1 (64x64, 784.48 x 64.36 um each)
      - MX, R0
-     - 60 um from the east core edge, facing across an 80 um channel
+     - x 840.96 to 1625.44, y 616.14 and 759.78, 60 um from the east core
+       edge
      - each pair shares the channel of its read-modify-write logic
    * - banks 2 and 3
      - MX, R0
-     - above banks 0 and 1, bank 3 on the north core edge
+     - x 840.96 to 1625.44, y 839.16 and 982.80, bank 3 on the north core
+       edge (top 1047.16)
      - the pairs meet back to back, 15 um apart
-   * - harmonic store (256x32, 417 x 119 um)
+   * - harmonic store (256x32, 416.64 x 118.78 um)
      - MX
-     - east core edge, on top of the south band
+     - 1269.12, 223.02 to 1685.76, 341.80, on the east core edge on top of
+       the south band
      - pins face the analyzer between it and the banks
 
-The channels between facing macros are 80 um wide, the two 40 um halos that
-the kit's SRAMs need for their pins. The snapshot channel and the bank
+The channels between facing macros are about 80 um wide, the two 40 um halos
+that the kit's SRAMs need for their pins. The snapshot channel and the bank
 channels hold the logic that reads and writes both macros. With the banks on
 the east core edge, each bank channel could be entered only from the west,
 and global routing failed there (552 nets against 292 tracks at the mouth of
 the lower channel). The 60 um gap to the east edge opens the other end, and
 the design then routed without a violation.
 
+Delay memory data bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The delay memory's 32 data inputs and outputs spread over about 700 um of
+its pin edge. Bits 0 to 15 lie on the west half and bits 16 to 31 on the east
+half, with the address and clock pins between them. Measured from the
+macro's west side in its LEF, ``B_DOUT[0]`` lies at 2.3 um, bit 15 at 267 um,
+bit 16 at 435 um and bit 31 at 700 um, and each ``A_DIN`` pin lies about
+10 um from the ``B_DOUT`` pin of the same bit. MX keeps these x positions.
+
+The wrapper ``pkda_ram_2p_256x32`` puts bit i of the even sample on macro
+bit 2 + 2i and bit i of the odd sample on bit 3 + 2i. Both halves of a sample
+bit therefore sit at neighbouring pins, about 18 um apart, and the logic of
+that bit at the macro can gather there too: the read register's two halves,
+the carry (loaded from the odd half), the two staging registers (the first
+feeds the even input pin) and the tap-0 and tap-1 multiplexers. Only the two
+multiplexers' outputs, 14 bits each, run up to the tap line and the
+multipliers above the macro. Bits 0, 1, 30 and 31, the farthest from the
+address pins, are unused.
+
+A split assignment, with the even sample on one half and the odd sample on
+the other, would put the two inputs of every multiplexer about 400 um apart
+(bit 2 + i against bit 16 + i). That wire would then lie either between the
+macro's outputs and the read register, after the macro's access time, or
+between the read register and the partial products, among the worst clk_smp
+paths.
+
+In the layout built from commit 3b91899 the 28 bits of the read register lie
+71 um on average (Manhattan distance) from their ``B_DOUT`` pins. The odd
+half averages 20 um, but the placer drew the even halves of bits 6 to 13 up
+to 294 um west, toward the tap line and partial products, which it placed at
+x 215 to 808 um and on average 326 um above the pin edge, so the even half
+averages 123 um.
+
 Pins
 ----
 
-The pins are constrained to their edges and placed for least wire length
-within them, horizontal pins on Metal3 and vertical pins on Metal2, at least
-two tracks apart. All 110 pins lie outside the keep-out.
+The chip is laid out against the block's pin places, so they must not move
+with a new netlist. The floorplan step places every pin from the table
+``flow/pins.tsv``, which gives each pin's edge, layer, centre and size. Horizontal pins are on Metal3 and vertical pins on Metal2, at least two
+tracks apart, and all 110 pins lie outside the keep-out. Each edge keeps the
+order of release 1.2's pins. The step prints the span of each edge and stops
+on a pin of the table that lies off its edge or span, or on a port that the
+table leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -283,19 +355,52 @@ two tracks apart. All 110 pins lie outside the keep-out.
    * - Pins
      - Edge
      - Span
+     - Span in release 3.0 (um)
    * - ``adc_pu_data``, ``adc_km_data``, ``adc_turn``, ``clk_smp``, ``rst_smp_n``
      - west
      - from 5 um above the keep-out to 5 um below the pickup buffer
+     - y 269.60 to 339.60
    * - ``dac_data``
      - east
-     - low, from 10 um above the core edge to 10 um below the top of the
-       south band
+     - from 10 um above the core edge to 10 um below the top of the south
+       band
+     - y 17.56 to 214.53
    * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - north
-     - west of the banks
+     - from 10 um inside the core edge to 10 um west of the banks
+     - x 17.68 to 831.28
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - east of the delay memory
+     - from 40 um east of the delay memory to 10 um inside the core edge
+     - x 1081.71 to 1675.76
+
+For release 3.0 the pins were placed again on the new outline by the same
+rules. ``scripts/pin_table.py --refit`` reads the table of release 2.x with
+the old and new spans, keeps each edge's order and two tracks between
+neighbours, and scales the space beyond that by the ratio of the spans' free
+lengths. The first line of the table gives the command. The west and east
+edges keep their spacing and the north edge widens by 3%. Only the south edge
+tightens, to 0.687 of its spacing, because its pins now start 40 um east of
+the wider delay memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span in release 2.x (um)
+     - Pins in release 3.0 (um)
+   * - west
+     - 265.82 to 335.82
+     - 299.46 to 338.94
+   * - east
+     - 17.56 to 214.53
+     - 201.60 to 214.20
+   * - north
+     - 17.68 to 807.28
+     - 788.16 to 830.40
+   * - south
+     - 794.03 to 1651.76
+     - 1082.40 to 1675.20
 
 Power grid
 ----------
@@ -341,6 +446,11 @@ height. ``pdn.tcl`` reads these bands from the macro's LEF through its
 orientation, spreads VDD straps about 20 um apart inside each VDD band, and
 puts VSS straps in the gaps. Both ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
 
+The 256x32 delay memory gets 7 VDD and 6 VSS straps of Metal5 from its own
+supply pins, and every one of its 40 ``VDD!``, 32 ``VDDARRAY!`` and 40
+``VSS!`` Metal4 pins has a Via4 to a strap. ``pdn.tcl`` places them as for
+every other SRAM, finding the macro and its pins by query.
+
 Grid pitch
 ~~~~~~~~~~
 
@@ -364,7 +474,7 @@ most
 
     dV2 = J P r2 F^2 / 8
 
-Fed only at the block's north and south edges (F = 1066 um) this is 5 mV, or
+Fed only at the block's north and south edges (F = 1058 um) this is 5 mV, or
 0.5%. At the chip's TopMetal2 crossings assumed in the Integration chapter
 it is under 1 mV.
 
@@ -445,10 +555,11 @@ Spare cells let a fix after tape-out be made in the metal layers alone. They
 stand in clusters and are placed after the tie repair, the repair of slew and
 load and the legalization of ``place.tcl``. Each takes legal sites near its
 cluster's point over the placed logic, with fixed status, and detailed
-placement then moves the logic aside (0.1 um on average, 20.9 um at most).
-The placed logic is packed too tightly in places for a flop to find a free
-gap near its point: one analyzer cell at (1502, 421) um had none within
-146 um. ``spares.tcl`` inserts them and writes the spare list
+placement then moves the logic aside (0.1 um on average and 19.6 um at most
+in the placement of the release 3.0 netlist). The placed logic is packed too
+tightly in places for a flop to find a free gap near its point. In release
+2.0 one analyzer cell at (1502, 421) um had none within 146 um.
+``spares.tcl`` inserts them and writes the spare list
 ``build/pkda/spares.tsv``, with one tab-separated row for each instance: name,
 master, role (``gate``, ``flop`` or ``tie``), cluster and origin in um. Every
 check that judges every register or cell reads this list and skips exactly
@@ -463,7 +574,7 @@ the most used AND-OR or OR-AND cell, the 2-input multiplexer and the XOR or
 XNOR that the design uses more, each at its more used drive of 1 and 2, with
 inverters of drive 1 and 2, the more used buffer and one flop of the design's
 own scan type with an asynchronous reset. A cluster holds ten cells and three
-tie cells. On the current netlist the mix is:
+tie cells. On the release 3.0 netlist the mix is:
 
 .. list-table::
    :header-rows: 1
@@ -472,35 +583,38 @@ tie cells. On the current netlist the mix is:
      - Uses in the design
      - Area (um2)
    * - ``sg13g2_nand2_1``
-     - 2,840
+     - 2,810
      - 7.26
    * - ``sg13g2_nor2_1``
-     - 2,227
+     - 2,235
      - 7.26
    * - ``sg13g2_nand2b_1``
-     - 1,318
+     - 1,262
      - 9.07
    * - ``sg13g2_a22oi_1``
-     - 4,313
+     - 4,383
      - 10.89
    * - ``sg13g2_mux2_2``
-     - 7 (no ``mux2_1``)
+     - 5 (no ``mux2_1``)
      - 19.96
    * - ``sg13g2_xnor2_1``
-     - 2,139
+     - 2,180
      - 14.52
    * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
-     - 2,832 and 24
+     - 2,851 and 34
      - 5.44 and 7.26
-   * - ``sg13g2_buf_2``
-     - 1,759
-     - 9.07
+   * - ``sg13g2_buf_1``
+     - 1,795
+     - 7.26
    * - ``sg13g2_sdfrbpq_1``
-     - 4,170
+     - 4,239
      - 63.50
    * - ``sg13g2_tielo``, three a cluster
      - 
      - 7.26 each
+
+The buffer is ``sg13g2_buf_1`` in release 3.0, where release 2.0 took
+``sg13g2_buf_2``.
 
 Every input of a spare is tied low through a tie cell of its own cluster,
 eight loads at most a tie, and every output is left open. The flop's clock
@@ -531,7 +645,8 @@ lies between two macros whose pin edges face each other, and a macro whose pin
 edge faces no other macro has a pin channel 40 um deep. A line of clusters
 runs along the middle of each. A channel's cells lie within half its width w
 of that line, so its clusters can stand 2 (146 - w/2) um apart, and each line
-is cut into equal spans of at most that length.
+is cut into equal spans of at most that length. The table gives the channels
+of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -539,63 +654,74 @@ is cut into equal spans of at most that length.
    * - Channel
      - Length (um)
      - Clusters
-   * - bank channel, banks 0 and 1 (y = 705 um)
+   * - bank channel, banks 0 and 1 (y = 720.1 um)
      - 784
      - 4
-   * - bank channel, banks 2 and 3 (y = 928 um)
+   * - bank channel, banks 2 and 3 (y = 943.2 um)
      - 784
      - 4
-   * - snapshot channel (y = 599 um)
+   * - snapshot channel (y = 603.2 um)
      - 403
      - 2
-   * - delay memory pins (y = 165 um)
-     - 420
-     - 2
-   * - harmonic store pins (y = 362 um)
+   * - delay memory pins (y = 164.5 um)
+     - 703
+     - 3
+   * - harmonic store pins (y = 361.8 um)
      - 417
      - 2
 
-The rest of the core is served from a grid of half of 147 um or less (71.9 x
-73.4 um, 308 points, each moved to the nearest row site off the macros and
-the keep-out). The cell farthest from every cluster gets a new one, on the
-grid point within 146 um of it that serves the most cells still too far,
-until every cell is served. This took 45 clusters, 59 in all. A full grid of
-147 um pitch, every point moved to the nearest legal row, needs about 89
-clusters and 1.35 points of utilization, over the budget below (review row
-N17), so the count comes from coverage and the grid only gives the
-candidates.
+The rest of the core is served from a grid of half of 147 um or less (73.0 x
+69.6 um on the release 3.0 outline, 314 points, each moved to the nearest row
+site off the macros and the keep-out). The cell farthest from every cluster
+gets a new one, on the grid point within 146 um of it that serves the most
+cells still too far, until every cell is served. In release 3.0 this took 47
+clusters, 62 in all. A full grid of 147 um pitch, every point moved to the
+nearest legal row, needs about 89 clusters and 1.35 points of utilization on
+release 2.0's outline, over the budget below (review row N17), so the count
+comes from coverage and the grid only gives the candidates.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 The spares may take at most one point of utilization, 1% of the core less
-macros and keep-out (1,132,115 um2), which is 11,321 um2. A cluster takes
-154.2 um2 of cells and 21.8 um2 of ties, 176.0 um2 in all, so the budget
-holds 64 clusters. ``spares.tcl`` fails if the spares take more. Utilization
-is held to 52% within 1.5 points, with the spares counted, by
-``check_floorplan.tcl`` and ``scripts/utilization.tcl``.
+macros and keep-out (1,140,950 um2 in release 3.0), which is 11,409 um2. A
+cluster of the release 3.0 mix takes 152.4 um2 of cells and 21.8 um2 of
+ties, 174.2 um2 in all, so the budget holds 65 clusters. ``spares.tcl`` fails
+if the spares take more, or if utilization with the spares leaves the band
+of the Outline section.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - Release 2.0
+     - Release 3.0
    * - clusters
      - 59
+     - 62
    * - spare cells (gates, flops, ties)
      - 767 (531, 59, 177)
+     - 806 (558, 62, 186)
    * - spare area
      - 10,384 um2
+     - 10,799 um2
+   * - budget
+     - 11,321 um2
+     - 11,409 um2
    * - utilization at placement without the spares
      - 51.54%
+     - 51.82%
    * - utilization at placement with the spares
      - 52.45%
-   * - farthest functional cell from a cluster
+     - 52.76%
+   * - farthest functional cell from a cluster of each type
      - 145.7 um
+     - 145.3 um
 
 The figures are those of ``make utilization`` and ``make spare_distance`` on
-the placed design of release 2.0 (run record of release 2.0). The budget
-leaves 937 um2, room for five more clusters.
+the placed design of release 2.0 (run record of release 2.0) and on the
+placement of the release 3.0 netlist. In release 3.0 the budget leaves
+610 um2, room for three more clusters.
 
 Scan and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,19 +741,25 @@ That does not hold for the antenna rule. A metal-only fix can add no diode,
 and with Metal5 frozen a long span cannot move to a higher layer, so a link
 that it splices in must stay within the antenna length of the input that it
 drives. That length follows from the cumulative area ratio of 200 in the
-kit's technology LEF and the input's gate area: about 213 um into a
-``sg13g2_buf_2``, 226 um into a flop's scan input and 434 um into a
-``sg13g2_xnor2_1`` input. A longer link is broken by spare buffers or
-inverters. Each span must stay within the length of the input at its end,
-and a spare buffer's input is often smaller than that of the gate behind it,
-so a buffer placed beside that gate does not shorten the span that it takes.
+kit's technology LEF and the input's gate area: about 181 um into the spare
+``sg13g2_buf_1`` of release 3.0 (213 um into the ``sg13g2_buf_2`` of release
+2.0), 226 um into a flop's scan input and 434 um into a ``sg13g2_xnor2_1``
+input. A longer link is broken by spare buffers or inverters. Each span must
+stay within the length of the input at its end, and a spare buffer's input is
+often smaller than that of the gate behind it, so a buffer placed beside that
+gate does not shorten the span that it takes.
 
-A fix that needs a flop on ``clk_q`` beside the register file, for example,
-takes the spare there, clocks it from a ``clk_q`` leaf of the register file's
-gate, and splices it between two flops behind that gate. The chain file and
-the capture patterns are then written again. A used spare has a clock and a
-loaded output, so the fix takes it off the spare list and names it under the
-frozen exceptions of its own sign-off configuration (review row N18).
+After such a fix the chain file and the capture patterns are written again.
+A used spare has a clock and a loaded output, so the fix takes it off the
+spare list and names it under the frozen exceptions of its own sign-off
+configuration (review row N18).
+
+Release 2.1 made its DAC format change in this way, as a metal-only ECO on
+the routed layout of release 2.0 with a stage and a sign-off configuration of
+its own. Its flop of ``CONTROL`` bit 3 and that flop's ``clk_smp`` copy came
+from spares and were spliced into chains 6 and 0. Release 2.1 is built from
+its commit 6f99f1d. Release 3.0 carries the change in the RTL, so its build
+has no metal-only stage and uses no spare.
 
 Clock trees
 -----------
@@ -881,12 +1013,14 @@ cannot run counts as failed.
        routing blockages on Metal1 to Metal5 cover it, no row reaches or
        touches it, and no supply wire on those layers enters it
    * - utilization
-     - 52% within 1.5 points, as defined above, with the spares counted,
-       and the spares within one point
+     - 50.5 to 53.5%, as defined in the Outline section, with the spares
+       counted, and the spares within one point
    * - macros
      - R0 or MX, on the 5 nm grid, inside the core
    * - pins
-     - each port on its edge and span as in the table above
+     - each port on its edge: west pins above the keep-out, DAC pins on the
+       lower half of the east edge, register port pins west of the banks and
+       test pins east of the delay memory
    * - scan chains
      - eight chains from ``scan_in[i]`` to ``scan_out[i]``, none empty, every
        scan flop but the listed spares on exactly one, no spare on any,
