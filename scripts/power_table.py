@@ -825,6 +825,17 @@ def main():
                  f"{len(tree_clock):>6} {mw(sum(v['memories'] for v in by_clock.values())):>9} {mw(clock_sum):>8}")
     lines.append("A memory with ports on two clocks is shared evenly between them.")
 
+    # List each memory macro with its share
+    lines += ["", "", "Memories (mW)", ""]
+    header = f"{'instance':<56} {'cell':<34} {'mW':>7} {'share':>6}"
+    lines += [header, "-" * len(header)]
+    for instance in sorted(memories, key=watts, reverse=True):
+        lines.append(f"{instance:<56} {netlist.cells[instance]:<34} {mw(watts(instance)):>7} "
+                     f"{100 * watts(instance) / total_w:>5.1f}%")
+    lines.append("-" * len(header))
+    lines.append(f"{'total':<56} {'':<34} {mw(sum(watts(i) for i in memories)):>7} "
+                 f"{100 * sum(watts(i) for i in memories) / total_w:>5.1f}%")
+
     lines += ["", "", "Clock gates", ""]
     if gate_rows:
         header = f"{'gate':<56} {'cell':<15} {'clock':<9} {'flops':>6} {'gates':>5} {'idle':>6} {'mW':>7}"
