@@ -107,6 +107,27 @@ if {[dict size $gate_pins] > 0} {
   puts "worst_paths: gating checks of [dict size $gate_pins] clocks written"
 }
 
+# Write the delay memory's read path into its register
+# The macro's access time takes most of the period, so the record gives this
+# path's setup and hold apart from the clock pairs.
+set delay_memory u_realtime.u_delay_line.u_delay_mem.u_macro
+set read_pins [get_pins -quiet $delay_memory/B_DOUT*]
+if {[llength $read_pins] == 0} {
+  error "worst_paths: the delay memory $delay_memory has no B_DOUT pins"
+}
+puts $report ""
+puts $report [format "%-5s %-9s %8s %8s %8s  %s -> %s" check path slack launch_at capture_at start end]
+foreach min_max {max min} check {setup hold} {
+  set ends [find_timing_paths -through $read_pins -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "worst_paths: no $check path through the delay memory's read data"
+  }
+  set end [lindex $ends 0]
+  lassign [launch_latency [$end path] $min_max [$end pin]] start launch_at
+  puts $report [format "%-5s %-9s %8.3f %8.3f %8.3f  %s -> %s" $check memory [expr {[$end slack] * 1e9}] \
+    $launch_at [expr {[$end target_clk_delay] * 1e9}] $start [get_full_name [$end pin]]]
+}
+
 close $report
 if {$found == 0} {
   error "worst_paths: no setup or hold check found"
