@@ -7,85 +7,124 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
+Release 3.0
+-----------
+
+Release 3.0 replaces the delay memory. Up to release 2.1 it is a two-port
+256x16 that holds one sample a word, and release 3.0 takes the two-port
+256x32 ``RM_IHPSG13_2P_256x32_c2_bm_bist``, whose words hold pairs of
+samples, so that a falling coarse step of the delay is exact (Real-time path,
+Coarse steps). The block is built again from the RTL, which carries the DAC
+format of release 2.1, on a new outline. The ports, the register map, the
+clocks, the resets and the block constraints are those of release 2.1, and
+software sees the same registers. Take every hand-off view of release 3.0
+together, because these change for the chip:
+
+- The outline is 1693.44 x 1058.40 um (1,792,337 um2), where releases up to
+  2.1 are 1669.44 x 1043.28 um. It is still 1.6 times as wide as it is high.
+  The wider memory adds 38,746 um2 of macro area, and the Floorplan chapter
+  (Outline) derives the new outline from it.
+- The keep-out at the south-west corner is 338.88 x 264.60 um, where it was
+  334.08 x 260.82 um.
+- Every pin moves. Each keeps its edge, its place in the order along that
+  edge, its layer and its shape. The west pins move 3.78 um north. The north
+  pins move 24.00 um east and up to the new north edge. The east pins keep
+  their height and move 24.00 um east with the edge. The south pins move
+  24.00 to 287.52 um east and stand closer together, because they now start
+  40 um east of the wider delay memory. The Pins section gives every new
+  position.
+- The abstract has the new size, the new L-shaped outline on OVERLAP and
+  obstructions drawn from the new layout and keep-out (Outline, keep-out and
+  obstructions). Its supply pins change as well. The TopMetal1 stripes keep
+  their pitch, but there are now 18 ``VDD`` and 17 ``VSS`` full-height
+  stripes, and the short pieces in the east strip are ``VSS`` at
+  x = 1643.06 um, where release 2.1 had ``VDD`` pieces at x = 1633.94 um
+  (Supplies).
+- The block holds ``RM_IHPSG13_2P_256x32_c2_bm_bist`` in place of
+  ``RM_IHPSG13_2P_256x16_c2_bm_bist``. In the chip's list of macros, take
+  the kit's LEF, GDS and Liberty files of the 256x32 (and its CDL netlist
+  and simulation model, where the chip uses them) in place of the 256x16's.
+  Note that the harmonic store's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` is a
+  different, single-port macro, which stays (Hand-off views).
+- The scan chains are stitched again on the new placement, so their lengths
+  and the order of their flops change (Scan). Take the chain file of release
+  3.0 and generate the capture patterns again from release 3.0's netlist and
+  chain file, because those of release 2.1 no longer hold.
+- The timing models and the hand-off constraints are those of the new
+  layout. Take ``pkda_slow.lib``, ``pkda_fast.lib``, ``pkda_func.sdc`` and
+  ``pkda_shift.sdc`` of release 3.0.
+- A falling coarse step no longer pauses the slew or estimates a skipped
+  sample, so the delay slews one sixteenth of a sample at every ``clk_smp``
+  edge in both directions. A slew over the whole range takes 4,079 edges
+  either way, where release 2.1 took 5,857 edges down (Real-time path, Slew).
+  ``DELAY_NOW`` therefore reaches a lower target sooner, and ``slew_done``
+  rises earlier. The latency at zero delay is still 13 cycles, and every
+  output that no falling step touches is the same word as in release 2.1.
+- The block draws less. Sign-off's power analysis of a build of commit
+  3b91899 gave 21.597 mW at the typical corner on the workload run, against
+  22.568 mW in the release 2.1 run. The delay memory is written once a pair
+  and read only on demand, and it draws 1.853 mW there, where the 256x16
+  drew 3.804 mW (Power).
+
+The layout holds spare cells as in release 2.0, placed again for the new
+netlist, and none of them is used. In a build of commit 3b91899 the block's
+own timing kept +1.250 ns of setup slack at the slow corner and +0.034 ns of
+hold slack at the fast corner, in functional mode. The figures of release
+3.0 in this document come from that build and the sign-off analysis of it,
+which did not run the testbench, gate-level simulation, coverage and mutant
+groups. Each figure in
+the sections below names the run that it comes from.
+
 Release 2.1
 -----------
 
 Release 2.1 drives the kicker DAC in offset binary, the code that the chip's
-DAC takes, so the DAC sees its own zero code, 0x8000, in reset and in the zero
-hold after it. ``CONTROL`` bit 3 (``DAC_TWOS``) set to 1 gives the two's
+DAC takes, so the DAC sees its own zero code, 0x8000, in reset and in the
+zero hold after it. ``CONTROL`` bit 3 (``DAC_TWOS``) set to 1 gives the two's
 complement words of release 2.0 (Interface, DAC output format). The change is
-a metal-only ECO on the routed layout of release 2.0, made from the spare
-cells that release 2.0 placed. No cell is added, removed, moved or resized.
-These change for the chip:
+a metal-only ECO on the routed layout of release 2.0, made from its spare
+cells, in which only Metal2, Via1, Via2, Metal3, Via3 and Metal4 change. The
+outline, the pins and the abstract are those of release 2.0. Against release
+2.0 the chip takes release 2.1's timing models, because ``dac_data[15]``
+gains a path through the format gate, and its chain file, because the flop
+of bit 3 and its ``clk_smp`` copy are spliced into chains 6 and 0, and it
+generates the capture patterns again.
 
-- ``CONTROL`` gains bit 3, and ``dac_data`` is offset binary from reset.
-- Only Metal1 to Metal4 and Via1 to Via3 may change, and six of those seven
-  masks do: Metal2, Via1, Via2, Metal3, Via3 and Metal4. Metal1, Metal5,
-  Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers are those
-  of release 2.0 (``make mask_compare`` in the release 2.1 run).
-- The flop of bit 3 and its ``clk_smp`` copy are spliced into scan chains 6
-  and 0, so the chain order changes and those chains are one flop longer
-  (523 flops each, the others 521 and 522, in the release 2.1 run). Take the
-  chain file of
-  release 2.1 and generate the capture patterns again from its netlist.
-- The timing models change, because ``dac_data[15]`` gains a path from the
-  ``clk_smp`` copy of bit 3 through the format gate. Take ``pkda_slow.lib``
-  and ``pkda_fast.lib`` of release 2.1.
+The following is advice for the chip's software from release 2.1 on, not a
+rule of the block. Every ``CONTROL`` write loads bit 3 with the other bits,
+and ``rst_smp_n`` clears it. Where a two's complement DAC is fitted, keep bit
+3 set in every ``CONTROL`` write, and write it again after each processing
+reset. Change the format only while the kicker is gated off, because a change
+steps the output by half of full scale.
 
-No pin changes, and the outline and the abstract are those of release 2.0,
-so the chip's floorplan and its wiring to the block stay as they are. In the
-release 2.1 run the LEF equals release 2.0's line by line but for its
-comment lines, which name the layout that it was read from.
+Releases up to 2.0
+------------------
 
-The following is advice for the chip's software, not a rule of the block.
-Every ``CONTROL`` write loads bit 3 with the other bits, and ``rst_smp_n``
-clears it. Where a two's complement DAC is fitted, keep bit 3 set in every
-``CONTROL`` write, and write it again after each processing reset. Change the
-format only while the kicker is gated off, because a change steps the output
-by half of full scale.
-
-Release 2.0
------------
-
-Release 2.0 is the block built again from the RTL, with the step limit
-(``STEP_LIMIT`` at 0x0D and ``FLAGS`` bit 5) as part of it. Its function is
-exactly that of release 1.2, so software sees no difference. No pin changes
-its name, layer, shape or position, and the outline and the keep-out are
-those of release 1.2, so the chip's floorplan and its wiring to the block stay
-as they are. Take every hand-off view of release 2.0 together, because these
-change for the chip:
-
-- The abstract's obstructions change, and the keep-out is left free of them
-  (Outline, keep-out and obstructions).
-- The 28 registers of the step limit are now on the scan chains, so the chains
-  are longer and the order of their flops changes (Scan). Take the chain file
-  of release 2.0 and generate the capture patterns again from its netlist,
-  because those of releases 1.1 and 1.2 no longer hold.
-- The layout holds spare cells for metal-only ECOs after the tape-out
-  (Floorplan, Spare cells). They are in the netlist and the GDS, and their
-  names begin with ``spare_``. Their inputs are tied, their outputs are open,
-  and none is a sink of a clock tree, so they take no part in the block's
-  timing.
-
-Each figure in the sections below names the run that it comes from.
+Release 2.0 is the block built again from the RTL with the step limit
+(``STEP_LIMIT`` at 0x0D and ``FLAGS`` bit 5), with the function of release
+1.2 and the outline, keep-out and pins of release 1.2. Against release 1.2
+its abstract covers the block outside the keep-out and leaves the keep-out
+free, the 28 registers of the step limit are on the scan chains, so
+the chain order and the capture patterns change, and the layout holds spare
+cells for metal-only ECOs after the tape-out (Floorplan, Spare cells). The
+spares are in the netlist and the GDS, and their names begin with
+``spare_``. Their inputs are tied, their outputs are open, and none is a sink
+of a clock tree, so they take no part in the block's timing.
 
 Release 1.2 adds the step limit as an ECO on the routed layout of release 1.1
-(Functional ECO of release 1.2). It keeps the outline, pins, keep-out, supply
-stripes and scan chains of release 1.1, and its abstract differs from release
-1.1's by one Metal3 obstruction, 5 nm larger over 0.48 um at x 889.295 to
-889.775 um, y 172.095 um. Its 28 new registers are off the chains, so the
-capture patterns of release 1.2 must be generated with them as unknown
-sources.
+(Functional ECO of release 1.2). Its 28 new registers are off the chains, so
+its capture patterns must be generated with them as unknown sources.
 
 Outline, keep-out and obstructions
 ----------------------------------
 
-The block is 1669.44 x 1043.28 um, a rectangle 1.6 times as wide as it is
-high. The outline is fixed at RTL freeze, and the Floorplan chapter derives
-it. Every coordinate below is measured from the block's south-west corner.
+The block is 1693.44 x 1058.40 um, a rectangle 1.6 times as wide as it is
+high. The outline of release 3.0 is frozen with its RTL, and the Floorplan
+chapter derives it. Every coordinate below is measured from the block's
+south-west corner.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
-height rounded up to the site and track grid (334.08 x 260.82 um), is kept
+height rounded up to the site and track grid (338.88 x 264.60 um), is kept
 free for the chip's process monitor. The block puts no cell there and no
 shape on Metal1 to Metal5. Only seven of the block's TopMetal1 supply stripes
 cross it, between x = 29.68 and 321.68 um. ``make layout_rules`` checks the
@@ -111,7 +150,7 @@ obstructions drawn again from the final GDS and the floorplan's keep-out.
    * - TopMetal1
      - the ``VDD`` and ``VSS`` stripes
      - only where the block draws TopMetal1 outside its pins, which are the
-       short joins between the ``VDD`` pieces in the east strip
+       short joins between the ``VSS`` pieces in the east strip
    * - TopMetal2
      - none
      - none, since the layer belongs to the chip
@@ -123,9 +162,7 @@ The chip's router therefore cannot lay its own wires through the block on
 Metal1 to Metal5, where the block's timing and noise analysis would not see
 them, and it finds the keep-out free on those layers. No obstruction covers a
 supply pin, so a TopVia2 array can land anywhere on the stripes. Between the
-stripes the abstract leaves TopMetal1 open. Up to release 1.2 the abstract
-obstructed only where the block had shapes, and it obstructed the keep-out
-on Metal1 to Metal5 as well.
+stripes the abstract leaves TopMetal1 open.
 
 Each signal pin keeps the minimum spacing of its layer in the kit's
 technology LEF (0.21 um on Metal2 and Metal3) clear on every side, out to the
@@ -140,8 +177,8 @@ Place the process monitor in the keep-out. The kit's technology LEF defines
 OVERLAP as a layer of type OVERLAP, and the block's shapes on it give its
 real footprint, so a placer that reads them checks overlap against the L
 shape instead of the SIZE rectangle and accepts the monitor beside the
-block. Keep the monitor's outline within x 0 to 334.08 um and y 0 to
-260.82 um of the block, taken through the block's orientation, and bring its
+block. Keep the monitor's outline within x 0 to 338.88 um and y 0 to
+264.60 um of the block, taken through the block's orientation, and bring its
 wires in across the block's west and south edges, since the cover closes the
 keep-out's north and east sides. Keep the monitor's own TopMetal1 clear of
 the block's stripes. A placer that ignores the OVERLAP layer sees the SIZE
@@ -151,7 +188,7 @@ box also removes every row in the keep-out, so make the monitor's rows there
 after cutting, or place the monitor as a fixed macro.
 
 Keep the monitor's N-well at least 1.8 um west of the keep-out's east edge
-(x 332.28 um), the kit's N-well spacing (NW.b1), because the delay memory
+(x 337.08 um), the kit's N-well spacing (NW.b1), because the delay memory
 draws N-well up to that edge. The block's rows beside the keep-out start one
 site east of it, so their N-well keeps 0.24 um from the edge, and ``make
 layout_rules`` holds N-well, active, poly, contact and implant out of the
@@ -168,7 +205,8 @@ south-west corner of at least a fifth of the width by a quarter of the
 height, that every drawn TopMetal1 shape is a pin or obstructed and no
 obstruction covers a pin, and that nothing is on TopMetal2. ``make
 check_fail`` shows it failing on a 10 um gap in the Metal3 cover and on an
-obstruction in the keep-out.
+obstruction in the keep-out. In a build of commit 3b91899 it passed on the
+abstract of the new outline, with the keep-out at 338.88 x 264.60 um.
 
 Pins
 ----
@@ -184,10 +222,37 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of the release 1.1
-run. ``scripts/pin_table.py`` writes it from ``build/pkda/final.def``. After a
-new layout, run ``python3 scripts/pin_table.py build/pkda/final.def --write
-doc/integration.rst`` instead of editing the table by hand.
+The table gives the centre of every pin in the final DEF of a build of commit
+3b91899, and the abstract of that build gives the same centres, layers and
+directions. Against release 2.1 the pins of each edge span these ranges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 2.1 (um)
+     - Release 3.0 (um)
+   * - west
+     - 31, Metal3
+     - y 295.68 to 335.16
+     - y 299.46 to 338.94
+   * - north
+     - 45, Metal2
+     - x 764.16 to 806.40
+     - x 788.16 to 830.40
+   * - east
+     - 16, Metal3
+     - y 201.60 to 214.20
+     - y 201.60 to 214.20
+   * - south
+     - 18, Metal2
+     - x 794.88 to 1651.20
+     - x 1082.40 to 1675.20
+
+``scripts/pin_table.py`` writes the table from ``build/pkda/final.def``.
+After a new layout, run ``python3 scripts/pin_table.py build/pkda/final.def
+--write doc/integration.rst`` instead of editing the table by hand.
 
 .. pin table start
 .. Written by python3 scripts/pin_table.py build/pkda/final.def --write FILE. Do not edit.
@@ -195,116 +260,116 @@ doc/integration.rst`` instead of editing the table by hand.
 .. csv-table::
    :header: "Pin", "Direction", "Side", "Layer", "x (um)", "y (um)"
 
-   ``adc_km_data[0]``, in, west, Metal3, 0.36, 324.24
-   ``adc_km_data[1]``, in, west, Metal3, 0.36, 332.64
-   ``adc_km_data[2]``, in, west, Metal3, 0.36, 325.08
-   ``adc_km_data[3]``, in, west, Metal3, 0.36, 330.12
-   ``adc_km_data[4]``, in, west, Metal3, 0.36, 328.44
-   ``adc_km_data[5]``, in, west, Metal3, 0.36, 329.28
-   ``adc_km_data[6]``, in, west, Metal3, 0.36, 331.80
-   ``adc_km_data[7]``, in, west, Metal3, 0.36, 322.56
-   ``adc_km_data[8]``, in, west, Metal3, 0.36, 323.40
-   ``adc_km_data[9]``, in, west, Metal3, 0.36, 325.92
-   ``adc_km_data[10]``, in, west, Metal3, 0.36, 335.16
-   ``adc_km_data[11]``, in, west, Metal3, 0.36, 334.32
-   ``adc_km_data[12]``, in, west, Metal3, 0.36, 333.48
-   ``adc_km_data[13]``, in, west, Metal3, 0.36, 330.96
-   ``adc_pu_data[0]``, in, west, Metal3, 0.36, 304.92
-   ``adc_pu_data[1]``, in, west, Metal3, 0.36, 313.32
-   ``adc_pu_data[2]``, in, west, Metal3, 0.36, 303.24
-   ``adc_pu_data[3]``, in, west, Metal3, 0.36, 311.64
-   ``adc_pu_data[4]``, in, west, Metal3, 0.36, 310.80
-   ``adc_pu_data[5]``, in, west, Metal3, 0.36, 302.40
-   ``adc_pu_data[6]``, in, west, Metal3, 0.36, 309.96
-   ``adc_pu_data[7]``, in, west, Metal3, 0.36, 304.08
-   ``adc_pu_data[8]``, in, west, Metal3, 0.36, 300.72
-   ``adc_pu_data[9]``, in, west, Metal3, 0.36, 295.68
-   ``adc_pu_data[10]``, in, west, Metal3, 0.36, 301.56
-   ``adc_pu_data[11]``, in, west, Metal3, 0.36, 297.36
-   ``adc_pu_data[12]``, in, west, Metal3, 0.36, 299.04
-   ``adc_pu_data[13]``, in, west, Metal3, 0.36, 305.76
-   ``adc_turn``, in, west, Metal3, 0.36, 326.76
-   ``clk_smp``, in, west, Metal3, 0.36, 321.72
-   ``rst_smp_n``, in, west, Metal3, 0.36, 327.60
-   ``cfg_ack``, out, north, Metal2, 806.40, 1042.92
-   ``cfg_addr[0]``, in, north, Metal2, 805.44, 1042.92
-   ``cfg_addr[1]``, in, north, Metal2, 804.48, 1042.92
-   ``cfg_addr[2]``, in, north, Metal2, 803.52, 1042.92
-   ``cfg_addr[3]``, in, north, Metal2, 802.56, 1042.92
-   ``cfg_addr[4]``, in, north, Metal2, 801.60, 1042.92
-   ``cfg_addr[5]``, in, north, Metal2, 800.64, 1042.92
-   ``cfg_addr[6]``, in, north, Metal2, 799.68, 1042.92
-   ``cfg_addr[7]``, in, north, Metal2, 798.72, 1042.92
-   ``cfg_rdata[0]``, out, north, Metal2, 797.76, 1042.92
-   ``cfg_rdata[1]``, out, north, Metal2, 791.04, 1042.92
-   ``cfg_rdata[2]``, out, north, Metal2, 790.08, 1042.92
-   ``cfg_rdata[3]``, out, north, Metal2, 789.12, 1042.92
-   ``cfg_rdata[4]``, out, north, Metal2, 788.16, 1042.92
-   ``cfg_rdata[5]``, out, north, Metal2, 787.20, 1042.92
-   ``cfg_rdata[6]``, out, north, Metal2, 786.24, 1042.92
-   ``cfg_rdata[7]``, out, north, Metal2, 785.28, 1042.92
-   ``cfg_rdata[8]``, out, north, Metal2, 784.32, 1042.92
-   ``cfg_rdata[9]``, out, north, Metal2, 783.36, 1042.92
-   ``cfg_rdata[10]``, out, north, Metal2, 796.80, 1042.92
-   ``cfg_rdata[11]``, out, north, Metal2, 795.84, 1042.92
-   ``cfg_rdata[12]``, out, north, Metal2, 794.88, 1042.92
-   ``cfg_rdata[13]``, out, north, Metal2, 793.92, 1042.92
-   ``cfg_rdata[14]``, out, north, Metal2, 792.96, 1042.92
-   ``cfg_rdata[15]``, out, north, Metal2, 792.00, 1042.92
-   ``cfg_req``, in, north, Metal2, 782.40, 1042.92
-   ``cfg_wdata[0]``, in, north, Metal2, 781.44, 1042.92
-   ``cfg_wdata[1]``, in, north, Metal2, 774.72, 1042.92
-   ``cfg_wdata[2]``, in, north, Metal2, 773.76, 1042.92
-   ``cfg_wdata[3]``, in, north, Metal2, 772.80, 1042.92
-   ``cfg_wdata[4]``, in, north, Metal2, 771.84, 1042.92
-   ``cfg_wdata[5]``, in, north, Metal2, 770.88, 1042.92
-   ``cfg_wdata[6]``, in, north, Metal2, 769.92, 1042.92
-   ``cfg_wdata[7]``, in, north, Metal2, 768.96, 1042.92
-   ``cfg_wdata[8]``, in, north, Metal2, 768.00, 1042.92
-   ``cfg_wdata[9]``, in, north, Metal2, 767.04, 1042.92
-   ``cfg_wdata[10]``, in, north, Metal2, 780.48, 1042.92
-   ``cfg_wdata[11]``, in, north, Metal2, 779.52, 1042.92
-   ``cfg_wdata[12]``, in, north, Metal2, 778.56, 1042.92
-   ``cfg_wdata[13]``, in, north, Metal2, 777.60, 1042.92
-   ``cfg_wdata[14]``, in, north, Metal2, 776.64, 1042.92
-   ``cfg_wdata[15]``, in, north, Metal2, 775.68, 1042.92
-   ``cfg_we``, in, north, Metal2, 766.08, 1042.92
-   ``clk_cfg``, in, north, Metal2, 765.12, 1042.92
-   ``rst_cfg_n``, in, north, Metal2, 764.16, 1042.92
-   ``dac_data[0]``, out, east, Metal3, 1669.08, 214.20
-   ``dac_data[1]``, out, east, Metal3, 1669.08, 212.52
-   ``dac_data[2]``, out, east, Metal3, 1669.08, 211.68
-   ``dac_data[3]``, out, east, Metal3, 1669.08, 210.84
-   ``dac_data[4]``, out, east, Metal3, 1669.08, 210.00
-   ``dac_data[5]``, out, east, Metal3, 1669.08, 209.16
-   ``dac_data[6]``, out, east, Metal3, 1669.08, 205.80
-   ``dac_data[7]``, out, east, Metal3, 1669.08, 204.96
-   ``dac_data[8]``, out, east, Metal3, 1669.08, 203.28
-   ``dac_data[9]``, out, east, Metal3, 1669.08, 202.44
-   ``dac_data[10]``, out, east, Metal3, 1669.08, 204.12
-   ``dac_data[11]``, out, east, Metal3, 1669.08, 201.60
-   ``dac_data[12]``, out, east, Metal3, 1669.08, 213.36
-   ``dac_data[13]``, out, east, Metal3, 1669.08, 207.48
-   ``dac_data[14]``, out, east, Metal3, 1669.08, 208.32
-   ``dac_data[15]``, out, east, Metal3, 1669.08, 206.64
-   ``scan_en``, in, south, Metal2, 1013.76, 0.36
-   ``scan_in[0]``, in, south, Metal2, 795.84, 0.36
-   ``scan_in[1]``, in, south, Metal2, 797.76, 0.36
-   ``scan_in[2]``, in, south, Metal2, 796.80, 0.36
-   ``scan_in[3]``, in, south, Metal2, 1642.56, 0.36
-   ``scan_in[4]``, in, south, Metal2, 1643.52, 0.36
-   ``scan_in[5]``, in, south, Metal2, 1644.48, 0.36
-   ``scan_in[6]``, in, south, Metal2, 1650.24, 0.36
-   ``scan_in[7]``, in, south, Metal2, 1651.20, 0.36
-   ``scan_out[0]``, out, south, Metal2, 905.28, 0.36
-   ``scan_out[1]``, out, south, Metal2, 907.20, 0.36
-   ``scan_out[2]``, out, south, Metal2, 916.80, 0.36
-   ``scan_out[3]``, out, south, Metal2, 911.04, 0.36
-   ``scan_out[4]``, out, south, Metal2, 908.16, 0.36
-   ``scan_out[5]``, out, south, Metal2, 910.08, 0.36
-   ``scan_out[6]``, out, south, Metal2, 912.96, 0.36
-   ``scan_out[7]``, out, south, Metal2, 914.88, 0.36
-   ``test_mode``, in, south, Metal2, 794.88, 0.36
+   ``adc_km_data[0]``, in, west, Metal3, 0.36, 328.02
+   ``adc_km_data[1]``, in, west, Metal3, 0.36, 336.42
+   ``adc_km_data[2]``, in, west, Metal3, 0.36, 328.86
+   ``adc_km_data[3]``, in, west, Metal3, 0.36, 333.90
+   ``adc_km_data[4]``, in, west, Metal3, 0.36, 332.22
+   ``adc_km_data[5]``, in, west, Metal3, 0.36, 333.06
+   ``adc_km_data[6]``, in, west, Metal3, 0.36, 335.58
+   ``adc_km_data[7]``, in, west, Metal3, 0.36, 326.34
+   ``adc_km_data[8]``, in, west, Metal3, 0.36, 327.18
+   ``adc_km_data[9]``, in, west, Metal3, 0.36, 329.70
+   ``adc_km_data[10]``, in, west, Metal3, 0.36, 338.94
+   ``adc_km_data[11]``, in, west, Metal3, 0.36, 338.10
+   ``adc_km_data[12]``, in, west, Metal3, 0.36, 337.26
+   ``adc_km_data[13]``, in, west, Metal3, 0.36, 334.74
+   ``adc_pu_data[0]``, in, west, Metal3, 0.36, 308.70
+   ``adc_pu_data[1]``, in, west, Metal3, 0.36, 317.10
+   ``adc_pu_data[2]``, in, west, Metal3, 0.36, 307.02
+   ``adc_pu_data[3]``, in, west, Metal3, 0.36, 315.42
+   ``adc_pu_data[4]``, in, west, Metal3, 0.36, 314.58
+   ``adc_pu_data[5]``, in, west, Metal3, 0.36, 306.18
+   ``adc_pu_data[6]``, in, west, Metal3, 0.36, 313.74
+   ``adc_pu_data[7]``, in, west, Metal3, 0.36, 307.86
+   ``adc_pu_data[8]``, in, west, Metal3, 0.36, 304.50
+   ``adc_pu_data[9]``, in, west, Metal3, 0.36, 299.46
+   ``adc_pu_data[10]``, in, west, Metal3, 0.36, 305.34
+   ``adc_pu_data[11]``, in, west, Metal3, 0.36, 301.14
+   ``adc_pu_data[12]``, in, west, Metal3, 0.36, 302.82
+   ``adc_pu_data[13]``, in, west, Metal3, 0.36, 309.54
+   ``adc_turn``, in, west, Metal3, 0.36, 330.54
+   ``clk_smp``, in, west, Metal3, 0.36, 325.50
+   ``rst_smp_n``, in, west, Metal3, 0.36, 331.38
+   ``cfg_ack``, out, north, Metal2, 830.40, 1058.04
+   ``cfg_addr[0]``, in, north, Metal2, 829.44, 1058.04
+   ``cfg_addr[1]``, in, north, Metal2, 828.48, 1058.04
+   ``cfg_addr[2]``, in, north, Metal2, 827.52, 1058.04
+   ``cfg_addr[3]``, in, north, Metal2, 826.56, 1058.04
+   ``cfg_addr[4]``, in, north, Metal2, 825.60, 1058.04
+   ``cfg_addr[5]``, in, north, Metal2, 824.64, 1058.04
+   ``cfg_addr[6]``, in, north, Metal2, 823.68, 1058.04
+   ``cfg_addr[7]``, in, north, Metal2, 822.72, 1058.04
+   ``cfg_rdata[0]``, out, north, Metal2, 821.76, 1058.04
+   ``cfg_rdata[1]``, out, north, Metal2, 815.04, 1058.04
+   ``cfg_rdata[2]``, out, north, Metal2, 814.08, 1058.04
+   ``cfg_rdata[3]``, out, north, Metal2, 813.12, 1058.04
+   ``cfg_rdata[4]``, out, north, Metal2, 812.16, 1058.04
+   ``cfg_rdata[5]``, out, north, Metal2, 811.20, 1058.04
+   ``cfg_rdata[6]``, out, north, Metal2, 810.24, 1058.04
+   ``cfg_rdata[7]``, out, north, Metal2, 809.28, 1058.04
+   ``cfg_rdata[8]``, out, north, Metal2, 808.32, 1058.04
+   ``cfg_rdata[9]``, out, north, Metal2, 807.36, 1058.04
+   ``cfg_rdata[10]``, out, north, Metal2, 820.80, 1058.04
+   ``cfg_rdata[11]``, out, north, Metal2, 819.84, 1058.04
+   ``cfg_rdata[12]``, out, north, Metal2, 818.88, 1058.04
+   ``cfg_rdata[13]``, out, north, Metal2, 817.92, 1058.04
+   ``cfg_rdata[14]``, out, north, Metal2, 816.96, 1058.04
+   ``cfg_rdata[15]``, out, north, Metal2, 816.00, 1058.04
+   ``cfg_req``, in, north, Metal2, 806.40, 1058.04
+   ``cfg_wdata[0]``, in, north, Metal2, 805.44, 1058.04
+   ``cfg_wdata[1]``, in, north, Metal2, 798.72, 1058.04
+   ``cfg_wdata[2]``, in, north, Metal2, 797.76, 1058.04
+   ``cfg_wdata[3]``, in, north, Metal2, 796.80, 1058.04
+   ``cfg_wdata[4]``, in, north, Metal2, 795.84, 1058.04
+   ``cfg_wdata[5]``, in, north, Metal2, 794.88, 1058.04
+   ``cfg_wdata[6]``, in, north, Metal2, 793.92, 1058.04
+   ``cfg_wdata[7]``, in, north, Metal2, 792.96, 1058.04
+   ``cfg_wdata[8]``, in, north, Metal2, 792.00, 1058.04
+   ``cfg_wdata[9]``, in, north, Metal2, 791.04, 1058.04
+   ``cfg_wdata[10]``, in, north, Metal2, 804.48, 1058.04
+   ``cfg_wdata[11]``, in, north, Metal2, 803.52, 1058.04
+   ``cfg_wdata[12]``, in, north, Metal2, 802.56, 1058.04
+   ``cfg_wdata[13]``, in, north, Metal2, 801.60, 1058.04
+   ``cfg_wdata[14]``, in, north, Metal2, 800.64, 1058.04
+   ``cfg_wdata[15]``, in, north, Metal2, 799.68, 1058.04
+   ``cfg_we``, in, north, Metal2, 790.08, 1058.04
+   ``clk_cfg``, in, north, Metal2, 789.12, 1058.04
+   ``rst_cfg_n``, in, north, Metal2, 788.16, 1058.04
+   ``dac_data[0]``, out, east, Metal3, 1693.08, 214.20
+   ``dac_data[1]``, out, east, Metal3, 1693.08, 212.52
+   ``dac_data[2]``, out, east, Metal3, 1693.08, 211.68
+   ``dac_data[3]``, out, east, Metal3, 1693.08, 210.84
+   ``dac_data[4]``, out, east, Metal3, 1693.08, 210.00
+   ``dac_data[5]``, out, east, Metal3, 1693.08, 209.16
+   ``dac_data[6]``, out, east, Metal3, 1693.08, 205.80
+   ``dac_data[7]``, out, east, Metal3, 1693.08, 204.96
+   ``dac_data[8]``, out, east, Metal3, 1693.08, 203.28
+   ``dac_data[9]``, out, east, Metal3, 1693.08, 202.44
+   ``dac_data[10]``, out, east, Metal3, 1693.08, 204.12
+   ``dac_data[11]``, out, east, Metal3, 1693.08, 201.60
+   ``dac_data[12]``, out, east, Metal3, 1693.08, 213.36
+   ``dac_data[13]``, out, east, Metal3, 1693.08, 207.48
+   ``dac_data[14]``, out, east, Metal3, 1693.08, 208.32
+   ``dac_data[15]``, out, east, Metal3, 1693.08, 206.64
+   ``scan_en``, in, south, Metal2, 1236.00, 0.36
+   ``scan_in[0]``, in, south, Metal2, 1083.36, 0.36
+   ``scan_in[1]``, in, south, Metal2, 1085.28, 0.36
+   ``scan_in[2]``, in, south, Metal2, 1084.32, 0.36
+   ``scan_in[3]``, in, south, Metal2, 1668.00, 0.36
+   ``scan_in[4]``, in, south, Metal2, 1668.96, 0.36
+   ``scan_in[5]``, in, south, Metal2, 1669.92, 0.36
+   ``scan_in[6]``, in, south, Metal2, 1674.24, 0.36
+   ``scan_in[7]``, in, south, Metal2, 1675.20, 0.36
+   ``scan_out[0]``, out, south, Metal2, 1159.20, 0.36
+   ``scan_out[1]``, out, south, Metal2, 1161.12, 0.36
+   ``scan_out[2]``, out, south, Metal2, 1169.28, 0.36
+   ``scan_out[3]``, out, south, Metal2, 1164.48, 0.36
+   ``scan_out[4]``, out, south, Metal2, 1162.08, 0.36
+   ``scan_out[5]``, out, south, Metal2, 1163.52, 0.36
+   ``scan_out[6]``, out, south, Metal2, 1165.92, 0.36
+   ``scan_out[7]``, out, south, Metal2, 1167.84, 0.36
+   ``test_mode``, in, south, Metal2, 1082.40, 0.36
 
 .. pin table end
 
@@ -315,20 +380,21 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(17 ``VDD`` and 17 ``VSS`` stripes in the final DEF of the release 1.1 run).
-In the 60 um strip between the banks and the east edge the grid adds short
-``VDD`` pieces centred at x = 1633.94 um, which are pins as well.
+(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of a build of commit
+3b91899). In the 60 um strip between the banks and the east core edge the
+grid adds short ``VSS`` pieces centred at x = 1643.06 um, which are pins as
+well.
 
 The chip feeds the block from TopMetal2 straps that cross these stripes. The
 block's drop figures assume
 
 - horizontal TopMetal2 straps of each net, 10 um wide and 150 um apart per
   net, the first ``VDD`` strap at y = 75 um and the first ``VSS`` strap at
-  y = 150 um, over the whole block;
+  y = 150 um, over the whole block, which gives seven straps of each net;
 - at least 5 um between neighbouring straps, as the kit's rule for TopMetal2
   lines over 5 um wide that run side by side for over 50 um requires;
 - a TopVia2 array at every crossing of a strap with a full-height block stripe
-  of the same net.
+  of the same net, 126 on ``VDD`` and 119 on ``VSS``.
 
 The drops of block and chip add, so the specification's 3% on each rail is
 shared between them. The block's share is the drop that its sign-off
@@ -340,32 +406,32 @@ that extent.
    :header-rows: 1
 
    * - Rail
-     - Block drop, release 1.1 run
+     - Block drop, build of commit 3b91899
      - Left to the chip
    * - ``VDD``
-     - 0.93 mV, 0.08%
+     - 0.917 mV, 0.076%
      - 2.92%
    * - ``VSS``
-     - 1.24 mV, 0.10%
-     - 2.90%
+     - 0.965 mV, 0.080%
+     - 2.92%
 
 The sign-off drop analysis measured these at the typical corner (1.2 V), at
-the 22.7 mW of the testbench's workload run. Release 1.0 drew 28.2 mW and
-dropped 4.2 mV on ``VDD``, at a clock buffer in the north-east whose tree the
-clock gates changed. The Floorplan chapter derives the grid.
+the 21.6 mW of the testbench's workload run. In the release 2.1 run the block
+dropped 1.57 mV on ``VDD`` and 1.75 mV on ``VSS``. The Floorplan chapter
+derives the grid.
 
 Power
 -----
 
-Sign-off's power analysis of the release 1.1 run gave 22.685 mW at the
+Sign-off's power analysis of a build of commit 3b91899 gave 21.597 mW at the
 typical corner on the testbench's workload run (five frames, harmonics 2 to
-40, steering on), 4.377 mW of it in the clock trees. The real-time path,
-which works on every sample, takes 18.2 mW of it. The correlator, the
-snapshot capture and the analyzer are clocked through 29 clock gates that
-are shut for 74% to 100% of the workload (Clocks and resets, Clock gating).
-A workload with more harmonics keeps the DFT busy longer and draws more, up
-to about 0.7 mW more at 127 harmonics by the Clock gating section's
-estimate.
+40, steering on), 4.606 mW of it in the clock trees. The real-time path,
+which works on every sample, takes 17.068 mW of it, and its delay memory
+1.853 mW. The correlator, the snapshot capture and the analyzer are clocked
+through 29 clock gates that are shut for 74% to 100% of the workload (Clocks
+and resets, Clock gating). A workload with more harmonics keeps the DFT busy
+longer and draws more, up to about 0.7 mW more at 127 harmonics by the Clock
+gating section's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -376,28 +442,29 @@ estimate.
      - SRAMs (mW)
      - Total (mW)
    * - ``clk_smp``
-     - 8.194
-     - 2.659
-     - 3.824
-     - 14.677
+     - 8.652
+     - 2.841
+     - 1.870
+     - 13.362
    * - ``clk_half``
-     - 1.241
-     - 1.087
+     - 1.243
+     - 1.082
      - 0.122
-     - 2.450
+     - 2.448
    * - ``clk_q``
-     - 0.408
-     - 0.574
+     - 0.443
+     - 0.624
      - 0.011
-     - 0.992
+     - 1.078
    * - ``clk_cfg``
      - 0.052
-     - 0.057
+     - 0.059
      - 0
-     - 0.110
+     - 0.111
 
-The other logic takes 4.456 mW. ``make power_table`` gives the split by unit
-and by gate.
+The other logic takes 4.598 mW. A snapshot buffer, with a port on each of
+two clocks, is shared evenly between them. ``make power_table`` gives the
+split by unit, by memory and by gate.
 
 Clocks
 ------
@@ -409,12 +476,12 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in the release 1.1 run.
+reset, and both passed in a build of commit 3b91899.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of the release 1.1 run (``make clock_report_slow`` and
+final layout of a build of commit 3b91899 (``make clock_report_slow`` and
 ``clock_report_fast``), over every sink, behind a clock gate or not. Every
 figure meets the rule.
 
@@ -425,17 +492,17 @@ figure meets the rule.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.643 / 2.712 / 2.756
-     - 1.064 / 1.108 / 1.152
+     - 2.675 / 2.713 / 2.738
+     - 1.087 / 1.106 / 1.127
    * - ``clk_half``
-     - 2.647 / 2.708 / 2.812
-     - 1.081 / 1.136 / 1.215
+     - 2.634 / 2.745 / 2.885
+     - 1.107 / 1.149 / 1.218
    * - ``clk_q``
-     - 2.679 / 2.725 / 2.811
-     - 1.107 / 1.141 / 1.188
+     - 2.690 / 2.720 / 2.775
+     - 1.106 / 1.134 / 1.173
    * - ``clk_cfg``
-     - 2.714 / 2.716 / 2.718
-     - 1.170 / 1.171 / 1.173
+     - 2.719 / 2.721 / 2.724
+     - 1.169 / 1.170 / 1.172
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -450,8 +517,8 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.74 ns at the slow corner in the release 1.1 run, against 2.70 ns in
-functional mode.
+mode at 2.76 ns at the slow corner in a build of commit 3b91899, against
+2.70 ns for ``clk_smp`` in functional mode.
 
 Resets
 ------
@@ -481,15 +548,17 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all shifted by
 ``clk_smp`` at 20 MHz with ``test_mode`` and ``scan_en`` high and both resets
 held inactive. Every functional register is a scan flop on one of the chains,
 except the synchronizer stages and the divider's flops, which are plain flops.
-The spare flops are off the chains too (Floorplan, Spare cells), except the
-one that release 2.1 uses for ``CONTROL`` bit 3. In the release
-2.0 run the chains held 521 to 522 flops, against 514 to 519 in releases 1.1
-and 1.2, and ``make scan_shift`` shifted a pattern through every chain of the
-final netlist without a wrong bit. A chain that
-passes from one clock tree to another, a gated subtree counting as a tree of
-its own, does so through a lockup latch, 35 in all, as in release 1.2.
+The 28 registers of the step limit are on the chains from release 2.0 on.
+Every spare flop is off the chains too (Floorplan, Spare cells). Release 2.1
+spliced two spares into chains 6 and 0 for ``CONTROL`` bit 3, and release 3.0
+has those registers from the RTL. In a build of commit 3b91899 the chains held
+526 to 531 flops (chain 7 holds 526 and the others 531), against 521 to 523
+in release 2.1, and ``make scan_shift`` shifted a pattern through every chain
+of the final netlist without a wrong bit. A chain that passes from one clock
+tree to another, a gated subtree counting as a tree of its own, does so
+through a lockup latch, 35 in all, as in release 2.1.
 
-The seven clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
+The 29 clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
 their test enable. While ``scan_en`` is high every gate is open, so the
 chains shift through the gated registers like any other. In a capture cycle,
 with ``scan_en`` low, each gate follows its enable register, so the capture
@@ -502,10 +571,10 @@ registers shift.
 
 The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
-``scan_out``, for the tester's patterns. The order of release 2.0 differs
-from that of releases 1.1 and 1.2, and release 2.1 writes the file again, so
-generate the capture patterns from the netlist and chain file of the release
-that you take.
+``scan_out``, for the tester's patterns. Every release from 2.0 on has an
+order of its own, and release 3.0's differs from release 2.1's on every
+chain, so generate the capture patterns from the netlist and chain file of
+the release that you take.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop
@@ -535,6 +604,8 @@ What the chip top must provide
   chip's own drop within the rest of the 3% on each rail.
 - The keep-out at the south-west corner for the process monitor, with the
   block's TopMetal1 stripes above it.
+- The kit's views of the block's eight SRAMs, for flat timing, simulation
+  and the chip's checks (Hand-off views).
 
 Hand-off views
 --------------
@@ -555,10 +626,10 @@ alone, so the fast model carries the fast clock-to-output times.
        chip. Nothing is drawn on TopMetal2.
    * - ``pkda.lef``
      - all
-     - Abstract for placement and routing: outline, signal pins on Metal2
-       and Metal3, ``VDD`` and ``VSS`` stripes on TopMetal1, Metal1 to
-       Metal5 obstructed outside the keep-out, the L-shaped outline on
-       OVERLAP (Outline, keep-out and obstructions).
+     - Abstract for placement and routing: outline (1693.44 x 1058.4 um),
+       signal pins on Metal2 and Metal3, ``VDD`` and ``VSS`` stripes on
+       TopMetal1, Metal1 to Metal5 obstructed outside the keep-out, the
+       L-shaped outline on OVERLAP (Outline, keep-out and obstructions).
    * - ``pkda_slow.lib``
      - slow, 1.08 V, 125 C
      - Timing model for setup at the chip top.
@@ -583,6 +654,31 @@ alone, so the fast model carries the fast clock-to-output times.
      - Chain order for the tester, one line a chain from ``scan_in`` to
        ``scan_out``.
 
+``pkda.v`` and ``pkda.gds`` hold eight SRAMs of the kit. The GDS carries
+their layouts, and the kit provides the rest of their views: the LEF, the
+Liberty file of each corner, the CDL netlist and the simulation model. Flat
+timing and simulation with ``pkda.v`` need the Liberty files and simulation
+models, and the chip's LVS the CDL netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Use in the block
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - delay memory, new in release 3.0
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 2
+     - snapshot buffers
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - accumulator banks
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - harmonic store
+
 Note the following when you time the block at the chip top.
 
 - The models' setup and hold arcs already carry the block's 5% derate, but
@@ -593,17 +689,20 @@ Note the following when you time the block at the chip top.
   the pin to the synchronizers, ignoring the clock latency. No Liberty arc
   can hold such a bound, so the models' recovery arcs on these pins credit
   the clock latency. Take the bound from ``pkda_func.sdc``.
-- The earliest ``clk_smp`` sinks in the models (about 0.2 ns at the slow
-  corner) are the divider's registers beside the pin. The register port's
-  and the ADC and DAC registers' arrivals are those of the table above.
+- The earliest ``clk_smp`` sinks in the models (0.23 ns at the slow corner
+  in a build of commit 3b91899) are the divider's registers beside the pin.
+  The register port's and the ADC and DAC registers' arrivals are those of
+  the table in Clocks.
 
 ``make views_check`` reads every view back in fresh sessions of the open
 tools, as the chip top does: the abstract against the GDS (outline, every
 pin's name, layer and shape, the cover and the keep-out as given in Outline,
-keep-out and obstructions, nothing on TopMetal2), each model in a wrapper against the netlist
-with its corner's parasitics and the hand-off constraints (insertion delay,
-every input check and output arrival, within 0.05 ns), the hand-off
-constraints as plain SDC, and the chain file traced through the netlist.
-``make check_fail`` shows it failing on a moved pin, on a model of the
-wrong corner, on a gap in the Metal3 cover and on an obstruction in the
-keep-out.
+keep-out and obstructions, nothing on TopMetal2), each model in a wrapper
+against the netlist with its corner's parasitics and the hand-off
+constraints (insertion delay, every input check and output arrival, within
+0.05 ns), the hand-off constraints as plain SDC, and the chain file traced
+through the netlist. ``make check_fail`` shows it failing on a moved pin, on
+a model of the wrong corner, on a gap in the Metal3 cover and on an
+obstruction in the keep-out. In a build of commit 3b91899 it passed on every
+view, with 110 signal pins compared among the abstract, the models and the
+netlist and all eight chains traced.
