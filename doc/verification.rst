@@ -376,11 +376,10 @@ Mutants
 A mutant is one bit of an operator, condition, constant or register, inverted
 or stuck, or a lost reset, in the RTL as the sign-off command reads it. The sign-off
 command draws 30 mutants over all modules and 20 more in control logic, and a
-mutant is caught when a run fails or hangs. The sign-off run of the release
-1.1 build (commit 3c4aba1, the RTL of commit 419a796) gave the figures below.
-The draw follows the text of each expression, so the clock gates of release
-1.1 renumbered the mutants of release 1.0 and added two survivors in the new
-enable logic.
+mutant is caught when a run fails or hangs. The figures below come from the
+sign-off command's mutant check on the RTL of release 3.0 (commit 3b91899),
+run on a build of commit 5e2e8b5. The draw follows the text of each
+expression, so every change of the RTL renumbers the mutants.
 
 .. list-table::
    :header-rows: 1
@@ -390,17 +389,18 @@ enable logic.
      - Bar
      - Replaced
    * - all modules
-     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
      - 85%
-     - 1 proved equivalent
+     - none
    * - control logic
-     - 15 of 20 (75%)
+     - 16 of 20 (80%)
      - 70%
      - 2 proved equivalent
 
-Eight mutants survive. Because the testbench is held to the ports, the question
-for each is whether it changes anything that the specification fixes at the
-ports. None of them does, for the reasons given below.
+Six mutants survive, none of them in the delay line or the delay memory's
+wrapper. Because the testbench is held to the ports, the question for each is
+whether it changes anything that the specification fixes at the ports. None
+of them does, for the reasons given below.
 
 .. list-table::
    :header-rows: 1
@@ -410,24 +410,19 @@ ports. None of them does, for the reasons given below.
      - Place
      - Change
      - Result
-   * - 14
-     - all
-     - ``rtl/pkda_ram_2p_256x16.sv``, line 17
-     - write clock of the delay memory (pin ``A_CLK``) inverted
-     - no change at the ports
-   * - 16
+   * - 15
      - all
      - ``rtl/pkda_reset_sync.sv``, line 27
      - select of the test bypass of ``u_clocks.u_half_reset_sync`` stuck at 0
      - no change at the ports
-   * - 28
+   * - 29
      - all
-     - ``rtl/pkda_analyzer.sv``, line 545
+     - ``rtl/pkda_analyzer.sv``, line 596
      - bit 1 of ``harmonic_state`` stuck at 0 in the idle test of ``fit_clear``
      - no change
    * - 90
      - control
-     - ``rtl/pkda_regs.sv``, line 118
+     - ``rtl/pkda_regs.sv``, line 122
      - ``u_regs.clear_counts`` without reset
      - no change at the ports
    * - 94
@@ -445,13 +440,15 @@ ports. None of them does, for the reasons given below.
      - ``rtl/pkda_banks.sv``, line 214
      - the valid bit stuck at 1 in the load of the banks' write data
      - no change
-   * - 111
-     - control
-     - ``rtl/pkda_banks.sv``, line 156
-     - the DFT's bank compare stuck at 1 in the address of bank 0
-     - no change
 
-Mutant 14 makes the delay memory write on the falling edge of ``clk_smp``,
+The draw that this chapter recorded up to release 2.1 (27 of 30 and 15 of 20)
+left the same six sites, two of them under other numbers (16 and 28). It also
+left mutant 14, the write clock of the 256x16 delay memory inverted, whose
+wrapper release 3.0 no longer has, and mutant 111 in the banks' address, which
+the release 3.0 draw does not pick. Their arguments are kept below for those
+releases.
+
+In releases up to 2.1, mutant 14 made the 256x16 delay memory write on the falling edge of ``clk_smp``,
 half a cycle after its write address and data registers change, instead of on
 the next rising edge. Each word is written from the same registers, only
 earlier. A read could see the difference only at the address written in its
@@ -464,7 +461,7 @@ before it is read, or it is read only into the windows of the first edges
 after the reset, whose outputs fall in the 16 edges for which the path holds
 ``dac_data`` at 0 (Real-time path, Start after reset).
 
-Mutant 16 makes the clk_half reset synchronizer always take its second stage.
+Mutant 15 (16 in earlier draws) makes the clk_half reset synchronizer always take its second stage.
 In the functional mode that is what it takes anyway. In test mode, where
 ``clk_half`` is the ``clk_smp`` pin, ``rst_half_n`` then leaves reset two
 ``clk_smp`` edges after ``rst_smp_n`` instead of with it. The clk_half domain
@@ -530,7 +527,7 @@ when a start arrives, because the analyzer raises ``dft_start`` only after
 the MAC pass of a new capture, and it starts no capture before the previous
 frame's DFT has delivered its last harmonic. No register changes.
 
-Mutant 111 lets bank 0's address register follow ``dft_lag[7:2]`` on every
+In releases 2.0 and 2.1, mutant 111 let bank 0's address register follow ``dft_lag[7:2]`` on every
 lag that the DFT reads, while the bank's enable is still set only on bank 0's
 own lags. The macro ignores its address while its enable is low. In every
 cycle in which bank 0 is enabled its address is the design's: the
@@ -539,7 +536,7 @@ the same address, and a memory-window read of a bank never meets a DFT read,
 because the window waits until the DFT is no longer busy. Every access of the
 bank is therefore unchanged.
 
-Mutant 28 lets ``fit_clear`` also fire when ``dft_start`` meets the harmonic
+Mutant 29 (28 in earlier draws) lets ``fit_clear`` also fire when ``dft_start`` meets the harmonic
 step in HARM_STORE, whose code differs from HARM_IDLE only in that bit. The
 analyzer raises ``dft_start`` only as it leaves the MAC step of a frame, and
 the harmonic step returns to HARM_IDLE after each harmonic, within about 30
@@ -1039,11 +1036,63 @@ A copy of the RTL that takes the even sample at c = 0 from the memory instead
 of the second staging register reads word k at edge 2k + 2, the edge that
 writes it, so the assertion fails on that copy.
 
-.. Release 3.0: the run of the assertion on its failing copy, the bench's new
-   cases (falling steps to c = 0 and to c = 1 at both parities, the case from
-   0xFEF across the wrap of the word address, rising steps one edge after
-   falling ones, the start after reset with a non-zero phase), their figures
-   and the mutants of the new delay line go here.
+Such a copy is mutant 6 of the hand-drawn mutants of the delay line
+(``scripts/delay_line_mutants.sh``, recorded in runs/delay_line_mutants.rst).
+Its ``workload`` run stops at the first edge that reads the word being
+written::
+
+   [829000] %Error: pkda_ram_2p_256x32.sv:78: Assertion failed in pkda_tb.dut.u_realtime.u_delay_line.u_delay_mem.a_one_word
+
+Bench cases of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's model of the real-time path forms every output from the sample
+and delay history by the formula of the Real-time path chapter, so it holds
+no copy of the delay memory or the tap line. The new cases run inside the
+``realtime`` and ``resets`` runs, and runs/bench_3_0.rst lists each check that
+changed with its reason.
+
+- falling slews starting and ending at several phases, across coarse steps
+  whose newest sample is even and odd;
+- falling steps to c = 1, where the older sample comes from the carry, and to
+  c = 0, where the newer even sample comes from the second staging register;
+- a slew from 0xFEF to 0, which takes every falling step and wraps the word
+  address about eight times, and the figure ``fall_slew_edges`` (4,079);
+- target reversals that land on a falling step's edge and on the edge after
+  it, which gives a rising step one edge after a falling one;
+- ``DELAY_SET`` writes during a falling slew;
+- ``rst_smp_n`` alone, for 20 and 21 cycles, in the middle of a falling slew.
+
+The bench counts the falling steps that it confirms to c = 0, to c = 1 and to
+c of 2 or more, each with the newest sample even and odd, and fails when a
+class is empty. On the RTL of release 2.1 the same bench fails 21 checks in
+each ``realtime`` run and 14 in each ``resets`` run.
+
+Hand-drawn mutants of the delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Twenty-five mutants were drawn by hand over the new logic of the delay line,
+the tap line and the memory's port enables: the wrong half for tap 0 or tap 1,
+the carry not loaded, loaded early, late or from the even half, no second
+staging register at c = 0, a read skipped or of the wrong word, one sample
+instead of two at a falling step, a rising step that does not hold the tap
+line, a write or a read at every edge, and changed reset values. The bench
+catches 17. The other 8 change nothing at the ports, and runs/delay_line_mutants.rst
+gives each argument: a write at every edge and a read enable left high cost
+power only (about 1.9 and 1.5 mW from the typical Liberty), a carry loaded
+one edge late still holds the older sample in the only window that uses it,
+the sample count's reset value only renumbers the pairs, the read address
+reset to word 0 reaches only taps with zero coefficients at D = 0 in the
+first outputs after the start-up hold, and three mutants change registers
+that no output reads. The mutants ran on a copy of the checkout at commit
+258f4b7, whose ``rtl/``, ``tb/`` and ``design.json`` equal those of the RTL
+freeze.
+
+Coverage
+~~~~~~~~
+
+The bench reaches 98.5% of the RTL's lines and 97.5% of its branches in the
+sign-off run named under Mutants.
 
 What is not verified
 --------------------
