@@ -2,123 +2,128 @@
 
 `pkda` is the delay aligner of one cooling plane of a stochastic cooling
 processor, in IHP SG13G2 at 115.2 MHz (slow corner, 1.08 V, 125 C). It delays
-the 14-bit pickup stream through a 256x16 coarse delay memory and an 8-tap,
-16-phase polyphase interpolator to the 16-bit kicker DAC, and it measures the
+the 14-bit pickup stream through a two-port 256x32 delay memory of sample
+pairs and an 8-tap, 16-phase polyphase interpolator to the 16-bit kicker DAC, and it measures the
 pickup-to-kicker lag itself: eight lag multiply-accumulators correlate
 snapshots of both streams over 256 lags, a DFT and a harmonic analyzer fit the
 cross-spectrum phase slope over up to 127 revolution harmonics, and the loop
 steers the delay toward the target set through the register port. The chip
 carries two copies.
 
-This is **release 2.1**, a metal-only ECO on the routed layout of release
-2.0. It drives the kicker DAC in offset binary (zero code 0x8000), the code
-of the chip's DAC, and `CONTROL` bit 3 (`DAC_TWOS`) selects release 2.0's
-two's complement. Ten of the spare cells that release 2.0 placed carry the
-change: the bit's register, its write and read-back gates, a `clk_smp` copy
-of it, four repeaters and the format gate of `dac_data[15]`. No cell is
-added, removed, moved or resized, and only Metal2 to Metal4 and Via1 to Via3
-differ from release 2.0 (six of the seven masks that the change may touch).
-In a fresh clone of the release commit 6f99f1d with an empty build folder,
-`make signoff` rebuilt release 2.0, ran the ECO and ended in **SIGNOFF PASS**
-on `signoff/pkda_dac_format.toml` with every own check passing in the same
-run, and `signoff run signoff/pkda_dac_format.toml --release` on the same
-build passed the release bars. CI (`make ci` through `.ci/run`) passed on a
-fresh clone of d25ff4f in 12 min 0 s (7 parts, release 2.0's function group among them). The run is recorded in
-[runs/release_2_1.rst](runs/release_2_1.rst), and every figure below comes
-from it. Later commits change only documents, run records, pictures,
-runs/signoff.csv and the list of CI parts (d25ff4f, which adds release 2.0's
-function group).
+This is **release 3.0**, a derivative of release 2.1 with one memory
+changed. The delay memory is a two-port 256x32 that holds the samples in
+pairs, so that a falling coarse step of the delay is exact: the window loads
+two consecutive samples at that edge, the output formula holds at every edge,
+and the delay slews one sixteenth an edge in both directions (4,079 edges
+over the whole range either way). This departs on purpose from the
+requirements' two-port 256x16 delay memory, which releases up to 2.1 keep
+(Specification, Real-time path). The larger macro takes a new outline,
+1693.44 x 1058.40 um, derived by the floorplan rule from the derivative's own
+synthesis and frozen with its RTL at commit 3b91899. Ports, registers,
+clocks, modes, resets and every other function are those of release 2.1,
+which drives the kicker DAC in offset binary with `CONTROL` bit 3
+(`DAC_TWOS`) selecting two's complement.
 
-The earlier releases stay buildable from their commits: **release 2.0**,
-commit fcd033d (the full build with the step limit, scan on every register
-and the spare cells), recorded in [runs/release_2_0.rst](runs/release_2_0.rst);
-**release 1.2**, commit 12ed6ae (the step limit as an ECO on release 1.1's
-layout), recorded in [runs/release_1_2.rst](runs/release_1_2.rst); **release
-1.1**, commit 18bd260 (clock gating, 22.7 mW), recorded in
+The figures below come from a build of commit 5e2e8b5, whose RTL is the
+freeze of 3b91899: one sign-off run on it with every check but the function
+group (SIGNOFF FAIL only because the bench figures of the goals were not
+measured in it), one with the function group and the goals (bench, coverage,
+mutants and gate simulation passed), and every own check of `make signoff`,
+each passing. The release run from a fresh clone of the release commit
+follows in runs/.
+
+The earlier releases stay buildable from their commits: **release 2.1**,
+commit 6f99f1d (offset binary output as a metal-only ECO on release 2.0's
+layout), recorded in [runs/release_2_1.rst](runs/release_2_1.rst); **release
+2.0**, commit fcd033d (the full build with the step limit, scan on every
+register and the spare cells), recorded in
+[runs/release_2_0.rst](runs/release_2_0.rst); **release 1.2**, commit 12ed6ae
+(the step limit as an ECO on release 1.1's layout), recorded in
+[runs/release_1_2.rst](runs/release_1_2.rst); **release 1.1**, commit 18bd260
+(clock gating, 22.7 mW), recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst); and **release 1.0**, commit
 11c0add (28.2 mW), recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of release 2.1, 1669.44 x 1043.28 um,
-with the keep-out at the south-west corner, the delay memory along the south
-edge, the two snapshot buffers on the west side, the four accumulator banks
-in the north-east and the harmonic store above the south band. `make
-eco_picture` draws it from the ECO's final DEF, and
-[doc/layout_dac_format.png](doc/layout_dac_format.png) marks the ten used
-spares and the 31 nets of the fix. `make spare_picture` draws release 2.0's
-spare clusters ([doc/layout_spares.png](doc/layout_spares.png)).
+The picture shows the routed block of release 3.0, 1693.44 x 1058.40 um, with
+the keep-out at the south-west corner, the 256x32 delay memory along the south
+edge east of it, the two snapshot buffers on the west side, the four
+accumulator banks in the north-east and the harmonic store above the south
+band. `make picture` draws it from the final DEF, and `make spare_picture`
+draws the spare clusters ([doc/layout_spares.png](doc/layout_spares.png)).
 
 ## Targets and results
 
+Every figure below comes from the build of commit 5e2e8b5 named above.
+
 | Target (specification) | Result | Measured by |
 | --- | --- | --- |
-| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.391 ns (func, slow), hold +0.042 ns (func, fast); shift +19.298 / +0.077 ns; clock-gating checks +4.793 ns (setup, slow) / +0.392 ns (hold, fast) | sign-off slack, 36 items; `make worst_paths_slow`, `_fast` |
+| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.250 ns (func, slow), hold +0.034 ns (func, fast); shift +21.420 / +0.034 ns; clock-gating checks +5.840 ns (setup, slow) / +0.401 ns (hold, fast) | sign-off slack; `make worst_paths_slow`, `_fast` |
+| Delay memory read path on the upper entries of the macro's slow Liberty table (access up to 5.57 ns) | setup +2.157 ns (slow), hold +1.800 ns (fast), into the read register with no logic in between | `make worst_paths_slow`, `_fast` |
 | Setup uncertainty 3% of each period, hold 50 ps | as specified for all four clocks | sign-off sdc |
-| Input delay 3.5 ns (ADC), output delay 4.3 ns (DAC), 20 ns on the register port | as specified, from the mean clock arrival; the new path to `dac_data[15]` keeps +1.977 ns | sign-off sdc, clocks; the ECO stage's path report |
-| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow), gated sinks included | clk_smp 2.643 / 2.705 / 2.767 ns, clk_cfg 2.716 / 2.719 / 2.723 ns (min / mean / max); fast corner 1.100 / 1.125 / 1.146 and 1.167 / 1.169 / 1.172 ns | `make clock_report_slow`, `_fast` |
-| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.645 / 2.709 / 2.755 ns, clk_q 2.666 / 2.708 / 2.745 ns; fast corner 1.115 / 1.139 / 1.189 and 1.109 / 1.134 / 1.156 ns | `make clock_report_slow`, `_fast` |
-| Skew within a domain at most 0.6 ns | at most 0.124 ns (clk_smp) slow, 0.074 ns fast | `make clock_report_slow`, `_fast` |
-| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.343 ns slow (clk_q to clk_smp), 0.171 ns fast (clk_q to clk_half) | `make clock_report_slow`, `_fast` |
+| Input delay 3.5 ns (ADC), output delay 4.3 ns (DAC), 20 ns on the register port | as specified, from the mean clock arrival | sign-off sdc, clocks |
+| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow), gated sinks included | clk_smp 2.675 / 2.713 / 2.738 ns, clk_cfg 2.719 / 2.721 / 2.724 ns (min / mean / max); fast corner 1.087 / 1.106 / 1.127 and 1.169 / 1.170 / 1.172 ns | `make clock_report_slow`, `_fast` |
+| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.634 / 2.745 / 2.885 ns, clk_q 2.690 / 2.720 / 2.775 ns; fast corner 1.107 / 1.149 / 1.218 and 1.106 / 1.134 / 1.173 ns | `make clock_report_slow`, `_fast` |
+| Skew within a domain at most 0.6 ns | at most 0.251 ns (clk_half) slow, 0.111 ns (clk_half) fast | `make clock_report_slow`, `_fast` |
+| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.323 ns (clk_q to clk_half) slow, 0.195 ns (clk_half to clk_smp) fast | `make clock_report_slow`, `_fast` |
 | Both divided clocks rise on one clk_smp edge after every reset | holds in RTL and in netlist simulation | `make clock_phase_rtl`, `clock_phase_netlist` |
 | ADC pins to DAC pins in at most 16 cycles at D = 0 | 13 cycles | bench figure `adc_to_dac_cycles` |
-| `CONTROL` bit 3: offset binary from reset, every write loads it, the count from the writing clk_q edge to the first word in the new format given once | 0x8000 in reset and zero hold; 1 clk_smp cycle, with the edge 13.2 to 17.8 periods before `cfg_ack` | bench figure `dac_format_cycles`, bench runs `regs`, `realtime`, `resets` |
+| Exact output at every edge, falling coarse steps included; slew of one sixteenth an edge both ways | every output equals the eight-tap formula in the bench and in the model; a whole-range falling slew takes 4,079 edges (release 2.1: 5,857) | bench figure `fall_slew_edges`, bench runs `realtime`, `resets`; runs/realtime_vectors_3_0.rst |
+| `CONTROL` bit 3: offset binary from reset, every write loads it | 0x8000 in reset and zero hold; 1 clk_smp cycle from the writing clk_q edge to the first word in the new format | bench figure `dac_format_cycles` |
 | One update per 33,000 quarter-rate cycles | 33,000 | bench figure `update_cycles` |
 | Snapshot time 65,536 half-rate cycles over the lag-MAC count | 8,192 cycles at 8 lag MACs | bench figures `snapshot_cycles`, `lag_macs` |
-| Metal-only change: no cell added, removed, moved or resized; Metal5 and above unchanged | 0 / 0 / 0 / 0, 31 nets rerouted; Metal2, Via1, Via2, Metal3, Via3 and Metal4 differ from release 2.0's GDS and no other layer | sign-off frozen and goals; `make mask_compare`; the ECO stage's comparison |
-| About 31,000 cells (sign-off ceiling 1.5 x the locked 62,000) | release 2.0's 41,812 placed cells, 10 spares of them now logic and 757 left as spares; the patched RTL synthesizes to 33,195 | sign-off size, placement, frozen |
-| Starting utilization 52% | release 2.0's placement: 51.54% without the spares, 52.45% with them (band 50.5 to 53.5%) | `make utilization`, `flow_check` |
-| Power at most 23.0 mW on the workload run (goal since release 1.1) | 22.568 mW at the typical corner, 4.269 mW of it in the clock trees (release 2.0: 22.556 mW) | sign-off power and goals, `make power_table` |
-| Static IR drop 3% per rail | 0.15% (1.75 mV, VSS) and 0.13% (1.57 mV, VDD) at 22.6 mW, fed at the assumed TopMetal2 crossings | sign-off ir |
-| Outline 1.6 : 1, frozen at 1669.44 x 1043.28 um; keep-out a fifth by a quarter at the south-west, no cell, well or wire below TopMetal1 in it | die 1,741,693 um2, keep-out 334.08 x 260.82 um, empty below TopMetal1, no TopMetal2 | sign-off goals, `make layout_rules`, `flow_check` |
+| About 31,000 cells (sign-off ceiling 1.5 x the locked 62,000) | 33,410 cells from synthesis, 42,313 placed cells with 793 spares | sign-off size, placement |
+| Starting utilization 52%, one band of 50.5 to 53.5% with the spares | 51.75% without the spares, 52.68% with them | `make utilization`, `flow_check` |
+| Power at most 23.0 mW on the workload run (goal since release 1.1) | 21.597 mW at the typical corner, 4.606 mW of it in the clock trees and 1.853 mW in the delay memory (release 2.1: 22.568 mW, 3.804 mW in its 256x16) | sign-off power and goals, `make power_table` |
+| Static IR drop 3% per rail | 0.08% (0.965 mV, VSS) and 0.08% (0.917 mV, VDD) at 21.6 mW, fed at the assumed TopMetal2 crossings | sign-off ir |
+| Outline 1.6 : 1, frozen at 1693.44 x 1058.40 um; keep-out a fifth by a quarter at the south-west, no cell, well or wire below TopMetal1 in it | die 1,792,337 um2 (goal), keep-out 338.88 x 264.60 um, empty below TopMetal1, no TopMetal2 | sign-off goals, `make layout_rules`, `flow_check` |
 | DRC, LVS, antennas | clean; SRAMs are the kit's black boxes | sign-off drc, lvs, antenna |
-| Scan shift at 20 MHz through all chains | 8 chains of 521 to 523 flops (the two new flops in chains 0 and 6), 35 lockup latches, shifted on the final netlist | `make scan_shift` |
-| Spare cells within 150 um of every functional cell | 145.7 um on release 2.0's placed design; on release 2.1's layout the farthest remaining spare of a type is 259.3 um away (reported, no limit) | `make spare_distance`, `spare_distance_eco` |
-| Testbench quality | coverage 98.3% of lines and 97.3% of branches; mutants 27 of 30 and 15 of 20 caught (bars 85% and 70%); 21 of 23 hand-drawn mutants of the new logic caught, the other 2 shown by no input | sign-off coverage, mutants; runs/dac_format_mutants.rst |
-| Hand-off views readable by the chip top | GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode and the chain order, read back within 0.05 ns; the abstract equals release 2.0's | `make views_check`, `abstract_equal` |
-| Netlist equal to the RTL | the ECO's netlist proved equal to the patched RTL | sign-off equiv and rtl, `make equivalence` |
+| Scan shift at 20 MHz through all chains | 8 chains of 526 to 531 flops, 35 lockup latches, shifted on the final netlist | `make scan_shift` |
+| Spare cells within 150 um of every functional cell | 148.1 um on the final layout, 61 clusters | `make spare_distance` |
+| Testbench quality | coverage 98.5% of lines and 97.5% of branches; mutants 28 of 30 and 16 of 20 caught (bars 85% and 70%); 17 of 25 hand-drawn mutants of the delay line caught, the other 8 shown by no input | sign-off coverage, mutants; runs/delay_line_mutants.rst |
+| Hand-off views readable by the chip top | GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode and the chain order, read back within 0.05 ns | `make views_check` |
+| Netlist equal to the RTL | the final netlist proved equal to the RTL | sign-off equiv and rtl, `make equivalence` |
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command on `signoff/pkda_dac_format.toml`
-in both modes at the slow, typical and fast corners (SIGNOFF PASS), the
-release bars, the metal-only goals, the 23.0 mW power goal, and every own
-check that `make signoff` runs, in one run. Nothing is pending;
-`signoff/pending` does not exist.
+On the build named above, every check of the sign-off command on
+`signoff/pkda.toml` passed in one run or the other, in both modes at the slow,
+typical and fast corners, and so did the goals (23.0 mW power, the outline,
+the bench figures) and every own check of `make signoff`. Nothing is pending;
+`signoff/pending` does not exist. SIGNOFF PASS in one run from a fresh clone
+is the release run's to give.
 
-Open: the capture patterns must be generated again from release 2.1's
+Open: the capture patterns must be generated again from release 3.0's
 netlist and chain file, and no chip-level placement of the process monitor
-against the abstract's OVERLAP outline was run. The equivalence job checks
-the spare flops against the spare list and the used-spare table instead of
-the checker's own setting for spare registers, and the match rests on the
-`spare_` prefix ([tools/README.rst](tools/README.rst)). The span from the
-format gate to the port buffer of `dac_data[15]` is 118 um, over the 109 um
-that its input takes without the driver's diffusion; it passes the antenna
-rule of the technology, which counts that diffusion. The hand-drawn mutants
-were run on a copy of the checkout with the patched sources, and two of them
-cannot be shown at the ports (runs/dac_format_mutants.rst).
+against the abstract's OVERLAP outline was run. The hand-drawn mutants of the
+delay line ran on a copy of the checkout at commit 258f4b7, whose `rtl/`,
+`tb/` and `design.json` equal the release's. The locked limit of 62,000 cells
+lies at twice the planned count, so the sign-off size check allows up to
+93,000.
 
 Limits of the design and of its checks:
 
-- A falling coarse delay step must skip one sample, because the 256x16 delay
-  memory reads one sample a cycle. The output formed around it is within
-  0.89% of full scale up to harmonic 64 and much worse above (42.7% at
-  harmonic 80). Rising steps are exact.
+- The delay memory's read register takes the macro's outputs at every edge
+  and relies on them holding from one read to the next, as the kit's model
+  does; the carry keeps the odd half of a replaced word.
 - The bench's integrate run checks exact integration over three passes. The
   window's saturation after 512 passes is checked only by the analysis
   comparison (`make analysis`), on banks preloaded in simulation.
-- Eight mutants survive the sign-off command's mutant check, 3 of 30 over all
-  modules and 5 of 20 in control logic, none of them in release 2.1's new
-  lines. None of them changes what the specification fixes at the ports, and
-  the Verification chapter gives the argument for those of release 1.1. The bench cannot tell a
-  `STEP_LIMIT` write in the capture request's own cycle from one a cycle
-  later.
+- Six mutants survive the sign-off command's mutant check, 2 of 30 over all
+  modules and 4 of 20 in control logic, none of them in the delay line. None
+  of them changes what the specification fixes at the ports, and the
+  Verification chapter gives each argument. Eight hand-drawn mutants of the
+  delay line change nothing at the ports; two of them, a write or a read at
+  every edge, would cost only power.
 - Synthesis infers no clock gate: its tool takes no enable behind a clear
   that passes the reset synchronizers' test-mode bypass, which covers every
   enable of the block ([tools/README.rst](tools/README.rst)). The enable
   groups of 16 bits or more therefore have load gates in the RTL. Sign-off's
-  bench rules keep the bench at the ports, so the delay memory's write edge
-  and the synchronizer outputs are not checked directly.
+  bench rules keep the bench at the ports, so the delay memory's write edge,
+  the pairing of samples into words and the synchronizer outputs are not
+  checked directly; the same-word assertion in the memory wrapper runs in
+  every RTL simulation.
 - The power figure holds for the workload run's 39 harmonics. At 127
   harmonics the DFT is busy about half the frame, and the Clock gating
   section estimates about 0.7 mW more.
@@ -128,12 +133,11 @@ Limits of the design and of its checks:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks on release 2.1's configuration (the patched copy), and on release 2.0's design the flow through placement with the spares and scan chains, equivalence of the placed netlist with the RTL, the early sign-off, sign-off's placement checks and the floorplan check |
-| `make gds` | release 2.0: synthesis, layout (floorplan, scan swap, power grid, placement, spares, scan stitching, clock tree, routing, clock trim, timing ECO, finishing) and GDS into `build/pkda/` |
-| `make eco` | release 2.1: the patched copy of the sources, the ECO stage on release 2.0's final database, its GDS, views and pictures into `build/pkda/dac_format/` |
-| `make views` | hand-off views of release 2.0; `make eco_views` those of release 2.1: GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode, scan chain order |
-| `make signoff` | rebuilds everything from the checkout, runs `signoff run signoff/pkda_dac_format.toml` and the project's own checks, and writes the worst-path reports |
-| `make power_table` | splits the last sign-off run's power by unit, by clock and behind each clock gate, with each gate's idle fraction |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with the spares and scan chains, equivalence of the placed netlist with the RTL, the early sign-off, sign-off's placement checks and the floorplan check |
+| `make gds` | synthesis, layout (floorplan, scan swap, power grid, placement, spares, scan stitching, clock tree, routing, clock trim, timing ECO, finishing) and GDS into `build/pkda/` |
+| `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF, one SDC a mode, scan chain order |
+| `make signoff` | rebuilds everything from the checkout, runs `signoff run signoff/pkda.toml` and the project's own checks, and writes the worst-path reports |
+| `make power_table` | splits the last sign-off run's power by unit, by clock, by memory and behind each clock gate, with each gate's idle fraction |
 | `make check_fail` | shows each of the project's own checks failing on its bad input |
 | `make docs` | builds the documents, counting every warning as an error |
 
