@@ -158,13 +158,13 @@ synthesis.
      - 1,140,950 um2
    * - Utilization at placement, without and with the spares
      - 51.54% and 52.45%
-     - 51.82% and 52.76%
+     - 51.75% and 52.68%
 
 The utilization figures are those of ``make utilization`` on the placed
-design of release 2.0 and on the placement of the release 3.0 netlist. The
-spares step measures before the scan stitching adds its buffers and lockup
-latches, and reads about half a point less (51.27% and 52.22% for release
-3.0).
+design of release 2.0 and of a build of commit 5e2e8b5 (the RTL freeze of
+release 3.0). The spares step measures before the scan stitching adds its
+buffers and lockup latches, and reads about half a point less (51.20% and
+52.13% for release 3.0).
 
 The outline of release 3.0 is frozen with its RTL. ``floorplan.tcl`` still
 solves and prints the height for the netlist that it reads, so a drift shows
@@ -556,7 +556,7 @@ stand in clusters and are placed after the tie repair, the repair of slew and
 load and the legalization of ``place.tcl``. Each takes legal sites near its
 cluster's point over the placed logic, with fixed status, and detailed
 placement then moves the logic aside (0.1 um on average and 19.6 um at most
-in the placement of the release 3.0 netlist). The placed logic is packed too
+in a placement of the release 3.0 netlist of commit fed0fad). The placed logic is packed too
 tightly in places for a flop to find a free gap near its point. In release
 2.0 one analyzer cell at (1502, 421) um had none within 146 um.
 ``spares.tcl`` inserts them and writes the spare list
@@ -674,8 +674,8 @@ The rest of the core is served from a grid of half of 147 um or less (73.0 x
 69.6 um on the release 3.0 outline, 314 points, each moved to the nearest row
 site off the macros and the keep-out). The cell farthest from every cluster
 gets a new one, on the grid point within 146 um of it that serves the most
-cells still too far, until every cell is served. In release 3.0 this took 47
-clusters, 62 in all. A full grid of 147 um pitch, every point moved to the
+cells still too far, until every cell is served. In release 3.0 this took 46
+clusters, 61 in all. A full grid of 147 um pitch, every point moved to the
 nearest legal row, needs about 89 clusters and 1.35 points of utilization on
 release 2.0's outline, over the budget below (review row N17), so the count
 comes from coverage and the grid only gives the candidates.
@@ -698,30 +698,30 @@ of the Outline section.
      - Release 3.0
    * - clusters
      - 59
-     - 62
+     - 61
    * - spare cells (gates, flops, ties)
      - 767 (531, 59, 177)
-     - 806 (558, 62, 186)
+     - 793 (549, 61, 183)
    * - spare area
      - 10,384 um2
-     - 10,799 um2
+     - 10,625 um2
    * - budget
      - 11,321 um2
      - 11,409 um2
    * - utilization at placement without the spares
      - 51.54%
-     - 51.82%
+     - 51.75%
    * - utilization at placement with the spares
      - 52.45%
-     - 52.76%
+     - 52.68%
    * - farthest functional cell from a cluster of each type
      - 145.7 um
-     - 145.3 um
+     - 148.1 um
 
 The figures are those of ``make utilization`` and ``make spare_distance`` on
-the placed design of release 2.0 (run record of release 2.0) and on the
-placement of the release 3.0 netlist. In release 3.0 the budget leaves
-610 um2, room for three more clusters.
+the placed design of release 2.0 (run record of release 2.0) and on a build
+of commit 5e2e8b5 for release 3.0. In release 3.0 the budget leaves
+784 um2, room for four more clusters.
 
 Scan and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

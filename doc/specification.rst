@@ -236,8 +236,8 @@ chapter derives it.
      - 1,792,337 um2
    * - keep-out
      - 338.88 x 264.60 um at the south-west corner
-   * - utilization at placement, first placement of release 3.0
-     - 51.82% without the spare cells, 52.76% with them
+   * - utilization at placement, build of commit 5e2e8b5
+     - 51.75% without the spare cells, 52.68% with them
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the run record that makes it says which.

@@ -172,3 +172,33 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 628,539 um2 of cells, 10 spares now logic
      - Fresh clone, make signoff then --release; metal-only ECO on release 2.0 with 10 spares, 31 nets, 6 masks; every own check passes in one run; 22.568 mW.
+   * - `Real-time vectors of release 3.0 <realtime_vectors_3_0.rst>`_
+     - 39a2a3b
+     - model
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - The model with exact falling steps; three vectors written again, equal to release 2.1's up to their first falling step; every word checked against the direct formula.
+   * - `Testbench of release 3.0 <bench_3_0.rst>`_
+     - 64fdbb1
+     - bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - Exact falling steps checked at the ports; new cases in the realtime and resets runs; fall_slew_edges 4,079; 16 of 16 bench items pass.
+   * - `Delay line mutants <delay_line_mutants.rst>`_
+     - 258f4b7
+     - bench, hand-drawn mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - 25 mutants of the sample-pair delay line; 17 caught, 8 shown by no input; the copy without the second staging register trips the same-word assertion.
