@@ -957,9 +957,13 @@ P14.
      - minor
      - The read address register resets to a word other than the first one
        read (Real-time path, Start after reset).
-     - A unit case with ``delay_target`` 0x006 from the first edge after
-       reset and ``dac_data`` checked from the first edge after the hold, run
-       again after a reset in mid-run with non-zero data in the memory
+     - A unit testbench of ``pkda_realtime`` outside the repository, with
+       ``delay_target`` 0x006 from the first edge after reset and
+       ``dac_data`` checked from the first edge after the hold: two wrong
+       words before the fix (commit 3b91899), none after. At the block's
+       ports no input shows it, because ``delay_now`` first moves 40 edges
+       after a reset (hand-drawn mutant 15, run record of the delay line
+       mutants)
    * - P9
      - The sample before the first one captured must read 0, the input
        register's reset value, and the plan stored it only through a write
@@ -968,7 +972,8 @@ P14.
      - The input register's reset value counts as x[0], an even sample, so
        no write is enabled in reset and word 0 is written at edge 2 (Real-time
        path, Start after reset).
-     - The unit case of P8
+     - The unit testbench of P8, outside the repository, and the locked
+       real-time vectors, which start at reset
    * - P10
      - The plan's carry rule implies a load enable on the read register,
        which puts a multiplexer between the macro's outputs and the register

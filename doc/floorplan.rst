@@ -131,19 +131,19 @@ synthesis.
      - Release 3.0
    * - Standard-cell area of the netlist
      - 483,262 um2
-     - 488,440 um2
+     - 487,867 um2
    * - Scan swap (flops, area)
      - 4,193 flops, 60,862 um2
      - 4,261 flops, 61,849 um2
    * - Predicted area at placement
      - 582,213 um2
-     - 588,810 um2
+     - 588,196 um2
    * - Macro area
      - 485,929 um2
      - 524,675 um2
    * - Solved height x width
      - 1039.35 x 1662.96 um
-     - 1055.69 x 1689.10 um
+     - 1055.31 x 1688.50 um
    * - Rows x sites
      - 272 x 3,446
      - 276 x 3,496
@@ -165,6 +165,13 @@ design of release 2.0 and of a build of commit 5e2e8b5 (the RTL freeze of
 release 3.0). The spares step measures before the scan stitching adds its
 buffers and lockup latches, and reads about half a point less (51.20% and
 52.13% for release 3.0).
+
+The release 3.0 column is the netlist of the frozen RTL (commit 3b91899).
+The outline was first solved on the netlist of commit fed0fad (488,440 um2 of
+cells, 1055.69 um), the figures that ``floorplan.tcl`` quotes. Two later RTL
+changes, for review rows P9 and P10 (commit de35d32) and for P8 with its
+failing unit case (commit 3b91899), took 573 um2 of cells off and left the
+outline as it was.
 
 The outline of release 3.0 is frozen with its RTL. ``floorplan.tcl`` still
 solves and prints the height for the netlist that it reads, so a drift shows
