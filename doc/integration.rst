@@ -60,14 +60,13 @@ together, because these change for the chip:
   ``DELAY_NOW`` therefore reaches a lower target sooner, and ``slew_done``
   rises earlier. The latency at zero delay is still 13 cycles, and every
   output that no falling step touches is the same word as in release 2.1.
-- The block draws less. Sign-off's power analysis of a build of commit
-  3b91899 gave 21.597 mW at the typical corner on the workload run, against
+- The block draws less. Sign-off's power analysis of the release 3.0 run gave 21.597 mW at the typical corner on the workload run, against
   22.568 mW in the release 2.1 run. The delay memory is written once a pair
   and read only on demand, and it draws 1.853 mW there, where the 256x16
   drew 3.804 mW (Power).
 
 The layout holds spare cells as in release 2.0, placed again for the new
-netlist, and none of them is used. In a build of commit 3b91899 the block's
+netlist, and none of them is used. In the release 3.0 run the block's
 own timing kept +1.250 ns of setup slack at the slow corner and +0.034 ns of
 hold slack at the fast corner, in functional mode. The figures of release
 3.0 in this document come from that build and the sign-off analysis of it,
@@ -205,7 +204,7 @@ south-west corner of at least a fifth of the width by a quarter of the
 height, that every drawn TopMetal1 shape is a pin or obstructed and no
 obstruction covers a pin, and that nothing is on TopMetal2. ``make
 check_fail`` shows it failing on a 10 um gap in the Metal3 cover and on an
-obstruction in the keep-out. In a build of commit 3b91899 it passed on the
+obstruction in the keep-out. In the release 3.0 run it passed on the
 abstract of the new outline, with the keep-out at 338.88 x 264.60 um.
 
 Pins
@@ -222,8 +221,7 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of a build of commit
-3b91899, and the abstract of that build gives the same centres, layers and
+The table gives the centre of every pin in the final DEF of the release 3.0 run, and the abstract of that build gives the same centres, layers and
 directions. Against release 2.1 the pins of each edge span these ranges.
 
 .. list-table::
@@ -380,8 +378,7 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of a build of commit
-3b91899). In the 60 um strip between the banks and the east core edge the
+(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 3.0 run). In the 60 um strip between the banks and the east core edge the
 grid adds short ``VSS`` pieces centred at x = 1643.06 um, which are pins as
 well.
 
@@ -406,7 +403,7 @@ that extent.
    :header-rows: 1
 
    * - Rail
-     - Block drop, build of commit 3b91899
+     - Block drop, release 3.0 run
      - Left to the chip
    * - ``VDD``
      - 0.917 mV, 0.076%
@@ -423,7 +420,7 @@ derives the grid.
 Power
 -----
 
-Sign-off's power analysis of a build of commit 3b91899 gave 21.597 mW at the
+Sign-off's power analysis of the release 3.0 run gave 21.597 mW at the
 typical corner on the testbench's workload run (five frames, harmonics 2 to
 40, steering on), 4.606 mW of it in the clock trees. The real-time path,
 which works on every sample, takes 17.068 mW of it, and its delay memory
@@ -476,12 +473,12 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in a build of commit 3b91899.
+reset, and both passed in the release 3.0 run.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of a build of commit 3b91899 (``make clock_report_slow`` and
+final layout of the release 3.0 run (``make clock_report_slow`` and
 ``clock_report_fast``), over every sink, behind a clock gate or not. Every
 figure meets the rule.
 
@@ -492,17 +489,17 @@ figure meets the rule.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.675 / 2.713 / 2.738
-     - 1.087 / 1.106 / 1.127
+     - 2.666 / 2.703 / 2.729
+     - 1.084 / 1.103 / 1.122
    * - ``clk_half``
-     - 2.634 / 2.745 / 2.885
-     - 1.107 / 1.149 / 1.218
+     - 2.619 / 2.728 / 2.866
+     - 1.103 / 1.144 / 1.212
    * - ``clk_q``
-     - 2.690 / 2.720 / 2.775
-     - 1.106 / 1.134 / 1.173
+     - 2.668 / 2.698 / 2.754
+     - 1.098 / 1.127 / 1.167
    * - ``clk_cfg``
-     - 2.719 / 2.721 / 2.724
-     - 1.169 / 1.170 / 1.172
+     - 2.714 / 2.717 / 2.719
+     - 1.167 / 1.169 / 1.170
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -517,7 +514,7 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.76 ns at the slow corner in a build of commit 3b91899, against
+mode at 2.76 ns at the slow corner in the release 3.0 run, against
 2.70 ns for ``clk_smp`` in functional mode.
 
 Resets
@@ -551,7 +548,7 @@ except the synchronizer stages and the divider's flops, which are plain flops.
 The 28 registers of the step limit are on the chains from release 2.0 on.
 Every spare flop is off the chains too (Floorplan, Spare cells). Release 2.1
 spliced two spares into chains 6 and 0 for ``CONTROL`` bit 3, and release 3.0
-has those registers from the RTL. In a build of commit 3b91899 the chains held
+has those registers from the RTL. In the release 3.0 run the chains held
 526 to 531 flops (chain 7 holds 526 and the others 531), against 521 to 523
 in release 2.1, and ``make scan_shift`` shifted a pattern through every chain
 of the final netlist without a wrong bit. A chain that passes from one clock
@@ -690,7 +687,7 @@ Note the following when you time the block at the chip top.
   can hold such a bound, so the models' recovery arcs on these pins credit
   the clock latency. Take the bound from ``pkda_func.sdc``.
 - The earliest ``clk_smp`` sinks in the models (0.23 ns at the slow corner
-  in a build of commit 3b91899) are the divider's registers beside the pin.
+  in the release 3.0 run) are the divider's registers beside the pin.
   The register port's and the ADC and DAC registers' arrivals are those of
   the table in Clocks.
 
@@ -703,6 +700,6 @@ constraints (insertion delay, every input check and output arrival, within
 0.05 ns), the hand-off constraints as plain SDC, and the chain file traced
 through the netlist. ``make check_fail`` shows it failing on a moved pin, on
 a model of the wrong corner, on a gap in the Metal3 cover and on an
-obstruction in the keep-out. In a build of commit 3b91899 it passed on every
+obstruction in the keep-out. In the release 3.0 run it passed on every
 view, with 110 signal pins compared among the abstract, the models and the
 netlist and all eight chains traced.

@@ -202,3 +202,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - not routed
      - not built
      - 25 mutants of the sample-pair delay line; 17 caught, 8 shown by no input; the copy without the second staging register trips the same-word assertion.
+   * - `Release 3.0 <release_3_0.rst>`_
+     - 0219652
+     - SIGNOFF PASS and release bars
+     - +1.250
+     - 0.00
+     - +0.034
+     - none
+     - 0
+     - 638,914 um2 of cells, 793 spares
+     - Fresh clone, make signoff then --release; sample-pair 256x32 delay memory, exact falling steps, new outline 1693.44 x 1058.40 um; every own check passes in one run; 21.597 mW.
