@@ -91,6 +91,12 @@ commit. The final DEF and netlist of this build have the same SHA-256 sums
 which the documents' figures were first taken, so the layout figures in the
 documents are this run's.
 
+CI ran on another fresh clone of the release commit, through ``.ci/run``
+with an empty home folder, and ended with ``ci: 6 passed, 0 failed`` in 5 min
+38 s (lock, design, bench, coverage and mutants; the flow through placement
+with the spares and scan chains; equivalence of the placed netlist; the early
+sign-off; sign-off's placement, macro and grid checks; the floorplan check).
+
 ``make check_fail`` ran on a build of the same layout (commit 0219652's
 sources, final DEF and netlist with the same SHA-256 sums as this build's)
 before the release commit and ended with ``check_fail: 21 passed, 0

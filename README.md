@@ -24,13 +24,14 @@ clocks, modes, resets and every other function are those of release 2.1,
 which drives the kicker DAC in offset binary with `CONTROL` bit 3
 (`DAC_TWOS`) selecting two's complement.
 
-The figures below come from a build of commit 5e2e8b5, whose RTL is the
-freeze of 3b91899: one sign-off run on it with every check but the function
-group (SIGNOFF FAIL only because the bench figures of the goals were not
-measured in it), one with the function group and the goals (bench, coverage,
-mutants and gate simulation passed), and every own check of `make signoff`,
-each passing. The release run from a fresh clone of the release commit
-follows in runs/.
+In a fresh clone of the release commit 0219652 with an empty build folder,
+`make signoff` rebuilt everything and ended in **SIGNOFF PASS** on
+`signoff/pkda.toml` with every own check passing in the same run (29 min
+16 s), and `signoff run signoff/pkda.toml --release` on the same build passed
+the release bars (14 min 11 s). CI (`make ci` through `.ci/run`, lock, function group, flow through placement with its equivalence proof, early sign-off, placement checks and floorplan check) passed on a fresh clone of 0219652 with an empty home folder in 5 min 38 s. The run is recorded in
+[runs/release_3_0.rst](runs/release_3_0.rst), and every figure below comes
+from it. Later commits change only documents, run records and
+runs/signoff.csv.
 
 The earlier releases stay buildable from their commits: **release 2.1**,
 commit 6f99f1d (offset binary output as a metal-only ECO on release 2.0's
@@ -55,18 +56,18 @@ draws the spare clusters ([doc/layout_spares.png](doc/layout_spares.png)).
 
 ## Targets and results
 
-Every figure below comes from the build of commit 5e2e8b5 named above.
+Every figure below comes from the release run of commit 0219652.
 
 | Target (specification) | Result | Measured by |
 | --- | --- | --- |
-| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.250 ns (func, slow), hold +0.034 ns (func, fast); shift +21.420 / +0.034 ns; clock-gating checks +5.840 ns (setup, slow) / +0.401 ns (hold, fast) | sign-off slack; `make worst_paths_slow`, `_fast` |
-| Delay memory read path on the upper entries of the macro's slow Liberty table (access up to 5.57 ns) | setup +2.157 ns (slow), hold +1.800 ns (fast), into the read register with no logic in between | `make worst_paths_slow`, `_fast` |
+| 115.2 MHz at slow, 1.08 V, 125 C, both modes, slow and fast corners | setup +1.250 ns (func, slow), hold +0.034 ns (func, fast); shift +21.420 / +0.034 ns; clock-gating checks +5.855 ns (setup, slow) / +0.400 ns (hold, fast) | sign-off slack; `make worst_paths_slow`, `_fast` |
+| Delay memory read path on the upper entries of the macro's slow Liberty table (access up to 5.57 ns) | setup +2.166 ns (slow), hold +1.799 ns (fast), into the read register with no logic in between | `make worst_paths_slow`, `_fast` |
 | Setup uncertainty 3% of each period, hold 50 ps | as specified for all four clocks | sign-off sdc |
 | Input delay 3.5 ns (ADC), output delay 4.3 ns (DAC), 20 ns on the register port | as specified, from the mean clock arrival | sign-off sdc, clocks |
-| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow), gated sinks included | clk_smp 2.675 / 2.713 / 2.738 ns, clk_cfg 2.719 / 2.721 / 2.724 ns (min / mean / max); fast corner 1.087 / 1.106 / 1.127 and 1.169 / 1.170 / 1.172 ns | `make clock_report_slow`, `_fast` |
-| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.634 / 2.745 / 2.885 ns, clk_q 2.690 / 2.720 / 2.775 ns; fast corner 1.107 / 1.149 / 1.218 and 1.106 / 1.134 / 1.173 ns | `make clock_report_slow`, `_fast` |
-| Skew within a domain at most 0.6 ns | at most 0.251 ns (clk_half) slow, 0.111 ns (clk_half) fast | `make clock_report_slow`, `_fast` |
-| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.323 ns (clk_q to clk_half) slow, 0.195 ns (clk_half to clk_smp) fast | `make clock_report_slow`, `_fast` |
+| Insertion delay of clk_smp and clk_cfg: mean within 0.05 ns of 2.7 ns, every sink 2.6 to 2.8 ns (slow), gated sinks included | clk_smp 2.666 / 2.703 / 2.729 ns, clk_cfg 2.714 / 2.717 / 2.719 ns (min / mean / max); fast corner 1.084 / 1.103 / 1.122 and 1.167 / 1.169 / 1.170 ns | `make clock_report_slow`, `_fast` |
+| Insertion delay of clk_half and clk_q at most 3.2 ns, matched to clk_smp | clk_half 2.619 / 2.728 / 2.866 ns, clk_q 2.668 / 2.698 / 2.754 ns; fast corner 1.103 / 1.144 / 1.212 and 1.098 / 1.127 / 1.167 ns | `make clock_report_slow`, `_fast` |
+| Skew within a domain at most 0.6 ns | at most 0.247 ns (clk_half) slow, 0.109 ns (clk_half) fast | `make clock_report_slow`, `_fast` |
+| Skew between launch and capture clocks at most 0.5 ns with 5% derate, slow and fast | 0.328 ns (clk_q to clk_half) slow, 0.192 ns (clk_half to clk_smp) fast | `make clock_report_slow`, `_fast` |
 | Both divided clocks rise on one clk_smp edge after every reset | holds in RTL and in netlist simulation | `make clock_phase_rtl`, `clock_phase_netlist` |
 | ADC pins to DAC pins in at most 16 cycles at D = 0 | 13 cycles | bench figure `adc_to_dac_cycles` |
 | Exact output at every edge, falling coarse steps included; slew of one sixteenth an edge both ways | every output equals the eight-tap formula in the bench and in the model; a whole-range falling slew takes 4,079 edges (release 2.1: 5,857) | bench figure `fall_slew_edges`, bench runs `realtime`, `resets`; runs/realtime_vectors_3_0.rst |
@@ -87,12 +88,11 @@ Every figure below comes from the build of commit 5e2e8b5 named above.
 
 ## What is closed and what is open
 
-On the build named above, every check of the sign-off command on
-`signoff/pkda.toml` passed in one run or the other, in both modes at the slow,
-typical and fast corners, and so did the goals (23.0 mW power, the outline,
-the bench figures) and every own check of `make signoff`. Nothing is pending;
-`signoff/pending` does not exist. SIGNOFF PASS in one run from a fresh clone
-is the release run's to give.
+Closed: every check of the sign-off command on `signoff/pkda.toml` in both
+modes at the slow, typical and fast corners (SIGNOFF PASS), the release bars,
+the goals (23.0 mW power, the frozen outline, the bench figures) and every own
+check that `make signoff` runs, in one run. Nothing is pending;
+`signoff/pending` does not exist.
 
 Open: the capture patterns must be generated again from release 3.0's
 netlist and chain file, and no chip-level placement of the process monitor
