@@ -175,7 +175,8 @@ repair recovered it (+1.26 ns), as it does in release 2.0's flow.
 Against release 2.1
 -------------------
 
-The 2.1 figures come from runs/release_2_1.rst. Slack, power and drop are the
+The 2.1 figures come from runs/release_2_1.rst, and its skew per clock from
+the clock reports of that run's build. Slack, power and drop are the
 sign-off command's; insertion delay, skew and crossing skew come from the
 clock reports on sign-off's parasitics, and the gating checks and the delay
 memory's read path from ``make worst_paths_slow`` and ``_fast`` on the same
@@ -219,9 +220,12 @@ parasitics.
        1.167 / 1.169 / 1.172 ns
      - 1.084 / 1.103 / 1.122, 1.103 / 1.144 / 1.212, 1.098 / 1.127 / 1.167,
        1.167 / 1.169 / 1.170 ns
-   * - skew within a domain, slow / fast (worst clock)
-     - 0.124 (clk_smp) / 0.074 ns (clk_half)
-     - 0.247 / 0.109 ns (clk_half)
+   * - skew within a domain, slow, clk_smp / clk_half / clk_q / clk_cfg
+     - 0.124 / 0.110 / 0.079 / 0.007 ns
+     - 0.063 / 0.247 / 0.086 / 0.005 ns
+   * - skew within a domain, fast, clk_smp / clk_half / clk_q / clk_cfg
+     - 0.046 / 0.074 / 0.048 / 0.006 ns
+     - 0.038 / 0.109 / 0.069 / 0.003 ns
    * - worst derated crossing skew, slow / fast
      - 0.343 (clk_q to clk_smp) / 0.171 ns (clk_q to clk_half)
      - 0.328 (clk_q to clk_half) / 0.192 ns (clk_half to clk_smp)
@@ -238,7 +242,7 @@ parasitics.
      - 33,195 synthesized (patched RTL); release 2.0's 41,812 placed, 10
        spares now logic and 757 left
      - 33,410 synthesized (size check), 31,360 logic cells, 42,313 placed
-       with 793 spares
+       with 793 spares and 41,520 without them
    * - utilization at placement, without / with the spares
      - 51.54% / 52.45% (release 2.0's placement)
      - 51.75% / 52.68%
@@ -320,3 +324,42 @@ What failed or went unchecked
   OVERLAP outline was run.
 - The start-up fault of review row P8 shows only in a unit testbench outside
   the repository; no input at the block's ports can show it.
+
+Sources against release 2.1
+----------------------------
+
+After commit 43ee919 applied the DAC format patch, each file of ``rtl/`` had
+the same SHA-256 sum as the copy that ``make eco_source`` wrote in the build
+of release 2.1's release run (a fresh clone of 6f99f1d). The first 16 hex
+digits of each sum:
+
+.. code-block:: text
+
+   rtl/pkda.sv                  2ad52880ecdca01f  2ad52880ecdca01f  equal
+   rtl/pkda_analyzer.sv         4e1ae07f33bdeeab  4e1ae07f33bdeeab  equal
+   rtl/pkda_banks.sv            779319c1e4276587  779319c1e4276587  equal
+   rtl/pkda_bridge.sv           33da244f9ca3f846  33da244f9ca3f846  equal
+   rtl/pkda_clock_buf.sv        4d2f477219050001  4d2f477219050001  equal
+   rtl/pkda_clock_gate.sv       0a0b0f3c81566eec  0a0b0f3c81566eec  equal
+   rtl/pkda_clock_mux.sv        aa588b02667cd130  aa588b02667cd130  equal
+   rtl/pkda_clocks.sv           15e5bd1f9f8ab736  15e5bd1f9f8ab736  equal
+   rtl/pkda_coef_table.sv       519393e7abf8de0d  519393e7abf8de0d  equal
+   rtl/pkda_cordic.sv           3659b634cd249cb5  3659b634cd249cb5  equal
+   rtl/pkda_correlator.sv       fa9203b83161de42  fa9203b83161de42  equal
+   rtl/pkda_delay_line.sv       538a592089dfb1e4  538a592089dfb1e4  equal
+   rtl/pkda_dft.sv              265c737edf10876a  265c737edf10876a  equal
+   rtl/pkda_divider.sv          31179f5fce513d4d  31179f5fce513d4d  equal
+   rtl/pkda_input.sv            49389cfb8b34f626  49389cfb8b34f626  equal
+   rtl/pkda_interp.sv           f3cdf2f562f31d95  f3cdf2f562f31d95  equal
+   rtl/pkda_lag_mac.sv          b6a5361a22a91e14  b6a5361a22a91e14  equal
+   rtl/pkda_pkg.sv              9395d09e9b6f8b86  9395d09e9b6f8b86  equal
+   rtl/pkda_ram_1p_256x32.sv    5f90e97721e1d8b0  5f90e97721e1d8b0  equal
+   rtl/pkda_ram_1p_64x64.sv     67fb386ed8a2bdf8  67fb386ed8a2bdf8  equal
+   rtl/pkda_ram_2p_256x16.sv    533bad99af8349ba  533bad99af8349ba  equal
+   rtl/pkda_ram_2p_512x16.sv    4e6d37b40ca5757b  4e6d37b40ca5757b  equal
+   rtl/pkda_realtime.sv         9bde6a930d0a781c  9bde6a930d0a781c  equal
+   rtl/pkda_regs.sv             cf6eda55a7443e57  cf6eda55a7443e57  equal
+   rtl/pkda_reset_sync.sv       121b8397cafa8b76  121b8397cafa8b76  equal
+   rtl/pkda_sine_table.sv       b2cc0bef176ba6c6  b2cc0bef176ba6c6  equal
+   rtl/pkda_snapshot.sv         9c410781cd1b0c43  9c410781cd1b0c43  equal
+   rtl/pkda_sync.sv             a58d6a093ccc93e0  a58d6a093ccc93e0  equal
