@@ -28,7 +28,10 @@ In a fresh clone of the release commit 0219652 with an empty build folder,
 `make signoff` rebuilt everything and ended in **SIGNOFF PASS** on
 `signoff/pkda.toml` with every own check passing in the same run (29 min
 16 s), and `signoff run signoff/pkda.toml --release` on the same build passed
-the release bars (14 min 11 s). CI (`make ci` through `.ci/run`, lock, function group, flow through placement with its equivalence proof, early sign-off, placement checks and floorplan check) passed on a fresh clone of 0219652 with an empty home folder in 5 min 38 s. The run is recorded in
+the release bars (14 min 11 s). CI (`make ci` through `.ci/run`: lock,
+function group, flow through placement with its equivalence proof, early
+sign-off, placement checks and floorplan check) passed on a fresh clone of
+0219652 with an empty home folder in 5 min 38 s. The run is recorded in
 [runs/release_3_0.rst](runs/release_3_0.rst), and every figure below comes
 from it. Later commits change only documents, run records and
 runs/signoff.csv.
@@ -100,7 +103,11 @@ against the abstract's OVERLAP outline was run. The hand-drawn mutants of the
 delay line ran on a copy of the checkout at commit 258f4b7, whose `rtl/`,
 `tb/` and `design.json` equal the release's. The locked limit of 62,000 cells
 lies at twice the planned count, so the sign-off size check allows up to
-93,000.
+93,000. The start-up fault of review row P8 (fixed in 3b91899) is shown only
+by a unit testbench outside the repository, since no input at the block's
+ports can show it. The twelve bench runs took 30.9 s in the release run and
+46 s in the CI run on a loaded machine, where the sign-off command notes that
+over 40 s slows the gate simulation and mutant checks.
 
 Limits of the design and of its checks:
 
