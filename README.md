@@ -31,7 +31,8 @@ In a fresh clone of the release commit 0219652 with an empty build folder,
 the release bars (14 min 11 s). CI (`make ci` through `.ci/run`: lock,
 function group, flow through placement with its equivalence proof, early
 sign-off, placement checks and floorplan check) passed on a fresh clone of
-0219652 with an empty home folder in 5 min 38 s. The run is recorded in
+0219652 with an empty home folder in 5 min 38 s, and again on a fresh clone
+of 36b7341 in 5 min 18 s. The run is recorded in
 [runs/release_3_0.rst](runs/release_3_0.rst), and every figure below comes
 from it. Later commits change only documents, run records and
 runs/signoff.csv.
