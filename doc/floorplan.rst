@@ -177,8 +177,8 @@ The outline of release 3.0 is frozen with its RTL. ``floorplan.tcl`` still
 solves and prints the height for the netlist that it reads, so a drift shows
 in its log, but it builds the die from the frozen height of 1058.0 um, which
 snaps to the same 276 rows. Any netlist whose solved height lies above 1054.62
-and up to 1058.40 um gives this outline by the rule. The sign-off configuration
-holds the outline as a goal on ``die_area_um2``, 1,792,200 to 1,792,500 um2,
+and up to 1058.40 um gives this outline by the rule. The specification's limits
+hold the outline as a goal on ``die_area_um2``, 1,792,200 to 1,792,500 um2,
 around the die's 1,792,336.9 um2. Later RTL changes move the utilization, not
 the die.
 
