@@ -280,6 +280,10 @@ xcheck_netlist clock_phase_netlist: %_netlist: final_export
 analysis:
 	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh)
 
+# Real-time path unit testbench on the RTL
+realtime_unit:
+	$(call run_check,$@,realtime,$(call simulation_settings,$(CHECKS)/$@) THREADS=2,bash tools/realtime.sh)
+
 # Final netlist against the RTL
 equivalence: final_export synth
 	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(BUILD)/final.v,$(CHECKS)/$@,1))
@@ -374,6 +378,34 @@ bad_spare_distance: place_export
 bad_analysis:
 	$(call run_check,$@,analysis,$(call simulation_settings,$(CHECKS)/$@),bash tools/analysis.sh $(CASES)/bad_analysis_lock.txt)
 
+# Copy the RTL and undo one fix of the delay line in the copy
+# The copies are made from rtl/ at each run, so that they follow the RTL.
+# $(1) case, $(2) sed expressions, $(3) number of lines of the delay line that they write
+bad_rtl = $(CHECKS)/$(1)/rtl
+undo_fix = rm -rf $(call bad_rtl,$(1)) && mkdir -p $(CHECKS)/$(1) && cp -r rtl $(call bad_rtl,$(1)) \
+  && sed -i $(2) $(call bad_rtl,$(1))/pkda_delay_line.sv \
+  && test $$(diff rtl/pkda_delay_line.sv $(call bad_rtl,$(1))/pkda_delay_line.sv | grep -c "^>") -eq $(3)
+realtime_bad = $(call run_check,$(1),realtime,$(call simulation_settings,$(CHECKS)/$(1)/run) THREADS=2,\
+  bash tools/realtime.sh $(call bad_rtl,$(1)),$(call undo_fix,$(1),$(2),$(3)))
+
+# Read address reset to word 0, the first word read after reset
+undo_start_address := -e "s/read_addr <= '1;/read_addr <= '0;/"
+bad_realtime_start:
+	$(call realtime_bad,$@,$(undo_start_address),1)
+
+# Reset value of the input register counted as sample -1, which writes in reset
+undo_reset_write := -e "s/sample_count <= '0;/sample_count <= '1;/"
+bad_realtime_reset_write:
+	$(call realtime_bad,$@,$(undo_reset_write),1)
+
+# Read rule against the word in the read register instead of the read address
+undo_read_rule := -e "s/^\( *logic \[7:0\] *\)read_addr;/&\n\1issued_addr;\n\1word_addr;/" \
+  -e "s/newest\[8:1\] != read_addr;/newest[8:1] != word_addr;/" \
+  -e "s/^\( *\)read_addr <= '1;/&\n\1issued_addr <= '1;\n\1word_addr <= '1;/" \
+  -e "s/^\( *\)read_en <= read_next;/&\n\1issued_addr <= read_addr;\n\1if (load_read) word_addr <= issued_addr;/"
+bad_realtime_read_rule:
+	$(call realtime_bad,$@,$(undo_read_rule),7)
+
 # Link the built views into a case folder, to damage one of them
 # The cases are made from the views at each run, so that they follow the layout.
 # $(1) case
@@ -444,11 +476,12 @@ bad_docs:
 	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
-  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance
+  xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance \
+  realtime_unit
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
   bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
   bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
-  bad_equivalence_spare bad_spare_distance
+  bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence
 
 # Show every check failing on its bad input
@@ -516,7 +549,10 @@ ci_layout: ci_flow
 
 ci_flow_check: flow_check
 
-CI_PARTS := ci_function ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+.PHONY: ci_realtime_unit
+ci_realtime_unit: realtime_unit
+
+CI_PARTS := ci_function ci_realtime_unit ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \

@@ -930,9 +930,13 @@ P14.
      - The tap line's registers load from the window as it was formed, taps
        0 and 1 included, at a hold as at a shift (Real-time path, Coarse
        steps).
-     - A unit case with falling steps at c = 1, 2, 3 and more and to c = 0,
-       both parities of m, each followed one edge later by a rising step,
-       on random input, with the window check covering all eight taps
+     - The falling-step case of the unit testbench
+       ``tests/realtime/realtime_tb.sv`` (check ``realtime_unit``): falling
+       steps to c = 0 to 7, 15, 16, 63, 64, 127, 128, 200 and 253 at both
+       parities of m, each followed one edge later by a rising step, on
+       random input, with every output checked against the formula. The
+       slew passes phases 1 to 4 and 15 around each step, whose sets weight
+       all eight taps
    * - P7
      - A rising slew from 0 to 0x40 and D held at 0x35. A read rule that
        compares the needed word with the read register's contents reads
@@ -945,8 +949,15 @@ P14.
      - The rule compares with the read address register, which counts a
        read on its way, and the carry loads only when a read returns
        (Real-time path, Read schedule).
-     - The unit case of P6 with rising steps at m even and odd, and the
-       delay memory's share of the power table on the workload
+     - The unit testbench of P6 (``realtime_unit``), with rising steps at m
+       even and odd in its falling-step case and in a rising slew from 0 to
+       0x40, and port B's reads counted at the macro's clock edges over 2,048
+       edges at D = 0x035 and at D = 0x006. They must be 0.5 of the edges
+       within 0.01. A copy of the RTL whose rule compares with the word in
+       the read register reads at every edge at D = 0x035 and fails
+       (``bad_realtime_read_rule``). It fails on the read count alone,
+       because the copy keeps the fix's carry rule. The delay memory's share
+       of the power table on the workload
    * - P8
      - The first edges after reset. If the register of the last word read
        resets to the first word that the window needs, that read is taken
@@ -957,13 +968,17 @@ P14.
      - minor
      - The read address register resets to a word other than the first one
        read (Real-time path, Start after reset).
-     - A unit testbench of ``pkda_realtime`` outside the repository, with
+     - The start case of the unit testbench of P6 (``realtime_unit``), with
        ``delay_target`` 0x006 from the first edge after reset and
-       ``dac_data`` checked from the first edge after the hold: two wrong
-       words before the fix (commit 3b91899), none after. At the block's
-       ports no input shows it, because ``delay_now`` first moves 40 edges
-       after a reset (hand-drawn mutant 15, run record of the delay line
-       mutants)
+       ``dac_data`` checked in four states from the first edge after the
+       hold, from an unknown start and again after a reset in mid-traffic.
+       A copy of the RTL whose read address register resets to word 0
+       (``bad_realtime_start``) gives wrong words at edges 17 and 18 after
+       each start, unknown after the first and from old samples after the
+       second. The RTL with the fix (commit 3b91899) gives none. At the
+       block's ports no input shows it, because ``delay_now`` first moves
+       40 edges after a reset (hand-drawn mutant 15, run record of the delay
+       line mutants)
    * - P9
      - The sample before the first one captured must read 0, the input
        register's reset value, and the plan stored it only through a write
@@ -972,8 +987,14 @@ P14.
      - The input register's reset value counts as x[0], an even sample, so
        no write is enabled in reset and word 0 is written at edge 2 (Real-time
        path, Start after reset).
-     - The unit testbench of P8, outside the repository, and the locked
-       real-time vectors, which start at reset
+     - The unit testbench of P6 (``realtime_unit``), in which x[0] weighs
+       on the output of edge 17 through tap 7, and which checks at every
+       clock edge of the macro that neither port is enabled in reset and
+       that port A writes word k at edge 2k + 2. A copy of the RTL whose
+       sample count resets to -1, so that port A writes in reset, fails
+       these checks and gives a wrong word at edge 17 after each start
+       (``bad_realtime_reset_write``). The locked real-time vectors, which
+       start at reset
    * - P10
      - The plan's carry rule implies a load enable on the read register,
        which puts a multiplexer between the macro's outputs and the register
@@ -1020,5 +1041,6 @@ P14.
      - minor
      - The documents, the model and the coefficient table carry the changes,
        and the three vectors are written again from the model.
-     - The run record of the real-time vectors of release 3.0, and a unit
-       case of falling steps to c = 1 and to c = 0 at both parities
+     - The run record of the real-time vectors of release 3.0, and the
+       falling-step case of the unit testbench of P6 (``realtime_unit``),
+       with falling steps to c = 1 and to c = 0 at both parities

@@ -321,6 +321,14 @@ when every check fails on its input by its own verdict, not by an error.
        in all (Release 1.2).
      - ``analysis``
      - ``bad_analysis``: the lock case with two wrong values
+   * - Real-time path unit testbench
+     - ``pkda_realtime`` alone against the Real-time path chapter, every
+       output and the delay memory's port enables (Real-time path unit
+       testbench).
+     - ``realtime_unit``
+     - ``bad_realtime_start``, ``bad_realtime_reset_write`` and
+       ``bad_realtime_read_rule``: copies of the RTL that each undo one fix
+       of the delay line
    * - Floorplan check
      - The placed design against the floorplan and scan targets (Floorplan,
        Checks).
@@ -369,6 +377,110 @@ rules, scan shift, the netlist four-state and clock phase checks and the
 analysis comparison (all seven cases). The views check and the docs check
 joined ``make signoff`` after that run, and the run records hold no result of
 ``make check_fail``.
+
+Real-time path unit testbench
+-----------------------------
+
+``tests/realtime/realtime_tb.sv`` drives ``pkda_realtime`` alone and checks
+it against the Real-time path chapter, from which it was written. It is an
+own check, not a bench run of the sign-off command, so it may also watch the
+pins of the delay memory's macro through a hierarchical reference. It runs
+in four states from an unknown start, so an unknown bit on a checked output
+or enable is a failure. You run it with ``make realtime_unit``, which ``make
+signoff`` and ``make ci`` include. ``tools/realtime.sh`` compiles the sources
+of ``design.json`` from ``rtl/`` or from the folder that you name, and
+``+random_edges=N`` sets the length of the random case.
+
+After every clk_smp edge the testbench checks the following:
+
+- ``dac_data`` is 0 after edges 1 to 16 and follows the formula of the
+  Output section from edge 17 on. The testbench forms it from its own
+  history of samples and delays, with the chapter's coefficient table.
+- ``delay_now`` and ``slew_done`` follow the slew rule, with targets above
+  0xFEF clamped, and ``pu_sample`` holds the sample captured.
+- In reset, ``dac_data`` and ``delay_now`` are 0 and ``slew_done`` is 1.
+
+At every clock edge of the macro it checks that neither port is enabled
+while ``rst_n`` is low, that the enables are known, that port A's are those
+of a write and port B's those of a read, and that port A writes word k at
+edge 2k + 2 and at no other edge. The simulator evaluates the wrapper's
+same-word assertion as well, and the check fails when the simulator exits
+with an error even where the testbench passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Case
+     - Stimulus
+     - Review rows
+   * - start
+     - A reset from an unknown state, with ``delay_target`` at 0x006 from
+       edge 1, so that the first output after the hold weights x[0] and
+       x[1] through taps 7 and 6 of set 6. Port B's reads are then counted
+       over 2,048 edges at D = 0x006.
+     - P8, P9, P7
+   * - falling steps
+     - Falling steps to c = 0 to 7, 15, 16, 63, 64, 127, 128, 200 and 253,
+       each at both parities of m and followed one edge later by a rising
+       step. The slew comes down from phase 4 above the step and returns
+       there, through sets that weight all eight taps.
+     - P6, P14
+   * - reset in mid-traffic
+     - The start case again after a reset that leaves old samples in the
+       memory.
+     - P8
+   * - rising slew
+     - A rising slew from 0 to 0x40, whose rising steps fall at m even and
+       odd, then D held at 0x035 while port B's reads are counted over
+       2,048 edges.
+     - P7
+   * - random
+     - 1,000,000 edges with a new target about every 700 edges: the top of
+       the range, targets above 0xFEF, small and random targets, reversals
+       by one sixteenth and short falling slews.
+     - all
+
+Every case runs on random input and reports the outputs that it checked.
+Port B's reads must be 0.5 of the edges within 0.01 in both counts, because
+at a constant delay the read schedule reads at every second edge. At the end
+the testbench fails when no falling step followed by a rising step was taken
+to c = 0, 1, 2, 3 or 4 and above at either parity of m, or when rising steps
+are missing at either parity. The last line is ``realtime: PASS`` or
+``realtime: FAIL`` with the counts of wrong outputs and failed checks.
+
+The bad cases of ``make check_fail`` run the testbench on a copy of ``rtl/``
+made at each run with one fix of the delay line undone by ``sed``, so that
+they follow the RTL. The table gives their verdicts on the working tree of
+commit a1cc3eb, where ``make realtime_unit`` passed with 1,010,352 outputs
+and 4,041,438 other checks in about 1.2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Bad case
+     - Fix undone
+     - Result
+   * - ``bad_realtime_start``
+     - The read address register resets to word 0, the first word read
+       (commit 3b91899).
+     - 4 of 1,010,352 outputs wrong, at edges 17 and 18 after each start,
+       unknown after the first.
+   * - ``bad_realtime_reset_write``
+     - The sample count resets to -1, so that port A writes word 255 at
+       every edge in reset (the x[0] part of commit de35d32).
+     - 2 outputs wrong, at edge 17 after each start, and 1,010,368 failed
+       checks of the port enables in reset and of the write edges.
+   * - ``bad_realtime_read_rule``
+     - The read rule compares the needed word with the word in the read
+       register instead of the read address register.
+     - Port B reads at 1.000 of the edges at D = 0x035. No output is wrong,
+       because the copy keeps the carry rule of the fix.
+
+The read count is checked only at two constant delays. Around coarse steps
+the read schedule is checked only through the outputs and the same-word
+assertion.
 
 Mutants
 -------
