@@ -295,13 +295,105 @@ flow_check: place
 # Power by unit, by clock and behind each clock gate
 # The table reads the power and activity of sign-off's last run, so run it
 # after the sign-off command on the same final netlist.
+# The report's power_mw carries the configuration's macro_mw keys, so the table
+# adds them before it compares.
 # $(1) power table, $(2) activity, $(3) netlist, $(4) sign-off report (optional), $(5) table file,
 # $(6) spare list (optional)
 power_table_command = $(NICE) $(PYTHON_EXE) scripts/power_table.py --instances $(1) --activity $(2) \
-  --netlist $(3) $(if $(4),--report $(4)) --out $(5) $(if $(6),--spares $(6))
+  --netlist $(3) $(if $(4),--report $(4) --config $(SIGNOFF_CONFIG)) --out $(5) $(if $(6),--spares $(6))
 
 power_table: final_export
 	$(call run_check,$@,power_table,,$(call power_table_command,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(BUILD)/final.v,$(SIGNOFF_OUT)/report.json,$(CHECKS)/$@.txt,$(SPARES)))
+
+# Memory accesses counted at each port's own clock
+# The workload runs on the RTL with a trace of every memory's clock and enable
+# pins. The count replaces the analysis's access part of each memory and
+# holds the configuration's macro_mw keys to it, so run it after the sign-off
+# command, as the power table. The small case runs first, and the final
+# netlist's workload run must give the RTL's counts at every port.
+MACRO_LIBS := $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+MACRO_ACCESS_LIBS = $(MACRO_LIBS)
+MACRO_TRACE_DIR := $(CHECKS)/macro_trace
+# $(1) trace, $(2) bench log, $(3) instance power, $(4) activity, $(5) report, $(6) configuration, $(7) more options
+macro_access_command = $(NICE) $(PYTHON_EXE) scripts/macro_access.py --trace $(1) --bench-log $(2) \
+  --liberty $(MACRO_ACCESS_LIBS) --instances $(3) --activity $(4) --report $(5) --config $(6) $(7)
+# $(1) work folder, $(2) rtl, or netlist and the netlist file
+macro_trace = WORK_DIR=$(1) TIMEOUT_S=$(CHECK_TIMEOUT_S) bash tools/macro_trace.sh $(or $(2),rtl)
+# $(1) more options, $(2) trace folder (default: the RTL's)
+macro_access_signoff = $(call macro_access_command,$(or $(2),$(MACRO_TRACE_DIR))/macro_trace.vcd,$(or $(2),$(MACRO_TRACE_DIR))/workload.log,\
+  $(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/activity/activity.tcl,$(SIGNOFF_OUT)/report.json,$(SIGNOFF_CONFIG),\
+  --activity-command $(SIGNOFF_OUT)/activity/run.log.cmd $(1))
+NETLIST_TRACE_DIR := $(CHECKS)/macro_trace_netlist
+NETLIST_COUNTS := $(NETLIST_TRACE_DIR)/counts.txt
+# $(1) trace, $(2) configuration, $(3) report
+macro_access_case = $(call macro_access_command,$(1),$(CASES)/macro_access_bench.log,$(CASES)/macro_access_instances.tsv,\
+  $(CASES)/macro_access_activity.tcl,$(or $(3),$(CASES)/macro_access_report.json),$(2),\
+  --scope bench --expect $(CASES)/macro_access_counts.txt)
+MACRO_CASE_TRACE = $(CASES)/macro_access_trace.vcd
+MACRO_CASE_CONFIG = $(CASES)/macro_access_config.toml
+
+macro_access: final_export
+	$(call run_check,$@,macro_access,,$(call macro_access_signoff,--expect $(NETLIST_COUNTS)),\
+	  $(call macro_access_case,$(MACRO_CASE_TRACE),$(MACRO_CASE_CONFIG)) \
+	  && $(call macro_trace,$(MACRO_TRACE_DIR)) && $(call macro_trace,$(NETLIST_TRACE_DIR),netlist $(BUILD)/final.v) \
+	  && rm -f $(NETLIST_COUNTS) && { $(call macro_access_signoff,--counts-out $(NETLIST_COUNTS),$(NETLIST_TRACE_DIR)) || test -s $(NETLIST_COUNTS); })
+
+# Print the macro_mw keys that the count gives, for the sign-off configuration
+macro_access_keys:
+	@$(call macro_trace,$(MACRO_TRACE_DIR))
+	@$(call macro_access_signoff,--write-keys)
+
+# Bad inputs of the count, each made from the small case
+# $(1) case, $(2) file of the case
+case_file = $(CHECKS)/$(1)/$(2)
+
+# Lower the power goal below the case's corrected total
+lower_goal = mkdir -p $(CHECKS)/$(1) && sed 's/^max = 23.0$$/max = 20.0/' $(MACRO_CASE_CONFIG) > $(call case_file,$(1),config.toml) \
+  && grep -q '^max = 20.0$$' $(call case_file,$(1),config.toml)
+
+bad_macro_access_total:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(MACRO_CASE_TRACE),$(call case_file,$@,config.toml)),$(call lower_goal,$@))
+
+# Give the delay memory's write state a second condition
+DELAY_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+double_condition = mkdir -p $(CHECKS)/$(1) && sed 's/when : "A_MEN  & !A_WEN & !A_REN";/when : "A_MEN  \& A_WEN  \& !A_REN";/' \
+  $(DELAY_LIB) > $(call case_file,$(1),$(notdir $(DELAY_LIB))) \
+  && test $$(grep -c 'when : "A_MEN  & A_WEN  & !A_REN";' $(call case_file,$(1),$(notdir $(DELAY_LIB)))) -eq 2
+
+bad_macro_access_liberty: MACRO_ACCESS_LIBS = $(filter-out $(DELAY_LIB),$(MACRO_LIBS)) $(call case_file,$@,$(notdir $(DELAY_LIB)))
+bad_macro_access_liberty:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(MACRO_CASE_TRACE),$(MACRO_CASE_CONFIG)),$(call double_condition,$@))
+
+# Take the one-port memory's read enable out of the trace
+drop_pin = mkdir -p $(CHECKS)/$(1) && sed '/^\$$var wire 1 q A_REN \$$end$$/d' $(MACRO_CASE_TRACE) > $(call case_file,$(1),trace.vcd) \
+  && ! grep -q ' q A_REN ' $(call case_file,$(1),trace.vcd)
+
+bad_macro_access_pin:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(call case_file,$@,trace.vcd),$(MACRO_CASE_CONFIG)),$(call drop_pin,$@))
+
+# End the trace at 95 ns, before the bench finished
+cut_trace = mkdir -p $(CHECKS)/$(1) && sed '/^\#100$$/$(comma)$$d' $(MACRO_CASE_TRACE) > $(call case_file,$(1),trace.vcd) \
+  && grep -q '^\#95$$' $(call case_file,$(1),trace.vcd) && ! grep -q '^\#130$$' $(call case_file,$(1),trace.vcd)
+
+bad_macro_access_short:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(call case_file,$@,trace.vcd),$(MACRO_CASE_CONFIG)),$(call cut_trace,$@))
+
+# Clock the buffer's read port with the write clock
+# The read enable then stands for two edges, so the reads count twice.
+other_clock = mkdir -p $(CHECKS)/$(1) && sed 's/^\$$var wire 1 h B_CLK \$$end$$/$$var wire 1 s B_CLK $$end/' $(MACRO_CASE_TRACE) \
+  > $(call case_file,$(1),trace.vcd) && test $$(grep -c '^\$$var wire 1 s B_CLK \$$end$$' $(call case_file,$(1),trace.vcd)) -eq 2
+
+bad_macro_access_clock:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(call case_file,$@,trace.vcd),$(MACRO_CASE_CONFIG)),$(call other_clock,$@))
+
+# Configure the delay memory's key 0.016 mW high, in a run made with it
+stale_key = mkdir -p $(CHECKS)/$(1) \
+  && sed 's/^\(macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = \)1.2940$$/\11.3100/' $(MACRO_CASE_CONFIG) > $(call case_file,$(1),config.toml) \
+  && sed 's/"power_mw": 21.5801/"power_mw": 21.5961/' $(CASES)/macro_access_report.json > $(call case_file,$(1),report.json) \
+  && grep -q '= 1.3100$$' $(call case_file,$(1),config.toml) && grep -q '21.5961' $(call case_file,$(1),report.json)
+
+bad_macro_access_key:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(MACRO_CASE_TRACE),$(call case_file,$@,config.toml),$(call case_file,$@,report.json)),$(call stale_key,$@))
 
 # Hand-off views read back as the chip top reads them
 # The insertion delay is compared with the clock reports of the same layout,
@@ -477,12 +569,14 @@ bad_docs:
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
   xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance \
-  realtime_unit
+  realtime_unit macro_access
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
   bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
   bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
-  bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule
-.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence
+  bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule \
+  bad_macro_access_total bad_macro_access_liberty bad_macro_access_pin bad_macro_access_short bad_macro_access_clock \
+  bad_macro_access_key
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence macro_access_keys
 
 # Show every check failing on its bad input
 check_fail:

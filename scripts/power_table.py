@@ -7,6 +7,7 @@ import os
 import re
 import sys
 import time
+import tomllib
 from collections import Counter, defaultdict
 
 import spares as spare_cells
@@ -462,6 +463,7 @@ def main():
     parser.add_argument("--activity", required=True, help="activity/activity.tcl of the same run")
     parser.add_argument("--netlist", required=True, help="final netlist of the layout that the run judged")
     parser.add_argument("--report", help="report.json of the run, to compare its totals")
+    parser.add_argument("--config", help="sign-off configuration of the run, whose macro_mw keys add to power_mw")
     parser.add_argument("--out", help="file that takes the tables")
     parser.add_argument("--spares", help="spare list of the layout, whose flops have no clock")
     options = parser.parse_args()
@@ -494,6 +496,14 @@ def main():
             float(signoff["power_mw"])
         except (ValueError, KeyError, TypeError):
             fail(f"{options.report} gives no power_mw figure")
+    macro_keys = {}
+    if options.config:
+        try:
+            with open(input_file(options.config), "rb") as stream:
+                macro_keys = tomllib.load(stream).get("power", {}).get("macro_mw", {})
+            macro_keys = {cell: float(value) for cell, value in macro_keys.items()}
+        except (tomllib.TOMLDecodeError, AttributeError, TypeError, ValueError):
+            fail(f"cannot read the macro_mw keys of {options.config}")
 
     misses = []
 
@@ -752,8 +762,18 @@ def main():
     for label, value in (("units", unit_sum), ("clocks and logic", clock_sum)):
         if abs(value - total_w) > TOTAL_TOLERANCE * total_w:
             miss(f"the {label} add up to {value * 1e3:.4f} mW, not the power table's {total_w * 1e3:.4f} mW")
-    if signoff is not None and abs(float(signoff["power_mw"]) - total_w * 1e3) > TOTAL_TOLERANCE * total_w * 1e3:
-        miss(f"the power table adds up to {total_w * 1e3:.4f} mW, the report gives {signoff['power_mw']:.4f} mW")
+    # Add the configuration's figure to every instance of a keyed memory
+    # The sign-off power_mw carries these keys, its instance table does not.
+    keyed = [instance for instance in memories if netlist.cells[instance] in macro_keys]
+    added_w = sum(macro_keys[netlist.cells[instance]] for instance in keyed) * 1e-3
+    for cell in sorted(set(macro_keys) - {netlist.cells[instance] for instance in memories}):
+        miss(f"the macro_mw key of {cell} names no memory of the netlist")
+    if macro_keys:
+        note(f"macro_mw keys: {added_w * 1e3:.4f} mW added over {len(keyed)} memory instances")
+    expected_mw = (total_w + added_w) * 1e3
+    if signoff is not None and abs(float(signoff["power_mw"]) - expected_mw) > TOTAL_TOLERANCE * expected_mw:
+        miss(f"the power table adds up to {total_w * 1e3:.4f} mW and the macro_mw keys to {added_w * 1e3:.4f} mW, "
+             f"the report gives {signoff['power_mw']:.4f} mW")
 
     # Write the tables
     def mw(value):
@@ -864,6 +884,8 @@ def main():
     lines.append(f"{'power table':<28} {mw(total_w):>9}")
     lines.append(f"{'sum by unit':<28} {mw(unit_sum):>9}")
     lines.append(f"{'sum by clock and logic':<28} {mw(clock_sum):>9}")
+    if macro_keys:
+        lines.append(f"{'macro_mw keys':<28} {mw(added_w):>9}  (not in the tables above)")
     if signoff is not None:
         lines.append(f"{'sign-off power_mw':<28} {float(signoff['power_mw']):>9.3f}")
         for label, key, value in (("registers", "sequential_power_mw", totals["registers"]),
