@@ -55,6 +55,7 @@ module realtime_tb;
   logic  [7:0] turn_position;
   logic [15:0] marker_errors;
   logic        clear_counts = 1'b0;
+  logic        scan_en = 1'b0;
 
   pkda_realtime dut (
     .clk_smp(clk_smp),
@@ -70,7 +71,8 @@ module realtime_tb;
     .km_sample(km_sample),
     .turn_position(turn_position),
     .marker_errors(marker_errors),
-    .clear_counts(clear_counts)
+    .clear_counts(clear_counts),
+    .scan_en(scan_en)
   );
 
   always #(HALF_PERIOD) clk_smp = ~clk_smp;
