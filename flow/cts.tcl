@@ -98,7 +98,11 @@ foreach gate [clock_gates coarse] {
     error "cts: [$gate getName] does not hang on the root net of a clock"
   }
   set tree [gate_tree_name $gate]
-  set unit_gate [string match *.u_clock_gate.u_cell [$gate getName]]
+
+  # Feed the gates of clk_smp from the head as unit gates
+  # A shared load feed's tree reaches the gates late, and clk_smp's sinks
+  # must land within 0.1 ns of 2.7 ns, which a trim can only delay toward.
+  set unit_gate [expr {[string match *.u_clock_gate.u_cell [$gate getName]] || $clock eq "clk_smp"}]
   lassign [[expr {$unit_gate ? $head_of($clock) : $gate}] getLocation] x y
   set feed [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::db_to_sta_pin $clock_iterm] \
     -buffer_name ${tree}_feed -net_name ${tree}_feed -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
@@ -146,10 +150,15 @@ puts "cts: [dict size $gate_trees] coarse gates, [llength $inferred_gates] infer
 # the tree builder spends skew on data paths, and the clk_half sinks spread
 # over 0.28 ns after routing. The limit of 0.1 ns includes the builder's own
 # reserve for routing.
+# The leaf clusters take eight sinks within 100 um, driven by the smallest
+# buffer. Clusters of 50 um held about five sinks behind a buf_4, and the
+# leaf drivers drew 1.7 mW of clk_smp's 2.8 mW. The levels above the leaves
+# use buf_4 and larger, since a buf_2 there made the gated trees of clk_half
+# later by about 0.09 ns.
 clock_tree_synthesis -clk_nets [list [$smp_net getName] [$half_net getName] [$quarter_net getName] [$cfg_net getName] \
   [$cfg_test_net getName] {*}$tree_nets] \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_skew 0.1
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -sink_clustering_buffer sg13g2_buf_2 -max_skew 0.1
 
 # Join the feed buffers to their heads
 dict for {tree record} $gate_trees {

@@ -38,11 +38,27 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 
+# Leave room for the root chains beside the clk_smp pin
+# The pin sits in a channel 79 um high between the keep-out and the pickup
+# snapshot buffer. Every clk_smp tree hangs on the trunk buffer there through
+# a feed buffer and a root chain, and the trim step swaps chain cells up to
+# buf_16. With the channel's rows full, trimmed cells were legalized up to
+# 69 um away and missed their delay by up to 0.09 ns. Global placement keeps
+# the area beside the pin at 30% density, and the blockage goes once it is
+# done, so that the spare clusters may use the area.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set smp_pin [[[ord::get_db_block] findBTerm clk_smp] getBBox]
+set pin_y [expr {([$smp_pin yMin] + [$smp_pin yMax]) / 2.0 / $dbu}]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set chain_room [create_blockage -region [list $core_x [expr {$pin_y - 50}] [expr {$core_x + 90}] [expr {$pin_y + 15}]] -max_density 30]
+
 # Spread the cells
 # Timing is left out of global placement. The scan flops' SCD and SCE pins
 # are still open here, and setup closed with over 1 ns to spare after the
 # clock tree on the first synthesis.
 global_placement -density 0.62 -routability_driven
+odb::dbBlockage_destroy $chain_room
 
 # Keep the clock generation cells beside their clock pins
 # The divider with its clock buffer, its reset synchronizer and its logic, and
