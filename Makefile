@@ -646,7 +646,16 @@ ci_flow_check: flow_check
 .PHONY: ci_realtime_unit
 ci_realtime_unit: realtime_unit
 
-CI_PARTS := ci_function ci_realtime_unit ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+# The count's small case, and each of its bad inputs failing
+# The count of the design itself needs sign-off's power analysis of the
+# routed layout, which CI does not build.
+MACRO_ACCESS_CASES := $(filter bad_macro_access_%,$(BAD_CASES))
+.PHONY: ci_macro_access
+ci_macro_access:
+	$(call run_check,$@,macro_access,,$(call macro_access_case,$(MACRO_CASE_TRACE),$(MACRO_CASE_CONFIG)))
+	@$(MAKE) --no-print-directory check_fail BAD_CASES="$(MACRO_ACCESS_CASES)"
+
+CI_PARTS := ci_function ci_realtime_unit ci_macro_access ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \
