@@ -202,34 +202,34 @@ mean. It reroutes only the nets that it changed. The Floorplan chapter
 describes both steps.
 
 The Integration chapter gives the insertion delay that each tree reached at
-both corners in the release 1.1 run. The table gives the skew that ``make
+both corners in the release 3.1 run. The table gives the skew that ``make
 clock_report_slow`` and ``clock_report_fast`` measured in that run on
 sign-off's extraction of the routed layout, over every sink, gated or not.
 
 .. list-table::
    :header-rows: 1
 
-   * - Skew, release 1.1 run (ns)
+   * - Skew, release 3.1 run (ns)
      - Slow corner
      - Fast corner
    * - within ``clk_smp``
-     - 0.114
-     - 0.088
+     - 0.089
+     - 0.099
    * - within ``clk_half``
-     - 0.164
-     - 0.134
+     - 0.126
+     - 0.094
    * - within ``clk_q``
-     - 0.132
-     - 0.082
+     - 0.110
+     - 0.064
    * - within ``clk_cfg``
-     - 0.003
-     - 0.003
+     - 0.011
+     - 0.005
    * - worst crossing path, with the 5% derate
-     - 0.365 (``clk_half`` to ``clk_q``)
-     - 0.173 (``clk_smp`` to ``clk_q``)
+     - 0.317 (``clk_q`` to ``clk_half``)
+     - 0.177 (``clk_q`` to ``clk_half``)
    * - worst crossing path, nominal
-     - 0.112 (``clk_half`` to ``clk_q``)
-     - 0.063 (``clk_smp`` to ``clk_q``)
+     - 0.066 (``clk_q`` to ``clk_half``)
+     - 0.071 (``clk_q`` to ``clk_half``)
 
 Clock gating
 ------------
@@ -241,7 +241,10 @@ capture 128. Their data-path registers are therefore clocked through seven
 unit gates that open only while their unit works, and the registers that
 load only now and then (results, settings, sums, counters) through 22 load
 gates that open only on the edges that load them. The real-time path (input,
-delay line, interpolator) works on every sample and has no gate.
+delay line, interpolator) works on every sample, and from release 3.1 it has
+one gate, a load gate on ``clk_smp`` in front of the interpolator's
+coefficient set, which passes only the edge after the phase changes. The
+block has 30 gates in all.
 
 Every gate is an instance of ``pkda_clock_gate``, a wrapper around the kit's
 integrated clock gate ``sg13g2_slgcp_1`` (instance ``u_cell``). The gate
@@ -368,6 +371,13 @@ would be. No enable reads a register of another synchronous clock. The
 register file's gates read the port bridge's held address, which the bridge
 holds while the request that qualifies it stands, like every other use of it.
 
+On ``clk_smp`` one load gate, added in release 3.1, clocks the
+interpolator's coefficient set. Without it the 128 registers take the set of
+the current phase at every edge, and the gate passes only the edge after
+``tap_select`` changes, the one edge at which that set can differ. Its
+enable is the register ``tap_change``. The Real-time path chapter
+(Coefficient register) shows that the output is unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -396,6 +406,10 @@ holds while the request that qualifies it stands, like every other use of it.
      - ``clk_q``
      - magnitude threshold, settle time, stamp high half, read data
      - 64
+   * - ``u_realtime/u_interp/u_coef_gate``
+     - ``clk_smp``
+     - interpolator coefficient set
+     - 128
 
 Groups under 16 bits, and counters that load on most edges, keep their
 multiplexers. Among them are the step limit's latched copy, 12 bits that load
@@ -411,11 +425,12 @@ that the Floorplan chapter holds.
 Synthesis may add gates of the same cell on the remaining enable groups of
 ``clk_half`` and ``clk_q`` outside the RTL's gates, where a group holds at
 least 16 register bits. ``clk_smp`` and ``clk_cfg`` get no inferred gate,
-because their sinks must land within 0.1 ns of 2.7 ns, and the port bridge's
-crossing registers get none either. A gate's clock pin draws about 7 fJ on
-each edge at the typical corner and a held flop about 10 fJ, so 16 bits repay
-their gate once they idle a tenth of the time, and fewer, larger gates are
-easier to balance in the tree. Each inferred gate's enable is the load
+because their sinks must land within 0.1 ns of 2.7 ns, and an inferred gate
+sits inside its clock's tree, without a root chain of its own that the trim
+step could set. The port bridge's crossing registers get none either. The
+coefficient gate on ``clk_smp`` is a gate of the RTL, and its subtree has a
+root chain of its own like every other tree (Clock tree and gating checks).
+Each inferred gate's enable is the load
 condition of its registers, so it needs no rule of its own. It is open
 whenever its registers load, also in reset where the load condition does not
 depend on the reset. The synthesis tool takes no enable whose registers, or
@@ -433,6 +448,12 @@ follows the load condition of its registers, which is defined from reset on. The
 clock, and the divided clocks stay low through reset, so the latches of
 ``clk_half`` and ``clk_q`` gates are open and shut before the first rising
 edge. No register behind a gate is read before its unit has loaded it.
+
+The coefficient gate is the one gate whose enable is set in reset.
+``tap_change`` is set while the ``clk_smp`` domain's reset is asserted, so the
+gate's latch holds 1 from the first low phase of ``clk_smp`` in reset, and
+the first edge after the reset loads the set of phase 0 over the
+register's reset value of 0.
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +505,39 @@ level, until its registers land with the rest. The clock report counts the
 sinks behind gates and the gates of each clock, and fails on any sink, gated
 or not, outside the rules, and on a gate that passes no clock.
 
+On ``clk_smp`` every gate hangs on the trunk buffer through a feed buffer of
+its own, as a unit gate does, the coefficient load gate included. A shared
+load feed's tree reaches its gates late, and the sinks of ``clk_smp`` must
+land within 0.1 ns of 2.7 ns, which the trim step can approach only by adding
+delay. All the ``clk_smp`` trees thus start at the trunk buffer beside the
+pin, and global placement keeps the rows there at 30% density, so that the
+trim step finds room for the cells that it swaps into the root chains. With
+those rows full, trimmed cells were legalized up to 69 um away and missed
+their delay by up to 0.09 ns.
+
+From release 3.1 the tree builder gathers up to eight sinks within 100 um
+into each leaf cluster and drives it with a ``sg13g2_buf_2``, and the levels
+above the leaves use ``sg13g2_buf_4`` and larger. Most of a tree's power is
+in its leaf drivers. In the release 3.0 run the clusters were held to 50 um,
+and the 249 leaf drivers of the ``clk_smp`` tree, 160 of them ``buf_4``,
+drove 1,192 register clock pins, 4.8 each, and drew 1.70 mW of the tree's
+2.75 mW. Eight is the fanout limit of the kit's cells on clock nets, and a
+``buf_2`` drives eight clock pins well within the slew limit of 150 ps at the
+typical corner. The worst clock pin slew at that corner was 90 ps in the
+release 3.1 run, against 54 ps in release 3.0's. In a trial with ``buf_2``
+on the upper levels as well, the gated trees of ``clk_half`` came out about
+0.09 ns later, and the banks' gated sinks reached 3.14 ns against the 3.2 ns
+limit, so those levels keep the larger buffers.
+
 Each gate's enable is timed to its clock input with the gate's setup and hold
 checks, in both modes at every corner. The enable register is clocked at the
 full insertion delay, and the gate earlier by its subtree's delay, so
 the setup check loses that difference (under 1.5 ns) against the period. The
 shortest budget is the snapshot gate's on ``clk_smp``, 8.68 ns less the
 subtree's delay, the gate's setup and the uncertainty, which leaves several
-nanoseconds for the enable's own path. Hold gains the same difference.
+nanoseconds for the enable's own path. The coefficient gate's budget is of
+the same kind, and its enable comes straight from a register. Hold gains the
+same difference.
 ``scan_en`` is a constant in both timed modes, so its path to the test enable
 pins is not timed, and the chip's test controller keeps it settled as above.
 
@@ -550,8 +597,192 @@ about 23.4 mW. On the layout the unit gates alone gave 23.9 mW, because the
 ungated control of the gated units and the feeds of their trees kept more
 than the estimate allowed. The load gates and the bank SRAMs' gated clock
 brought the figure under the goal. The Clock gating run record gives the
-figure of each step, and the Integration chapter the release figure by unit
-and by clock.
+figure of each step, and the Integration chapter the release figures by
+memory and by clock.
+
+Macro access and recovery (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power analysis gives each SRAM port's clock pin the energy of the
+Liberty ``when`` condition that holds at the edge, and it takes the
+probability of each condition from the duties of the enable pins over the
+run, as if the pins were independent. The wrappers drive correlated enables.
+A two-port macro takes ``A_MEN`` and ``A_WEN`` from its write enable and
+``B_MEN`` and ``B_REN`` from its read enable. A one-port macro takes
+``A_MEN`` from its enable and ``A_WEN`` from its write strobe, and up to
+release 3.0 ``A_REN`` from the inverse of the write strobe. The delay memory
+writes at half the edges, so the analysis weights its write condition by
+0.5 x 0.5 = 0.25 and counts half the writes that occur, and its reads
+likewise. The snapshot buffers' reads (a duty of about 0.11 on ``clk_half``,
+squared) and the banks' accesses behind their gated clock (a duty of 0.036
+over the run against 0.137 of the gated edges) are undercounted in the same
+way. Release 2.1's 256x16 delay memory had both enables tied high, and there
+the weights are exact.
+
+``make macro_access`` therefore counts the accesses. In the testbench's
+workload run it takes, at every rising edge of each port's own clock pin
+(behind its gate), the state of that port's enable pins, and adds the energy
+of the one ``when`` condition of the macro's typical Liberty file that the
+state selects. Ports A and B are counted apart, each at its own clock,
+because the snapshot buffers write on ``clk_smp`` and read on ``clk_half``.
+Each macro's counted access power replaces the access part that the
+analysis's own formula gives, and the rest of its figure (other pins,
+leakage) is kept. The corrected block total must stay at or below the
+project's power goal of 23.0 mW. The check fails where the total is over, where an
+enable state selects no condition or more than one, where a pin is missing
+from the trace, and where the trace ends before the workload. The final
+netlist's workload run must give the RTL's counts at every port.
+
+A macro key of the sign-off configuration adds one figure to every instance
+of that macro, so the keys carry the corrected power into sign-off's own
+figure. Each key holds the difference of one instance, only where the
+instances of the macro agree within 1%, and only a positive one. ``make
+macro_access_keys`` prints the keys from the count, and the count check
+fails where a configured key differs from the count by more than 0.5%
+(at least 0.002 mW).
+
+On release 3.0's build the count, made on the RTL workload run and equal at
+all 11 ports to the final netlist's, gives the following against the
+analysis of the release 3.0 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Accesses counted
+     - Analysis (mW)
+     - Corrected (mW)
+     - Difference (mW)
+   * - delay memory, 2P 256x32
+     - 442,084 writes and 442,038 reads in 884,288 ``clk_smp`` edges
+     - 1.853
+     - 3.542
+     - +1.689
+   * - snapshot buffers, 2P 512x16, two
+     - 3,072 writes each in 884,288 ``clk_smp`` edges, 49,472 and 49,664
+       reads in 442,084 ``clk_half`` edges
+     - 0.034
+     - 0.273
+     - +0.239
+   * - accumulator banks, 1P 64x64, four
+     - 384 writes and 15,424 reads each in 115,618 gated ``clk_half`` edges
+     - 0.105
+     - 0.344
+     - +0.238
+   * - harmonic store, 1P 256x32
+     - 468 writes in 221,043 ``clk_q`` edges
+     - 0.011
+     - 0.011
+     - +0.000
+   * - all eight
+     -
+     - 2.003
+     - 4.170
+     - +2.167
+
+The corrected total of release 3.0 is 21.597 + 2.167 = 23.764 mW, 0.764 mW
+over the goal. The same count on release 2.1's workload run gives 23.046 mW
+against its 22.568 mW, all of the difference in the snapshot buffers and the
+banks. Earlier releases were not counted.
+
+Each candidate was estimated before it was chosen, from the power table of
+the release 3.0 run by unit, clock and cell class and from its clock trees
+by level. The delay memory's accesses are set by the function (a pair written
+and a word read at every second edge), so they are no candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Estimate before choosing
+     - Decision
+   * - leaf clusters of up to eight sinks within 100 um behind ``buf_2``
+     - about 1.0 mW. The 249 leaf drivers of ``clk_smp`` draw 1.70 mW of its
+       tree's 2.75 mW. In a trial of the tree change on release 3.0's
+       placement, estimated level by level from its routed netlist and
+       parasitics, the clock trees fell from 4.55 to 3.57 mW
+     - taken
+   * - load gate on the interpolator's coefficient set (128 registers)
+     - about 0.5 mW net. The registers draw 0.611 mW and reload the same set
+       at 99.8% of the workload's edges. The estimate kept back about
+       0.06 mW for their scan data pins, which a shut gate does not stop,
+       and about 0.06 mW for the gate's feed buffer and root chain
+     - taken
+   * - load gate on the delay memory's read register (28 registers, new
+       data only after a read, at every second edge)
+     - a net saving between -0.04 and +0.01 mW. The registers would save
+       0.055 to 0.075 mW, about what the gate's feed buffer, root chain and
+       enable, which toggles at every edge, would cost
+     - dropped. The read register keeps its bare D input and loads at every
+       edge (Real-time path, Delay memory)
+   * - ``A_REN`` of the one-port macros from the enable and the inverse of
+       the write
+     - about 0.02 mW. An idle edge with ``A_REN`` high costs 0.25 pJ in the
+       64x64, about 3.4 uW a bank, and 7.2 uW in the harmonic store
+     - taken
+   * - fewer bank reads during the DFT
+     - at most the banks' 0.34 mW of counted accesses, nearly all of them
+       reads
+     - not taken. The reads follow the DFT's schedule, and a change there
+       risks the analyzer's function for power that the taken candidates
+       do not need
+
+The taken candidates come to about 1.5 mW against the 0.764 mW needed. On
+release 3.0's placed design the tree change alone took the clock trees from
+4.606 to 3.684 mW and the block from 21.597 to 20.621 mW in the analysis.
+With ``buf_2`` on every level of the trees it gave 3.642 and 20.579 mW, but
+left the gated trees of ``clk_half`` late (Clock tree and gating checks).
+
+Release 3.1 carries the tree change, the coefficient gate and the ``A_REN``
+change. They were first placed and routed together in a layout trial before
+the RTL changed, and that trial gave the same final DEF as the release 3.1
+run and the same figures. The table compares the release 3.0 run with the
+release 3.1 run, each with the count made on its own analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 run
+     - Release 3.1 run
+   * - block power in the analysis
+     - 21.597 mW
+     - 19.945 mW
+   * - clock trees, all
+     - 4.606 mW
+     - 3.608 mW
+   * - clock trees, ``clk_smp`` / ``clk_half`` / ``clk_q`` / ``clk_cfg``
+     - 2.841 / 1.082 / 0.624 / 0.059 mW
+     - 2.166 / 0.865 / 0.534 / 0.043 mW
+   * - coefficient registers
+     - 0.611 mW
+     - 0.002 mW
+   * - coefficient gate with its feed buffer and root chain
+     -
+     - 0.056 mW
+   * - banks and harmonic store, counted accesses
+     - 0.348 mW
+     - 0.326 mW
+   * - memory accesses counted beyond the analysis
+     - +2.167 mW
+     - +2.251 mW
+   * - corrected block total
+     - 23.764 mW
+     - 22.196 mW
+   * - worst setup / hold slack
+     - +1.250 / +0.034 ns
+     - +1.562 / +0.040 ns
+
+In the release 3.1 run every rule of the Insertion delay section held at both
+corners, and the corrected total leaves 0.804 mW to the goal. The trial of
+the tree change alone kept release 3.0's RTL and its memory figures, so its
+count is release 3.0's, and against it the corrected figure fell by a
+further 0.59 mW. Of that, 0.02 mW is the ``A_REN`` change's by the count and
+the rest the coefficient gate's. The coefficient
+registers fell to 0.002 mW, their scan data pins included. The ``A_REN``
+change lowers the analysis's figure for the banks and the harmonic store by
+0.105 mW, because it changes the duty that the analysis weights, so the
+difference that the count adds grows by 0.084 mW.
 
 Crossing between clk_cfg and clk_q
 ----------------------------------

@@ -25,7 +25,17 @@ memory, was read by cases worked edge by edge through the delay line, which
 gave rows P1 to P5. A second, independent reading ran a cycle model of the
 plan's organization edge by edge, checked all eight taps of every window, the
 same-word rule and the order of every write and read, and gave rows P6 to
-P14.
+P14. The plan of release 3.1, which counts every memory port's accesses at
+its own clock and recovers power, was read against the wrappers, the bank
+and snapshot RTL, the workload test, the kit's typical Liberty files and
+release 3.0's records, with the figures worked per workload frame, which gave
+rows S1 and Q1 to Q6. An independent reading of the recovery plan by worked
+cases, on release 3.0's power table, its clock trees by level, and the
+netlist, parasitics and trim log of a layout trial of the tree change, gave
+rows V1 to V8. It found sound, edge by edge, that a gated coefficient set
+equals the ungated one after reset, through slews and coarse steps and in
+shift and capture, and that the insertion window and the leaf slew hold with
+fewer and smaller leaf drivers, within the margins of V3.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +243,9 @@ P14.
        beside the keep-out.
      - minor
      - The real-time path (input, delay line, interpolator) has no gate,
-       coarse or inferred.
+       coarse or inferred. Release 3.1 adds one load gate of the RTL, on the
+       interpolator's coefficient set, which holds the same set at 99.8% of
+       the workload's edges (rows V1 to V7).
      - per-unit power table of the release 1.1 run
    * - R27
      - A leaf gate inferred on a 16-bit ``clk_cfg`` group (``cfg_rdata``) adds
@@ -1044,3 +1056,190 @@ P14.
      - The run record of the real-time vectors of release 3.0, and the
        falling-step case of the unit testbench of P6 (``realtime_unit``),
        with falling steps to c = 1 and to c = 0 at both parities
+   * - S1
+     - The delay memory's ``A_MEN`` and ``A_WEN`` share the write enable,
+       high at half the edges, so the analysis weights the write condition
+       by 0.5 x 0.5 = 0.25, and the read port likewise. 0.25 x 59.46 pJ x
+       115.2 MHz = 1.71 mW, with 0.02 mW for states that never occur and
+       about 0.12 mW of other pins and leakage, gives the 1.853 mW reported,
+       where the accesses that occur cost 3.43 mW.
+     - serious
+     - Every memory port's accesses are counted at its own clock, the
+       corrected total is held to 23.0 mW, and power is recovered (Clocks
+       and resets, Macro access and recovery).
+     - ``make macro_access`` with its bad inputs in ``make check_fail``, and
+       the per-macro table of the release 3.1 run (analysis, formula,
+       count). On release 3.0's build the formula gives 1.735 mW of the
+       delay memory's 1.853 mW and the count 3.424 mW
+   * - Q1
+     - Each snapshot buffer's port B reads 8,192 times in 66,000
+       ``clk_half`` edges a frame, a duty of 0.124 that the analysis squares
+       (about +0.12 mW a buffer), and each bank's gated clock runs 18,176
+       edges a frame with 2,560 reads, whose chance at a gated edge (0.141)
+       is not the enable's duty over the run (0.040), about +0.065 mW a
+       bank. The block is about 23.8 mW, and register gating alone (about
+       0.77 mW at most) falls short.
+     - serious
+     - The recovery starts from 23.8 mW and is sized at 0.9 mW or more. Each
+       candidate is estimated first, the clock trees and the DFT's bank
+       reads included.
+     - ``make macro_access`` (23.764 mW on release 3.0's build, +0.239 mW
+       for the buffers and +0.238 mW for the banks) and the power table of
+       the release 3.1 run
+   * - Q2
+     - The snapshot buffers write on ``clk_smp`` and read on ``clk_half``.
+       Counted at ``A_CLK``, a read enable stands over two edges, and 8,192
+       reads become 16,384 (+0.28 mW for the pair). Counted at ``B_CLK``,
+       512 writes show as 256. The delay memory can write and read at one
+       edge.
+     - serious
+     - Each port's enable states are counted at its own clock pin's rising
+       edges, and both ports are added.
+     - ``bad_macro_access_clock``, in which the small case's read port is
+       clocked by the write clock, so that its read enable stands over two
+       edges and 3 reads count as 6, and fails. The per-port rows of
+       ``make macro_access``
+   * - Q3
+     - A macro key adds one figure to every instance of the macro, so a key
+       with the sum of a macro type counts the four banks' difference four
+       times (about +0.78 mW too much).
+     - minor
+     - The key holds the difference of one instance, only where the
+       instances of the macro agree within 1%, and only ever adds.
+     - The key rule of ``make macro_access_keys``. On release 3.0's build
+       the four banks differ by +0.0596 mW each and the snapshot buffers by
+       +0.1193 and +0.1197 mW
+   * - Q4
+     - A constant key goes stale when the activity changes. Halving the
+       DFT's reads would leave it 0.11 mW high.
+     - minor
+     - The keys are printed from the count of the same run, and ``make
+       macro_access`` fails in every ``make signoff`` where a configured key
+       differs from the count by more than 0.5% (at least 0.002 mW).
+     - ``bad_macro_access_key``, a delay memory key 0.016 mW high in a
+       report made with it, fails
+   * - Q5
+     - The one-port macros' ``A_REN`` follows the inverse of the write
+       strobe, so an idle edge is not all enables low (about 0.02 mW).
+     - minor
+     - ``A_REN`` follows the enable and the inverse of the write.
+     - The idle states of ``make macro_access``. The counted accesses of the
+       banks and the harmonic store fell from 0.348 mW in the release 3.0
+       run to 0.326 mW in the release 3.1 run
+   * - Q6
+     - The 127-harmonic estimate leaves out about 0.77 mW of bank reads.
+     - minor
+     - The Integration chapter carries them, scaled from the count of the
+       DFT's reads: about 0.77 mW at one pass a frame, about 23.7 mW for
+       the block at 127 harmonics.
+     - The 127-harmonic estimate of the Integration chapter (Power)
+   * - V1
+     - Each gate of the RTL gets a feed buffer and a root chain delayed to
+       its clock's insertion delay, about 55 uW a gate at 115.2 MHz, and a
+       load gate on ``clk_smp`` would add a shared load feed of about
+       58 uW. The estimates left these out. A gate on the delay memory's
+       read register saves 0.055 to 0.075 mW in its 28 registers, which
+       load new data at every second edge, and costs about as much, so its
+       net is -0.04 to +0.01 mW.
+     - serious
+     - The read register's gate is dropped, and the register keeps its bare
+       D input and loads at every edge (row P10). The coefficient gate's
+       estimate counts its own feed and root chain. On ``clk_smp`` it hangs
+       on the trunk buffer through a feed of its own, with no shared load
+       feed.
+     - The rows per gate and behind the gates by clock of ``make
+       power_table`` in the release 3.1 run, where the gate with its feed
+       and root chain drew 0.056 mW and its registers 0.002 mW, against
+       0.611 mW in release 3.0
+   * - V2
+     - The tree change's -29% (6.06 to 4.29 mW) came from an estimator with
+       an input activity of 0.1 and every gated subtree clocked, while
+       1.6 mW of ``clk_half`` and ``clk_q`` subtrees are shut for 74% to
+       100% of the workload. On the trial's routed netlist with the
+       workload's gate duties the trees fell from 4.548 to 3.568 mW, by
+       0.98 mW, so the upper end of the planned 1.0 to 1.3 mW does not
+       hold.
+     - minor
+     - The estimate is about 1.0 mW, and the saving is taken from sign-off's
+       power table.
+     - Sign-off's clock power and the trees by clock: 3.608 mW in the
+       release 3.1 run against 4.606 mW in release 3.0
+   * - V3
+     - With ``buf_2`` on every level the gated trees came out late, and the
+       trim step only adds delay. The banks' sinks of ``clk_half`` landed
+       at 3.008 to 3.140 ns against the 3.2 ns limit (2.820 to 2.885 ns in
+       release 3.0), and the skew within ``clk_half`` grew from 0.247 to
+       0.48 ns against 0.6 ns. A new gate on ``clk_smp`` as late as the DFT
+       result gate's tree (2.855 ns) would break the window of 2.6 to
+       2.8 ns.
+     - serious
+     - The tree change and the RTL change were placed and routed together
+       before the RTL landed. The levels above the leaves use ``buf_4`` and
+       larger, the gates of ``clk_smp`` hang on the trunk buffer through a
+       feed of their own, and global placement keeps room beside the
+       ``clk_smp`` pin for the root chains.
+     - ``make clock_report_slow`` and ``clock_report_fast`` and sign-off's
+       clocks check at both corners in the release 3.1 run, where every
+       rule held. The layout trial of the combined change gave the same
+       layout
+   * - V4
+     - The coefficient gate's 0.65 mW was high. It counted five new select
+       registers that cost and do not save, about 0.06 mW of the registers'
+       0.611 mW is their scan data pins, the leaf share of a sink falls from
+       12.4 to 9.2 fJ after the tree change, and the gate's tree costs about
+       0.11 mW. The net is about 0.45 to 0.55 mW.
+     - minor
+     - The gate is estimated at about 0.5 mW net, and the taken candidates
+       at about 1.5 mW against 0.8 to 0.9 mW needed. The enable is one
+       register (V5), so no select copy is added.
+     - The power of the coefficient registers, the gate and its tree in the
+       release 3.1 run against release 3.0, as in V1
+   * - V5
+     - The count sees only memory ports and cannot show a gate stuck open.
+       With the planned enable, a compare of ``tap_select`` with a 4-bit
+       copy, bits 3 to 1 never decide, because every change of the phase
+       flips bit 0. Mutants there are equivalent through a deep invariant
+       and likely survivors of the sign-off draw. A read register gate stuck
+       open cannot be shown at all, since the proof cuts the memory out.
+     - minor
+     - The enable is one register, ``tap_change``, carried with the phase
+       from the move of the delay, so that any slew shows it. The read
+       register's gate is dropped (V1). A gate stuck open changes only
+       power, and the run record of the enable mutants argues it.
+     - The hand-drawn mutants of the enable (run record of the enable
+       mutants). A gate stuck shut leaves the set at its reset value of 0,
+       so ``dac_data`` stays 0 after the hold, and ``realtime`` and
+       ``realtime_unit`` fail. The sign-off draw on the new RTL
+   * - V6
+     - ``pkda_realtime``, ``pkda_delay_line`` and ``pkda_interp`` have no
+       ``scan_en``, and the unit testbench's instance names none. In a
+       four-state run the gate's test enable floats, the set and
+       ``dac_data`` go unknown, and the unit testbench and its failing
+       copies fail for the wrong reason. The chains gain the new registers.
+     - minor
+     - ``scan_en`` passes through ``pkda.sv`` and ``pkda_realtime`` to the
+       gate's test enable, the unit testbench ties it low, and the run record
+       of release 3.1 states the chain lengths.
+     - ``realtime_unit`` and its three failing copies on the new RTL, ``make
+       scan_shift`` and the chain lengths of ``make flow_check``
+   * - V7
+     - The documents contradict the change. The Clock gating section says
+       the real-time path has no gate, so does row R26, the reason for no
+       inferred gate on ``clk_smp`` reads as a rule against every gate
+       there, and the gate tables have no ``clk_smp`` load gate. P10's text
+       would be wrong with a read register gate.
+     - minor
+     - The Clock gating section, its load gate table, the Real-time path
+       chapter (Coefficient register) and row R26 describe the gate. P10's
+       text stays, since the read register stays without a gate.
+     - ``make docs`` and this table
+   * - V8
+     - ``A_REN`` from the enable and the inverse of the write puts a new
+       gate on a memory input that needs about 0.9 ns of hold at the slow
+       corner. The saving is as planned: in the 64x64's typical Liberty an
+       idle edge with ``A_REN`` high costs 0.2514 pJ and with every enable
+       low nothing, about 3.4 uW a bank and 7.2 uW in the harmonic store.
+     - minor
+     - None beyond hold cells on the new net.
+     - ``make macro_access`` before and after, and sign-off's hold slack at
+       the fast corner

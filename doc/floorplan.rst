@@ -37,8 +37,8 @@ and checks. You restart from the step whose script or input changed.
    * - placement
      - ``place.tcl``
      - ``4_place``
-     - port buffers, global placement, repair of slew and load, legal
-       placement
+     - port buffers, global placement with room kept beside the ``clk_smp``
+       pin, repair of slew and load, legal placement
    * - spare cells
      - ``spares.tcl``
      - ``4_spares``
@@ -182,6 +182,12 @@ hold the outline as a goal on ``die_area_um2``, 1,792,200 to 1,792,500 um2,
 around the die's 1,792,336.9 um2. Later RTL changes move the utilization, not
 the die.
 
+Release 3.1 keeps the outline. Its netlist (487,696 um2 of cells, 4,264
+flops, 588,060 um2 predicted at placement) solves to 1055.23 um, and in the
+release 3.1 run utilization at placement measured 51.75% without the spares
+and 52.68% with them, as in release 3.0. The spares step read 51.19% and
+52.12%, against 51.20% and 52.13% in release 3.0.
+
 Keep-out
 --------
 
@@ -261,7 +267,8 @@ on Metal4. Macros are placed only in R0 (pins facing south) or MX (pins
 facing north), so the pins stay horizontal on the edge that faces the logic.
 The floorplan step finds each macro by its master and instance name and
 places it on the site and row grid, which is also on the 5 nm manufacturing
-grid. The places below are those of release 3.0, lower left to upper right.
+grid. The places below are those of releases 3.0 and 3.1, lower left to
+upper right.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +361,7 @@ with a new netlist. The floorplan step places every pin from the table
 tracks apart, and all 110 pins lie outside the keep-out. Each edge keeps the
 order of release 1.2's pins. The step prints the span of each edge and stops
 on a pin of the table that lies off its edge or span, or on a port that the
-table leaves out.
+table leaves out. Release 3.1 keeps the table and every pin of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +588,8 @@ the most used AND-OR or OR-AND cell, the 2-input multiplexer and the XOR or
 XNOR that the design uses more, each at its more used drive of 1 and 2, with
 inverters of drive 1 and 2, the more used buffer and one flop of the design's
 own scan type with an asynchronous reset. A cluster holds ten cells and three
-tie cells. On the release 3.0 netlist the mix is:
+tie cells. Releases 3.0 and 3.1 take the same mix, and on the release 3.1
+netlist it is:
 
 .. list-table::
    :header-rows: 1
@@ -590,31 +598,31 @@ tie cells. On the release 3.0 netlist the mix is:
      - Uses in the design
      - Area (um2)
    * - ``sg13g2_nand2_1``
-     - 2,810
+     - 2,798
      - 7.26
    * - ``sg13g2_nor2_1``
-     - 2,235
+     - 2,264
      - 7.26
    * - ``sg13g2_nand2b_1``
-     - 1,262
+     - 1,260
      - 9.07
    * - ``sg13g2_a22oi_1``
-     - 4,383
+     - 4,465
      - 10.89
    * - ``sg13g2_mux2_2``
-     - 5 (no ``mux2_1``)
+     - 7 (and 2 ``mux2_1``)
      - 19.96
    * - ``sg13g2_xnor2_1``
-     - 2,180
+     - 2,112
      - 14.52
    * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
-     - 2,851 and 34
+     - 2,899 and 23
      - 5.44 and 7.26
    * - ``sg13g2_buf_1``
-     - 1,795
+     - 1,779
      - 7.26
    * - ``sg13g2_sdfrbpq_1``
-     - 4,239
+     - 4,243
      - 63.50
    * - ``sg13g2_tielo``, three a cluster
      - 
@@ -681,8 +689,8 @@ The rest of the core is served from a grid of half of 147 um or less (73.0 x
 69.6 um on the release 3.0 outline, 314 points, each moved to the nearest row
 site off the macros and the keep-out). The cell farthest from every cluster
 gets a new one, on the grid point within 146 um of it that serves the most
-cells still too far, until every cell is served. In release 3.0 this took 46
-clusters, 61 in all. A full grid of 147 um pitch, every point moved to the
+cells still too far, until every cell is served. In releases 3.0 and 3.1
+this took 46 clusters, 61 in all. A full grid of 147 um pitch, every point moved to the
 nearest legal row, needs about 89 clusters and 1.35 points of utilization on
 release 2.0's outline, over the budget below (review row N17), so the count
 comes from coverage and the grid only gives the candidates.
@@ -703,32 +711,40 @@ of the Outline section.
    * - Quantity
      - Release 2.0
      - Release 3.0
+     - Release 3.1
    * - clusters
      - 59
+     - 61
      - 61
    * - spare cells (gates, flops, ties)
      - 767 (531, 59, 177)
      - 793 (549, 61, 183)
+     - 793 (549, 61, 183)
    * - spare area
      - 10,384 um2
+     - 10,625 um2
      - 10,625 um2
    * - budget
      - 11,321 um2
      - 11,409 um2
+     - 11,409 um2
    * - utilization at placement without the spares
      - 51.54%
+     - 51.75%
      - 51.75%
    * - utilization at placement with the spares
      - 52.45%
      - 52.68%
+     - 52.68%
    * - farthest functional cell from a cluster of each type
      - 145.7 um
      - 148.1 um
+     - 147.7 um
 
 The figures are those of ``make utilization`` and ``make spare_distance`` on
-the placed design of release 2.0 (run record of release 2.0) and on a build
-of commit 5e2e8b5 for release 3.0. In release 3.0 the budget leaves
-784 um2, room for four more clusters.
+the placed design of release 2.0 (run record of release 2.0), on a build of
+commit 5e2e8b5 for release 3.0 and in the release 3.1 run. In releases 3.0
+and 3.1 the budget leaves 784 um2, room for four more clusters.
 
 Scan and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,21 +805,35 @@ release 1.0 run).
 after global placement, where they are first known, and the cells are then
 legalized around it.
 
+Every ``clk_smp`` tree starts at the trunk buffer beside the pin, through a
+feed buffer and a root chain of its own, and the trim step swaps chain cells
+there for buffers up to ``sg13g2_buf_16``. The pin sits in a channel 79 um
+high between the keep-out and the pickup snapshot buffer. During global
+placement ``place.tcl`` therefore holds the area from the core's west edge
+90 um east, and from 50 um below the pin to 15 um above it, to 30% density
+with a placement blockage, and removes the blockage once global placement is
+done, so that the later steps and the spare clusters may use the area. With
+the channel's rows full, cells that the trim step swapped were legalized up
+to 69 um away and missed their delay by up to 0.09 ns.
+
 ``cts.tcl`` times the slow corner alone and
 
-1. puts every clk_smp sink and the snapshot's gate behind a trunk buffer
-   beside the pin, so that the clk_smp trees can be delayed without delaying
-   the divider;
+1. puts every clk_smp sink and both clk_smp gates (the snapshot's and the
+   coefficient set's) behind a trunk buffer beside the pin, so that the
+   clk_smp trees can be delayed without delaying the divider;
 2. drives the test input of the clk_cfg mux, 1,460 um away by the pins'
    positions, from a buffer beside the ``clk_smp`` pin. Left on the pin's own
    net, that wire delayed the divider's clock by 0.3 ns;
-3. hangs each unit gate's clock pin on its clock's head cell through a
-   ``sg13g2_buf_8`` feed buffer of its own, puts each load gate's feed buffer
-   beside the gate behind one shared buffer at the head, and builds the four
-   clocks' trees, each gate's subtree, the tree from each feed buffer to its
-   gate and the tree from each shared buffer to its load gates' feeds,
-   and the buffers along the clk_cfg test wire, at a fanout of at most 8, the
-   cells' own limit, and with a skew limit of 0.1 ns for each tree. The
+3. hangs the clock pin of each unit gate and of each clk_smp gate on its
+   clock's head cell through a ``sg13g2_buf_8`` feed buffer of its own, puts
+   each other load gate's feed buffer beside the gate behind one shared
+   buffer at the head, and builds the four clocks' trees, each gate's
+   subtree, the tree from each feed buffer to its gate and the tree from
+   each shared buffer to its load gates' feeds, and the buffers along the
+   clk_cfg test wire, at a fanout of at most 8, the cells' own limit, and
+   with a skew limit of 0.1 ns for each tree. Each leaf cluster takes up to
+   eight sinks within 100 um behind a ``sg13g2_buf_2``, and the levels above
+   the leaves use ``sg13g2_buf_4`` to ``sg13g2_buf_16``. The
    feed buffers leave the head's net while the trees are built, since the
    tree builder would otherwise hang them on leaves of the ungated tree, and
    each clock's ungated registers then get a feed buffer of their own too.
@@ -820,6 +850,17 @@ legalized around it.
    early, since 0.6 ns between an SRAM and the registers of its clock would
    break the skew limit within a domain;
 7. times both modes with the derates, and repairs setup and then hold.
+
+The leaf clusters are sized for power. Most of a tree's power is in its leaf
+drivers, and up to release 3.0, with clusters held to 50 um, about five sinks
+stood behind each leaf driver, mostly ``sg13g2_buf_4``. Those drivers drew
+1.70 mW of the 2.75 mW of the ``clk_smp`` tree in the release 3.0 run, and
+the trees drew 4.606 mW in all, against 3.608 mW in the release 3.1 run. A
+``sg13g2_buf_2`` on the upper levels too made the gated ``clk_half`` trees
+about 0.09 ns later, so those levels keep the larger buffers. The clk_smp
+gates hang on the head, as the unit gates do, because a shared load feed's
+tree reached them late, and the trim step can only add delay toward the
+window of 2.6 to 2.8 ns (Clocks and resets, Clock tree and gating checks).
 
 Every step times the wires as sign-off extracts them. Sign-off takes the
 kit's nominal extraction rules and adds 12% of capacitance at the slow corner

@@ -7,6 +7,60 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
+Release 3.1
+-----------
+
+Release 3.1 is a power recovery of release 3.0. Its function, ports,
+register map, memories, clocks, resets, modes and block constraints are those
+of release 3.0, and software sees the same block. What changes is how the
+block's power is figured, and three parts of the design that bring the figure
+back under the goal of 23.0 mW. Take every hand-off view of release 3.1
+together, because these change for the chip:
+
+- The power figures count the memories' accesses. Sign-off's power analysis
+  weights each SRAM port's access energy as if its enable pins were
+  independent, and the wrappers drive them together, so the analysis leaves
+  out accesses that occur. From release 3.1 the accesses are counted at each
+  port's own clock in the workload run, and sign-off's figure includes them.
+  The release 3.1 run gives 22.196 mW. Release 3.0's run gave 21.597 mW
+  without the count and 23.764 mW with it, over the goal (Power).
+- The interpolator's 128 coefficient registers are clocked through a new
+  load gate on ``clk_smp`` (``u_realtime.u_interp.u_coef_gate``), which
+  passes only the edge after the phase changes. The block now has 30 clock
+  gates, and each takes ``scan_en`` as its test enable (Scan).
+- The one-port macros (the accumulator banks and the harmonic store) take
+  ``A_REN`` from the enable and the inverse of the write, so every enable is
+  low at an idle edge. Up to release 3.0 ``A_REN`` was the inverse of the
+  write alone. The two-port macros are driven as before.
+- The clock trees are built with leaf clusters of up to eight sinks within
+  100 um, each driven by a ``sg13g2_buf_2``, and draw 3.608 mW where release
+  3.0's drew 4.606 mW. Every insertion delay and skew still meets the rules
+  of the Clocks and resets chapter, and Clocks gives the new figures.
+- The scan chains are stitched again on the new placement. Chains 0 to 6
+  hold 531 flops and chain 7 holds 529 (526 in release 3.0), with 37 lockup
+  latches (35 in release 3.0), and the order of the flops changes on every
+  chain. Take the chain file of release 3.1 and generate the capture
+  patterns again from release 3.1's netlist and chain file.
+- The GDS, the timing models, the hand-off constraints, the netlist and the
+  parasitics are those of the new layout. Take ``pkda.gds``,
+  ``pkda_slow.lib``, ``pkda_fast.lib``, ``pkda_func.sdc``,
+  ``pkda_shift.sdc``, ``pkda.v``, ``pkda_slow.spef`` and ``pkda_fast.spef``
+  of release 3.1.
+
+The outline, the keep-out, the ports and every pin's place, layer and shape
+are those of release 3.0. The pin list and the floorplan script are
+unchanged since release 3.0, and the pin table below, written from the final
+DEF of the release 3.1 run, equals release 3.0's. The abstract of the release
+3.1 run has release 3.0's shapes, obstructions and supply pins, and only the
+antenna figures of its pins differ, since the wires behind them are routed
+again.
+
+The layout holds the spare cells of release 3.0's mix, placed again for the
+new netlist, and none is used. In the release 3.1 run the block's own timing
+kept +1.562 ns of setup slack at the slow corner and +0.040 ns of hold slack
+at the fast corner, in functional mode. The figures in the sections below
+come from that run unless they name another.
+
 Release 3.0
 -----------
 
@@ -60,7 +114,8 @@ together, because these change for the chip:
   ``DELAY_NOW`` therefore reaches a lower target sooner, and ``slew_done``
   rises earlier. The latency at zero delay is still 13 cycles, and every
   output that no falling step touches is the same word as in release 2.1.
-- The block draws less. Sign-off's power analysis of the release 3.0 run gave 21.597 mW at the typical corner on the workload run, against
+- The block draws less. Sign-off's power analysis of the release 3.0 run
+  gave 21.597 mW at the typical corner on the workload run, against
   22.568 mW in the release 2.1 run. The delay memory is written once a pair
   and read only on demand, and it draws 1.853 mW there, where the 256x16
   drew 3.804 mW (Power).
@@ -69,10 +124,8 @@ The layout holds spare cells as in release 2.0, placed again for the new
 netlist, and none of them is used. In the release 3.0 run the block's
 own timing kept +1.250 ns of setup slack at the slow corner and +0.034 ns of
 hold slack at the fast corner, in functional mode. The figures of release
-3.0 in this document come from that build and the sign-off analysis of it,
-which did not run the testbench, gate-level simulation, coverage and mutant
-groups. Each figure in
-the sections below names the run that it comes from.
+3.0 in this section come from that build and the sign-off analysis of it.
+Its power figures leave out the memory accesses that release 3.1 counts.
 
 Release 2.1
 -----------
@@ -118,8 +171,8 @@ Outline, keep-out and obstructions
 ----------------------------------
 
 The block is 1693.44 x 1058.40 um, a rectangle 1.6 times as wide as it is
-high. The outline of release 3.0 is frozen with its RTL, and the Floorplan
-chapter derives it. Every coordinate below is measured from the block's
+high. The outline of release 3.0 is frozen with its RTL, release 3.1 keeps
+it, and the Floorplan chapter derives it. Every coordinate below is measured from the block's
 south-west corner.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
@@ -204,8 +257,8 @@ south-west corner of at least a fifth of the width by a quarter of the
 height, that every drawn TopMetal1 shape is a pin or obstructed and no
 obstruction covers a pin, and that nothing is on TopMetal2. ``make
 check_fail`` shows it failing on a 10 um gap in the Metal3 cover and on an
-obstruction in the keep-out. In the release 3.0 run it passed on the
-abstract of the new outline, with the keep-out at 338.88 x 264.60 um.
+obstruction in the keep-out. In the release 3.1 run it passed on the
+abstract, with the keep-out at 338.88 x 264.60 um.
 
 Pins
 ----
@@ -221,8 +274,10 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of the release 3.0 run, and the abstract of that build gives the same centres, layers and
-directions. Against release 2.1 the pins of each edge span these ranges.
+The table gives the centre of every pin in the final DEF of the release 3.1
+run, and the abstract of that build gives the same centres, layers and
+directions. Release 3.1 keeps every pin of release 3.0. Against release 2.1
+the pins of each edge span these ranges.
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +433,10 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 3.0 run). In the 60 um strip between the banks and the east core edge the
-grid adds short ``VSS`` pieces centred at x = 1643.06 um, which are pins as
-well.
+(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 3.1 run,
+as in release 3.0). In the 60 um strip between the banks and the east core
+edge the grid adds short ``VSS`` pieces centred at x = 1643.06 um, which are
+pins as well.
 
 The chip feeds the block from TopMetal2 straps that cross these stripes. The
 block's drop figures assume
@@ -403,32 +459,90 @@ that extent.
    :header-rows: 1
 
    * - Rail
-     - Block drop, release 3.0 run
+     - Block drop, release 3.1 run
      - Left to the chip
    * - ``VDD``
-     - 0.917 mV, 0.076%
-     - 2.92%
+     - 1.45 mV, 0.121%
+     - 2.87%
    * - ``VSS``
-     - 0.965 mV, 0.080%
-     - 2.92%
+     - 1.73 mV, 0.144%
+     - 2.85%
 
 The sign-off drop analysis measured these at the typical corner (1.2 V), at
-the 21.6 mW of the testbench's workload run. In the release 2.1 run the block
-dropped 1.57 mV on ``VDD`` and 1.75 mV on ``VSS``. The Floorplan chapter
+the 22.2 mW of the testbench's workload run with the memory accesses counted
+(Power). The worst point of each rail lies among the input buffers beside
+the ``clk_smp`` pin. In the release 3.0 run, whose analysis left out part of
+the accesses, the block dropped 0.917 mV on ``VDD`` and 0.965 mV on ``VSS``,
+and in the release 2.1 run 1.57 mV and 1.75 mV. The Floorplan chapter
 derives the grid.
 
 Power
 -----
 
-Sign-off's power analysis of the release 3.0 run gave 21.597 mW at the
+Sign-off's power analysis of the release 3.1 run gives 22.196 mW at the
 typical corner on the testbench's workload run (five frames, harmonics 2 to
-40, steering on), 4.606 mW of it in the clock trees. The real-time path,
-which works on every sample, takes 17.068 mW of it, and its delay memory
-1.853 mW. The correlator, the snapshot capture and the analyzer are clocked
-through 29 clock gates that are shut for 74% to 100% of the workload (Clocks
-and resets, Clock gating). A workload with more harmonics keeps the DFT busy
-longer and draws more, up to about 0.7 mW more at 127 harmonics by the Clock
-gating section's estimate.
+40, steering on), with every memory access counted. Of that, 19.945 mW is the
+analysis's own figure and 2.251 mW the memory accesses that the analysis
+leaves out and the count adds (Clocks and resets, Macro access and
+recovery). The clock trees take 3.608 mW. The real-time path, which works on
+every sample, takes 17.550 mW, 3.541 mW of it in its delay memory. The
+correlator, the snapshot capture and the analyzer are clocked through 29 of
+the 30 clock gates, which are shut for 74% to 100% of the workload, and the
+30th holds the interpolator's coefficient set at 99.8% of the edges (Clocks
+and resets, Clock gating). The memory figures rest on the access energies of
+the kit's typical Liberty files and are estimates to that extent.
+
+The table gives each memory's accesses in the workload run, counted at the
+rising edges of each port's own clock pin, behind its gate where it has one.
+The analysis column is sign-off's figure without the count. The counted
+column keeps the rest of that figure (other pins, leakage) and puts the
+counted accesses in place of the analysis's access part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 32 12 12
+
+   * - Instance
+     - Clock
+     - Accesses in the workload run
+     - Analysis (mW)
+     - Counted (mW)
+   * - ``u_realtime.u_delay_line.u_delay_mem.u_macro``
+     - ``clk_smp``, both ports
+     - 442,084 writes and 442,038 reads in 884,288 edges
+     - 1.851
+     - 3.541
+   * - ``u_correlator.u_snapshot.u_pu_buf.u_macro``
+     - A on ``clk_smp``, B on ``clk_half``
+     - 3,072 writes in 884,288 edges, 49,664 reads in 442,084 edges
+     - 0.017
+     - 0.137
+   * - ``u_correlator.u_snapshot.u_km_buf.u_macro``
+     - A on ``clk_smp``, B on ``clk_half``
+     - 3,072 writes in 884,288 edges, 49,472 reads in 442,084 edges
+     - 0.017
+     - 0.136
+   * - ``u_correlator.u_banks.gen_bank[0..3].u_bank.u_macro``, each
+     - ``clk_half`` behind the banks' gate
+     - 384 writes and 15,424 reads in 115,618 edges
+     - 0.003
+     - 0.083
+   * - ``u_analyzer.u_harm_store.u_macro``
+     - ``clk_q``
+     - 468 writes in 221,043 edges
+     - 0.000
+     - 0.002
+   * - all eight
+     -
+     -
+     - 1.897
+     - 4.147
+
+By clock the power divides as follows. The registers and clock trees are
+those of ``make power_table``. A snapshot buffer writes on ``clk_smp`` and
+reads on ``clk_half``. The analysis shares each buffer evenly between the two
+clocks, and the counted figure puts each port's counted accesses on its own
+clock and shares the rest of the buffer evenly.
 
 .. list-table::
    :header-rows: 1
@@ -436,32 +550,95 @@ gating section's estimate.
    * - Clock
      - Registers (mW)
      - Clock tree (mW)
-     - SRAMs (mW)
-     - Total (mW)
+     - SRAMs, analysis (mW)
+     - SRAMs, counted (mW)
+     - Total, counted (mW)
    * - ``clk_smp``
-     - 8.652
-     - 2.841
-     - 1.870
-     - 13.362
+     - 8.085
+     - 2.166
+     - 1.869
+     - 3.560
+     - 13.811
    * - ``clk_half``
-     - 1.243
-     - 1.082
-     - 0.122
-     - 2.448
+     - 1.245
+     - 0.865
+     - 0.028
+     - 0.585
+     - 2.695
    * - ``clk_q``
-     - 0.443
-     - 0.624
-     - 0.011
-     - 1.078
+     - 0.439
+     - 0.534
+     - 0.000
+     - 0.002
+     - 0.976
    * - ``clk_cfg``
      - 0.052
-     - 0.059
+     - 0.043
      - 0
-     - 0.111
+     - 0
+     - 0.095
+   * - other logic
+     -
+     -
+     -
+     -
+     - 4.619
+   * - all
+     - 9.822
+     - 3.608
+     - 1.897
+     - 4.147
+     - 22.196
 
-The other logic takes 4.598 mW. A snapshot buffer, with a port on each of
-two clocks, is shared evenly between them. ``make power_table`` gives the
-split by unit, by memory and by gate.
+The clock trees draw about a fifth less than in release 3.0, because their
+leaf clusters now hold up to eight sinks behind a ``sg13g2_buf_2``
+(Floorplan, Clock trees).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree
+     - Release 3.0 run (mW)
+     - Release 3.1 run (mW)
+   * - ``clk_smp``
+     - 2.841
+     - 2.166
+   * - ``clk_half``
+     - 1.082
+     - 0.865
+   * - ``clk_q``
+     - 0.624
+     - 0.534
+   * - ``clk_cfg``
+     - 0.059
+     - 0.043
+   * - all
+     - 4.606
+     - 3.608
+
+A workload with more harmonics keeps the DFT busy longer and reads the banks
+more often. At 127 harmonics the Clock gating section estimates about 0.7 mW
+more for the DFT's registers and clock tree, and the banks' reads add about
+0.77 mW, which is worked from the count as follows. A DFT pass reads 64 words
+of each bank for every harmonic of its range. Of each bank's 15,424 reads in
+the count, 14,976 fall in the six DFT passes of the workload at 39 harmonics
+(2 to 40), 384 in the read-modify-write of integration and 64 in the memory
+window. At 39.05 pJ a read the DFT's reads of the four banks draw 0.305 mW.
+Scaled by 127/39 they draw 0.992 mW, 0.69 mW more over the workload run. The
+run holds six passes in 7,675 us, where steady operation holds one in every
+frame of 1,145.76 us, and at that rate the reads come to 0.77 mW more. In
+steady operation at 127 harmonics the block therefore draws about 22.2 + 0.7
++ 0.77 = 23.7 mW, over the goal of 23.0 mW that the workload run meets.
+
+The power figures of releases before 3.1, in this document and in their run
+records, come from the analysis without the count. The count on release
+3.0's build gives 23.764 mW against its 21.597 mW, and on release 2.1's
+workload run 23.046 mW against its 22.568 mW. Releases 2.0, 1.2, 1.1 and 1.0
+were not counted.
+
+``make power_table`` gives the analysis's split by unit, by memory and by
+gate, and ``make macro_access`` the count by port (Verification, Memory
+access count).
 
 Clocks
 ------
@@ -473,12 +650,12 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in the release 3.0 run.
+reset, and both passed in the release 3.1 run.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of the release 3.0 run (``make clock_report_slow`` and
+final layout of the release 3.1 run (``make clock_report_slow`` and
 ``clock_report_fast``), over every sink, behind a clock gate or not. Every
 figure meets the rule.
 
@@ -489,17 +666,17 @@ figure meets the rule.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.666 / 2.703 / 2.729
-     - 1.084 / 1.103 / 1.122
+     - 2.637 / 2.702 / 2.726
+     - 1.077 / 1.112 / 1.176
    * - ``clk_half``
-     - 2.619 / 2.728 / 2.866
-     - 1.103 / 1.144 / 1.212
+     - 2.633 / 2.707 / 2.759
+     - 1.101 / 1.133 / 1.195
    * - ``clk_q``
-     - 2.668 / 2.698 / 2.754
-     - 1.098 / 1.127 / 1.167
+     - 2.633 / 2.705 / 2.743
+     - 1.094 / 1.125 / 1.158
    * - ``clk_cfg``
-     - 2.714 / 2.717 / 2.719
-     - 1.167 / 1.169 / 1.170
+     - 2.702 / 2.708 / 2.713
+     - 1.152 / 1.154 / 1.157
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -514,8 +691,8 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.76 ns at the slow corner in the release 3.0 run, against
-2.70 ns for ``clk_smp`` in functional mode.
+mode at 2.73 ns at the slow corner in the release 3.1 run, against
+2.69 ns for ``clk_smp`` in functional mode.
 
 Resets
 ------
@@ -548,14 +725,15 @@ except the synchronizer stages and the divider's flops, which are plain flops.
 The 28 registers of the step limit are on the chains from release 2.0 on.
 Every spare flop is off the chains too (Floorplan, Spare cells). Release 2.1
 spliced two spares into chains 6 and 0 for ``CONTROL`` bit 3, and release 3.0
-has those registers from the RTL. In the release 3.0 run the chains held
-526 to 531 flops (chain 7 holds 526 and the others 531), against 521 to 523
-in release 2.1, and ``make scan_shift`` shifted a pattern through every chain
-of the final netlist without a wrong bit. A chain that passes from one clock
-tree to another, a gated subtree counting as a tree of its own, does so
-through a lockup latch, 35 in all, as in release 2.1.
+has those registers from the RTL. In the release 3.1 run the chains held
+529 to 531 flops (chain 7 holds 529 and the others 531), against 526 to 531
+in release 3.0 and 521 to 523 in release 2.1, and ``make scan_shift``
+shifted a pattern through every chain of the final netlist without a wrong
+bit. A chain that passes from one clock tree to another, a gated subtree
+counting as a tree of its own, does so through a lockup latch, 37 in all,
+where releases 2.1 and 3.0 had 35.
 
-The 29 clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
+The 30 clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
 their test enable. While ``scan_en`` is high every gate is open, so the
 chains shift through the gated registers like any other. In a capture cycle,
 with ``scan_en`` low, each gate follows its enable register, so the capture
@@ -569,9 +747,9 @@ registers shift.
 The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
 ``scan_out``, for the tester's patterns. Every release from 2.0 on has an
-order of its own, and release 3.0's differs from release 2.1's on every
-chain, so generate the capture patterns from the netlist and chain file of
-the release that you take.
+order of its own. Release 3.0's differs from release 2.1's on every chain,
+and release 3.1's from release 3.0's, so generate the capture patterns from
+the netlist and chain file of the release that you take.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop
@@ -686,8 +864,8 @@ Note the following when you time the block at the chip top.
   the pin to the synchronizers, ignoring the clock latency. No Liberty arc
   can hold such a bound, so the models' recovery arcs on these pins credit
   the clock latency. Take the bound from ``pkda_func.sdc``.
-- The earliest ``clk_smp`` sinks in the models (0.23 ns at the slow corner
-  in the release 3.0 run) are the divider's registers beside the pin.
+- The earliest ``clk_smp`` sinks in the models (0.22 ns at the slow corner
+  in the release 3.1 run) are the divider's registers beside the pin.
   The register port's and the ADC and DAC registers' arrivals are those of
   the table in Clocks.
 
@@ -700,6 +878,6 @@ constraints (insertion delay, every input check and output arrival, within
 0.05 ns), the hand-off constraints as plain SDC, and the chain file traced
 through the netlist. ``make check_fail`` shows it failing on a moved pin, on
 a model of the wrong corner, on a gap in the Metal3 cover and on an
-obstruction in the keep-out. In the release 3.0 run it passed on every
+obstruction in the keep-out. In the release 3.1 run it passed on every
 view, with 110 signal pins compared among the abstract, the models and the
 netlist and all eight chains traced.

@@ -78,6 +78,11 @@ Ports
      - in
      - 1
      - clears ``marker_errors`` while high
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, the test enable of the coefficient register's
+       clock gate, low in functional use
 
 Output
 ------
@@ -151,7 +156,8 @@ loads at every edge, and the macro holds its outputs from one read to the
 next. The carry and second staging registers sit at the read register's
 stage, and taps 0 and 1 are selected from these three registers (Coarse
 steps). The selects come from registers, since they are known one edge
-before the window.
+before the window. The phase ``tap_select`` and its change bit ``tap_change``
+travel with them (Coefficient register).
 
 The second staging register serves c = 0 only. There the window needs x[2k]
 after edge 2k + 3, one edge before a read of word k could bring it (written at
@@ -509,6 +515,64 @@ gain. Set 0 is the pure centre tap.
 ``rtl/pkda_coef_table.sv`` is generated from the model with
 ``python3 model/realtime.py --rom rtl/pkda_coef_table.sv``, and
 ``python3 model/realtime.py --table`` prints the table.
+
+Coefficient register
+--------------------
+
+The interpolator holds the set of the window in a 128-bit register,
+``coef``, which takes the set that ``tap_select`` names in
+``pkda_coef_table``. ``tap_select`` is the phase of ``delay_now``, moved on
+through the delay line's issue and read stages with the window's other
+selects, so the set that the register takes at edge w is that of the phase
+after edge w - 3, the same edge whose coarse delay sets the window's samples
+(Read schedule). At D = 0 the register loads at edge 6 of the Pipeline
+table, with the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Holds after the edge
+   * - w - 3
+     - ``delay_now``, ``moving``
+     - the delay, and whether it moved at this edge
+   * - w - 2
+     - ``phase_issue``, ``change_issue``
+     - the phase and the move bit, one stage on
+   * - w - 1
+     - ``tap_select``, ``tap_change``
+     - the phase and the move bit at the read stage
+   * - w
+     - ``coef``, behind the gate
+     - the set of the phase in ``tap_select``
+
+From release 3.1 the register is clocked through a load gate,
+``u_coef_gate``, an instance of ``pkda_clock_gate`` whose enable is
+``tap_change``. The delay changes by exactly one sixteenth whenever it
+changes, so every change moves the phase, and ``tap_change`` is high after
+exactly those edges at which ``tap_select`` took a new value. The gate then
+passes the next edge, which loads the new set. At every edge that the gate
+stops, ``tap_select`` has not changed since the last load, so the set held
+already belongs to ``tap_select`` and the edge would have loaded the same
+set. The output is therefore that of a register clocked at every edge,
+through slews and through rising and falling coarse steps alike. During a
+slew the phase changes at every edge, and the gate passes every edge. At a
+constant delay it stays shut.
+
+``coef`` resets to 0, which is no set of the table, so the first edge after
+reset must load. ``tap_change`` is therefore set in reset, the gate's latch
+holds 1 from the first low phase of ``clk_smp`` in reset, and edge 1 loads
+set 0 for the reset value of ``tap_select``. From the next edge on ``tap_change``
+follows the delay, and a reset in mid-traffic starts again in the same way.
+``tap_change`` comes from a register with no logic after it, so the gate's
+enable path is short.
+
+The gate's test enable is the block's ``scan_en``, which ``pkda.sv`` passes
+through ``pkda_realtime`` to ``pkda_interp``. The gate is open while the
+chains shift and follows ``tap_change`` in capture, like every gate of the
+block (Clocks and resets, Clock gating). The unit testbench ties ``scan_en``
+low.
 
 Multiply, add and round
 -----------------------

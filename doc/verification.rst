@@ -350,6 +350,14 @@ when every check fails on its input by its own verdict, not by an error.
      - ``power_table``
      - ``bad_power_table``: a table cut short. ``bad_power_table_spare``: a
        spare flop on ``clk_smp``
+   * - Memory access count
+     - Every memory port's accesses counted at its own clock in the workload
+       run, the corrected total against 23.0 mW, the configuration's macro
+       keys against the count, and the final netlist's counts against the
+       RTL's (Memory access count).
+     - ``macro_access``
+     - ``bad_macro_access_total``, ``_liberty``, ``_pin``, ``_short``,
+       ``_clock`` and ``_key``: the small case with one fault each
    * - Equivalence
      - The final netlist proved equal to the RTL, with the spare flops held
        to the spare list (tools' README).
@@ -375,8 +383,42 @@ In the Sign-off pass run (commit 9e4a980) every own check that ``make
 signoff`` ran passed. Its record lists the clock reports, utilization, layout
 rules, scan shift, the netlist four-state and clock phase checks and the
 analysis comparison (all seven cases). The views check and the docs check
-joined ``make signoff`` after that run, and the run records hold no result of
-``make check_fail``.
+joined ``make signoff`` after that run. In the release 3.0 run record
+``make check_fail`` passed its 21 bad cases. Release 3.1 adds the three of
+the unit testbench and the six of the access count, 30 in all, and in the
+release 3.1 run every own check of ``make signoff`` passed.
+
+``make ci`` runs these parts one after the other and reports each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Work
+   * - ``ci_function``
+     - the sign-off command's lock, design, bench, coverage and mutant
+       checks
+   * - ``ci_realtime_unit``
+     - the unit testbench of the real-time path
+   * - ``ci_macro_access``
+     - the access count's small case, then its six bad cases through ``make
+       check_fail``
+   * - ``ci_flow``
+     - the flow through placement, with the spares and the scan chains
+   * - ``ci_equivalence``
+     - the placed netlist proved equal to the RTL
+   * - ``ci_early``
+     - the sign-off command's early check on the placed DEF
+   * - ``ci_layout``
+     - the sign-off command's placement, macro and grid checks on the placed
+       layout
+   * - ``ci_flow_check``
+     - the floorplan check
+
+The count of the design itself needs sign-off's power analysis of the routed
+layout, which CI does not build, so CI runs the count only on its small
+case.
 
 Real-time path unit testbench
 -----------------------------
@@ -482,6 +524,88 @@ The read count is checked only at two constant delays. Around coarse steps
 the read schedule is checked only through the outputs and the same-word
 assertion.
 
+Memory access count
+-------------------
+
+Sign-off's power analysis weights each SRAM port's access energy with the
+product of its enable pins' duties, which undercounts the accesses where the
+wrappers drive those pins together (Clocks and resets, Macro access and
+recovery). ``make macro_access`` counts them instead, after the sign-off
+command and on the same final netlist, since it reads that run's power and
+activity. It runs the testbench's workload test with a second top,
+``tests/power/macro_trace.sv``, that traces the clock and enable pins of all
+eight macros, first on the RTL and then on the final netlist. At every
+rising edge of each port's own clock pin, behind its gate where it has one,
+``scripts/macro_access.py`` takes the state of that port's enable pins, finds
+the one ``when`` condition of the macro's typical Liberty file that the
+state selects, and adds that condition's energy, read from the file. Ports A
+and B are counted apart, each at its own clock.
+
+For each port the check prints the clock edges, the writes, reads and idle
+edges, the counted access power, the access part as the analysis weights it,
+and the difference. For each instance it prints the analysis's figure and
+the corrected one, in which the counted accesses replace the access part and
+the rest (other pins, leakage) is kept. The corrected block total is the
+analysis's instance table with every memory corrected. The check fails when
+
+- the corrected total is over the configuration's power goal of 23.0 mW;
+- an enable state selects no ``when`` condition or more than one;
+- a traced pin is missing, or the trace ends before the workload finished;
+- the counts of the RTL's trace differ at any of the 11 ports from those of
+  the final netlist's trace, which the check writes first;
+- the sign-off report was made from other sources than the checkout's;
+- a ``macro_mw`` key of the sign-off configuration differs from the key that
+  the count gives by more than 0.5% (at least 0.002 mW).
+
+A key is the difference of one instance, which the command adds to every
+instance of the macro, so the count gives one only where the instances agree
+within 1%, and only a positive one. ``make macro_access_keys`` prints the
+keys from the count. With them the command's ``power_mw``, its goal and the
+drop analysis use the counted power. In the release 3.1 run the count passed
+with a corrected total of 22.196 mW, equal to the command's ``power_mw``
+within 0.0001 mW, the four keys agreeing with the count and the counts of
+the RTL and the final netlist equal at all 11 ports. The Integration chapter
+(Power) gives the figures of each memory.
+
+The small case ``tests/cases/macro_access_trace.vcd`` holds a two-port
+memory with its ports on two clocks, a two-port memory with both ports on
+one clock and a one-port memory behind a clock gate, over 130 ns, with its
+own instance table, activity, report, configuration and expected counts in
+``tests/cases/macro_access_*``. ``make macro_access`` runs it before the
+design, and each bad case of ``make check_fail`` changes one of its inputs.
+The verdicts are those of the release 3.1 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Bad case
+     - Input
+     - Verdict
+   * - ``bad_macro_access_total``
+     - the power goal lowered to 20.0 mW
+     - corrected total 21.5800 mW is over the goal of 20.0 mW
+   * - ``bad_macro_access_liberty``
+     - the delay memory's Liberty file with its read-only state's condition
+       turned into a second write condition
+     - a write state at 4 edges matches 2 ``when`` conditions
+   * - ``bad_macro_access_pin``
+     - ``A_REN`` of the one-port memory taken out of the trace
+     - pin missing from the trace: ``u_bank.u_macro.A_REN``
+   * - ``bad_macro_access_short``
+     - the trace cut at 95 ns
+     - the trace ends at 0.095 us, before the workload finished at 0.130 us
+   * - ``bad_macro_access_clock``
+     - the buffer's read port clocked by its write clock, so that its read
+       enable stands over two edges
+     - 3 counts differ from the expected ones: port B shows 6 reads in 12
+       edges, where 3 in 6 are expected
+   * - ``bad_macro_access_key``
+     - the delay memory's key 0.016 mW high, in a report made with it
+     - keys differ from the count: configured 1.3100 mW, counted 1.2940 mW
+
+CI runs the small case and the six bad cases (``ci_macro_access``).
+
 Mutants
 -------
 
@@ -489,9 +613,11 @@ A mutant is one bit of an operator, condition, constant or register, inverted
 or stuck, or a lost reset, in the RTL as the sign-off command reads it. The sign-off
 command draws 30 mutants over all modules and 20 more in control logic, and a
 mutant is caught when a run fails or hangs. The figures below come from the
-sign-off command's mutant check on the RTL of release 3.0 (commit 3b91899),
-run on a build of commit 5e2e8b5. The draw follows the text of each
-expression, so every change of the RTL renumbers the mutants.
+sign-off command's mutant check in the release 3.1 run, on the RTL of
+release 3.1. The draw follows the text of each expression, so a change of
+the RTL can renumber the mutants. On the RTL of release 3.0 (commit 3b91899)
+the draw gave the same figures and left the same six survivors, under the
+same numbers and at the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +635,8 @@ expression, so every change of the RTL renumbers the mutants.
      - 70%
      - 2 proved equivalent
 
-Six mutants survive, none of them in the delay line or the delay memory's
-wrapper. Because the testbench is held to the ports, the question for each is
+Six mutants survive, none of them in the delay line, the delay memory's
+wrapper, the interpolator or the one-port memories' wrappers. Because the testbench is held to the ports, the question for each is
 whether it changes anything that the specification fixes at the ports. None
 of them does, for the reasons given below.
 
@@ -1118,9 +1244,10 @@ Release 3.0
 Release 3.0 changes the delay memory and the delay line (Real-time path), and
 every other unit keeps the RTL of release 2.1. At the ports its function
 differs from release 2.1 only at falling coarse steps and in the time that a
-falling slew takes. The bench figures, coverage and mutants above are those
-of earlier releases. Mutant 14 of the Mutants section lies in the 256x16
-wrapper, which release 3.0 no longer has.
+falling slew takes. The four bench figures above are those of earlier
+releases, and the release 3.0 and 3.1 runs recorded the same values. The
+Mutants section gives the draw of the release 3.1 run. Mutant 14 of earlier
+draws lay in the 256x16 wrapper, which release 3.0 no longer has.
 
 Real-time vectors
 ~~~~~~~~~~~~~~~~~
@@ -1203,8 +1330,68 @@ freeze.
 Coverage
 ~~~~~~~~
 
-The bench reaches 98.5% of the RTL's lines and 97.5% of its branches in the
-sign-off run named under Mutants.
+The bench reached 98.5% of the RTL's lines (1,462 of 1,485) and 97.5% of its
+branches (664 of 681) in the release 3.0 run.
+
+Release 3.1
+-----------
+
+Release 3.1 clocks the interpolator's coefficient set through a load gate
+whose enable is the change bit ``tap_change``, carried with the phase from
+the delay line, and drives the one-port memories' ``A_REN`` from the enable
+and the inverse of the write (Clocks and resets, Macro access and recovery).
+At the ports its function is that of release 3.0, and the testbench, the
+real-time vectors and the bench figures are unchanged. In the release 3.1
+run all twelve bench runs passed on the RTL, the synthesized and final
+netlists passed every run from all four starts (``gatesim``, 24 of 24
+items), and the unit testbench of the real-time path passed on the new RTL.
+
+Hand-drawn mutants of the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants of the new enables were drawn by hand: the coefficient gate's
+enable and test enable stuck at 0 or 1, ``tap_change`` and the registers that
+it comes from stuck, reset to the other value, one edge early or late, or
+formed from one bit of the phase, the gate opened only at coarse steps, and
+each one-port memory's ``A_REN`` stuck low, high at idle edges as in release
+3.0, or high at writes too. Each runs on its own copy of the RTL through the
+twelve bench runs and the unit testbench (``scripts/enable_mutants.sh``). A
+gate stuck shut leaves the coefficient set at its reset value of 0, so
+``dac_data`` stays 0 after the start-up hold and the bench fails. A gate
+stuck open reloads the set that the registers already hold, and an ``A_REN``
+that is high at idle edges or at writes as well only selects a ``when``
+condition of higher energy (0.25 pJ at an idle edge of a bank, where the
+design's state draws none), so these change only power. The "Enable mutants"
+run record lists every mutant with the runs that catch it, or the argument
+for one that changes only power.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 run
+     - Release 3.1 run
+   * - RTL lines covered
+     - 1,462 of 1,485 (98.5%)
+     - 1,468 of 1,491 (98.5%)
+   * - RTL branches covered
+     - 664 of 681 (97.5%)
+     - 664 of 681 (97.5%)
+   * - sign-off draw, all modules
+     - 28 of 30
+     - 28 of 30
+   * - sign-off draw, control logic
+     - 16 of 20, 2 proved equivalent
+     - 16 of 20, 2 proved equivalent
+   * - survivors
+     - 15, 29, 90, 94, 97, 104
+     - 15, 29, 90, 94, 97, 104
+   * - corrected power, memory accesses counted
+     - 23.764 mW (count on release 3.0's build)
+     - 22.196 mW
 
 What is not verified
 --------------------
@@ -1257,3 +1444,11 @@ What is not verified
 - The window before ``cfg_ack`` is checked only at the phases that the
   testbench's ``clk_cfg`` meets, from 13.27 to 17.77 periods in the ``regs``
   run, so neither end of the window was reached.
+- The access count takes its energies from the kit's typical Liberty files
+  of the SRAMs, and only the clock pins' conditions are counted. Each
+  memory's other pins and leakage keep the analysis's figure, so the counted
+  memory figures are estimates to the extent of those models.
+- No workload at 127 harmonics was run for power. The Integration chapter's
+  estimate for it scales the count of the workload run.
+- A coefficient gate stuck open gives the same outputs, so no bench run can
+  catch it. The "Enable mutants" run record gives what covers it.
