@@ -571,8 +571,9 @@ enable path is short.
 The gate's test enable is the block's ``scan_en``, which ``pkda.sv`` passes
 through ``pkda_realtime`` to ``pkda_interp``. The gate is open while the
 chains shift and follows ``tap_change`` in capture, like every gate of the
-block (Clocks and resets, Clock gating). The unit testbench ties ``scan_en``
-low.
+block (Clocks and resets, Clock gating). The unit testbench holds ``scan_en``
+low, except in its coefficient gate case, which raises it to see the gate
+open at every edge.
 
 Multiply, add and round
 -----------------------

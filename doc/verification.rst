@@ -482,6 +482,13 @@ with an error even where the testbench passes.
        the range, targets above 0xFEF, small and random targets, reversals
        by one sixteenth and short falling slews.
      - all
+   * - coefficient gate
+     - A reset at D = 0, a slew to 0x013 and a hold there, with ``scan_en``
+       raised for 64 edges and lowered again. The rising edges of the
+       coefficient registers' gated clock are counted and must be 1 in the
+       first 300 edges, 19 in the slew of 19 sixteenths, none in the hold,
+       64 while ``scan_en`` is high and none after.
+     - V5
 
 Every case runs on random input and reports the outputs that it checked.
 Port B's reads must be 0.5 of the edges within 0.01 in both counts, because
@@ -495,7 +502,8 @@ The bad cases of ``make check_fail`` run the testbench on a copy of ``rtl/``
 made at each run with one fix of the delay line undone by ``sed``, so that
 they follow the RTL. The table gives their verdicts on the working tree of
 commit a1cc3eb, where ``make realtime_unit`` passed with 1,010,352 outputs
-and 4,041,438 other checks in about 1.2 s.
+and 4,041,438 other checks in about 1.2 s. With the coefficient gate case of
+release 3.1 it checks 1,011,120 outputs and 4,044,523 other checks.
 
 .. list-table::
    :header-rows: 1

@@ -212,3 +212,23 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 638,914 um2 of cells, 793 spares
      - Fresh clone, make signoff then --release; sample-pair 256x32 delay memory, exact falling steps, new outline 1693.44 x 1058.40 um; every own check passes in one run; 21.597 mW.
+   * - `Memory access count <access_count.rst>`_
+     - 0219652, 6f99f1d
+     - workload run, access count
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - Release 3.0 counted at 23.764 mW (analysis 21.597), release 2.1 at 23.046 mW (analysis 22.568); the RTL's count equals the final netlist's at all 11 ports.
+   * - `Enable mutants <enable_mutants.rst>`_
+     - 150f2b2
+     - bench, unit testbench, hand-drawn mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - 23 mutants of the coefficient gate and the one-port read enables; 18 caught, 6 of them by a new unit testbench case that counts the gated clock's edges; 1 equivalent, 4 memory power only, shown by the count.

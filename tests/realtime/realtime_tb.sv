@@ -3,6 +3,7 @@
 `timescale 1ns / 1ps
 
 `define DELAY_MACRO dut.u_delay_line.u_delay_mem.u_macro
+`define COEF_CLOCK dut.u_interp.clk_coef
 
 module realtime_tb;
 
@@ -105,6 +106,10 @@ module realtime_tb;
   bit          counting = 1'b0;
   int          counted_edges = 0;
   int          counted_reads = 0;
+
+  // Edge count of the coefficient registers' clock
+  bit          coef_counting = 1'b0;
+  int          coef_edges = 0;
 
   // Report the first misses of each case, outputs and other checks apart
   function automatic void miss(string text, bit wrong_output = 1'b0);
@@ -353,6 +358,21 @@ module realtime_tb;
     end
   endtask
 
+  // Count the coefficient clock's edges over a run
+  // The set can differ only at the edge after a phase change, so the gate
+  // passes exactly those edges, and every edge while the shift enable is high.
+  task automatic count_coef_edges(string name, int edges, int expected);
+    coef_edges = 0;
+    coef_counting = 1'b1;
+    run(edges);
+    coef_counting = 1'b0;
+    checks++;
+    $display("realtime: %s: coefficient clock at %0d of %0d edges", name, coef_edges, edges);
+    if (coef_edges != expected) begin
+      miss($sformatf("%s: coefficient clock at %0d edges, expected %0d", name, coef_edges, expected));
+    end
+  endtask
+
   // Check the memory ports at each of the macro's clock edges
   always @(posedge `DELAY_MACRO.A_CLK) begin
     if (reset_seen && rst_n !== 1'b1) begin
@@ -452,6 +472,20 @@ module realtime_tb;
     end
     end_case("random");
 
+    // Start at D = 0, slew by 19 sixteenths, then hold with the shift enable
+    // high and low
+    start_case("coefficient gate");
+    reset_unit(12'h000);
+    count_coef_edges("first edges at D = 0x000", 300, 1);
+    delay_target = 12'h013;
+    count_coef_edges("slew to D = 0x013", 40, 19);
+    count_coef_edges("D held at 0x013", 300, 0);
+    scan_en = 1'b1;
+    count_coef_edges("shift enable high at D = 0x013", 64, 64);
+    scan_en = 1'b0;
+    count_coef_edges("shift enable low at D = 0x013", 64, 0);
+    end_case("coefficient gate");
+
     // Check that every class of step was taken
     for (int coarse = 0; coarse < 5; coarse++) begin
       for (int parity = 0; parity < 2; parity++) begin
@@ -479,6 +513,15 @@ module realtime_tb;
       $fatal(1, "realtime: failed checks");
     end
     $finish;
+  end
+
+  // Count the coefficient clock's edges
+  // It is declared after the initial block, so that the initial block keeps
+  // its random seed and the random case its targets.
+  always @(posedge `COEF_CLOCK) begin
+    if (coef_counting) begin
+      coef_edges++;
+    end
   end
 
 endmodule
