@@ -735,7 +735,7 @@ left the gated trees of ``clk_half`` late (Clock tree and gating checks).
 
 Release 3.1 carries the tree change, the coefficient gate and the ``A_REN``
 change. They were first placed and routed together in a layout trial before
-the RTL changed, and that trial gave the same final DEF as the release 3.1
+the RTL change was committed, and that trial gave the same final DEF as the release 3.1
 run and the same figures. The table compares the release 3.0 run with the
 release 3.1 run, each with the count made on its own analysis.
 

@@ -385,8 +385,9 @@ rules, scan shift, the netlist four-state and clock phase checks and the
 analysis comparison (all seven cases). The views check and the docs check
 joined ``make signoff`` after that run. In the release 3.0 run record
 ``make check_fail`` passed its 21 bad cases. Release 3.1 adds the three of
-the unit testbench and the six of the access count, 30 in all, and in the
-release 3.1 run every own check of ``make signoff`` passed.
+the unit testbench and the six of the access count, and all 30 failed as
+they must on the release 3.1 layout. In the release 3.1 run every own check
+of ``make signoff`` passed.
 
 ``make ci`` runs these parts one after the other and reports each:
 
@@ -418,7 +419,10 @@ release 3.1 run every own check of ``make signoff`` passed.
 
 The count of the design itself needs sign-off's power analysis of the routed
 layout, which CI does not build, so CI runs the count only on its small
-case.
+case. On a fresh clone of the release 3.1 commit with an empty home folder,
+``.ci/run`` passed all eight parts in 5 min 21 s, of which the unit testbench
+took about 1 s and the count's part about 3 s, well inside the 20 minutes
+that CI aims at.
 
 Real-time path unit testbench
 -----------------------------

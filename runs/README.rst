@@ -232,3 +232,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - not routed
      - not built
      - 23 mutants of the coefficient gate and the one-port read enables; 18 caught, 6 of them by a new unit testbench case that counts the gated clock's edges; 1 equivalent, 4 memory power only, shown by the count.
+   * - `Release 3.1 <release_3_1.rst>`_
+     - 46092bb
+     - SIGNOFF PASS and release bars
+     - +1.562
+     - 0.00
+     - +0.040
+     - none
+     - 0
+     - 627,369 um2 of cells, 793 spares
+     - Fresh clone, make signoff then --release; memory accesses counted (22.196 mW with the count, 19.945 mW in the analysis alone; release 3.0 counted 23.764 mW); fuller clock-tree leaf clusters, coefficient gate, one-port read enables; every own check passes in one run.

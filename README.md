@@ -27,13 +27,15 @@ clocked through a load gate only after the phase changes, and the one-port
 memories read only when enabled (Clocks and resets, Macro access and
 recovery).
 
-The release is built and signed off from a fresh clone of its commit with
-an empty build folder: `make signoff` rebuilds everything and runs the
-sign-off command and every own check, and `signoff run signoff/pkda.toml
---release` then checks the release bars on the same build. The run is
-recorded in [runs/release_3_1.rst](runs/release_3_1.rst). The figures below
-come from `make signoff` on these sources, whose flow repeats exactly at a
-fixed thread count.
+In a fresh clone of the release commit 46092bb with an empty build folder,
+`make signoff` rebuilt everything and ended in **SIGNOFF PASS** on
+`signoff/pkda.toml` with every own check passing in the same run (31 min
+55 s), and `signoff run signoff/pkda.toml --release` on the same build passed
+the release bars (14 min 28 s). CI (`make ci` through `.ci/run`) passed on a
+fresh clone of 46092bb with an empty home folder in 5 min 21 s. The run is
+recorded in [runs/release_3_1.rst](runs/release_3_1.rst), and every figure
+below comes from it. Later commits change only documents, run records and
+runs/signoff.csv.
 
 The earlier releases stay buildable from their commits: **release 3.0**,
 commit 0219652 (the two-port 256x32 delay memory of sample pairs, new
@@ -63,7 +65,7 @@ draws the spare clusters ([doc/layout_spares.png](doc/layout_spares.png)).
 
 ## Targets and results
 
-Every figure below comes from `make signoff` on these sources (8 threads).
+Every figure below comes from the release run of commit 46092bb.
 
 | Target (specification) | Result | Measured by |
 | --- | --- | --- |
