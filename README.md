@@ -85,7 +85,7 @@ Every figure below comes from the release run of commit 46092bb.
 | Snapshot time 65,536 half-rate cycles over the lag-MAC count | 8,192 cycles at 8 lag MACs | bench figures `snapshot_cycles`, `lag_macs` |
 | About 31,000 cells (sign-off ceiling 1.5 x the locked 62,000) | 33,456 cells from synthesis, 41,734 placed cells with 793 spares | sign-off size, placement |
 | Starting utilization 52%, one band of 50.5 to 53.5% with the spares | 51.75% without the spares, 52.68% with them | `make utilization`, `flow_check` |
-| Power at most 23.0 mW on the workload run (goal since release 1.1), memory accesses counted | 22.196 mW at the typical corner with the counted accesses (sign-off `power_mw`, through its `macro_mw` keys), 19.945 mW in the analysis without them; 3.608 mW in the clock trees; delay memory 3.541 mW counted (release 3.0: 23.764 mW counted, 21.597 mW in the analysis) | sign-off power and goals, `make macro_access`, `make power_table` |
+| Power at most 23.0 mW on the workload run (goal since release 1.1), memory accesses counted | 22.196 mW at the typical corner in sign-off's `power_mw` with the counted accesses added through its `macro_mw` keys, and 22.196 mW counted by `make macro_access`; 19.945 mW in the analysis without them; 3.608 mW in the clock trees; delay memory 3.541 mW counted (release 3.0: 23.764 mW counted, 21.597 mW in the analysis) | sign-off power and goals, `make macro_access`, `make power_table` |
 | Static IR drop 3% per rail | 0.144% (1.73 mV, VSS) and 0.121% (1.45 mV, VDD) at 22.2 mW, fed at the assumed TopMetal2 crossings | sign-off ir |
 | Outline 1.6 : 1, frozen at 1693.44 x 1058.40 um; keep-out a fifth by a quarter at the south-west, no cell, well or wire below TopMetal1 in it | die 1,792,337 um2 (the limits' goal), keep-out 338.88 x 264.60 um, empty below TopMetal1, no TopMetal2 | sign-off goals, `make layout_rules`, `flow_check` |
 | DRC, LVS, antennas | clean; SRAMs are the kit's black boxes | sign-off drc, lvs, antenna |
