@@ -13,6 +13,13 @@ SHELL := /bin/bash
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+
+# Sample clock period that the functional constraints take, in ns
+# Empty gives the specification's 8.68 ns. SMP_PERIOD=6.944 builds for the
+# 144 MHz grade, in a build folder of its own (BUILD=...).
+SMP_PERIOD ?=
+grade_env := $(if $(SMP_PERIOD),SMP_PERIOD=$(SMP_PERIOD))
+
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -68,7 +75,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
-	$(call step,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(call synthesize,$(SYNTH_DIR)),$(SYNTH_NETLIST))
+	$(call step,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(grade_env) $(call synthesize,$(SYNTH_DIR)),$(SYNTH_NETLIST))
 	@$(call synthesis_summary,$(SYNTH_DIR))
 
 # Spare cells that the spares step inserts, one row each
@@ -82,7 +89,7 @@ SPARES := $(BUILD)/spares.tsv
 define layout_step
 step_$(1): $(2)
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; false; }
-	$$(call step,$(1),$(3) flow/$(1).tcl $$(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log),$(call database_of,$(1)) $(4))
+	$$(call step,$(1),$(3) flow/$(1).tcl $$(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$(grade_env) $$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log),$(call database_of,$(1)) $(4))
 	$(5)
 endef
 
@@ -250,6 +257,20 @@ worst_paths_slow worst_paths_fast: worst_paths_%: final_export
 	@$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt) \
 	  timeout $(CHECK_TIMEOUT_S) $(call layout_check,scripts/worst_paths.tcl) > $(CHECKS)/$@.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/$@.log; false; }
+	@cat $(CHECKS)/$@.rpt
+
+# Timing classes at a clock grade, for the grade's trial record
+# Every endpoint's worst path at one corner, sorted by check, clocks, start and
+# end, with the worst path of each class and its stages. SMP_PERIOD sets the
+# grade. The layout is taken as built, so that a grade other than the build's
+# own never starts a rebuild.
+grade_paths_slow grade_paths_fast: grade_paths_%:
+	@mkdir -p $(CHECKS)
+	@test -f $(BUILD)/final.def || { echo "$@: no layout $(BUILD)/final.def"; false; }
+	@echo "$@: clk_smp period $(or $(SMP_PERIOD),8.68) ns, parasitics $(call report_spef,$*)"
+	@$(grade_env) $(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt) \
+	  PATHS_OUT=$(CHECKS)/$@_paths.rpt timeout $(CHECK_TIMEOUT_S) $(call layout_check,scripts/grade_paths.tcl) \
+	  > $(CHECKS)/$@.log 2>&1 || { tail -n 20 $(CHECKS)/$@.log; false; }
 	@cat $(CHECKS)/$@.rpt
 
 # Utilization at placement, before the clock tree
