@@ -242,3 +242,23 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 627,369 um2 of cells, 793 spares
      - Fresh clone, make signoff then --release; memory accesses counted (22.196 mW with the count, 19.945 mW in the analysis alone; release 3.0 counted 23.764 mW); fuller clock-tree leaf clusters, coefficient gate, one-port read enables; every own check passes in one run.
+   * - `144 MHz trial, run 1 <grade_144_trial.rst>`_
+     - 76979d3 (release 3.1's layout)
+     - sign-off timing at 144 MHz
+     - -0.486
+     - -2.50
+     - +0.040
+     - none
+     - 0 (release)
+     - release 3.1's
+     - Release 3.1's routed layout timed in func_144 by the sign-off command: 18 endpoints miss (interpolator pair sum -0.122, banks' read, modify and write -0.484), DAC output -0.082; func and shift pass.
+   * - `144 MHz trial, run 2 <grade_144_trial.rst>`_
+     - 76979d3
+     - routed, sign-off timing and power
+     - +0.313
+     - 0.00
+     - +0.028
+     - none
+     - 0 (router)
+     - 603,611 um2 of cells at placement, 780 spares
+     - Unchanged RTL built with SMP_PERIOD=6.944: every timing item passes in func, func_144 and shift; 52.90% with the spares; 22.394 mW counted at 115.2 MHz, 27.97 mW derived at 144 MHz.
