@@ -32,8 +32,13 @@ and ``SIGNOFF_OUT`` naming each run's output, so that they read the sign-off
 command's own parasitics) then sorted every endpoint's worst path into
 classes of check, launch and capture clock, start and end, with the worst path
 of each class and its stages. The class tables below come from that script.
-Its port classes read up to 0.05 ns apart from the sign-off command's,
-because each session picks the register nearest the mean clock arrival as the
+The four class tables are kept beside this record, as written
+(grade_144_trial/run1_slow.txt, run1_fast.txt, run2_slow.txt and
+run2_fast.txt, where ``OUT1`` and ``OUT2`` were folders under /var/cache). The
+worst path of each class with its stages (launch clock, cells, wires, capture
+clock) is in ``grade_paths_CORNER_paths.rpt`` of the build folder's checks,
+about 0.5 MB a corner, and is not kept. The script's port classes read up
+to 0.05 ns apart from the sign-off command's, because each session picks the register nearest the mean clock arrival as the
 port budget's reference on its own. The sign-off command's figures are quoted
 wherever a check fails.
 

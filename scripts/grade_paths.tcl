@@ -110,7 +110,8 @@ if {[dict size $classes] == 0} {
   error "grade_paths: no timed endpoint found"
 }
 set report [open $::env(OUT) w]
-puts $report "timing classes, corner $corner, clk_smp period $period ns, layout $::env(DEF), parasitics $::env(SPEF)"
+puts $report "timing classes written by scripts/grade_paths.tcl (make grade_paths_$corner)"
+puts $report "corner $corner, clk_smp period $period ns, layout $::env(DEF), parasitics $::env(SPEF)"
 puts $report [format "%-22s %-9s %-9s %-7s %-7s %-7s %9s %10s %7s %7s  %s -> %s" check launch capture \
   from to bound wns_ns tns_ns failing ends worst_start worst_end]
 set keys [lsort -command {apply {{a b} {
