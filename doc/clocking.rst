@@ -13,29 +13,127 @@ crosses between ``clk_cfg`` and ``clk_q``, through two-flop synchronizers.
 
    * - Clock
      - Source
-     - Frequency
-     - Period (ns)
+     - 115.2 MHz grade
+     - 144 MHz grade
      - Used by
    * - ``clk_smp``
      - pin ``clk_smp``
-     - 115.2 MHz
-     - 8.68
+     - 115.2 MHz, 8.68 ns
+     - 144 MHz, 6.944 ns
      - input, delay line, interpolator, snapshot writes
    * - ``clk_half``
      - divider, ``u_clocks/u_half_mux/u_cell``
-     - 57.6 MHz
-     - 17.36
+     - 57.6 MHz, 17.36 ns
+     - 72 MHz, 13.888 ns
      - lag MACs, accumulator banks, DFT, snapshot reads
    * - ``clk_q``
      - divider, ``u_clocks/u_q_mux/u_cell``
-     - 28.8 MHz
-     - 34.72
+     - 28.8 MHz, 34.72 ns
+     - 36 MHz, 27.776 ns
      - analyzer, harmonic store, register file, bridge (clk_q side)
    * - ``clk_cfg``
      - pin ``clk_cfg``, through ``u_clocks/u_cfg_mux/u_cell``
-     - 25 MHz
-     - 40.0
+     - 25 MHz, 40 ns
+     - 25 MHz, 40 ns
      - bridge (port side)
+
+Clock grades
+------------
+
+The block has two speed grades, 115.2 MHz and 144 MHz, built from one
+netlist and one layout. They differ only in the frequency of ``clk_smp`` and
+of the two clocks divided from it. ``clk_cfg`` stays at 25 MHz and
+asynchronous. Release 3.1 is signed off at 115.2 MHz. The 144 MHz grade is
+specified here and is not yet signed off.
+
+The function is the same at both grades in every ``clk_smp``, ``clk_half``
+and ``clk_q`` cycle. Every count of these cycles in the specification
+therefore holds at both grades, among them the latency of 13 ``clk_smp``
+edges, the 8,192 ``clk_half`` cycles of a MAC pass and the 33,000 ``clk_q``
+cycles of a frame. Every budget given in nanoseconds holds unchanged as
+well: 3.5 ns input delay on the ADC pins, 4.3 ns output delay on
+the DAC pins, 20 ns each way on the register port, 2.7 ns insertion delay
+from the clock pins (at most 3.2 ns through the dividers), 0.6 ns of skew in
+a domain and 0.5 ns on a crossing, 50 ps of hold uncertainty and the shift
+clock of 20 MHz.
+
+What moves with the grade is the ratio of the synchronous clocks to
+``clk_cfg`` and every figure in nanoseconds or microseconds that comes from a
+cycle count. The specification gives these as formulas in the periods T_smp,
+T_half = 2 T_smp, T_q = 4 T_smp and T_cfg = 40 ns. The table holds those of
+this chapter and of the frame. The Interface chapter gives the register
+port's latencies and the window of a ``CONTROL`` write before ``cfg_ack``
+(Register port, Port timing), and the main document the latency in
+nanoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - 115.2 MHz
+     - 144 MHz
+   * - setup uncertainty of ``clk_smp``, ``clk_half``, ``clk_q``
+     - 3% of the period, rounded up to the picosecond
+     - 0.261, 0.521, 1.042 ns
+     - 0.209, 0.417, 0.834 ns
+   * - setup uncertainty of ``clk_cfg``
+     - 3% of T_cfg
+     - 1.2 ns
+     - 1.2 ns
+   * - turn, revolution frequency
+     - 256 T_smp, 1 / (256 T_smp)
+     - 2.222 us, 450 kHz
+     - 1.778 us, 562.5 kHz
+   * - snapshot capture (512 samples)
+     - 512 T_smp
+     - 4.444 us
+     - 3.555 us
+   * - MAC pass at ``LAG_MACS`` = 8
+     - 8,192 T_half
+     - 142.21 us
+     - 113.77 us
+   * - frame, the time between two updates
+     - 33,000 T_q
+     - 1,145.76 us (872.8 Hz)
+     - 916.608 us (1,091.0 Hz)
+   * - frame in ``clk_cfg`` periods
+     - 33,000 T_q / T_cfg
+     - 28,644, exactly
+     - 22,915.2
+   * - ``clk_cfg`` period in ``clk_q`` periods
+     - T_cfg / T_q
+     - 1.152
+     - 1.44
+   * - bound on the register port crossing (Crossing between clk_cfg and
+       clk_q)
+     - T_q / 2
+     - 17.36 ns
+     - 13.888 ns
+   * - bound on ``rst_smp_n`` to its synchronizers
+     - T_smp
+     - 8.68 ns
+     - 6.944 ns
+   * - minimum length of ``rst_smp_n`` (Minimum reset lengths)
+     - 20 T_smp
+     - 173.6 ns
+     - 138.88 ns
+   * - minimum length of ``rst_cfg_n`` (Minimum reset lengths)
+     - 12 T_cfg
+     - 480 ns
+     - 480 ns
+
+Because a frame is not a whole number of ``clk_cfg`` periods at 144 MHz, a
+register write that is repeated at a fixed count of ``clk_cfg`` cycles from
+one frame to the next moves 0.2 T_cfg (8 ns) a frame against the frame
+cycle. One ``clk_cfg`` period spans more than one ``clk_q`` period at both
+grades, so a write that is stepped by whole ``clk_cfg`` periods can pass
+over a given ``clk_q`` cycle. To land a write in a chosen ``clk_q`` cycle,
+such as the update's own, place the ``clk_cfg`` edge that takes the request
+by the access edge of the Interface chapter (Register port, Port timing).
+
+The power figures of the specification are those of the workload run at
+115.2 MHz, and power is judged at that grade.
 
 Divider
 -------
@@ -533,11 +631,11 @@ Each gate's enable is timed to its clock input with the gate's setup and hold
 checks, in both modes at every corner. The enable register is clocked at the
 full insertion delay, and the gate earlier by its subtree's delay, so
 the setup check loses that difference (under 1.5 ns) against the period. The
-shortest budget is the snapshot gate's on ``clk_smp``, 8.68 ns less the
-subtree's delay, the gate's setup and the uncertainty, which leaves several
-nanoseconds for the enable's own path. The coefficient gate's budget is of
-the same kind, and its enable comes straight from a register. Hold gains the
-same difference.
+shortest budget is the snapshot gate's on ``clk_smp``, one period T_smp less
+the subtree's delay, the gate's setup and the uncertainty, which leaves
+several nanoseconds for the enable's own path at both grades. The coefficient
+gate's budget is of the same kind, and its enable comes straight from a
+register. Hold gains the same difference.
 ``scan_en`` is a constant in both timed modes, so its path to the test enable
 pins is not timed, and the chip's test controller keeps it settled as above.
 
@@ -794,9 +892,10 @@ the acknowledge of the register port, each through a ``pkda_sync`` instance in
 stays in holding registers that change only at the start or end of a transfer
 and are read on the other side only while the level that guards them is
 stable. These paths carry no synchronizer. You constrain them with a maximum
-delay of half a ``clk_q`` period (17.36 ns) in each direction instead of
-timing them between the two clocks, which keeps the skew among these bits far
-below the two synchronizer stages, and you leave their hold untimed.
+delay of half a ``clk_q`` period in each direction instead of timing them
+between the two clocks, which keeps the skew among these bits far below the
+two synchronizer stages, and you leave their hold untimed. The bound follows
+the grade (Clock grades).
 
 Resets
 ------
@@ -838,30 +937,108 @@ Minimum reset lengths
 
 Both resets are asserted asynchronously, so each register is cleared as soon as
 its reset input falls. What sets the minimum length is the handshake across the
-bridge, which must be clean when the reset ends.
+bridge, which must be clean when the reset ends. Each length is a count of
+cycles that holds at both grades, but the bridge counts ``clk_cfg`` periods on
+one side and ``clk_q`` periods on the other, so each derivation below is given
+in the periods, with its terms at both grades. A first synchronizer stage that
+resolves late takes the change on the next edge, and each count allows one
+period more for it.
 
-``rst_smp_n`` must stay low for at least 20 ``clk_smp`` cycles (174 ns). The
-port side sees ``rst_q_n`` fall through a two-flop synchronizer and withdraws
-a waiting request within four ``clk_cfg`` cycles (160 ns), counting one cycle
-for the pin's arbitrary phase. The ``clk_q`` side samples the request again no
-earlier than one ``clk_q`` cycle after ``rst_q_n`` rises, which is seven
-``clk_smp`` cycles after ``rst_smp_n`` rises. With 20 cycles of reset the
-request is withdrawn before the ``clk_q`` side can act on it, so a transfer
-that the reset interrupted is carried out once after the reset, never twice. The same length covers the
-divider's and every domain's synchronizer, which clear asynchronously.
+``rst_smp_n`` must stay low for at least 20 ``clk_smp`` cycles. The hazard is
+a transfer that waits on the port side when the reset begins. If the ``clk_q``
+side left reset and sampled the request while it was still high, it would
+carry out the access, and the port side, which has seen the reset by then,
+would withdraw the request and raise it again after the reset, so the access
+would run twice. Two terms decide it.
 
-``rst_cfg_n`` must stay low for at least 12 ``clk_cfg`` cycles (480 ns). The
-request level falls with the reset. The ``clk_q`` side sees it low after at
-most three ``clk_q`` cycles and enters its cancel state on the fourth. The
-register file then withdraws a waiting memory-window read, holds
-``mem_cancel`` for four cycles until the correlator has dropped its
-acknowledge, and reports the cancel, and the ``clk_q`` side returns to idle two
-cycles later. That is at most 11 ``clk_q`` cycles (382 ns). One more
-``clk_cfg`` cycle covers the pin's phase, so at the end of a 12-cycle reset
-both crossing levels are low and the ``clk_q`` side is idle. The port side
-also reads the acknowledge as high until its synchronizer has sampled the real
-level, so it never starts a transfer over a stale acknowledge even after a
-shorter reset.
+- Withdrawal. ``rst_q_n`` falls with ``rst_smp_n``. The port side takes it
+  through a two-flop synchronizer and drops the request on the third
+  ``clk_cfg`` edge after the fall. One more ``clk_cfg`` period covers the
+  pin's arbitrary phase and a late first stage, and the low level then
+  reaches the ``clk_q`` synchronizer within the crossing bound of T_q / 2.
+  The request is therefore low at the ``clk_q`` side within
+  W = 4 T_cfg + T_q / 2 of the reset's start.
+- First sample. After ``rst_smp_n`` rises, ``rst_q_n`` is released on
+  ``clk_smp`` edge 7 (Divider), and the request synchronizer takes its first
+  value on the next ``clk_q`` edge, edge 11, more than 10 T_smp after the
+  rise. With a reset of length L the ``clk_q`` side samples the request later
+  than S = L + 10 T_smp after the reset's start.
+
+The request is withdrawn in time when W < S, which needs
+L > 4 T_cfg + T_q / 2 - 10 T_smp = 4 T_cfg - 8 T_smp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_smp_n``
+     - Formula
+     - 115.2 MHz
+     - 144 MHz
+   * - reset of 20 cycles, L
+     - 20 T_smp
+     - 173.6 ns
+     - 138.88 ns
+   * - withdrawal, W
+     - 4 T_cfg + T_q / 2
+     - 177.36 ns
+     - 173.89 ns
+   * - first sample, S
+     - L + 10 T_smp
+     - 260.4 ns
+     - 208.32 ns
+   * - margin
+     - S - W
+     - 83.04 ns
+     - 34.43 ns
+   * - shortest length that the terms allow
+     - 4 T_cfg - 8 T_smp
+     - 90.56 ns (10.43 cycles)
+     - 104.45 ns (15.04 cycles)
+
+Note that the reset alone outlasts the four ``clk_cfg`` cycles of the
+withdrawal only at 115.2 MHz (173.6 ns against 160 ns). At 144 MHz it does
+not (138.88 ns), and the length holds there through the 10 T_smp that the
+``clk_q`` side needs after the release. With 20 cycles a transfer that the
+reset interrupted is carried out once after the reset, never twice, at both
+grades. The same length covers the divider's and every domain's
+synchronizer, which clear asynchronously, and ``rst_q_n`` stays low for at
+least L + 6 T_smp, longer than the ``clk_cfg`` period that the port side
+needs to see it.
+
+``rst_cfg_n`` must stay low for at least 12 ``clk_cfg`` cycles (480 ns at
+both grades). The request level falls with the reset. The longest case is a
+memory-window read that waits on the correlator. Counted from Q1, the first
+``clk_q`` edge after the request falls, the ``clk_q`` side returns to idle as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_q`` edge
+     - Event
+   * - Q1
+     - The first stage of the request synchronizer takes the low level.
+   * - Q2
+     - The ``clk_q`` side sees the request low.
+   * - Q3
+     - The ``clk_q`` side enters its cancel state.
+   * - Q4
+     - The register file withdraws the read and raises ``mem_cancel``.
+   * - Q8
+     - After four cycles of ``mem_cancel`` the correlator has dropped its
+       acknowledge, and the register file reports the cancel.
+   * - Q9
+     - The ``clk_q`` side is idle.
+
+The ``clk_q`` side is therefore idle at most 9 T_q after the request falls,
+and 10 T_q with a late first stage. One ``clk_cfg`` period more covers the
+reset's path from the pin through the request register, which the
+constraints bound to T_cfg. That gives T_cfg + 10 T_q, 387.2 ns at 115.2 MHz
+and 317.76 ns at 144 MHz, both inside 480 ns, so at the end of a 12-cycle
+reset both crossing levels are low and the ``clk_q`` side is idle. The port
+side also reads the acknowledge as high until its synchronizer has sampled
+the real level, so it never starts a transfer over a stale acknowledge even
+after a shorter reset.
 
 Both resets may be asserted together, in any order and at any time. Each
 minimum length above holds on its own.

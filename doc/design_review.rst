@@ -35,7 +35,14 @@ netlist, parasitics and trim log of a layout trial of the tree change, gave
 rows V1 to V8. It found sound, edge by edge, that a gated coefficient set
 equals the ungated one after reset, through slews and coarse steps and in
 shift and capture, and that the insertion window and the leaf slew hold with
-fewer and smaller leaf drivers, within the margins of V3.
+fewer and smaller leaf drivers, within the margins of V3. The plan of a
+144 MHz grade, one netlist and one layout signed off at 115.2 MHz and at
+144 MHz, was read against release 3.1's constraints, configuration,
+specification, testbench and records, after a run of the sign-off command's
+bench check at 6.944 ns, with the cases worked at the new clock ratios. That
+gave rows K1 to K6, and the timing trial of release 3.1 at 144 MHz
+(runs/grade_144_trial.rst) added K7. Rows marked "closure" are covered when
+the grade is closed.
 
 .. list-table::
    :header-rows: 1
@@ -1243,3 +1250,90 @@ fewer and smaller leaf drivers, within the margins of V3.
      - None beyond hold cells on the new net.
      - ``make macro_access`` before and after, and sign-off's hold slack at
        the fast corner
+   * - K1
+     - The testbench holds the register port's format window as 13.15 to
+       17.85 ``clk_smp`` periods before ``cfg_ack``, the 115.2 MHz figures.
+       At 6.944 ns a ``CONTROL`` change lands 17.97 and 20.27 periods ahead,
+       and ``realtime``, ``regs`` and ``realtime +seed=2`` fail.
+     - serious
+     - The specification gives the window as a formula in the clock periods
+       with its values at both grades, and the testbench computes it from
+       its run's periods.
+     - KTBD1
+   * - K2
+     - ``regs`` aims ``DELAY_SET`` and ``CLEAR_COUNTS`` writes at the loop's
+       update cycle by stepping whole ``clk_cfg`` periods from frame to
+       frame, which holds only because a frame is exactly 28,644 ``clk_cfg``
+       cycles at 115.2 MHz. At 144 MHz a frame is 22,915.2 cycles, the phase
+       slips 8 ns a frame, a 40 ns step jumps over the update's cycle, and
+       three checks of a write in a limited update's cycle fail.
+     - serious
+     - Aimed writes search the ``clk_cfg`` offset and the frame phase, and
+       the run fails when an aimed write misses the update's own cycle. The
+       specification states the frame in ``clk_cfg`` periods at both grades.
+     - KTBD2
+   * - K3
+     - The configuration's crossing entries for the resets and the scan
+       outputs name ``func`` only, so the crossings check would find none in
+       a ``func_144`` mode.
+     - minor
+     - The trial configuration ``signoff/pkda_grade_144.toml`` names
+       ``func_144`` in both entries. The grade's own configuration does the
+       same.
+     - ``signoff run signoff/pkda_grade_144.toml --only crossings`` on
+       release 3.1's layout (11 of 11 items, ``other/*#2`` is the
+       ``func_144`` entry), and closure
+   * - K4
+     - The plan moved the lockup latch to ``SCD`` path in ``func`` to 144 MHz
+       as a whole period, about -0.07 ns. The latch opens on the falling
+       ``clk_smp`` edge, so the path has half a period and keeps about
+       +0.90 ns.
+     - minor
+     - None needed. The trial measures the class.
+     - runs/grade_144_trial.rst: +1.241 ns on release 3.1's layout, +1.174 ns
+       built for 144 MHz (slow corner)
+   * - K5
+     - One configuration has one power analysis and one set of access keys,
+       so a second functional mode cannot be judged for power at its own
+       clock.
+     - minor
+     - Power stays judged in ``func`` at 115.2 MHz against 23.0 mW counted.
+       The 144 MHz figure is derived from that run (1.25 times everything
+       but leakage and the ``clk_cfg`` domain) and bounded by the base
+       goal's energy per sample, 28.75 mW at 144 MHz.
+     - runs/grade_144_trial.rst (27.72 mW derived for release 3.1, 27.97 mW
+       for the layout built at 6.944 ns), and closure
+   * - K6
+     - The specification derives ``rst_smp_n``'s minimum length from one
+       inequality, 20 ``clk_smp`` cycles (174 ns) against four ``clk_cfg``
+       cycles (160 ns), which fails alone at 144 MHz (138.9 ns).
+     - minor
+     - The derivation gives both terms. The ``clk_q`` side first samples a
+       request at least 10 ``clk_smp`` cycles after the release, so the
+       request is cleared in time at both grades.
+     - Clocks and resets chapter, Minimum reset lengths, and ``resets`` at
+       both periods (``make bench_grade``)
+   * - K7
+     - The plan moved the port margins to 144 MHz as the 115.2 MHz slack
+       unchanged. On release 3.1's layout the DAC outputs miss the 4.3 ns
+       budget by 0.082 ns at 144 MHz, and the ADC inputs keep 1.71 ns, not
+       about 2.8 ns.
+     - minor
+     - A layout built at 6.944 ns keeps +0.313 ns on the DAC outputs. The
+       integration notes state the budgets at 144 MHz unchanged.
+     - runs/grade_144_trial.rst, and closure
+   * - K8
+     - The Interface chapter said that ``cfg_ack`` follows a transfer whose
+       access the ``clk_q`` side had carried out before ``rst_smp_n`` fell.
+       The reset also clears the acknowledge level that the access raised,
+       so when it falls within one ``clk_q`` period plus one ``clk_cfg``
+       period of the access, the port side repeats the request after the
+       reset and the access runs twice. In a simulation of the clock, bridge
+       and register units alone, with 20-cycle resets at random points of a
+       transfer, 57 of 300 accesses ran twice at 115.2 MHz and 71 of 299 at
+       144 MHz.
+     - minor
+     - No change of the RTL. The Interface chapter, Requests that meet, now
+       states the window and that a ``COMMAND`` write then acts twice.
+     - Not covered by a testbench check. The unit simulation is not a
+       project run.

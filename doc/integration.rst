@@ -625,10 +625,11 @@ the count, 14,976 fall in the six DFT passes of the workload at 39 harmonics
 (2 to 40), 384 in the read-modify-write of integration and 64 in the memory
 window. At 39.05 pJ a read the DFT's reads of the four banks draw 0.305 mW.
 Scaled by 127/39 they draw 0.992 mW, 0.69 mW more over the workload run. The
-run holds six passes in 7,675 us, where steady operation holds one in every
-frame of 1,145.76 us, and at that rate the reads come to 0.77 mW more. In
-steady operation at 127 harmonics the block therefore draws about 22.2 + 0.7
-+ 0.77 = 23.7 mW, over the goal of 23.0 mW that the workload run meets.
+run holds six passes in 7,675 us, where steady operation at 115.2 MHz holds
+one in every frame of 1,145.76 us, and at that rate the reads come to
+0.77 mW more. In steady operation at 127 harmonics the block therefore draws
+about 22.2 + 0.7 + 0.77 = 23.7 mW, over the goal of 23.0 mW that the
+workload run meets.
 
 The power figures of releases before 3.1, in this document and in their run
 records, come from the analysis without the count. The count on release
@@ -643,8 +644,9 @@ access count).
 Clocks
 ------
 
-Two clocks enter on pins, ``clk_smp`` at 115.2 MHz from the ADC clock and
-``clk_cfg`` at 25 MHz from the chip controller, asynchronous to ``clk_smp``.
+Two clocks enter on pins, ``clk_smp`` at 115.2 MHz from the ADC clock (144 MHz
+in the 144 MHz grade) and ``clk_cfg`` at 25 MHz from the chip controller,
+asynchronous to ``clk_smp``.
 ``clk_half`` and ``clk_q`` are divided from ``clk_smp`` inside the block, and
 no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
@@ -694,13 +696,65 @@ insertion delay. Sign-off's clocks check put the mean clock arrival in shift
 mode at 2.73 ns at the slow corner in the release 3.1 run, against
 2.69 ns for ``clk_smp`` in functional mode.
 
+144 MHz grade
+~~~~~~~~~~~~~
+
+The block is specified for a second speed grade at 144 MHz with the netlist,
+layout, abstract and pins of release 3.1, so the chip can take either grade
+without a change to its top level. Release 3.1 is signed off at 115.2 MHz,
+and its timing models and hand-off constraints are those of that grade. The
+144 MHz grade is not yet signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at 144 MHz
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - ``clk_smp``
+     - 6.944
+     - 0.209
+   * - ``clk_half``
+     - 13.888
+     - 0.417
+   * - ``clk_q``
+     - 27.776
+     - 0.834
+   * - ``clk_cfg``
+     - 40.0, as at 115.2 MHz
+     - 1.2
+
+The setup uncertainty is 3% of each period, rounded up to the picosecond,
+and the hold uncertainty stays 50 ps. Every budget at the pins stays the same
+number of nanoseconds, so the chip's ADC capture and DAC blocks must meet the
+same budgets at 144 MHz as at 115.2 MHz: ADC data and the turn marker that
+change between 0 and 3.5 ns after the ``clk_smp`` edge, a DAC block that
+needs ``dac_data`` at most 4.3 ns before the next edge, and both blocks
+balanced to 2.7 ns of insertion delay. The register port keeps 20 ns each
+way on ``clk_cfg``. The block's own share of each ``clk_smp`` cycle shrinks
+with the period (Real-time path, Output format).
+
+The function and every cycle count of ``clk_smp``, ``clk_half`` and ``clk_q``
+are the same at both grades. Only figures that count ``clk_cfg`` against the
+other clocks, or give a cycle count in nanoseconds, move. Software sees them
+in the register port's latencies (Interface, Port timing), and the Clocks and
+resets chapter (Clock grades) lists the rest.
+
+Power is judged at 115.2 MHz on the workload run. The work in each
+``clk_smp`` cycle is the same at both grades, so at 144 MHz everything but
+leakage and the ``clk_cfg`` domain scales by 1.25. Derived that way, release
+3.1's 22.196 mW becomes about 27.7 mW, and the 127-harmonic estimate of about
+23.7 mW becomes about 29.6 mW. These figures are derived, not analysed.
+
 Resets
 ------
 
 Both reset pins are active low, asserted asynchronously and released
 synchronously inside the block. They are independent and may be asserted
 together, in any order and at any time. Each must stay low for at least its
-minimum length, which the Clocks and resets chapter derives.
+minimum length, which the Clocks and resets chapter derives. The lengths are
+counts of cycles that hold at both grades, and that chapter gives them in
+nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +764,7 @@ minimum length, which the Clocks and resets chapter derives.
      - Minimum length
    * - ``rst_smp_n``
      - the ``clk_smp``, ``clk_half`` and ``clk_q`` domains and the divider
-     - 20 ``clk_smp`` cycles (174 ns)
+     - 20 ``clk_smp`` cycles
    * - ``rst_cfg_n``
      - the ``clk_cfg`` side of the register port
      - 12 ``clk_cfg`` cycles (480 ns)
@@ -759,9 +813,10 @@ scan pins, ``scan_en`` and ``test_mode`` included.
 What the chip top must provide
 ------------------------------
 
-- ``clk_smp`` at 115.2 MHz from the ADC clock, with the ADC capture and DAC
-  blocks balanced to 2.7 ns of insertion delay, and ``clk_cfg`` at 25 MHz
-  from the chip controller.
+- ``clk_smp`` at 115.2 MHz from the ADC clock, or at 144 MHz for the 144 MHz
+  grade, with the ADC capture and DAC blocks balanced to 2.7 ns of insertion
+  delay, and ``clk_cfg`` at 25 MHz from the chip controller at either
+  grade.
 - ADC data and the turn marker that change between 0 and 3.5 ns after the
   ``clk_smp`` edge, and a DAC block that needs ``dac_data`` at most 4.3 ns
   before the next edge and no hold time after it. The register port has
@@ -860,10 +915,11 @@ Note the following when you time the block at the chip top.
   their clock-to-output and clock-tree arcs are nominal. Apply the chip's
   derate to the model as the hand-off constraints do, and none to its check
   arcs.
-- The block bounds ``rst_smp_n`` to 8.68 ns and ``rst_cfg_n`` to 40 ns from
-  the pin to the synchronizers, ignoring the clock latency. No Liberty arc
-  can hold such a bound, so the models' recovery arcs on these pins credit
-  the clock latency. Take the bound from ``pkda_func.sdc``.
+- The block bounds ``rst_smp_n`` to one ``clk_smp`` period (8.68 ns in
+  release 3.1's constraints) and ``rst_cfg_n`` to 40 ns from the pin to the
+  synchronizers, ignoring the clock latency. No Liberty arc can hold such a
+  bound, so the models' recovery arcs on these pins credit the clock
+  latency. Take the bound from ``pkda_func.sdc``.
 - The earliest ``clk_smp`` sinks in the models (0.22 ns at the slow corner
   in the release 3.1 run) are the divider's registers beside the pin.
   The register port's and the ADC and DAC registers' arrivals are those of

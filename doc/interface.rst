@@ -20,7 +20,8 @@ Ports
    * - ``clk_smp``
      - in
      - 1
-     - sample clock, 115.2 MHz (8.68 ns)
+     - sample clock, 115.2 MHz (8.68 ns) or, in the 144 MHz grade, 144 MHz
+       (6.944 ns)
      - west
    * - ``rst_smp_n``
      - in
@@ -51,7 +52,8 @@ Ports
    * - ``clk_cfg``
      - in
      - 1
-     - register port clock, 25 MHz (40 ns), asynchronous to clk_smp
+     - register port clock, 25 MHz (40 ns) at both grades, asynchronous to
+       clk_smp
      - north
    * - ``rst_cfg_n``
      - in
@@ -328,15 +330,72 @@ transfer in holding registers and raises a request level, which reaches
 access, keeps any read data in a holding register and raises an acknowledge
 level, which returns through a second synchronizer. The port side raises
 ``cfg_ack`` and drops the request, and the ``clk_q`` side drops the
-acknowledge when it sees the request fall. A register access takes about seven
-``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, depending on the phase of
-the two clocks. A memory-window read takes
-longer when it waits, as described below. A new transfer starts only after the
+acknowledge when it sees the request fall. A memory-window read takes longer
+when it waits, as described below. A new transfer starts only after the
 acknowledge level has fallen on the port side, so each side waits for the
 other's level to return before the next transfer.
 
 A ``COMMAND`` write produces a single ``clk_q`` cycle pulse for each bit set.
 ``CLEAR_BANKS`` takes effect at the next capture, and ``CLEAR_COUNTS`` at once.
+
+Port timing
+~~~~~~~~~~~
+
+A transfer to a ``clk_q`` register takes a number of ``clk_cfg`` cycles that
+depends on the phase of the two clocks and on the grade. Count from C0, the
+``clk_cfg`` edge on which the port side takes the request. That is the first
+edge that samples ``cfg_req`` high while the port side is idle, has seen the
+acknowledge level low and sees the processing domains out of reset. The port
+side raises the request level on C0. The register file carries out the access
+and answers on the access edge, which for a register is the fourth ``clk_q``
+edge after C0. A memory-window read answers later when it waits. The
+acknowledge level rises one ``clk_q`` cycle after the access edge. The port side's synchronizer takes
+it on the first ``clk_cfg`` edge after that, at a phase between 0 (excluded)
+and T_cfg, and ``cfg_ack`` rises two ``clk_cfg`` edges later. In the
+formulas, psi is the time from C0 to the first ``clk_q`` edge after it,
+between 0 (excluded) and T_q, and the periods are those of the Clocks and
+resets chapter (Clock grades).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - 115.2 MHz
+     - 144 MHz
+   * - access edge of a register after C0
+     - more than 3 T_q, at most 4 T_q
+     - 104.16 to 138.88 ns
+     - 83.33 to 111.10 ns
+   * - ``cfg_ack`` of a register access, ``clk_cfg`` edges after C0
+     - 3 + floor((psi + 4 T_q) / T_cfg)
+     - 6 or 7
+     - 5 or 6
+   * - access edge before ``cfg_ack`` rises, every transfer to a ``clk_q``
+       register
+     - more than T_q + 2 T_cfg, at most T_q + 3 T_cfg
+     - 114.72 to 154.72 ns, 13.22 to 17.82 ``clk_smp`` periods
+     - 107.78 to 147.78 ns, 15.52 to 21.28 ``clk_smp`` periods
+   * - first ``clk_cfg`` edge that can take the next transfer to a ``clk_q``
+       register, counted from the edge that raised ``cfg_ack``
+     - 3 + floor((psi' + 2 T_q) / T_cfg), with psi' from that edge to the
+       next ``clk_q`` edge
+     - 4 or 5
+     - 4 or 5
+
+In ``clk_smp`` periods the window of the access edge before ``cfg_ack`` is
+4 + 2 T_cfg / T_smp to 4 + 3 T_cfg / T_smp. Its upper end is reached where a
+``clk_cfg`` edge falls together with the rise of the acknowledge level, which
+the port side then takes one edge later. The figures count between clock
+edges, as an RTL simulation shows them. In silicon the clock insertion delay
+and the path from the ``clk_cfg`` edge to the ``cfg_ack`` pin come on top,
+and a first synchronizer stage that resolves late takes the level on the next
+edge, so each phase stays within its period plus the stage's settling time.
+
+Because the access edge falls on a known ``clk_q`` edge after C0, you land a
+write in a chosen ``clk_q`` cycle, such as the loop's update cycle, by placing
+C0. Note that a frame is not a whole number of ``clk_cfg`` periods at 144 MHz
+(Clocks and resets, Clock grades).
 
 Memory window
 -------------
@@ -391,10 +450,10 @@ Count the ``clk_q`` edge that writes ``CONTROL`` as cycle 0; it is also a
 the first ``dac_data`` word in the new format is the one that the pins carry
 from cycle 1 on, and every earlier word is in the old format. At the ports
 the write is seen only through ``cfg_ack``. Because ``clk_cfg`` is
-asynchronous, the writing ``clk_q`` edge falls 13.2 to 17.8 ``clk_smp``
-periods (114.7 to 154.7 ns) before ``cfg_ack`` rises, depending on the phase
-of ``clk_cfg``, so no exact count from ``cfg_ack`` exists. Check the change
-against that window.
+asynchronous, the writing ``clk_q`` edge, which is the write's access edge,
+falls within a window before ``cfg_ack`` rises that depends on the phase of
+``clk_cfg`` and on the grade (Register port, Port timing), so no exact count
+from ``cfg_ack`` exists. Check the change against that window.
 
 Requests that meet
 ------------------
@@ -459,18 +518,23 @@ follows.
      - The write takes effect if the ``clk_q`` side saw the request before it
        fell, and otherwise it is lost. Read the register back after the reset.
    * - any transfer and ``rst_smp_n``
-     - The order is free. If the ``clk_q`` side had carried out the access
-       before the processing domains entered reset, ``cfg_ack`` follows, a
-       read returns the value from before the reset, and a written value is
-       then cleared by the reset. Otherwise the access is carried out after
-       the reset ends, on the reset registers, and acknowledged then.
+     - The order is free. If the port side had taken the acknowledge before
+       the processing domains entered reset, ``cfg_ack`` follows, a read
+       returns the value from before the reset, and a written value is then
+       cleared by the reset. Otherwise the access is carried out after the
+       reset ends, on the reset registers, and acknowledged then. This also
+       holds when the ``clk_q`` side had carried out the access up to one
+       ``clk_q`` period plus one ``clk_cfg`` period before the reset, since
+       the reset clears the acknowledge level before the port side sees it.
+       The access then runs twice, so a ``COMMAND`` write acts twice and a
+       ``MEM_DATA`` read advances ``MEM_ADDR`` from its reset value.
 
 Resets
 ------
 
 The two reset pins are independent, and the Clocks and resets chapter derives
-their minimum lengths: 20 ``clk_smp`` cycles for ``rst_smp_n`` and 12 ``clk_cfg``
-cycles for ``rst_cfg_n``.
+their minimum lengths at both grades: 20 ``clk_smp`` cycles for ``rst_smp_n``
+and 12 ``clk_cfg`` cycles for ``rst_cfg_n``.
 
 While ``rst_cfg_n`` is low, ``cfg_ack`` is low and the port accepts nothing.
 The port side is released two ``clk_cfg`` cycles after ``rst_cfg_n`` rises and

@@ -640,11 +640,15 @@ clocks launch to an output: with the gate fed from the ``clk_q`` register
 itself, the model gave ``dac_data[15]`` 0.064 ns early at the fast corner.
 The copy takes one ``clk_smp`` period from the ``clk_q`` register, and its
 path to the pin has another. The 4.3 ns output delay counts from the mean
-``clk_smp`` arrival, which leaves 8.68 - 0.261 - 4.3 = 4.119 ns after that
-arrival, and about 3.85 ns after the 5% derate on both clock paths, for the
-copy's clock-to-output, about 650 um of wire through two repeaters and the
-gate. In release 2.1, which added the gate as a metal-only ECO, that path
-kept +1.977 ns at the slow corner.
+``clk_smp`` arrival, which leaves T_smp less the setup uncertainty and
+4.3 ns after that arrival for the copy's clock-to-output, about 650 um of
+wire through two repeaters and the gate. That is 8.68 - 0.261 - 4.3 =
+4.119 ns at 115.2 MHz and 6.944 - 0.209 - 4.3 = 2.435 ns at 144 MHz, and
+about 0.27 ns less after the 5% derate on both clock paths (about 3.85 and
+2.17 ns). In release 2.1, which added the gate as a metal-only ECO, that path
+kept +1.977 ns at the slow corner at 115.2 MHz. At 144 MHz release 3.1's
+layout misses it by 0.082 ns, and a layout built for 144 MHz keeps
++0.313 ns (runs/grade_144_trial.rst).
 
 Sample-in-turn counter and marker errors
 ----------------------------------------

@@ -5,7 +5,8 @@ The aligner delays the pickup signal of one cooling plane so that the kicker
 fires in step with the beam, and it measures and corrects that delay itself.
 The chip carries two copies of the block, ``pkda``, one for each plane. It is
 built in IHP SG13G2 and closes timing at 115.2 MHz at the slow corner (1.08 V,
-125 C).
+125 C). A faster speed grade at 144 MHz, built from the same netlist and
+layout, is specified as well and is not yet signed off.
 
 Two 14-bit streams arrive on ``clk_smp`` from the ADC capture block: the pickup
 and the kicker monitor, one sample each per cycle, with a turn marker that is
@@ -35,7 +36,8 @@ chapter.
      - frame, phase, fit, division, steering and its step limit, skipped
        updates
    * - Clocks and resets
-     - divider, test bypass, generated clocks, insertion delay, reset lengths
+     - clock grades, divider, test bypass, generated clocks, insertion delay,
+       reset lengths
    * - Floorplan
      - outline, keep-out, macros, pins, power grid, scan chains
    * - Integration
@@ -144,26 +146,30 @@ Clocks and modes
 
    * - Clock
      - Source
-     - Period (ns)
-     - Setup uncertainty (ns)
+     - 115.2 MHz grade, period and setup uncertainty (ns)
+     - 144 MHz grade, period and setup uncertainty (ns)
    * - clk_smp
      - pin ``clk_smp``
-     - 8.68
-     - 0.261
+     - 8.68, 0.261
+     - 6.944, 0.209
    * - clk_half
      - divider, clk_smp / 2
-     - 17.36
-     - 0.521
+     - 17.36, 0.521
+     - 13.888, 0.417
    * - clk_q
      - divider, clk_smp / 4
-     - 34.72
-     - 1.042
+     - 34.72, 1.042
+     - 27.776, 0.834
    * - clk_cfg
      - pin ``clk_cfg``, asynchronous
-     - 40.0
-     - 1.2
+     - 40.0, 1.2
+     - 40.0, 1.2
 
-The hold uncertainty is 50 ps on every clock. clk_smp, clk_half and clk_q are
+The setup uncertainty is 3% of each period, rounded up to the picosecond,
+and the hold uncertainty is 50 ps on every clock. The function is the same at
+both grades in every clk_smp, clk_half and clk_q cycle, and only the ratio of
+these clocks to clk_cfg moves. The Clocks and resets chapter (Clock grades)
+lists what moves with the grade. clk_smp, clk_half and clk_q are
 synchronous and are timed against each other, with no clock group or false
 path among them. Only clk_cfg is asynchronous, and it meets clk_q only in the
 port bridge. After every reset clk_half and clk_q rise on the same clk_smp edge.
@@ -300,8 +306,26 @@ Latency
 
 At zero programmed delay the DAC pins change 13 clk_smp cycles after the
 capture edge of the ADC input register, against the limit of 16 cycles that
-the beam transit less cabling leaves (139 ns). The Real-time path chapter
-gives the stage of each cycle.
+the beam transit less cabling leaves (139 ns). The count holds at both
+grades, and the time follows the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Formula
+     - 115.2 MHz
+     - 144 MHz
+   * - at zero programmed delay
+     - 13 T_smp
+     - 112.84 ns
+     - 90.27 ns
+   * - limit
+     - 16 T_smp, and at most 139 ns
+     - 138.88 ns
+     - 111.10 ns
+
+The Real-time path chapter gives the stage of each cycle.
 
 Sign-off names
 --------------
