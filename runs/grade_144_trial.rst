@@ -38,8 +38,9 @@ run2_fast.txt, where ``OUT1`` and ``OUT2`` were folders under /var/cache). The
 worst path of each class with its stages (launch clock, cells, wires, capture
 clock) is in ``grade_paths_CORNER_paths.rpt`` of the build folder's checks,
 about 0.5 MB a corner, and is not kept. The script's port classes read up
-to 0.05 ns apart from the sign-off command's, because each session picks the register nearest the mean clock arrival as the
-port budget's reference on its own. The sign-off command's figures are quoted
+to 0.05 ns apart from the sign-off command's, because each session picks
+the register nearest the mean clock arrival as the port budget's reference
+on its own. The sign-off command's figures are quoted
 wherever a check fails.
 
 Run 1: release 3.1's layout at 144 MHz
