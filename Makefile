@@ -305,6 +305,21 @@ analysis:
 realtime_unit:
 	$(call run_check,$@,realtime,$(call simulation_settings,$(CHECKS)/$@) THREADS=2,bash tools/realtime.sh)
 
+# Top-level testbench at the other clock grade
+# The sign-off command runs the bench at the first clock's period in
+# design.json, 115.2 MHz. This check builds the same bench with the kit's
+# models in Verilator and runs its entries at GRADE_PERIOD_NS, 144 MHz unless
+# you set it.
+PERIOD_115 := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PERIOD_144 := 6.944
+GRADE_PERIOD_NS ?= $(PERIOD_144)
+GRADE_JOBS := 4
+# $(1) period, $(2) work folder, $(3) more options
+bench_grade_command = $(NICE) python3 scripts/bench_grade.py --period $(1) --work $(2) --jobs $(GRADE_JOBS) $(3)
+
+bench_grade:
+	$(call run_check,$@,bench_grade,,$(call bench_grade_command,$(GRADE_PERIOD_NS),$(CHECKS)/$@))
+
 # Final netlist against the RTL
 equivalence: final_export synth
 	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(BUILD)/final.v,$(CHECKS)/$@,1))
@@ -519,6 +534,47 @@ undo_read_rule := -e "s/^\( *logic \[7:0\] *\)read_addr;/&\n\1issued_addr;\n\1wo
 bad_realtime_read_rule:
 	$(call realtime_bad,$@,$(undo_read_rule),7)
 
+# Copy the RTL and move the DAC format or the loop's update by one cycle
+# Each fault runs the regs entry at both grades on one copy, made from rtl/ at
+# each run, and must fail first on the check that it is meant for.
+# $(1) fault
+grade_rtl = $(CHECKS)/bad_bench_grade_$(1)/rtl
+grade_copy = rm -rf $(call grade_rtl,$(1)) && mkdir -p $(call grade_rtl,$(1)) && cp rtl/*.sv $(call grade_rtl,$(1))/ \
+  && sed -i $(GRADE_SED_$(1)) $(call grade_rtl,$(1))/$(GRADE_FILE_$(1)) \
+  && test $$(diff rtl/$(GRADE_FILE_$(1)) $(call grade_rtl,$(1))/$(GRADE_FILE_$(1)) | grep -c "^>") -eq $(GRADE_LINES_$(1))
+# $(1) case, $(2) fault, $(3) period
+grade_bad = $(call run_check,$(1),bench_grade,,$(call bench_grade_command,$(3),$(CHECKS)/bad_bench_grade_$(2)/work,\
+  --rtl $(call grade_rtl,$(2)) --only test=regs --reason '$(GRADE_REASON_$(2))'),$(call grade_copy,$(2)))
+
+# Format register behind a second stage, one clk_smp cycle late
+GRADE_FILE_format_late := pkda.sv
+GRADE_SED_format_late := -e "s/^\( *logic *\)dac_twos_smp;/&\n\1dac_twos_late;/" \
+  -e "s/^\( *\)dac_twos_smp <= 1'b0;/&\n\1dac_twos_late <= 1'b0;/" \
+  -e "s/^\( *\)dac_twos_smp <= dac_twos;/&\n\1dac_twos_late <= dac_twos_smp;/" \
+  -e "s/~^ dac_twos_smp,/~^ dac_twos_late,/"
+GRADE_LINES_format_late := 4
+GRADE_REASON_format_late := CONTROL write of 0x[0-9a-f]+: first word in the new format
+
+# Format taken from the clk_q register, one clk_smp cycle early
+GRADE_FILE_format_early := pkda.sv
+GRADE_SED_format_early := -e "s/~^ dac_twos_smp,/~^ dac_twos,/"
+GRADE_LINES_format_early := 1
+GRADE_REASON_format_early := $(GRADE_REASON_format_late)
+
+# Update applied one clk_q cycle late
+GRADE_FILE_update_late := pkda_analyzer.sv
+GRADE_SED_update_late := -e "s/update_now = frame_cycle == 16'(UPDATE_CYCLE);/update_now = frame_cycle == 16'(UPDATE_CYCLE + 1);/"
+GRADE_LINES_update_late := 1
+GRADE_REASON_update_late := DELAY_SET write aimed at frame cycle U landed
+
+GRADE_FAULTS := format_late format_early update_late
+GRADE_CASES := $(foreach fault,$(GRADE_FAULTS),bad_bench_grade_$(fault)_144 bad_bench_grade_$(fault)_115)
+define grade_case
+bad_bench_grade_$(1)_$(2):
+	$$(call grade_bad,$$@,$(1),$$(PERIOD_$(2)))
+endef
+$(foreach fault,$(GRADE_FAULTS),$(foreach grade,144 115,$(eval $(call grade_case,$(fault),$(grade)))))
+
 # Link the built views into a case folder, to damage one of them
 # The cases are made from the views at each run, so that they follow the layout.
 # $(1) case
@@ -590,13 +646,13 @@ bad_docs:
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
   xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance \
-  realtime_unit macro_access
+  realtime_unit macro_access bench_grade
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
   bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
   bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
   bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule \
   bad_macro_access_total bad_macro_access_liberty bad_macro_access_pin bad_macro_access_short bad_macro_access_clock \
-  bad_macro_access_key
+  bad_macro_access_key $(GRADE_CASES)
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence macro_access_keys
 
 # Show every check failing on its bad input
@@ -667,6 +723,10 @@ ci_flow_check: flow_check
 .PHONY: ci_realtime_unit
 ci_realtime_unit: realtime_unit
 
+# The testbench at 144 MHz, which the sign-off command does not run
+.PHONY: ci_bench_grade
+ci_bench_grade: bench_grade
+
 # The count's small case, and each of its bad inputs failing
 # The count of the design itself needs sign-off's power analysis of the
 # routed layout, which CI does not build.
@@ -676,7 +736,7 @@ ci_macro_access:
 	$(call run_check,$@,macro_access,,$(call macro_access_case,$(MACRO_CASE_TRACE),$(MACRO_CASE_CONFIG)))
 	@$(MAKE) --no-print-directory check_fail BAD_CASES="$(MACRO_ACCESS_CASES)"
 
-CI_PARTS := ci_function ci_realtime_unit ci_macro_access ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+CI_PARTS := ci_function ci_realtime_unit ci_bench_grade ci_macro_access ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \

@@ -1259,7 +1259,10 @@ the grade is closed.
      - The specification gives the window as a formula in the clock periods
        with its values at both grades, and the testbench computes it from
        its run's periods.
-     - KTBD1
+     - ``regs``, ``realtime`` and ``realtime +seed=2`` at both periods
+       (``make bench_grade`` at 6.944 ns), and in ``make check_fail``
+       ``bad_bench_grade_format_late`` and ``_format_early`` at both
+       periods
    * - K2
      - ``regs`` aims ``DELAY_SET`` and ``CLEAR_COUNTS`` writes at the loop's
        update cycle by stepping whole ``clk_cfg`` periods from frame to
@@ -1271,7 +1274,9 @@ the grade is closed.
      - Aimed writes search the ``clk_cfg`` offset and the frame phase, and
        the run fails when an aimed write misses the update's own cycle. The
        specification states the frame in ``clk_cfg`` periods at both grades.
-     - KTBD2
+     - ``regs`` at both periods, with every aimed write in its cycle, and
+       ``bad_bench_grade_update_late`` at both periods in ``make
+       check_fail``
    * - K3
      - The configuration's crossing entries for the resets and the scan
        outputs name ``func`` only, so the crossings check would find none in
@@ -1335,5 +1340,5 @@ the grade is closed.
      - minor
      - No change of the RTL. The Interface chapter, Requests that meet, now
        states the window and that a ``COMMAND`` write then acts twice.
-     - Not covered by a testbench check. The unit simulation is not a
-       project run.
+     - Not covered by a testbench check (Verification, What is not
+       verified). The unit simulation is not a project run.

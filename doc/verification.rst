@@ -23,8 +23,10 @@ their effect at the ports.
 It is built from these parts.
 
 - Clocks. ``clk_smp`` runs at the period given by ``+period_ns``, which the
-  sign-off command sets to 8.68 ns, and ``clk_cfg`` runs at 40 ns with a phase
-  unrelated to it.
+  sign-off command sets to 8.68 ns and the grade check to 6.944 ns, and
+  ``clk_cfg`` runs at 40 ns with a phase unrelated to it. Every figure that
+  counts one clock in periods of another is computed from the two periods of
+  the run (Testbench at both clock grades).
 - Streams. The pickup and kicker inputs come from a beam of chosen revolution
   harmonics with noise, a counter, random or constant data, an impulse, a
   vector file, or a feedback path that returns ``dac_data`` as the kicker
@@ -180,12 +182,13 @@ Design review chapter.
    * - ``+test=regs``
      - Every address, patterns on every read-write register, writes to
        read-only and unused addresses, ``COMMAND``, ``MEM_DATA`` across the
-       wrap, slews up and down, an extra marker, and ``DELAY_SET`` writes
-       against the loop's update in four frames.
+       wrap, slews up and down, an extra marker, and ``DELAY_SET``,
+       ``CLEAR_COUNTS`` and ``STEP_LIMIT`` writes aimed at chosen ``clk_q``
+       cycles around the loop's update and the capture request.
      - Reset values, read-back with the 0xFEF limit, no effect of the other
        writes, unused addresses reading 0, ``cfg_rdata`` kept over writes,
        the ``MEM_ADDR`` wrap, ``DELAY_NOW`` and slew done during a slew, the
-       outcome of a write in the update's cycle and before it.
+       outcome of a write in the update's cycle, before it and after it.
      - Interface: Register map, Register port, Requests that meet.
    * - ``+test=resets +seed=2``
      - As the first resets run, from a zero start with other random traffic
@@ -329,6 +332,14 @@ when every check fails on its input by its own verdict, not by an error.
      - ``bad_realtime_start``, ``bad_realtime_reset_write`` and
        ``bad_realtime_read_rule``: copies of the RTL that each undo one fix
        of the delay line
+   * - Grade check
+     - The twelve bench runs at the 144 MHz grade, 6.944 ns (Testbench at both
+       clock grades, Grade check).
+     - ``bench_grade``
+     - ``bad_bench_grade_format_late``, ``_format_early`` and
+       ``_update_late``, each at 6.944 ns (``_144``) and 8.68 ns (``_115``):
+       copies of the RTL with the DAC format or the loop's update one cycle
+       off
    * - Floorplan check
      - The placed design against the floorplan and scan targets (Floorplan,
        Checks).
@@ -402,6 +413,8 @@ of ``make signoff`` passed.
        checks
    * - ``ci_realtime_unit``
      - the unit testbench of the real-time path
+   * - ``ci_bench_grade``
+     - the twelve bench runs at 6.944 ns
    * - ``ci_macro_access``
      - the access count's small case, then its six bad cases through ``make
        check_fail``
@@ -423,6 +436,8 @@ case. On a fresh clone of the release 3.1 commit with an empty home folder,
 ``.ci/run`` passed all eight parts in 5 min 21 s, of which the unit testbench
 took about 1 s and the count's part about 3 s, well inside the 20 minutes
 that CI aims at.
+The grade check's part, ``ci_bench_grade``, took 85 s on its own from an
+empty work folder (Testbench at both clock grades, Figures).
 
 Real-time path unit testbench
 -----------------------------
@@ -1405,6 +1420,360 @@ Figures
      - 23.764 mW (count on release 3.0's build)
      - 22.196 mW
 
+Testbench at both clock grades
+------------------------------
+
+The specification now has a 144 MHz grade, at which ``clk_smp`` has a period of
+6.944 ns and ``clk_half`` and ``clk_q`` periods of twice and four times that
+(Clocks and resets, Clock grades). The function is the same in every
+``clk_smp``, ``clk_half`` and ``clk_q`` cycle, and only the ratio to the
+asynchronous ``clk_cfg`` moves, so the testbench now computes every figure
+that counts one clock in periods of another, or that holds a time derived
+from a cycle count, from the two periods of its run. All twelve runs pass at
+both grades. The sign-off command runs them at 8.68 ns, and the grade check
+``bench_grade`` runs the same testbench at 6.944 ns.
+
+Format window
+~~~~~~~~~~~~~
+
+A ``CONTROL`` write that changes the DAC code is placed at the ports by the
+first ``dac_data`` word in the new format. The ``clk_q`` edge that writes the
+format register comes one ``clk_smp`` edge before that word, and it must fall
+inside the window of a ``clk_q`` register's access edge before the rise of
+``cfg_ack`` (Interface, Register port, Port timing): more than
+T_q + 2 T_cfg and at most T_q + 3 T_cfg. The acknowledge level rises one
+``clk_q`` period after the access edge, the port side's synchronizer takes
+it on the next ``clk_cfg`` edge, up to one ``clk_cfg`` period later, and
+``cfg_ack`` rises two ``clk_cfg`` edges after that. The testbench computes
+both ends from the run's ``smp_period`` and ``cfg_period``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Window
+     - In ``clk_smp`` periods
+     - Met in the ``regs`` run (30 changes)
+   * - 115.2 MHz, 8.68 ns
+     - 114.72 to 154.72 ns
+     - 13.22 to 17.82
+     - 115.2 to 154.2 ns
+   * - 144 MHz, 6.944 ns
+     - 107.78 to 147.78 ns
+     - 15.52 to 21.28
+     - 109.7 to 147.7 ns
+
+Up to release 3.1 the testbench held the window as 13.15 to 17.85 periods,
+the specification's
+115.2 MHz figures of 13.2 and 17.8 widened by 0.05 period for their rounding
+to a tenth of a period. Computed from the periods, the ends need no rounding
+allowance, and the window allows only for the simulator's time precision of
+1 ps. At 8.68 ns the new window therefore lies inside the old one.
+
+Aimed writes
+~~~~~~~~~~~~
+
+The ``regs`` run aims ``DELAY_SET``, ``CLEAR_COUNTS`` and ``STEP_LIMIT``
+writes at chosen ``clk_q`` cycles around the loop's update at frame cycle U
+and around the capture request. The port side takes a request on C0, and the
+register file carries it out on the fourth ``clk_q`` edge after C0, so C0
+must fall in the ``clk_q`` period that ends three periods before the target
+edge. The testbench numbers the edges of each frame from the last release of
+``rst_smp_n`` (frame cycle c of frame f begins on edge
+R + 6 + 4 (33,000 f + c)), looks for the ``clk_cfg`` edge of the target's own
+frame that falls in that period, at least 1 ns from either end, and raises
+the request after the ``clk_cfg`` edge before it.
+
+A frame is 28,644 ``clk_cfg`` periods at 115.2 MHz and 22,915.2 at 144 MHz,
+so the frames meet ``clk_cfg`` at one fixed phase at 115.2 MHz and at a phase
+that moves 8 ns a frame at 144 MHz. Because one ``clk_cfg`` period spans 1.152
+or 1.44 ``clk_q`` periods, some ``clk_q`` cycles cannot be reached from a
+frame's phase. For such a target the testbench holds ``clk_cfg`` low once for
+1 to 39 ns while the port is idle, which moves its phase as an asynchronous
+clock's phase may drift, so that a ``clk_cfg`` edge falls in the middle of the
+period. In the ``regs`` run at 8.68 ns one of the 14 aimed writes needed
+this, and at 6.944 ns seven did.
+
+Each aimed write is checked at the ports in two ways. The request must rise
+after the ``clk_cfg`` edge before C0, and ``cfg_ack`` must rise on exactly
+the ``clk_cfg`` edge that the port timing gives for the aimed access edge,
+two ``clk_cfg`` edges after the first one that comes more than T_q after the
+access edge. Then the outcome must be that of the aimed cycle, as the
+table shows. The run fails on any aimed write that lands elsewhere, and its
+log gives the count, for example ``writes in the update's own cycle: 2 of
+2`` and, for all ``DELAY_SET`` writes of the run, ``3 of 3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Requests that meet (Interface)
+     - Aimed writes
+     - Outcome required
+   * - ``DELAY_SET`` write and the loop's update in the same ``clk_q`` cycle
+     - ``DELAY_SET`` carried out on the edge that begins cycle U, in two
+       frames and in frame 7 of the step-limit frames, where the update is
+       limited
+     - no update or skip counted, the written value kept, and in frame 7
+       ``UPDATE_STAMP`` unchanged, ``ERROR`` set and ``FLAGS`` bit 5 at 0
+   * - ``DELAY_SET`` write in an earlier cycle than the update
+     - ``DELAY_SET`` one cycle before U
+     - the update steers from the written target
+   * - (a write after the update)
+     - ``DELAY_SET`` one cycle after U
+     - the update is counted and the written value replaces its target
+   * - ``CLEAR_COUNTS`` and a counter increment, and an applied update that
+       sets ``FLAGS`` bit 5, in the same cycle, and ``CLEAR_COUNTS`` in the
+       cycle in which ``ERROR`` is set
+     - ``CLEAR_COUNTS`` carried out on the edge that begins cycle U of a
+       limited update
+     - ``UPDATE_COUNT`` 0, bit 5 at 0, the update applied, stamped and
+       limited, ``ERROR`` the new error
+   * - settings write during the steps of a frame, also in the cycle of the
+       update
+     - ``STEP_LIMIT`` at U - 2, U - 1, U, U + 1 and U + 2 in frames 1 to 5
+     - each frame steps by the limit that its own capture request latched
+   * - settings write in the ``clk_q`` cycle of the capture request
+     - ``STEP_LIMIT`` carried out on the edge that ends the request's cycle
+       (frame 4), one cycle earlier (frame 3) and two cycles earlier
+       (frame 5)
+     - frame 4 runs with the value from before the write, frames 3 and 5
+       with the written value
+
+This replaces the offsets of release 2.0 (Cases of a constant error), which
+stepped whole ``clk_cfg`` periods from frame to frame and held only while a
+frame was a whole number of ``clk_cfg`` periods.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+Every check of the testbench that depended on the grade was changed as the
+table gives. At 8.68 ns no bound is looser than before. Two checks count
+only ``clk_cfg`` edges and stay as they were. No register other than ``ID``
+and ``STATUS`` may be acknowledged 6 T_cfg after ``rst_smp_n`` falls, and a
+write acknowledged more than 8 T_cfg after the fall must have been carried
+out after the reset. ``rst_smp_n`` clears the acknowledge level
+asynchronously, so an acknowledge from before the reset reaches ``cfg_ack``
+within 2 T_cfg of the fall at either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check
+     - Before
+     - After
+     - Reason
+   * - Format window of a ``CONTROL`` change
+     - 13.15 to 17.85 ``clk_smp`` periods before ``cfg_ack``
+     - more than T_q + 2 T_cfg and at most T_q + 3 T_cfg, within 1 ps, from
+       the run's periods
+     - At 6.944 ns changes land 15.8 to 21.3 periods ahead, and the constants
+       failed three runs (review row K1).
+   * - ``DELAY_SET`` writes against the update
+     - raised 7 less an offset ``clk_cfg`` periods before cycle U + 2, the
+       offset moved by each outcome, no failure when none met the update
+     - aimed at U, U - 1, U and U + 1, each outcome required
+     - At 144 MHz a ``clk_cfg`` step passes over the update's cycle, and no
+       write met it (review row K2).
+   * - ``CLEAR_COUNTS`` against a limited update
+     - raised at the offset of the last ``DELAY_SET`` write that met the
+       update, a clear before the update accepted as well
+     - aimed at U, count and bit 5 at 0 required
+     - As above. The old offset missed the cycle at 144 MHz, and the check
+       could not tell the two cases apart.
+   * - ``STEP_LIMIT`` writes around the update
+     - offsets of -2 to +2 ``clk_cfg`` periods from that offset
+     - cycles U - 2 to U + 2
+     - As above.
+   * - ``STEP_LIMIT`` writes around the capture request
+     - an offset moved by each outcome, failing only on outcomes that
+       contradict each other or all on one side
+     - aimed at the request's cycle and one and two cycles before it, each
+       frame's limit required
+     - As above, and the ports now show each outcome against its own cycle.
+   * - ``DELAY_SET`` write in a limited update's cycle (frame 7)
+     - raised at the offset found by the writes against the update
+     - aimed at U
+     - As above. At 144 MHz the write missed the cycle, and three checks
+       failed.
+   * - Port timing of an aimed write (new)
+     - none
+     - request after the ``clk_cfg`` edge before C0, ``cfg_ack`` on the
+       ``clk_cfg`` edge that the port timing gives, within 1 ps
+     - Ties each aim to the Interface chapter's port timing.
+   * - ``FLAGS`` polls for a capture or a MAC pass
+     - 30,000, 6,000, 3,000 or 2,000 reads
+     - 2, 2, 1 or 0.5 frames of simulated time
+     - A count of ``clk_cfg`` transfers bounded a wait in frames.
+   * - Waiting memory-window read
+     - 40,000 ``clk_cfg`` cycles
+     - the ``clk_cfg`` cycles of 46,000 ``clk_q`` cycles, 39,928 at 8.68 ns
+       and 31,942 at 6.944 ns
+     - The read waits on the correlator, by frame cycle 24,783 at the latest.
+   * - Watchdogs
+     - 2,500 to 11,000 us a run (20,000 us before a test starts), with
+       4,800 us more in ``far``, 10,200 us more in ``regs`` and 1,200 us a
+       pass in ``integrate``
+     - 2 to 9 frames a run (17 before a test starts), with 4 frames more in
+       ``far``, 8.8 in ``regs`` and 1.04 a pass in ``integrate``, each at
+       most the old time at 8.68 ns
+     - The simulated time of every run scales with T_smp.
+   * - End of a pass in ``integrate``
+     - 400 us after the frame's start
+     - frame cycle 11,520, 399.97 us at 8.68 ns
+     - The pass and the DFT run in ``clk_half`` and ``clk_q`` cycles.
+   * - ``rst_smp_n`` across a transfer (16 offsets)
+     - each offset's ``clk_q`` period plus 0 to 30 ns
+     - each offset's ``clk_q`` period plus 0 to T_q
+     - At 6.944 ns 30 ns exceeds T_q, so neighbouring offsets overlapped.
+   * - ``rst_smp_n`` across a ``CLEAR_COUNTS`` write (12 offsets)
+     - 0 to 30 ns into the offset's ``clk_q`` cycle
+     - 0 to T_q - 4 ns
+     - At 6.944 ns 30 ns reached into the next cycle.
+   * - First lead of a tracked ``DELAY_SET`` write
+     - 24 edges
+     - ceil(T_cfg / T_smp) + 19 edges, 24 at 8.68 ns and 25 at 6.944 ns
+     - The wait for C0 is one ``clk_cfg`` period in ``clk_smp`` edges.
+
+Grade check
+~~~~~~~~~~~
+
+``make bench_grade`` builds the testbench as the sign-off command does, with
+Verilator (``--timing``, timescale 1ns/1ps), the files of ``design.json`` and
+the kit's models of the cells and memories, and runs the twelve entries of
+``design.json`` with ``+period_ns`` added last, at most four at a time. The
+period is ``GRADE_PERIOD_NS``, 6.944 ns unless you set it, so
+``make bench_grade GRADE_PERIOD_NS=8.68`` runs the same check at 115.2 MHz.
+The build uses four jobs and is reused while its inputs are unchanged. The
+testbench's main process becomes one function of about 300,000 lines, which
+the compiler takes over ten minutes to optimize, so the script compiles that
+function unoptimized and the rest at ``-O1``.
+
+A run passes when its last line is ``BENCH PASS``, with no ``BENCH FAIL``,
+error or failed assertion, an exit status of 0, and no time-out (300 s). The
+check prints each run's verdict, simulated time, CPU time and last line, and
+the first failing line of a failed run, and ends with ``bench_grade: PASS, 12
+of 12 runs at 6.944 ns`` or a FAIL line naming the failed runs. A missing
+Verilator or kit model, or a failed build, gives ERROR. CI runs the check as
+``ci_bench_grade``.
+
+Each bad case runs the ``regs`` entry on a copy of the RTL at one grade, and
+must fail first on the line that its fault is meant for, or the case ends in
+ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case (``_144`` at 6.944 ns, ``_115`` at 8.68 ns)
+     - Copy of the RTL
+     - First failing line
+   * - ``bad_bench_grade_format_late``
+     - a second format register, one ``clk_smp`` cycle late
+     - ``CONTROL write of 0xfffc: first word in the new format 133.8 ns
+       before cfg_ack, and the writing edge 1 clk_smp cycle before it is no
+       clk_q edge`` (112.7 ns at 8.68 ns)
+   * - ``bad_bench_grade_format_early``
+     - ``dac_data`` formatted from the ``clk_q`` register, one ``clk_smp``
+       cycle early
+     - the same line, 147.7 ns (130.1 ns at 8.68 ns)
+   * - ``bad_bench_grade_update_late``
+     - ``update_now`` at frame cycle U + 1, one ``clk_q`` cycle late
+     - ``a DELAY_SET write aimed at frame cycle U landed before the update``
+
+Figures
+~~~~~~~
+
+In the bench check of ``signoff run signoff/pkda.toml --only design,bench -j
+4`` on the testbench of both grades all 16 items passed, the bench figures kept
+their values (13, 8, 8,192, 33,000, 4,079 and 1), and the runs took 36.0 s
+(``rtl_simulation_s``). That figure moves by several seconds between repeats
+on a shared machine, so the table gives the least CPU time of three runs, one
+at a time, of the check's own build and command lines, with ``+period_ns``
+set to each grade. Release 3.1's testbench took 29.2 s at 8.68 ns measured
+the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, 8.68 ns
+     - Simulated, 6.944 ns
+     - CPU, 8.68 ns
+     - CPU, 6.944 ns
+   * - ``+test=workload``
+     - 7.68 ms
+     - 6.18 ms
+     - 3.07 s
+     - 3.13 s
+   * - ``+test=realtime``
+     - 0.43 ms
+     - 0.35 ms
+     - 0.26 s
+     - 0.31 s
+   * - ``+test=far``
+     - 12.38 ms
+     - 9.90 ms
+     - 5.04 s
+     - 4.93 s
+   * - ``+test=step``
+     - 6.64 ms
+     - 5.31 ms
+     - 2.68 s
+     - 2.75 s
+   * - ``+test=markers``
+     - 8.46 ms
+     - 6.77 ms
+     - 3.51 s
+     - 3.53 s
+   * - ``+test=harmonics``
+     - 6.64 ms
+     - 5.31 ms
+     - 2.77 s
+     - 2.73 s
+   * - ``+test=memwin``
+     - 3.42 ms
+     - 2.76 ms
+     - 1.39 s
+     - 1.51 s
+   * - ``+test=integrate``
+     - 6.15 ms
+     - 4.92 ms
+     - 2.62 s
+     - 2.44 s
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - 3.30 ms
+     - 2.71 ms
+     - 1.39 s
+     - 1.52 s
+   * - ``+test=regs``
+     - 14.69 ms
+     - 11.76 ms
+     - 5.96 s
+     - 6.14 s
+   * - ``+test=resets +seed=2``
+     - 3.31 ms
+     - 2.71 ms
+     - 1.37 s
+     - 1.49 s
+   * - ``+test=realtime +seed=2 +verilator+rand+reset+2``
+     - 0.43 ms
+     - 0.35 ms
+     - 0.29 s
+     - 0.29 s
+   * - all runs
+     -
+     -
+     - 30.35 s
+     - 30.77 s
+
+``make ci_bench_grade`` from an empty work folder passed 12 of 12 runs in
+85 s, of which the build took 69 s and the runs, four at a time, 15 s.
+``make check_fail`` with the six grade cases passed all six in 4 min 26 s. These figures come from runs on the testbench of both grades and
+release 3.1's RTL. ``regs`` also passed at both grades with ``+seed=2`` to
+``+seed=6`` and a random start, with every aimed write in its cycle.
+
 What is not verified
 --------------------
 
@@ -1454,8 +1823,17 @@ What is not verified
   ``rst_smp_n``. Only the Requests that meet table of the Interface chapter
   gives that outcome for the new bit.
 - The window before ``cfg_ack`` is checked only at the phases that the
-  testbench's ``clk_cfg`` meets, from 13.27 to 17.77 periods in the ``regs``
-  run, so neither end of the window was reached.
+  testbench's ``clk_cfg`` meets. In the ``regs`` run these span 115.2 to
+  154.2 ns at 8.68 ns and 109.7 to 147.7 ns at 6.944 ns, so neither end of
+  the window was reached exactly.
+- The ``harmonics`` run fails with ``+seed=3`` and a random start at 8.68 ns
+  (a measured error of -8 where +2 within 8 is expected, at harmonics 126 to
+  127), with release 3.1's testbench as well. The seed is not one of the
+  twelve runs, and the case is not fixed.
+- No run checks how often an access is carried out when ``rst_smp_n`` falls
+  within one ``clk_q`` period plus one ``clk_cfg`` period after it, where the
+  access runs again after the reset (Interface, Requests that meet, review
+  row K8). Whether the resets runs meet that window was not measured.
 - The access count takes its energies from the kit's typical Liberty files
   of the SRAMs, and only the clock pins' conditions are counted. Each
   memory's other pins and leakage keep the analysis's figure, so the counted
