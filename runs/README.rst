@@ -262,3 +262,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0 (router)
      - 603,611 um2 of cells at placement, 780 spares
      - Unchanged RTL built with SMP_PERIOD=6.944: every timing item passes in func, func_144 and shift; 52.90% with the spares; 22.394 mW counted at 115.2 MHz, 27.97 mW derived at 144 MHz.
+   * - `Testbench at both clock grades <bench_grades.rst>`_
+     - cfee83c
+     - bench, gatesim, coverage, mutants on release 3.1's build
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - release 3.1's
+     - Release 3.1's testbench fails 3 of 12 runs at 6.944 ns (format window, aimed writes); the new one passes all 12 at 8.68 and 6.944 ns; coverage 98.457% / 97.504% and mutants 28 of 30, 16 of 20 as before; check_fail 36 of 36.
