@@ -437,7 +437,9 @@ case. On a fresh clone of the release 3.1 commit with an empty home folder,
 took about 1 s and the count's part about 3 s, well inside the 20 minutes
 that CI aims at.
 The grade check's part, ``ci_bench_grade``, took 85 s on its own from an
-empty work folder (Testbench at both clock grades, Figures).
+empty work folder (Testbench at both clock grades, Figures). With it,
+``.ci/run`` passed all nine parts on a fresh clone of commit 6b88dac with an
+empty home folder in 6 min 58 s, of which the grade check's build took 63 s.
 
 Real-time path unit testbench
 -----------------------------

@@ -132,6 +132,22 @@ meant for, or it ends in ERROR:
      FAIL (bench_grade: FAIL, 1 of 1 runs failed at 8.68 ns: test=regs))
    check_fail: 36 passed, 0 failed
 
+In a fresh clone of commit 8006dc8 with an empty build folder, ``make
+signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` rebuilt release 3.1's final
+DEF (sha256 10ff0d07...) and ended in SIGNOFF PASS, 29 checks, with every own
+check passing (31 min 37 s). Its bench check passed at 8.68 ns, and the grade
+check at 6.944 ns:
+
+.. code-block:: text
+
+   bench_grade: runs took 36.6 s of CPU time, 13.1 s in all
+   bench_grade: PASS (bench_grade: PASS, 12 of 12 runs at 6.944 ns)
+   signoff: SIGNOFF PASS pkda: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``.ci/run`` on a fresh clone of 6b88dac with an empty home folder passed
+``ci: 9 passed, 0 failed`` in 6 min 58 s, with ``ci_bench_grade`` built in
+63 s.
+
 Not checked here: the window's ends are met only at the phases that the
 testbench's ``clk_cfg`` meets (115.2 to 154.2 ns at 8.68 ns, 109.7 to
 147.7 ns at 6.944 ns in ``regs``), and the ``harmonics`` run fails with

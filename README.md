@@ -37,9 +37,11 @@ recorded in [runs/release_3_1.rst](runs/release_3_1.rst), and every figure
 below comes from it. Later commits prepare the 144 MHz grade (below). They
 change the testbench, the project's checks, the documents and the functional
 constraints, which now take the clk_smp period as a variable and read as
-before at 8.68 ns. The RTL, the flow and the layout are release 3.1's: a
-fresh clone of 7292226 rebuilt the same final DEF (sha256 10ff0d07...) and
-passed `make signoff` again.
+before at 8.68 ns. The RTL, the flow and the layout are release 3.1's. In a
+fresh clone of 8006dc8 with an empty build folder, `make signoff` rebuilt the
+same final DEF (sha256 10ff0d07...) and ended in **SIGNOFF PASS** with all
+19 own checks passing, the grade check among them (31 min 37 s), and CI
+passed its nine parts on a fresh clone of 6b88dac in 6 min 58 s.
 
 ## Speed grade at 144 MHz
 
