@@ -14,10 +14,12 @@ SHELL := /bin/bash
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# Sample clock period that the functional constraints take, in ns
-# Empty gives the specification's 8.68 ns. SMP_PERIOD=6.944 builds for the
-# 144 MHz grade, in a build folder of its own (BUILD=...).
-SMP_PERIOD ?=
+# Sample clock period of the build's grade, in ns
+# Synthesis and every layout step build for the 144 MHz grade, 6.944 ns, and
+# the repairs time the 115.2 MHz grade beside it. SMP_PERIOD=8.68, in a build
+# folder of its own (BUILD=...), builds release 3.1's layout for 115.2 MHz
+# alone. The functional constraints keep 8.68 ns where no period is given.
+SMP_PERIOD ?= 6.944
 grade_env := $(if $(SMP_PERIOD),SMP_PERIOD=$(SMP_PERIOD))
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -156,12 +158,16 @@ spare_picture: final_export
 # parasitics are those that the finishing step extracted, one file for each
 # corner.
 VIEWS_DIR := $(BUILD)/views
+# Modes of the hand-off constraints: func, the build's grade where it is
+# faster, and shift
+GRADE_MODE := $(if $(filter-out 8.68,$(SMP_PERIOD)),func_$(shell python3 -c 'print(round(1000 / $(SMP_PERIOD)))'))
+VIEW_MODES := func $(GRADE_MODE) shift
 VIEWS := $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
-  $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_scan_chains.txt
+  $(VIEW_MODES:%=$(TOP)_%.sdc) $(TOP)_scan_chains.txt
 finish_spef = $(BUILD)/8_finish_$(1).spef
 views_of = mkdir -p $(VIEWS_DIR) \
-  && VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) \
-  && VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) \
+  && $(grade_env) VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) \
+  && $(grade_env) VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) \
   && cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds && cp $(BUILD)/final.v $(VIEWS_DIR)/$(TOP).v \
   && cp $(call finish_spef,slow) $(VIEWS_DIR)/$(TOP)_slow.spef && cp $(call finish_spef,fast) $(VIEWS_DIR)/$(TOP)_fast.spef \
   && cp $(BUILD)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
@@ -250,6 +256,13 @@ clock_report_slow clock_report_fast: clock_report_%: final_export
 	@echo "$@: parasitics $(call report_spef,$*)"
 	$(call run_check,$@,clock_report,$(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt,$(SPARES)),$(call layout_check,scripts/clock_report.tcl))
 
+# Clock insertion delay and skew in func_144
+# The same report with the functional constraints at 6.944 ns, since the
+# crossing paths that it takes for skew are the worst ones of each pair.
+clock_report_slow_144 clock_report_fast_144: clock_report_%_144: final_export
+	@echo "$@: parasitics $(call report_spef,$*)"
+	$(call run_check,$@,clock_report,SMP_PERIOD=$(PERIOD_144) $(call clock_report_settings,$(BUILD)/final.def,$(call report_spef,$*),$(FUNC_SDC),$*,$(CHECKS)/$@.rpt,$(SPARES)),$(call layout_check,scripts/clock_report.tcl))
+
 # Worst setup and hold path of each clock pair, for the run record
 worst_paths_slow worst_paths_fast: worst_paths_%: final_export
 	@mkdir -p $(CHECKS)
@@ -272,6 +285,29 @@ grade_paths_slow grade_paths_fast: grade_paths_%:
 	  PATHS_OUT=$(CHECKS)/$@_paths.rpt timeout $(CHECK_TIMEOUT_S) $(call layout_check,scripts/grade_paths.tcl) \
 	  > $(CHECKS)/$@.log 2>&1 || { tail -n 20 $(CHECKS)/$@.log; false; }
 	@cat $(CHECKS)/$@.rpt
+
+# Timing classes in every mode that sign-off times, at each corner
+# As grade_paths, with each mode's own constraints and period, for the
+# release record: make class_paths writes class_paths_MODE_CORNER.rpt.
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_func_144 = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+MODE_PERIOD_func = $(PERIOD_115)
+MODE_PERIOD_func_144 = $(PERIOD_144)
+CLASS_PATHS := $(foreach mode,func func_144 shift,$(foreach corner,slow fast,class_paths_$(mode)_$(corner)))
+define class_paths_rule
+class_paths_$(1)_$(2):
+	@mkdir -p $$(CHECKS)
+	@test -f $$(BUILD)/final.def || { echo "$$@: no layout $$(BUILD)/final.def"; false; }
+	@echo "$$@: parasitics $$(call report_spef,$(2))"
+	@SMP_PERIOD=$$(MODE_PERIOD_$(1)) $$(call clock_report_settings,$$(BUILD)/final.def,$$(call report_spef,$(2)),$$(MODE_SDC_$(1)),$(2),$$(CHECKS)/$$@.rpt) \
+	  PATHS_OUT=$$(CHECKS)/$$@_paths.rpt timeout $$(CHECK_TIMEOUT_S) $$(call layout_check,scripts/grade_paths.tcl) \
+	  > $$(CHECKS)/$$@.log 2>&1 || { tail -n 20 $$(CHECKS)/$$@.log; false; }
+endef
+$(foreach mode,func func_144 shift,$(foreach corner,slow fast,$(eval $(call class_paths_rule,$(mode),$(corner)))))
+.PHONY: class_paths $(CLASS_PATHS)
+class_paths: $(CLASS_PATHS)
+	@for report in $(CLASS_PATHS); do cat $(CHECKS)/$$report.rpt; done
 
 # Utilization at placement, before the clock tree
 utilization: place_export
@@ -435,7 +471,7 @@ bad_macro_access_key:
 # The insertion delay is compared with the clock reports of the same layout,
 # so run clock_report_slow and clock_report_fast first.
 # $(1) views folder, $(2) work folder
-views_check_settings = VIEWS_DIR=$(1) WORK_DIR=$(2) TOP=$(TOP) CHECKS_DIR=$(CHECKS) \
+views_check_settings = VIEWS_DIR=$(1) WORK_DIR=$(2) TOP=$(TOP) CHECKS_DIR=$(CHECKS) VIEW_MODES="$(VIEW_MODES)" \
   LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map CELL_LEF="$(CHECK_LEFS)" LIB_slow="$(call corner_libs,slow)" \
   LIB_fast="$(call corner_libs,fast)"
 views_check_command = $(NICE) $(PYTHON_EXE) scripts/views_check.py
@@ -644,7 +680,7 @@ copy_bad_docs = rm -rf $(BAD_DOCS) && mkdir -p $(BAD_DOCS) && cp $(DOC_FILES) $(
 bad_docs:
 	$(call run_check,$@,docs,OUT_DIR=$(CHECKS)/$@/html,$(build_docs) $(BAD_DOCS)/*.rst,$(copy_bad_docs))
 
-PROJECT_CHECKS := clock_report_slow clock_report_fast views_check utilization layout_rules scan_shift xcheck_rtl \
+PROJECT_CHECKS := clock_report_slow clock_report_fast clock_report_slow_144 clock_report_fast_144 views_check utilization layout_rules scan_shift xcheck_rtl \
   xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance \
   realtime_unit macro_access bench_grade
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \

@@ -561,7 +561,7 @@ foreach entry $trees {
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tree_latency $tree] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Time both modes with the derates
+# Time every mode with the derates
 time_modes slow
 
 # Repair setup, then hold
@@ -574,6 +574,6 @@ global_connect
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_gating_checks cts {func_slow shift_slow}
+report_gating_checks cts [lmap mode [timed_modes] {string cat $mode _slow}]
 
 save_stage 6_cts

@@ -49,7 +49,44 @@ proc corner_libraries {corner} {
   return $libraries
 }
 
-# Time both modes at the given corners, with a margin for hold repair
+# Functional grades
+# The layout is built for the clock grade in SMP_PERIOD, which the single-mode
+# steps read through the functional constraints. Where that grade is faster
+# than the specification's 115.2 MHz, the repairs time it as a mode of its own
+# (func_144 at 6.944 ns) beside func at 8.68 ns, since the port budgets and
+# the bounded reset and register port paths give other hold figures at each
+# period.
+set base_period 8.68
+if {[info exists ::env(SMP_PERIOD)] && $::env(SMP_PERIOD) ne ""} {
+  set build_period $::env(SMP_PERIOD)
+} else {
+  set build_period $base_period
+}
+set func_periods [dict create func $base_period]
+if {$build_period != $base_period} {
+  dict set func_periods func_[expr {round(1000.0 / $build_period)}] $build_period
+}
+
+# List the modes that the repairs time, functional ones first
+proc timed_modes {} {
+  global func_periods
+  return [concat [dict keys $func_periods] shift]
+}
+
+# Read a mode's constraints into the current mode
+# A functional mode reads the functional constraints at its own period.
+proc read_mode_sdc {mode} {
+  global func_sdc shift_sdc func_periods build_period
+  if {$mode eq "shift"} {
+    read_sdc $shift_sdc
+    return
+  }
+  set ::env(SMP_PERIOD) [dict get $func_periods $mode]
+  read_sdc $func_sdc
+  set ::env(SMP_PERIOD) $build_period
+}
+
+# Time every mode at the given corners, with a margin for hold repair
 # Each mode reads its own constraints and has a scene for each corner, so
 # repairs see the shift paths as well as the functional ones. The SRAM inputs
 # need about 0.9 ns of hold at the slow corner, so their clock pins get more
@@ -62,7 +99,7 @@ set hold_margin 0.08
 set sram_hold_margin 0.1
 proc time_modes {corners {parasitics {}}} {
   global func_sdc shift_sdc hold_margin sram_hold_margin
-  foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
+  foreach mode [timed_modes] {
     set_mode $mode
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
@@ -70,7 +107,7 @@ proc time_modes {corners {parasitics {}}} {
         read_spef -corner ${mode}_$corner ${parasitics}_$corner.spef
       }
     }
-    read_sdc $sdc
+    read_mode_sdc $mode
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isBlock]} {
         foreach iterm [$inst getITerms] {

@@ -15,12 +15,15 @@ set setup_margin 0.0
 set hold_margin 0.02
 set sram_hold_margin $hold_margin
 
-# Time both modes on the extracted wires of each corner
+# Time every mode on the extracted wires of each corner
 # Each mode reads its own constraints and each scene the parasitics of its own
 # corner, so every figure below is that of one mode at one corner.
 extract_corners 7_eco_before {slow fast}
 time_modes {slow fast} $build_dir/7_eco_before
-set scenes {func_slow func_fast shift_slow shift_fast}
+set scenes {}
+foreach mode [timed_modes] {
+  lappend scenes ${mode}_slow ${mode}_fast
+}
 
 # Count the checks of a scene that fail
 proc count_failing {scene kind} {

@@ -88,18 +88,20 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top
 puts "views: wrote $views_dir/$top.lef and $views_dir/${top}_$corner.lib"
 
 # Write each mode's hand-off constraints from the slow session
-# Each mode is read into a scene of its own after the parasitics, so that the
+# Each mode that the repairs timed, func_144 included in a build for 144 MHz,
+# is read into a scene of its own after the parasitics, so that the
 # timer resolves the port budgets against the built tree and write_sdc gives
 # them as figures with register clock pins for reference. Those hold at both
 # corners, so the fast session writes no constraints.
 if {$corner eq "slow"} {
   set layout $build_dir/8_finish.odb
   set layout_sum [lindex [exec sha256sum $layout] 0]
-  foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
+  foreach mode [timed_modes] {
     set_mode $mode
     define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     read_spef -corner ${mode}_$corner $spef
-    read_sdc $sdc
+    read_mode_sdc $mode
+    set sdc [expr {$mode eq "shift" ? $shift_sdc : "$func_sdc at clk_smp [dict get $func_periods $mode] ns"}]
     set handoff_sdc $views_dir/${top}_$mode.sdc
     write_sdc -mode $mode $handoff_sdc
 

@@ -15,7 +15,6 @@ KEEPOUT_WIDTH_SHARE = 0.2
 KEEPOUT_HEIGHT_SHARE = 0.25
 
 CORNERS = ["slow", "fast"]
-MODES = ["func", "shift"]
 SESSION_TIMEOUT_S = 600
 WARNING = re.compile(r"^\s*(\[WARNING|\[ERROR|Warning\b|Error\b)")
 
@@ -549,7 +548,10 @@ def main():
     for corner in CORNERS:
         views[f"lib_{corner}"] = f"{top}_{corner}.lib"
         views[f"spef_{corner}"] = f"{top}_{corner}.spef"
-    for mode in MODES:
+    modes = setting("VIEW_MODES").split()
+    if "func" not in modes or "shift" not in modes:
+        fail(f"VIEW_MODES '{' '.join(modes)}' must name func and shift")
+    for mode in modes:
         views[f"sdc_{mode}"] = f"{top}_{mode}.sdc"
     present = {}
     for key, name in views.items():
@@ -566,28 +568,30 @@ def main():
     else:
         miss("abstract and layout left unchecked, since one of them is missing")
 
-    # Time each model against the netlist
-    timing_needs = ["netlist", "sdc_func", "lef"]
-    for corner in CORNERS:
-        needs = timing_needs + [f"lib_{corner}", f"spef_{corner}"]
-        if any(key not in present for key in needs):
-            miss(f"{corner} corner left untimed, since a view it needs is missing")
-            continue
-        figures = os.path.join(work_dir, f"block_{corner}.tcl")
-        if os.path.exists(figures):
-            os.remove(figures)
-        common = {"TOP": top, "CORNER": corner, "NETLIST": present["netlist"], "SDC": present["sdc_func"],
-                  "LIB": " ".join(libraries[corner]), "FIGURES": figures}
-        run_session(f"block_{corner}", ["sta", "-no_init", "-no_splash", "-threads", threads, "-exit", script],
-                    dict(common, VIEW_SESSION=f"block_{corner}", SPEF=present[f"spef_{corner}"],
-                         CLOCK_REPORT=os.path.join(checks_dir, f"clock_report_{corner}.rpt")))
-        if not os.path.exists(figures):
-            miss(f"{corner} model left unchecked, since the block session wrote no figures")
-            continue
-        run_session(f"model_{corner}", ["openroad", "-no_init", "-no_splash", "-threads", threads, "-exit",
-                                        script],
-                    dict(common, VIEW_SESSION=f"model_{corner}", MODEL=present[f"lib_{corner}"],
-                         LEF=" ".join(lefs + [present["lef"]]), WORK_DIR=work_dir))
+    # Time each model against the netlist in every functional mode
+    for mode in [mode for mode in modes if mode != "shift"]:
+        timing_needs = ["netlist", f"sdc_{mode}", "lef"]
+        for corner in CORNERS:
+            label = f"{mode}_{corner}"
+            needs = timing_needs + [f"lib_{corner}", f"spef_{corner}"]
+            if any(key not in present for key in needs):
+                miss(f"{label} left untimed, since a view it needs is missing")
+                continue
+            figures = os.path.join(work_dir, f"block_{label}.tcl")
+            if os.path.exists(figures):
+                os.remove(figures)
+            common = {"TOP": top, "CORNER": corner, "NETLIST": present["netlist"], "SDC": present[f"sdc_{mode}"],
+                      "LIB": " ".join(libraries[corner]), "FIGURES": figures}
+            run_session(f"block_{label}", ["sta", "-no_init", "-no_splash", "-threads", threads, "-exit", script],
+                        dict(common, VIEW_SESSION=f"block_{label}", SPEF=present[f"spef_{corner}"],
+                             CLOCK_REPORT=os.path.join(checks_dir, f"clock_report_{corner}.rpt")))
+            if not os.path.exists(figures):
+                miss(f"{label} model left unchecked, since the block session wrote no figures")
+                continue
+            run_session(f"model_{label}", ["openroad", "-no_init", "-no_splash", "-threads", threads, "-exit",
+                                           script],
+                        dict(common, VIEW_SESSION=f"model_{label}", MODEL=present[f"lib_{corner}"],
+                             LEF=" ".join(lefs + [present["lef"]]), WORK_DIR=work_dir))
 
     # Read the shift constraints and the chain order
     if all(key in present for key in ("netlist", "sdc_shift", "chains", "spef_slow")):
