@@ -255,6 +255,53 @@ counterexamples at ``--step-limit 0xFEE``, and with 32 when targets and limits
 may reach 0xFFF (``--delay-limit 0xFFF``). The reset value is therefore the
 smallest limit that never cuts a step, and the argument needs the range of D.
 
+Harmonic range for steering
+---------------------------
+
+The fit measures the phase slope of the whole path, the interpolator
+included, so E carries the departure of each coefficient set from an ideal
+delay of f/16 sample (Real-time path, Coefficient table). The sets with f = 0
+and f = 8 are symmetric and exact. The others depart from f/16 sample toward
+the top of the band, and the departure depends on the range that the fit
+covers. ``python3 model/steer_range.py`` fits each set's phase as the analyzer
+does and gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Harmonics fitted
+     - Largest departure, 1/16 sample
+     - Change of E for one sixteenth more of D
+   * - 1 to 80
+     - 0.01
+     - 0.99 to 1.00
+   * - 1 to 127 (reset value)
+     - 2.58
+     - 0.35 to 3.06
+   * - 60 and 61
+     - 0.18
+     - 0.93 to 1.08
+   * - 80 and 81
+     - 1.28
+     - 0.52 to 1.50
+   * - 90 and 91
+     - 3.55
+     - -0.27 to 2.47
+   * - 126 and 127
+     - 104.66
+     - -50.84 to 105.66
+
+The loop settles where E is 0 within the step's rounding, which is off the
+ideal D by the departure at that point. While the change of E per sixteenth
+of D stays above 0 and below 2 shifted left by ``LOOP_GAIN``, each update
+moves D toward that point. From about harmonic 90 the change turns negative
+at some fine phases, and there an update can move D away from the target.
+Steer with a range whose last harmonic is 80 or below, or with one that starts
+at a low harmonic, as the reset value does, which settles within about three
+sixteenths of the ideal D at its ``LOOP_GAIN`` of 1. A frame's E over a range
+at the top of the band still measures the path, with the departure above at
+the frame's fine phase.
+
 Skipped updates
 ---------------
 

@@ -272,3 +272,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - not routed
      - release 3.1's
      - Release 3.1's testbench fails 3 of 12 runs at 6.944 ns (format window, aimed writes); the new one passes all 12 at 8.68 and 6.944 ns; coverage 98.457% / 97.504% and mutants 28 of 30, 16 of 20 as before; check_fail 36 of 36.
+   * - `Harmonics run at the top of the range <harmonics_top_range.rst>`_
+     - f2e2406
+     - bench runs in Verilator, RTL traced
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - release 3.1's RTL
+     - ``harmonics +seed=3`` fails with and without a random start (E -8, expected 2 within 8, harmonics 126 and 127), as do 5 of 24 further seeds; the RTL's E equals the analysis model's bit for bit; cause is the coefficient sets' departure near the band's top, which the testbench does not expect (review row K9). A changed testbench copy passes 48 of 48 random-start runs.
