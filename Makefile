@@ -341,6 +341,25 @@ analysis:
 realtime_unit:
 	$(call run_check,$@,realtime,$(call simulation_settings,$(CHECKS)/$@) THREADS=2,bash tools/realtime.sh)
 
+# Register port and register file through rst_smp_n at both clock grades
+regs_unit:
+	$(call run_check,$@,regs_unit,$(call simulation_settings,$(CHECKS)/$@) THREADS=1,bash tools/regs_unit.sh)
+
+# Copy the RTL and change the port side of the bridge in the copy
+# The copy is made from rtl/ at each run, so that it follows the RTL.
+# $(1) case, $(2) sed expressions, $(3) number of lines of the bridge that they write
+bridge_fault = rm -rf $(call bad_rtl,$(1)) && mkdir -p $(CHECKS)/$(1) && cp -r rtl $(call bad_rtl,$(1)) \
+  && sed -i $(2) $(call bad_rtl,$(1))/pkda_bridge.sv \
+  && test $$(diff rtl/pkda_bridge.sv $(call bad_rtl,$(1))/pkda_bridge.sv | grep -c "^>") -eq $(3)
+regs_bad = $(call run_check,$(1),regs_unit,$(call simulation_settings,$(CHECKS)/$(1)/run) THREADS=1,\
+  bash tools/regs_unit.sh $(call bad_rtl,$(1)),$(call bridge_fault,$(1),$(2),$(3)))
+
+# Acknowledge a waiting transfer when the processing domains enter reset,
+# instead of withdrawing the request and raising it again after the reset
+ack_in_reset := -e "s/^\( *\)port_state <= PORT_RETRY;/\1cfg_ack <= 1'b1;\n\1port_state <= PORT_HOLD;/"
+bad_regs_unit:
+	$(call regs_bad,$@,$(ack_in_reset),2)
+
 # Top-level testbench at the other clock grade
 # The sign-off command runs the bench at the first clock's period in
 # design.json, 115.2 MHz. This check builds the same bench with the kit's
@@ -645,6 +664,28 @@ keepout_obstruction = $(call link_views,$(1)) && rm $(call bad_views,$(1))/$(TOP
 bad_views_keepout:
 	$(call run_check,$@,views_check,$(call views_check_settings,$(call bad_views,$@),$(CHECKS)/$@),$(views_check_command),$(call keepout_obstruction,$@))
 
+# Release 3.1 rebuilt from this tree
+# SMP_PERIOD=8.68 in a build folder of its own must give release 3.1's final
+# DEF, and its abstract must have this layout's outline, pins and
+# obstructions, so that the chip can take either grade.
+RELEASE_3_1_BUILD := $(BUILD)_3_1
+RELEASE_3_1_DEF_SHA := 10ff0d078189764898970205973132cd9ed1dc8bd26e74323cfada72197e2212
+# $(1) DEF, $(2) reference abstract, $(3) candidate abstract
+release_3_1_command = bash scripts/release_3_1.sh $(1) $(RELEASE_3_1_DEF_SHA) $(2) $(3)
+build_release_3_1 = { $(MAKE) --no-print-directory SMP_PERIOD=8.68 BUILD=$(RELEASE_3_1_BUILD) views \
+  > $(LOGS)/release_3_1_build.log 2>&1 || { tail -n 20 $(LOGS)/release_3_1_build.log; false; }; }
+
+release_3_1: views
+	$(call run_check,$@,release_3_1,,$(call release_3_1_command,$(RELEASE_3_1_BUILD)/final.def,$(RELEASE_3_1_BUILD)/views/$(TOP).lef,$(VIEWS_DIR)/$(TOP).lef),$(build_release_3_1))
+
+# This layout's DEF in place of release 3.1's
+bad_release_3_1_def: views
+	$(call run_check,$@,release_3_1,,$(call release_3_1_command,$(BUILD)/final.def,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP).lef))
+
+# This layout's abstract with one pin moved 10 um
+bad_release_3_1_pin: views
+	$(call run_check,$@,release_3_1,,$(call release_3_1_command,$(RELEASE_3_1_BUILD)/final.def,$(VIEWS_DIR)/$(TOP).lef,$(call bad_views,$@)/$(TOP).lef),$(build_release_3_1) && $(call move_pin,$@))
+
 # Power table cut short by its last rows
 bad_power_table:
 	$(call run_check,$@,power_table,,$(call power_table_command,$(CASES)/bad_power_instances.tsv,$(CASES)/bad_power_activity.tcl,$(CASES)/bad_power_netlist.v,,$(CHECKS)/$@.txt))
@@ -682,13 +723,14 @@ bad_docs:
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast clock_report_slow_144 clock_report_fast_144 views_check utilization layout_rules scan_shift xcheck_rtl \
   xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance \
-  realtime_unit macro_access bench_grade
+  realtime_unit regs_unit macro_access bench_grade release_3_1
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
   bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
   bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
   bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule \
   bad_macro_access_total bad_macro_access_liberty bad_macro_access_pin bad_macro_access_short bad_macro_access_clock \
-  bad_macro_access_key $(GRADE_CASES)
+  bad_macro_access_key $(GRADE_CASES) bad_release_3_1_def bad_release_3_1_pin \
+  bad_regs_unit
 .PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence macro_access_keys
 
 # Show every check failing on its bad input
@@ -756,8 +798,10 @@ ci_layout: ci_flow
 
 ci_flow_check: flow_check
 
-.PHONY: ci_realtime_unit
+.PHONY: ci_realtime_unit ci_regs_unit
 ci_realtime_unit: realtime_unit
+
+ci_regs_unit: regs_unit
 
 # The testbench at 144 MHz, which the sign-off command does not run
 .PHONY: ci_bench_grade
@@ -772,7 +816,7 @@ ci_macro_access:
 	$(call run_check,$@,macro_access,,$(call macro_access_case,$(MACRO_CASE_TRACE),$(MACRO_CASE_CONFIG)))
 	@$(MAKE) --no-print-directory check_fail BAD_CASES="$(MACRO_ACCESS_CASES)"
 
-CI_PARTS := ci_function ci_realtime_unit ci_bench_grade ci_macro_access ci_flow ci_equivalence ci_early ci_layout ci_flow_check
+CI_PARTS := ci_function ci_realtime_unit ci_regs_unit ci_bench_grade ci_macro_access ci_flow ci_equivalence ci_early ci_layout ci_flow_check
 
 ci:
 	@passed=0; failed=""; \

@@ -518,16 +518,18 @@ follows.
      - The write takes effect if the ``clk_q`` side saw the request before it
        fell, and otherwise it is lost. Read the register back after the reset.
    * - any transfer and ``rst_smp_n``
-     - The order is free. If the port side had taken the acknowledge before
-       the processing domains entered reset, ``cfg_ack`` follows, a read
-       returns the value from before the reset, and a written value is then
-       cleared by the reset. Otherwise the access is carried out after the
-       reset ends, on the reset registers, and acknowledged then. This also
-       holds when the ``clk_q`` side had carried out the access up to one
-       ``clk_q`` period plus one ``clk_cfg`` period before the reset, since
-       the reset clears the acknowledge level before the port side sees it.
-       The access then runs twice, so a ``COMMAND`` write acts twice and a
-       ``MEM_DATA`` read advances ``MEM_ADDR`` from its reset value.
+     - The order is free. The port side takes the acknowledge on the first
+       ``clk_cfg`` edge after the acknowledge level rises (Port timing),
+       between T_q and T_q + T_cfg after the access edge. If ``rst_smp_n``
+       falls after that edge, ``cfg_ack`` follows two ``clk_cfg`` edges after
+       it, as without the reset, a read returns the value from before the
+       reset, and a written value is then cleared by the reset. Otherwise
+       the access is carried out after the reset ends, on the reset
+       registers, and acknowledged then. If the reset falls after the access
+       edge but before that ``clk_cfg`` edge, the reset clears the
+       acknowledge level before the port side sees it, and the access runs
+       twice, so a ``COMMAND`` write acts twice and a ``MEM_DATA`` read
+       advances ``MEM_ADDR`` from its reset value.
 
 Resets
 ------
@@ -546,7 +548,10 @@ every register on ``clk_q`` keeps its value.
 
 While ``rst_smp_n`` is low and until the processing domains have left reset,
 ``STATUS`` bit 0 reads 1. A transfer to any address other than ``ID`` and
-``STATUS`` waits without acknowledge during that time and completes after it.
+``STATUS`` waits without acknowledge during that time and completes after it,
+except one whose acknowledge the port side took before ``rst_smp_n`` fell.
+Its ``cfg_ack`` still rises up to two ``clk_cfg`` cycles into the reset
+(Requests that meet).
 After the reset every register holds its reset value, the frame counter
 restarts at frame cycle 0, and the first capture is armed at the start of the
 second frame if you set ``FRAME_EN`` during the first.
