@@ -375,6 +375,33 @@ bench_grade_command = $(NICE) python3 scripts/bench_grade.py --period $(1) --wor
 bench_grade:
 	$(call run_check,$@,bench_grade,,$(call bench_grade_command,$(GRADE_PERIOD_NS),$(CHECKS)/$@))
 
+# Top-level testbench on the final netlist at the 144 MHz grade
+# The bench is built on the netlist with the kit's cell and memory models.
+# A run takes about 700 s of CPU time per simulated millisecond, some 500
+# times the RTL's, so the twelve runs need hours and get limits of their own.
+NETLIST_RUN_TIMEOUT_S := 18000
+bench_grade_netlist: CHECK_TIMEOUT_S = 28800
+bad_bench_grade_netlist: CHECK_TIMEOUT_S = 3600
+# $(1) netlist, $(2) seconds for one run
+netlist_options = --netlist $(1) --run-timeout $(2)
+
+bench_grade_netlist: final_export
+	$(call run_check,$@,bench_grade,,$(call bench_grade_command,$(PERIOD_144),$(CHECKS)/$@,$(call netlist_options,$(BUILD)/final.v,$(NETLIST_RUN_TIMEOUT_S))))
+
+# Copy the final netlist with dac_data[1] and dac_data[2] swapped at their output buffers
+# The copy is made from the final netlist at each run and must differ from it
+# in exactly the two port connections.
+BAD_NETLIST := $(CHECKS)/bad_bench_grade_netlist/final.v
+swap_dac_bits = mkdir -p $(dir $(BAD_NETLIST)) \
+  && sed -e 's/\.X(dac_data\[1\])/.X(dac_data[swap])/' -e 's/\.X(dac_data\[2\])/.X(dac_data[1])/' \
+  -e 's/\.X(dac_data\[swap\])/.X(dac_data[2])/' $(BUILD)/final.v > $(BAD_NETLIST) \
+  && test $$(diff $(BUILD)/final.v $(BAD_NETLIST) | grep -c "^>") -eq 2
+BAD_NETLIST_REASON := dac_data
+bad_netlist_options = $(call netlist_options,$(BAD_NETLIST),1800) --only test=realtime --reason '$(BAD_NETLIST_REASON)'
+
+bad_bench_grade_netlist: final_export
+	$(call run_check,$@,bench_grade,,$(call bench_grade_command,$(PERIOD_144),$(CHECKS)/$@/work,$(bad_netlist_options)),$(swap_dac_bits))
+
 # Final netlist against the RTL
 equivalence: final_export synth
 	$(call run_check,$@,$(EQUIVALENCE_PREFIX),,env $(call equivalence,$(BUILD)/final.v,$(CHECKS)/$@,1))
@@ -730,8 +757,8 @@ BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift ba
   bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule \
   bad_macro_access_total bad_macro_access_liberty bad_macro_access_pin bad_macro_access_short bad_macro_access_clock \
   bad_macro_access_key $(GRADE_CASES) bad_release_3_1_def bad_release_3_1_pin \
-  bad_regs_unit
-.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) check_fail docs views_check equivalence macro_access_keys
+  bad_regs_unit bad_bench_grade_netlist
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) bench_grade_netlist check_fail docs views_check equivalence macro_access_keys
 
 # Show every check failing on its bad input
 check_fail:
