@@ -41,8 +41,9 @@ fewer and smaller leaf drivers, within the margins of V3. The plan of a
 specification, testbench and records, after a run of the sign-off command's
 bench check at 6.944 ns, with the cases worked at the new clock ratios. That
 gave rows K1 to K6, and the timing trial of release 3.1 at 144 MHz
-(runs/grade_144_trial.rst) added K7. Rows marked "closure" are covered when
-the grade is closed.
+(runs/grade_144_trial.rst) added K7. The trace of a failing ``harmonics`` run
+(runs/harmonics_top_range.rst) added K9. The rows that waited on the grade's
+closure are covered by the release 4.0 run (runs/release_4_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1287,7 +1288,9 @@ the grade is closed.
        same.
      - ``signoff run signoff/pkda_grade_144.toml --only crossings`` on
        release 3.1's layout (11 of 11 items, ``other/*#2`` is the
-       ``func_144`` entry), and closure
+       ``func_144`` entry), and the crossings check of the release 4.0 run
+       (runs/release_4_0.rst), 9 of 9 items with ``clocked/func_144`` and
+       ``unlisted/func_144``
    * - K4
      - The plan moved the lockup latch to ``SCD`` path in ``func`` to 144 MHz
        as a whole period, about -0.07 ns. The latch opens on the falling
@@ -1307,7 +1310,10 @@ the grade is closed.
        but leakage and the ``clk_cfg`` domain) and bounded by the base
        goal's energy per sample, 28.75 mW at 144 MHz.
      - runs/grade_144_trial.rst (27.72 mW derived for release 3.1, 27.97 mW
-       for the layout built at 6.944 ns), and closure
+       for the layout built at 6.944 ns), and the release 4.0 run
+       (runs/release_4_0.rst): 22.332 mW at 115.2 MHz, 27.89 mW derived at
+       144 MHz, and 27.317 mW analysed at 144 MHz with the 115.2 MHz access
+       keys, 27.879 mW with their missing quarter
    * - K6
      - The specification derives ``rst_smp_n``'s minimum length from one
        inequality, 20 ``clk_smp`` cycles (174 ns) against four ``clk_cfg``
@@ -1326,7 +1332,10 @@ the grade is closed.
      - minor
      - A layout built at 6.944 ns keeps +0.313 ns on the DAC outputs. The
        integration notes state the budgets at 144 MHz unchanged.
-     - runs/grade_144_trial.rst, and closure
+     - runs/grade_144_trial.rst, and the release 4.0 run
+       (runs/release_4_0.rst): at the slow corner in ``func_144`` the DAC
+       outputs keep +0.273 ns and the ADC inputs +1.673 ns (``make
+       class_paths``)
    * - K8
      - The Interface chapter said that ``cfg_ack`` follows a transfer whose
        access the ``clk_q`` side had carried out before ``rst_smp_n`` fell.
@@ -1339,6 +1348,28 @@ the grade is closed.
        144 MHz.
      - minor
      - No change of the RTL. The Interface chapter, Requests that meet, now
-       states the window and that a ``COMMAND`` write then acts twice.
-     - Not covered by a testbench check (Verification, What is not
-       verified). The unit simulation is not a project run.
+       states the window, from the access edge to the ``clk_cfg`` edge that
+       takes the acknowledge, and that a ``COMMAND`` write then acts twice.
+     - ``regs_unit`` at 8.68 and 6.944 ns, with ``rst_smp_n`` at every
+       ``clk_smp`` edge from C0 to past ``cfg_ack`` of four accesses (110 and
+       113 ran twice as stated), and ``bad_regs_unit`` in ``make
+       check_fail`` (Verification, Register port unit testbench)
+   * - K9
+     - The plan let the fit take any harmonic range and took the
+       interpolator's delay as f/16 sample at every harmonic. Over harmonics
+       126 and 127 the coefficient sets depart from it by up to 105
+       sixteenths, and from about harmonic 90 one sixteenth more of D can
+       lower E, so an update can move D away from the target. ``harmonics``
+       fails with ``+seed=3`` at 8.68 ns (E -8, expected 2 within 8), and
+       with seeds 2 and 11 at 8.68 ns and 7 and 12 at 6.944 ns, on its second
+       update at 126 and 127, with or without a random start.
+     - minor
+     - No change of the RTL, which computes E as specified. The Harmonic
+       analyzer chapter, Harmonic range for steering, gives the departure
+       and the ranges that steer. The testbench's loop check expects an
+       ideal delay. Its change is given in runs/harmonics_top_range.rst and
+       is not applied, since release 4.0 keeps release 3.1's testbench.
+     - runs/harmonics_top_range.rst: the analysis model on each frame's own
+       snapshot gives the RTL's E bit for bit, and a copy of the testbench
+       with the change passes ``harmonics`` at seeds 1 to 12 with a random
+       start at both periods. The failing runs stay open (README).

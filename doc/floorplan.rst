@@ -188,6 +188,13 @@ release 3.1 run utilization at placement measured 51.75% without the spares
 and 52.68% with them, as in release 3.0. The spares step read 51.19% and
 52.12%, against 51.20% and 52.13% in release 3.0.
 
+Release 4.0 keeps the outline as well. Its netlist, synthesized from release
+3.1's RTL for 6.944 ns (489,668 um2 of cells, 4,264 flops, 590,171 um2
+predicted at placement), solves to 1056.51 um, inside the range that gives
+the frozen outline. In the release 4.0 run utilization at placement measured
+51.99% without the spares and 52.90% with them, and the spares step read
+51.43% and 52.35%.
+
 Keep-out
 --------
 
@@ -588,8 +595,10 @@ the most used AND-OR or OR-AND cell, the 2-input multiplexer and the XOR or
 XNOR that the design uses more, each at its more used drive of 1 and 2, with
 inverters of drive 1 and 2, the more used buffer and one flop of the design's
 own scan type with an asynchronous reset. A cluster holds ten cells and three
-tie cells. Releases 3.0 and 3.1 take the same mix, and on the release 3.1
-netlist it is:
+tie cells. Releases 3.0 and 3.1 take the same mix. The netlist of release 4.0
+uses ``sg13g2_nor2b_1`` more often than ``sg13g2_nand2b_1`` (1,215 against
+1,164), so its clusters hold a ``nor2b_1`` of the same area in place of the
+``nand2b_1``. On the release 4.0 netlist the mix is:
 
 .. list-table::
    :header-rows: 1
@@ -598,31 +607,31 @@ netlist it is:
      - Uses in the design
      - Area (um2)
    * - ``sg13g2_nand2_1``
-     - 2,798
+     - 3,133
      - 7.26
    * - ``sg13g2_nor2_1``
-     - 2,264
+     - 2,632
      - 7.26
-   * - ``sg13g2_nand2b_1``
-     - 1,260
+   * - ``sg13g2_nor2b_1``
+     - 1,215
      - 9.07
    * - ``sg13g2_a22oi_1``
-     - 4,465
+     - 4,256
      - 10.89
    * - ``sg13g2_mux2_2``
-     - 7 (and 2 ``mux2_1``)
+     - 5 (and 4 ``mux2_1``)
      - 19.96
    * - ``sg13g2_xnor2_1``
-     - 2,112
+     - 2,297
      - 14.52
    * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
-     - 2,899 and 23
+     - 3,005 and 81
      - 5.44 and 7.26
    * - ``sg13g2_buf_1``
-     - 1,779
+     - 1,770
      - 7.26
    * - ``sg13g2_sdfrbpq_1``
-     - 4,243
+     - 4,220
      - 63.50
    * - ``sg13g2_tielo``, three a cluster
      - 
@@ -690,9 +699,10 @@ The rest of the core is served from a grid of half of 147 um or less (73.0 x
 site off the macros and the keep-out). The cell farthest from every cluster
 gets a new one, on the grid point within 146 um of it that serves the most
 cells still too far, until every cell is served. In releases 3.0 and 3.1
-this took 46 clusters, 61 in all. A full grid of 147 um pitch, every point moved to the
-nearest legal row, needs about 89 clusters and 1.35 points of utilization on
-release 2.0's outline, over the budget below (review row N17), so the count
+this took 46 clusters, 61 in all, and in release 4.0 45 clusters, 60 in
+all. A full grid of 147 um pitch, every point moved to the nearest legal row,
+needs about 89 clusters and 1.35 points of utilization on release 2.0's
+outline, over the budget below (review row N17), so the count
 comes from coverage and the grid only gives the candidates.
 
 Area and utilization
@@ -712,39 +722,48 @@ of the Outline section.
      - Release 2.0
      - Release 3.0
      - Release 3.1
+     - Release 4.0
    * - clusters
      - 59
      - 61
      - 61
+     - 60
    * - spare cells (gates, flops, ties)
      - 767 (531, 59, 177)
      - 793 (549, 61, 183)
      - 793 (549, 61, 183)
+     - 780 (540, 60, 180)
    * - spare area
      - 10,384 um2
      - 10,625 um2
      - 10,625 um2
+     - 10,451 um2
    * - budget
      - 11,321 um2
+     - 11,409 um2
      - 11,409 um2
      - 11,409 um2
    * - utilization at placement without the spares
      - 51.54%
      - 51.75%
      - 51.75%
+     - 51.99%
    * - utilization at placement with the spares
      - 52.45%
      - 52.68%
      - 52.68%
+     - 52.90%
    * - farthest functional cell from a cluster of each type
      - 145.7 um
      - 148.1 um
      - 147.7 um
+     - 145.1 um
 
 The figures are those of ``make utilization`` and ``make spare_distance`` on
 the placed design of release 2.0 (run record of release 2.0), on a build of
-commit 5e2e8b5 for release 3.0 and in the release 3.1 run. In releases 3.0
-and 3.1 the budget leaves 784 um2, room for four more clusters.
+commit 5e2e8b5 for release 3.0, in the release 3.1 run and in the release 4.0
+run. In releases 3.0 and 3.1 the budget leaves 784 um2, room for four more
+clusters, and in release 4.0 958 um2, room for five.
 
 Scan and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

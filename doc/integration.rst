@@ -7,6 +7,51 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
+Release 4.0
+-----------
+
+Release 4.0 adds the 144 MHz grade to the 115.2 MHz grade of release 3.1,
+with one netlist and one layout for both. Its RTL, function, ports, register
+map, memories, registers, cycle counts, resets and modes are those of
+release 3.1, and software sees the same block at either grade. The block is
+built again from release 3.1's RTL, with synthesis and every layout step
+aimed at the 144 MHz period of 6.944 ns, and the repairs time the functional
+mode at both grades (``func`` at 8.68 ns and ``func_144`` at 6.944 ns) beside
+``shift``. The release 4.0 run (runs/release_4_0.rst) signs the layout off in
+the three modes at the slow and the fast corner. Take every hand-off view of
+release 4.0 together, because these change for the chip:
+
+- The netlist, the GDS, the timing models, the parasitics and the hand-off
+  constraints are those of the new layout. A third constraint file,
+  ``pkda_func_144.sdc``, holds the functional mode at 144 MHz beside
+  ``pkda_func.sdc`` at 115.2 MHz and ``pkda_shift.sdc``. The slow and fast
+  models serve both grades (Hand-off views).
+- The scan chains are stitched again on the new placement. They hold the
+  flops of release 3.1, 531 on each of chains 0 to 6 and 529 on chain 7, with
+  37 lockup latches, but the order of the flops changes on every chain. Take
+  the chain file of release 4.0 and generate the capture patterns again from
+  release 4.0's netlist and chain file.
+- The spare cells are placed again for the new netlist, 60 clusters where
+  release 3.1 has 61, and each cluster holds a ``sg13g2_nor2b_1`` in place of
+  release 3.1's ``sg13g2_nand2b_1`` (Floorplan, Spare cells). None is used.
+- The block draws 22.332 mW at 115.2 MHz on the workload run, 0.136 mW more
+  than release 3.1, because the netlist is mapped and sized for the shorter
+  period. Power gives the figures at both grades.
+
+The outline, the keep-out, the ports and every pin's place, layer and shape
+are those of releases 3.0 and 3.1. The pin table below, written from the
+final DEF of the release 4.0 run, equals release 3.1's. ``make release_3_1``
+rebuilds release 3.1 from this tree for 115.2 MHz alone (its final DEF has
+release 3.1's SHA-256) and found the abstract of release 4.0 equal to it in
+outline, pins, supply pins and obstructions. Only the antenna figures of 100
+pins differ, since the wires behind them are routed again.
+
+In the release 4.0 run the block's own timing kept +1.841 ns of setup slack
+at 115.2 MHz and +0.273 ns at 144 MHz at the slow corner, the latter on the
+DAC outputs, and +0.066 ns of hold slack at the fast corner in every mode.
+The figures in the sections below come from that run unless they name
+another.
+
 Release 3.1
 -----------
 
@@ -49,8 +94,8 @@ together, because these change for the chip:
 
 The outline, the keep-out, the ports and every pin's place, layer and shape
 are those of release 3.0. The pin list and the floorplan script are
-unchanged since release 3.0, and the pin table below, written from the final
-DEF of the release 3.1 run, equals release 3.0's. The abstract of the release
+unchanged since release 3.0, and the pins in the final DEF of the release
+3.1 run equal release 3.0's. The abstract of the release
 3.1 run has release 3.0's shapes, obstructions and supply pins, and only the
 antenna figures of its pins differ, since the wires behind them are routed
 again.
@@ -58,8 +103,8 @@ again.
 The layout holds the spare cells of release 3.0's mix, placed again for the
 new netlist, and none is used. In the release 3.1 run the block's own timing
 kept +1.562 ns of setup slack at the slow corner and +0.040 ns of hold slack
-at the fast corner, in functional mode. The figures in the sections below
-come from that run unless they name another.
+at the fast corner, in functional mode. The figures of release 3.1 in this
+section come from that run.
 
 Release 3.0
 -----------
@@ -171,9 +216,9 @@ Outline, keep-out and obstructions
 ----------------------------------
 
 The block is 1693.44 x 1058.40 um, a rectangle 1.6 times as wide as it is
-high. The outline of release 3.0 is frozen with its RTL, release 3.1 keeps
-it, and the Floorplan chapter derives it. Every coordinate below is measured from the block's
-south-west corner.
+high. The outline of release 3.0 is frozen with its RTL, releases 3.1 and 4.0
+keep it, and the Floorplan chapter derives it. Every coordinate below is
+measured from the block's south-west corner.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
 height rounded up to the site and track grid (338.88 x 264.60 um), is kept
@@ -257,7 +302,7 @@ south-west corner of at least a fifth of the width by a quarter of the
 height, that every drawn TopMetal1 shape is a pin or obstructed and no
 obstruction covers a pin, and that nothing is on TopMetal2. ``make
 check_fail`` shows it failing on a 10 um gap in the Metal3 cover and on an
-obstruction in the keep-out. In the release 3.1 run it passed on the
+obstruction in the keep-out. In the release 4.0 run it passed on the
 abstract, with the keep-out at 338.88 x 264.60 um.
 
 Pins
@@ -274,10 +319,10 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of the release 3.1
+The table gives the centre of every pin in the final DEF of the release 4.0
 run, and the abstract of that build gives the same centres, layers and
-directions. Release 3.1 keeps every pin of release 3.0. Against release 2.1
-the pins of each edge span these ranges.
+directions. Releases 3.1 and 4.0 keep every pin of release 3.0. Against
+release 2.1 the pins of each edge span these ranges.
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +478,10 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 3.1 run,
-as in release 3.0). In the 60 um strip between the banks and the east core
-edge the grid adds short ``VSS`` pieces centred at x = 1643.06 um, which are
-pins as well.
+(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 4.0 run,
+as in releases 3.0 and 3.1). In the 60 um strip between the banks and the
+east core edge the grid adds short ``VSS`` pieces centred at x = 1643.06 um,
+which are pins as well.
 
 The chip feeds the block from TopMetal2 straps that cross these stripes. The
 block's drop figures assume
@@ -459,34 +504,46 @@ that extent.
    :header-rows: 1
 
    * - Rail
-     - Block drop, release 3.1 run
-     - Left to the chip
+     - Block drop at 115.2 MHz
+     - Block drop at 144 MHz
+     - Left to the chip at 144 MHz
    * - ``VDD``
-     - 1.45 mV, 0.121%
-     - 2.87%
+     - 0.978 mV, 0.082%
+     - 1.22 mV, 0.102%
+     - 2.90%
    * - ``VSS``
-     - 1.73 mV, 0.144%
-     - 2.85%
+     - 2.22 mV, 0.185%
+     - 2.78 mV, 0.232%
+     - 2.77%
 
-The sign-off drop analysis measured these at the typical corner (1.2 V), at
-the 22.2 mW of the testbench's workload run with the memory accesses counted
-(Power). The worst point of each rail lies among the input buffers beside
-the ``clk_smp`` pin. In the release 3.0 run, whose analysis left out part of
-the accesses, the block dropped 0.917 mV on ``VDD`` and 0.965 mV on ``VSS``,
-and in the release 2.1 run 1.57 mV and 1.75 mV. The Floorplan chapter
-derives the grid.
+The sign-off drop analysis measured these on the layout of the release 4.0
+run (runs/release_4_0.rst), at the typical corner (1.2 V). At 115.2 MHz it
+takes the 22.3 mW of the testbench's workload run with the memory accesses
+counted, which leaves the chip 2.92% on ``VDD`` and 2.81% on ``VSS``. At
+144 MHz ``signoff/pkda_power_144.toml`` runs the same analysis on the
+workload run at 6.944 ns, at its 27.3 mW (Power). That figure leaves out a
+quarter of the memory accesses' addition, about 2% of the current, which
+would raise the ``VSS`` drop to about 2.84 mV. Derived from the 115.2 MHz
+drops by the ratio of the two powers, 27.89 to 22.33 mW, the drops come to
+the same 1.22 and 2.78 mV. The worst point of ``VSS`` lies
+among the input buffers beside the ``clk_smp`` pin, and that of ``VDD`` at a
+delay cell of the ``clk_half`` root chain beside it. In the release 3.1 run
+the block dropped 1.45 mV on ``VDD`` and 1.73 mV on ``VSS``, in the release
+3.0 run, whose analysis left out part of the accesses, 0.917 mV and
+0.965 mV, and in the release 2.1 run 1.57 mV and 1.75 mV. The Floorplan
+chapter derives the grid.
 
 Power
 -----
 
-Sign-off's power analysis of the release 3.1 run gives 22.196 mW at the
-typical corner on the testbench's workload run (five frames, harmonics 2 to
-40, steering on), with every memory access counted. Of that, 19.945 mW is the
-analysis's own figure and 2.251 mW the memory accesses that the analysis
-leaves out and the count adds (Clocks and resets, Macro access and
-recovery). The clock trees take 3.608 mW. The real-time path, which works on
-every sample, takes 17.550 mW, 3.541 mW of it in its delay memory. The
-correlator, the snapshot capture and the analyzer are clocked through 29 of
+Sign-off's power analysis of the release 4.0 run gives 22.332 mW at the
+typical corner on the testbench's workload run at 115.2 MHz (five frames,
+harmonics 2 to 40, steering on), with every memory access counted. Of that,
+20.081 mW is the analysis's own figure and 2.251 mW the memory accesses that
+the analysis leaves out and the count adds (Clocks and resets, Macro access
+and recovery). The clock trees take 3.657 mW. The real-time path, which
+works on every sample, takes 17.646 mW, 3.541 mW of it in its delay memory.
+The correlator, the snapshot capture and the analyzer are clocked through 29 of
 the 30 clock gates, which are shut for 74% to 100% of the workload, and the
 30th holds the interpolator's coefficient set at 99.8% of the edges (Clocks
 and resets, Clock gating). The memory figures rest on the access energies of
@@ -510,7 +567,7 @@ counted accesses in place of the analysis's access part.
    * - ``u_realtime.u_delay_line.u_delay_mem.u_macro``
      - ``clk_smp``, both ports
      - 442,084 writes and 442,038 reads in 884,288 edges
-     - 1.851
+     - 1.852
      - 3.541
    * - ``u_correlator.u_snapshot.u_pu_buf.u_macro``
      - A on ``clk_smp``, B on ``clk_half``
@@ -554,45 +611,45 @@ clock and shares the rest of the buffer evenly.
      - SRAMs, counted (mW)
      - Total, counted (mW)
    * - ``clk_smp``
-     - 8.085
-     - 2.166
+     - 8.067
+     - 2.218
      - 1.869
-     - 3.560
-     - 13.811
+     - 3.561
+     - 13.846
    * - ``clk_half``
-     - 1.245
-     - 0.865
+     - 1.240
+     - 0.895
      - 0.028
      - 0.585
-     - 2.695
+     - 2.720
    * - ``clk_q``
-     - 0.439
-     - 0.534
+     - 0.440
+     - 0.499
      - 0.000
      - 0.002
-     - 0.976
+     - 0.941
    * - ``clk_cfg``
      - 0.052
-     - 0.043
+     - 0.045
      - 0
      - 0
-     - 0.095
+     - 0.097
    * - other logic
      -
      -
      -
      -
-     - 4.619
+     - 4.728
    * - all
-     - 9.822
-     - 3.608
+     - 9.799
+     - 3.657
      - 1.897
      - 4.147
-     - 22.196
+     - 22.332
 
 The clock trees draw about a fifth less than in release 3.0, because their
-leaf clusters now hold up to eight sinks behind a ``sg13g2_buf_2``
-(Floorplan, Clock trees).
+leaf clusters hold up to eight sinks behind a ``sg13g2_buf_2`` from release
+3.1 on (Floorplan, Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -600,21 +657,27 @@ leaf clusters now hold up to eight sinks behind a ``sg13g2_buf_2``
    * - Clock tree
      - Release 3.0 run (mW)
      - Release 3.1 run (mW)
+     - Release 4.0 run (mW)
    * - ``clk_smp``
      - 2.841
      - 2.166
+     - 2.218
    * - ``clk_half``
      - 1.082
      - 0.865
+     - 0.895
    * - ``clk_q``
      - 0.624
      - 0.534
+     - 0.499
    * - ``clk_cfg``
      - 0.059
      - 0.043
+     - 0.045
    * - all
      - 4.606
      - 3.608
+     - 3.657
 
 A workload with more harmonics keeps the DFT busy longer and reads the banks
 more often. At 127 harmonics the Clock gating section estimates about 0.7 mW
@@ -628,8 +691,42 @@ Scaled by 127/39 they draw 0.992 mW, 0.69 mW more over the workload run. The
 run holds six passes in 7,675 us, where steady operation at 115.2 MHz holds
 one in every frame of 1,145.76 us, and at that rate the reads come to
 0.77 mW more. In steady operation at 127 harmonics the block therefore draws
-about 22.2 + 0.7 + 0.77 = 23.7 mW, over the goal of 23.0 mW that the
+about 22.3 + 0.7 + 0.77 = 23.8 mW, over the goal of 23.0 mW that the
 workload run meets.
+
+Power is judged at 115.2 MHz. The work in each ``clk_smp`` cycle is the same
+at both grades, so at 144 MHz everything but leakage and the ``clk_cfg``
+domain draws 1.25 times as much. The release 4.0 run has 0.009 mW of leakage
+and 0.097 mW in the ``clk_cfg`` domain (``make power_table``), which gives
+1.25 x (22.332 - 0.009 - 0.097) + 0.009 + 0.097 = 27.89 mW at 144 MHz,
+derived, not analysed. The bound at 144 MHz is the goal's energy per
+``clk_smp`` cycle, 199.7 pJ, which comes to 28.75 mW.
+
+The release 4.0 run also analyses the workload run at 6.944 ns in
+``func_144`` (``signoff/pkda_power_144.toml``, with ``--only power,ir``) and
+gives 27.317 mW. Its memory keys are the counts at 115.2 MHz, because a
+configuration that includes another cannot set them again, and at 144 MHz
+the same accesses come a quarter more often. The analysed figure therefore
+leaves out a quarter of the 2.251 mW that the keys add over the eight
+instances. With that 0.563 mW it comes to 27.879 mW, within 0.01 mW of the
+derived figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power on the workload run
+     - 115.2 MHz
+     - 144 MHz
+   * - memory accesses counted
+     - 22.332 mW, analysed
+     - 27.89 mW derived, 27.879 mW analysed with the keys' missing quarter
+       (27.317 mW as the analysis gives it)
+   * - bound
+     - 23.0 mW, the goal
+     - 28.75 mW, the goal's energy per ``clk_smp`` cycle
+   * - 127 harmonics in steady operation
+     - about 23.8 mW, estimated
+     - about 29.7 mW, estimated and derived
 
 The power figures of releases before 3.1, in this document and in their run
 records, come from the analysis without the count. The count on release
@@ -652,14 +749,16 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in the release 3.1 run.
+reset, and both passed in the release 4.0 run.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of the release 3.1 run (``make clock_report_slow`` and
-``clock_report_fast``), over every sink, behind a clock gate or not. Every
-figure meets the rule.
+final layout of the release 4.0 run (``make clock_report_slow`` and
+``clock_report_fast``), over every sink, behind a clock gate or not. The tree
+does not depend on the grade, and ``make clock_report_slow_144`` and
+``clock_report_fast_144``, with the functional constraints at 6.944 ns, gave
+the same figures. Every figure meets the rule.
 
 .. list-table::
    :header-rows: 1
@@ -668,17 +767,17 @@ figure meets the rule.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.637 / 2.702 / 2.726
-     - 1.077 / 1.112 / 1.176
+     - 2.637 / 2.703 / 2.737
+     - 1.090 / 1.116 / 1.179
    * - ``clk_half``
-     - 2.633 / 2.707 / 2.759
-     - 1.101 / 1.133 / 1.195
+     - 2.640 / 2.705 / 2.770
+     - 1.089 / 1.135 / 1.191
    * - ``clk_q``
-     - 2.633 / 2.705 / 2.743
-     - 1.094 / 1.125 / 1.158
+     - 2.589 / 2.707 / 2.786
+     - 1.072 / 1.125 / 1.159
    * - ``clk_cfg``
-     - 2.702 / 2.708 / 2.713
-     - 1.152 / 1.154 / 1.157
+     - 2.708 / 2.716 / 2.719
+     - 1.160 / 1.164 / 1.167
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -693,17 +792,16 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.73 ns at the slow corner in the release 3.1 run, against
-2.69 ns for ``clk_smp`` in functional mode.
+mode at 2.72 ns at the slow corner in the release 4.0 run, against 2.70 ns
+for ``clk_smp`` in functional mode.
 
 144 MHz grade
 ~~~~~~~~~~~~~
 
-The block is specified for a second speed grade at 144 MHz with the netlist,
-layout, abstract and pins of release 3.1, so the chip can take either grade
-without a change to its top level. Release 3.1 is signed off at 115.2 MHz,
-and its timing models and hand-off constraints are those of that grade. The
-144 MHz grade is not yet signed off.
+The block runs at 144 MHz with the same netlist, layout, abstract and pins as
+at 115.2 MHz, so the chip can take either grade without a change to its top
+level. Release 4.0 is signed off at both grades, where release 3.1 was signed
+off at 115.2 MHz alone.
 
 .. list-table::
    :header-rows: 1
@@ -725,26 +823,62 @@ and its timing models and hand-off constraints are those of that grade. The
      - 1.2
 
 The setup uncertainty is 3% of each period, rounded up to the picosecond,
-and the hold uncertainty stays 50 ps. Every budget at the pins stays the same
-number of nanoseconds, so the chip's ADC capture and DAC blocks must meet the
-same budgets at 144 MHz as at 115.2 MHz: ADC data and the turn marker that
-change between 0 and 3.5 ns after the ``clk_smp`` edge, a DAC block that
-needs ``dac_data`` at most 4.3 ns before the next edge, and both blocks
-balanced to 2.7 ns of insertion delay. The register port keeps 20 ns each
-way on ``clk_cfg``. The block's own share of each ``clk_smp`` cycle shrinks
-with the period (Real-time path, Output format).
+and the hold uncertainty stays 50 ps. Every budget at the pins is the same
+number of nanoseconds at both grades and counts from the block's mean clock
+arrival at its port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget at both grades
+   * - ``adc_pu_data``, ``adc_km_data``, ``adc_turn``
+     - ``clk_smp``
+     - input delay of 0 to 3.5 ns
+   * - ``dac_data``
+     - ``clk_smp``
+     - output delay of 0 to 4.3 ns
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - input delay of 0 to 20 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``clk_cfg``
+     - output delay of 0 to 20 ns
+
+The chip's blocks therefore keep their share of the ``clk_smp`` cycle, and
+the aligner's own share shrinks with the period. At 144 MHz the ADC capture
+block must change the ADC data and the turn marker between 0 and 3.5 ns
+after the ``clk_smp`` edge at the block's pins, which leaves the aligner
+6.944 - 3.5 = 3.444 ns to its input registers, 3.235 ns after the setup
+uncertainty (5.18 and 4.919 ns at 115.2 MHz). The DAC block must take
+``dac_data`` at most 4.3 ns before the next edge, its wires and setup
+included, and needs no hold time after it. The aligner delivers within
+6.944 - 4.3 = 2.644 ns of the edge, 2.435 ns after the uncertainty (4.38 and
+4.119 ns at 115.2 MHz). Both blocks must still be balanced to 2.7 ns of
+insertion delay. The register port keeps 20 ns each way on ``clk_cfg``,
+whose period does not change. In the release 4.0 run at the slow corner the
+ADC inputs kept +1.673 ns at 144 MHz against +3.357 ns at 115.2 MHz (``make
+class_paths``), and the DAC outputs +0.273 ns against +1.957 ns.
+
+Each grade has its own functional constraints among the hand-off views:
+``pkda_func.sdc`` for 115.2 MHz and ``pkda_func_144.sdc`` for 144 MHz, with
+``pkda_shift.sdc`` for scan shift at either grade. The two functional files
+differ only in the ``clk_smp`` period, the setup uncertainties, the bound on
+the register port crossing (17.36 and 13.888 ns) and the bound on
+``rst_smp_n`` (8.68 and 6.944 ns), and their port budgets are the same. The
+slow and fast Liberty models serve both grades. Their arcs are the layout's
+delays and checks, which do not depend on the period, and the minimum period
+that the slow model gives for ``clk_smp``, 6.50 ns, lies below both.
+``make views_check`` times each model against the netlist in both ``func``
+and ``func_144`` (Hand-off views).
 
 The function and every cycle count of ``clk_smp``, ``clk_half`` and ``clk_q``
 are the same at both grades. Only figures that count ``clk_cfg`` against the
 other clocks, or give a cycle count in nanoseconds, move. Software sees them
 in the register port's latencies (Interface, Port timing), and the Clocks and
-resets chapter (Clock grades) lists the rest.
-
-Power is judged at 115.2 MHz on the workload run. The work in each
-``clk_smp`` cycle is the same at both grades, so at 144 MHz everything but
-leakage and the ``clk_cfg`` domain scales by 1.25. Derived that way, release
-3.1's 22.196 mW becomes about 27.7 mW, and the 127-harmonic estimate of about
-23.7 mW becomes about 29.6 mW. These figures are derived, not analysed.
+resets chapter (Clock grades) lists the rest. Power at both grades is given
+under Power.
 
 Resets
 ------
@@ -779,13 +913,13 @@ except the synchronizer stages and the divider's flops, which are plain flops.
 The 28 registers of the step limit are on the chains from release 2.0 on.
 Every spare flop is off the chains too (Floorplan, Spare cells). Release 2.1
 spliced two spares into chains 6 and 0 for ``CONTROL`` bit 3, and release 3.0
-has those registers from the RTL. In the release 3.1 run the chains held
-529 to 531 flops (chain 7 holds 529 and the others 531), against 526 to 531
-in release 3.0 and 521 to 523 in release 2.1, and ``make scan_shift``
-shifted a pattern through every chain of the final netlist without a wrong
-bit. A chain that passes from one clock tree to another, a gated subtree
-counting as a tree of its own, does so through a lockup latch, 37 in all,
-where releases 2.1 and 3.0 had 35.
+has those registers from the RTL. In the release 4.0 run the chains held
+529 to 531 flops (chain 7 holds 529 and the others 531), as in release 3.1,
+against 526 to 531 in release 3.0 and 521 to 523 in release 2.1, and ``make
+scan_shift`` shifted a pattern through every chain of the final netlist
+without a wrong bit. A chain that passes from one clock tree to another, a
+gated subtree counting as a tree of its own, does so through a lockup latch,
+37 in all as in release 3.1, where releases 2.1 and 3.0 had 35.
 
 The 30 clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
 their test enable. While ``scan_en`` is high every gate is open, so the
@@ -802,8 +936,9 @@ The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
 ``scan_out``, for the tester's patterns. Every release from 2.0 on has an
 order of its own. Release 3.0's differs from release 2.1's on every chain,
-and release 3.1's from release 3.0's, so generate the capture patterns from
-the netlist and chain file of the release that you take.
+release 3.1's from release 3.0's and release 4.0's from release 3.1's, so
+generate the capture patterns from the netlist and chain file of the release
+that you take.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop
@@ -816,7 +951,8 @@ What the chip top must provide
 - ``clk_smp`` at 115.2 MHz from the ADC clock, or at 144 MHz for the 144 MHz
   grade, with the ADC capture and DAC blocks balanced to 2.7 ns of insertion
   delay, and ``clk_cfg`` at 25 MHz from the chip controller at either
-  grade.
+  grade. Time the block with the functional constraints of the grade that
+  the chip runs.
 - ADC data and the turn marker that change between 0 and 3.5 ns after the
   ``clk_smp`` edge, and a DAC block that needs ``dac_data`` at most 4.3 ns
   before the next edge and no hold time after it. The register port has
@@ -862,10 +998,10 @@ alone, so the fast model carries the fast clock-to-output times.
        L-shaped outline on OVERLAP (Outline, keep-out and obstructions).
    * - ``pkda_slow.lib``
      - slow, 1.08 V, 125 C
-     - Timing model for setup at the chip top.
+     - Timing model for setup at the chip top, at either grade.
    * - ``pkda_fast.lib``
      - fast, 1.32 V, cells at -40 C and SRAMs at -55 C
-     - Timing model for hold at the chip top.
+     - Timing model for hold at the chip top, at either grade.
    * - ``pkda.v``
      - all
      - Netlist with the scan chains stitched, for flat timing and
@@ -873,12 +1009,13 @@ alone, so the fast model carries the fast clock-to-output times.
    * - ``pkda_slow.spef``, ``pkda_fast.spef``
      - slow (1.12 x nominal capacitance), fast (0.88 x)
      - Parasitics for flat timing with ``pkda.v``.
-   * - ``pkda_func.sdc``, ``pkda_shift.sdc``
+   * - ``pkda_func.sdc``, ``pkda_func_144.sdc``, ``pkda_shift.sdc``
      - both, written at the slow corner
      - Each mode's constraints as the timer holds them after the tree is
-       built, with plain figures, naming only ports, leaf pins and clocks.
-       The port budgets refer to a register clock pin of the block, so they
-       serve flat timing with ``pkda.v``.
+       built, with plain figures, naming only ports, leaf pins and clocks:
+       the functional mode at 115.2 MHz (``func``) and at 144 MHz
+       (``func_144``), and scan shift. The port budgets refer to a register
+       clock pin of the block, so they serve flat timing with ``pkda.v``.
    * - ``pkda_scan_chains.txt``
      - all
      - Chain order for the tester, one line a chain from ``scan_in`` to
@@ -916,12 +1053,13 @@ Note the following when you time the block at the chip top.
   derate to the model as the hand-off constraints do, and none to its check
   arcs.
 - The block bounds ``rst_smp_n`` to one ``clk_smp`` period (8.68 ns in
-  release 3.1's constraints) and ``rst_cfg_n`` to 40 ns from the pin to the
-  synchronizers, ignoring the clock latency. No Liberty arc can hold such a
-  bound, so the models' recovery arcs on these pins credit the clock
-  latency. Take the bound from ``pkda_func.sdc``.
-- The earliest ``clk_smp`` sinks in the models (0.22 ns at the slow corner
-  in the release 3.1 run) are the divider's registers beside the pin.
+  ``pkda_func.sdc`` and 6.944 ns in ``pkda_func_144.sdc``) and ``rst_cfg_n``
+  to 40 ns from the pin to the synchronizers, ignoring the clock latency. No
+  Liberty arc can hold such a bound, so the models' recovery arcs on these
+  pins credit the clock latency. Take the bound from the functional
+  constraints of the grade that the chip runs.
+- The earliest ``clk_smp`` sinks in the models (0.24 ns at the slow corner
+  in the release 4.0 run) are the divider's registers beside the pin.
   The register port's and the ADC and DAC registers' arrivals are those of
   the table in Clocks.
 
@@ -930,10 +1068,11 @@ tools, as the chip top does: the abstract against the GDS (outline, every
 pin's name, layer and shape, the cover and the keep-out as given in Outline,
 keep-out and obstructions, nothing on TopMetal2), each model in a wrapper
 against the netlist with its corner's parasitics and the hand-off
-constraints (insertion delay, every input check and output arrival, within
-0.05 ns), the hand-off constraints as plain SDC, and the chain file traced
-through the netlist. ``make check_fail`` shows it failing on a moved pin, on
-a model of the wrong corner, on a gap in the Metal3 cover and on an
-obstruction in the keep-out. In the release 3.1 run it passed on every
-view, with 110 signal pins compared among the abstract, the models and the
-netlist and all eight chains traced.
+constraints of ``func`` and of ``func_144`` (insertion delay, every input
+check and output arrival, within 0.05 ns), the hand-off constraints as plain
+SDC, and the chain file traced through the netlist. ``make check_fail``
+shows it failing on a moved pin, on a model of the wrong corner, on a gap in
+the Metal3 cover and on an obstruction in the keep-out. In the release 4.0
+run it passed on every view, with 110 signal pins compared among the
+abstract, the models and the netlist, each model timed in both functional
+modes without a miss, and all eight chains traced.

@@ -4,9 +4,9 @@ Pickup-to-kicker delay aligner
 The aligner delays the pickup signal of one cooling plane so that the kicker
 fires in step with the beam, and it measures and corrects that delay itself.
 The chip carries two copies of the block, ``pkda``, one for each plane. It is
-built in IHP SG13G2 and closes timing at 115.2 MHz at the slow corner (1.08 V,
-125 C). A faster speed grade at 144 MHz, built from the same netlist and
-layout, is specified as well and is not yet signed off.
+built in IHP SG13G2 and closes timing at the slow corner (1.08 V, 125 C) in
+two speed grades, 115.2 MHz and 144 MHz, from one netlist and one layout.
+Release 4.0 is signed off at both.
 
 Two 14-bit streams arrive on ``clk_smp`` from the ADC capture block: the pickup
 and the kicker monitor, one sample each per cycle, with a turn marker that is
@@ -251,11 +251,13 @@ failing test, and the run record that makes it says which.
 Releases
 --------
 
-Each release stays buildable from its own commit. Release 3.0 is a derivative
-of release 2.1 built from the RTL, which carries release 2.1's DAC code, and
-it changes only the delay memory and the delay line. Release 2.1 changed the
-DAC code as a metal-only ECO on the routed layout of release 2.0 and is built
-from its commit 6f99f1d. Releases up to 2.0 drive ``dac_data`` in two's
+Each release stays buildable from its own commit. Release 4.0 keeps the RTL,
+outline and pins of release 3.1 and is built again from the RTL for the
+144 MHz grade, so that one netlist and one layout are signed off at both
+grades. Release 3.0 is a derivative of release 2.1 built from the RTL, which
+carries release 2.1's DAC code, and it changes only the delay memory and the
+delay line. Release 2.1 changed the DAC code as a metal-only ECO on the
+routed layout of release 2.0 and is built from its commit 6f99f1d. Releases up to 2.0 drive ``dac_data`` in two's
 complement and have no ``CONTROL`` bit 3 (Interface, DAC output format).
 Release 2.0 is built from the RTL, and its function is exactly that of release
 1.2. Release 1.2 made its change as a patch and an ECO on the routed layout of
@@ -300,6 +302,17 @@ update.
        coefficient sets 16 and 17 are gone.
      - built from the RTL on a new outline, with release 2.1's DAC code in
        the RTL
+   * - 3.1
+     - function unchanged from release 3.0. The memories' accesses are
+       counted at each port's own clock, and the clock trees' leaf clusters,
+       a load gate on the interpolator's coefficients and one-port reads only
+       when enabled bring the counted power under the goal.
+     - built again from the RTL on the same outline, pins and keep-out
+   * - 4.0
+     - function unchanged from release 3.1, signed off at 144 MHz as well as
+       at 115.2 MHz
+     - built again from release 3.1's RTL for 6.944 ns on the same outline,
+       pins and keep-out
 
 Latency
 -------
@@ -340,7 +353,7 @@ Sign-off names
    * - configuration
      - ``pkda``
    * - modes
-     - ``func``, ``shift``
+     - ``func`` (115.2 MHz), ``func_144`` (144 MHz), ``shift``
    * - clocks
      - ``clk_smp``, ``clk_half``, ``clk_q``, ``clk_cfg`` (in shift only
        ``clk_smp``)

@@ -267,16 +267,19 @@ when every check fails on its input by its own verdict, not by an error.
      - Insertion delay of every clock and skew within each domain and between
        launch and capture clocks on crossing paths, against the rules of the
        Clocks and resets chapter (Insertion delay), on sign-off's parasitics
-       where its last run judged the same layout. The clock pins of the
-       listed spare flops are left out, and a listed spare with a clock, a
-       loaded output or a driven input fails.
-     - ``clock_report_slow``, ``clock_report_fast``
+       where its last run judged the same layout. The ``_144`` reports take
+       the functional constraints at 6.944 ns. The clock pins of the listed
+       spare flops are left out, and a listed spare with a clock, a loaded
+       output or a driven input fails.
+     - ``clock_report_slow``, ``clock_report_fast``,
+       ``clock_report_slow_144``, ``clock_report_fast_144``
      - ``bad_clock_report``: a small tree with six delay cells on the
        ``clk_q`` branch and two on one ``clk_smp`` leaf.
        ``bad_clock_report_spare``: a spare flop on a clock leaf
    * - Views check
-     - The hand-off views read back as the chip top reads them (Integration,
-       Hand-off views).
+     - The hand-off views read back as the chip top reads them, each timing
+       model against the netlist in ``func`` and in ``func_144``
+       (Integration, Hand-off views).
      - ``views_check``
      - ``bad_views_pin``: ``adc_turn`` moved 10 um in the abstract.
        ``bad_views_corner``: the fast model handed off as the slow one.
@@ -332,6 +335,13 @@ when every check fails on its input by its own verdict, not by an error.
      - ``bad_realtime_start``, ``bad_realtime_reset_write`` and
        ``bad_realtime_read_rule``: copies of the RTL that each undo one fix
        of the delay line
+   * - Register port unit testbench
+     - ``pkda`` with ``rst_smp_n`` falling at every ``clk_smp`` edge of a
+       register port transfer, at 8.68 and 6.944 ns, against the Interface
+       chapter (Register port unit testbench).
+     - ``regs_unit``
+     - ``bad_regs_unit``: a copy of the RTL whose port side acknowledges a
+       transfer that the reset withdrew
    * - Grade check
      - The twelve bench runs at the 144 MHz grade, 6.944 ns (Testbench at both
        clock grades, Grade check).
@@ -375,6 +385,15 @@ when every check fails on its input by its own verdict, not by an error.
      - ``equivalence``
      - ``bad_equivalence_spare``: the final netlist with a spare flop on
        ``clk_smp``
+   * - Release 3.1 rebuilt
+     - A build of this tree at ``SMP_PERIOD=8.68`` in a folder of its own
+       gives release 3.1's final DEF (SHA-256 10ff0d07...), and its abstract
+       has the outline, pins and obstructions of this layout's abstract
+       (Integration, Release 4.0).
+     - ``release_3_1``
+     - ``bad_release_3_1_def``: this layout's DEF in place of release 3.1's.
+       ``bad_release_3_1_pin``: this layout's abstract with ``adc_turn``
+       moved 10 um
    * - Docs
      - Every document in ``doc/`` built to HTML, with every warning counted
        as an error.
@@ -552,6 +571,112 @@ release 3.1 it checks 1,011,120 outputs and 4,044,523 other checks.
 The read count is checked only at two constant delays. Around coarse steps
 the read schedule is checked only through the outputs and the same-word
 assertion.
+
+Register port unit testbench
+----------------------------
+
+``tests/regs/regs_tb.sv`` checks what the Interface chapter gives for a
+register port transfer that ``rst_smp_n`` meets (Requests that meet). It
+instantiates ``pkda`` whole, because the port side of the bridge, the register
+file and the reset synchronizers of the clock unit meet only at the top. It is
+an own check, so it also watches ``clk_q``, the register file's answer
+(``access_done``) and the ``CLEAR_COUNTS`` and ``CLEAR_BANKS`` pulses through
+hierarchical references, and it fills the pickup snapshot through the memory
+model before the first reset. You run it with ``make regs_unit``.
+``tools/regs_unit.sh`` compiles the sources of ``design.json`` from ``rtl/`` or
+from the folder that you name, and runs the testbench at 8.68 ns and at
+6.944 ns (``+period_ns``). The check passes only when both runs pass.
+
+Each case writes 0x0123 to ``TARGET_LAG``, 0 to ``MEM_SELECT`` and 0x155 to
+``MEM_ADDR``, then starts one access on a C0 whose phase psi lies in a chosen
+quarter of T_q. ``rst_smp_n`` falls 1 ns after ``clk_smp`` edge k of C0, where
+edge 0 is the first edge after C0, and stays low for 20 ``clk_smp`` cycles,
+the specification's minimum. k starts at 0 and stops when the reset has fallen
+after ``cfg_ack`` in four cases in a row. Every ``clk_smp`` edge from C0 to past
+``cfg_ack`` therefore gets a reset, in each quarter of psi, for each of four
+accesses: a ``TARGET_LAG`` write of 0xFA5C, a ``COMMAND`` write of 0x0003, a
+``TARGET_LAG`` read and a ``MEM_DATA`` read. After the reset the testbench
+reads ``TARGET_LAG``, ``MEM_ADDR`` and ``MEM_SELECT`` back.
+
+The testbench sorts each case by the time of the reset. The access edge A is
+the fourth ``clk_q`` edge after C0 (Port timing), and for the ``MEM_DATA``
+read, whose edge the chapter does not fix, the edge on which the register file
+answered. The port side takes the acknowledge on the first ``clk_cfg`` edge
+after A + T_q, where the acknowledge level rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset falls
+     - Outcome checked
+   * - before A
+     - No access before the reset and exactly one after it. ``cfg_ack``
+       rises after ``rst_q_n`` is released, T_q + 2 T_cfg to T_q + 3 T_cfg
+       after that access. The ``TARGET_LAG`` read returns 0 and the
+       ``MEM_DATA`` read the snapshot piece 0. ``TARGET_LAG`` reads 0x0A5C
+       after the write and ``MEM_ADDR`` reads 1 after the ``MEM_DATA`` read.
+   * - after A, before the acknowledge is taken
+     - One access on A and one after the reset, so the ``COMMAND`` write
+       pulses twice. Otherwise as above.
+   * - after the acknowledge is taken
+     - One access on A and none after the reset. ``cfg_ack`` rises two
+       ``clk_cfg`` edges after the edge that took the acknowledge, as
+       without the reset. The reads return 0x0123 and the piece at 0x155,
+       and ``TARGET_LAG`` and ``MEM_ADDR`` read 0 after the reset.
+
+In every case ``cfg_ack`` rises exactly once, no access is carried out
+between the fall of ``rst_smp_n`` and the release of ``rst_q_n``, a write
+leaves ``cfg_rdata`` unchanged, and the ``COMMAND`` write gives one pulse of
+each bit for each access. A register access after the reset must fall on the
+fourth ``clk_q`` edge after a ``clk_cfg`` edge that comes after the release of
+``rst_q_n`` and within three ``clk_cfg`` cycles of it. Every other transfer
+is held to the Port timing table: one access on the fourth ``clk_q`` edge
+after C0, and ``cfg_ack`` 3 + floor((psi + 4 T_q) / T_cfg) edges after C0. At
+every ``clk_cfg`` edge the testbench also checks that ``cfg_ack`` and
+``cfg_rdata`` are known, that ``cfg_ack`` rises only for a request and never
+falls while ``cfg_req`` is high, and that ``cfg_rdata`` changes only when a
+read is acknowledged. The run fails when one of the three outcomes is never
+met for an access, or when an access ran twice with the reset more than
+T_q + T_cfg after its access edge.
+
+With the testbench added to commit ceaaebb, whose RTL is release 3.1's,
+``make regs_unit`` passed, each period taking about 3 s, with these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - Period
+     - Cases
+     - Reset before A
+     - Access ran twice
+     - Acknowledge taken
+   * - 8.68 ns
+     - 600
+     - 280
+     - 110, with resets up to 70.4 ns after A
+     - 210, with resets from 44.4 ns after A
+   * - 6.944 ns
+     - 651
+     - 280
+     - 113, with resets up to 56.6 ns after A
+     - 258, with resets from 35.7 ns after A
+
+Where the acknowledge was taken, ``cfg_ack`` rose up to 80.0 ns (8.68 ns)
+and 79.8 ns (6.944 ns) after ``rst_smp_n`` fell.
+
+``bad_regs_unit`` runs the testbench on a copy of ``rtl/`` in which the port
+side, on seeing the processing domains in reset, raises ``cfg_ack`` instead of
+withdrawing the request. It failed at both periods, in 1,229 of 257,757
+checks at 8.68 ns and 1,256 of 262,470 at 6.944 ns, first with a
+``TARGET_LAG`` write that was acknowledged in reset.
+
+The testbench does not cut a transfer with ``rst_cfg_n`` or with both resets,
+and every reset is 20 cycles long and falls 1 ns after a ``clk_smp`` edge. It
+runs on the RTL only, where a synchronizer never resolves late, so the edge
+that takes the acknowledge is exact. A ``MEM_DATA`` read that waits on a
+capture or a MAC pass is not cut.
 
 Memory access count
 -------------------
@@ -1828,19 +1953,35 @@ What is not verified
   testbench's ``clk_cfg`` meets. In the ``regs`` run these span 115.2 to
   154.2 ns at 8.68 ns and 109.7 to 147.7 ns at 6.944 ns, so neither end of
   the window was reached exactly.
-- The ``harmonics`` run fails with ``+seed=3`` and a random start at 8.68 ns
-  (a measured error of -8 where +2 within 8 is expected, at harmonics 126 to
-  127), with release 3.1's testbench as well. The seed is not one of the
-  twelve runs, and the case is not fixed.
-- No run checks how often an access is carried out when ``rst_smp_n`` falls
-  within one ``clk_q`` period plus one ``clk_cfg`` period after it, where the
-  access runs again after the reset (Interface, Requests that meet, review
-  row K8). Whether the resets runs meet that window was not measured.
+- The ``harmonics`` run fails with ``+seed=3`` at 8.68 ns, with or without a
+  random start (a measured error of -8 where +2 within 8 is expected, at
+  harmonics 126 and 127), and so do seeds 2 and 11 at 8.68 ns and 7 and 12
+  at 6.944 ns. None of them is one of the twelve runs. The RTL computes the
+  specified E, and the testbench's loop check expects an ideal delay where
+  the coefficient sets depart from it near the band's top (review row K9,
+  runs/harmonics_top_range.rst). The testbench is release 3.1's and keeps
+  the fault, so these runs stay failing.
+- The register port unit testbench cuts transfers with ``rst_smp_n`` alone,
+  with 20-cycle resets that fall 1 ns after a ``clk_smp`` edge, on the RTL
+  only. Transfers cut by ``rst_cfg_n`` or by both resets, and a ``MEM_DATA``
+  read that waits on a capture or a MAC pass, are left to the bench runs.
 - The access count takes its energies from the kit's typical Liberty files
   of the SRAMs, and only the clock pins' conditions are counted. Each
   memory's other pins and leakage keep the analysis's figure, so the counted
   memory figures are estimates to the extent of those models.
 - No workload at 127 harmonics was run for power. The Integration chapter's
   estimate for it scales the count of the workload run.
+- The memory accesses are counted on the workload run at 8.68 ns only. The
+  power analysis at 144 MHz takes the access keys of that count, so its
+  figure leaves out a quarter of their addition, and the Integration
+  chapter adds that quarter by hand. The drop at 144 MHz is analysed at the
+  figure without it.
+- At 6.944 ns the testbench runs on the RTL only (Grade check and the
+  register port unit testbench). The sign-off command runs it on the
+  synthesized and final netlists, and measures coverage and mutants, at
+  8.68 ns.
+- ``release_3_1`` compares the final DEF and the abstract of the rebuilt
+  release 3.1. Its other views (models, constraints, GDS) are not compared
+  with release 3.1's.
 - A coefficient gate stuck open gives the same outputs, so no bench run can
   catch it. The "Enable mutants" run record gives what covers it.

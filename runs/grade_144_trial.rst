@@ -27,6 +27,9 @@ budgets in nanoseconds as at 115.2 MHz:
    signoff run signoff/pkda.toml --only power -j 4 \
      -D layout=../grade_144/final --out OUT3                                  # 3 min 17 s
 
+``signoff/pkda_grade_144.toml`` is kept at commit 7da6173 and was removed in
+release 4.0, whose ``signoff/pkda.toml`` holds the ``func_144`` mode itself.
+
 ``make grade_paths_slow`` and ``grade_paths_fast`` (with ``SMP_PERIOD=6.944``
 and ``SIGNOFF_OUT`` naming each run's output, so that they read the sign-off
 command's own parasitics) then sorted every endpoint's worst path into
