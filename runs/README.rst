@@ -282,3 +282,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - not routed
      - release 3.1's RTL
      - ``harmonics +seed=3`` fails with and without a random start (E -8, expected 2 within 8, harmonics 126 and 127), as do 5 of 24 further seeds; the RTL's E equals the analysis model's bit for bit; cause is the coefficient sets' departure near the band's top, which the testbench does not expect (review row K9). A changed testbench copy passes 48 of 48 random-start runs.
+   * - `Release 4.0 <release_4_0.rst>`_
+     - 78f9f6b
+     - release: sign-off in func, func_144 and shift
+     - +0.273 (func_144), +1.841 (func)
+     - 0.00
+     - +0.066
+     - none
+     - 0
+     - 631,747 um2 of cells, 780 spares
+     - Fresh clone beside the lock, make signoff then --release; release 3.1's RTL built for 6.944 ns with every mode repaired; 22.332 mW counted at 115.2 MHz, 27.89 mW derived and 27.317 mW analysed at 144 MHz; SMP_PERIOD=8.68 rebuilds release 3.1's final DEF; every own check passes in one run.
