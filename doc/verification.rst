@@ -1979,10 +1979,15 @@ What is not verified
   figure leaves out a quarter of their addition, and the Integration
   chapter adds that quarter by hand. The drop at 144 MHz is analysed at the
   figure without it.
-- At 6.944 ns the testbench runs on the RTL only (Grade check and the
-  register port unit testbench). The sign-off command runs it on the
-  synthesized and final netlists, and measures coverage and mutants, at
-  8.68 ns.
+- At 6.944 ns ``make signoff`` runs the testbench on the RTL only (Grade
+  check and the register port unit testbench). The sign-off command runs it
+  on the synthesized and final netlists, and measures coverage and mutants,
+  at 8.68 ns. ``make bench_grade_netlist`` runs the twelve entries at
+  6.944 ns on the final netlist with the kit's cell models, about 500 times
+  slower than the RTL, so it ran once for release 4.0 (runs/release_4_0.rst)
+  and is not part of ``make signoff``. ``bad_bench_grade_netlist`` in ``make
+  check_fail`` runs one entry on a copy of the netlist with two DAC bits
+  swapped.
 - ``release_3_1`` compares the final DEF and the abstract of the rebuilt
   release 3.1. Its other views (models, constraints, GDS) are not compared
   with release 3.1's.
