@@ -489,8 +489,8 @@ the twelve runs take hours and run outside ``make signoff``, once for this
 release, on the release layout's netlist (final DEF c0c4cdf5...). The
 build took 236 s.
 
-When this record was written, 7 of the 12 runs had finished, and all
-7 passed. The others were still running:
+When this record was written, 10 of the 12 runs had finished, and all
+10 passed. The others were still running:
 
 .. list-table::
    :header-rows: 1
@@ -528,13 +528,13 @@ When this record was written, 7 of the 12 runs had finished, and all
      - 3ms
      - 31 min
    * - ``+test=integrate``
-     - not finished when this record was written
-     - 
-     - 
+     - BENCH PASS
+     - 5ms
+     - 54 min
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
-     - not finished when this record was written
-     - 
-     - 
+     - BENCH PASS
+     - 3ms
+     - 32 min
    * - ``+test=regs``
      - not finished when this record was written
      - 
@@ -544,9 +544,9 @@ When this record was written, 7 of the 12 runs had finished, and all
      - 
      - 
    * - ``+test=realtime +seed=2 +verilator+rand+reset+2``
-     - not finished when this record was written
-     - 
-     - 
+     - BENCH PASS
+     - 349us
+     - 4 min
 
 What was not run
 ----------------
