@@ -489,8 +489,8 @@ the twelve runs take hours and run outside ``make signoff``, once for this
 release, on the release layout's netlist (final DEF c0c4cdf5...). The
 build took 236 s.
 
-When this record was written, 10 of the 12 runs had finished, and all
-10 passed. The others were still running:
+When this record was written, 11 of the 12 runs had finished, and all
+11 passed. The others were still running:
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +540,9 @@ When this record was written, 10 of the 12 runs had finished, and all
      - 
      - 
    * - ``+test=resets +seed=2``
-     - not finished when this record was written
-     - 
-     - 
+     - BENCH PASS
+     - 3ms
+     - 32 min
    * - ``+test=realtime +seed=2 +verilator+rand+reset+2``
      - BENCH PASS
      - 349us

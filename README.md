@@ -102,7 +102,7 @@ class_paths` on sign-off's parasitics of the same layout.
 | DRC, LVS, antennas | clean; SRAMs are the kit's black boxes | one layout | sign-off drc, lvs, antenna |
 | Scan shift at 20 MHz through all chains | 8 chains of 529 to 531 flops, 37 lockup latches, shifted on the final netlist | - | `make scan_shift` |
 | Spare cells within 150 um of every functional cell | 145.1 um, 60 clusters | - | `make spare_distance` |
-| Testbench | 12 of 12 runs; coverage 98.5% of lines and 97.5% of branches; mutants 28 of 30 and 16 of 20 | 12 of 12 runs on the RTL; on the final netlist 10 of 12 passed when this was written, the rest running (the record) | sign-off bench, coverage, mutants; `make bench_grade`, `bench_grade_netlist` |
+| Testbench | 12 of 12 runs; coverage 98.5% of lines and 97.5% of branches; mutants 28 of 30 and 16 of 20 | 12 of 12 runs on the RTL; on the final netlist 11 of 12 passed when this was written, regs still running (the record) | sign-off bench, coverage, mutants; `make bench_grade`, `bench_grade_netlist` |
 | Register port against resets (review row K8) | 600 cases | 651 cases | `make regs_unit` |
 | Hand-off views readable by the chip top | GDS, LEF, slow and fast Liberty, netlist, SPEF, `pkda_func.sdc`, `pkda_func_144.sdc`, `pkda_shift.sdc` and the chain order, each model timed against the netlist in both functional modes | | `make views_check` |
 | Netlist equal to the RTL | the final netlist proved equal to the RTL | | sign-off equiv and rtl, `make equivalence` |
