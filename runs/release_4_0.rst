@@ -489,8 +489,7 @@ the twelve runs take hours and run outside ``make signoff``, once for this
 release, on the release layout's netlist (final DEF c0c4cdf5...). The
 build took 236 s.
 
-When this record was written, 11 of the 12 runs had finished, and all
-11 passed. The others were still running:
+All 12 runs finished, and 11 of them passed:
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +535,9 @@ When this record was written, 11 of the 12 runs had finished, and all
      - 3ms
      - 32 min
    * - ``+test=regs``
-     - not finished when this record was written
-     - 
-     - 
+     - BENCH FAIL: 14 checks failed in test regs
+     - 12ms
+     - 133 min
    * - ``+test=resets +seed=2``
      - BENCH PASS
      - 3ms
@@ -547,6 +546,22 @@ When this record was written, 11 of the 12 runs had finished, and all
      - BENCH PASS
      - 349us
      - 4 min
+
+``regs`` fails on the netlist with 14 checks, every one of them the time at
+which ``cfg_ack`` rose after an aimed write, for example::
+
+   1640.224 us  FAIL DELAY_SET write at U: cfg_ack rose 140.5 ns after the aimed access edge, the port timing gives 140.5 ns
+
+The testbench holds that rise to the predicted ``clk_cfg`` edge within 1 ps
+(``TIME_PRECISION_NS``), and the netlist copy delays every state output,
+``cfg_ack``'s register among them, by 10 ps. Each failing rise prints equal
+to the prediction at 0.1 ns, so the offset is below 0.1 ns, which fits the
+inserted delay and not a cycle slip of the design. This was read from the
+log and the testbench, not shown by a second run with a smaller delay,
+which would take another 2.2 hours. The run stays listed as failing. The
+RTL passes the same run at 6.944 ns (``make bench_grade``), and the sign-off
+command's gate-level runs at 8.68 ns, without delays, pass on the same
+netlist.
 
 What was not run
 ----------------
@@ -557,6 +572,9 @@ project's parent folder, where the sign-off command found no lock to compare
 run above was made again in a clone beside the lock, and its lock check
 passed.
 
+- ``regs`` on the final netlist at 6.944 ns fails on the 1 ps window of
+  ``cfg_ack`` against the netlist copy's 10 ps state delays. The cause is
+  read from the log, not shown by a run.
 - The ``harmonics`` runs that fail at the top of the range (``+seed=3`` and
   four more seeds) stay failing, since the testbench is release 3.1's (review
   row K9, runs/harmonics_top_range.rst).

@@ -102,7 +102,7 @@ class_paths` on sign-off's parasitics of the same layout.
 | DRC, LVS, antennas | clean; SRAMs are the kit's black boxes | one layout | sign-off drc, lvs, antenna |
 | Scan shift at 20 MHz through all chains | 8 chains of 529 to 531 flops, 37 lockup latches, shifted on the final netlist | - | `make scan_shift` |
 | Spare cells within 150 um of every functional cell | 145.1 um, 60 clusters | - | `make spare_distance` |
-| Testbench | 12 of 12 runs; coverage 98.5% of lines and 97.5% of branches; mutants 28 of 30 and 16 of 20 | 12 of 12 runs on the RTL; on the final netlist 11 of 12 passed when this was written, regs still running (the record) | sign-off bench, coverage, mutants; `make bench_grade`, `bench_grade_netlist` |
+| Testbench | 12 of 12 runs; coverage 98.5% of lines and 97.5% of branches; mutants 28 of 30 and 16 of 20 | 12 of 12 runs on the RTL; on the final netlist 11 of 12 passed; `regs` fails on the testbench's 1 ps window of `cfg_ack` against the netlist copy's 10 ps state delays (open) | sign-off bench, coverage, mutants; `make bench_grade`, `bench_grade_netlist` |
 | Register port against resets (review row K8) | 600 cases | 651 cases | `make regs_unit` |
 | Hand-off views readable by the chip top | GDS, LEF, slow and fast Liberty, netlist, SPEF, `pkda_func.sdc`, `pkda_func_144.sdc`, `pkda_shift.sdc` and the chain order, each model timed against the netlist in both functional modes | | `make views_check` |
 | Netlist equal to the RTL | the final netlist proved equal to the RTL | | sign-off equiv and rtl, `make equivalence` |
@@ -132,6 +132,11 @@ Open:
   fine phase instead of checking that the loop converges there. A copy of
   the testbench with that change passed `harmonics` and `workload` at seeds
   1 to 12 with a random start at both periods.
+- On the final netlist at 6.944 ns (`make bench_grade_netlist`, once) 11
+  of 12 runs pass. `regs` fails 14 checks, each a `cfg_ack` rise that the
+  testbench holds to its predicted edge within 1 ps, while the netlist copy
+  delays every state output by 10 ps. The cause is read from the log and
+  not shown by a second run.
 - Power is judged at 115.2 MHz. At 144 MHz the figure is derived (27.89 mW)
   and analysed with access keys counted at 115.2 MHz (27.317 mW, 27.879 mW
   with a quarter more of them), both within the 28.75 mW bound. No access
