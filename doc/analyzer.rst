@@ -23,7 +23,8 @@ these hold:
 * the capture is armed and ``FRAME_EN`` is still set,
 * the steps of the previous capture have ended,
 * the delay line reports the slew done, and has done so for ``SETTLE``
-  cycles, counted from at least eight cycles after the target last changed,
+  cycles, counted from at least eight cycles after the target's value last
+  changed,
 * the frame cycle is at most the last capture cycle, U less the steps'
   worst case at the package's ``LAG_MACS`` (see the table below).
 
@@ -215,7 +216,9 @@ Step 1 decides the wrap on the whole error E, and the limit of step 2 acts on
 the step alone. A step is limited where the shifted magnitude is above
 ``STEP_LIMIT``, and an applied update with a limited step sets ``FLAGS`` bit
 5. With ``STEP_LIMIT`` at 0 every update applies a zero step, and it is still
-counted and stamped.
+counted and stamped. An update or a ``DELAY_SET`` write that leaves the
+target's value as it is starts no slew and no settling time, so the next
+capture is requested as if it had not happened.
 
 The limit bounds what one bad frame can do to the kicker. With ``LOOP_GAIN``
 at 0, a frame whose fit passes ``MAG_THRESHOLD`` on a disturbed snapshot (a

@@ -937,7 +937,13 @@ transfer that the ``clk_q`` side had not carried out when the reset began is
 carried out after the reset, on the reset registers.
 
 A reset of ``rst_cfg_n`` alone clears the port side of the bridge and holds
-``cfg_ack`` low. Processing continues with its settings. The ``clk_q`` side
+``cfg_ack`` low. Processing continues with its settings. The synchronizer
+that brings ``rst_q_n`` to ``clk_cfg`` for ``STATUS`` has no reset and samples
+on every ``clk_cfg`` edge, also through the port's reset, so ``STATUS`` reads
+the processing domains' state in the port's first cycle after it. At
+power-up it holds no defined value until it has sampled twice, which the
+port's reset of at least 12 ``clk_cfg`` cycles, with ``clk_cfg`` running,
+covers. The ``clk_q`` side
 sees the request level fall and cancels a memory-window read that is waiting
 on the correlator, or drops its acknowledge if it had already answered. The
 memory contents of the SRAMs are never cleared by a reset.

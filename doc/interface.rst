@@ -544,7 +544,8 @@ then accepts a transfer in its first cycle. ``ID`` and ``STATUS`` are answered
 at once, and any other transfer starts as soon as the port side has seen the
 acknowledge level low through its synchronizer, two ``clk_cfg`` cycles later.
 Processing continues through a ``rst_cfg_n`` reset with its settings, and
-every register on ``clk_q`` keeps its value.
+every register on ``clk_q`` keeps its value. ``STATUS`` bit 0 therefore
+reads 0 after a reset of ``rst_cfg_n`` alone, from the port's first cycle on.
 
 While ``rst_smp_n`` is low and until the processing domains have left reset,
 ``STATUS`` bit 0 reads 1. A transfer to any address other than ``ID`` and

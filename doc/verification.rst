@@ -120,10 +120,17 @@ Design review chapter.
    * - ``+test=step``
      - The loop locked at D = 0xCA0 with ``SETTLE`` 0, delay steps of 200
        samples down and 150 up written late in a frame, then a step of 100
-       samples that the loop takes itself.
+       samples that the loop takes itself. After a new start, random
+       samples with the kicker stream 45 samples behind, ``STEP_LIMIT`` 0
+       and ``SETTLE`` 14,045 for five frames, and a ``DELAY_SET`` write of
+       the value in force 40 ``clk_q`` cycles before the fifth.
      - The error and steering of the following frames, which hold only if
-       the capture waits for the slew to end.
-     - Harmonic analyzer: Frame, Settings of a frame. Review row R4.
+       the capture waits for the slew to end. With zero steps, an update in
+       every frame and no ``SKIP_LATE``, ``ERROR`` against the testbench's
+       fit of the harmonic store's phases, D unchanged and the stamp at U,
+       and the capture running at cycle 80 of the frame after the write.
+     - Harmonic analyzer: Frame, Settings of a frame, Steering. Review row
+       R4.
    * - ``+test=markers``
      - The loop with regular markers, markers missing for two frames, the turn
        moved by 77 samples, one extra marker, ``SETTLE`` 0xFFFF,
@@ -164,12 +171,15 @@ Design review chapter.
        lengths. ``rst_cfg_n`` in each of 16 cycles of a write and of a read,
        ``rst_smp_n`` in each of 16 ``clk_q`` cycles of a read and of a write,
        ``rst_smp_n`` in each of 12 ``clk_q`` cycles of a ``CLEAR_COUNTS``
-       write, alone and with ``rst_cfg_n``, with turn markers on the first
+       write, alone and with ``rst_cfg_n``, ``rst_cfg_n`` alone for 12 to 16
+       cycles with a ``STATUS`` read standing at its release and a second
+       one after it, with turn markers on the first
        edges after each release, ``rst_cfg_n`` during waiting snapshot reads,
        12 random resets in traffic, ``rst_smp_n`` in the capture request, five
        releases at random points of the cycle, and test mode.
      - Reset values, settings kept over ``rst_cfg_n``, ``STATUS`` during
-       ``rst_smp_n``, a transfer in the first cycle after each reset, no mixed
+       ``rst_smp_n`` and 0 from the first cycle after ``rst_cfg_n`` alone, a
+       transfer in the first cycle after each reset, no mixed
        or repeated write and no late acknowledge, ``MARKER_ERRORS`` after an
        aligning marker on edge R + 2 and a disagreeing one on R + 3 to R + 9,
        no capture after a reset in its request, ``dac_data`` from edge R + 18
