@@ -17,8 +17,8 @@ SHIFT_SDC := constraints/shift.sdc
 # Sample clock period of the build's grade, in ns
 # Synthesis and every layout step build for the 144 MHz grade, 6.944 ns, and
 # the repairs time the 115.2 MHz grade beside it. SMP_PERIOD=8.68, in a build
-# folder of its own (BUILD=...), builds release 3.1's layout for 115.2 MHz
-# alone. The functional constraints keep 8.68 ns where no period is given.
+# folder of its own (BUILD=...), builds a layout for 115.2 MHz alone. The
+# functional constraints keep 8.68 ns where no period is given.
 SMP_PERIOD ?= 6.944
 grade_env := $(if $(SMP_PERIOD),SMP_PERIOD=$(SMP_PERIOD))
 
@@ -694,7 +694,9 @@ bad_views_keepout:
 # Release 3.1 rebuilt from this tree
 # SMP_PERIOD=8.68 in a build folder of its own must give release 3.1's final
 # DEF, and its abstract must have this layout's outline, pins and
-# obstructions, so that the chip can take either grade.
+# obstructions, so that the chip can take either grade. This holds only with
+# release 3.1's RTL, up to commit f5285ab (release 4.0), so make signoff and
+# check_fail no longer run these targets. Run them at that commit.
 RELEASE_3_1_BUILD := $(BUILD)_3_1
 RELEASE_3_1_DEF_SHA := 10ff0d078189764898970205973132cd9ed1dc8bd26e74323cfada72197e2212
 # $(1) DEF, $(2) reference abstract, $(3) candidate abstract
@@ -750,15 +752,15 @@ bad_docs:
 
 PROJECT_CHECKS := clock_report_slow clock_report_fast clock_report_slow_144 clock_report_fast_144 views_check utilization layout_rules scan_shift xcheck_rtl \
   xcheck_netlist clock_phase_rtl clock_phase_netlist flow_check analysis docs power_table equivalence spare_distance \
-  realtime_unit regs_unit macro_access bench_grade release_3_1
+  realtime_unit regs_unit macro_access bench_grade
 BAD_CASES := bad_clock_report bad_utilization bad_layout_rules bad_scan_shift bad_scan_chains_missing bad_xcheck \
   bad_clock_phase bad_flow_check bad_flow_check_spare bad_flow_check_cluster bad_analysis bad_docs bad_views_pin \
   bad_views_corner bad_views_metal3_gap bad_views_keepout bad_power_table bad_clock_report_spare bad_power_table_spare \
   bad_equivalence_spare bad_spare_distance bad_realtime_start bad_realtime_reset_write bad_realtime_read_rule \
   bad_macro_access_total bad_macro_access_liberty bad_macro_access_pin bad_macro_access_short bad_macro_access_clock \
-  bad_macro_access_key $(GRADE_CASES) bad_release_3_1_def bad_release_3_1_pin \
+  bad_macro_access_key $(GRADE_CASES) \
   bad_regs_unit bad_bench_grade_netlist
-.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) bench_grade_netlist check_fail docs views_check equivalence macro_access_keys
+.PHONY: $(PROJECT_CHECKS) $(BAD_CASES) release_3_1 bad_release_3_1_def bad_release_3_1_pin bench_grade_netlist check_fail docs views_check equivalence macro_access_keys
 
 # Show every check failing on its bad input
 check_fail:

@@ -395,15 +395,6 @@ when every check fails on its input by its own verdict, not by an error.
      - ``equivalence``
      - ``bad_equivalence_spare``: the final netlist with a spare flop on
        ``clk_smp``
-   * - Release 3.1 rebuilt
-     - A build of this tree at ``SMP_PERIOD=8.68`` in a folder of its own
-       gives release 3.1's final DEF (SHA-256 10ff0d07...), and its abstract
-       has the outline, pins and obstructions of this layout's abstract
-       (Integration, Release 4.0).
-     - ``release_3_1``
-     - ``bad_release_3_1_def``: this layout's DEF in place of release 3.1's.
-       ``bad_release_3_1_pin``: this layout's abstract with ``adc_turn``
-       moved 10 um
    * - Docs
      - Every document in ``doc/`` built to HTML, with every warning counted
        as an error.
@@ -1998,8 +1989,13 @@ What is not verified
   and is not part of ``make signoff``. ``bad_bench_grade_netlist`` in ``make
   check_fail`` runs one entry on a copy of the netlist with two DAC bits
   swapped.
-- ``release_3_1`` compares the final DEF and the abstract of the rebuilt
-  release 3.1. Its other views (models, constraints, GDS) are not compared
-  with release 3.1's.
+- ``make release_3_1`` rebuilds release 3.1 at ``SMP_PERIOD=8.68`` and
+  compares its final DEF (SHA-256 10ff0d07...) and abstract with this
+  layout's. It holds only with release 3.1's RTL, so it runs at commit
+  f5285ab (release 4.0) and is no longer part of ``make signoff`` or
+  ``make check_fail``, where ``bad_release_3_1_def`` and
+  ``bad_release_3_1_pin`` showed it failing. From release 4.1 the abstract is
+  compared with release 4.0's once, in the release run, with
+  ``scripts/compare_lef.py``.
 - A coefficient gate stuck open gives the same outputs, so no bench run can
   catch it. The "Enable mutants" run record gives what covers it.
