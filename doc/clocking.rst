@@ -43,10 +43,10 @@ Clock grades
 The block has two speed grades, 115.2 MHz and 144 MHz, built from one
 netlist and one layout. They differ only in the frequency of ``clk_smp`` and
 of the two clocks divided from it. ``clk_cfg`` stays at 25 MHz and
-asynchronous. Release 4.0 is signed off at both grades in one sign-off run,
-which times the functional mode at each grade (``func`` at 8.68 ns and
-``func_144`` at 6.944 ns) and ``shift``, at the slow and the fast corner.
-Release 3.1 was signed off at 115.2 MHz alone.
+asynchronous. From release 4.0 each release is signed off at both grades in
+one sign-off run, which times the functional mode at each grade (``func`` at
+8.68 ns and ``func_144`` at 6.944 ns) and ``shift``, at the slow and the fast
+corner. Release 3.1 was signed off at 115.2 MHz alone.
 
 The function is the same at both grades in every ``clk_smp``, ``clk_half``
 and ``clk_q`` cycle. Every count of these cycles in the specification
@@ -303,7 +303,7 @@ mean. It reroutes only the nets that it changed. The Floorplan chapter
 describes both steps.
 
 The Integration chapter gives the insertion delay that each tree reached at
-both corners in the release 4.0 run (runs/release_4_0.rst). The table gives
+both corners in the release 4.1 run (runs/release_4_1.rst). The table gives
 the skew that ``make clock_report_slow`` and ``clock_report_fast`` measured
 in that run on sign-off's extraction of the routed layout, over every sink,
 gated or not. ``make clock_report_slow_144`` and ``clock_report_fast_144``
@@ -313,30 +313,31 @@ the same figures.
 .. list-table::
    :header-rows: 1
 
-   * - Skew, release 4.0 run (ns)
+   * - Skew, release 4.1 run (ns)
      - Slow corner
      - Fast corner
    * - within ``clk_smp``
-     - 0.100
-     - 0.089
-   * - within ``clk_half``
-     - 0.130
-     - 0.103
-   * - within ``clk_q``
-     - 0.197
      - 0.087
+     - 0.110
+   * - within ``clk_half``
+     - 0.187
+     - 0.091
+   * - within ``clk_q``
+     - 0.196
+     - 0.090
    * - within ``clk_cfg``
-     - 0.011
-     - 0.007
+     - 0.018
+     - 0.014
    * - worst crossing path, with the 5% derate
-     - 0.331 (``clk_half`` to ``clk_q``)
-     - 0.156 (``clk_smp`` to ``clk_half``)
+     - 0.394 (``clk_half`` to ``clk_q``)
+     - 0.183 (``clk_smp`` to ``clk_half``)
    * - worst crossing path, nominal
-     - 0.081 (``clk_half`` to ``clk_q``)
-     - 0.040 (``clk_smp`` to ``clk_half``)
+     - 0.142 (``clk_half`` to ``clk_q``)
+     - 0.068 (``clk_smp`` to ``clk_half``)
 
 In the release 3.1 run the skew within a domain was at most 0.126 ns at the
-slow corner, and the worst crossing path 0.317 ns with the derate.
+slow corner, and the worst crossing path 0.317 ns with the derate. In the
+release 4.0 run they were 0.197 and 0.331 ns.
 
 Clock gating
 ------------
@@ -631,11 +632,11 @@ drove 1,192 register clock pins, 4.8 each, and drew 1.70 mW of the tree's
 2.75 mW. Eight is the fanout limit of the kit's cells on clock nets, and a
 ``buf_2`` drives eight clock pins well within the slew limit of 150 ps at the
 typical corner. The worst clock pin slew at that corner was 90 ps in the
-release 3.1 run and 92 ps in the release 4.0 run, against 54 ps in release
-3.0's. In a trial with ``buf_2`` on the upper levels as well, the gated trees
-of ``clk_half`` came out about 0.09 ns later, and the banks' gated sinks
-reached 3.14 ns against the 3.2 ns limit, so those levels keep the larger
-buffers.
+release 3.1 run, 92 ps in the release 4.0 run and 91 ps in the release 4.1
+run, against 54 ps in release 3.0's. In a trial with ``buf_2`` on the upper
+levels as well, the gated trees of ``clk_half`` came out about 0.09 ns later,
+and the banks' gated sinks reached 3.14 ns against the 3.2 ns limit, so those
+levels keep the larger buffers.
 
 Each gate's enable is timed to its clock input with the gate's setup and hold
 checks, in both modes at every corner. The enable register is clocked at the

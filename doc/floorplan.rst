@@ -195,6 +195,11 @@ the frozen outline. In the release 4.0 run utilization at placement measured
 51.99% without the spares and 52.90% with them, and the spares step read
 51.43% and 52.35%.
 
+Release 4.1 keeps the outline too. Its netlist (488,513 um2 of cells, 4,264
+flops, 588,934 um2 predicted at placement) solves to 1055.76 um. In the
+release 4.1 run utilization at placement measured 51.88% without the spares
+and 52.75% with them, and the spares step read 51.32% and 52.19%.
+
 Keep-out
 --------
 
@@ -274,8 +279,8 @@ on Metal4. Macros are placed only in R0 (pins facing south) or MX (pins
 facing north), so the pins stay horizontal on the edge that faces the logic.
 The floorplan step finds each macro by its master and instance name and
 places it on the site and row grid, which is also on the 5 nm manufacturing
-grid. The places below are those of releases 3.0 and 3.1, lower left to
-upper right.
+grid. The places below are those of every release from 3.0 on, lower left
+to upper right.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +373,8 @@ with a new netlist. The floorplan step places every pin from the table
 tracks apart, and all 110 pins lie outside the keep-out. Each edge keeps the
 order of release 1.2's pins. The step prints the span of each edge and stops
 on a pin of the table that lies off its edge or span, or on a port that the
-table leaves out. Release 3.1 keeps the table and every pin of release 3.0.
+table leaves out. Releases 3.1, 4.0 and 4.1 keep the table and every pin of
+release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +604,9 @@ own scan type with an asynchronous reset. A cluster holds ten cells and three
 tie cells. Releases 3.0 and 3.1 take the same mix. The netlist of release 4.0
 uses ``sg13g2_nor2b_1`` more often than ``sg13g2_nand2b_1`` (1,215 against
 1,164), so its clusters hold a ``nor2b_1`` of the same area in place of the
-``nand2b_1``. On the release 4.0 netlist the mix is:
+``nand2b_1``. The netlist of release 4.1 uses the ``nand2b_1`` more often
+again (1,247 against 1,184), so its clusters hold the mix of releases 3.0
+and 3.1. On the release 4.1 netlist the mix is:
 
 .. list-table::
    :header-rows: 1
@@ -607,31 +615,31 @@ uses ``sg13g2_nor2b_1`` more often than ``sg13g2_nand2b_1`` (1,215 against
      - Uses in the design
      - Area (um2)
    * - ``sg13g2_nand2_1``
-     - 3,133
+     - 3,095
      - 7.26
    * - ``sg13g2_nor2_1``
-     - 2,632
+     - 2,531
      - 7.26
-   * - ``sg13g2_nor2b_1``
-     - 1,215
+   * - ``sg13g2_nand2b_1``
+     - 1,247
      - 9.07
    * - ``sg13g2_a22oi_1``
-     - 4,256
+     - 4,340
      - 10.89
    * - ``sg13g2_mux2_2``
-     - 5 (and 4 ``mux2_1``)
+     - 6 (and 5 ``mux2_1``)
      - 19.96
    * - ``sg13g2_xnor2_1``
-     - 2,297
+     - 2,104
      - 14.52
    * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
-     - 3,005 and 81
+     - 3,115 and 88
      - 5.44 and 7.26
    * - ``sg13g2_buf_1``
-     - 1,770
+     - 1,709
      - 7.26
    * - ``sg13g2_sdfrbpq_1``
-     - 4,220
+     - 4,219
      - 63.50
    * - ``sg13g2_tielo``, three a cluster
      - 
@@ -699,11 +707,12 @@ The rest of the core is served from a grid of half of 147 um or less (73.0 x
 site off the macros and the keep-out). The cell farthest from every cluster
 gets a new one, on the grid point within 146 um of it that serves the most
 cells still too far, until every cell is served. In releases 3.0 and 3.1
-this took 46 clusters, 61 in all, and in release 4.0 45 clusters, 60 in
-all. A full grid of 147 um pitch, every point moved to the nearest legal row,
-needs about 89 clusters and 1.35 points of utilization on release 2.0's
-outline, over the budget below (review row N17), so the count
-comes from coverage and the grid only gives the candidates.
+this took 46 clusters, 61 in all, in release 4.0 45 clusters, 60 in all,
+and in release 4.1 42 clusters, 57 in all. A full grid of 147 um pitch,
+every point moved to the nearest legal row, needs about 89 clusters and 1.35
+points of utilization on release 2.0's outline, over the budget below (review
+row N17), so the count comes from coverage and the grid only gives the
+candidates.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -723,23 +732,28 @@ of the Outline section.
      - Release 3.0
      - Release 3.1
      - Release 4.0
+     - Release 4.1
    * - clusters
      - 59
      - 61
      - 61
      - 60
+     - 57
    * - spare cells (gates, flops, ties)
      - 767 (531, 59, 177)
      - 793 (549, 61, 183)
      - 793 (549, 61, 183)
      - 780 (540, 60, 180)
+     - 741 (513, 57, 171)
    * - spare area
      - 10,384 um2
      - 10,625 um2
      - 10,625 um2
      - 10,451 um2
+     - 9,928 um2
    * - budget
      - 11,321 um2
+     - 11,409 um2
      - 11,409 um2
      - 11,409 um2
      - 11,409 um2
@@ -748,22 +762,26 @@ of the Outline section.
      - 51.75%
      - 51.75%
      - 51.99%
+     - 51.88%
    * - utilization at placement with the spares
      - 52.45%
      - 52.68%
      - 52.68%
      - 52.90%
+     - 52.75%
    * - farthest functional cell from a cluster of each type
      - 145.7 um
      - 148.1 um
      - 147.7 um
      - 145.1 um
+     - 145.3 um
 
 The figures are those of ``make utilization`` and ``make spare_distance`` on
 the placed design of release 2.0 (run record of release 2.0), on a build of
-commit 5e2e8b5 for release 3.0, in the release 3.1 run and in the release 4.0
-run. In releases 3.0 and 3.1 the budget leaves 784 um2, room for four more
-clusters, and in release 4.0 958 um2, room for five.
+commit 5e2e8b5 for release 3.0, and in the release 3.1, 4.0 and 4.1 runs. In
+releases 3.0 and 3.1 the budget leaves 784 um2, room for four more clusters,
+in release 4.0 958 um2, room for five, and in release 4.1 1,481 um2, room for
+eight.
 
 Scan and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,6 +7,64 @@ its supply pins on TopMetal1 and nothing drawn on TopMetal2. This document
 tells you what the chip top can rely on when it places and connects the
 block, and what it must provide.
 
+Release 4.1
+-----------
+
+Release 4.1 mends two faults of release 4.0 that software can see in the
+registers. Its ports, register map, memories, clocks, modes and minimum reset
+lengths are those of release 4.0, and the block is laid out again with
+release 4.0's flow, outline and pins and signed off at both grades. The block
+now behaves as follows (Interface, Resets, and Harmonic analyzer, Steering).
+
+- After a reset of ``rst_cfg_n`` alone, ``STATUS`` bit 0 reads 0 from the
+  port's first cycle on, since processing runs on through that reset. In
+  release 4.0 a ``STATUS`` read on the first two ``clk_cfg`` edges after such
+  a reset returned 0x0001.
+- A ``DELAY_SET`` write of the value in force, or an applied update with a
+  zero step, starts no settling time, so the next capture is requested as if
+  it had not happened. In release 4.0 either one restarted the ``SETTLE``
+  count, and with ``STEP_LIMIT`` at 0 and a long ``SETTLE`` the frame after
+  each update could skip its capture.
+
+The first fix takes the reset off the synchronizer that brings the processing
+domains' reset to ``clk_cfg`` for ``STATUS``. That synchronizer holds no
+defined value at power-up until ``clk_cfg`` has clocked it twice, so the chip
+top must keep ``clk_cfg`` running while it holds ``rst_cfg_n`` low for its
+minimum of 12 ``clk_cfg`` cycles (Clocks and resets, Resets).
+
+Take every hand-off view of release 4.1 together, because these change for
+the chip:
+
+- The netlist, the GDS, the timing models, the parasitics and the hand-off
+  constraints (``pkda_func.sdc``, ``pkda_func_144.sdc`` and
+  ``pkda_shift.sdc``) are those of the new layout.
+- The scan chains are stitched again on the new placement. As in release
+  4.0, chains 0 to 6 hold 531 flops and chain 7 holds 529, with 37 lockup
+  latches, but the order of the flops changes on every chain. Take the chain
+  file of release 4.1 and generate the capture patterns again from release
+  4.1's netlist and chain file.
+- The spare cells are placed again for the new netlist, 57 clusters with 741
+  cells in all, where release 4.0 has 60 clusters. Each cluster holds a
+  ``sg13g2_nand2b_1`` again, as in releases 3.0 and 3.1, in place of release
+  4.0's ``sg13g2_nor2b_1`` (Floorplan, Spare cells). None is used.
+- The block draws 22.212 mW at 115.2 MHz on the workload run, 0.120 mW less
+  than release 4.0. Power gives the figures at both grades.
+
+The outline, the keep-out, the ports and every pin's place, layer and shape
+are those of release 4.0, and so is the pin table below. The abstract of
+release 4.1 was compared once with that of a rebuild of commit 78f9f6b
+(release 4.0) by ``scripts/compare_lef.py``, which reported ``compare_lef:
+PASS, same outline, pins and obstructions``. The two abstracts have the same
+outline, the same 112 pins with the same layers and rectangles, and the same
+obstructions on every layer. Only the antenna figures of 73 pins differ,
+since the wires behind them are routed again.
+
+In the release 4.1 run (runs/release_4_1.rst) the block's own timing kept
++1.956 ns of setup slack at 115.2 MHz and +0.413 ns at 144 MHz at the slow
+corner, the latter on the DAC outputs. Its hold slack at the fast corner was
++0.062 ns in both functional modes and +0.048 ns in ``shift``. The figures
+in the sections below come from that run unless they name another.
+
 Release 4.0
 -----------
 
@@ -39,18 +97,19 @@ release 4.0 together, because these change for the chip:
   period. Power gives the figures at both grades.
 
 The outline, the keep-out, the ports and every pin's place, layer and shape
-are those of releases 3.0 and 3.1. The pin table below, written from the
-final DEF of the release 4.0 run, equals release 3.1's. ``make release_3_1``
-rebuilds release 3.1 from this tree for 115.2 MHz alone (its final DEF has
-release 3.1's SHA-256) and found the abstract of release 4.0 equal to it in
-outline, pins, supply pins and obstructions. Only the antenna figures of 100
-pins differ, since the wires behind them are routed again.
+are those of releases 3.0 and 3.1, and the pins in the final DEF of the
+release 4.0 run equal release 3.1's. In that run ``make release_3_1`` rebuilt
+release 3.1 from the tree for 115.2 MHz alone (its final DEF had release
+3.1's SHA-256) and found the abstract of release 4.0 equal to it in outline,
+pins, supply pins and obstructions. Only the antenna figures of 100 pins
+differ, since the wires behind them are routed again. The rebuild gives
+release 3.1's layout only with release 3.1's RTL, so the comparison ran up
+to release 4.0 (commit f5285ab) and is no longer part of ``make signoff``
+(Verification, What is not verified).
 
 In the release 4.0 run the block's own timing kept +1.841 ns of setup slack
 at 115.2 MHz and +0.273 ns at 144 MHz at the slow corner, the latter on the
 DAC outputs, and +0.066 ns of hold slack at the fast corner in every mode.
-The figures in the sections below come from that run unless they name
-another.
 
 Release 3.1
 -----------
@@ -216,9 +275,9 @@ Outline, keep-out and obstructions
 ----------------------------------
 
 The block is 1693.44 x 1058.40 um, a rectangle 1.6 times as wide as it is
-high. The outline of release 3.0 is frozen with its RTL, releases 3.1 and 4.0
-keep it, and the Floorplan chapter derives it. Every coordinate below is
-measured from the block's south-west corner.
+high. The outline of release 3.0 is frozen with its RTL, releases 3.1, 4.0
+and 4.1 keep it, and the Floorplan chapter derives it. Every coordinate below
+is measured from the block's south-west corner.
 
 The south-west corner of the block, a fifth of its width by a quarter of its
 height rounded up to the site and track grid (338.88 x 264.60 um), is kept
@@ -302,7 +361,7 @@ south-west corner of at least a fifth of the width by a quarter of the
 height, that every drawn TopMetal1 shape is a pin or obstructed and no
 obstruction covers a pin, and that nothing is on TopMetal2. ``make
 check_fail`` shows it failing on a 10 um gap in the Metal3 cover and on an
-obstruction in the keep-out. In the release 4.0 run it passed on the
+obstruction in the keep-out. In the release 4.1 run it passed on the
 abstract, with the keep-out at 338.88 x 264.60 um.
 
 Pins
@@ -319,9 +378,9 @@ Place the ADC capture block beside the west edge and the DAC block beside the
 lower east edge. The positions within each edge are placed for the block's own
 wiring, so the bits of a bus are not in order.
 
-The table gives the centre of every pin in the final DEF of the release 4.0
+The table gives the centre of every pin in the final DEF of the release 4.1
 run, and the abstract of that build gives the same centres, layers and
-directions. Releases 3.1 and 4.0 keep every pin of release 3.0. Against
+directions. Releases 3.1, 4.0 and 4.1 keep every pin of release 3.0. Against
 release 2.1 the pins of each edge span these ranges.
 
 .. list-table::
@@ -478,8 +537,8 @@ The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
 ``VSS``. Its supply pins are its TopMetal1 stripes, 4.0 um wide, which run
 the full height of the core. They alternate ``VDD`` and ``VSS`` every 48 um,
 starting with ``VDD`` centred at x = 31.68 um, so each net repeats every 96 um
-(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 4.0 run,
-as in releases 3.0 and 3.1). In the 60 um strip between the banks and the
+(18 ``VDD`` and 17 ``VSS`` stripes in the abstract of the release 4.1 run,
+as in releases 3.0 to 4.0). In the 60 um strip between the banks and the
 east core edge the grid adds short ``VSS`` pieces centred at x = 1643.06 um,
 which are pins as well.
 
@@ -508,41 +567,42 @@ that extent.
      - Block drop at 144 MHz
      - Left to the chip at 144 MHz
    * - ``VDD``
-     - 0.978 mV, 0.082%
-     - 1.22 mV, 0.102%
+     - 0.933 mV, 0.078%
+     - 1.17 mV, 0.097%
      - 2.90%
    * - ``VSS``
-     - 2.22 mV, 0.185%
-     - 2.78 mV, 0.232%
-     - 2.77%
+     - 1.94 mV, 0.162%
+     - 2.42 mV, 0.202%
+     - 2.80%
 
-The sign-off drop analysis measured these on the layout of the release 4.0
-run (runs/release_4_0.rst), at the typical corner (1.2 V). At 115.2 MHz it
-takes the 22.3 mW of the testbench's workload run with the memory accesses
-counted, which leaves the chip 2.92% on ``VDD`` and 2.81% on ``VSS``. At
+The sign-off drop analysis measured these on the layout of the release 4.1
+run (runs/release_4_1.rst), at the typical corner (1.2 V). At 115.2 MHz it
+takes the 22.2 mW of the testbench's workload run with the memory accesses
+counted, which leaves the chip 2.92% on ``VDD`` and 2.84% on ``VSS``. At
 144 MHz ``signoff/pkda_power_144.toml`` runs the same analysis on the
-workload run at 6.944 ns, at its 27.3 mW (Power). That figure leaves out a
+workload run at 6.944 ns, at its 27.2 mW (Power). That figure leaves out a
 quarter of the memory accesses' addition, about 2% of the current, which
-would raise the ``VSS`` drop to about 2.84 mV. Derived from the 115.2 MHz
-drops by the ratio of the two powers, 27.89 to 22.33 mW, the drops come to
-the same 1.22 and 2.78 mV. The worst point of ``VSS`` lies
-among the input buffers beside the ``clk_smp`` pin, and that of ``VDD`` at a
-delay cell of the ``clk_half`` root chain beside it. In the release 3.1 run
-the block dropped 1.45 mV on ``VDD`` and 1.73 mV on ``VSS``, in the release
-3.0 run, whose analysis left out part of the accesses, 0.917 mV and
-0.965 mV, and in the release 2.1 run 1.57 mV and 1.75 mV. The Floorplan
-chapter derives the grid.
+would raise the ``VSS`` drop to about 2.47 mV. Derived from the 115.2 MHz
+drops by the ratio of the two powers, 27.74 to 22.21 mW, the drops come to
+the same 1.17 and 2.42 mV. The worst point of ``VSS`` lies among the input
+buffers beside the ``clk_smp`` pin, and that of ``VDD`` at an interpolator
+gate beside the keep-out's east edge, above the west end of the delay memory
+(343.5, 208.2 um). In the release 4.0 run the block dropped 0.978 mV on
+``VDD`` and 2.22 mV on ``VSS``, in the release 3.1 run 1.45 mV and 1.73 mV,
+in the release 3.0 run, whose analysis left out part of the accesses,
+0.917 mV and 0.965 mV, and in the release 2.1 run 1.57 mV and 1.75 mV. The
+Floorplan chapter derives the grid.
 
 Power
 -----
 
-Sign-off's power analysis of the release 4.0 run gives 22.332 mW at the
+Sign-off's power analysis of the release 4.1 run gives 22.212 mW at the
 typical corner on the testbench's workload run at 115.2 MHz (five frames,
 harmonics 2 to 40, steering on), with every memory access counted. Of that,
-20.081 mW is the analysis's own figure and 2.251 mW the memory accesses that
+19.961 mW is the analysis's own figure and 2.251 mW the memory accesses that
 the analysis leaves out and the count adds (Clocks and resets, Macro access
-and recovery). The clock trees take 3.657 mW. The real-time path, which
-works on every sample, takes 17.646 mW, 3.541 mW of it in its delay memory.
+and recovery). The clock trees take 3.705 mW. The real-time path, which
+works on every sample, takes 17.489 mW, 3.540 mW of it in its delay memory.
 The correlator, the snapshot capture and the analyzer are clocked through 29 of
 the 30 clock gates, which are shut for 74% to 100% of the workload, and the
 30th holds the interpolator's coefficient set at 99.8% of the edges (Clocks
@@ -567,8 +627,8 @@ counted accesses in place of the analysis's access part.
    * - ``u_realtime.u_delay_line.u_delay_mem.u_macro``
      - ``clk_smp``, both ports
      - 442,084 writes and 442,038 reads in 884,288 edges
-     - 1.852
-     - 3.541
+     - 1.851
+     - 3.540
    * - ``u_correlator.u_snapshot.u_pu_buf.u_macro``
      - A on ``clk_smp``, B on ``clk_half``
      - 3,072 writes in 884,288 edges, 49,664 reads in 442,084 edges
@@ -592,7 +652,7 @@ counted accesses in place of the analysis's access part.
    * - all eight
      -
      -
-     - 1.897
+     - 1.896
      - 4.147
 
 By clock the power divides as follows. The registers and clock trees are
@@ -611,41 +671,41 @@ clock and shares the rest of the buffer evenly.
      - SRAMs, counted (mW)
      - Total, counted (mW)
    * - ``clk_smp``
-     - 8.067
-     - 2.218
-     - 1.869
-     - 3.561
-     - 13.846
+     - 8.033
+     - 2.199
+     - 1.868
+     - 3.560
+     - 13.792
    * - ``clk_half``
-     - 1.240
-     - 0.895
+     - 1.234
+     - 0.933
      - 0.028
      - 0.585
-     - 2.720
+     - 2.752
    * - ``clk_q``
-     - 0.440
-     - 0.499
+     - 0.439
+     - 0.524
      - 0.000
      - 0.002
-     - 0.941
+     - 0.965
    * - ``clk_cfg``
      - 0.052
-     - 0.045
+     - 0.049
      - 0
      - 0
-     - 0.097
+     - 0.101
    * - other logic
      -
      -
      -
      -
-     - 4.728
+     - 4.601
    * - all
-     - 9.799
-     - 3.657
-     - 1.897
+     - 9.758
+     - 3.705
+     - 1.896
      - 4.147
-     - 22.332
+     - 22.212
 
 The clock trees draw about a fifth less than in release 3.0, because their
 leaf clusters hold up to eight sinks behind a ``sg13g2_buf_2`` from release
@@ -658,26 +718,32 @@ leaf clusters hold up to eight sinks behind a ``sg13g2_buf_2`` from release
      - Release 3.0 run (mW)
      - Release 3.1 run (mW)
      - Release 4.0 run (mW)
+     - Release 4.1 run (mW)
    * - ``clk_smp``
      - 2.841
      - 2.166
      - 2.218
+     - 2.199
    * - ``clk_half``
      - 1.082
      - 0.865
      - 0.895
+     - 0.933
    * - ``clk_q``
      - 0.624
      - 0.534
      - 0.499
+     - 0.524
    * - ``clk_cfg``
      - 0.059
      - 0.043
      - 0.045
+     - 0.049
    * - all
      - 4.606
      - 3.608
      - 3.657
+     - 3.705
 
 A workload with more harmonics keeps the DFT busy longer and reads the banks
 more often. At 127 harmonics the Clock gating section estimates about 0.7 mW
@@ -691,24 +757,24 @@ Scaled by 127/39 they draw 0.992 mW, 0.69 mW more over the workload run. The
 run holds six passes in 7,675 us, where steady operation at 115.2 MHz holds
 one in every frame of 1,145.76 us, and at that rate the reads come to
 0.77 mW more. In steady operation at 127 harmonics the block therefore draws
-about 22.3 + 0.7 + 0.77 = 23.8 mW, over the goal of 23.0 mW that the
+about 22.2 + 0.7 + 0.77 = 23.7 mW, over the goal of 23.0 mW that the
 workload run meets.
 
 Power is judged at 115.2 MHz. The work in each ``clk_smp`` cycle is the same
 at both grades, so at 144 MHz everything but leakage and the ``clk_cfg``
-domain draws 1.25 times as much. The release 4.0 run has 0.009 mW of leakage
-and 0.097 mW in the ``clk_cfg`` domain (``make power_table``), which gives
-1.25 x (22.332 - 0.009 - 0.097) + 0.009 + 0.097 = 27.89 mW at 144 MHz,
+domain draws 1.25 times as much. The release 4.1 run has 0.009 mW of leakage
+and 0.101 mW in the ``clk_cfg`` domain (``make power_table``), which gives
+1.25 x (22.212 - 0.009 - 0.101) + 0.009 + 0.101 = 27.74 mW at 144 MHz,
 derived, not analysed. The bound at 144 MHz is the goal's energy per
 ``clk_smp`` cycle, 199.7 pJ, which comes to 28.75 mW.
 
-The release 4.0 run also analyses the workload run at 6.944 ns in
+The release 4.1 run also analyses the workload run at 6.944 ns in
 ``func_144`` (``signoff/pkda_power_144.toml``, with ``--only power,ir``) and
-gives 27.317 mW. Its memory keys are the counts at 115.2 MHz, because a
+gives 27.166 mW. Its memory keys are the counts at 115.2 MHz, because a
 configuration that includes another cannot set them again, and at 144 MHz
 the same accesses come a quarter more often. The analysed figure therefore
 leaves out a quarter of the 2.251 mW that the keys add over the eight
-instances. With that 0.563 mW it comes to 27.879 mW, within 0.01 mW of the
+instances. With that 0.563 mW it comes to 27.729 mW, within 0.01 mW of the
 derived figure.
 
 .. list-table::
@@ -718,15 +784,15 @@ derived figure.
      - 115.2 MHz
      - 144 MHz
    * - memory accesses counted
-     - 22.332 mW, analysed
-     - 27.89 mW derived, 27.879 mW analysed with the keys' missing quarter
-       (27.317 mW as the analysis gives it)
+     - 22.212 mW, analysed
+     - 27.74 mW derived, 27.729 mW analysed with the keys' missing quarter
+       (27.166 mW as the analysis gives it)
    * - bound
      - 23.0 mW, the goal
      - 28.75 mW, the goal's energy per ``clk_smp`` cycle
    * - 127 harmonics in steady operation
-     - about 23.8 mW, estimated
-     - about 29.7 mW, estimated and derived
+     - about 23.7 mW, estimated
+     - about 29.6 mW, estimated and derived
 
 The power figures of releases before 3.1, in this document and in their run
 records, come from the analysis without the count. The count on release
@@ -749,12 +815,12 @@ no port is timed on them. They rise together on the third ``clk_smp`` edge
 after ``rst_smp_n`` rises and on every fourth edge after that, so every rising
 edge of ``clk_q`` falls on a rising edge of ``clk_half`` and of ``clk_smp``.
 ``make clock_phase_rtl`` and ``clock_phase_netlist`` check this after every
-reset, and both passed in the release 4.0 run.
+reset, and both passed in the release 4.1 run.
 
 The Clocks and resets chapter gives the insertion-delay rule. The table gives
 the insertion delay from each clock pin to the register and SRAM clock pins,
 the divider's own registers left out, nominal, on sign-off's extraction of the
-final layout of the release 4.0 run (``make clock_report_slow`` and
+final layout of the release 4.1 run (``make clock_report_slow`` and
 ``clock_report_fast``), over every sink, behind a clock gate or not. The tree
 does not depend on the grade, and ``make clock_report_slow_144`` and
 ``clock_report_fast_144``, with the functional constraints at 6.944 ns, gave
@@ -767,17 +833,17 @@ the same figures. Every figure meets the rule.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk_smp``
-     - 2.637 / 2.703 / 2.737
-     - 1.090 / 1.116 / 1.179
+     - 2.636 / 2.705 / 2.723
+     - 1.079 / 1.113 / 1.188
    * - ``clk_half``
-     - 2.640 / 2.705 / 2.770
-     - 1.089 / 1.135 / 1.191
+     - 2.634 / 2.703 / 2.821
+     - 1.099 / 1.132 / 1.190
    * - ``clk_q``
-     - 2.589 / 2.707 / 2.786
-     - 1.072 / 1.125 / 1.159
+     - 2.633 / 2.706 / 2.829
+     - 1.082 / 1.130 / 1.172
    * - ``clk_cfg``
-     - 2.708 / 2.716 / 2.719
-     - 1.160 / 1.164 / 1.167
+     - 2.699 / 2.709 / 2.718
+     - 1.145 / 1.153 / 1.159
 
 The port budgets of the block count from its own mean clock arrival at the
 port registers. A tree that lands early or late is therefore invisible to the
@@ -792,7 +858,7 @@ In shift mode the ``clk_half``, ``clk_q`` and ``clk_cfg`` trees run from the
 ``clk_smp`` pin through the test inputs of their clock multiplexers, whose two
 inputs the layout balances within 0.05 ns, so every tree keeps its functional
 insertion delay. Sign-off's clocks check put the mean clock arrival in shift
-mode at 2.72 ns at the slow corner in the release 4.0 run, against 2.70 ns
+mode at 2.73 ns at the slow corner in the release 4.1 run, against 2.70 ns
 for ``clk_smp`` in functional mode.
 
 144 MHz grade
@@ -800,8 +866,8 @@ for ``clk_smp`` in functional mode.
 
 The block runs at 144 MHz with the same netlist, layout, abstract and pins as
 at 115.2 MHz, so the chip can take either grade without a change to its top
-level. Release 4.0 is signed off at both grades, where release 3.1 was signed
-off at 115.2 MHz alone.
+level. Releases 4.0 and 4.1 are signed off at both grades, where release 3.1
+was signed off at 115.2 MHz alone.
 
 .. list-table::
    :header-rows: 1
@@ -857,9 +923,9 @@ included, and needs no hold time after it. The aligner delivers within
 6.944 - 4.3 = 2.644 ns of the edge, 2.435 ns after the uncertainty (4.38 and
 4.119 ns at 115.2 MHz). Both blocks must still be balanced to 2.7 ns of
 insertion delay. The register port keeps 20 ns each way on ``clk_cfg``,
-whose period does not change. In the release 4.0 run at the slow corner the
-ADC inputs kept +1.673 ns at 144 MHz against +3.357 ns at 115.2 MHz (``make
-class_paths``), and the DAC outputs +0.273 ns against +1.957 ns.
+whose period does not change. In the release 4.1 run at the slow corner the
+ADC inputs kept +1.611 ns at 144 MHz against +3.295 ns at 115.2 MHz (``make
+class_paths``), and the DAC outputs +0.413 ns against +2.097 ns.
 
 Each grade has its own functional constraints among the hand-off views:
 ``pkda_func.sdc`` for 115.2 MHz and ``pkda_func_144.sdc`` for 144 MHz, with
@@ -869,7 +935,7 @@ the register port crossing (17.36 and 13.888 ns) and the bound on
 ``rst_smp_n`` (8.68 and 6.944 ns), and their port budgets are the same. The
 slow and fast Liberty models serve both grades. Their arcs are the layout's
 delays and checks, which do not depend on the period, and the minimum period
-that the slow model gives for ``clk_smp``, 6.50 ns, lies below both.
+that the slow model gives for ``clk_smp``, 6.55 ns, lies below both.
 ``make views_check`` times each model against the netlist in both ``func``
 and ``func_144`` (Hand-off views).
 
@@ -903,6 +969,11 @@ nanoseconds.
      - the ``clk_cfg`` side of the register port
      - 12 ``clk_cfg`` cycles (480 ns)
 
+At power-up ``clk_cfg`` must run while ``rst_cfg_n`` is held low. The
+synchronizer that brings the processing domains' reset to ``clk_cfg`` for
+``STATUS`` has no reset from release 4.1 on, and those 12 ``clk_cfg`` cycles
+fill it (Clocks and resets, Resets).
+
 Scan
 ----
 
@@ -913,13 +984,14 @@ except the synchronizer stages and the divider's flops, which are plain flops.
 The 28 registers of the step limit are on the chains from release 2.0 on.
 Every spare flop is off the chains too (Floorplan, Spare cells). Release 2.1
 spliced two spares into chains 6 and 0 for ``CONTROL`` bit 3, and release 3.0
-has those registers from the RTL. In the release 4.0 run the chains held
-529 to 531 flops (chain 7 holds 529 and the others 531), as in release 3.1,
-against 526 to 531 in release 3.0 and 521 to 523 in release 2.1, and ``make
-scan_shift`` shifted a pattern through every chain of the final netlist
-without a wrong bit. A chain that passes from one clock tree to another, a
-gated subtree counting as a tree of its own, does so through a lockup latch,
-37 in all as in release 3.1, where releases 2.1 and 3.0 had 35.
+has those registers from the RTL. In the release 4.1 run the chains held
+529 to 531 flops (chain 7 holds 529 and the others 531), as in releases 3.1
+and 4.0, against 526 to 531 in release 3.0 and 521 to 523 in release 2.1,
+and ``make scan_shift`` shifted a pattern through every chain of the final
+netlist without a wrong bit. A chain that passes from one clock tree to
+another, a gated subtree counting as a tree of its own, does so through a
+lockup latch, 37 in all as in releases 3.1 and 4.0, where releases 2.1 and
+3.0 had 35.
 
 The 30 clock gates (Clocks and resets, Clock gating) take ``scan_en`` as
 their test enable. While ``scan_en`` is high every gate is open, so the
@@ -936,9 +1008,9 @@ The layout flow writes the order of the flops on each chain to
 ``build/pkda/scan_chains.txt``, one line a chain from ``scan_in`` to
 ``scan_out``, for the tester's patterns. Every release from 2.0 on has an
 order of its own. Release 3.0's differs from release 2.1's on every chain,
-release 3.1's from release 3.0's and release 4.0's from release 3.1's, so
-generate the capture patterns from the netlist and chain file of the release
-that you take.
+release 3.1's from release 3.0's, release 4.0's from release 3.1's and
+release 4.1's from release 4.0's, so generate the capture patterns from the
+netlist and chain file of the release that you take.
 
 In functional use the chip drives ``test_mode`` and ``scan_en`` low. Each
 chain ends on a flop with a reset, so every ``scan_out`` pin shows that flop
@@ -960,8 +1032,9 @@ What the chip top must provide
   count all of these from its mean clock arrival.
 - Inputs driven no weaker than a ``sg13g2_buf_4`` and outputs loaded with at
   most 20 fF, as the block's constraints assume.
-- Both resets held low for at least their minimum lengths, and
-  ``test_mode`` and ``scan_en`` low in functional use.
+- Both resets held low for at least their minimum lengths, with ``clk_cfg``
+  running while ``rst_cfg_n`` is low at power-up, and ``test_mode`` and
+  ``scan_en`` low in functional use.
 - For scan test, ``test_mode`` changed only while both resets are low, and
   ``scan_en`` changed only while ``clk_smp`` is high. ``scan_en`` opens every
   clock gate while the chains shift, and with ``scan_en`` low the gates follow
@@ -1058,8 +1131,8 @@ Note the following when you time the block at the chip top.
   Liberty arc can hold such a bound, so the models' recovery arcs on these
   pins credit the clock latency. Take the bound from the functional
   constraints of the grade that the chip runs.
-- The earliest ``clk_smp`` sinks in the models (0.24 ns at the slow corner
-  in the release 4.0 run) are the divider's registers beside the pin.
+- The earliest ``clk_smp`` sinks in the models (0.23 ns at the slow corner
+  in the release 4.1 run) are the divider's registers beside the pin.
   The register port's and the ADC and DAC registers' arrivals are those of
   the table in Clocks.
 
@@ -1072,7 +1145,7 @@ constraints of ``func`` and of ``func_144`` (insertion delay, every input
 check and output arrival, within 0.05 ns), the hand-off constraints as plain
 SDC, and the chain file traced through the netlist. ``make check_fail``
 shows it failing on a moved pin, on a model of the wrong corner, on a gap in
-the Metal3 cover and on an obstruction in the keep-out. In the release 4.0
+the Metal3 cover and on an obstruction in the keep-out. In the release 4.1
 run it passed on every view, with 110 signal pins compared among the
 abstract, the models and the netlist, each model timed in both functional
 modes without a miss, and all eight chains traced.

@@ -6,7 +6,7 @@ fires in step with the beam, and it measures and corrects that delay itself.
 The chip carries two copies of the block, ``pkda``, one for each plane. It is
 built in IHP SG13G2 and closes timing at the slow corner (1.08 V, 125 C) in
 two speed grades, 115.2 MHz and 144 MHz, from one netlist and one layout.
-Release 4.0 is signed off at both.
+Releases 4.0 and 4.1 are signed off at both.
 
 Two 14-bit streams arrive on ``clk_smp`` from the ADC capture block: the pickup
 and the kicker monitor, one sample each per cycle, with a turn marker that is
@@ -251,13 +251,16 @@ failing test, and the run record that makes it says which.
 Releases
 --------
 
-Each release stays buildable from its own commit. Release 4.0 keeps the RTL,
-outline and pins of release 3.1 and is built again from the RTL for the
-144 MHz grade, so that one netlist and one layout are signed off at both
-grades. Release 3.0 is a derivative of release 2.1 built from the RTL, which
-carries release 2.1's DAC code, and it changes only the delay memory and the
-delay line. Release 2.1 changed the DAC code as a metal-only ECO on the
-routed layout of release 2.0 and is built from its commit 6f99f1d. Releases up to 2.0 drive ``dac_data`` in two's
+Each release stays buildable from its own commit. Release 4.1 mends two
+faults of release 4.0 that software sees in the registers (Integration,
+Release 4.1), and it is laid out again with release 4.0's flow, outline and
+pins. Release 4.0 keeps the RTL, outline and pins of release 3.1 and is
+built again from the RTL for the 144 MHz grade, so that one netlist and one
+layout are signed off at both grades. Release 3.0 is a derivative of release
+2.1 built from the RTL, which carries release 2.1's DAC code, and it changes
+only the delay memory and the delay line. Release 2.1 changed the DAC code
+as a metal-only ECO on the routed layout of release 2.0 and is built from
+its commit 6f99f1d. Releases up to 2.0 drive ``dac_data`` in two's
 complement and have no ``CONTROL`` bit 3 (Interface, DAC output format).
 Release 2.0 is built from the RTL, and its function is exactly that of release
 1.2. Release 1.2 made its change as a patch and an ECO on the routed layout of
@@ -313,6 +316,12 @@ update.
        at 115.2 MHz
      - built again from release 3.1's RTL for 6.944 ns on the same outline,
        pins and keep-out
+   * - 4.1
+     - ``STATUS`` bit 0 reads 0 from the port's first cycle after a reset of
+       ``rst_cfg_n`` alone. A ``DELAY_SET`` write of the value in force, or
+       an applied update with a zero step, starts no settling time.
+     - built again from the RTL with release 4.0's flow, outline, pins and
+       keep-out
 
 Latency
 -------

@@ -419,8 +419,10 @@ joined ``make signoff`` after that run. In the release 3.0 run record
 the unit testbench and the six of the access count, and all 30 failed as
 they must on the release 3.1 layout. Release 4.0 has 40 bad cases, with the
 six of the grade check, the register port unit testbench's, the two of the
-release 3.1 rebuild and the netlist run's. In the release 4.0 run every own
-check of ``make signoff`` passed (runs/release_4_0.rst).
+release 3.1 rebuild and the netlist run's. Release 4.1 takes the release 3.1
+rebuild and its two bad cases out of ``make signoff`` and ``make
+check_fail``, which leaves 38 bad cases. In the release 4.1 run every own
+check of ``make signoff`` passed (runs/release_4_1.rst).
 
 ``make ci`` runs these parts one after the other and reports each:
 
@@ -718,11 +720,11 @@ A key is the difference of one instance, which the command adds to every
 instance of the macro, so the count gives one only where the instances agree
 within 1%, and only a positive one. ``make macro_access_keys`` prints the
 keys from the count. With them the command's ``power_mw``, its goal and the
-drop analysis use the counted power. In the release 4.0 run the count passed
-with a corrected total of 22.332 mW, equal to the command's ``power_mw``
-within 0.0001 mW, the four keys agreeing with the count and the counts of
-the RTL and the final netlist equal at all 11 ports. The Integration chapter
-(Power) gives the figures of each memory.
+drop analysis use the counted power. In the release 4.1 run the count passed
+with a corrected total of 22.2114 mW, equal to the command's ``power_mw``
+(22.2115 mW) within 0.0001 mW, the four keys agreeing with the count and the
+counts of the RTL and the final netlist equal at all 11 ports. The
+Integration chapter (Power) gives the figures of each memory.
 
 The small case ``tests/cases/macro_access_trace.vcd`` holds a two-port
 memory with its ports on two clocks, a two-port memory with both ports on
@@ -772,7 +774,8 @@ command draws 30 mutants over all modules and 20 more in control logic, and a
 mutant is caught when a run fails or hangs. The figures below come from the
 sign-off command's mutant check in the release 3.1 run, on the RTL of
 release 3.1. The release 4.0 run, on the same RTL, gave the same figures and
-the same six survivors. The draw follows the text of each expression, so a
+the same six survivors, and so did the release 4.1 run on its RTL, with the
+testbench's new cases, where mutant 29 stands five lines lower. The draw follows the text of each expression, so a
 change of the RTL can renumber the mutants. On the RTL of release 3.0 (commit 3b91899)
 the draw gave the same figures and left the same six survivors, under the
 same numbers and at the same lines.
@@ -813,7 +816,7 @@ of them does, for the reasons given below.
      - no change at the ports
    * - 29
      - all
-     - ``rtl/pkda_analyzer.sv``, line 596
+     - ``rtl/pkda_analyzer.sv``, line 601
      - bit 1 of ``harmonic_state`` stuck at 0 in the idle test of ``fit_clear``
      - no change
    * - 90
