@@ -12,15 +12,21 @@ Frame
 -----
 
 A free-running counter divides time into frames of exactly 33,000 ``clk_q``
-cycles. Reset restarts it at frame cycle 0. The new delay target is applied at
-the fixed frame cycle U = 26,000, so two applied updates are always a whole
-number of frames apart.
+cycles. The frame cycle and the ``clk_q`` cycle count are 0 in reset and count
+every ``clk_q`` edge from the first one after ``rst_q_n`` is released
+(``clk_smp`` edge 11), so the n-th such edge starts frame cycle n mod 33,000,
+and an update applied in that cycle stamps n (26,000 + 33,000 f for frame f).
+A write in cycle c means a write whose access edge starts cycle c. The new
+delay target is applied at the fixed frame cycle U = 26,000, so two applied
+updates are always a whole number of frames apart.
 
-At the start of each frame the analyzer arms a capture if ``FRAME_EN`` is set.
-It requests the capture (``capture_start``) in the first cycle in which all of
-these hold:
+The analyzer arms a frame's capture on the edge that starts its cycle 0 if
+``FRAME_EN`` is set. It requests the capture (``capture_start``) in the first
+cycle in which all of these hold, so at the earliest on the edge that starts
+cycle 1, which latches the frame's settings:
 
-* the capture is armed and ``FRAME_EN`` is still set,
+* the capture is armed and ``FRAME_EN`` is still set (clearing ``FRAME_EN``
+  disarms the frame's capture until the next frame),
 * the steps of the previous capture have ended,
 * the delay line reports the slew done, and has done so for ``SETTLE``
   cycles, counted from at least eight cycles after the target's value last
@@ -157,7 +163,7 @@ analyzer does not start the DFT and writes no word.
      - ``dft_im`` bits [23:8], saturated to 16 bits
    * - 2h + 1
      - unwrapped phase bits [23:8], in 1/256 turn
-     - magnitude, saturated to 16 bits
+     - magnitude, saturated to 0xFFFF
 
 Word 2h is written in the cycle after ``dft_valid`` is seen, and word 2h + 1
 about 21 cycles later. The register port reads the store between these
@@ -308,8 +314,9 @@ the frame's fine phase.
 Skipped updates
 ---------------
 
-At frame cycle U each frame whose capture was armed falls into exactly one of
-these cases, checked in this order.
+At frame cycle U each frame whose capture is still armed, or was requested,
+falls into exactly one of these cases, checked in this order. A frame
+disarmed by clearing ``FRAME_EN`` is counted in none of them.
 
 .. list-table::
    :header-rows: 1

@@ -154,8 +154,13 @@ and of ``clk_smp``.
 
    * - clk_smp edge after ``rst_smp_n`` rises
      - Event
+   * - 1
+     - ``rst_smp_n_sync`` is released where the pin rises between the
+       arrivals of the divider's clock branch and of the main tree (about
+       0.24 and 2.7 ns after the pin's edge at the slow corner)
    * - 2
-     - ``rst_smp_n_sync`` and the divider's reset are released
+     - the divider's reset is released, and ``rst_smp_n_sync`` for a release
+       outside that window
    * - 3
      - ``clk_half`` and ``clk_q`` rise for the first time
    * - 5

@@ -155,7 +155,7 @@ crossing described below.
      - W
      - 
      - bit 0 ``CLEAR_BANKS``: the next pass overwrites the banks; bit 1
-       ``CLEAR_COUNTS``: counters and sticky flags return to 0
+       ``CLEAR_COUNTS``: counters and sticky flags return to 0; reads 0
    * - 0x04
      - ``DELAY_SET``
      - RW
@@ -249,7 +249,8 @@ crossing described below.
      - ``SKIP_LATE``
      - R
      - 0
-     - updates skipped because the steps had not finished by U
+     - updates skipped because the steps had not finished by U, or because
+       an armed frame's capture was never requested
    * - 0x18
      - ``MARKER_ERRORS``
      - R
@@ -258,7 +259,7 @@ crossing described below.
    * - 0x19
      - ``FLAGS``
      - R
-     - 0
+     - 0x0002
      - bit 0: a window saturated (sticky); bit 1: slew done; bit 2: capture
        in progress; bit 3: MAC pass in progress; bit 4: DFT in progress;
        bit 5: the step of an applied update was limited (sticky)
@@ -320,7 +321,8 @@ later. The block raises ``cfg_ack`` when the write has taken effect or when
 drops ``cfg_ack`` in the next ``clk_cfg`` cycle. Keep the address, direction
 and write data stable while ``cfg_req`` is high, and raise ``cfg_req`` again
 only after ``cfg_ack`` has fallen. ``cfg_rdata`` keeps the data of the last read
-until the next read, and a write leaves it unchanged.
+until the next read or ``rst_cfg_n``, which clears it to 0, and a write
+leaves it unchanged.
 
 ``ID`` and ``STATUS`` are answered on ``clk_cfg``, with ``cfg_ack`` rising on
 the first clock edge that samples ``cfg_req`` high. Every other
@@ -486,8 +488,8 @@ follows.
      - The order is free. The read returns the samples of whichever capture
        precedes it.
    * - bank read and the MAC pass or the DFT
-     - The read waits until both have ended, then returns the sums of that
-       pass.
+     - The read waits while the pass or the DFT runs, and returns the sums of
+       the last pass.
    * - harmonic store read and the analyzer's writes
      - The analyzer writes first and the read waits. A read between the two
        writes of one harmonic returns the new cross-spectrum word with the
@@ -496,7 +498,10 @@ follows.
      - ``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN``,
        ``STEP_LIMIT`` and ``MAG_THRESHOLD`` apply from the next capture, also
        when the write falls in the cycle of the update. ``DELAY_MIN``,
-       ``DELAY_MAX`` and ``STEER_EN`` are read at frame cycle U.
+       ``DELAY_MAX`` and ``STEER_EN`` are read at frame cycle U. A write of
+       ``DELAY_MIN``, ``DELAY_MAX`` or ``CONTROL`` whose access edge starts
+       frame cycle U is what that update uses, and a write one cycle later
+       is not.
    * - settings write in the ``clk_q`` cycle of the capture request
        (``HARM_RANGE``, ``TARGET_LAG``, ``WINDOW_SHIFT``, ``LOOP_GAIN``,
        ``STEP_LIMIT`` or ``MAG_THRESHOLD``)

@@ -260,9 +260,12 @@ Slew
 The delay line moves ``delay_now`` toward the clamped target by one sixteenth
 at every edge, in both directions, so a coarse change is always one sample and
 comes with a wrap of the phase. A slew over the whole range, from 0 to 0xFEF
-or back, takes 4,079 edges either way. A change of ``delay_target`` is
-registered at the next edge, and ``delay_now`` moves and ``slew_done`` falls
-one edge later. ``slew_done`` rises with the edge that makes ``delay_now``
+or back, takes 4,079 edges either way. A ``DELAY_SET`` write reaches
+``delay_target`` on the ``clk_q`` edge after the write's access edge, and an
+update's target on the edge after the one that starts frame cycle U. A
+change of ``delay_target`` is registered at the next edge, and ``delay_now``
+moves and ``slew_done`` falls one edge later, so ``delay_now`` first moves
+6 clk_smp edges after a write's access edge. ``slew_done`` rises with the edge that makes ``delay_now``
 equal to the clamped target. Because every change reaches ``slew_done``
 within two clk_smp edges, a clk_q reader sees the new state at its next edge.
 
@@ -809,9 +812,7 @@ departure before the write or none within 256 edges. The model makes the
 first word of every block differ from the steady stream, so the departure
 is found at exactly the edge where the model puts it. It comes 11 edges
 after the edge that loads the new target into the delay line, whether the
-slew starts with a phase step or a coarse step. A fixed latency between
-``DELAY_SET`` and ``delay_target`` cannot be seen at the top, and the unit's
-own cases check the timing at ``delay_target``.
+slew starts with a phase step or a coarse step.
 
 After writing each case, the model reads it back and checks every steady and
 block word against the formula of the Output section, with ``delay_now``

@@ -876,9 +876,12 @@ rise of ``clk_q``, in reset or not. A pulse that stands when ``rst_smp_n``
 falls is held while ``clk_q`` is stopped, and it ends on the first rise of
 ``clk_q``, which is edge 3 in the numbering of the Divider table of the Clocks
 and resets chapter. The register's input then comes only from ``clk_q``
-registers that are still in reset, so it loads 0. Edge 3 is also the first edge
-on which the ``clk_smp`` domain runs. The pulse therefore clears
-``marker_errors`` only on that edge, where the count is 0 in both designs, and
+registers that are still in reset, so it loads 0. The ``clk_smp`` domain
+runs from edge 3, or from edge 2 where ``rst_smp_n_sync`` is released on edge
+1 (Divider). The first marker after its reset only aligns the counter, and a
+miss is counted on the edge after the disagreeing marker, so
+``marker_errors`` can first rise on edge 4. The pulse therefore clears
+``marker_errors`` only on edge 3, where the count is 0 in both designs, and
 the analyzer's counters are still in reset. In test mode the register is
 clocked from the ``clk_smp`` pin during the reset and clears itself there. From
 edge 3 on, both designs hold the same state, so the mutant changes nothing at
