@@ -292,3 +292,13 @@ the worst hold slack, in ns. The notes say where each figure comes from.
      - 0
      - 631,747 um2 of cells, 780 spares
      - Fresh clone beside the lock, make signoff then --release; release 3.1's RTL built for 6.944 ns with every mode repaired; 22.332 mW counted at 115.2 MHz, 27.89 mW derived and 27.317 mW analysed at 144 MHz; SMP_PERIOD=8.68 rebuilds release 3.1's final DEF; every own check passes in one run.
+   * - `Release 4.1 <release_4_1.rst>`_
+     - 9421049
+     - release: sign-off in func, func_144 and shift
+     - +0.413 (func_144), +1.956 (func)
+     - 0.00
+     - +0.048
+     - none
+     - 0
+     - 630,292 um2 of cells, 741 spares
+     - Fresh clone beside the limits, make signoff then --release; STATUS kept right through a port reset and no settling time on a load that leaves the target, each with a bench case that fails on release 4.0's RTL; laid out again with release 4.0's flow, abstract equal to release 4.0's; 22.212 mW counted at 115.2 MHz, 27.74 mW derived and 27.166 mW analysed at 144 MHz; every own check passes in one run.

@@ -5,20 +5,20 @@ pkda,bench_fall_slew_edges,4079
 pkda,bench_lag_macs,8
 pkda,bench_snapshot_cycles,8192
 pkda,bench_update_cycles,33000
-pkda,cell_area_um2,631747
+pkda,cell_area_um2,630292
 pkda,core_area_um2,1.75071e+06
 pkda,die_area_um2,1.79234e+06
 pkda,excepted_endpoints,903
 pkda,exceptions,17
-pkda,hold_slack_ns,0.066056
+pkda,hold_slack_ns,0.048021
 pkda,max_delays_ns,86.872
 pkda,period_ns,8.68
-pkda,power_mw,22.3317
-pkda,setup_slack_ns,0.272505
+pkda,power_mw,22.2115
+pkda,setup_slack_ns,0.412608
 pkda,snapshot_mac_work,65536
-pkda,synth_cells,33836
-pkda,timed_endpoints,32439
-pkda,wire_length_um,2.04273e+06
+pkda,synth_cells,33694
+pkda,timed_endpoints,32435
+pkda,wire_length_um,2.01678e+06
 pkda_dac_format,bench_adc_to_dac_cycles,13
 pkda_dac_format,bench_dac_format_cycles,1
 pkda_dac_format,bench_lag_macs,8
